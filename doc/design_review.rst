@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work by working
+concrete cases through it. Each finding below gives its failing case, the fix as
+the design now has it, and the run or assertion that covers it. Rows R2-1 and
+R2-2 come from a second review of the changed refill order. Bench runs are named
+by their plusargs, and the phases S(m), D(m), C(m) and F(m) are those of
+Colobus-ME units, section Block phases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A refill wait raised as a stall hangs the engine. Block n + 1 starts a
+       block row, so its reloads wait for F(n) to end. The coarse search of
+       n + 1 finds reference 1's quarter window empty and stalls, which freezes
+       F(n), so the reloads never start.
+     - High
+     - An incomplete window is a start condition of the pass (C(m) per
+       reference on a complete quarter window, F(m) on released windows), never
+       a stall. The stall is raised only for an unwritten word of D(m) and for a
+       full result queue.
+     - ``test=workload`` (jumps and row changes), ``test=edges``, the
+       stall-length assertion
+   * - DR-2
+     - A slide two blocks ahead overwrites a column still being read. At L = 8
+       with block n - 1's winner at qdx = -8 (fine region x 24 to 55) and block
+       n's at 0, the slide for n + 1 rewrote window n - 1's x 16 to 31 while
+       F(n - 1) still read it.
+     - High
+     - A slide word of S(m) is written only after F(m - 2) ends. A column that
+       F(m - 1) covers (qdx <= -11) is fetched again as D(m) and written after
+       F(m - 1). A reload waits for F(m - 1).
+     - ``test=edges`` (winners at -8 then 0 and -12 then 0),
+       ``no_live_overwrite`` in the window store
+   * - DR-3
+     - A stall with a read in flight loses a row. Quarter rows q and q + 1 are
+       read in consecutive cycles and the stall rises after the second read.
+       The macro output lasts one cycle, so row q + 1 lands before the frozen
+       reader has taken row q.
+     - High
+     - Every frozen read path has a two-entry skid that drains in order. The
+       refill unit's quarter merge, which the stall does not freeze, has its
+       own capture register, and the broadcast stages have their own stall
+       copy.
+     - ``test=stalls`` at ``seed=1`` and ``seed=2``, bit-exact
+   * - DR-4
+     - A reset of the engine alone leaves refill beats owed. Reset arrives 250
+       beats into a 720-beat reload, the DMA still sends 470, and the first
+       request after reset is paired with them.
+     - Medium
+     - The DMA channel must be reset with the engine (Colobus-ME interface
+       specification, section Reset, and Integration notes, section Refill
+       DMA). After reset
+       the decoder discards row beats until the next header or configuration
+       beat.
+     - ``test=reset_reload``, ``test=reset_packet``, ``test=reset_twice``
+   * - DR-5
+     - Clock gates stay shut in reset. Reset comes during a backpressure stall,
+       the gates of the lane groups and accumulators are closed, and their
+       counters keep mid-pass or unknown values.
+     - Medium
+     - Every gate enable is ORed with its unit's reset, and the minimum reset
+       length of 4 cycles covers the two input registers, the unit reset
+       register and the gated registers.
+     - ``test=reset_packet`` (reset while results are held), the four-state
+       netlist simulation
+   * - DR-6
+     - A left-edge winner puts slide, coarse and fine in series. With block n's
+       winner at qdx <= -11 the slide for n + 1 waits for F(n), and C(n + 1)
+       waits for the slide, about 745 cycles at L = 8 against 642.
+     - Medium
+     - Such a column is fetched twice, first for the quarter window only and
+       then as D(m) for the full-pel window. The coarse array takes the
+       references in the order their quarter windows complete. A left-edge
+       winner now costs about 75 cycles at L = 8.
+     - ``test=edges`` (consecutive left-edge winners), ``test=workload``
+   * - DR-7
+     - The tie rule within a reference broke ties by raster order alone. With
+       predictor (0, 0), candidates (0, -3) and (2, 0) of one reference with
+       equal cost, the plan chose (0, -3) and the requirement asks for (2, 0).
+     - Medium
+     - Within a reference the lower cost wins, then the smaller x^2 + y^2, then
+       raster order. Across references the lower cost wins, then the lower
+       index. Coarse and fine search and the model use the same rule.
+     - ``test=ties``, the model's tie tests
+   * - DR-8
+     - At L = 10 the slides and the coarse search do not fit in the fine pass.
+       A pass is 463 cycles with 272 reads, which leaves 191 write cycles per
+       reference, and a serial stream of 240 slide beats written in those
+       cycles takes about 585.
+     - Medium
+     - Slide requests are cut into 16-row strips interleaved by reference, and
+       each reference has a write queue. The interval is derived in the
+       specification. At L = 10 it is about 500 against 526.4 and needs a
+       ten-word queue.
+     - ``test=steady``, the ``steady_interval`` goal
+   * - R2-1
+     - A second fetch queued behind a later reload hangs the engine. Block
+       n + 1 ends a block row and n + 2 starts the next, and n's coarse winner is
+       at qdx = -12. With requests issued as soon as headers are known, the
+       reload S(n + 2) reaches the DMA before D(n + 1), its beats wait for
+       F(n + 1), and F(n + 1) stalls on a word of D(n + 1) behind them.
+     - High
+     - S(m) is requested only after C(m - 1) has finished, and D(m) directly
+       after S(m), so D(n + 1) always precedes S(n + 2) on the request port.
+     - ``test=edges`` (a row that ends on two left-edge winners with the next
+       row queued)
+   * - R2-2
+     - Nobody supplies pels outside the picture. Block (0, 0) with zero
+       predictors asks for window x -64 to 79 and y -32 to 47, and the plan did
+       not say what the DMA returns there.
+     - High
+     - Request coordinates are signed, and the DMA returns the nearest edge pel
+       (Colobus-ME interface specification, section Refill request). The
+       integration notes make it part of the DMA contract.
+     - ``test=edges`` (blocks at all four edges, windows partly or wholly
+       outside)

@@ -1,0 +1,647 @@
+Colobus-ME specification
+========================
+
+Colobus-ME finds the motion vector of each 16x16 luma block of the 4K encoder.
+For every block it searches three reference pictures (0 short-term, 1 long-term,
+2 golden) around a predictor per reference. A coarse search on 4:1 decimated
+windows picks one candidate per reference, a full-pel search of +/-8 around
+each candidate refines it, and the decision returns the cheapest vector with its
+reference and cost. The engine is one flat ASAP7 hard macro with 14 SRAM macros
+and one clock, ``clk``, at 1.485 GHz (673 ps).
+
+The size is set by ``FINE_LANES`` (L), the fine lanes per reference. Each block
+is searched by three fine groups of L lanes and one coarse array of 2L lanes, so
+the engine has 5L SAD lanes. L = 8 is planned, which gives 40 lanes and about
+80,000 placed cells. L may be set anywhere from 4 to 10 once the first
+synthesis has been counted, and the count decides the final value.
+
+The ports and their beats are fixed in the Colobus-ME interface specification,
+and the signals between the stream, refill and search units in Colobus-ME units.
+This document gives the design behind them and derives its sizes and margins.
+
+Block flow
+----------
+
+Blocks are numbered m in header order. A block goes through five steps, and
+consecutive blocks overlap:
+
+#. The stream unit takes the header and the 16 rows of block m into a free slot
+   of the current-block buffer, copies the configuration in force into the
+   block's record, and reads the rows back once to decimate them to 4 x 4
+   quarter pels.
+#. The refill unit asks the DMA for the part of each reference window that
+   block m does not share with block m - 1 (the first fetch, S(m)). Where the
+   window moved by exactly 16 pels to the right this is one new 16 x 80 column
+   (a slide, 80 beats), and otherwise the whole 144 x 80 window (a reload, 720
+   beats). The rows are decimated on the fly into the quarter window.
+#. The coarse array searches the three quarter windows one after another (C(m))
+   and returns one winner per reference.
+#. The three fine groups search +/-8 full pels around their reference's coarse
+   winner in lockstep (F(m)), while the coarse array already works on block
+   m + 1.
+#. The decision adds the rate and penalty terms, picks the winner across the
+   references and pushes one result beat into the four-entry result queue.
+
+Where F(m - 1) still reads the column that the slide of block m replaces, the
+refill unit fetches that column a second time (D(m)), as described under Refill
+phases.
+
+Pass schedules
+--------------
+
+A fine group takes the 17 x 17 positions times 16 rows, 4,624 row-SADs, in the
+order (dy, row, dx) with dx fastest, L row-SADs a cycle. A fine pass therefore
+lasts ceil(4624 / L) cycles with every lane busy. Because L is below 17, the L
+row-SADs of one cycle belong to at most two (dy, row) pairs, so a group holds two
+window rows and two current rows and keeps two banks of 17 accumulators (for dy
+and dy + 1). Each (dy, row) pair needs one window row of 48 pels (three words),
+so a pass makes 272 window reads per reference whatever L is.
+
+The coarse array uses the same scheme in the order (qdy, row, qdx), with 29
+positions a row, 2L row-SADs of four quarter pels a cycle and 13 x 4 x 29 =
+1,508 row-SADs per reference, so it takes ceil(1508 / 2L) cycles per reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - SAD lanes
+     - Fine pass (cycles)
+     - Coarse, three references
+     - Nominal interval 4624 / L + 64
+     - Steady interval (estimate)
+     - Workload, per block (estimate)
+   * - 4
+     - 20
+     - 1,156
+     - 3 x 189
+     - 1,220
+     - 1,161
+     - 1,511
+   * - 8
+     - 40
+     - 578
+     - 3 x 95
+     - 642
+     - 583
+     - 895
+   * - 10
+     - 50
+     - 463
+     - 3 x 76
+     - 526.4
+     - 500
+     - 803
+
+The interval and workload columns are derived under Throughput. They rest on
+pipeline depths that the RTL fixes (4 cycles to write a quarter row, 6 to drain
+the coarse pipeline after a reference, 3 from the last fine read to its capture
+and 2 to start a pass), which are estimates until the testbench measures them.
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper (``sram_window``, ``sram_quarter``,
+``sram_block``) whose register captures the macro output in the cycle it
+appears, so a read returns its data two cycles after the request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Organization
+   * - Full-pel window
+     - ``fakeram_256x128``
+     - 3 per reference
+     - Word (row y, physical slot c) in macro (y + c) mod 3 at address
+       3y + floor(c / 3), 240 of 256 words used
+   * - Quarter window
+     - ``fakeram7_64x256``
+     - 1 per reference
+     - Two buffers of 16 quarter rows, block m in buffer m mod 2 at
+       address 16 (m mod 2) + qy
+   * - Current block
+     - ``fakeram7_128x64``
+     - 2
+     - Left and right halves of a row (pels 0 to 7, 8 to 15) at address
+       slot x 16 + row, eight slots
+
+The nine 16-pel columns of a window are a ring of physical slots (see Colobus-ME
+units, section Full-pel window layout). A slide rewrites the one slot that the
+window leaves, and a reload rewrites all nine with base 0. Since 9 is a multiple
+of 3, any three consecutive slots s, s + 1 and s + 2 (mod 9) of one row lie in
+three different macros, so one cycle reads any 48-pel span, and the rows of a
+new column rotate over the three macros. A fine region starts at window x
+56 + 4 qdx and is 32 pels wide, so it always fits in three consecutive slots.
+
+The quarter window covers window x 8 to 135 and y 8 to 71, which is exactly what
+the coarse positions reach. A slide builds each quarter row from the other
+buffer shifted by four quarter pels, the two quarter pels carried from the
+previous column and the two of the new column (see Colobus-ME units, section
+Quarter window layout).
+
+SRAM read path. The macros have a typical view only, with 218 ps from clock to
+``rd_out``, which sign-off derates by 10% to 240 ps. The capture register needs
+about 40 ps of setup at the slow corner and the clock uncertainty is 20 ps, so
+673 - 240 - 40 - 20 = 373 ps remain for the wire from the macro pin, the hold
+multiplexer of the capture register and the skew between the macro and the
+register (estimate, typical-only view). The capture registers are placed in the
+pin channel of their macro to keep that wire short. Address and enable have
+50 ps of setup in the typical view (55 ps derated) and are also driven from
+registers in the channel.
+
+Refill phases
+-------------
+
+Each block has a first fetch S(m), a second fetch D(m) where needed, the coarse
+search C(m) and the fine search F(m), with the start conditions and the write
+rule of Colobus-ME units, section Block phases. The DMA answers requests in
+order, and a beat that cannot be written yet holds the refill stream, so the
+order of the requests and the write rule together decide whether the engine can
+hang. The reasons that it cannot are these.
+
+Which passes read a slot. The slot that S(m) rewrites is column 0 of window
+m - 1, column 1 of window m - 2 and column 2 of window m - 3. A fine region
+spans window x 56 + 4 qdx to 87 + 4 qdx, so F(m - 1) reaches column 0 only for
+qdx <= -11, F(m - 2) reaches column 1 for qdx <= -7, and F(m - 3) reaches column
+2 for qdx <= -3. S(m) is requested after C(m - 1), which starts only after F(m -
+2) has started and so after F(m - 3) has ended. F(m - 2) is covered by the write
+rule (slide words wait for its end), and F(m - 1) by the second fetch, whose
+words wait for the end of F(m - 1). A reload rewrites every slot and waits for
+F(m - 1), after which no earlier pass is left.
+
+No beat waits for a later beat. Every write waits only for the end of F(m - 2)
+or F(m - 1). F(m - 1) needs C(m - 1), F(m - 2) and the windows of m - 1
+released, which are S(m - 1) written and D(m - 1) requested, and while it runs
+it can only stall on words of D(m - 1). All of these beats were requested before
+S(m), because the request port is one queue in which D(m - 1) directly follows
+S(m - 1) and S(m) waits for C(m - 1). So the passes that the beats of S(m) and
+D(m) wait for always finish on earlier beats, and by induction every beat is
+written.
+
+A second fetch behind a later reload. Let block n + 1 end a block row and block
+n + 2 start the next, with n's coarse winner at qdx = -12 for one reference. F(n)
+covers the departing column, so D(n + 1) is needed. If requests were issued as
+soon as headers are known, the reload S(n + 2) could reach the DMA before
+D(n + 1). Its beats wait for F(n + 1) to end, while F(n + 1) stalls on a word of
+D(n + 1) that stands behind them, and the engine hangs. In the phase order D(n +
+1) is requested directly after S(n + 1), when C(n) has already given the winner,
+and S(n + 2) only after C(n + 1), so the second fetch always comes first.
+
+Block row change. When block n + 1 ends a row and n + 2 starts the next, S(n +
+2) is three reloads that wait for F(n + 1). F(n + 1) needs nothing requested
+after S(n + 1) and D(n + 1), so it ends, and the reloads follow. The coarse
+search of n + 2 waits for its quarter windows as a start condition, never as a
+stall, so it cannot freeze F(n + 1).
+
+Quarter buffers. S(m) writes buffer m mod 2, which C(m - 2) read, and reads
+buffer (m - 1) mod 2 for the shift. Both are safe because S(m) is requested only
+after C(m - 1), which itself followed C(m - 2) and a complete quarter window of
+m - 1.
+
+Throughput
+----------
+
+The DMA is taken to send the first beat 50 cycles after a request and one beat a
+cycle after that (see Colobus-ME interface specification, section Refill
+request). The refill unit keeps a write queue of eight words per reference, and
+writes a reference's window SRAMs only in cycles without a fine read of that
+reference. Headers are taken to be known early, which the eight block slots
+allow.
+
+Steady state at L = 8 (slides only). Take t = 0 at the end of F(m - 1). The
+beats of S(m + 1) are already waiting on the refill stream, as shown below, and
+their full-pel words may be written from t = 1. The strips arrive one beat a
+cycle, interleaved by reference, so reference 0's last quarter row (window row
+71) is complete with the 200th beat, and references 1 and 2 with the 216th and
+232nd, while reference 0 is being searched. C(m + 1) starts at t = 204 and takes
+3 x (95 + 6) = 303 cycles, so it ends at t = 507. S(m + 2) is requested at
+t = 508 and its first beat arrives at t = 558. F(m) started at t = 2 and its last
+read is captured at t = 583, so those beats wait 25 cycles, and the cycle
+repeats every 578 + 3 + 2 = 583 cycles. The fine pass sets the interval, and 5
+of the 64 cycles of the nominal allowance are used (583 against 642).
+
+Budget inside one fine pass at L = 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - S(m + 1) beats up to reference 0's last quarter row
+     - 200
+   * - Quarter row write and merge (estimate)
+     - 4
+   * - Coarse search, 3 x (95 + 6)
+     - 303
+   * - Request and first beat of S(m + 2)
+     - 51
+   * - Total
+     - 558
+   * - Fine pass with its start and end
+     - 583
+   * - Spare
+     - 25
+
+The first-beat latency of the DMA can therefore grow to about 75 cycles before
+the interval moves, and to about 135 before it reaches 642. During F(m) each
+reference's window SRAMs are read in 272 of the 583 cycles, which leaves 311
+cycles for its 80 slide words. A reference receives 16 words in 16 cycles and
+then none for 32, and its eight-word queue absorbs the burst, so the stream keeps
+one beat a cycle (seven words is the least that does at L = 8). The quarter
+SRAM of a reference is busy for 52 coarse reads and 32 merge accesses per block,
+and the current-block SRAMs for 272 row reads, 16 writes and 16 decimation reads,
+304 of the 583 cycles.
+
+L = 4 and L = 10. At L = 4 the same chain takes 200 + 4 + 3 x (189 + 6) + 51 =
+840 cycles against a pass of 1,161, so the interval is 1,161 against 1,220. At
+L = 10 it takes 200 + 4 + 3 x (76 + 6) + 51 = 501 cycles against a pass of 468,
+so the chain and not the pass sets the interval, at about 500 cycles against
+526.4. That fits by 26 cycles only, leaves the fine groups idle for about 37
+cycles a block, and needs a write queue of at least ten words per reference.
+With eight words each reference's writes fall behind the strips, and the
+interval becomes about 542, which misses.
+
+Second fetch. When block m's coarse winner of one reference is at qdx <= -11,
+the 80 beats of D(m + 1) may be written only after F(m) ends, and they stand
+ahead of S(m + 2) on the stream. All 80 go into one reference's free cycles
+(about 9 in 17) through its queue, which takes about 137 cycles and leaves that
+queue full, so the slide of block m + 2 completes its quarter windows about 150
+cycles later than usual. C(m + 2) normally ends 76 cycles before F(m + 1) does,
+so F(m + 2) starts about 75 cycles late (estimate). With left-edge winners in
+all three references of one block, the delay is about 175 cycles. At L = 4 the
+chain has 321 cycles to spare and a second fetch costs nothing.
+
+Full reload. A reload of block m waits for the end of F(m - 1), and the strips of
+S(m) are interleaved, so the whole stream waits with it. When references 1 and
+2 jump, 80 + 2 x 720 = 1,520 beats then arrive one a cycle with no fine pass
+running. Reference 2's quarter window is complete 1,432 beats after the release
+(4 x 304 + 16 + 144 + 72, less the first 16-beat strip of reference 0, which
+went in earlier), its coarse search ends 4 + 101 cycles later, and F(m) starts
+1,539 cycles after F(m - 1) ends instead of 2. A jump on two references
+therefore costs 1,537 cycles at L = 8. A block row change reloads all three
+references, and the last quarter window is complete after 4 x 432 + 2 x 144 + 72
+= 2,088 beats, so it costs 2,193 cycles. The first block after reset starts its
+fine pass at 50 + 2,088 + 4 + 101 + 1 = 2,244. At L = 4 the coarse searches run
+back to back behind reference 0, and the costs are 1,797 and 2,389 cycles.
+
+Workload. The workload has 60 blocks in five block rows of 12, so four row
+changes (blocks 12, 24, 36 and 48), and jumps on references 1 and 2 at blocks 10,
+20, 30, 40 and 50. At L = 8 it takes
+
+   2,244 + 59 x 583 + 5 x 1,537 + 4 x 2,193 + 581 + 6 = 53,685 cycles,
+
+about 895 cycles a block against 1,528, where the last 6 cycles are the decision
+and the result port. A left-edge winner in reference 0 on every block raises
+this to about 915. At L = 4 the same sum is 2,440 + 59 x 1,161 + 5 x 1,797 + 4
+x 2,389 + 1,159 + 6 = 90,645 cycles, about 1,511 a block, which leaves only 17
+cycles a block. At L = 10 it is about 803.
+
+Stall
+-----
+
+One stall freezes the search unit: every pass counter, lane, accumulator and
+current-row broadcast stage and the decision pipeline. It is raised for a fine
+read of a word of D(m) that is not written yet and for a result that is due
+while the result queue is full. It is never raised for an incomplete window,
+because the coarse array starts a reference only on a complete quarter window
+and the fine groups start only on released windows, so a refill that waits for
+a running pass can never freeze that pass. A read is not presented while the
+stall is high, so the refill unit can write the missing word during the stall.
+
+The search unit computes the stall one cycle ahead from ``underrun`` and
+``result_free`` and registers it in six copies: one for each fine group, one for
+the coarse array, one for the broadcast stages and one for the decision (see
+Colobus-ME units, section Stall). Each copy is placed in the region it drives.
+The refill unit, the stream unit, the request port and the result queue are never
+frozen, so a stall can always end. A read issued before the stall rose still
+returns two cycles later, so every frozen read path has a two-entry skid that
+keeps those data and delivers them in order once the stall falls.
+
+Fan-out at L = 8 (estimate until synthesis). A fine group copy freezes 8 lanes,
+2 x 17 accumulators and about 4 pass counters, 46 enables. As register bits
+that is about 8 x 300 lane bits, 544 accumulator bits and 30 counter bits, near
+3,000 loads. The lanes and accumulator banks sit behind their clock gates, so the
+copy drives about 10 gate enables and some 40 counter and skid flop enables,
+which two buffer levels reach. At the slow corner the path is about 90 ps from
+clock to output, 2 x 55 ps of buffers, 40 ps of wire inside the group and 60 ps
+of gate enable setup, with 20 ps of uncertainty and about 60 ps by which the
+gate's clock leads the leaves, 380 ps against 673. Even with every bit as a flop
+enable (four buffer levels) it is about 415 ps. A single register for the whole
+engine would drive some 18,000 loads across the die in front of the lookahead
+logic, which is why each region has its own copy and no multicycle exception is
+needed.
+
+Cost and decision
+-----------------
+
+The coarse and fine costs, the Exp-Golomb rate and the winner order are fixed in
+Colobus-ME interface specification, section Search. The fine cost needs 20 bits
+(SAD up to 65,280, rate up to (65,535 x 28) >> 4 = 114,686 and penalty up to
+65,535, 245,501 in all), which is the width of the result field. The tie key
+x^2 + y^2 of a vector needs 24 bits, since a component lies within +/-2,112.
+
+Each fine group compares its candidates in raster order and replaces the
+incumbent only on a lower cost, or on an equal cost and a smaller x^2 + y^2, so
+the first position wins the remaining ties. The coarse array does the same per
+reference. The decision compares the references in index order and takes a later
+one only on a strictly lower cost. Candidates outside the configured ranges are
+still searched and are masked in the comparison, so narrower ranges do not
+change the schedule.
+
+Clock, reset and test
+---------------------
+
+There is one clock domain. The modes are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``scan_en``
+     - Timed paths
+   * - func
+     - 673 ps
+     - 0
+     - Functional paths and the ports, with the budgets below
+   * - shift
+     - 5 ns
+     - 1
+     - Scan chains, with 1,000 ps on every port
+
+The port budgets bind in both directions, ready signals included, and count from
+the mean clock arrival at the port registers. The uncertainty is 20 ps for setup
+and 8 ps for hold, and the derates are 5%, with 10% on the SRAM macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget in func (ps)
+   * - ``cb_*``
+     - 270
+   * - ``rf_*``, ``rq_*``
+     - 300
+   * - ``res_*``
+     - 335
+   * - ``rst_n``, ``scan_*``
+     - 300
+
+Every port is registered at the boundary (see Colobus-ME units, section Port
+registers), so the path between a port and its register has the period less the
+budget.
+
+Reset. The flops have no asynchronous reset, because the ASAP7 scan flops have
+none. ``rst_n`` passes through two input registers, and the second drives the
+port registers and one reset register per unit, which synthesis keeps apart to
+bound each fan-out. Take edge 0 as the first edge that samples ``rst_n`` low.
+The input registers take it at edges 0 and 1. At edge 2 the port registers are
+cleared and the unit reset registers are set, and at edge 3 the unit registers
+are cleared, including those behind a clock gate, whose enable is ORed with the
+unit reset.
+The minimum length of 4 cycles makes the reset reach the last register by the
+first edge that can sample ``rst_n`` high, so every register is cleared before
+the release starts down the same four stages. Every unit register then sees the
+reset at four consecutive edges, and the engine leaves reset two edges after
+``rst_n`` is first sampled high.
+
+Clock gating. Clock gates are ASAP7 ICG cells behind the ``clock_gate``
+wrapper. They gate each fine lane group, the coarse array, the accumulator banks
+and other wide registers that load rarely. A gate's enable is its block's active
+and not-stalled condition ORed with the unit reset, so gated registers are
+cleared in reset, and ``scan_en`` drives its test enable, so every gate is open
+in shift. The enables are timed as clock-gating checks.
+
+Scan. After the floorplan every flop is replaced by its SDFH mux-scan
+equivalent, which has an inverting output. After the first global placement the
+flops are stitched by location into 16 chains of equal length (to within one
+flop), from ``scan_in[i]`` to ``scan_out[i]``. The chain length follows from the
+first scan netlist. Synthesis may use only flops that have a scan equivalent.
+
+Floorplan
+---------
+
+The core is a rectangle 1.2 times as wide as it is tall, sized for 62%
+utilization of macros and cells at the first scan netlist. The macros take
+
+   9 x 16.72 x 84 + 3 x 33.25 x 46.8 + 2 x 16.72 x 21.6
+   = 12,640.3 + 4,668.3 + 722.3 = 18,030.9 um2.
+
+With about 13,000 um2 of standard cells at 80,000 cells (estimate until the first
+synthesis) the core is (18,031 + 13,000) / 0.62 = 50,050 um2, or about 245 x 204
+um (estimate).
+
+::
+
+                    north: rf_*, rq_* (M5)
+    +--------------------------------------------------------------+
+    | W W W  reference 0 | W W W  reference 1 | W W W  reference 2 |
+    | fine group 0       | fine group 1       | fine group 2       |
+    |                    | refill unit        |                    |
+    |                                                              |
+    | C C  stream unit        coarse array        decision,        |
+    |                      Q      Q      Q        result queue     |
+    +--------------------------------------------------------------+
+                    south: scan_* (M5)
+
+    west: cb_*, clk, rst_n (M4)          east: res_* (M4)
+
+The three window SRAMs of each reference (W) form an 84 um band along the north
+edge above their fine group, so the window rows reach the alignment logic over a
+short distance. Their pins are on one side edge in M4 and face routing channels,
+and M5 and above route over them. The refill unit sits below the middle group and
+feeds the nine window SRAMs and three quarter SRAMs (Q) over pipelined buses. The
+quarter SRAMs form a band along the south edge with the coarse array between
+them. The current-block SRAMs (C) and the stream unit sit at the west edge next
+to ``cb_*``, and the row broadcast runs east to the three groups through register
+stages of equal depth, so every group sees a row in the same cycle. The decision
+and the result queue sit at the east edge next to ``res_*``.
+
+Pins. Pins on the north and south edges are on M5 and those on the west and east
+edges on M4, both at a pitch of 0.048 um. At one pin per track the 181 north
+pins would need 8.7 um, and the table allows four tracks a pin so that their
+wires can turn. Every edge has several times the room it needs. The window
+macros obstruct M1 to M4 only, so the north pins route down over them on M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Length at 4 tracks a pin (um)
+     - Edge available (um)
+   * - North
+     - ``rf_*``, ``rq_*``
+     - 181
+     - M5
+     - 34.8
+     - 245
+   * - West
+     - ``cb_*``, ``clk``, ``rst_n``
+     - 135
+     - M4
+     - 25.9
+     - 120 below the window band
+   * - East
+     - ``res_*``
+     - 66
+     - M4
+     - 12.7
+     - 120 below the window band
+   * - South
+     - ``scan_*``
+     - 33
+     - M5
+     - 6.3
+     - 245
+
+Layers. Signals use M1 to M7, with the router working from M2 up. One third of
+the M7 tracks is reserved for the chip's display and frame-store buses crossing
+overhead. The reserve is drawn as M7 routing blockage in evenly spaced vertical
+bands that take one third of every band period, about 82 um of the 245 um width
+(estimate). Because that leaves M7
+a third short for the long broadcast and window routes, those routes are
+registered and congestion is judged at global routing.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails along the cell rows, vertical M5 and horizontal M6
+straps, and vertical M7 straps between the reserved bands, which are the block's
+supply pins. The M5 straps also cross the macros and connect their M4 supply
+pins. The static drop must stay within 2.5% of the supply on each rail, which is
+15.75 mV at 0.63 V. For the IR analysis each SRAM takes a fixed power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Power each (mW)
+     - Current each at 0.63 V (mA)
+   * - ``fakeram_256x128``
+     - 9
+     - 5
+     - 7.9
+   * - ``fakeram7_64x256``
+     - 3
+     - 3
+     - 4.8
+   * - ``fakeram7_128x64``
+     - 2
+     - 2
+     - 3.2
+
+These 58 mW (92 mA) are estimates. The standard-cell power comes from the
+activity of the workload run at sign-off.
+
+Verification plan
+-----------------
+
+The reference model comes with its own unit tests (rate table and code lengths,
+decimation rounding, window layout and edge replication, packet fields,
+configuration order, ranges, and every tie rule). The self-checking testbench
+drives the ports from the test cases, answers refill requests from a DMA model
+that replicates edge pels, and compares every result beat with the model's,
+bit for bit. In every run it also checks that no control output is unknown after
+reset and that the ports stay closed in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+     - Figure
+   * - ``test=workload``
+     - 60 blocks, five block rows, jumps on references 1 and 2 every tenth
+       block, result port held 10% of the time
+     - ``cycles_per_block``, at most 1,528, and the activity for power
+   * - ``test=steady``
+     - 16 blocks along one block row with constant predictors (slides only)
+     - ``steady_interval``, at most 4624 / L + 64
+   * - ``test=stalls`` at ``seed=1`` and ``seed=2``
+     - Random result backpressure, stream and refill gaps and request waits,
+       with left-edge winners
+     - Bit-exact results
+   * - ``test=edges``
+     - Blocks at all four picture edges with windows partly or wholly outside,
+       a block row that ends on two left-edge winners with the next row
+       queued, winners at qdx = -8 then 0 and -12 then 0, consecutive left-edge
+       winners
+     - Bit-exact results
+   * - ``test=ties``
+     - Ties within and across references, coarse and fine, and narrowed ranges
+     - Bit-exact results
+   * - ``test=config``
+     - Configuration between blocks, stray rows, abandoned and reserved beats
+     - Bit-exact results
+   * - ``test=reset_reload``
+     - Reset of 4 cycles in the middle of a 720-beat reload, DMA model reset
+       with it
+     - Results after reset, first beat taken soon after
+   * - ``test=reset_packet``
+     - Reset of 4 cycles in the middle of a block packet while results are held,
+       so a stall is in progress
+     - Results after reset
+   * - ``test=reset_twice``
+     - Two resets a random distance apart under random stalls
+     - Results after reset
+
+Assertions in the RTL check that a stall lasts at most 2,048 cycles while the
+result queue has room (an underrun waits for D(m), which is next on the stream,
+so at the assumed DMA timing it ends within 50 + 240 cycles, and the bound leaves
+room for the refill gaps of ``test=stalls``), that no refill write hits a word
+in the region of a live pass (rows 24 + 4 qdy to 55 + 4 qdy, columns
+floor((56 + 4 qdx) / 16) to floor((87 + 4 qdx) / 16) of the running pass or of
+the next pass once its winner is known), that a
+fine pass starts only on released windows, and that no write queue overflows.
+
+The project's own scripts cover what sign-off does not measure: a scan shift
+simulation that passes a pattern through every chain, a short four-state
+simulation of the netlist in which no control output is unknown after reset, the
+SLVT share (at most 32% of cells), and a floorplan check of utilization,
+keep-outs, pin sides, macro orientation, chains and routing layers.
+
+Estimates
+---------
+
+These figures are estimates until the run named beside them replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Replaced by
+   * - Standard-cell area at L = 8
+     - 13,000 um2 (80,000 cells)
+     - First synthesis
+   * - Core outline
+     - 245 x 204 um
+     - First scan netlist
+   * - Pipeline depths in the interval
+     - 4, 6, 3 and 2 cycles
+     - ``test=steady``
+   * - Steady interval at L = 8
+     - 583 cycles
+     - ``test=steady``
+   * - Workload at L = 8
+     - 895 cycles a block
+     - ``test=workload``
+   * - SRAM read path margin
+     - 373 ps (typical-only view)
+     - Sign-off timing
+   * - Stall fan-out and path
+     - 50 loads, 380 ps
+     - Synthesis and sign-off timing
+   * - SRAM power for IR
+     - 58 mW
+     - Kept, as the specification's limits give it
+   * - M7 reserve
+     - 82 um of bands
+     - Floorplan
