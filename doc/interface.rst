@@ -133,7 +133,11 @@ configuration beat with ``cb_tlast`` set. ``cb_tlast`` is not checked by the
 engine. The decoder takes the 16 row beats that follow a header as that block's
 rows. Row beats that arrive with no header before them (after a reset, or after
 the 16th row) are discarded. A header or configuration beat that arrives before
-the 16th row of a block abandons that block, which then gives no result.
+the 16th row of a block abandons that block, which then gives no result. A
+header that abandons a block opens its own block, and a configuration beat that
+abandons one leaves no block open. A reserved beat is discarded wherever it
+arrives and does not count as a row. Range fields are compared on all eight
+bits before they are limited.
 
 Header beat:
 
@@ -292,7 +296,10 @@ pel: a pel at (x, y) is read from (min(max(x, 0), W - 1), min(max(y, 0), H - 1))
 of the W x H picture. The engine does not know the picture size.
 
 Requests come in two sizes. A window reload asks for the whole 144 x 80 window of
-one reference, and a slide asks for one new column of 16 pels. Both are cut into
+one reference, and a slide asks for one new column of 16 pels. A reference
+slides when its window origin has moved by exactly (+16, 0) since the previous
+block (abandoned blocks do not count) and reloads otherwise, and always reloads
+for the first block after reset. Both are cut into
 strips of 16 rows. For one block the engine issues the strips of all three
 references interleaved, strip by strip (strip 0 of references 0, 1 and 2, then
 strip 1, and so on), and then, where a column must be fetched a second time,
