@@ -1,0 +1,219 @@
+module fine_select (
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   drain_valid,
+  input  logic                   drain_first,
+  input  logic                   drain_last,
+  input  logic [4:0]             drain_step,
+  input  logic                   drain_parity,
+  input  logic [15:0]            drain_value,
+  input  logic [4:0]             drain_position,
+  input  logic [1:0][4:0]        qdx,
+  input  logic [1:0][3:0]        qdy,
+  input  logic [1:0][11:0]       pred_x,
+  input  logic [1:0][11:0]       pred_y,
+  input  logic [1:0][15:0]       lambda,
+  input  logic [1:0][15:0]       penalty,
+  input  logic [1:0][3:0]        fine_range,
+  output logic                   busy,
+  output logic                   winner_valid,
+  output logic                   winner_parity,
+  output logic [17:0]            winner_cost,
+  output logic [12:0]            winner_mv_x,
+  output logic [12:0]            winner_mv_y
+);
+
+  // candidate from the drain
+  logic        valid1;
+  logic        first1;
+  logic        last1;
+  logic        parity1;
+  logic [15:0] sad1;
+  logic [4:0]  dx1;
+  logic [4:0]  dy1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid1 <= 1'b0;
+    end else begin
+      valid1 <= drain_valid;
+    end
+    first1 <= drain_first & (drain_step == 5'd0);
+    last1 <= drain_last & (drain_step == 5'd16);
+    parity1 <= drain_parity;
+    sad1 <= drain_value;
+    dx1 <= drain_position;
+    dy1 <= drain_step;
+  end
+
+  // offsets from the predictor and the vector
+  logic               valid2;
+  logic               first2;
+  logic               last2;
+  logic               parity2;
+  logic [15:0]        sad2;
+  logic signed [7:0]  offset_x2;
+  logic signed [7:0]  offset_y2;
+  logic signed [12:0] vector_x2;
+  logic signed [12:0] vector_y2;
+  logic               in_range2;
+  logic [9:0]         raster2;
+  logic signed [7:0]  offset_x1;
+  logic signed [7:0]  offset_y1;
+  logic [4:0]         range_low1;
+  logic [4:0]         range_high1;
+
+  assign offset_x1 = 8'(signed'(qdx[parity1])) * 8'sd4 + 8'(dx1) - 8'sd8;
+  assign offset_y1 = 8'(signed'(qdy[parity1])) * 8'sd4 + 8'(dy1) - 8'sd8;
+  assign range_low1 = 5'd8 - {1'b0, fine_range[parity1]};
+  assign range_high1 = 5'd8 + {1'b0, fine_range[parity1]};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid2 <= 1'b0;
+    end else begin
+      valid2 <= valid1;
+    end
+    first2 <= first1;
+    last2 <= last1;
+    parity2 <= parity1;
+    sad2 <= sad1;
+    offset_x2 <= offset_x1;
+    offset_y2 <= offset_y1;
+    vector_x2 <= 13'(signed'(pred_x[parity1])) + 13'(offset_x1);
+    vector_y2 <= 13'(signed'(pred_y[parity1])) + 13'(offset_y1);
+    in_range2 <= (dx1 >= range_low1) & (dx1 <= range_high1) & (dy1 >= range_low1) & (dy1 <= range_high1);
+    raster2 <= {dy1, dx1};
+  end
+
+  // rate bits and vector magnitude
+  logic        valid3;
+  logic        first3;
+  logic        last3;
+  logic        parity3;
+  logic [15:0] sad3;
+  logic [4:0]  bits3;
+  logic        in_range3;
+  logic [9:0]  raster3;
+  logic [4:0]  length_x2;
+  logic [4:0]  length_y2;
+
+  rate_bits #(.WIDTH(8), .LENGTH_WIDTH(5)) u_rate_x (.value(offset_x2), .length(length_x2));
+  rate_bits #(.WIDTH(8), .LENGTH_WIDTH(5)) u_rate_y (.value(offset_y2), .length(length_y2));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid3 <= 1'b0;
+    end else begin
+      valid3 <= valid2;
+    end
+    first3 <= first2;
+    last3 <= last2;
+    parity3 <= parity2;
+    sad3 <= sad2;
+    bits3 <= length_x2 + length_y2;
+    in_range3 <= in_range2;
+    raster3 <= raster2;
+  end
+
+  logic [23:0] magnitude4;
+
+  vector_magnitude u_magnitude (
+    .clk       (clk),
+    .x         (vector_x2),
+    .y         (vector_y2),
+    .magnitude (magnitude4)
+  );
+
+  logic        valid4;
+  logic        first4;
+  logic        last4;
+  logic        parity4;
+  logic [15:0] sad4;
+  logic [16:0] rate4;
+  logic        in_range4;
+  logic [9:0]  raster4;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid4 <= 1'b0;
+    end else begin
+      valid4 <= valid3;
+    end
+    first4 <= first3;
+    last4 <= last3;
+    parity4 <= parity3;
+    sad4 <= sad3;
+    rate4 <= 17'((21'(lambda[parity3]) * 21'(bits3)) >> 4);
+    in_range4 <= in_range3;
+    raster4 <= raster3;
+  end
+
+  // cost
+  logic        valid5;
+  logic        first5;
+  logic        last5;
+  logic        parity5;
+  logic [17:0] cost5;
+  logic [23:0] magnitude5;
+  logic        in_range5;
+  logic [9:0]  raster5;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid5 <= 1'b0;
+    end else begin
+      valid5 <= valid4;
+    end
+    first5 <= first4;
+    last5 <= last4;
+    parity5 <= parity4;
+    cost5 <= 18'(sad4) + 18'(rate4) + 18'(penalty[parity4]);
+    magnitude5 <= magnitude4;
+    in_range5 <= in_range4;
+    raster5 <= raster4;
+  end
+
+  // running winner: cost, then magnitude, then raster position
+  logic        best_valid;
+  logic [17:0] best_cost;
+  logic [23:0] best_magnitude;
+  logic [9:0]  best_raster;
+  logic        better;
+  logic        take;
+
+  assign better = (cost5 < best_cost) | ((cost5 == best_cost) & ((magnitude5 < best_magnitude) | ((magnitude5 == best_magnitude) & (raster5 < best_raster))));
+  assign take = valid5 & in_range5 & (first5 | ~best_valid | better);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      best_valid <= 1'b0;
+      winner_valid <= 1'b0;
+    end else begin
+      if (take) begin
+        best_valid <= 1'b1;
+      end else if (valid5 & first5) begin
+        best_valid <= 1'b0;
+      end
+      winner_valid <= valid5 & last5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      best_cost <= cost5;
+      best_magnitude <= magnitude5;
+      best_raster <= raster5;
+    end
+    if (valid5 & last5) begin
+      winner_parity <= parity5;
+    end
+  end
+
+  assign winner_cost = best_cost;
+  assign winner_mv_x = 13'(signed'(pred_x[winner_parity])) + 13'(signed'(qdx[winner_parity])) * 13'sd4 + 13'(best_raster[4:0]) - 13'sd8;
+  assign winner_mv_y = 13'(signed'(pred_y[winner_parity])) + 13'(signed'(qdy[winner_parity])) * 13'sd4 + 13'(best_raster[9:5]) - 13'sd8;
+
+  assign busy = valid1 | valid2 | valid3 | valid4 | valid5 | winner_valid;
+
+endmodule
