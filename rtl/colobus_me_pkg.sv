@@ -1,7 +1,7 @@
 package colobus_me_pkg;
 
   // sizing
-  localparam int FINE_LANES = 8;
+  localparam int FINE_LANES = 4;
   localparam int COARSE_LANES = 2 * FINE_LANES;
   localparam int REFS = 3;
 
