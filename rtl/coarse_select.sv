@@ -76,8 +76,40 @@ module coarse_select #(
     mask1 <= drain_mask;
   end
 
-  // rate bits, range and horizontal distance
-  logic [READS-1:0][4:0]          bits2;
+  // lambda times each length that a multiple of four can take, so that no evaluator needs a multiplier
+  logic [19:0] weight7;
+  logic [19:0] weight9;
+  logic [19:0] weight11;
+  logic [19:0] weight13;
+
+  logic [15:0] lambda_copy;
+  logic [17:0] lambda_three;
+  logic [18:0] lambda_five;
+
+  // lambda is fixed for the block, so the weights settle two cycles after it and long before a drain
+  always_ff @(posedge clk) begin
+    lambda_copy <= lambda;
+    lambda_three <= (18'(lambda) << 1) + 18'(lambda);
+    lambda_five <= (19'(lambda) << 2) + 19'(lambda);
+    weight7 <= (20'(lambda_copy) << 3) - 20'(lambda_copy);
+    weight9 <= (20'(lambda_copy) << 3) + 20'(lambda_copy);
+    weight11 <= (20'(lambda_copy) << 3) + 20'(lambda_three);
+    weight13 <= (20'(lambda_copy) << 3) + 20'(lambda_five);
+  end
+
+  function automatic logic [19:0] weight(input logic [4:0] length);
+    case (length)
+      5'd7: return weight7;
+      5'd9: return weight9;
+      5'd11: return weight11;
+      5'd13: return weight13;
+      default: return 20'(lambda_copy);
+    endcase
+  endfunction
+
+  // rate weights, range and horizontal distance
+  logic [READS-1:0][19:0]         weight_x2;
+  logic [19:0]                    weight_y2;
   logic [READS-1:0]               in_range2;
   logic [READS-1:0][11:0]         sad2;
   logic [READS-1:0][4:0]          position2;
@@ -94,6 +126,10 @@ module coarse_select #(
 
   rate_bits #(.WIDTH(8), .LENGTH_WIDTH(5)) u_rate_y (.value(offset_y1), .length(length_y1));
 
+  always_ff @(posedge clk) begin
+    weight_y2 <= weight(length_y1);
+  end
+
   for (genvar e = 0; e < READS; e++) begin : candidate
     logic signed [7:0] offset_x1;
     logic [4:0]        length_x1;
@@ -103,7 +139,7 @@ module coarse_select #(
     rate_bits #(.WIDTH(8), .LENGTH_WIDTH(5)) u_rate_x (.value(offset_x1), .length(length_x1));
 
     always_ff @(posedge clk) begin
-      bits2[e] <= length_x1 + length_y1;
+      weight_x2[e] <= weight(length_x1);
       in_range2[e] <= mask1[e] & row_in_range1 & (position1[e] >= 5'd14 - {1'b0, range_x}) & (position1[e] <= 5'd14 + {1'b0, range_x});
       sad2[e] <= sad1[e];
       position2[e] <= position1[e];
@@ -116,7 +152,7 @@ module coarse_select #(
   logic [NODES-1:0][17:0]  node_cost;
   logic [NODES-1:0][11:0]  node_distance;
   logic [NODES-1:0][4:0]   node_position;
-  logic [READS-1:0][20:0]  rate3;
+  logic [READS-1:0][16:0]  rate3;
   logic [READS-1:0][11:0]  sad3;
   logic [READS-1:0][4:0]   position3;
   logic [READS-1:0]        in_range3;
@@ -124,7 +160,7 @@ module coarse_select #(
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < READS; e++) begin
-      rate3[e] <= lambda * bits2[e];
+      rate3[e] <= 17'((21'(weight_x2[e]) + 21'(weight_y2)) >> 4);
       sad3[e] <= sad2[e];
       position3[e] <= position2[e];
       in_range3[e] <= in_range2[e];
@@ -135,7 +171,7 @@ module coarse_select #(
   always_ff @(posedge clk) begin
     for (int e = 0; e < READS; e++) begin
       node_valid[e] <= in_range3[e];
-      node_cost[e] <= {2'b00, sad3[e], 4'b0000} + 18'(rate3[e][20:4]);
+      node_cost[e] <= {2'b00, sad3[e], 4'b0000} + 18'(rate3[e]);
       node_distance[e] <= distance3[e];
       node_position[e] <= position3[e];
     end

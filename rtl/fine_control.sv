@@ -52,9 +52,9 @@ module fine_control #(
   logic [4:0] sequence_load_step;
   logic [3:0] sequence_load_row;
   logic       sequence_load_last;
+  logic       sequence_finishing;
 
   assign sequence_load_last = (sequence_load_step == 5'd16) & (sequence_load_row == 4'd15);
-  logic       sequence_finishing;
 
   // a pass starts after the previous one has ended and its last record has left the sequencer
   assign start_taken = pass_ready & window_released & ~running & (~sequence_valid | sequence_finishing) & ~stall;
@@ -125,18 +125,18 @@ module fine_control #(
   );
 
   // records: the current row is read at the first stage, the window rows at the second
-  logic [4:0]       record_valid;
-  logic [2:0]       record_first;
-  logic [2:0]       record_last;
-  logic [2:0][4:0]  record_base;
-  logic [2:0][4:0]  record_step;
-  logic [2:0][3:0]  record_row;
-  logic [2:0]       record_advance;
-  logic [4:0]       record_load;
-  logic [4:0]       record_load_last;
-  logic [2:0]       record_parity;
-  logic [3:0]       record_index;
-  logic [1:0][2:0][6:0] record_window_row;
+  logic [4:0]            record_valid;
+  logic [2:0]            record_first;
+  logic [2:0]            record_last;
+  logic [2:0][4:0]       record_base;
+  logic [2:0][4:0]       record_step;
+  logic [2:0][3:0]       record_row;
+  logic [2:0]            record_advance;
+  logic [4:0]            record_load;
+  logic [4:0]            record_load_last;
+  logic [2:0]            record_parity;
+  logic [3:0]            record_index;
+  logic [1:0][2:0][6:0]  record_window_row;
 
   always_ff @(posedge clk) begin
     if (reset) begin

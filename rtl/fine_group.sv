@@ -19,10 +19,10 @@ module fine_group #(
   input  logic [383:0]           fine_data,
   input  logic                   fine_valid,
   input  logic [127:0]           current_data,
-  input  logic [1:0][4:0]        qdx,
-  input  logic [1:0][3:0]        qdy,
-  input  logic [1:0][11:0]       pred_x,
-  input  logic [1:0][11:0]       pred_y,
+  input  logic [1:0][7:0]        offset_x,
+  input  logic [1:0][7:0]        offset_y,
+  input  logic [1:0][12:0]       center_x,
+  input  logic [1:0][12:0]       center_y,
   input  logic [1:0][15:0]       lambda,
   input  logic [1:0][15:0]       penalty,
   input  logic [1:0][3:0]        fine_range,
@@ -60,8 +60,17 @@ module fine_group #(
     .gated_clk   (group_clk)
   );
 
-  // the 32 pels that the pass needs start at a multiple of four pels within the three words
-  assign span = fine_data[32 * window_offset +: 256];
+  // the 32 pels that the pass needs start at a multiple of four pels within the three words,
+  // and each quarter of the selector has its own copy of the offset to keep the fan-out low
+  logic [3:0][1:0] offset;
+
+  always_ff @(posedge clk) begin
+    offset <= {4{window_offset}};
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : span_quarter
+    assign span[64*q +: 64] = fine_data[32 * offset[q] + 64 * q +: 64];
+  end
 
   read_skid #(
     .WIDTH (256)
@@ -137,10 +146,10 @@ module fine_group #(
     .drain_parity   (drain_parity),
     .drain_value    (drain_value),
     .drain_position (drain_position),
-    .qdx            (qdx),
-    .qdy            (qdy),
-    .pred_x         (pred_x),
-    .pred_y         (pred_y),
+    .offset_x       (offset_x),
+    .offset_y       (offset_y),
+    .center_x       (center_x),
+    .center_y       (center_y),
     .lambda         (lambda),
     .penalty        (penalty),
     .fine_range     (fine_range),

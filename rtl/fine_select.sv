@@ -8,10 +8,10 @@ module fine_select (
   input  logic                   drain_parity,
   input  logic [15:0]            drain_value,
   input  logic [4:0]             drain_position,
-  input  logic [1:0][4:0]        qdx,
-  input  logic [1:0][3:0]        qdy,
-  input  logic [1:0][11:0]       pred_x,
-  input  logic [1:0][11:0]       pred_y,
+  input  logic [1:0][7:0]        offset_x,
+  input  logic [1:0][7:0]        offset_y,
+  input  logic [1:0][12:0]       center_x,
+  input  logic [1:0][12:0]       center_y,
   input  logic [1:0][15:0]       lambda,
   input  logic [1:0][15:0]       penalty,
   input  logic [1:0][3:0]        fine_range,
@@ -23,7 +23,7 @@ module fine_select (
   output logic [12:0]            winner_mv_y
 );
 
-  // candidate from the drain
+  // candidate from the drain, with the parameters of its pass
   logic        valid1;
   logic        first1;
   logic        last1;
@@ -31,6 +31,12 @@ module fine_select (
   logic [15:0] sad1;
   logic [4:0]  dx1;
   logic [4:0]  dy1;
+  logic [7:0]  offset_x1;
+  logic [7:0]  offset_y1;
+  logic [12:0] center_x1;
+  logic [12:0] center_y1;
+  logic [4:0]  range_low1;
+  logic [4:0]  range_high1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -44,6 +50,12 @@ module fine_select (
     sad1 <= drain_value;
     dx1 <= drain_position;
     dy1 <= drain_step;
+    offset_x1 <= offset_x[drain_parity];
+    offset_y1 <= offset_y[drain_parity];
+    center_x1 <= center_x[drain_parity];
+    center_y1 <= center_y[drain_parity];
+    range_low1 <= 5'd8 - {1'b0, fine_range[drain_parity]};
+    range_high1 <= 5'd8 + {1'b0, fine_range[drain_parity]};
   end
 
   // offsets from the predictor and the vector
@@ -58,15 +70,6 @@ module fine_select (
   logic signed [12:0] vector_y2;
   logic               in_range2;
   logic [9:0]         raster2;
-  logic signed [7:0]  offset_x1;
-  logic signed [7:0]  offset_y1;
-  logic [4:0]         range_low1;
-  logic [4:0]         range_high1;
-
-  assign offset_x1 = 8'(signed'(qdx[parity1])) * 8'sd4 + 8'(dx1) - 8'sd8;
-  assign offset_y1 = 8'(signed'(qdy[parity1])) * 8'sd4 + 8'(dy1) - 8'sd8;
-  assign range_low1 = 5'd8 - {1'b0, fine_range[parity1]};
-  assign range_high1 = 5'd8 + {1'b0, fine_range[parity1]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -78,16 +81,17 @@ module fine_select (
     last2 <= last1;
     parity2 <= parity1;
     sad2 <= sad1;
-    offset_x2 <= offset_x1;
-    offset_y2 <= offset_y1;
-    vector_x2 <= 13'(signed'(pred_x[parity1])) + 13'(offset_x1);
-    vector_y2 <= 13'(signed'(pred_y[parity1])) + 13'(offset_y1);
+    offset_x2 <= offset_x1 + 8'(dx1);
+    offset_y2 <= offset_y1 + 8'(dy1);
+    vector_x2 <= center_x1 + 13'(dx1);
+    vector_y2 <= center_y1 + 13'(dy1);
     in_range2 <= (dx1 >= range_low1) & (dx1 <= range_high1) & (dy1 >= range_low1) & (dy1 <= range_high1);
     raster2 <= {dy1, dx1};
   end
 
   // rate bits and vector magnitude
   logic        valid3;
+  logic [15:0] lambda3;
   logic        first3;
   logic        last3;
   logic        parity3;
@@ -112,6 +116,7 @@ module fine_select (
     parity3 <= parity2;
     sad3 <= sad2;
     bits3 <= length_x2 + length_y2;
+    lambda3 <= lambda[parity2];
     in_range3 <= in_range2;
     raster3 <= raster2;
   end
@@ -144,7 +149,7 @@ module fine_select (
     last4 <= last3;
     parity4 <= parity3;
     sad4 <= sad3;
-    rate4 <= 17'((21'(lambda[parity3]) * 21'(bits3)) >> 4);
+    rate4 <= 17'((21'(lambda3) * 21'(bits3)) >> 4);
     in_range4 <= in_range3;
     raster4 <= raster3;
   end
@@ -185,9 +190,12 @@ module fine_select (
   assign better = (cost5 < best_cost) | ((cost5 == best_cost) & ((magnitude5 < best_magnitude) | ((magnitude5 == best_magnitude) & (raster5 < best_raster))));
   assign take = valid5 & in_range5 & (first5 | ~best_valid | better);
 
+  logic finish;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       best_valid <= 1'b0;
+      finish <= 1'b0;
       winner_valid <= 1'b0;
     end else begin
       if (take) begin
@@ -195,7 +203,8 @@ module fine_select (
       end else if (valid5 & first5) begin
         best_valid <= 1'b0;
       end
-      winner_valid <= valid5 & last5;
+      finish <= valid5 & last5;
+      winner_valid <= finish;
     end
   end
 
@@ -208,12 +217,14 @@ module fine_select (
     if (valid5 & last5) begin
       winner_parity <= parity5;
     end
+    if (finish) begin
+      winner_mv_x <= center_x[winner_parity] + 13'(best_raster[4:0]);
+      winner_mv_y <= center_y[winner_parity] + 13'(best_raster[9:5]);
+    end
   end
 
   assign winner_cost = best_cost;
-  assign winner_mv_x = 13'(signed'(pred_x[winner_parity])) + 13'(signed'(qdx[winner_parity])) * 13'sd4 + 13'(best_raster[4:0]) - 13'sd8;
-  assign winner_mv_y = 13'(signed'(pred_y[winner_parity])) + 13'(signed'(qdy[winner_parity])) * 13'sd4 + 13'(best_raster[9:5]) - 13'sd8;
 
-  assign busy = valid1 | valid2 | valid3 | valid4 | valid5 | winner_valid;
+  assign busy = valid1 | valid2 | valid3 | valid4 | valid5 | finish | winner_valid;
 
 endmodule

@@ -50,27 +50,27 @@ module sad_array #(
   localparam int RECORDS = (ROW_SADS + LANES - 1) / LANES;
   localparam int LAST_LANES = ROW_SADS - (RECORDS - 1) * LANES;
   localparam int DRAIN_WIDTH = $clog2(DRAIN_STEPS + 1);
+  localparam int COPIES = PELS / 4;
 
   // pipeline records, index 0 at the window load, 1 at the shifters, 2 at the lanes
-  logic [LAST_RECORD:0]                record_valid;
-  logic [LAST_RECORD:0]                record_first;
-  logic [LAST_RECORD:0]                record_last;
+  logic [LAST_RECORD:0]                  record_valid;
+  logic [LAST_RECORD:0]                  record_first;
+  logic [LAST_RECORD:0]                  record_last;
   logic [LAST_RECORD:0][BASE_WIDTH-1:0]  record_base;
   logic [LAST_RECORD:0][STEP_WIDTH-1:0]  record_step;
   logic [LAST_RECORD:0][ROW_WIDTH-1:0]   record_row;
-  logic [1:0]                          record_advance;
-  logic                                record_load;
+  logic [1:0]                            record_advance;
+  logic                                  record_load;
   logic [LAST_RECORD:0][TAG_WIDTH-1:0]   record_tag;
 
-  logic [SPAN-1:0][7:0]                window_a;
-  logic [SPAN-1:0][7:0]                window_b;
-  logic [PELS-1:0][7:0]                current_a;
-  logic [PELS-1:0][7:0]                current_b;
-  logic [SHIFT_PELS-1:0][7:0]          shifted_a;
-  logic [SHIFT_PELS-1:0][7:0]          shifted_b;
-  logic [LANES-1:0]                    second_pair;
-
-  logic [LANES-1:0][SUM_WIDTH-1:0]     lane_sum;
+  logic [SPAN-1:0][7:0]                  window_a;
+  logic [SPAN-1:0][7:0]                  window_b;
+  logic [PELS-1:0][7:0]                  current_a;
+  logic [PELS-1:0][7:0]                  current_b;
+  logic [SHIFT_PELS-1:0][7:0]            shifted_a;
+  logic [SHIFT_PELS-1:0][7:0]            shifted_b;
+  logic [LANES-1:0][COPIES-1:0]          second_pair;
+  logic [LANES-1:0][SUM_WIDTH-1:0]       lane_sum;
 
   always_ff @(posedge lane_clk) begin
     if (reset) begin
@@ -129,7 +129,7 @@ module sad_array #(
     shifted_a <= window_a_padded[record_base[1] +: SHIFT_PELS];
     shifted_b <= window_b_padded[record_base[1] +: SHIFT_PELS];
     for (int k = 0; k < LANES; k++) begin
-      second_pair[k] <= {1'b0, record_base[1]} + (BASE_WIDTH + 1)'(k) >= (BASE_WIDTH + 1)'(POSITIONS);
+      second_pair[k] <= {COPIES{{1'b0, record_base[1]} + (BASE_WIDTH + 1)'(k) >= (BASE_WIDTH + 1)'(POSITIONS)}};
     end
   end
 
@@ -137,8 +137,11 @@ module sad_array #(
     logic [PELS-1:0][7:0] lane_window;
     logic [PELS-1:0][7:0] lane_current;
 
-    assign lane_window = second_pair[k] ? shifted_b[k +: PELS] : shifted_a[k +: PELS];
-    assign lane_current = second_pair[k] ? current_b : current_a;
+    // one copy of the pair select per four pels keeps its fan-out at 64
+    for (genvar c = 0; c < PELS; c++) begin : pel
+      assign lane_window[c] = second_pair[k][c / 4] ? shifted_b[k + c] : shifted_a[k + c];
+      assign lane_current[c] = second_pair[k][c / 4] ? current_b[c] : current_a[c];
+    end
 
     sad_lane #(
       .PELS (PELS)

@@ -133,7 +133,13 @@ module search_unit
       record_fine_range <= block_fine_range;
       record_quarter <= block_quarter;
     end
-    if (coarse_result) begin
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_search) begin
+      coarse_qdx <= '0;
+      coarse_qdy <= '0;
+    end else if (coarse_result) begin
       coarse_qdx[coarse_result_ref] <= coarse_result_qdx;
       coarse_qdy[coarse_result_ref] <= coarse_result_qdy;
     end
@@ -232,11 +238,21 @@ module search_unit
   logic [1:0][7:0]        fine_y;
   logic [1:0][15:0]       fine_lambda;
   logic [1:0][3:0]        fine_range;
-  logic [2:0][1:0][4:0]   fine_qdx;
-  logic [2:0][1:0][3:0]   fine_qdy;
-  logic [2:0][1:0][11:0]  fine_pred_x;
-  logic [2:0][1:0][11:0]  fine_pred_y;
+  logic [2:0][1:0][7:0]   fine_offset_x;
+  logic [2:0][1:0][7:0]   fine_offset_y;
+  logic [2:0][1:0][12:0]  fine_center_x;
+  logic [2:0][1:0][12:0]  fine_center_y;
   logic [2:0][1:0][15:0]  fine_penalty;
+  logic [2:0][7:0]        start_offset_x;
+  logic [2:0][7:0]        start_offset_y;
+
+  // offsets of the fine position (0, 0) from the predictor, and its vector
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      start_offset_x[r] = 8'(signed'(coarse_qdx[r])) * 8'd4 - 8'd8;
+      start_offset_y[r] = 8'(signed'(coarse_qdy[r])) * 8'd4 - 8'd8;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (start_taken) begin
@@ -245,10 +261,10 @@ module search_unit
       fine_lambda[start_parity] <= record_lambda;
       fine_range[start_parity] <= record_fine_range;
       for (int r = 0; r < 3; r++) begin
-        fine_qdx[r][start_parity] <= coarse_qdx[r];
-        fine_qdy[r][start_parity] <= coarse_qdy[r];
-        fine_pred_x[r][start_parity] <= record_pred_x[r];
-        fine_pred_y[r][start_parity] <= record_pred_y[r];
+        fine_offset_x[r][start_parity] <= start_offset_x[r];
+        fine_offset_y[r][start_parity] <= start_offset_y[r];
+        fine_center_x[r][start_parity] <= 13'(signed'(record_pred_x[r])) + 13'(signed'(start_offset_x[r]));
+        fine_center_y[r][start_parity] <= 13'(signed'(record_pred_y[r])) + 13'(signed'(start_offset_y[r]));
         fine_penalty[r][start_parity] <= record_penalty[r];
       end
     end
@@ -295,10 +311,10 @@ module search_unit
       .fine_data      (fine_data[r]),
       .fine_valid     (fine_valid[r]),
       .current_data   (current_data),
-      .qdx            (fine_qdx[r]),
-      .qdy            (fine_qdy[r]),
-      .pred_x         (fine_pred_x[r]),
-      .pred_y         (fine_pred_y[r]),
+      .offset_x       (fine_offset_x[r]),
+      .offset_y       (fine_offset_y[r]),
+      .center_x       (fine_center_x[r]),
+      .center_y       (fine_center_y[r]),
       .lambda         (fine_lambda),
       .penalty        (fine_penalty[r]),
       .fine_range     (fine_range),
@@ -326,7 +342,7 @@ module search_unit
     .result_data   (result_data)
   );
 
-  a_groups_in_step: assert property (@(posedge clk) disable iff (reset_search) (winner_valid == {3{winner_valid[0]}}) & (winner_parity == {3{winner_parity[0]}}));
+  a_groups_in_step: assert property (@(posedge clk) disable iff (reset_search) (winner_valid == {3{winner_valid[0]}}) & (~winner_valid[0] | (winner_parity == {3{winner_parity[0]}})));
 
   // a stall that outlives 4096 cycles with room in the result queue is a refill deadlock
   logic [12:0] stall_length;
@@ -339,6 +355,6 @@ module search_unit
     end
   end
 
-  a_stall_bounded: assert property (@(posedge clk) disable iff (reset_search) ~stall_length[12]);
+  a_stall_bounded: assert property (@(posedge clk) disable iff (reset_search) ~(stall_length[12] & stall_decision & (result_free != 3'd0)));
 
 endmodule
