@@ -31,3 +31,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cb_tlast", "rf_tlast"]
+reason = "the engine counts the beats of each packet and request itself, so tlast is taken and not checked, as the interface specification states"
