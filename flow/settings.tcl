@@ -1,0 +1,134 @@
+set design colobus_me
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set flow_dir build/flow
+set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
+set seed 7
+
+# libraries
+set lib_dir $platform_dir/lib/NLDM
+set macro_masters {fakeram_256x128 fakeram7_64x256 fakeram7_128x64}
+foreach {corner tag} {slow SS typical TT fast FF} {
+    set cell_libs($corner) {}
+    foreach vt {LVT RVT SLVT} {
+        lappend cell_libs($corner) \
+            $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+            $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+}
+set macro_libs [lmap master $macro_masters { string cat $lib_dir/$master.lib }]
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} { string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/$master.lef }]
+
+# cells kept out of the netlist
+# The small xp cells crowd the lower layers. Flops without a scan twin, latches
+# and negative-edge flops are barred so that every flop can take SDFH in scan.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
+set synth_dont_use [concat $dont_use {SDF*}]
+
+# floorplan
+set site asap7sc7p5t
+set utilization 0.62
+set aspect 1.2
+set core_margin 2.16
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo 2.0
+set channel_quarter 15.0
+set stack_gap 1.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set reserve_layer M7
+set reserve_period 15.0
+
+# placement
+set place_density 0.70
+set scan_chains 16
+
+# clock tree
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_wire_layer M5
+set clock_max_skew 25
+set clock_max_slew 55
+set clock_memory_buffer BUFx4_ASAP7_75t_SL
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set setup_margin 0
+set hold_margin 5
+
+# routing
+set min_layer M2
+set max_layer M7
+set min_clock_layer M4
+set layer_adjustment 0.25
+set extracted_hold_margin 2
+
+# fill
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+
+proc load_libraries {corners} {
+    global cell_libs macro_libs tech_lef cell_lefs macro_lefs dont_use
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach file [concat $cell_libs($corner) $macro_libs] {
+                read_liberty -corner $corner $file
+            }
+        }
+    } else {
+        foreach file [concat $cell_libs($corners) $macro_libs] {
+            read_liberty $file
+        }
+    }
+    read_lef $tech_lef
+    foreach file [concat $cell_lefs $macro_lefs] {
+        read_lef $file
+    }
+}
+
+# constraints as the layout steps see them
+# The scan enable is left free, so that repair also sees the shift paths
+# along the chains. It is static in each mode, so its own paths, which no mode
+# times, are left out.
+proc read_constraints {mode} {
+    read_sdc constraints/$mode.sdc
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+}
+
+# slew and load limits after hold repair
+# The delay cells are weak, so the limits are repaired behind them with the
+# delay cells barred again, and with the delay cells themselves kept, since a
+# larger cell in their place would undo the hold repair.
+proc repair_design_after_hold {} {
+    global hold_cells
+    set delays [get_cells -quiet -filter "ref_name =~ HB*" *]
+    set_dont_use $hold_cells
+    if {[llength $delays]} {
+        set_dont_touch $delays
+    }
+    repair_design
+    if {[llength $delays]} {
+        unset_dont_touch $delays
+    }
+    unset_dont_use $hold_cells
+}
+
+proc load_design {odb mode} {
+    global platform_dir threads dont_use
+    set_thread_count $threads
+    load_libraries {slow fast}
+    read_db $odb
+    read_constraints $mode
+    source $platform_dir/setRC.tcl
+    set_dont_use $dont_use
+}
