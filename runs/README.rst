@@ -1,0 +1,82 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Slack is at the slow
+corner (setup) and the fast corner (hold), in ps, from the flow's own timing
+unless the stage says sign-off. Overflow counts global-route edges over the
+derated capacity. Area is the standard-cell area in um2. The commit is the one
+whose files the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - sizing (L = 8, 6, 4)
+     - 15f1ca8
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 35,636 / 34,099 / 32,446 (with macros' wrappers)
+   * - first route, L = 8
+     - 15f1ca8
+     - finish
+     - +10.6
+     - 0
+     - +3.3
+     - 
+     - 1
+     - 
+   * - first route, L = 4, placement
+     - c401594
+     - place
+     - -69.2
+     - -849.5
+     - 
+     - 
+     - 
+     - 35,733
+   * - first route, L = 4, clock tree
+     - c401594
+     - cts
+     - +13.1
+     - 0
+     - +4.5
+     - 
+     - 
+     - 
+   * - first route, L = 4, finish
+     - c401594
+     - finish
+     - +3.0
+     - 0
+     - +6.5
+     - 599
+     - 0
+     - 36,547
+   * - first route, L = 4, sign-off timing
+     - c401594
+     - sign-off (slack, clocks, electrical)
+     - +10.1
+     - 0
+     - +6.2
+     - 
+     - 0
+     - 36,547
+
+The records below give the cause and fix behind each decision.
+
+.. toctree::
+
+   sizing
+   first_route
