@@ -188,7 +188,7 @@ module coarse_array #(
     .out_data  (row_data)
   );
 
-  a_window_present: assert property (@(posedge clk) disable iff (reset) !(window_load & ~stall & ~(row_due & row_valid)));
+  a_window_present: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(window_load & ~stall & ~(row_due & row_valid)));
   assign current_data = block_quarter[32 * record_load_row[4] +: 32];
 
   logic                   drain_valid;

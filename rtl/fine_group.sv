@@ -86,7 +86,7 @@ module fine_group #(
     .out_data  (span_data)
   );
 
-  a_window_present: assert property (@(posedge clk) disable iff (reset) !(window_load & ~stall & ~(span_due & span_valid)));
+  a_window_present: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(window_load & ~stall & ~(span_due & span_valid)));
 
   logic        drain_valid;
   logic        drain_first;

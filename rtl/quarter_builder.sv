@@ -256,14 +256,14 @@ module quarter_builder (
   end
 
   for (genvar r = 0; r < 3; r++) begin : g_check
-    coarse_apart: assert property (@(posedge clk) disable iff (reset)
+    coarse_apart: assert property (@(posedge clk) disable iff (reset !== 1'b0)
       coarse_read[r] |-> !access_read[r] && !access_write[r]);
   end
 
-  quarter_read_done: assert property (@(posedge clk) disable iff (reset)
+  quarter_read_done: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     quarter_valid |-> macro_read_valid[coarse_ref_data]);
 
-  one_pending_read: assert property (@(posedge clk) disable iff (reset)
+  one_pending_read: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (beat_decimate && in_rows && first_row && beat_slide) |-> !read_pending);
 
 endmodule

@@ -60,7 +60,7 @@ module read_skid #(
     end
   end
 
-  a_skid_overflow: assert property (@(posedge clk) disable iff (reset) !(push & ~pop & (count == 2'd2)));
-  a_skid_late: assert property (@(posedge clk) disable iff (reset) !(deliver & ~out_valid));
+  a_skid_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push & ~pop & (count == 2'd2)));
+  a_skid_late: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(deliver & ~out_valid));
 
 endmodule

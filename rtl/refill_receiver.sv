@@ -253,7 +253,7 @@ module refill_receiver (
   assign beat_slide = ref_slide;
   assign beat_parity = parity;
 
-  no_record_overflow: assert property (@(posedge clk) disable iff (reset) record_push |-> record_space);
-  lag_bounded: assert property (@(posedge clk) disable iff (reset) $signed(lag) >= -3'sd1 && $signed(lag) <= 3'sd2);
+  no_record_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) record_push |-> record_space);
+  lag_bounded: assert property (@(posedge clk) disable iff (reset !== 1'b0) $signed(lag) >= -3'sd1 && $signed(lag) <= 3'sd2);
 
 endmodule

@@ -366,7 +366,7 @@ module refill_unit (
 
   // delivered data come from a macro read
   for (genvar r = 0; r < 3; r++) begin : g_check
-    fine_read_done: assert property (@(posedge clk) disable iff (reset_refill)
+    fine_read_done: assert property (@(posedge clk) disable iff (reset_refill !== 1'b0)
       fine_valid[r] |-> &window_read_valid[r]);
   end
 

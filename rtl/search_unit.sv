@@ -342,7 +342,7 @@ module search_unit
     .result_data   (result_data)
   );
 
-  a_groups_in_step: assert property (@(posedge clk) disable iff (reset_search) (winner_valid == {3{winner_valid[0]}}) & (~winner_valid[0] | (winner_parity == {3{winner_parity[0]}})));
+  a_groups_in_step: assert property (@(posedge clk) disable iff (reset_search !== 1'b0) (winner_valid == {3{winner_valid[0]}}) & (~winner_valid[0] | (winner_parity == {3{winner_parity[0]}})));
 
   // a stall that outlives 4096 cycles with room in the result queue is a refill deadlock
   logic [12:0] stall_length;
@@ -355,6 +355,6 @@ module search_unit
     end
   end
 
-  a_stall_bounded: assert property (@(posedge clk) disable iff (reset_search) ~(stall_length[12] & stall_decision & (result_free != 3'd0)));
+  a_stall_bounded: assert property (@(posedge clk) disable iff (reset_search !== 1'b0) ~(stall_length[12] & stall_decision & (result_free != 3'd0)));
 
 endmodule

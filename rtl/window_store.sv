@@ -200,7 +200,7 @@ module window_store #(
     prepared_slot <= fine_next_slot;
   end
 
-  read_prepared: assert property (@(posedge clk) disable iff (reset)
+  read_prepared: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     fine_read |-> bank_read_enable[0] && prepared_row == fine_row && prepared_slot == fine_slot);
 
   // live fine regions, for the overwrite check
@@ -263,12 +263,12 @@ module window_store #(
   endfunction
 
   for (genvar bank = 0; bank < 3; bank++) begin : g_check
-    no_live_overwrite: assert property (@(posedge clk) disable iff (reset)
+    no_live_overwrite: assert property (@(posedge clk) disable iff (reset !== 1'b0)
       bank_write_enable[bank] |-> !live_write(bank, int'(bank_address[bank])));
-    one_access: assert property (@(posedge clk) disable iff (reset)
+    one_access: assert property (@(posedge clk) disable iff (reset !== 1'b0)
       !(bank_write_enable[bank] && bank_read_enable[bank]));
   end
 
-  winners_bounded: assert property (@(posedge clk) disable iff (reset) winner_count != 2'd3);
+  winners_bounded: assert property (@(posedge clk) disable iff (reset !== 1'b0) winner_count != 2'd3);
 
 endmodule

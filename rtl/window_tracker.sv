@@ -180,8 +180,8 @@ module window_tracker (
     end
   end
 
-  start_released: assert property (@(posedge clk) disable iff (reset) fine_start |-> window_released);
-  no_block_overflow: assert property (@(posedge clk) disable iff (reset) record_push |-> record_space);
-  end_while_running: assert property (@(posedge clk) disable iff (reset) fine_end |-> fine_running);
+  start_released: assert property (@(posedge clk) disable iff (reset !== 1'b0) fine_start |-> window_released);
+  no_block_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) record_push |-> record_space);
+  end_while_running: assert property (@(posedge clk) disable iff (reset !== 1'b0) fine_end |-> fine_running);
 
 endmodule

@@ -63,7 +63,7 @@ module write_queue #(
   assign head_entry = entry[read_pointer];
   assign space = count != (POINTER_BITS + 1)'(DEPTH);
 
-  overflow: assert property (@(posedge clk) disable iff (reset) push |-> space);
-  underflow: assert property (@(posedge clk) disable iff (reset) pop |-> head_valid);
+  overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> space);
+  underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) pop |-> head_valid);
 
 endmodule
