@@ -72,7 +72,9 @@
       "+test=config",
       "+test=reset_reload",
       "+test=reset_packet +seed=3",
-      "+test=reset_twice +seed=4"
+      "+test=reset_twice +seed=4",
+      "+test=backpressure",
+      "+test=reset_idle"
     ]
   },
   "spec": "doc/plan.rst",

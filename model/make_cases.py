@@ -119,6 +119,9 @@ class Case:
     def copy(self, reference, x, y, noise=0):
         return add_noise(self.rng, clamped(self.pictures[reference], x, y), noise)
 
+    def results(self):
+        return sum(len(model.decode_stream(beats)) for beats in self.segments)
+
     def expect(self, index, check, message):
         self.expectations.append((index, check, message))
 
@@ -230,6 +233,31 @@ def describe(search, indent="  "):
     block = search.block
     print(f"{indent}({block.block_x},{block.block_y}) " + " | ".join(parts)
           + f" -> r{search.reference} ({search.vector[0]},{search.vector[1]}) {search.cost}")
+
+
+def right_after_left(case, block_y, others):
+    # a right-edge winner low in the window after each left-edge winner, so that the fine
+    # search reads the column that the second fetch writes
+    sequence = [((-45, 0), (-11, 0)), ((44, 24), (11, 6)), ((0, 0), None), ((-49, 0), (-12, 0)),
+                ((40, 24), (10, 6))]
+    for block_x, (offset, coarse) in enumerate(sequence, start=4):
+        at = case.results()
+        pels = case.copy(0, 16 * block_x + offset[0], 16 * block_y + offset[1], noise=1)
+        case.block(block_x, block_y, ((0, 0),) + others, pels)
+        if coarse is not None:
+            case.expect(at, coarse_at(0, *coarse), f"reference 0 coarse winner not at {coarse}")
+        case.expect(at, wins(0, offset), "reference 0 does not win at the planted vector")
+
+
+def reset_values(case, block_y):
+    # one block won by each reference at a vector that needs the full reset ranges, so
+    # that lambda, the penalties and the ranges after reset all show in the results
+    for reference, block_x, vector in [(0, 5, (-58, 25)), (1, 4, (57, -25)), (2, 6, (-22, 11))]:
+        at = case.results()
+        pels = case.copy(reference, 16 * block_x + vector[0], 16 * block_y + vector[1])
+        case.block(block_x, block_y, ((0, 0),) * 3, pels)
+        case.expect(at, wins(reference, vector),
+                    f"reference {reference} does not win at {vector} after reset")
 
 
 def wins(reference, vector=None):
@@ -346,14 +374,12 @@ def edges():
     for reference in range(3):
         case.pictures[reference] = texture(case.rng, case.height, case.width)
     case.configure(lambda_=16, penalty=(0, 30, 30))
-    index = 0
 
     def block(block_x, block_y, predictors, source, vector, noise=1):
-        nonlocal index
+        at = case.results()
         pels = case.copy(source, 16 * block_x + vector[0], 16 * block_y + vector[1], noise)
         case.block(block_x, block_y, predictors, pels)
-        index += 1
-        return index - 1
+        return at
 
     # corners and edges, windows partly or wholly outside the picture
     block(0, 0, ((-3, -2), (-100, -60), (-40, 10)), 0, (-3, -2))
@@ -381,6 +407,8 @@ def edges():
             case.expect(at, coarse_at(0, coarse, 0), f"reference 0 coarse winner not at {coarse}")
         case.expect(at, wins(0, offset), "reference 0 does not win at the planted vector")
 
+    right_after_left(case, 0, others)
+
     # consecutive left-edge winners
     sequence = [(-45, 0), (-49, 0), (-57, 1), (-53, -1), (-45, 0), (0, 0)]
     for block_x, offset in enumerate(sequence, start=4):
@@ -392,7 +420,7 @@ def edges():
 
 
 def ties():
-    case = Case("ties", 256, 112, 15)
+    case = Case("ties", 256, 168, 15)
     for reference in range(3):
         case.pictures[reference] = texture(case.rng, case.height, case.width)
     flat = np.full((16, 16), 0, dtype=np.uint8)
@@ -531,6 +559,47 @@ def ties():
     case.pictures[1, by + 4:by + 8, bx + 4:bx + 8] = 142
     at = block(14, 5, zero, flat + 140, dict(lambda_=48, penalty=(0, 1, 0)))
     case.expect(at, wins(1, (-20, 0)), "coarse cost weight does not decide the winner")
+
+    # coarse ties on lambda 0 between rows, where the coarse winner moves the fine winner
+    # out of the other's reach: equal x^2 + y^2 left to raster order, then norms close
+    # enough that their low bits decide
+    by = 144
+    across = [
+        (2, (-4, 0), (-12, -4), (12, 4), 80),
+        (5, (-1, 0), (11, -8), (-13, 0), 85),
+        (8, (-3, -1), (-3, -9), (-7, 7), 95),
+    ]
+    for block_x, predictor, first, second, value in across:
+        bx = 16 * block_x
+        paint(0, [(bx + first[0], by + first[1]), (bx + second[0], by + second[1])], value)
+        at = block(block_x, 9, (predictor, (0, 0), (0, 0)), flat + value, dict(lambda_=0))
+        norms = [x * x + y * y for x, y in (first, second)]
+        winner = first if norms[0] <= norms[1] else second
+        case.expect(at, wins(0, winner), "coarse tie between rows not decided by x^2 + y^2")
+        case.expect(at, lambda s: s.coarse[0].ties == 2, "no coarse tie")
+
+    # a tie within one coarse row between candidates drained in the same cycle, 28 pels
+    # apart, where only |x| above 64 decides
+    bx = 160
+    paint(0, [(bx + 44, by), (bx + 72, by)], 105)
+    at = block(10, 9, ((100, 0), (0, 0), (0, 0)), flat + 105, dict(lambda_=0))
+    case.expect(at, wins(0, (44, 0)), "coarse tie within a row not decided by |x|")
+    case.expect(at, lambda s: s.coarse[0].ties == 2, "no coarse tie")
+    return case
+
+
+def backpressure():
+    case = Case("backpressure", 192, 80, 18)
+    for reference in range(3):
+        case.pictures[reference] = texture(case.rng, case.height, case.width)
+
+    # slides whose reference 0 winner sits in the first fine row, at (0, -8) from the
+    # predictor, which the results held at the port freeze in mid-search
+    case.configure(8, (0, 20, 20), coarse_range_x=0, coarse_range_y=0)
+    for block_x in range(12):
+        at = case.results()
+        case.block(block_x, 2, ((0, 0), (3, -1), (-2, 2)), case.copy(0, 16 * block_x, 24, noise=2))
+        case.expect(at, wins(0, (0, -8)), "reference 0 does not win at (0, -8)")
     return case
 
 
@@ -549,8 +618,11 @@ def config():
     def pels(block_x, block_y):
         return scene.block(block_x, block_y, (9, -12))
 
-    case.stray_rows(3)
+    # rows with no header, then blocks on the reset configuration
+    case.stray_rows(17)
     case.reserved()
+    reset_values(case, 2)
+
     case.configure(24, (4, 30, 50), 16, 8, 16, reserved=0xFFFFFFFFFF)
     case.block(2, 1, predictors, pels(2, 1), reserved=0xA5A5A5A5A5)
     case.stray_rows(2)
@@ -587,6 +659,16 @@ def config():
     case.configure(33, (7, 7, 7))
     case.block(10, 3, predictors, pels(10, 3))
     case.block(11, 3, predictors, pels(11, 3))
+
+    # block positions that set and clear every bit of both fields in both fine pass parities,
+    # with predictors that bring the window back to x 20 and y 16 of the picture
+    case.configure(20, (3, 9, 14))
+    shifts = [(0, 0), (2, 1), (-1, 3)]
+    for block_x, block_y in [(133, 90), (106, 37), (51, 131)] * 2:
+        origin = (84 - 16 * block_x, 48 - 16 * block_y)
+        predictors = tuple((origin[0] + dx, origin[1] + dy) for dx, dy in shifts)
+        case.block(block_x, block_y, predictors, case.copy(0, 87, 46, noise=2))
+
     case.configure(1, (1, 1, 1))
     case.stray_rows(4)
     return case
@@ -607,15 +689,20 @@ def reset():
     for block_x in range(2):
         case.block(block_x, 3, tuple(base), scene.block(block_x, 3, (0, 0)))
 
+    # after the reset, rows with no header and blocks on the reset configuration
     case.new_segment()
+    case.stray_rows(17)
+    reset_values(case, 2)
     case.configure(36, (15, 0, 30), 12, 5, 7)
     for block_x, block_y in [(2, 3), (5, 0), (8, 4), (0, 1), (11, 2), (6, 3)]:
         case.block(block_x, block_y, tuple(base), scene.block(block_x, block_y, (-2, 2)))
+    case.configure(24, (5, 25, 45))
+    right_after_left(case, 0, tuple(base[1:]))
     return case
 
 
 def main():
-    builders = [workload, steady, stalls, edges, ties, config, reset]
+    builders = [workload, steady, stalls, edges, ties, config, reset, backpressure]
     names = sys.argv[1:] or [builder.__name__ for builder in builders]
     for builder in builders:
         if builder.__name__ not in names:

@@ -212,6 +212,13 @@ class StreamTest(unittest.TestCase):
         blocks = model.decode_stream(beats)
         self.assertEqual([block.config.lambda_ for block in blocks], [0, 6, 6])
 
+    def test_reset_configuration(self):
+        # a segment after reset starts from the reset values, whatever came before it
+        beats = self.rows(17) + [self.header(1)] + self.rows(16) + [self.config(9)]
+        blocks = model.decode_stream(beats)
+        self.assertEqual([block.block_x for block in blocks], [1])
+        self.assertEqual(blocks[0].config, Config())
+
     def test_last_ignored(self):
         header = self.header(1)
         beats = [Beat(header.user, header.data, 1)] + self.rows(16)
@@ -358,6 +365,26 @@ class TieTest(unittest.TestCase):
         quarter = flat_quarter([(1, -1), (-1, 1)], 150)
         winner = model.coarse_search(np.full((4, 4), 150), quarter, (0, 0), Config(lambda_=32))
         self.assertEqual(winner, (1, -1, (32 * 14) >> 4, 2))
+
+    def test_coarse_rows_norm(self):
+        # between rows, with negative predictors, the smaller x^2 + y^2 wins over raster order
+        quarter = flat_quarter([(0, -2), (-1, 2)], 150)
+        winner = model.coarse_search(np.full((4, 4), 150), quarter, (-3, -1), Config())
+        self.assertEqual(winner, (0, -2, 0, 2))
+        quarter = flat_quarter([(3, -2), (-3, 0)], 150)
+        winner = model.coarse_search(np.full((4, 4), 150), quarter, (-1, 0), Config())
+        self.assertEqual(winner, (-3, 0, 0, 2))
+
+    def test_coarse_rows_raster(self):
+        quarter = flat_quarter([(-2, -1), (4, 1)], 150)
+        winner = model.coarse_search(np.full((4, 4), 150), quarter, (-4, 0), Config())
+        self.assertEqual(winner, (-2, -1, 0, 2))
+
+    def test_coarse_row_distance(self):
+        # |x| decides within a row, here 44 against 72
+        quarter = flat_quarter([(-14, 0), (-7, 0)], 150)
+        winner = model.coarse_search(np.full((4, 4), 150), quarter, (100, 0), Config())
+        self.assertEqual(winner, (-14, 0, 0, 2))
 
     def test_coarse_cost_scale(self):
         quarter = flat_quarter([(0, 0)], 150)
@@ -517,7 +544,7 @@ class CaseFileTest(unittest.TestCase):
         return [int(line, 16) for line in lines[1:]]
 
     def test_cases(self):
-        folders = sorted(folder for folder in self.CASES.iterdir() if folder.is_dir())
+        folders = sorted(meta.parent for meta in self.CASES.glob("*/meta.hex"))
         self.assertTrue(folders)
         for folder in folders:
             with self.subTest(case=folder.name):
@@ -541,8 +568,6 @@ class CaseFileTest(unittest.TestCase):
                 second = model.run(beats[meta[2]:], pictures) if meta[4] else []
                 self.assertEqual(first, results[:meta[3]])
                 self.assertEqual(second, results[meta[3]:])
-                if meta[4]:
-                    self.assertEqual(beats[meta[2]].user, model.CONFIG_BEAT)
 
 
 if __name__ == "__main__":

@@ -95,21 +95,28 @@ module colobus_me_tb;
   int latency_spread = 0;
   int sink_low_percent = 0;
   logic sink_phases = 1'b0;
+  int trickle_start = 0;
+  int trickle_period = 0;
   int source_gap_percent = 0;
   int source_long_gap_per_mille = 0;
   int refill_gap_percent = 0;
   int refill_long_gap_per_mille = 0;
   int request_ready_percent = 100;
+  logic spaced = 1'b0;
   int reset_plan = 0;
   int reset_beat = 240;
   int reload_base = -1;
   int cycle_limit = 100000;
+  int cycle_limit_extra = 0;
   int idle_limit = 20000;
 
   localparam int PLAN_NONE = 0;
   localparam int PLAN_RELOAD = 1;
   localparam int PLAN_PACKET = 2;
   localparam int PLAN_TWICE = 3;
+  localparam int PLAN_IDLE = 4;
+  localparam int SWEEP_FIRST = 4;
+  localparam int SWEEP_STEPS = 24;
 
   // bench state
   int cycle = 0;
@@ -126,6 +133,8 @@ module colobus_me_tb;
   int first_reset_delay = 0;
   int first_reset_armed_cycle = -1;
   int accept_wait = -1;
+  int sweep_latency = -1;
+  int sweep_step = 0;
 
   int source_index = 0;
   int source_stop = 0;
@@ -137,6 +146,7 @@ module colobus_me_tb;
   logic in_packet = 1'b0;
   int header_index = 0;
   int rows_accepted = 0;
+  int blocks_accepted = 0;
   int first_beat_cycle = -1;
   int last_stream_cycle = 0;
 
@@ -229,6 +239,14 @@ module colobus_me_tb;
       "edges", "ties", "config": begin
         case_name = test_name;
       end
+      "backpressure": begin
+        // the sink stays closed long enough to fill the result queue, then takes one result in
+        // each period a little longer than a block, so every later result meets a full queue
+        // and stops a search that has just started
+        case_name = "backpressure";
+        trickle_start = 12000;
+        trickle_period = 1400;
+      end
       "reset_reload": begin
         case_name = "reset";
         reset_plan = PLAN_RELOAD;
@@ -236,6 +254,15 @@ module colobus_me_tb;
       "reset_packet": begin
         case_name = "reset";
         reset_plan = PLAN_PACKET;
+      end
+      "reset_idle": begin
+        // a reset once segment A has finished, then a reset in each of the cycles before the
+        // first result of segment B is due. Every header waits for the results of all earlier
+        // blocks, so refill beats land while no search runs.
+        case_name = "reset";
+        reset_plan = PLAN_IDLE;
+        spaced = 1'b1;
+        cycle_limit_extra = (SWEEP_STEPS + 1) * 8000;
       end
       "reset_twice": begin
         case_name = "reset";
@@ -295,7 +322,7 @@ module colobus_me_tb;
     expect_index = 0;
     expect_stop = results_a;
     blocks = results_a + results_b;
-    cycle_limit = 30000 + blocks * (sink_phases ? 12000 : 4000);
+    cycle_limit = 30000 + blocks * (sink_phases ? 12000 : 4000) + cycle_limit_extra;
   endtask
 
   // the chosen packet lies at least eight blocks after the held result, so that the result queue
@@ -475,6 +502,7 @@ module colobus_me_tb;
       end
       expect_index = results_a;
       expect_stop = results_a + results_b;
+      blocks_accepted = 0;
     end
     was_in_reset = in_reset;
 
@@ -518,6 +546,7 @@ module colobus_me_tb;
             rows_accepted++;
             if (rows_accepted == 16) begin
               in_packet = 1'b0;
+              blocks_accepted++;
             end
           end
         end
@@ -590,6 +619,23 @@ module colobus_me_tb;
             begin_reset();
           end
         end
+        PLAN_IDLE: begin
+          if (reset_count == 0 && expect_index == results_a && source_index >= stream_a &&
+              cycle - last_result_cycle >= 300) begin
+            begin_reset();
+          end else if (reset_count > 0 && sweep_step < SWEEP_STEPS) begin
+            // the timing after a reset repeats exactly, so the delay to the first result is
+            // taken once and each later reset falls one cycle earlier
+            if (sweep_latency < 0 && expect_index > results_a) begin
+              sweep_latency = last_result_cycle - release_cycle;
+              $display("reset_idle: first result %0d cycles after release", sweep_latency);
+              begin_reset();
+            end else if (sweep_latency >= 0 && cycle == release_cycle + sweep_latency - SWEEP_FIRST - sweep_step) begin
+              sweep_step++;
+              begin_reset();
+            end
+          end
+        end
         default: begin
         end
       endcase
@@ -603,6 +649,8 @@ module colobus_me_tb;
         source_gap_left = 20 + draw(280);
       end
       if (!source_held && source_index < source_stop && source_index != pause_index && source_gap_left == 0 &&
+          !(spaced && stream[source_index][129:128] == 2'd1 &&
+            expect_index - (expect_stop == results_a ? 0 : results_a) < blocks_accepted) &&
           !(source_gap_percent > 0 && draw(100) < source_gap_percent)) begin
         cb_tvalid <= 1'b1;
         cb_tdata <= stream[source_index][127:0];
@@ -637,6 +685,8 @@ module colobus_me_tb;
       if (res_moved) begin
         sink_wait = 800 + draw(2400);
       end
+    end else if (trickle_period > 0) begin
+      result_ready = cycle >= trickle_start && cycle - last_result_cycle >= trickle_period;
     end else begin
       result_ready = !(sink_low_percent > 0 && draw(100) < sink_low_percent);
     end
@@ -649,7 +699,8 @@ module colobus_me_tb;
         report();
       end
     end else if (drain_left < 0 && rst_n && reset_left == 0 && expect_index == expect_stop &&
-                 source_index >= source_stop && next_stop <= next_start) begin
+                 source_index >= source_stop && next_stop <= next_start &&
+                 !(reset_plan == PLAN_IDLE && sweep_step < SWEEP_STEPS)) begin
       if ((reset_plan == PLAN_RELOAD || reset_plan == PLAN_PACKET) && reset_count == 0 ||
           reset_plan == PLAN_TWICE && reset_count < 2) begin
         finish_run("segment A ended before the reset point");
