@@ -1,0 +1,41 @@
+#!/bin/bash
+# usage: scripts/check_flow.sh [FLOW_FOLDER]
+# fails on negative slack or a router violation that signoff/pending does not list
+set -u
+cd "$(dirname "$0")/.."
+flow=${1:-build/flow}
+pending=signoff/pending
+
+listed() {
+    grep -qE "^colobus_me:$1" "$pending" 2>/dev/null
+}
+
+failed=0
+
+# router violations after the last detailed route
+violations=$(grep -h "Number of violations" "$flow/logs/route.log" 2>/dev/null | tail -1 | grep -oE "[0-9]+" | tail -1)
+if [ -z "$violations" ]; then
+    echo "FAIL routing: no violation count in $flow/logs/route.log"
+    failed=1
+elif [ "$violations" -ne 0 ] && ! listed routing; then
+    echo "FAIL routing: $violations router violations"
+    failed=1
+else
+    echo "PASS routing: $violations router violations"
+fi
+
+# extracted slack of the finished layout
+for kind in max min; do
+    slack=$(grep -h "^worst slack $kind" "$flow/logs/finish.log" 2>/dev/null | tail -1 | awk '{print $4}')
+    if [ -z "$slack" ]; then
+        echo "FAIL slack $kind: no figure in $flow/logs/finish.log"
+        failed=1
+    elif awk -v s="$slack" 'BEGIN {exit !(s < 0)}' && ! listed slack; then
+        echo "FAIL slack $kind: $slack ps"
+        failed=1
+    else
+        echo "PASS slack $kind: $slack ps"
+    fi
+done
+
+exit $failed
