@@ -31,7 +31,7 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # tree is not charged to the port paths here
 set_propagated_clock [get_clocks clk]
 
-synthesize -effort high -seed $seed
+synthesize -effort high -seed $seed -stages $report_dir/stages
 
 report_results
 report_results > $report_dir/results.txt

@@ -9,6 +9,3 @@ SYNTHESIZE = $(GATESYN) tools/synth.tcl
 # one stage of the layout: flow/STAGE.tcl
 LAYOUT = $(LAYPNR) -threads $(NUM_THREADS) -no_init -no_splash -exit
 
-# simulation and equivalence for the project's own checks
-SIMULATE = $(POPPY) sim
-PROVE = $(EQCHECK) --config
