@@ -46,8 +46,8 @@ module coarse_array #(
   logic [1:0] sequence_row;
   logic       sequence_advance;
   logic       sequence_load;
-  logic [3:0] sequence_load_step;
   logic [1:0] sequence_load_row;
+  logic [3:0] sequence_load_offset;
   logic       sequence_finishing;
 
   assign startable = pending & quarter_ready;
@@ -83,21 +83,21 @@ module coarse_array #(
     .ROWS      (4),
     .STEPS     (13)
   ) u_sequencer (
-    .clk       (clk),
-    .reset     (reset),
-    .enable    (~stall),
-    .start     (start),
-    .valid     (sequence_valid),
-    .first     (sequence_first),
-    .last      (sequence_last),
-    .base      (sequence_base),
-    .step      (sequence_step),
-    .row       (sequence_row),
-    .advance   (sequence_advance),
-    .load      (sequence_load),
-    .load_step (sequence_load_step),
-    .load_row  (sequence_load_row),
-    .finishing (sequence_finishing)
+    .clk         (clk),
+    .reset       (reset),
+    .enable      (~stall),
+    .start       (start),
+    .valid       (sequence_valid),
+    .first       (sequence_first),
+    .last        (sequence_last),
+    .base        (sequence_base),
+    .step        (sequence_step),
+    .row         (sequence_row),
+    .advance     (sequence_advance),
+    .load        (sequence_load),
+    .load_row    (sequence_load_row),
+    .load_offset (sequence_load_offset),
+    .finishing   (sequence_finishing)
   );
 
   // records on their way to the array: the quarter read leaves at the second stage
@@ -122,7 +122,7 @@ module coarse_array #(
       record_buffer <= 2'b00;
     end else if (~stall) begin
       record_valid <= {record_valid[1:0], sequence_valid};
-      record_quarter_row <= {record_quarter_row[0], sequence_load_step + {2'b00, sequence_load_row}};
+      record_quarter_row <= {record_quarter_row[0], sequence_load_offset};
       record_tag <= {record_tag[1:0], {pass_ref, parity}};
       record_buffer <= {record_buffer[0], pass_buffer};
     end

@@ -49,12 +49,12 @@ module fine_control #(
   logic [3:0] sequence_row;
   logic       sequence_advance;
   logic       sequence_load;
-  logic [4:0] sequence_load_step;
   logic [3:0] sequence_load_row;
+  logic [4:0] sequence_load_offset;
   logic       sequence_load_last;
   logic       sequence_finishing;
 
-  assign sequence_load_last = (sequence_load_step == 5'd16) & (sequence_load_row == 4'd15);
+  assign sequence_load_last = (sequence_load_offset == 5'd31) & (sequence_load_row == 4'd15);
 
   // a pass starts after the previous one has ended and its last record has left the sequencer
   assign start_taken = pass_ready & window_released & ~running & (~sequence_valid | sequence_finishing) & ~stall;
@@ -107,21 +107,21 @@ module fine_control #(
     .ROWS      (16),
     .STEPS     (17)
   ) u_sequencer (
-    .clk       (clk),
-    .reset     (reset),
-    .enable    (~stall),
-    .start     (start_taken),
-    .valid     (sequence_valid),
-    .first     (sequence_first),
-    .last      (sequence_last),
-    .base      (sequence_base),
-    .step      (sequence_step),
-    .row       (sequence_row),
-    .advance   (sequence_advance),
-    .load      (sequence_load),
-    .load_step (sequence_load_step),
-    .load_row  (sequence_load_row),
-    .finishing (sequence_finishing)
+    .clk         (clk),
+    .reset       (reset),
+    .enable      (~stall),
+    .start       (start_taken),
+    .valid       (sequence_valid),
+    .first       (sequence_first),
+    .last        (sequence_last),
+    .base        (sequence_base),
+    .step        (sequence_step),
+    .row         (sequence_row),
+    .advance     (sequence_advance),
+    .load        (sequence_load),
+    .load_row    (sequence_load_row),
+    .load_offset (sequence_load_offset),
+    .finishing   (sequence_finishing)
   );
 
   // records: the current row is read at the first stage, the window rows at the second
@@ -148,7 +148,7 @@ module fine_control #(
       record_index <= sequence_load_row;
       record_window_row[1] <= record_window_row[0];
       for (int r = 0; r < 3; r++) begin
-        record_window_row[0][r] <= 7'(row_base[r]) + 7'(sequence_load_step) + 7'(sequence_load_row);
+        record_window_row[0][r] <= 7'(row_base[r]) + 7'(sequence_load_offset);
       end
     end
   end

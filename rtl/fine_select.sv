@@ -35,6 +35,8 @@ module fine_select (
   logic [7:0]  offset_y1;
   logic [12:0] center_x1;
   logic [12:0] center_y1;
+  logic [7:0]  center_x_high1;
+  logic [7:0]  center_y_high1;
   logic [4:0]  range_low1;
   logic [4:0]  range_high1;
 
@@ -54,6 +56,8 @@ module fine_select (
     offset_y1 <= offset_y[drain_parity];
     center_x1 <= center_x[drain_parity];
     center_y1 <= center_y[drain_parity];
+    center_x_high1 <= center_x[drain_parity][12:5] + 8'd1;
+    center_y_high1 <= center_y[drain_parity][12:5] + 8'd1;
     range_low1 <= 5'd8 - {1'b0, fine_range[drain_parity]};
     range_high1 <= 5'd8 + {1'b0, fine_range[drain_parity]};
   end
@@ -70,6 +74,12 @@ module fine_select (
   logic signed [12:0] vector_y2;
   logic               in_range2;
   logic [9:0]         raster2;
+  logic [5:0]         vector_x_low;
+  logic [5:0]         vector_y_low;
+
+  // the vector is built as a carry select, with the upper part plus one taken a stage early
+  assign vector_x_low = {1'b0, center_x1[4:0]} + {1'b0, dx1};
+  assign vector_y_low = {1'b0, center_y1[4:0]} + {1'b0, dy1};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -83,8 +93,8 @@ module fine_select (
     sad2 <= sad1;
     offset_x2 <= offset_x1 + 8'(dx1);
     offset_y2 <= offset_y1 + 8'(dy1);
-    vector_x2 <= center_x1 + 13'(dx1);
-    vector_y2 <= center_y1 + 13'(dy1);
+    vector_x2 <= {vector_x_low[5] ? center_x_high1 : center_x1[12:5], vector_x_low[4:0]};
+    vector_y2 <= {vector_y_low[5] ? center_y_high1 : center_y1[12:5], vector_y_low[4:0]};
     in_range2 <= (dx1 >= range_low1) & (dx1 <= range_high1) & (dy1 >= range_low1) & (dy1 <= range_high1);
     raster2 <= {dy1, dx1};
   end
@@ -136,6 +146,7 @@ module fine_select (
   logic        parity4;
   logic [15:0] sad4;
   logic [16:0] rate4;
+  logic [15:0] penalty4;
   logic        in_range4;
   logic [9:0]  raster4;
 
@@ -150,6 +161,7 @@ module fine_select (
     parity4 <= parity3;
     sad4 <= sad3;
     rate4 <= 17'((21'(lambda3) * 21'(bits3)) >> 4);
+    penalty4 <= penalty[parity3];
     in_range4 <= in_range3;
     raster4 <= raster3;
   end
@@ -173,7 +185,7 @@ module fine_select (
     first5 <= first4;
     last5 <= last4;
     parity5 <= parity4;
-    cost5 <= 18'(sad4) + 18'(rate4) + 18'(penalty[parity4]);
+    cost5 <= 18'(sad4) + 18'(rate4) + 18'(penalty4);
     magnitude5 <= magnitude4;
     in_range5 <= in_range4;
     raster5 <= raster4;
@@ -187,7 +199,25 @@ module fine_select (
   logic        better;
   logic        take;
 
-  assign better = (cost5 < best_cost) | ((cost5 == best_cost) & ((magnitude5 < best_magnitude) | ((magnitude5 == best_magnitude) & (raster5 < best_raster))));
+  // the magnitude and raster orders of a candidate are found a stage early, against the best as it
+  // will be when the candidate arrives, so that only the cost compare stays in the loop
+  logic magnitude_below5;
+  logic magnitude_equal5;
+  logic raster_below5;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      magnitude_below5 <= magnitude4 < magnitude5;
+      magnitude_equal5 <= magnitude4 == magnitude5;
+      raster_below5 <= raster4 < raster5;
+    end else begin
+      magnitude_below5 <= magnitude4 < best_magnitude;
+      magnitude_equal5 <= magnitude4 == best_magnitude;
+      raster_below5 <= raster4 < best_raster;
+    end
+  end
+
+  assign better = (cost5 < best_cost) | ((cost5 == best_cost) & (magnitude_below5 | (magnitude_equal5 & raster_below5)));
   assign take = valid5 & in_range5 & (first5 | ~best_valid | better);
 
   logic finish;

@@ -29,18 +29,53 @@ module quarter_builder (
   input  logic [2:0]           macro_read_valid
 );
 
+  // the beat comes from the refill port at the far edge, so it is registered here before the adders
+  logic         held_decimate;
+  logic [127:0] held_data;
+  logic [1:0]   held_ref;
+  logic [6:0]   held_row;
+  logic [3:0]   held_column;
+  logic         held_slide;
+  logic         held_parity;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_decimate <= 1'b0;
+    end else begin
+      held_decimate <= beat_decimate;
+    end
+    if (beat_decimate) begin
+      held_data <= beat_data;
+      held_ref <= beat_ref;
+      held_row <= beat_row;
+      held_column <= beat_column;
+      held_slide <= beat_slide;
+      held_parity <= beat_parity;
+    end
+  end
+
   // quarter rows cover window rows 8 to 71
   logic       in_rows;
   logic       first_row;
   logic       last_row;
-  logic [3:0] beat_quarter_row;
+  logic [3:0] held_quarter_row;
 
-  assign in_rows = beat_row >= 7'd8 && beat_row <= 7'd71;
-  assign first_row = beat_row[1:0] == 2'd0;
-  assign last_row = beat_row[1:0] == 2'd3;
-  assign beat_quarter_row = beat_row[5:2] - 4'd2;
+  assign in_rows = held_row >= 7'd8 && held_row <= 7'd71;
+  assign first_row = held_row[1:0] == 2'd0;
+  assign last_row = held_row[1:0] == 2'd3;
+  assign held_quarter_row = held_row[5:2] - 4'd2;
 
-  // sums of four pels
+  // pairs of pels, then sums of four
+  logic            pair_valid;
+  logic [7:0][8:0] pair_sum;
+  logic [1:0]      pair_ref;
+  logic [3:0]      pair_column;
+  logic            pair_first;
+  logic            pair_complete;
+  logic [3:0]      pair_quarter_row;
+  logic            pair_slide;
+  logic            pair_parity;
+
   logic            sum_valid;
   logic [3:0][9:0] sum_group;
   logic [1:0]      sum_ref;
@@ -51,25 +86,64 @@ module quarter_builder (
   logic            sum_slide;
   logic            sum_parity;
 
+  // both stages load every cycle, since their readers look at them only behind the valid flags
   always_ff @(posedge clk) begin
     if (reset) begin
+      pair_valid <= 1'b0;
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= beat_decimate & in_rows;
+      pair_valid <= held_decimate & in_rows;
+      sum_valid <= pair_valid;
     end
-    if (beat_decimate) begin
-      for (int group = 0; group < 4; group++) begin
-        sum_group[group] <= 10'(beat_data[32*group +: 8]) + 10'(beat_data[32*group+8 +: 8]) +
-                            10'(beat_data[32*group+16 +: 8]) + 10'(beat_data[32*group+24 +: 8]);
-      end
-      sum_ref <= beat_ref;
-      sum_column <= beat_column;
-      sum_first <= first_row;
-      sum_complete <= last_row && beat_column == 4'd8;
-      sum_quarter_row <= beat_quarter_row;
-      sum_slide <= beat_slide;
-      sum_parity <= beat_parity;
+    for (int pair = 0; pair < 8; pair++) begin
+      pair_sum[pair] <= 9'(held_data[16*pair +: 8]) + 9'(held_data[16*pair+8 +: 8]);
     end
+    pair_ref <= held_ref;
+    pair_column <= held_column;
+    pair_first <= first_row;
+    pair_complete <= last_row && held_column == 4'd8;
+    pair_quarter_row <= held_quarter_row;
+    pair_slide <= held_slide;
+    pair_parity <= held_parity;
+
+    for (int group = 0; group < 4; group++) begin
+      sum_group[group] <= 10'(pair_sum[2*group]) + 10'(pair_sum[2*group+1]);
+    end
+    sum_ref <= pair_ref;
+    sum_column <= pair_column;
+    sum_first <= pair_first;
+    sum_complete <= pair_complete;
+    sum_quarter_row <= pair_quarter_row;
+    sum_slide <= pair_slide;
+    sum_parity <= pair_parity;
+  end
+
+  // a plain register stage, so that the sums cross to the accumulators beside the macros
+  // without an adder behind the wire
+  logic            moved_valid;
+  logic [3:0][9:0] moved_group;
+  logic [1:0]      moved_ref;
+  logic [3:0]      moved_column;
+  logic            moved_first;
+  logic            moved_complete;
+  logic [3:0]      moved_quarter_row;
+  logic            moved_slide;
+  logic            moved_parity;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      moved_valid <= 1'b0;
+    end else begin
+      moved_valid <= sum_valid;
+    end
+    moved_group <= sum_group;
+    moved_ref <= sum_ref;
+    moved_column <= sum_column;
+    moved_first <= sum_first;
+    moved_complete <= sum_complete;
+    moved_quarter_row <= sum_quarter_row;
+    moved_slide <= sum_slide;
+    moved_parity <= sum_parity;
   end
 
   // one accumulator per quarter pel of window x 8 to 143; word k feeds quarter pels 4k-2 to 4k+1
@@ -77,9 +151,9 @@ module quarter_builder (
 
   always_ff @(posedge clk) begin
     for (int pel = 0; pel < 34; pel++) begin
-      if (sum_valid && sum_column == 4'((pel + 2) / 4)) begin
+      if (moved_valid && moved_column == 4'((pel + 2) / 4)) begin
         // the rounding constant is loaded with the first row
-        accumulator[pel] <= (sum_first ? 12'd8 : accumulator[pel]) + 12'(sum_group[(pel + 2) % 4]);
+        accumulator[pel] <= (moved_first ? 12'd8 : accumulator[pel]) + 12'(moved_group[(pel + 2) % 4]);
       end
     end
   end
@@ -94,12 +168,12 @@ module quarter_builder (
     if (reset) begin
       row_done <= 1'b0;
     end else begin
-      row_done <= sum_valid & sum_complete;
+      row_done <= moved_valid & moved_complete;
     end
-    done_ref <= sum_ref;
-    done_quarter_row <= sum_quarter_row;
-    done_slide <= sum_slide;
-    done_parity <= sum_parity;
+    done_ref <= moved_ref;
+    done_quarter_row <= moved_quarter_row;
+    done_slide <= moved_slide;
+    done_parity <= moved_parity;
   end
 
   // quarter pels of window x 136 to 143, kept for the next slide; row qy leaves first
@@ -172,14 +246,14 @@ module quarter_builder (
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pending <= 1'b0;
-    end else if (beat_decimate && in_rows && first_row && beat_slide) begin
+    end else if (held_decimate && in_rows && first_row && held_slide) begin
       read_pending <= 1'b1;
     end else if (!row_done) begin
       read_pending <= 1'b0;
     end
-    if (beat_decimate && in_rows && first_row && beat_slide) begin
-      pending_ref <= beat_ref;
-      pending_address <= {~beat_parity, beat_quarter_row};
+    if (held_decimate && in_rows && first_row && held_slide) begin
+      pending_ref <= held_ref;
+      pending_address <= {~held_parity, held_quarter_row};
     end
   end
 
@@ -264,6 +338,6 @@ module quarter_builder (
     quarter_valid |-> macro_read_valid[coarse_ref_data]);
 
   one_pending_read: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    (beat_decimate && in_rows && first_row && beat_slide) |-> !read_pending);
+    (held_decimate && in_rows && first_row && held_slide) |-> !read_pending);
 
 endmodule

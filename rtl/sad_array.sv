@@ -42,7 +42,7 @@ module sad_array #(
 );
 
   localparam int SUM_WIDTH = 8 + $clog2(PELS);
-  localparam int LANE_STAGES = (PELS == 16) ? 3 : 2;
+  localparam int LANE_STAGES = (PELS == 16) ? 4 : 3;
   localparam int ACC_STAGE = 2 + LANE_STAGES;
   localparam int LAST_RECORD = ACC_STAGE - 1;
   localparam int SHIFT_PELS = LANES + PELS - 1;
@@ -272,12 +272,19 @@ module sad_array #(
       .gated_clk   (bank_clk[b])
     );
 
+    // the keep and add choices follow the adder, whose inputs are then registers alone
     always_ff @(posedge bank_clk[b]) begin
       for (int i = 0; i < POSITIONS; i++) begin
-        if ((i + LANES) % POSITIONS < LANES) begin
-          ring[i] <= (acc_keep[b][(i + LANES) % POSITIONS] ? ring[(i + LANES) % POSITIONS] : '0) + (acc_add[b][(i + LANES) % POSITIONS] ? ACC_WIDTH'(lane_sum[(i + LANES) % POSITIONS]) : '0);
+        int source;
+        source = (i + LANES) % POSITIONS;
+        if (source < LANES) begin
+          if (acc_keep[b][source]) begin
+            ring[i] <= acc_add[b][source] ? ring[source] + ACC_WIDTH'(lane_sum[source]) : ring[source];
+          end else begin
+            ring[i] <= acc_add[b][source] ? ACC_WIDTH'(lane_sum[source]) : '0;
+          end
         end else begin
-          ring[i] <= ring[(i + LANES) % POSITIONS];
+          ring[i] <= ring[source];
         end
       end
     end

@@ -18,28 +18,37 @@ module sad_lane #(
   end
 
   // |d| = (d xor sign) + sign, with the signs added as carries of the same adder
-  function automatic logic [9:0] magnitude_sum(input logic [3:0][8:0] value);
-    logic [9:0] total;
+  function automatic logic [8:0] magnitude_pair(input logic [1:0][8:0] value);
+    logic [8:0] total;
     total = '0;
-    for (int i = 0; i < 4; i++) begin
-      total += 10'(value[i][7:0] ^ {8{value[i][8]}}) + 10'(value[i][8]);
+    for (int i = 0; i < 2; i++) begin
+      total += 9'(value[i][7:0] ^ {8{value[i][8]}}) + 9'(value[i][8]);
     end
     return total;
   endfunction
 
-  // one four-input add per stage
+  // the magnitudes are added in pairs first
+  logic [PELS/2-1:0][8:0] pair;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PELS / 2; p++) begin
+      pair[p] <= magnitude_pair(difference[2*p +: 2]);
+    end
+  end
+
+  // then in fours and in halves, or directly for four pels
   if (PELS == 16) begin : tree16
-    logic [3:0][9:0] partial;
+    logic [1:0][10:0] half;
 
     always_ff @(posedge clk) begin
-      for (int g = 0; g < 4; g++) begin
-        partial[g] <= magnitude_sum(difference[4*g +: 4]);
+      for (int h = 0; h < 2; h++) begin
+        half[h] <= 11'(pair[4*h]) + 11'(pair[4*h+1]) + 11'(pair[4*h+2]) + 11'(pair[4*h+3]);
       end
-      sum <= 12'(partial[0]) + 12'(partial[1]) + 12'(partial[2]) + 12'(partial[3]);
+      sum <= 12'(half[0]) + 12'(half[1]);
     end
   end else begin : tree4
     always_ff @(posedge clk) begin
-      sum <= magnitude_sum(difference);
+      sum <= 10'(pair[0]) + 10'(pair[1]);
     end
   end
 

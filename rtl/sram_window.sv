@@ -20,13 +20,12 @@ module sram_window (
     .rd_out  (macro_out)
   );
 
-  // the macro output lasts one cycle, so it is captured at once
+  // the macro output lasts one cycle, so it is captured at once; the data are read only when
+  // read_valid is high, so the capture register loads every cycle and needs no enable
   always_ff @(posedge clk) begin
     read_pending <= read_enable & ~write_enable;
     read_valid <= read_pending;
-    if (read_pending) begin
-      read_data <= macro_out;
-    end
+    read_data <= macro_out;
   end
 
 endmodule

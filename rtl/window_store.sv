@@ -82,8 +82,9 @@ module window_store #(
   logic [127:0]          head_data;
 
   write_queue #(
-    .DEPTH (QUEUE_DEPTH),
-    .WIDTH (ENTRY_BITS)
+    .DEPTH         (QUEUE_DEPTH),
+    .WIDTH         (ENTRY_BITS),
+    .CONTROL_WIDTH (ENTRY_BITS - 128)
   ) u_queue (
     .clk        (clk),
     .reset      (reset),
@@ -99,11 +100,9 @@ module window_store #(
   assign {head_write, head_marker, head_second, head_parity, head_bank, head_address, head_data} = head_entry;
 
   // bank access for the next cycle
-  logic       read_next;
-  logic       write_next;
-  logic [1:0] next_row_residue;
-  logic [1:0] next_slot_residue;
-  logic [1:0] next_slot_group;
+  logic            read_next;
+  logic            write_next;
+  logic [1:0]      next_row_residue;
   logic [2:0][7:0] read_address;
 
   // a stall is raised in the next cycle whenever underrun is high, so no read is presented then
@@ -111,21 +110,29 @@ module window_store #(
   assign pop = head_valid & (~head_write | ~read_next);
   assign write_next = pop & head_write;
 
+  // the slot of a pass is fixed a cycle before its first read, so the column group of each bank
+  // is looked up from a table registered for the three row residues
+  logic [2:0][2:0][1:0] group_table;
+
+  always_ff @(posedge clk) begin
+    for (int residue = 0; residue < 3; residue++) begin
+      for (int bank = 0; bank < 3; bank++) begin
+        logic [1:0] offset;
+        offset = add_mod3(2'(bank), negate_mod3(add_mod3(2'(residue), slot_mod3(fine_next_slot))));
+        if (3'(slot_mod3(fine_next_slot)) + 3'(offset) >= 3'd3) begin
+          group_table[residue][bank] <= (slot_div3(fine_next_slot) == 2'd2) ? 2'd0 : slot_div3(fine_next_slot) + 2'd1;
+        end else begin
+          group_table[residue][bank] <= slot_div3(fine_next_slot);
+        end
+      end
+    end
+  end
+
   assign next_row_residue = row_mod3(fine_next_row);
-  assign next_slot_residue = slot_mod3(fine_next_slot);
-  assign next_slot_group = slot_div3(fine_next_slot);
 
   always_comb begin
     for (int bank = 0; bank < 3; bank++) begin
-      logic [1:0] offset;
-      logic [1:0] group;
-      offset = add_mod3(2'(bank), negate_mod3(add_mod3(next_row_residue, next_slot_residue)));
-      if (3'(next_slot_residue) + 3'(offset) >= 3'd3) begin
-        group = (next_slot_group == 2'd2) ? 2'd0 : next_slot_group + 2'd1;
-      end else begin
-        group = next_slot_group;
-      end
-      read_address[bank] = {fine_next_row, 1'b0} + {1'b0, fine_next_row} + 8'(group);
+      read_address[bank] = {fine_next_row, 1'b0} + {1'b0, fine_next_row} + 8'(group_table[next_row_residue][bank]);
     end
   end
 
@@ -141,16 +148,23 @@ module window_store #(
     end
   end
 
+  // read and write addresses have registers of their own, and the enables choose between them at
+  // the macro, so that the late read decision (it waits for the stall lookahead) reaches only the
+  // enable registers and the queue pointers
+  logic [2:0][7:0] read_bank_address;
+  logic [7:0]      write_address;
+
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 3; bank++) begin
-      if (read_next) begin
-        bank_address[bank] <= read_address[bank];
-      end else if (write_next & (head_bank == 2'(bank))) begin
-        bank_address[bank] <= head_address;
-      end
-    end
-    if (write_next) begin
+    read_bank_address <= read_address;
+    if (head_valid) begin
+      write_address <= head_address;
       bank_write_data <= head_data;
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 3; bank++) begin
+      bank_address[bank] = bank_write_enable[bank] ? write_address : read_bank_address[bank];
     end
   end
 
@@ -159,12 +173,15 @@ module window_store #(
   assign second_parity = head_parity;
 
   // read data in slot order
+  logic [1:0] prepared_residue;
   logic [2:0] rotation;
   logic [2:0] rotation_delayed;
   logic       read_delayed;
 
   always_ff @(posedge clk) begin
-    rotation <= 3'b001 << add_mod3(row_mod3(fine_row), slot_mod3(fine_slot));
+    // taken from the lookahead, which matches the read presented in the next cycle
+    prepared_residue <= add_mod3(next_row_residue, slot_mod3(fine_next_slot));
+    rotation <= 3'b001 << prepared_residue;
     rotation_delayed <= rotation;
   end
 
@@ -199,6 +216,9 @@ module window_store #(
     prepared_row <= fine_next_row;
     prepared_slot <= fine_next_slot;
   end
+
+  slot_settled: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    fine_next_read |-> fine_next_slot == prepared_slot);
 
   read_prepared: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     fine_read |-> bank_read_enable[0] && prepared_row == fine_row && prepared_slot == fine_slot);

@@ -147,6 +147,7 @@ module window_tracker (
   logic            active_parity;
   logic [2:0][8:0] active_mask;
   logic [2:0][6:0] second_rows;
+  logic [2:0]      second_pending;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -161,12 +162,16 @@ module window_tracker (
     active_parity <= choice_parity;
   end
 
+  // a write is counted in second_pending first and moves into second_rows a cycle later, so that
+  // the late write decision of the store loads a single flop; underrun adds it back
   always_ff @(posedge clk) begin
     for (int r = 0; r < 3; r++) begin
       if (reset || fine_end) begin
         second_rows[r] <= '0;
-      end else if (second_written[r] && active_valid && second_parity[r] == active_parity) begin
-        second_rows[r] <= second_rows[r] + 7'd1;
+        second_pending[r] <= 1'b0;
+      end else begin
+        second_rows[r] <= second_rows[r] + 7'(second_pending[r]);
+        second_pending[r] <= second_written[r] && active_valid && second_parity[r] == active_parity;
       end
     end
   end
@@ -176,7 +181,7 @@ module window_tracker (
     for (int r = 0; r < 3; r++) begin
       logic [15:0] mask;
       mask = 16'(active_mask[r]);
-      underrun[r] = fine_next_read[r] && mask[fine_next_slot[r]] && fine_next_row[r] >= second_rows[r];
+      underrun[r] = fine_next_read[r] && mask[fine_next_slot[r]] && fine_next_row[r] >= second_rows[r] + 7'(second_pending[r]);
     end
   end
 
