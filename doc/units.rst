@@ -205,7 +205,9 @@ Refill unit to search unit
      - Combinational: a word of that next read is not written yet
 
 The refill unit writes a reference's window SRAMs only in cycles where
-``fine_read`` of that reference is low.
+``fine_read`` of that reference is low. ``fine_slot`` and ``fine_next_slot``
+are fixed for a whole pass and are set at least one cycle before its first
+read. ``fine_data`` is valid only in the cycle of ``fine_valid``.
 
 Full-pel window layout
 ----------------------
