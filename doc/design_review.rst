@@ -8,6 +8,10 @@ R2-2 come from a second review of the changed refill order. Bench runs are named
 by their plusargs, and the phases S(m), D(m), C(m) and F(m) are those of
 Colobus-ME units, section Block phases.
 
+The last column names the runs that cover each row at ``FINE_LANES`` = 4. All
+twelve bench runs passed on the RTL, and on the synthesized and routed
+netlists, in the first sign-off run (layout of commit c401594).
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -27,8 +31,10 @@ Colobus-ME units, section Block phases.
        reference on a complete quarter window, F(m) on released windows), never
        a stall. The stall is raised only for an unwritten word of D(m) and for a
        full result queue.
-     - ``test=workload`` (jumps and row changes), ``test=edges``, the
-       stall-length assertion
+     - ``test=workload`` (jumps and row changes), ``test=edges``,
+       ``test=stalls`` at ``seed=1`` and ``seed=2``, ``test=backpressure``
+       (stalls on a full result queue), the stall-length assertion (4,096
+       cycles)
    * - DR-2
      - A slide two blocks ahead overwrites a column still being read. At L = 8
        with block n - 1's winner at qdx = -8 (fine region x 24 to 55) and block
@@ -39,7 +45,8 @@ Colobus-ME units, section Block phases.
        F(m - 1) covers (qdx <= -11) is fetched again as D(m) and written after
        F(m - 1). A reload waits for F(m - 1).
      - ``test=edges`` (winners at -8 then 0 and -12 then 0),
-       ``no_live_overwrite`` in the window store
+       ``test=stalls`` at ``seed=1`` and ``seed=2``, ``no_live_overwrite`` in
+       the window store
    * - DR-3
      - A stall with a read in flight loses a row. Quarter rows q and q + 1 are
        read in consecutive cycles and the stall rises after the second read.
@@ -50,7 +57,8 @@ Colobus-ME units, section Block phases.
        refill unit's quarter merge, which the stall does not freeze, has its
        own capture register, and the broadcast stages have their own stall
        copy.
-     - ``test=stalls`` at ``seed=1`` and ``seed=2``, bit-exact
+     - ``test=stalls`` at ``seed=1`` and ``seed=2``, ``test=backpressure``,
+       bit-exact
    * - DR-4
      - A reset of the engine alone leaves refill beats owed. Reset arrives 250
        beats into a 720-beat reload, the DMA still sends 470, and the first
@@ -61,7 +69,8 @@ Colobus-ME units, section Block phases.
        DMA). After reset
        the decoder discards row beats until the next header or configuration
        beat.
-     - ``test=reset_reload``, ``test=reset_packet``, ``test=reset_twice``
+     - ``test=reset_reload``, ``test=reset_packet`` at ``seed=3``,
+       ``test=reset_twice`` at ``seed=4``, ``test=reset_idle``
    * - DR-5
      - Clock gates stay shut in reset. Reset comes during a backpressure stall,
        the gates of the lane groups and accumulators are closed, and their
@@ -70,8 +79,8 @@ Colobus-ME units, section Block phases.
      - Every gate enable is ORed with its unit's reset, and the minimum reset
        length of 4 cycles covers the two input registers, the unit reset
        register and the gated registers.
-     - ``test=reset_packet`` (reset while results are held), the four-state
-       netlist simulation
+     - ``test=reset_packet`` at ``seed=3`` (reset while results are held),
+       ``test=reset_idle``, the four-state netlist simulation (three runs)
    * - DR-6
      - A left-edge winner puts slide, coarse and fine in series. With block n's
        winner at qdx <= -11 the slide for n + 1 waits for F(n), and C(n + 1)
@@ -82,6 +91,7 @@ Colobus-ME units, section Block phases.
        references in the order their quarter windows complete. A left-edge
        winner now costs about 75 cycles at L = 8.
      - ``test=edges`` (consecutive left-edge winners), ``test=workload``
+       (1,511 cycles a block at L = 4)
    * - DR-7
      - The tie rule within a reference broke ties by raster order alone. With
        predictor (0, 0), candidates (0, -3) and (2, 0) of one reference with
@@ -101,7 +111,9 @@ Colobus-ME units, section Block phases.
        each reference has a write queue. The interval is derived in the
        specification. At L = 10 it is about 500 against 526.4 and needs a
        ten-word queue.
-     - ``test=steady``, the ``steady_interval`` goal
+     - ``test=steady``, the ``steady_interval`` goal (1,157 cycles against
+       1,220 at L = 4). L = 10 is not built, so its case is covered by the
+       derivation only
    * - R2-1
      - A second fetch queued behind a later reload hangs the engine. Block
        n + 1 ends a block row and n + 2 starts the next, and n's coarse winner is

@@ -36,33 +36,47 @@ The Makefile builds every view from the signed-off layout.
 Placement and pins
 ------------------
 
-The macro is a rectangle 1.2 times as wide as it is tall. Each interface sits on
-the edge that faces its partner, so the chip places the pre-processor to the
-west, the frame-store DMA to the north and the mode decision to the east.
+The macro is a rectangle 1.2 times as wide as it is tall, 265.79 x 222.21 um
+in the first layout (commit c401594). Each interface sits on the edge that faces
+its partner, so the chip places the pre-processor to the west, the frame-store
+DMA to the north and the mode decision to the east. The pin positions below are
+those of the first layout, measured from the south-west corner of the macro.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Ports
+     - Pins
      - Layer
+     - Placed at (um)
    * - North
      - ``rf_*``, ``rq_*``
+     - 181
      - M5
+     - x 45.8 to 218.6
    * - West
      - ``cb_*``, ``clk``, ``rst_n``
+     - 135
      - M4
+     - y 4.3 to 108.2
    * - East
      - ``res_*``
+     - 66
      - M4
+     - y 74.5 to 85.6
    * - South
      - ``scan_en``, ``scan_in``, ``scan_out``
+     - 33
      - M5
+     - x 9.9 to 255.9
 
 One third of the M7 tracks over the macro is reserved for the chip's display and
 frame-store buses. The reserve is a set of evenly spaced vertical bands in which
-the block has no M7 shape, as the LEF abstract shows. The block uses no layer
-above M7, so M8 and up are free over the whole macro.
+the block has no M7 shape, as the LEF abstract shows. In the first layout there
+are 18 bands, each 4.93 um wide at a period of 14.77 um, the first at x = 4.93
+um. The block uses no layer above M7, so M8 and up are free over the whole
+macro.
 
 Supply
 ------
@@ -75,6 +89,12 @@ to the straps, so the chip's budget for the block's supply must leave room for
 both. The block's analysis takes 5, 3 and 2 mW for each of its SRAM macro sizes
 (58 mW in all) and the cell power of the workload run.
 
+The first sign-off run (layout of commit c401594) read 167.9 mW on the workload
+at the slow corner. Its static drop was 1.66% on VDD and 3.18% on VSS, both worst
+at a current-block SRAM at the west edge, so VSS was over the limit. The grid
+there is being made denser, and the sign-off run of the delivered layout gives
+the final figure. Both figures are estimates, because the SRAM power is.
+
 Clock and timing
 ----------------
 
@@ -85,7 +105,7 @@ the cycle outside the block. It binds in both directions (the ready signals too)
 and counts from the mean clock arrival at the block's port registers. The
 chip's clock tree should therefore balance each partner's registers with the
 block's port registers. The Liberty views include the block's clock insertion
-delay in their arcs, and its value is listed below.
+delay in their arcs, and its value is listed under Figures from sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -105,6 +125,11 @@ delay in their arcs, and its value is listed below.
    * - ``rst_n``, ``scan_*``
      - 300
      - 1,000
+
+In the first sign-off run every port met its budget in both modes. The port
+registers were within 14.0 ps of their mean clock arrival (limit 33.65 ps). The
+worst input path in func, from ``scan_in[4]``, had +10.1 ps of setup slack, and
+the worst output (``res_tdata``) +72.1 ps, both at the slow corner.
 
 Refill DMA
 ----------
@@ -153,26 +178,33 @@ clock gate of the block. In functional mode ``scan_en`` must be held low.
 Figures from sign-off
 ---------------------
 
+The figures below come from the first sign-off run, on the layout of commit
+c401594, and will be replaced by those of the delivered layout. The drop is
+left to that final run, because the first run missed its limit.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - Outline (um)
-     - To be filled from the sign-off run (plan estimate 245 x 204 core)
-   * - Standard cells
-     - To be filled from the sign-off run (plan estimate 80,000)
+     - First sign-off run
+   * - Die (um)
+     - 265.79 x 222.21 (core 261.47 x 217.89)
+   * - Placed cells
+     - 112,477, 18,291 um2 of standard cells and 18,031 um2 of macros
    * - Power in the workload run (mW)
-     - To be filled from the sign-off run
+     - 167.9 at the slow corner (estimate, SRAM power fixed)
    * - Static IR drop, VDD and VSS (% of supply)
-     - To be filled from the sign-off run
+     - From the sign-off run of the delivered layout (first run 1.66 and
+       3.18, VSS over the limit)
    * - Clock insertion delay to the port registers (ps)
-     - To be filled from the sign-off run
+     - 231.5 (slow), 181.5 (typical), 155.0 (fast), mean arrival
    * - Skew between port registers (ps)
-     - To be filled from the sign-off run
-   * - Setup and hold slack per mode and corner (ps)
-     - To be filled from the sign-off run
-   * - M7 reserved bands (x positions)
-     - To be filled from the sign-off run
+     - 14.0 (limit 33.65)
+   * - Setup and hold slack, func (ps)
+     - Setup +10.1 (slow), hold +6.2 (fast)
+   * - Setup and hold slack, shift (ps)
+     - Setup +3,637 (slow), hold +6.2 (fast)
+   * - M7 reserved bands
+     - 18 bands of 4.93 um, at x = 4.93 + 14.77 k um for k = 0 to 17
    * - Scan chain lengths
-     - To be filled from the sign-off run
+     - 1,674 or 1,675 flops, 26,793 in all

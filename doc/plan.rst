@@ -11,9 +11,18 @@ and one clock, ``clk``, at 1.485 GHz (673 ps).
 
 The size is set by ``FINE_LANES`` (L), the fine lanes per reference. Each block
 is searched by three fine groups of L lanes and one coarse array of 2L lanes, so
-the engine has 5L SAD lanes. L = 8 is planned, which gives 40 lanes and about
-80,000 placed cells. L may be set anywhere from 4 to 10 once the first
-synthesis has been counted, and the count decides the final value.
+the engine has 5L SAD lanes. L = 8 was planned for about 80,000 cells, and the
+range 4 to 10 was left open until the first synthesis had been counted. That
+synthesis (commit 15f1ca8, slow corner) gave 118,039 cells at L = 8, 107,379 at
+L = 6 and 95,197 at L = 4, or about 5,700 cells for each step of L on top of
+about 72,000 that do not depend on it. L = 4 was chosen, which gives 20 lanes.
+It comes nearest the planned count and stays within the roughly 110,000 cells
+that the sign-off machine can take in one level.
+
+The RTL was frozen at commit 5b65f35 with ``FINE_LANES`` = 4. From there an RTL
+change needs a reason from a report, a review or a failing test. The frozen RTL
+synthesizes to 95,812 cells and 28,200 flops, with 15,316 um2 of standard cells
+(88.2% RVT, 11.0% LVT and 0.8% SLVT by cell count).
 
 The ports and their beats are fixed in the Colobus-ME interface specification,
 and the signals between the stream, refill and search units in Colobus-ME units.
@@ -69,22 +78,36 @@ positions a row, 2L row-SADs of four quarter pels a cycle and 13 x 4 x 29 =
      - Fine pass (cycles)
      - Coarse, three references
      - Nominal interval 4624 / L + 64
-     - Steady interval (estimate)
-     - Workload, per block (estimate)
+     - Steady interval
+     - Workload, per block
    * - 4
      - 20
      - 1,156
      - 3 x 189
      - 1,220
-     - 1,161
+     - 1,157
      - 1,511
+   * - 5
+     - 25
+     - 925
+     - 3 x 151
+     - 988.8
+     - 926
+     - 1,261
+   * - 6
+     - 30
+     - 771
+     - 3 x 126
+     - 834.7
+     - 773
+     - 1,098
    * - 8
      - 40
      - 578
      - 3 x 95
      - 642
-     - 583
-     - 895
+     - 585
+     - 908
    * - 10
      - 50
      - 463
@@ -93,10 +116,24 @@ positions a row, 2L row-SADs of four quarter pels a cycle and 13 x 4 x 29 =
      - 500
      - 803
 
-The interval and workload columns are derived under Throughput. They rest on
-pipeline depths that the RTL fixes (4 cycles to write a quarter row, 6 to drain
-the coarse pipeline after a reference, 3 from the last fine read to its capture
-and 2 to start a pass), which are estimates until the testbench measures them.
+The interval and workload columns are derived under Throughput. For L = 4 to 8
+the last two columns are the testbench's figures (``test=steady`` and
+``test=workload``), taken before L was chosen and confirmed for L = 4 by the
+bench check of the first sign-off run. The L = 10 row remains an estimate.
+At L = 4 the testbench measured these pipeline figures, which replace the
+estimated depths of 4, 6, 3 and 2 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Cycles
+   * - Fine pass, ``fine_start`` to ``fine_end``
+     - 1,154
+   * - Coarse search of one reference, back to back
+     - 190
+   * - Result beat after ``fine_end``
+     - about 31
 
 Memories
 --------
@@ -255,8 +292,11 @@ SRAM of a reference is busy for 52 coarse reads and 32 merge accesses per block,
 and the current-block SRAMs for 272 row reads, 16 writes and 16 decimation reads,
 304 of the 583 cycles.
 
+The testbench measured 585 cycles at L = 8, two more than derived.
+
 L = 4 and L = 10. At L = 4 the same chain takes 200 + 4 + 3 x (189 + 6) + 51 =
-840 cycles against a pass of 1,161, so the interval is 1,161 against 1,220. At
+840 cycles against a pass of 1,161, so the interval is 1,161 against 1,220
+(1,157 measured). At
 L = 10 it takes 200 + 4 + 3 x (76 + 6) + 51 = 501 cycles against a pass of 468,
 so the chain and not the pass sets the interval, at about 500 cycles against
 526.4. That fits by 26 cycles only, leaves the fine groups idle for about 37
@@ -297,7 +337,9 @@ about 895 cycles a block against 1,528, where the last 6 cycles are the decision
 and the result port. A left-edge winner in reference 0 on every block raises
 this to about 915. At L = 4 the same sum is 2,440 + 59 x 1,161 + 5 x 1,797 + 4
 x 2,389 + 1,159 + 6 = 90,645 cycles, about 1,511 a block, which leaves only 17
-cycles a block. At L = 10 it is about 803.
+cycles a block. At L = 10 it is about 803 (estimate). The testbench measured
+908 cycles a block at L = 8 and exactly 1,511 at L = 4, so any change that adds
+latency to the fine pass control loop must be measured against the 17 cycles.
 
 Stall
 -----
@@ -320,19 +362,21 @@ frozen, so a stall can always end. A read issued before the stall rose still
 returns two cycles later, so every frozen read path has a two-entry skid that
 keeps those data and delivers them in order once the stall falls.
 
-Fan-out at L = 8 (estimate until synthesis). A fine group copy freezes 8 lanes,
-2 x 17 accumulators and about 4 pass counters, 46 enables. As register bits
-that is about 8 x 300 lane bits, 544 accumulator bits and 30 counter bits, near
-3,000 loads. The lanes and accumulator banks sit behind their clock gates, so the
-copy drives about 10 gate enables and some 40 counter and skid flop enables,
-which two buffer levels reach. At the slow corner the path is about 90 ps from
-clock to output, 2 x 55 ps of buffers, 40 ps of wire inside the group and 60 ps
-of gate enable setup, with 20 ps of uncertainty and about 60 ps by which the
-gate's clock leads the leaves, 380 ps against 673. Even with every bit as a flop
-enable (four buffer levels) it is about 415 ps. A single register for the whole
-engine would drive some 18,000 loads across the die in front of the lookahead
-logic, which is why each region has its own copy and no multicycle exception is
-needed.
+Fan-out at L = 8 (estimate, derived before L was chosen). A fine group copy
+freezes 8 lanes, 2 x 17 accumulators and about 4 pass counters, 46 enables. As
+register bits that is about 8 x 300 lane bits, 544 accumulator bits and 30
+counter bits, near 3,000 loads. The lanes and accumulator banks sit behind their
+clock gates, so the copy drives about 10 gate enables and some 40 counter and
+skid flop enables, which two buffer levels reach. At the slow corner the path is
+about 90 ps from clock to output, 2 x 55 ps of buffers, 40 ps of wire inside the
+group and 60 ps of gate enable setup, with 20 ps of uncertainty and about 60 ps
+by which the gate's clock leads the leaves, 380 ps against 673. Even with every
+bit as a flop enable (four buffer levels) it is about 415 ps. A single register
+for the whole engine would drive some 18,000 loads across the die in front of
+the lookahead logic, which is why each region has its own copy and no multicycle
+exception is needed. At L = 4 each group copy freezes half as many lanes. In the
+placement of the frozen RTL (commit 5b65f35, seed 7) the worst path through the
+stall registers has +75.7 ps of setup slack.
 
 Cost and decision
 -----------------
@@ -419,7 +463,9 @@ Scan. After the floorplan every flop is replaced by its SDFH mux-scan
 equivalent, which has an inverting output. After the first global placement the
 flops are stitched by location into 16 chains of equal length (to within one
 flop), from ``scan_in[i]`` to ``scan_out[i]``. The chain length follows from the
-first scan netlist. Synthesis may use only flops that have a scan equivalent.
+first scan netlist. In the first layout at L = 4 (commit c401594) the chains
+hold 1,674 or 1,675 flops each, 26,793 in all. Synthesis may use only flops
+that have a scan equivalent.
 
 Floorplan
 ---------
@@ -430,9 +476,25 @@ utilization of macros and cells at the first scan netlist. The macros take
    9 x 16.72 x 84 + 3 x 33.25 x 46.8 + 2 x 16.72 x 21.6
    = 12,640.3 + 4,668.3 + 722.3 = 18,030.9 um2.
 
-With about 13,000 um2 of standard cells at 80,000 cells (estimate until the first
-synthesis) the core is (18,031 + 13,000) / 0.62 = 50,050 um2, or about 245 x 204
-um (estimate).
+The plan took about 13,000 um2 of standard cells at 80,000 cells, which gave a
+core of (18,031 + 13,000) / 0.62 = 50,050 um2, or about 245 x 204 um. The first
+layout at L = 4 (commit c401594) sized the core from its own scan netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First layout, L = 4
+   * - Core (um)
+     - 261.47 x 217.89 (aspect 1.200)
+   * - Die (um)
+     - 265.79 x 222.21
+   * - Utilization
+     - 62% after the scan swap, 64.1% at the end
+   * - Placed cells at the end
+     - 112,477
+   * - Area at the end (um2)
+     - 18,291 of standard cells, 18,031 of macros
 
 ::
 
@@ -465,6 +527,8 @@ edges on M4, both at a pitch of 0.048 um. At one pin per track the 181 north
 pins would need 8.7 um, and the table allows four tracks a pin so that their
 wires can turn. Every edge has several times the room it needs. The window
 macros obstruct M1 to M4 only, so the north pins route down over them on M5.
+The spans in the table are those of the first layout (commit c401594), measured
+from the west or south die edge.
 
 .. list-table::
    :header-rows: 1
@@ -474,37 +538,43 @@ macros obstruct M1 to M4 only, so the north pins route down over them on M5.
      - Pins
      - Layer
      - Length at 4 tracks a pin (um)
-     - Edge available (um)
+     - Edge length (um)
+     - Pins placed at (um)
    * - North
      - ``rf_*``, ``rq_*``
      - 181
      - M5
      - 34.8
-     - 245
+     - 265.8
+     - x 45.8 to 218.6
    * - West
      - ``cb_*``, ``clk``, ``rst_n``
      - 135
      - M4
      - 25.9
-     - 120 below the window band
+     - 222.2, with the window band at the top
+     - y 4.3 to 108.2
    * - East
      - ``res_*``
      - 66
      - M4
      - 12.7
-     - 120 below the window band
+     - 222.2, with the window band at the top
+     - y 74.5 to 85.6
    * - South
      - ``scan_*``
      - 33
      - M5
      - 6.3
-     - 245
+     - 265.8
+     - x 9.9 to 255.9
 
 Layers. Signals use M1 to M7, with the router working from M2 up. One third of
 the M7 tracks is reserved for the chip's display and frame-store buses crossing
 overhead. The reserve is drawn as M7 routing blockage in evenly spaced vertical
-bands that take one third of every band period, about 82 um of the 245 um width
-(estimate). Because that leaves M7
+bands that take one third of every band period. The first layout has 18 bands
+of 4.93 um at a period of 14.77 um, 88.7 um of the 265.8 um die width, the first
+starting at x = 4.93 um. Because that leaves M7
 a third short for the long broadcast and window routes, those routes are
 registered and congestion is judged at global routing.
 
@@ -537,8 +607,15 @@ pins. The static drop must stay within 2.5% of the supply on each rail, which is
      - 2
      - 3.2
 
-These 58 mW (92 mA) are estimates. The standard-cell power comes from the
-activity of the workload run at sign-off.
+These 58 mW (92 mA) are estimates, and the drop figures rest on them. The
+standard-cell power comes from the activity of the workload run at sign-off.
+
+The first sign-off run (layout of commit c401594) measured 1.66% (10.5 mV) on
+VDD and 3.18% (20.0 mV) on VSS, both worst at the right current-block SRAM
+(``u_stream.u_buffer.u_block_right``) at the west edge. VSS misses the limit.
+The grid near the current-block SRAMs is being made denser, and the next
+sign-off run gives its figure. The same run read 167.9 mW on the workload at the
+slow corner (estimate, since the SRAM power is an estimate).
 
 Verification plan
 -----------------
@@ -584,16 +661,25 @@ reset and that the ports stay closed in reset.
      - Reset of 4 cycles in the middle of a 720-beat reload, DMA model reset
        with it
      - Results after reset, first beat taken soon after
-   * - ``test=reset_packet``
+   * - ``test=reset_packet`` at ``seed=3``
      - Reset of 4 cycles in the middle of a block packet while results are held,
        so a stall is in progress
      - Results after reset
-   * - ``test=reset_twice``
+   * - ``test=reset_twice`` at ``seed=4``
      - Two resets a random distance apart under random stalls
      - Results after reset
+   * - ``test=backpressure``
+     - Result port closed until the queue is full, then opened for one beat
+       in each period a little longer than a block, so every later result
+       meets a full queue and stops a pass that has just started
+     - Bit-exact results
+   * - ``test=reset_idle``
+     - Reset with no search running, then a reset in each of the cycles
+       before the first result after it is due
+     - Results after every reset
 
-Assertions in the RTL check that a stall lasts at most 2,048 cycles while the
-result queue has room (an underrun waits for D(m), which is next on the stream,
+Assertions in the RTL check that a stall lasts less than 4,096 cycles (a 13-bit
+counter) while the result queue has room (an underrun waits for D(m), which is next on the stream,
 so at the assumed DMA timing it ends within 50 + 240 cycles, and the bound leaves
 room for the refill gaps of ``test=stalls``), that no refill write hits a word
 in the region of a live pass (rows 24 + 4 qdy to 55 + 4 qdy, columns
@@ -605,43 +691,74 @@ The project's own scripts cover what sign-off does not measure: a scan shift
 simulation that passes a pattern through every chain, a short four-state
 simulation of the netlist in which no control output is unknown after reset, the
 SLVT share (at most 32% of cells), and a floorplan check of utilization,
-keep-outs, pin sides, macro orientation, chains and routing layers.
+keep-outs, pin sides, macro orientation, chains and routing layers. An
+equivalence run of the project's own also compares the routed netlist with the
+RTL. On the first layout at L = 4 (commit c401594) they gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Four-state netlist simulation
+     - Passes in all three runs
+   * - Scan shift simulation
+     - Passes on all 16 chains (1,674 or 1,675 flops each)
+   * - Routed netlist against the RTL
+     - Proved, 2,457 compare points
+   * - Floorplan check
+     - Passes
+   * - SLVT share
+     - About 1% of cells after synthesis, 5 to 7% at the end
 
 Estimates
 ---------
 
-These figures are estimates until the run named beside them replaces them.
+The plan's estimates and the runs that have replaced them are listed below.
+Figures that rest on the typical-only SRAM views or on the fixed SRAM power
+remain estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Estimate
-     - Replaced by
-   * - Standard-cell area at L = 8
-     - 13,000 um2 (80,000 cells)
-     - First synthesis
+     - Measured
+     - Run
+   * - Cells at the chosen size
+     - 80,000 at L = 8
+     - 95,197 at L = 4 (118,039 at L = 8), 95,812 after the timing fixes
+     - First synthesis at commit 15f1ca8, synthesis at commit 5b65f35
    * - Core outline
      - 245 x 204 um
-     - First scan netlist
+     - 261.47 x 217.89 um
+     - First layout at L = 4, commit c401594
    * - Pipeline depths in the interval
      - 4, 6, 3 and 2 cycles
-     - ``test=steady``
-   * - Steady interval at L = 8
-     - 583 cycles
-     - ``test=steady``
-   * - Workload at L = 8
-     - 895 cycles a block
-     - ``test=workload``
+     - Fine pass 1,154, coarse 190 a reference, result about 31 after the
+       pass
+     - ``test=steady`` and ``test=workload`` in the first sign-off run
+   * - Steady interval
+     - 583 at L = 8, 1,161 at L = 4
+     - 585 at L = 8, 1,157 at L = 4
+     - ``test=steady`` before the choice of L and in the first sign-off run
+   * - Workload
+     - 895 at L = 8, 1,511 at L = 4 cycles a block
+     - 908 at L = 8, 1,511 at L = 4
+     - ``test=workload`` before the choice of L and in the first sign-off run
    * - SRAM read path margin
      - 373 ps (typical-only view)
-     - Sign-off timing
+     - Not read alone, and every path met setup with +10.1 ps
+     - First sign-off run, still an estimate (typical-only view)
    * - Stall fan-out and path
-     - 50 loads, 380 ps
-     - Synthesis and sign-off timing
+     - 50 loads, 380 ps at L = 8
+     - +75.7 ps placed slack at L = 4
+     - Placement at commit 5b65f35, seed 7
    * - SRAM power for IR
      - 58 mW
      - Kept, as the specification's limits give it
+     - 
    * - M7 reserve
      - 82 um of bands
-     - Floorplan
+     - 18 bands, 88.7 um
+     - First layout at L = 4, commit c401594

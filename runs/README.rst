@@ -73,6 +73,24 @@ whose files the run used.
      - 
      - 0
      - 36,547
+   * - placed timing, RTL fixes, seed 7
+     - 5b65f35
+     - place
+     - -27.6
+     - -138.3
+     - 
+     - 
+     - 
+     - 
+   * - first sign-off (ir and record fail)
+     - c401594
+     - sign-off (all checks)
+     - +10.1
+     - 0
+     - +6.2
+     - 
+     - 0
+     - 18,291 (36,322 with macros)
 
 The records below give the cause and fix behind each decision.
 
@@ -80,3 +98,5 @@ The records below give the cause and fix behind each decision.
 
    sizing
    first_route
+   placed_timing
+   signoff_first
