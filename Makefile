@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python3
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
 export NUM_THREADS FLOW_HOME
 
 SHELL := /bin/bash
@@ -17,17 +18,32 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl
+HANDOFF := build/handoff
+CORNERS := SS TT FF
+MODES := func shift
 MACROS := fakeram_256x128 fakeram7_64x256 fakeram7_128x64
 LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# the last stage of the layout, which sign-off and the hand-off read
+FINAL := $(FLOW)/7_eco
+EQUIV_NETLIST := $(FINAL).v
+SCAN_NETLIST := $(FINAL).v
+
+# the project's own checks that make signoff runs beside the sign-off command
+OWN_CHECKS := check-floorplan check-final-floorplan check-vt
+ifneq ($(wildcard tools/checks.mk),)
+OWN_CHECKS += scan-shift equiv four-state
+endif
+
 # a stage runs when the hash of its inputs changes (scripts/stamp.sh)
 STAMP = @scripts/stamp.sh $@ $(filter-out FORCE,$^)
 layout = mkdir -p $(FLOW)/logs $(FLOW)/reports && $(LAYOUT) flow/$(1).tcl 2>&1 | tee $(FLOW)/logs/$(1).log
 
-.PHONY: all synth floorplan place cts route finish eco picture check-floorplan check-vt signoff-early clean FORCE
+.PHONY: all synth floorplan place cts route finish eco gds picture handoff \
+	check-floorplan check-final-floorplan check-vt own-checks signoff signoff-early clean FORCE
 
 all: finish
 
@@ -36,9 +52,12 @@ floorplan: $(FLOW)/2_3_pdn.odb
 place: $(FLOW)/3_place.odb
 cts: $(FLOW)/4_cts.odb
 route: $(FLOW)/5_route.odb
-finish: $(FLOW)/6_final.gds
-eco: $(FLOW)/7_eco.odb
+eco: $(FINAL).odb
+finish gds: $(FINAL).gds
 picture: $(FLOW)/$(DESIGN).png
+handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef \
+	$(foreach mode,$(MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
+	$(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
 
 # synthesis
 $(SYNTH)/synth.sum: FORCE $(RTL) design.json tools/synth.tcl $(SETTINGS) $(CONSTRAINTS)
@@ -95,32 +114,81 @@ $(FLOW)/finish.sum: FORCE $(FLOW)/5_route.odb flow/finish.tcl $(SETTINGS) $(CONS
 $(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.spef &: $(FLOW)/finish.sum
 	$(call layout,finish)
 
-$(FLOW)/gds.sum: FORCE $(FLOW)/6_final.def flow/gds_merge.py
-	$(STAMP)
-
-$(FLOW)/6_final.gds: $(FLOW)/gds.sum
-	$(PYTHON_EXE) flow/gds_merge.py $(PLATFORM)/KLayout/asap7.lyt $(FLOW)/6_final.def $@ $(LEFS) $(CELL_GDS)
-
-# scripted fixes on the routed database
+# scripted fixes on the routed database, the last stage of the layout
 $(FLOW)/eco.sum: FORCE $(FLOW)/6_final.odb $(FLOW)/6_final.spef flow/eco.tcl $(SETTINGS) $(CONSTRAINTS)
 	$(STAMP)
 
-$(FLOW)/7_eco.odb: $(FLOW)/eco.sum
+$(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef &: $(FLOW)/eco.sum
 	$(call layout,eco)
 
+$(FLOW)/gds.sum: FORCE $(FINAL).def flow/gds_merge.py
+	$(STAMP)
+
+$(FINAL).gds: $(FLOW)/gds.sum
+	$(PYTHON_EXE) flow/gds_merge.py $(PLATFORM)/KLayout/asap7.lyt $(FINAL).def $@ $(LEFS) $(CELL_GDS)
+
 # picture of the layout
-$(FLOW)/$(DESIGN).png: $(FLOW)/6_final.def flow/picture.tcl
+$(FLOW)/$(DESIGN).png: $(FINAL).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ $(OPENROAD) -no_init -exit flow/picture.tcl
+
+# hand-off views of the final layout
+handoff = mkdir -p $(HANDOFF)/logs && $(3) $(LAYOUT) flow/$(1).tcl 2>&1 | tee $(HANDOFF)/logs/$(2).log
+
+$(HANDOFF)/$(DESIGN).gds: $(FINAL).gds
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).lef: $(FINAL).odb flow/abstract.tcl $(SETTINGS)
+	$(call handoff,abstract,abstract)
+
+$(HANDOFF)/$(DESIGN).v: $(FINAL).odb flow/netlist.tcl $(SETTINGS)
+	$(call handoff,netlist,netlist)
+
+$(HANDOFF)/$(DESIGN).spef: $(FINAL).spef
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN)_%.sdc: $(FINAL).odb $(FINAL).spef constraints/%.sdc constraints/boundary.sdc flow/sdc.tcl $(SETTINGS)
+	$(call handoff,sdc,sdc_$*,SDC_MODE=$*)
+
+# Each corner is written from a copy of the functional constraints without
+# the driving cell on the inputs, which the model would count into every arc.
+$(HANDOFF)/liberty/func.sdc: constraints/func.sdc constraints/boundary.sdc
+	mkdir -p $(@D)
+	cp constraints/func.sdc $@
+	sed '/^set_driving_cell/d' constraints/boundary.sdc > $(@D)/boundary.sdc
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(FINAL).odb $(FINAL).spef $(HANDOFF)/liberty/func.sdc flow/liberty.tcl $(SETTINGS)
+	$(call handoff,liberty,liberty_$*,LIBERTY_CORNER=$* LIBERTY_SDC=$(HANDOFF)/liberty/func.sdc)
 
 # own checks and the early sign-off on the placed design
 check-floorplan: $(FLOW)/3_place.def
 	CHECK_DEF=$< $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
-check-vt: $(FLOW)/6_final.def
+check-final-floorplan: $(FINAL).def
+	CHECK_DEF=$< $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+check-vt: $(FINAL).def
 	CHECK_DEF=$< $(OPENROAD) -no_init -exit scripts/check_vt_share.tcl
 
 signoff-early: $(FLOW)/3_place.def
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< --out build/signoff-early
 
+# the whole sign-off, from a clean build to GDS and the hand-off views
+# Every check runs even when an earlier one fails, and the target fails if
+# any did.
+own-checks: $(OWN_CHECKS)
+
+signoff:
+	rm -rf $(SYNTH) $(FLOW) $(HANDOFF) build/signoff/$(DESIGN)
+	$(MAKE) gds handoff picture
+	status=0; \
+	$(MAKE) -k own-checks || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) || status=1; \
+	exit $$status
+
 clean:
-	rm -rf $(SYNTH) $(FLOW) build/signoff-early
+	rm -rf $(SYNTH) $(FLOW) $(HANDOFF) build/signoff-early
+
+-include tools/four_state.mk
+-include tools/checks.mk

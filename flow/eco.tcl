@@ -8,27 +8,87 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_la
 set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
 read_spef $flow_dir/6_final.spef
 
-# repair on extracted wires
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $extracted_hold_margin
-repair_design_after_hold
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $flow_dir/reports/7_eco_drc.rpt -or_seed $seed \
-    -bottom_routing_layer $min_layer -top_routing_layer $max_layer
-filler_placement $fill_cells
-check_placement
+set block [ord::get_db_block]
 
-write_db $flow_dir/7_eco.odb
-write_def $flow_dir/7_eco.def
-write_verilog $flow_dir/7_eco.v
+# misses on the extracted wires
+proc misses {} {
+    dict create \
+        setup [expr {min(0.0, [worst_slack -max])}] \
+        hold [expr {min(0.0, [worst_slack -min])}] \
+        slew [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count]
+}
+proc missed {found} {
+    expr {[dict get $found setup] < 0 || [dict get $found hold] < 0 || [dict get $found slew] || [dict get $found capacitance]}
+}
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/7_eco.spef
-read_spef $flow_dir/7_eco.spef
+# rounds of repair on the routed design
+# A round runs only where the extracted timing misses, so a clean design
+# leaves this stage unchanged. The placed cells are locked, and hold is
+# repaired with a margin just under zero, so that only the ends that miss get
+# new cells. Padding the ends that meet narrowly would reroute their
+# neighbours too, which can leave new misses.
+set round 0
+set found [misses]
+puts "eco round $round: $found"
+while {[missed $found] && $round < $eco_rounds} {
+    incr round
+    remove_fillers
+
+    # cells already placed stay where they are
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend fixed $inst
+        }
+    }
+
+    global_route -start_incremental
+    if {[dict get $found setup] < 0} {
+        repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_pin_swap
+    }
+    if {[dict get $found hold] < 0} {
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
+    if {[dict get $found slew] || [dict get $found capacitance]} {
+        repair_design_after_hold
+    }
+    detailed_placement
+    foreach inst $fixed {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $flow_dir/reports/7_eco_drc.rpt -or_seed $seed \
+        -bottom_routing_layer $min_layer -top_routing_layer $max_layer
+
+    filler_placement $fill_cells
+    check_placement
+
+    # the database is written before extraction, which drops the router's patches
+    write_db $flow_dir/7_eco.odb
+    write_def $flow_dir/7_eco.def
+    write_verilog $flow_dir/7_eco.v
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $flow_dir/7_eco.spef
+    read_spef $flow_dir/7_eco.spef
+    set found [misses]
+    puts "eco round $round: $found"
+}
+if {[missed $found]} {
+    puts "eco: misses remain after $round rounds"
+}
+if {$round == 0} {
+    write_db $flow_dir/7_eco.odb
+    write_def $flow_dir/7_eco.def
+    write_verilog $flow_dir/7_eco.v
+    file copy -force $flow_dir/6_final.spef $flow_dir/7_eco.spef
+}
+
+report_design_area
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+report_checks -path_delay min -group_path_count 10 -format end -digits 1
+report_check_types -max_slew -max_capacitance -violators

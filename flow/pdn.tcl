@@ -41,6 +41,14 @@ add_pdn_stripe -grid core -layer M7 -width $width -pitch $period \
     -spacing [expr {$period / 3 - $width}] \
     -offset [expr {$first_vdd - [$core xMin] / double($dbu) - $width / 2}]
 
+# ground strap between the west core edge and the first band
+# The pattern leaves that zone empty, and the current-block memories at the
+# west edge then drew their ground current over the M5 and M6 straps to one
+# M7 strap at their east side, which broke the drop limit on VSS.
+set west_zone [expr {([$core xMin] / double($dbu) + [lindex $bands 0]) / 2}]
+add_pdn_stripe -grid core -layer M7 -width $width -nets VSS -number_of_straps 1 \
+    -pitch $period -offset [expr {$west_zone - [$core xMin] / double($dbu) - $width / 2}]
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

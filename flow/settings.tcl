@@ -1,6 +1,8 @@
 set design colobus_me
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set flow_dir build/flow
+set final_stage 7_eco
+set handoff_dir build/handoff
 set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
 set seed 7
 
@@ -66,6 +68,10 @@ set max_layer M7
 set min_clock_layer M4
 set layer_adjustment 0.25
 set extracted_hold_margin 2
+
+# repair on the routed design
+set eco_rounds 3
+set eco_hold_margin -0.01
 
 # fill
 set fill_cells {}
