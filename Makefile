@@ -192,3 +192,8 @@ clean:
 
 -include tools/four_state.mk
 -include tools/checks.mk
+
+# the test command of the README and of continuous integration
+.PHONY: check
+check:
+	NUM_THREADS=$(NUM_THREADS) scripts/check_all.sh

@@ -1,0 +1,9 @@
+name,figure,value
+colobus_me,bench_cycles_per_block,1511
+colobus_me,bench_fine_lanes,4
+colobus_me,bench_steady_interval,1157
+colobus_me,cell_area_um2,18624.2
+colobus_me,core_area_um2,57537.4
+colobus_me,die_area_um2,59637.2
+colobus_me,steady_interval_margin,-63
+colobus_me,synth_cells,95812

@@ -1,0 +1,43 @@
+#!/bin/bash
+# the test command: every check that runs on a landing, with one line each and
+# a count at the end
+set -u
+cd "$(dirname "$0")/.."
+threads=${NUM_THREADS:-8}
+mkdir -p build/check
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local log=build/check/$name.log
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($((SECONDS - start)) s), see $log"
+        tail -5 "$log" | sed 's/^/    /'
+    fi
+}
+
+# model, testbench, coverage and mutants
+step model python3 -m unittest discover -s model
+step function signoff run signoff/colobus_me.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff-function
+
+# the flow at full size through detailed routing and the last fixes
+step flow make eco NUM_THREADS="$threads"
+step flow-report scripts/check_flow.sh
+step early make signoff-early NUM_THREADS="$threads"
+step floorplan make check-floorplan
+step threshold make check-vt
+
+# own simulations and the equivalence of the last netlist with the RTL
+step four-state make four-state
+step scan-shift make scan-shift
+step equivalence make equiv
+
+echo "check: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
