@@ -33,7 +33,7 @@ EQUIV_NETLIST := $(FINAL).v
 SCAN_NETLIST := $(FINAL).v
 
 # the project's own checks that make signoff runs beside the sign-off command
-OWN_CHECKS := check-floorplan check-final-floorplan check-vt
+OWN_CHECKS := check-floorplan check-final-floorplan check-vt stall-paths stall-paths-negative
 ifneq ($(wildcard tools/checks.mk),)
 OWN_CHECKS += scan-shift equiv four-state
 endif
@@ -42,8 +42,8 @@ endif
 STAMP = @scripts/stamp.sh $@ $(filter-out FORCE,$^)
 layout = mkdir -p $(FLOW)/logs $(FLOW)/reports && $(LAYOUT) flow/$(1).tcl 2>&1 | tee $(FLOW)/logs/$(1).log
 
-.PHONY: all synth floorplan place cts route finish eco gds picture handoff \
-	check-floorplan check-final-floorplan check-vt own-checks signoff signoff-early clean FORCE
+.PHONY: all synth floorplan place cts route finish eco gds picture congestion handoff \
+	check-floorplan check-final-floorplan check-vt stall-paths stall-paths-negative own-checks signoff signoff-early clean FORCE
 
 all: finish
 
@@ -55,6 +55,7 @@ route: $(FLOW)/5_route.odb
 eco: $(FINAL).odb
 finish gds: $(FINAL).gds
 picture: $(FLOW)/$(DESIGN).png
+congestion: $(FLOW)/congestion.png
 handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef \
 	$(foreach mode,$(MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
 	$(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
@@ -161,6 +162,15 @@ $(HANDOFF)/liberty/func.sdc: constraints/func.sdc constraints/boundary.sdc
 $(HANDOFF)/$(DESIGN)_%.lib: $(FINAL).odb $(FINAL).spef $(HANDOFF)/liberty/func.sdc flow/liberty.tcl $(SETTINGS)
 	$(call handoff,liberty,liberty_$*,LIBERTY_CORNER=$* LIBERTY_SDC=$(HANDOFF)/liberty/func.sdc)
 
+# congestion picture: the design with its clock tree, routed globally by the
+# open tools with the route stage's settings
+$(FLOW)/4_cts.def: $(FLOW)/4_cts.odb flow/congestion_def.tcl
+	$(LAYOUT) flow/congestion_def.tcl
+
+$(FLOW)/congestion.png: $(FLOW)/4_cts.def flow/congestion.tcl $(SETTINGS)
+	QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$< CONGESTION_PNG=$@ $(OPENROAD) -threads $(NUM_THREADS) -no_init -exit flow/congestion.tcl \
+		2>&1 | tee $(FLOW)/logs/congestion.log
+
 # own checks and the early sign-off on the placed design
 check-floorplan: $(FLOW)/3_place.def
 	CHECK_DEF=$< $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
@@ -170,6 +180,17 @@ check-final-floorplan: $(FINAL).def
 
 check-vt: $(FINAL).def
 	CHECK_DEF=$< $(OPENROAD) -no_init -exit scripts/check_vt_share.tcl
+
+# stall paths at the slow corner on the final layout, with no exception
+stall-paths: $(FINAL).odb $(FINAL).spef constraints/func.sdc constraints/boundary.sdc flow/stall_paths.tcl $(SETTINGS)
+	STALL_REPORT=$(FLOW)/reports/stall_paths.rpt $(LAYOUT) flow/stall_paths.tcl 2>&1 | tee $(FLOW)/logs/stall_paths.log
+
+# the same report on constraints with a false path on a stall register, which
+# it must fail
+stall-paths-negative: $(FINAL).odb $(FINAL).spef tests/cases/stall_paths/false_path.sdc flow/stall_paths.tcl $(SETTINGS)
+	! STALL_SDC=tests/cases/stall_paths/false_path.sdc STALL_REPORT=$(FLOW)/reports/stall_paths_negative.rpt \
+		$(LAYOUT) flow/stall_paths.tcl > $(FLOW)/logs/stall_paths_negative.log 2>&1
+	grep -q "^EXCEPTION: u_search.u_stall.stall_pass" $(FLOW)/reports/stall_paths_negative.rpt
 
 signoff-early: $(FLOW)/3_place.def
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< --out build/signoff-early
@@ -181,7 +202,7 @@ own-checks: $(OWN_CHECKS)
 
 signoff:
 	rm -rf $(SYNTH) $(FLOW) $(HANDOFF) build/signoff/$(DESIGN)
-	$(MAKE) gds handoff picture
+	$(MAKE) gds handoff picture congestion
 	status=0; \
 	$(MAKE) -k own-checks || status=1; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) || status=1; \

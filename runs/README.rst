@@ -100,3 +100,4 @@ The records below give the cause and fix behind each decision.
    first_route
    placed_timing
    signoff_first
+   stall_congestion

@@ -33,6 +33,8 @@ step flow-report scripts/check_flow.sh
 step early make signoff-early NUM_THREADS="$threads"
 step floorplan make check-floorplan
 step threshold make check-vt
+step stall-paths make stall-paths
+step stall-paths-negative make stall-paths-negative
 
 # own simulations and the equivalence of the last netlist with the RTL
 step four-state make four-state
