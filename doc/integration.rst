@@ -89,11 +89,10 @@ to the straps, so the chip's budget for the block's supply must leave room for
 both. The block's analysis takes 5, 3 and 2 mW for each of its SRAM macro sizes
 (58 mW in all) and the cell power of the workload run.
 
-The first sign-off run (layout of commit c401594) read 167.9 mW on the workload
-at the slow corner. Its static drop was 1.66% on VDD and 3.18% on VSS, both worst
-at a current-block SRAM at the west edge, so VSS was over the limit. The grid
-there is being made denser, and the sign-off run of the delivered layout gives
-the final figure. Both figures are estimates, because the SRAM power is.
+The delivered layout reads 170.9 mW on the workload at the slow corner. Its
+static drop is 1.68% on VDD and 1.66% on VSS, both worst at the left
+current-block SRAM at the west edge, where the grid is denser than elsewhere.
+Both figures are estimates, because the SRAM power is.
 
 Clock and timing
 ----------------
@@ -126,10 +125,11 @@ delay in their arcs, and its value is listed under Figures from sign-off.
      - 300
      - 1,000
 
-In the first sign-off run every port met its budget in both modes. The port
-registers were within 14.0 ps of their mean clock arrival (limit 33.65 ps). The
-worst input path in func, from ``scan_in[4]``, had +10.1 ps of setup slack, and
-the worst output (``res_tdata``) +72.1 ps, both at the slow corner.
+In the sign-off run of the delivered layout every port meets its budget in
+both modes. The port registers are within 12.6 ps of their mean clock arrival
+(limit 33.65 ps). The worst input path in func, from ``rq_ready``, has +8.7 ps
+of setup slack, and the worst output (``rq_data``) +64.1 ps, both at the slow
+corner.
 
 Refill DMA
 ----------
@@ -178,33 +178,31 @@ clock gate of the block. In functional mode ``scan_en`` must be held low.
 Figures from sign-off
 ---------------------
 
-The figures below come from the first sign-off run, on the layout of commit
-c401594, and will be replaced by those of the delivered layout. The drop is
-left to that final run, because the first run missed its limit.
+The figures below come from the whole sign-off run of the delivered layout,
+built from the files of commit 926389f.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - First sign-off run
+     - Delivered layout
    * - Die (um)
-     - 265.79 x 222.21 (core 261.47 x 217.89)
+     - 267.08 x 223.29 (core 262.76 x 218.97)
    * - Placed cells
-     - 112,477, 18,291 um2 of standard cells and 18,031 um2 of macros
+     - 112,045, 18,624 um2 of standard cells and 18,031 um2 of macros
    * - Power in the workload run (mW)
-     - 167.9 at the slow corner (estimate, SRAM power fixed)
+     - 170.9 at the slow corner (estimate, SRAM power fixed)
    * - Static IR drop, VDD and VSS (% of supply)
-     - From the sign-off run of the delivered layout (first run 1.66 and
-       3.18, VSS over the limit)
+     - 1.68 and 1.66 (limit 2.5)
    * - Clock insertion delay to the port registers (ps)
-     - 231.5 (slow), 181.5 (typical), 155.0 (fast), mean arrival
+     - 242.5 (slow), 191.5 (typical), 164.6 (fast), mean arrival
    * - Skew between port registers (ps)
-     - 14.0 (limit 33.65)
+     - 12.6 (limit 33.65)
    * - Setup and hold slack, func (ps)
-     - Setup +10.1 (slow), hold +6.2 (fast)
+     - Setup +8.7 (slow), hold +4.5 (fast)
    * - Setup and hold slack, shift (ps)
-     - Setup +3,637 (slow), hold +6.2 (fast)
+     - Setup +3,636 (slow), hold +4.5 (fast)
    * - M7 reserved bands
-     - 18 bands of 4.93 um, at x = 4.93 + 14.77 k um for k = 0 to 17
+     - 18 bands of 4.99 um, at x = 4.93 + 14.85 k um for k = 0 to 17
    * - Scan chain lengths
-     - 1,674 or 1,675 flops, 26,793 in all
+     - 1,762 or 1,763 flops, 28,200 in all

@@ -354,8 +354,9 @@ a running pass can never freeze that pass. A read is not presented while the
 stall is high, so the refill unit can write the missing word during the stall.
 
 The search unit computes the stall one cycle ahead from ``underrun`` and
-``result_free`` and registers it in six copies: one for each fine group, one for
-the coarse array, one for the broadcast stages and one for the decision (see
+``result_free`` and registers it in seven copies: one for each fine group, one
+for the coarse array, one for the broadcast stages, one for the fine pass
+control and one for the decision (see
 Colobus-ME units, section Stall). Each copy is placed in the region it drives.
 The refill unit, the stream unit, the request port and the result queue are never
 frozen, so a stall can always end. A read issued before the stall rose still
@@ -463,9 +464,9 @@ Scan. After the floorplan every flop is replaced by its SDFH mux-scan
 equivalent, which has an inverting output. After the first global placement the
 flops are stitched by location into 16 chains of equal length (to within one
 flop), from ``scan_in[i]`` to ``scan_out[i]``. The chain length follows from the
-first scan netlist. In the first layout at L = 4 (commit c401594) the chains
-hold 1,674 or 1,675 flops each, 26,793 in all. Synthesis may use only flops
-that have a scan equivalent.
+first scan netlist. In the delivered layout the chains hold 1,762 or 1,763
+flops each, 28,200 in all. Synthesis may use only flops that have a scan
+equivalent.
 
 Floorplan
 ---------
@@ -612,10 +613,11 @@ standard-cell power comes from the activity of the workload run at sign-off.
 
 The first sign-off run (layout of commit c401594) measured 1.66% (10.5 mV) on
 VDD and 3.18% (20.0 mV) on VSS, both worst at the right current-block SRAM
-(``u_stream.u_buffer.u_block_right``) at the west edge. VSS misses the limit.
-The grid near the current-block SRAMs is being made denser, and the next
-sign-off run gives its figure. The same run read 167.9 mW on the workload at the
-slow corner (estimate, since the SRAM power is an estimate).
+(``u_stream.u_buffer.u_block_right``) at the west edge, so VSS missed the
+limit. The grid near the current-block SRAMs was made denser. The delivered
+layout measures 1.68% (10.6 mV) on VDD and 1.66% (10.4 mV) on VSS, worst at the
+left current-block SRAM, and 170.9 mW on the workload at the slow corner
+(estimate, since the SRAM power is an estimate).
 
 Verification plan
 -----------------
@@ -693,7 +695,9 @@ simulation of the netlist in which no control output is unknown after reset, the
 SLVT share (at most 32% of cells), and a floorplan check of utilization,
 keep-outs, pin sides, macro orientation, chains and routing layers. An
 equivalence run of the project's own also compares the routed netlist with the
-RTL. On the first layout at L = 4 (commit c401594) they gave:
+RTL, and a report of the stall paths at the slow corner fails on any of them
+that is untimed, excepted or negative. On the delivered layout (files of commit
+926389f) they gave:
 
 .. list-table::
    :header-rows: 1
@@ -703,13 +707,15 @@ RTL. On the first layout at L = 4 (commit c401594) they gave:
    * - Four-state netlist simulation
      - Passes in all three runs
    * - Scan shift simulation
-     - Passes on all 16 chains (1,674 or 1,675 flops each)
+     - Passes on all 16 chains (1,762 or 1,763 flops each)
    * - Routed netlist against the RTL
-     - Proved, 2,457 compare points
+     - Proved
    * - Floorplan check
-     - Passes
+     - Passes, on the placed and on the final layout
    * - SLVT share
-     - About 1% of cells after synthesis, 5 to 7% at the end
+     - 5.4% of cells at the end (limit 32%)
+   * - Stall paths at the slow corner
+     - Pass, worst +16.9 ps, no exception
 
 Estimates
 ---------
@@ -731,8 +737,8 @@ remain estimates.
      - First synthesis at commit 15f1ca8, synthesis at commit 5b65f35
    * - Core outline
      - 245 x 204 um
-     - 261.47 x 217.89 um
-     - First layout at L = 4, commit c401594
+     - 262.76 x 218.97 um
+     - Delivered layout, files of commit 926389f
    * - Pipeline depths in the interval
      - 4, 6, 3 and 2 cycles
      - Fine pass 1,154, coarse 190 a reference, result about 31 after the
@@ -748,17 +754,18 @@ remain estimates.
      - ``test=workload`` before the choice of L and in the first sign-off run
    * - SRAM read path margin
      - 373 ps (typical-only view)
-     - Not read alone, and every path met setup with +10.1 ps
-     - First sign-off run, still an estimate (typical-only view)
+     - Not read alone, and every path meets setup with +8.7 ps
+     - Sign-off of the delivered layout, still an estimate (typical-only view)
    * - Stall fan-out and path
      - 50 loads, 380 ps at L = 8
-     - +75.7 ps placed slack at L = 4
-     - Placement at commit 5b65f35, seed 7
+     - +75.7 ps placed slack at L = 4, +16.9 ps on the final layout
+     - Placement at commit 5b65f35, seed 7; ``make stall-paths`` on the
+       delivered layout
    * - SRAM power for IR
      - 58 mW
      - Kept, as the specification's limits give it
      - 
    * - M7 reserve
      - 82 um of bands
-     - 18 bands, 88.7 um
-     - First layout at L = 4, commit c401594
+     - 18 bands, 89.9 um
+     - Delivered layout, files of commit 926389f
