@@ -689,6 +689,14 @@ floor((56 + 4 qdx) / 16) to floor((87 + 4 qdx) / 16) of the running pass or of
 the next pass once its winner is known), that a
 fine pass starts only on released windows, and that no write queue overflows.
 
+The block is one flat level with no hardened partition inside it, so the
+sign-off command's flat timing of the level is its whole timing and no timing
+across a hierarchy is left to check. The command also measures the skew and the
+mean clock insertion delay at the port registers at every corner and mode, so
+the project has no script of its own for them. The constraints set no slew
+limit on the clock paths, so no check of the slew at each clock-tree pin is
+needed beyond the command's own limit of 60 ps at the typical corner.
+
 The project's own scripts cover what sign-off does not measure: a scan shift
 simulation that passes a pattern through every chain, a short four-state
 simulation of the netlist in which no control output is unknown after reset, the
