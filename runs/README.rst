@@ -91,6 +91,15 @@ whose files the run used.
      - 
      - 0
      - 18,291 (36,322 with macros)
+   * - final sign-off, recorded (SIGNOFF PASS)
+     - 08828fe (layout of 926389f)
+     - sign-off (all checks)
+     - +8.7
+     - 0
+     - +4.5
+     - 
+     - 0
+     - 18,624 (36,655 with macros)
 
 The records below give the cause and fix behind each decision.
 
@@ -101,3 +110,4 @@ The records below give the cause and fix behind each decision.
    placed_timing
    signoff_first
    stall_congestion
+   signoff_final
