@@ -58,7 +58,8 @@ netlists, in the first sign-off run (layout of commit c401594).
        own capture register, and the broadcast stages have their own stall
        copy.
      - ``test=stalls`` at ``seed=1`` and ``seed=2``, ``test=backpressure``,
-       bit-exact
+       ``test=edges`` (an underrun on the first two rows of a pass, with both
+       current rows held in the broadcast skid), bit-exact
    * - DR-4
      - A reset of the engine alone leaves refill beats owed. Reset arrives 250
        beats into a 720-beat reload, the DMA still sends 470, and the first

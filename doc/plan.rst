@@ -651,7 +651,9 @@ reset and that the ports stay closed in reset.
      - Blocks at all four picture edges with windows partly or wholly outside,
        a block row that ends on two left-edge winners with the next row
        queued, winners at qdx = -8 then 0 and -12 then 0, consecutive left-edge
-       winners
+       winners, and a pass that waits for the second fetch on its first two rows
+       and is won in its first fine row. Column requests are answered at one
+       beat in three cycles.
      - Bit-exact results
    * - ``test=ties``
      - Ties within and across references, coarse and fine, and narrowed ranges
@@ -688,6 +690,18 @@ in the region of a live pass (rows 24 + 4 qdy to 55 + 4 qdy, columns
 floor((56 + 4 qdx) / 16) to floor((87 + 4 qdx) / 16) of the running pass or of
 the next pass once its winner is known), that a
 fine pass starts only on released windows, and that no write queue overflows.
+
+Coverage and mutants. One branch and one control mutant stay open, and no
+passing run can close them. The branch is the saturation of the stall-length
+counter in the search unit (``stall_length`` holding at bit 12). It is taken
+only in the cycle in which ``a_stall_bounded`` fails, so a run that reaches it
+fails, and a DMA that withholds a beat for 4,096 cycles is the only input that
+does. The mutant holds a fine group's ``active`` register at 1 in reset. Its
+only effect is one more edge of the group's gated clock in the first cycle after
+reset. On that edge every register with a reset loads its reset value again,
+every register with an enable keeps its value, and the registers with neither
+are loaded again before they are read, so no port can show it. Both are left
+in the sign-off figures with no exclusion.
 
 The block is one flat level with no hardened partition inside it, so the
 sign-off command's flat timing of the level is its whole timing and no timing

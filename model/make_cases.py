@@ -260,6 +260,11 @@ def reset_values(case, block_y):
                     f"reference {reference} does not win at {vector} after reset")
 
 
+def checker(amplitude):
+    # zero in every 4x4 sum, so the quarter pels stay as they are
+    return amplitude * np.where(np.add.outer(np.arange(16), np.arange(16)) % 2 == 0, 1, -1)
+
+
 def wins(reference, vector=None):
     def check(search):
         return search.reference == reference and (vector is None or search.vector == vector)
@@ -416,6 +421,29 @@ def edges():
         coarse = (offset[0] + 1) // 4
         case.expect(at, coarse_at(0, coarse), f"reference 0 coarse winner not at {coarse}")
         case.expect(at, wins(0, offset), "reference 0 does not win at the planted vector")
+
+    # a left-edge winner, then a block whose search stalls on rows 48 and 49 of the second
+    # fetch, so that both current rows wait in the broadcast skid, and whose winner lies in
+    # the first fine row. reference 0 gets a decoy at coarse (11, 6) with the block's quarter
+    # pels, and reference 1 repeats the quarter pels of the planted rows 8 rows lower, where
+    # its coarse search stops at qdy = -6
+    predictors = ((0, 0), (6, 16), (-5, 2))
+    for block_x, offset in [(6, (0, 0)), (7, (-49, 0))]:
+        at = block(block_x, 1, predictors, 0, offset)
+        case.expect(at, wins(0, offset), "reference 0 does not win at the planted vector")
+    case.expect(at, coarse_at(0, -12, 0), "reference 0 coarse winner not at (-12, 0)")
+    left, top = 16 * 8 + 6, 0
+    pels = case.pictures[1, top:top + 24, left:left + 16].astype(int)
+    pels[8:16] = pels[0:8] + checker(12)[0:8]
+    pels[16:24] = pels[0:8] - checker(12)[0:8]
+    case.pictures[1, top:top + 24, left:left + 16] = np.clip(pels, 0, 255)
+    planted = case.copy(1, left, top)
+    case.pictures[0, 40:56, 172:188] = np.clip(planted + checker(24), 0, 255)
+    at = case.results()
+    case.block(8, 1, predictors, planted)
+    case.expect(at, coarse_at(0, 11, 6), "reference 0 coarse winner not at the decoy")
+    case.expect(at, coarse_at(1, 0, -6), "reference 1 coarse winner not at (0, -6)")
+    case.expect(at, wins(1, (6, -16)), "reference 1 does not win in the first fine row")
     return case
 
 

@@ -101,6 +101,7 @@ module colobus_me_tb;
   int source_long_gap_per_mille = 0;
   int refill_gap_percent = 0;
   int refill_long_gap_per_mille = 0;
+  int refill_column_period = 1;
   int request_ready_percent = 100;
   logic spaced = 1'b0;
   int reset_plan = 0;
@@ -236,7 +237,13 @@ module colobus_me_tb;
         request_ready_percent = 70;
         latency_spread = 150;
       end
-      "edges", "ties", "config": begin
+      "edges": begin
+        // column requests are answered at one beat in three cycles, so a search that waits
+        // for a second-fetch row stalls again on the next row
+        case_name = "edges";
+        refill_column_period = 3;
+      end
+      "ties", "config": begin
         case_name = test_name;
       end
       "backpressure": begin
@@ -315,7 +322,8 @@ module colobus_me_tb;
     $readmemh({directory, "stream.hex"}, stream);
     $readmemh({directory, "results.hex"}, expected);
     dma.configure({directory, "picture.hex"}, picture_width, picture_height, latency, latency_spread,
-                  refill_gap_percent, refill_long_gap_per_mille, request_ready_percent, seed);
+                  refill_gap_percent, refill_long_gap_per_mille, request_ready_percent,
+                  refill_column_period, seed);
 
     source_index = 0;
     source_stop = stream_a;

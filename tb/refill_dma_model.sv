@@ -32,6 +32,7 @@ module refill_dma_model (
   int gap_percent = 0;
   int long_gap_per_mille = 0;
   int ready_percent = 100;
+  int column_period = 1;
   logic [31:0] random_state = 32'h1234_5678;
 
   // request queue
@@ -47,6 +48,7 @@ module refill_dma_model (
 
   int cycle = 0;
   int gap_left = 0;
+  int column_wait = 0;
   int sent_count = 0;
   int reload_sent_count = 0;
   int owed_count = 0;
@@ -55,7 +57,8 @@ module refill_dma_model (
 
   task automatic configure(input string picture_file, input int width, input int height,
                            input int latency_cycles, input int spread, input int gaps,
-                           input int long_gaps, input int ready, input int seed);
+                           input int long_gaps, input int ready, input int column_cycles,
+                           input int seed);
     $readmemh(picture_file, picture);
     picture_width = width;
     picture_height = height;
@@ -64,6 +67,7 @@ module refill_dma_model (
     gap_percent = gaps;
     long_gap_per_mille = long_gaps;
     ready_percent = ready;
+    column_period = column_cycles;
     random_state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
     if (random_state == 0) begin
       random_state = 1;
@@ -136,6 +140,7 @@ module refill_dma_model (
       head_beat = 0;
       owed_count = 0;
       gap_left = 0;
+      column_wait = 0;
       sent_count = 0;
       reload_sent_count = 0;
       rf_tvalid <= 1'b0;
@@ -148,6 +153,8 @@ module refill_dma_model (
         owed_count--;
         if (queue_width[queue_head] == 9) begin
           reload_sent_count++;
+        end else begin
+          column_wait = column_period;
         end
         head_beat++;
         if (head_beat == queue_width[queue_head] * queue_height[queue_head]) begin
@@ -164,12 +171,15 @@ module refill_dma_model (
 
       // next beat
       if (!rf_tvalid || rf_tready) begin
+        if (column_wait > 0) begin
+          column_wait--;
+        end
         if (gap_left > 0) begin
           gap_left--;
         end else if (long_gap_per_mille > 0 && draw(1000) < long_gap_per_mille) begin
           gap_left = 20 + draw(200);
         end
-        if (queue_count > 0 && cycle + 1 >= queue_due[queue_head] && gap_left == 0 &&
+        if (queue_count > 0 && cycle + 1 >= queue_due[queue_head] && gap_left == 0 && column_wait == 0 &&
             !(gap_percent > 0 && draw(100) < gap_percent)) begin
           rf_tvalid <= 1'b1;
           rf_tdata <= beat_data(queue_head, head_beat);
