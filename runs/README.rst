@@ -91,8 +91,8 @@ whose files the run used.
      - 
      - 0
      - 18,291 (36,322 with macros)
-   * - final sign-off, recorded (SIGNOFF PASS)
-     - 08828fe (layout of 926389f)
+   * - final sign-off (SIGNOFF PASS, record compared)
+     - b94b83f (layout of 926389f)
      - sign-off (all checks)
      - +8.7
      - 0

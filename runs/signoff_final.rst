@@ -3,16 +3,22 @@ Sign-off of the final layout
 
 The whole sign-off ran on the layout that ``make eco`` builds from the files of
 commit 926389f, in both modes (func and shift) at the slow, typical and fast
-corners, with ``--record``. The first such run passed every check except
-``record``, which failed only because its pending row had nothing left to
-cover. With the row removed and ``runs/signoff.csv`` holding every recorded
-figure (commit 08828fe), the run was repeated on the same layout and gave
-SIGNOFF PASS, with 28 checks passed and the same figures (only the simulator's
-run time differed).
+corners. A first run with ``--record`` passed every check except ``record``,
+which failed only because its pending row had nothing left to cover. With the
+row removed and ``runs/signoff.csv`` holding all 16 recorded figures (commit
+08828fe), a second recorded run gave SIGNOFF PASS with the same figures.
+``test=edges`` was then made to hold both current rows in the broadcast skid
+(commit b94b83f), and the last run, without ``--record``, compared every
+figure with the table:
 
 ::
 
-    SIGNOFF PASS colobus_me: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS colobus_me: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The table gives that last run's results.
 
 .. list-table::
    :header-rows: 1
@@ -23,10 +29,10 @@ run time differed).
      - Pass, 12 of 12 runs on the RTL, 24 of 24 on the synthesized and final
        netlists (each from three random states and from ones)
    * - coverage
-     - Pass, 99.70% of lines (1,333 of 1,337), 99.42% of branches (515 of
-       518)
+     - Pass, 100% of lines (1,337 of 1,337), 99.81% of branches (517 of
+       518, the stall-length saturation left)
    * - mutants
-     - Pass, 29 of 30 caught, 19 of 20 control mutants
+     - Pass, 30 of 30 caught, 19 of 20 control mutants
    * - equiv, rtl
      - Pass, 28,200 registers against the synthesized netlist; 28,154 of
        28,200 next states proved against the RTL, the other 46 matched in 64
@@ -51,13 +57,13 @@ run time differed).
        exceptions, corners, parasitics, size, design, goals
      - Pass
    * - record
-     - Written, not compared: a run with ``--record`` writes the 16 figures
-       to ``runs/signoff.csv``, and they matched the first run's
+     - Pass, 18 items, every figure within its tolerance of
+       ``runs/signoff.csv``
    * - antenna, levels, frozen, rebuilt, faults
      - Not applicable (the kit has no antenna rules, the level holds no
        hardened block, and nothing is frozen, rebuilt or injected)
 
-Lines from the report of the first recorded run:
+Lines from the report of the last run:
 
 ::
 
@@ -82,5 +88,5 @@ What is not a full proof or rests on estimates: the rtl check leaves 46 next
 states (SAD trees and fine select) to random simulation; the SRAM timing views
 are typical only, so paths that touch them carry twice the derate and remain
 estimates; the SRAM power is a fixed figure a macro, so the power and the drop
-are estimates too. The mutants and coverage holes that remain are listed in
-the README.
+are estimates too. The control mutant and the branch that remain
+are explained in the specification's verification plan.
