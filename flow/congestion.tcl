@@ -11,7 +11,7 @@ foreach file [concat $cell_lefs $macro_lefs] {
 read_def $::env(CONGESTION_DEF)
 
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
+set_layer_adjustments
 global_route -allow_congestion -verbose
 
 # the heat map is drawn only with the viewer open, so the picture is taken there

@@ -5,7 +5,7 @@ load_design $flow_dir/6_final.odb func
 # the delay cells, barred among the small xp cells, are free for hold repair
 unset_dont_use $hold_cells
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
+set_layer_adjustments
 read_spef $flow_dir/6_final.spef
 
 set block [ord::get_db_block]

@@ -4,7 +4,7 @@ load_design $flow_dir/2_3_pdn.odb func
 
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
+set_layer_adjustments
 
 global_placement -timing_driven -density $place_density -random_seed $seed
 

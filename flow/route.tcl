@@ -6,7 +6,7 @@ load_design $flow_dir/4_cts.odb func
 unset_dont_use $hold_cells
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
+set_layer_adjustments
 
 # global route with no overflow, the M7 reserve kept free by its blockages
 global_route -congestion_report_file $flow_dir/reports/5_congestion.rpt

@@ -66,7 +66,11 @@ set hold_margin 5
 set min_layer M2
 set max_layer M7
 set min_clock_layer M4
-set layer_adjustment 0.25
+# The quarter SRAMs' pins take nearly every M4 track along their west edges,
+# and M6 is the only free horizontal layer over the SRAMs, so those two are
+# derated less than the rest. M7 carries no pins and keeps its reserve bands
+# as blockages.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.20 M5 0.25 M6 0.10 M7 0.15}
 set extracted_hold_margin 2
 
 # repair on the routed design
@@ -127,6 +131,12 @@ proc repair_design_after_hold {} {
         unset_dont_touch $delays
     }
     unset_dont_use $hold_cells
+}
+
+proc set_layer_adjustments {} {
+    foreach {layer adjustment} $::layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
 }
 
 proc load_design {odb mode} {
