@@ -126,9 +126,9 @@ delay in their arcs, and its value is listed under Figures from sign-off.
      - 1,000
 
 In the sign-off run of the delivered layout every port meets its budget in
-both modes. The port registers are within 12.6 ps of their mean clock arrival
-(limit 33.65 ps). The worst input path in func, from ``rq_ready``, has +8.7 ps
-of setup slack, and the worst output (``rq_data``) +64.1 ps, both at the slow
+both modes. The port registers are within 12.3 ps of their mean clock arrival
+(limit 33.65 ps). The worst input path in func, from ``rq_ready``, has +2.8 ps
+of setup slack, and the worst output (``rq_data``) +59.4 ps, both at the slow
 corner.
 
 Refill DMA
@@ -179,7 +179,7 @@ Figures from sign-off
 ---------------------
 
 The figures below come from the whole sign-off run of the delivered layout,
-built from the files of commit 926389f.
+built from the files of commit 053c35b.
 
 .. list-table::
    :header-rows: 1
@@ -189,19 +189,19 @@ built from the files of commit 926389f.
    * - Die (um)
      - 267.08 x 223.29 (core 262.76 x 218.97)
    * - Placed cells
-     - 112,045, 18,624 um2 of standard cells and 18,031 um2 of macros
+     - 112,043, 18,624 um2 of standard cells and 18,031 um2 of macros
    * - Power in the workload run (mW)
      - 170.9 at the slow corner (estimate, SRAM power fixed)
    * - Static IR drop, VDD and VSS (% of supply)
      - 1.68 and 1.66 (limit 2.5)
    * - Clock insertion delay to the port registers (ps)
-     - 242.5 (slow), 191.5 (typical), 164.6 (fast), mean arrival
+     - 240.7 (slow), 189.8 (typical), 162.9 (fast), mean arrival
    * - Skew between port registers (ps)
-     - 12.6 (limit 33.65)
+     - 12.3 (limit 33.65)
    * - Setup and hold slack, func (ps)
-     - Setup +8.7 (slow), hold +4.5 (fast)
+     - Setup +2.8 (slow), hold +6.6 (fast)
    * - Setup and hold slack, shift (ps)
-     - Setup +3,636 (slow), hold +4.5 (fast)
+     - Setup +3,630 (slow), hold +6.6 (fast)
    * - M7 reserved bands
      - 18 bands of 4.99 um, at x = 4.93 + 14.85 k um for k = 0 to 17
    * - Scan chain lengths

@@ -719,7 +719,7 @@ keep-outs, pin sides, macro orientation, chains and routing layers. An
 equivalence run of the project's own also compares the routed netlist with the
 RTL, and a report of the stall paths at the slow corner fails on any of them
 that is untimed, excepted or negative. On the delivered layout (files of commit
-926389f) they gave:
+053c35b) they gave:
 
 .. list-table::
    :header-rows: 1
@@ -737,7 +737,7 @@ that is untimed, excepted or negative. On the delivered layout (files of commit
    * - SLVT share
      - 5.4% of cells at the end (limit 32%)
    * - Stall paths at the slow corner
-     - Pass, worst +16.9 ps, no exception
+     - Pass, worst +16.8 ps, no exception
 
 Estimates
 ---------
@@ -760,7 +760,7 @@ remain estimates.
    * - Core outline
      - 245 x 204 um
      - 262.76 x 218.97 um
-     - Delivered layout, files of commit 926389f
+     - Delivered layout, files of commit 053c35b
    * - Pipeline depths in the interval
      - 4, 6, 3 and 2 cycles
      - Fine pass 1,154, coarse 190 a reference, result about 31 after the
@@ -776,11 +776,11 @@ remain estimates.
      - ``test=workload`` before the choice of L and in the first sign-off run
    * - SRAM read path margin
      - 373 ps (typical-only view)
-     - Not read alone, and every path meets setup with +8.7 ps
+     - Not read alone, and every path meets setup with +2.8 ps
      - Sign-off of the delivered layout, still an estimate (typical-only view)
    * - Stall fan-out and path
      - 50 loads, 380 ps at L = 8
-     - +75.7 ps placed slack at L = 4, +16.9 ps on the final layout
+     - +75.7 ps placed slack at L = 4, +16.8 ps on the final layout
      - Placement at commit 5b65f35, seed 7; ``make stall-paths`` on the
        delivered layout
    * - SRAM power for IR
@@ -790,4 +790,4 @@ remain estimates.
    * - M7 reserve
      - 82 um of bands
      - 18 bands, 89.9 um
-     - Delivered layout, files of commit 926389f
+     - Delivered layout, files of commit 053c35b

@@ -91,13 +91,22 @@ whose files the run used.
      - 
      - 0
      - 18,291 (36,322 with macros)
-   * - final sign-off (SIGNOFF PASS, record compared)
+   * - final sign-off, derating 0.25 (SIGNOFF PASS)
      - b94b83f (layout of 926389f)
      - sign-off (all checks)
      - +8.7
      - 0
      - +4.5
-     - 
+     - 316
+     - 0
+     - 18,624 (36,655 with macros)
+   * - final sign-off, derating by layer (SIGNOFF PASS)
+     - 053c35b
+     - sign-off (all checks)
+     - +2.8
+     - 0
+     - +6.6
+     - 1
      - 0
      - 18,624 (36,655 with macros)
 

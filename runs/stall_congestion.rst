@@ -2,8 +2,7 @@ Stall paths and congestion of the final layout
 ==============================================
 
 Both reports read the layout that ``make eco`` builds from the files of commit
-926389f; the flow, constraints and RTL have not changed since (the RTL is
-frozen at 5b65f35).
+053c35b, the delivered layout (the RTL is frozen at 5b65f35).
 
 Stall paths at the slow corner
 ------------------------------
@@ -43,34 +42,34 @@ Summary from ``runs/stall_paths.rpt`` (slack in ps):
      - 262
      - 1
      - 0
-     - +112.3
+     - +110.3
    * - ``stall_coarse``
      - 982
      - 3
      - 18
-     - +20.9
+     - +36.1
    * - ``stall_decision``
      - 337
      - 0
      - 0
-     - +114.6
+     - +111.9
    * - ``stall_fine[0]``, ``[1]``, ``[2]``
      - 520 each
      - 3 each
      - 0
-     - +80.3, +101.0, +74.7
+     - +81.0, +98.8, +75.6
    * - ``stall_pass``
      - 1,072
      - 0
      - 18
-     - +16.9
+     - +16.8
 
-The 13 clock-gate enables that the stall reaches have +216.5 ps or more. The
+The 13 clock-gate enables that the stall reaches have +214.5 ps or more. The
 tightest stall paths run from ``stall_pass`` into the refill store's read
-address (+16.9 ps) and from ``stall_coarse`` into the coarse skid buffer
-(+20.9 ps). This slack comes from the flow's own extraction and timer;
+address (+16.8 ps) and from ``stall_coarse`` into the address of a quarter
+SRAM (+36.1 ps). This slack comes from the flow's own extraction and timer;
 sign-off's worst setup slack over the whole design at the slow corner is
-+8.7 ps.
++2.8 ps, on another path.
 
 Congestion
 ----------
@@ -81,14 +80,54 @@ Congestion
 
 ``make congestion`` writes the design with its clock tree as DEF, routes it
 globally with the open router at the route stage's settings (signal layers M2
-to M7, clock layers M4 to M7, capacity derated by 0.25 on every layer, the M7
+to M7, clock layers M4 to M7, the capacity derating of each layer, the M7
 reserve held by its blockages) and draws the routing congestion heat map:
 usage against capacity in each gcell, over all layers. The SRAMs read full
 because their layers are blocked. The most used gcells lie around the three
 quarter SRAMs at the south edge, where the coarse array sits between them, and
 along the band below the window SRAMs at the north edge.
 
-Usage by layer in that global route, with no overflow on any layer:
+The route stage first derated every layer by 0.25. Its global route then ended
+with 316 gcell edges over the derated capacity, each by one or two tracks and
+each with free tracks beyond the derating. They lay in the gcell column along
+the west edge of the middle quarter SRAM, whose pins take nearly every M4
+track there, and over the SRAMs, where M6 is the only free horizontal layer.
+Each layer is now derated by its role: M4 by 0.20, M6 by 0.10, M7 (no pins,
+reserve bands as blockages) by 0.15 and the others by 0.25. Trials at global
+route on the same clock-tree database gave these counts of edges over the
+derated capacity (layers not named stay at 0.25):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Derating
+     - Edges over
+   * - 0.25 on every layer
+     - 316
+   * - 0.20 on every layer
+     - 48
+   * - M6 and M7 0.15
+     - 51
+   * - M6 0.10, M7 0.15
+     - 3
+   * - M6 0.05, M7 0.15
+     - 3
+   * - M4 0.20, M6 0.10, M7 0.15 (taken)
+     - 1
+   * - M4 0.15, M6 0.10, M7 0.15
+     - 8
+   * - M2 and M4 0.20, M6 0.10, M7 0.15
+     - 14
+
+The counts do not fall evenly with the derating, so the setting was taken for
+its reason and not searched further. In the delivered layout the global route
+before detailed routing leaves one edge over by one track, at the south-west
+corner of the middle quarter SRAM, and detailed routing ends with no
+violation. Placement is unchanged by the setting; sign-off's setup slack went
+from +8.7 to +2.8 ps and hold from +4.5 to +6.6 ps.
+
+Usage by layer in the open router's global route of the delivered layout, with
+no overflow on any layer:
 
 .. list-table::
    :header-rows: 1
@@ -99,29 +138,25 @@ Usage by layer in that global route, with no overflow on any layer:
      - Usage
    * - M2
      - 975,787
-     - 364,731
-     - 37.4%
+     - 354,812
+     - 36.4%
    * - M3
      - 1,437,680
-     - 473,350
-     - 32.9%
+     - 452,873
+     - 31.5%
    * - M4
-     - 1,103,538
-     - 329,016
-     - 29.8%
+     - 1,114,489
+     - 314,669
+     - 28.2%
    * - M5
      - 1,250,860
-     - 171,338
-     - 13.7%
+     - 143,223
+     - 11.5%
    * - M6
-     - 970,153
-     - 198,417
-     - 20.5%
+     - 1,256,199
+     - 208,958
+     - 16.6%
    * - M7
-     - 641,340
-     - 24,748
-     - 3.9%
-
-The route stage's own global route of the same database ended with 316 gcell
-edges over the derated capacity, by 317 tracks in all, each of them with free
-tracks beyond the derating; detailed routing then finished with no violation.
+     - 728,622
+     - 18,248
+     - 2.5%
