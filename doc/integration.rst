@@ -90,7 +90,7 @@ both. The block's analysis takes 5, 3 and 2 mW for each of its SRAM macro sizes
 (58 mW in all) and the cell power of the workload run.
 
 The delivered layout reads 170.9 mW on the workload at the slow corner. Its
-static drop is 1.68% on VDD and 1.66% on VSS, both worst at the left
+static drop is 1.67% on VDD and 1.65% on VSS, both worst at the left
 current-block SRAM at the west edge, where the grid is denser than elsewhere.
 Both figures are estimates, because the SRAM power is.
 
@@ -193,7 +193,7 @@ built from the files of commit 053c35b.
    * - Power in the workload run (mW)
      - 170.9 at the slow corner (estimate, SRAM power fixed)
    * - Static IR drop, VDD and VSS (% of supply)
-     - 1.68 and 1.66 (limit 2.5)
+     - 1.67 and 1.65 (limit 2.5)
    * - Clock insertion delay to the port registers (ps)
      - 240.7 (slow), 189.8 (typical), 162.9 (fast), mean arrival
    * - Skew between port registers (ps)

@@ -615,7 +615,7 @@ The first sign-off run (layout of commit c401594) measured 1.66% (10.5 mV) on
 VDD and 3.18% (20.0 mV) on VSS, both worst at the right current-block SRAM
 (``u_stream.u_buffer.u_block_right``) at the west edge, so VSS missed the
 limit. The grid near the current-block SRAMs was made denser. The delivered
-layout measures 1.68% (10.6 mV) on VDD and 1.66% (10.4 mV) on VSS, worst at the
+layout measures 1.67% (10.6 mV) on VDD and 1.65% (10.4 mV) on VSS, worst at the
 left current-block SRAM, and 170.9 mW on the workload at the slow corner
 (estimate, since the SRAM power is an estimate).
 
@@ -735,7 +735,7 @@ that is untimed, excepted or negative. On the delivered layout (files of commit
    * - Floorplan check
      - Passes, on the placed and on the final layout
    * - SLVT share
-     - 5.4% of cells at the end (limit 32%)
+     - 5.3% of cells at the end (limit 32%)
    * - Stall paths at the slow corner
      - Pass, worst +16.8 ps, no exception
 

@@ -109,6 +109,33 @@ whose files the run used.
      - 1
      - 0
      - 18,624 (36,655 with macros)
+   * - trial: scan pins out of the quarters' fronts (not kept)
+     - b6cf078 and the change
+     - global route of the route stage
+     - 
+     - 
+     - 
+     - 10
+     - 
+     - 
+   * - trial: quarters lifted by 7 rows (not kept)
+     - b6cf078 and the change
+     - global route of the route stage
+     - 
+     - 
+     - 
+     - 15
+     - 
+     - 
+   * - clean rebuild and sign-off, ``make signoff`` (SIGNOFF PASS)
+     - b6cf078 (layout files of 053c35b)
+     - sign-off (all checks)
+     - +2.8
+     - 0
+     - +6.6
+     - 1
+     - 0
+     - 18,624 (36,655 with macros)
 
 The records below give the cause and fix behind each decision.
 

@@ -126,6 +126,42 @@ corner of the middle quarter SRAM, and detailed routing ends with no
 violation. Placement is unchanged by the setting; sign-off's setup slack went
 from +8.7 to +2.8 ps and hold from +4.5 to +6.6 ps.
 
+The remaining edge lies in the margin below the core, at the south-west
+corner of the middle quarter (``u_refill.u_quarter_ref1``). The nets through
+it are the read data of the east quarter, whose registers sit at that
+memory's pins in the channel west of it, on their way through the reference
+selection to the coarse search's read skid in the channel west of the middle
+quarter. The memories obstruct M1 to M4, so these wires take either M6 over
+the middle quarter or the margin under it, and the router takes the margin.
+Two changes of the floorplan against this were run through the whole flow
+from the files of commit b6cf078, and judged at the route stage's global
+route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Edges over
+     - Where
+   * - none (delivered)
+     - 1
+     - margin at the middle quarter's south-west corner
+   * - scan pins moved out of the quarters' fronts to the channels
+     - 10
+     - same corner, and the middle quarter's pins on its west edge
+   * - quarters lifted by 7 rows (1.89 um, the rows inside their halo), so
+       that the margin under them is free for wires only
+     - 15
+     - same corner, and the middle quarter's pins on its west edge
+
+Both moved placement, and both left the edges in the same gcell column at the
+middle quarter's west edge, now at its pins too, so neither was taken. A
+derating of 0.05 in regions over the margins outside the core, on M2 to M6,
+was tried on the delivered clock-tree database alone: the global route then
+read 166 edges over, with 3 tracks of capacity in the margin's gcells where
+the layer derating alone leaves 28, so the region setting did not act as a
+small derating there and was not used. The edge stays open.
+
 Usage by layer in the open router's global route of the delivered layout, with
 no overflow on any layer:
 
