@@ -80,3 +80,7 @@ max = 1528
 figure = "steady_interval_margin"
 value = "bench_steady_interval - 4624.0 / bench_fine_lanes - 64.0"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 59700
