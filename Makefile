@@ -54,7 +54,7 @@ cts: $(FLOW)/4_cts.odb
 route: $(FLOW)/5_route.odb
 eco: $(FINAL).odb
 finish gds: $(FINAL).gds
-picture: $(FLOW)/$(DESIGN).png
+picture: $(FLOW)/layout.png $(FLOW)/grid.png
 congestion: $(FLOW)/congestion.png
 handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef \
 	$(foreach mode,$(MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
@@ -128,9 +128,9 @@ $(FLOW)/gds.sum: FORCE $(FINAL).def flow/gds_merge.py
 $(FINAL).gds: $(FLOW)/gds.sum
 	$(PYTHON_EXE) flow/gds_merge.py $(PLATFORM)/KLayout/asap7.lyt $(FINAL).def $@ $(LEFS) $(CELL_GDS)
 
-# picture of the layout
-$(FLOW)/$(DESIGN).png: $(FINAL).def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ $(OPENROAD) -no_init -exit flow/picture.tcl
+# pictures of the floorplan and of the power grid
+$(FLOW)/layout.png $(FLOW)/grid.png &: $(FINAL).def flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $(FINAL).def $(FLOW)/layout.png $(FLOW)/grid.png $(LEFS)
 
 # hand-off views of the final layout
 handoff = mkdir -p $(HANDOFF)/logs && $(3) $(LAYOUT) flow/$(1).tcl 2>&1 | tee $(HANDOFF)/logs/$(2).log
