@@ -619,6 +619,13 @@ layout measures 1.67% (10.6 mV) on VDD and 1.65% (10.4 mV) on VSS, worst at the
 left current-block SRAM, and 170.9 mW on the workload at the slow corner
 (estimate, since the SRAM power is an estimate).
 
+.. figure:: images/grid.png
+   :alt: Power grid of colobus_me with the vertical M5 and M7 straps, the
+         horizontal M6 straps, the M7 reserve bands and the SRAM outlines
+
+   Straps on M5 to M7 of the final layout, drawn by ``make picture``. The M1
+   and M2 rails are left out.
+
 Verification plan
 -----------------
 
