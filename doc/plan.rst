@@ -9,24 +9,41 @@ each candidate refines it, and the decision returns the cheapest vector with its
 reference and cost. The engine is one flat ASAP7 hard macro with 14 SRAM macros
 and one clock, ``clk``, at 1.485 GHz (673 ps).
 
-The size is set by ``FINE_LANES`` (L), the fine lanes per reference. Each block
-is searched by three fine groups of L lanes and one coarse array of 2L lanes, so
-the engine has 5L SAD lanes. L = 8 was planned for about 80,000 cells, and the
-range 4 to 10 was left open until the first synthesis had been counted. That
-synthesis (commit 15f1ca8, slow corner) gave 118,039 cells at L = 8, 107,379 at
-L = 6 and 95,197 at L = 4, or about 5,700 cells for each step of L on top of
-about 72,000 that do not depend on it. L = 4 was chosen, which gives 20 lanes.
-It comes nearest the planned count and stays within the roughly 110,000 cells
-that the sign-off machine can take in one level.
-
-The RTL was frozen at commit 5b65f35 with ``FINE_LANES`` = 4. From there an RTL
-change needs a reason from a report, a review or a failing test. The frozen RTL
-synthesizes to 95,812 cells and 28,200 flops, with 15,316 um2 of standard cells
-(88.2% RVT, 11.0% LVT and 0.8% SLVT by cell count).
-
 The ports and their beats are fixed in the Colobus-ME interface specification,
 and the signals between the stream, refill and search units in Colobus-ME units.
 This document gives the design behind them and derives its sizes and margins.
+
+Size
+----
+
+The size is set by ``FINE_LANES`` (L), the fine lanes per reference. Each block
+is searched by three fine groups of L lanes and one coarse array of 2L lanes, so
+the engine has 5L SAD lanes. The requirements plan L = 8 at about 80,000 placed
+cells and accept any L from 4 to 10 once the first synthesis has been counted.
+The 80,000 cells are a planning figure. L is chosen by this rule: the value of
+the accepted range whose synthesized count comes nearest the planning figure,
+within the roughly 110,000 synthesized cells that sign-off can take in one
+level.
+
+The first synthesis (commit 15f1ca8, slow corner) gave 118,039 cells at L = 8,
+107,379 at L = 6 and 95,197 at L = 4. Each step of L adds about 5,700 cells to
+some 72,000 that do not depend on L (see the run record Sizing from the first
+synthesis), so L = 4 has a fifth fewer cells than L = 8, where the planning
+figure expected a third fewer. Every accepted value lies above 80,000 cells, and
+the rule gives the least of them, L = 4, with 20 SAD lanes.
+
+The RTL was frozen at commit 5b65f35 with L = 4. From there an RTL change needs
+a reason from a report, a review or a failing test. The frozen RTL synthesizes
+to 95,812 cells and 28,200 flops, with 15,316 um2 of standard cells (88.2% RVT,
+11.0% LVT and 0.8% SLVT by cell count). The delivered layout places 112,043
+cells, taps and fill aside, most of the increase being buffers of the clock
+tree, timing repair and hold repair (sign-off run of the clean rebuild at commit
+b6cf078, whose layout files are those of commit 053c35b).
+
+The sign-off limits hold a cell ceiling of 160,000, twice the planning figure.
+It guards against uncontrolled growth and does not state the size of the design,
+which follows from the rule above. The size check of sign-off counts 95,455
+cells against it, the synthesized netlist without buffers and ties.
 
 Block flow
 ----------
@@ -761,8 +778,9 @@ remain estimates.
      - Measured
      - Run
    * - Cells at the chosen size
-     - 80,000 at L = 8
-     - 95,197 at L = 4 (118,039 at L = 8), 95,812 after the timing fixes
+     - About 80,000 placed at L = 8 (planning figure)
+     - 95,197 at L = 4 and 118,039 at L = 8 after synthesis, 95,812 in the
+       frozen RTL (see Size)
      - First synthesis at commit 15f1ca8, synthesis at commit 5b65f35
    * - Core outline
      - 245 x 204 um
