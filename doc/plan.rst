@@ -489,30 +489,50 @@ Floorplan
 ---------
 
 The core is a rectangle 1.2 times as wide as it is tall, sized for 62%
-utilization of macros and cells at the first scan netlist. The macros take
+utilization of macros, cells and taps at the first scan netlist. The macros take
 
    9 x 16.72 x 84 + 3 x 33.25 x 46.8 + 2 x 16.72 x 21.6
    = 12,640.3 + 4,668.3 + 722.3 = 18,030.9 um2.
 
 The plan took about 13,000 um2 of standard cells at 80,000 cells, which gave a
-core of (18,031 + 13,000) / 0.62 = 50,050 um2, or about 245 x 204 um. The first
-layout at L = 4 (commit c401594) sized the core from its own scan netlist:
+core of (18,031 + 13,000) / 0.62 = 50,050 um2, or about 245 x 204 um. The
+floorplan script sizes the core from the synthesized netlist of the frozen RTL
+instead. Every flop is counted as the SDFH cell that replaces it in the scan
+swap, and the core is rounded to whole rows and sites:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - First layout, L = 4
-   * - Core (um)
-     - 261.47 x 217.89 (aspect 1.200)
-   * - Die (um)
-     - 265.79 x 222.21
-   * - Utilization
-     - 62% after the scan swap, 64.1% at the end
-   * - Placed cells at the end
-     - 112,477
-   * - Area at the end (um2)
-     - 18,291 of standard cells, 18,031 of macros
+   * - Step
+     - Figure
+   * - Standard cells, flops as SDFH
+     - 17,371.4 um2 (15,315.6 um2 as synthesized)
+   * - Macros
+     - 18,030.9 um2
+   * - Taps, one every 25 um of row and one at each end (estimate)
+     - About 10,075, 293.8 um2
+   * - Core area at 62%
+     - (17,371.4 + 18,030.9 + 293.8) / 0.62 = 57,574 um2
+   * - Core height at 1.2:1
+     - sqrt(57,574 / 1.2) = 219.04 um, rounded to 811 rows of 0.27 um,
+       218.970 um
+   * - Core width
+     - 1.2 x 218.970 = 262.764 um, 4,866 sites of 0.054 um
+   * - Core margin
+     - 2.16 um (8 rows) on every side
+   * - Die
+     - 267.084 x 223.290 um, 59,637.2 um2
+
+The specification's limits hold the die area to at most 59,700 um2, which this
+outline meets by 62.8 um2. The goal leaves no room for another row. The
+unrounded height is 811.26 rows, and about 21 um2 more of scan-netlist area
+would round it to 812 rows, a core of 263.088 x 219.240 um and a die of
+59,781.7 um2.
+
+The delivered layout has this outline, with the core from (2.160, 2.160) to
+(264.924, 221.130) um (floorplan of the clean rebuild at commit b6cf078). The
+rows hold 7,753 taps and end caps (226.1 um2), fewer than the estimate, and
+after the scan swap cells, taps and macros take 35,628 um2, 61.9% of the core.
 
 ::
 
@@ -784,8 +804,8 @@ remain estimates.
      - First synthesis at commit 15f1ca8, synthesis at commit 5b65f35
    * - Core outline
      - 245 x 204 um
-     - 262.76 x 218.97 um
-     - Delivered layout, files of commit 053c35b
+     - 262.764 x 218.970 um, die 267.084 x 223.290 um (see Floorplan)
+     - Floorplan of the frozen RTL
    * - Pipeline depths in the interval
      - 4, 6, 3 and 2 cycles
      - Fine pass 1,154, coarse 190 a reference, result about 31 after the
