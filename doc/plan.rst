@@ -564,9 +564,11 @@ Pins. Pins on the north and south edges are on M5 and those on the west and east
 edges on M4, both at a pitch of 0.048 um. At one pin per track the 181 north
 pins would need 8.7 um, and the table allows four tracks a pin so that their
 wires can turn. Every edge has several times the room it needs. The window
-macros obstruct M1 to M4 only, so the north pins route down over them on M5.
-The spans in the table are those of the first layout (commit c401594), measured
-from the west or south die edge.
+macros obstruct M1 to M4 only, so the north pins route down over them on M5. No
+west pin stands in front of the current-block SRAMs or the window band. The pins
+are placed with the floorplan, and the spans in the table are those of the
+delivered layout (clean rebuild at commit b6cf078), measured from the west or
+south die edge.
 
 .. list-table::
    :header-rows: 1
@@ -583,46 +585,54 @@ from the west or south die edge.
      - 181
      - M5
      - 34.8
-     - 265.8
-     - x 45.8 to 218.6
+     - 267.1
+     - x 46.0 to 221.0
    * - West
      - ``cb_*``, ``clk``, ``rst_n``
      - 135
      - M4
      - 25.9
-     - 222.2, with the window band at the top
-     - y 4.3 to 108.2
+     - 223.3, with the window band at the top
+     - y 4.3 to 108.7, none from 45.4 to 93.9
    * - East
      - ``res_*``
      - 66
      - M4
      - 12.7
-     - 222.2, with the window band at the top
-     - y 74.5 to 85.6
+     - 223.3, with the window band at the top
+     - y 67.7 to 83.6
    * - South
      - ``scan_*``
      - 33
      - M5
      - 6.3
-     - 265.8
-     - x 9.9 to 255.9
+     - 267.1
+     - x 9.9 to 257.2
 
 Layers. Signals use M1 to M7, with the router working from M2 up. One third of
 the M7 tracks is reserved for the chip's display and frame-store buses crossing
-overhead. The reserve is drawn as M7 routing blockage in evenly spaced vertical
-bands that take one third of every band period. The first layout has 18 bands
-of 4.93 um at a period of 14.77 um, 88.7 um of the 265.8 um die width, the first
-starting at x = 4.93 um. Because that leaves M7
-a third short for the long broadcast and window routes, those routes are
-registered and congestion is judged at global routing.
+overhead. The reserve is drawn as M7 routing blockage in vertical bands over the
+full height of the die. The band count is the die width over 15 um, rounded,
+and each band is the middle third of its period, with its edges rounded to the
+M7 track pitch of 0.064 um. In the delivered layout this gives 18 bands at a
+period of 14.838 um, each 4.928 or 4.992 um wide, the first from x = 4.928 to
+9.920 um. Together they take 88.96 um of the 267.084 um die width, or 1,390 of
+the 4,173 M7 tracks (33.3%). Because that leaves M7 a third short for the long
+broadcast and window routes, those routes are registered and congestion is
+judged at global routing.
 
 Power grid
 ----------
 
 The grid has M1 and M2 rails along the cell rows, vertical M5 and horizontal M6
-straps, and vertical M7 straps between the reserved bands, which are the block's
-supply pins. The M5 straps also cross the macros and connect their M4 supply
-pins. The static drop must stay within 2.5% of the supply on each rail, which is
+straps every 5.4 um, and vertical M7 straps 0.544 um wide, which are the block's
+supply pins. The M7 straps stand in the free two thirds between the reserved
+bands. Each band period holds a VDD strap, and a VSS strap follows each VDD
+strap a third of a period later, except the last, where it would fall outside
+the core. One more VSS strap stands between the west core edge and the first
+band, so each rail has 18 straps in the delivered layout, at a pitch of
+14.84 um. The M5 straps also cross the macros and connect their M4 supply pins.
+The static drop must stay within 2.5% of the supply on each rail, which is
 15.75 mV at 0.63 V. For the IR analysis each SRAM takes a fixed power:
 
 .. list-table::
@@ -645,16 +655,22 @@ pins. The static drop must stay within 2.5% of the supply on each rail, which is
      - 2
      - 3.2
 
-These 58 mW (92 mA) are estimates, and the drop figures rest on them. The
-standard-cell power comes from the activity of the workload run at sign-off.
+These 58 mW (92 mA) are estimates. Sign-off adds them to the power that the
+SRAMs' typical-only Liberty views give for the activity of the workload run,
+which also sets the standard-cell power, so the power and the drop are estimates
+too.
 
-The first sign-off run (layout of commit c401594) measured 1.66% (10.5 mV) on
-VDD and 3.18% (20.0 mV) on VSS, both worst at the right current-block SRAM
-(``u_stream.u_buffer.u_block_right``) at the west edge, so VSS missed the
-limit. The grid near the current-block SRAMs was made denser. The delivered
-layout measures 1.67% (10.6 mV) on VDD and 1.65% (10.4 mV) on VSS, worst at the
-left current-block SRAM, and 170.9 mW on the workload at the slow corner
-(estimate, since the SRAM power is an estimate).
+The west VSS strap is there because the current-block SRAMs at the west edge
+otherwise draw their ground current over the M5 and M6 straps to the first M7
+strap east of them. Without it the first sign-off run (layout of commit
+c401594) measured 3.18% (20.0 mV) on VSS at the right current-block SRAM
+(``u_stream.u_buffer.u_block_right``).
+
+The sign-off run of the clean rebuild at commit b6cf078 (layout files of commit
+053c35b) measured 170.9 mW on the workload at the slow corner, 116.5 mW of it in
+the SRAMs. The static drop was 1.67% (10.6 mV) on VDD and 1.65% (10.4 mV) on
+VSS, both worst at the left current-block SRAM, with every M7 strap held at the
+supply.
 
 .. figure:: images/grid.png
    :alt: Power grid of colobus_me with the vertical M5 and M7 straps, the
@@ -822,17 +838,18 @@ remain estimates.
    * - SRAM read path margin
      - 373 ps (typical-only view)
      - Not read alone, and every path meets setup with +2.8 ps
-     - Sign-off of the delivered layout, still an estimate (typical-only view)
+     - Sign-off run of the clean rebuild at commit b6cf078, still an
+       estimate (typical-only view)
    * - Stall fan-out and path
      - 50 loads, 380 ps at L = 8
-     - +75.7 ps placed slack at L = 4, +16.8 ps on the final layout
-     - Placement at commit 5b65f35, seed 7; ``make stall-paths`` on the
-       delivered layout
+     - +75.7 ps placed slack at L = 4, +16.8 ps on the delivered layout
+     - Placement at commit 5b65f35, seed 7, and ``make stall-paths`` in the
+       clean rebuild at commit b6cf078
    * - SRAM power for IR
      - 58 mW
      - Kept, as the specification's limits give it
      - 
    * - M7 reserve
      - 82 um of bands
-     - 18 bands, 89.9 um
-     - Delivered layout, files of commit 053c35b
+     - 18 bands, 88.96 um (1,390 of 4,173 tracks)
+     - Floorplan of the frozen RTL
