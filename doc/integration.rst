@@ -1,208 +1,382 @@
 Integration notes
 =================
 
-Colobus-ME is delivered as one flat ASAP7 hard macro with its own 14 SRAM
-macros inside. It has one clock, ``clk``, and one synchronous reset, ``rst_n``,
-and connects to the pre-processor (current-block stream), the frame-store DMA
-(refill request and refill stream) and the mode decision (result stream). The
-ports and their beats are specified in Colobus-ME interface specification, and
-the design and its derivations in Colobus-ME specification.
+Colobus-ME is one flat ASAP7 hard macro with its own 14 SRAM macros inside. It
+runs on one clock, ``clk``, with one synchronous reset, ``rst_n``, and connects
+to the pre-processor (current-block stream), the frame-store DMA (refill
+request and refill stream) and the mode decision (result stream). The beats are
+specified in Colobus-ME interface specification, and the design and its
+derivations in Colobus-ME specification.
+
+The delivered layout is the one that the flow builds from the files of commit
+053c35b. A clean rebuild at commit b6cf078 gave the same layout and passed the
+whole sign-off. The geometry below was measured on that layout. The figures
+that depend on placement and routing come from the sign-off run of that rebuild
+and stand only under Supply and under Clock and timing.
 
 Views
 -----
 
-The Makefile builds every view from the signed-off layout.
+``make handoff`` writes the views of the delivered layout.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
    * - GDS
-     - The full layout, SRAM macros merged
+     - ``colobus_me.gds``
+     - The full layout. The SRAM macros carry only their LEF geometry.
    * - LEF abstract
-     - Outline, pins on M4 and M5, supply pins on M7, obstructions on M1 to M6
-       over the whole outline and on M7 outside the reserved bands
+     - ``colobus_me.lef``
+     - Outline, signal pins on M4 and M5, supply pins on M7, and the drawn
+       shapes of M1 to M7 as obstructions
    * - Liberty
-     - One file per corner: slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V,
-       0 C)
+     - ``colobus_me_SS.lib``, ``colobus_me_TT.lib``, ``colobus_me_FF.lib``
+     - One timing model a corner: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
+       FF (0.77 V, 0 C)
    * - Netlist
-     - The signed-off Verilog netlist, with scan chains stitched
+     - ``colobus_me.v``
+     - The signed-off netlist, with the scan chains stitched
    * - SPEF
+     - ``colobus_me.spef``
      - Extracted parasitics, for flat timing of the chip
    * - SDC
-     - One per mode, ``func`` and ``shift``, with the port budgets below
+     - ``colobus_me_func.sdc``, ``colobus_me_shift.sdc``
+     - One file a mode, with the port budgets below
 
-Placement and pins
-------------------
+Outline
+-------
 
-The macro is a rectangle 1.2 times as wide as it is tall, 265.79 x 222.21 um
-in the first layout (commit c401594). Each interface sits on the edge that faces
-its partner, so the chip places the pre-processor to the west, the frame-store
-DMA to the north and the mode decision to the east. The pin positions below are
-those of the first layout, measured from the south-west corner of the macro.
+The macro is 267.084 x 223.290 um (59,637.2 um2). Its origin is the south-west
+corner, and every coordinate in these notes counts from it. The core lies
+2.16 um inside each edge, from (2.160, 2.160) to (264.924, 221.130) um, and is
+1.2 times as wide as it is tall. The outline follows from the synthesized area
+at 62% starting utilization (Colobus-ME specification, section Floorplan) and
+meets the specification's goal of at most 59,700 um2.
+
+The macro must be placed unrotated, because each interface sits on the edge
+that faces its partner: the pre-processor to the west, the frame-store DMA to
+the north and the mode decision to the east. The signal pins lie on the
+platform's M4 and M5 tracks (0.048 um pitch, 0.012 um offset) and the band
+edges of the M7 reserve on multiples of its M7 pitch (0.064 um). With the chip's
+tracks where the platform puts them, an origin at a multiple of 0.192 um in x
+and 0.048 um in y keeps both on the chip's tracks.
+
+Pins
+----
+
+Each signal pin is a rectangle at the die edge, 0.084 x 0.024 um on M4 (west
+and east) or 0.024 x 0.084 um on M5 (north and south). The LEF abstract gives
+every pin's position. The spans are these:
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Ports
      - Pins
-     - Layer
      - Placed at (um)
    * - North
-     - ``rf_*``, ``rq_*``
-     - 181
      - M5
-     - x 45.8 to 218.6
+     - ``rq_valid``, ``rq_ready``, ``rq_data``
+     - 50
+     - x 46.0 to 50.7
+   * - North
+     - M5
+     - ``rf_tvalid``, ``rf_tready``, ``rf_tdata``, ``rf_tlast``
+     - 131
+     - x 87.7 to 221.0, none from 124.3 to 197.1
    * - West
-     - ``cb_*``, ``clk``, ``rst_n``
-     - 135
      - M4
-     - y 4.3 to 108.2
+     - ``cb_tvalid``, ``cb_tready``, ``cb_tdata``, ``cb_tuser``, ``cb_tlast``
+     - 133
+     - y 4.3 to 106.9, none from 45.4 to 93.9
+   * - West
+     - M4
+     - ``clk``
+     - 1
+     - y 106.0
+   * - West
+     - M4
+     - ``rst_n``
+     - 1
+     - y 108.7
    * - East
-     - ``res_*``
-     - 66
      - M4
-     - y 74.5 to 85.6
+     - ``res_tvalid``, ``res_tready``, ``res_tdata``
+     - 66
+     - y 67.7 to 83.6
    * - South
-     - ``scan_en``, ``scan_in``, ``scan_out``
-     - 33
      - M5
-     - x 9.9 to 255.9
+     - ``scan_in[i]``, ``scan_out[i]``
+     - 32
+     - ``scan_in[i]`` at x 9.9 + 16.42 i (to the nearest track),
+       ``scan_out[i]`` 0.96 um east of it
+   * - South
+     - M5
+     - ``scan_en``
+     - 1
+     - x 137.6
 
-One third of the M7 tracks over the macro is reserved for the chip's display and
-frame-store buses. The reserve is a set of evenly spaced vertical bands in which
-the block has no M7 shape, as the LEF abstract shows. In the first layout there
-are 18 bands, each 4.93 um wide at a period of 14.77 um, the first at x = 4.93
-um. The block uses no layer above M7, so M8 and up are free over the whole
-macro.
+No west pin stands in front of the current-block SRAMs (y 45.4 to 93.9) or the
+window SRAMs, which fill the north band from y 137.1 up.
 
-Supply
-------
-
-``VDD`` and ``VSS`` are the vertical M7 power straps between the reserved bands.
-The chip's grid connects to them from M8 along their length. The block's
-static drop limit is 2.5% of the supply on each rail (15.75 mV at 0.63 V),
-measured from these straps. That drop adds to the drop of the chip's own grid up
-to the straps, so the chip's budget for the block's supply must leave room for
-both. The block's analysis takes 5, 3 and 2 mW for each of its SRAM macro sizes
-(58 mW in all) and the cell power of the workload run.
-
-The delivered layout reads 170.9 mW on the workload at the slow corner. Its
-static drop is 1.67% on VDD and 1.65% on VSS, both worst at the left
-current-block SRAM at the west edge, where the grid is denser than elsewhere.
-Both figures are estimates, because the SRAM power is.
-
-Clock and timing
-----------------
-
-``clk`` runs at 1.485 GHz (673 ps) in functional mode and at up to 200 MHz
-(5 ns) in scan shift. The block's SDC assumes 20 ps of setup and 8 ps of hold
-uncertainty. Every port is registered inside the block. A budget is the share of
-the cycle outside the block. It binds in both directions (the ready signals too)
-and counts from the mean clock arrival at the block's port registers. The
-chip's clock tree should therefore balance each partner's registers with the
-block's port registers. The Liberty views include the block's clock insertion
-delay in their arcs, and its value is listed under Figures from sign-off.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - func (ps)
-     - shift (ps)
-   * - ``cb_*``
-     - 270
-     - 1,000
-   * - ``rf_*``, ``rq_*``
-     - 300
-     - 1,000
-   * - ``res_*``
-     - 335
-     - 1,000
-   * - ``rst_n``, ``scan_*``
-     - 300
-     - 1,000
-
-In the sign-off run of the delivered layout every port meets its budget in
-both modes. The port registers are within 12.3 ps of their mean clock arrival
-(limit 33.65 ps). The worst input path in func, from ``rq_ready``, has +2.8 ps
-of setup slack, and the worst output (``rq_data``) +59.4 ps, both at the slow
-corner.
-
-Refill DMA
+M7 reserve
 ----------
 
-The DMA channel that serves ``rq_*`` and ``rf_*`` must keep these rules (see
-Colobus-ME interface specification, section Refill request):
-
-- It answers requests in the order it accepted them, and never interleaves the
-  beats of two requests.
-- It treats ``x`` and ``y`` as signed picture coordinates and returns the nearest
-  edge pel for every pel outside the picture. Blocks near every edge ask for
-  such pels, and the engine does not know the picture size.
-- It is reset together with the engine and cancels every request accepted
-  before the reset, with the beats it has not yet sent. The engine cannot tell a
-  late beat from a new one, so a beat of a request made before the reset would
-  corrupt every later window.
-
-The engine's throughput figures assume the first beat 50 cycles after a request
-and one beat a cycle after that. The DMA may see ``rf_tready`` low for long
-spells while a window waits for a running search, and must not time out on it.
-
-Reset
------
-
-``rst_n`` must be held low for at least 4 cycles with ``clk`` running. The engine
-enters reset two edges after ``rst_n`` is first sampled low and leaves it two
-edges after it is first sampled high, and its ports accept nothing in between
-(see Colobus-ME interface specification, section Reset). The DMA channel is
-reset in the same cycles.
-
-The pre-processor and the mode decision need not be reset with the engine, but
-they see its effects. A beat accepted in the two cycles before the engine enters
-reset is lost, the engine discards row beats until the next header or
-configuration beat, and the results of blocks in flight are never sent. The
-configuration returns to its reset values (lambda and penalties 0), so firmware
-must send a configuration packet after every reset, before the first header.
-
-Scan
-----
-
-Full scan uses 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, shifted with
-``scan_en`` high at up to 200 MHz. The scan flops invert, so a chain of odd length
-returns the complement of what was shifted in. ``scan_en`` also opens every
-clock gate of the block. In functional mode ``scan_en`` must be held low.
-
-Figures from sign-off
----------------------
-
-The figures below come from the whole sign-off run of the delivered layout,
-built from the files of commit 053c35b.
+One third of the M7 tracks over the macro is reserved for the chip's display
+and frame-store buses. The block has no M7 shape in 18 vertical bands that run
+over the full height of the die.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Delivered layout
-   * - Die (um)
-     - 267.08 x 223.29 (core 262.76 x 218.97)
-   * - Placed cells
-     - 112,043, 18,624 um2 of standard cells and 18,031 um2 of macros
-   * - Power in the workload run (mW)
-     - 170.9 at the slow corner (estimate, SRAM power fixed)
-   * - Static IR drop, VDD and VSS (% of supply)
-     - 1.67 and 1.65 (limit 2.5)
-   * - Clock insertion delay to the port registers (ps)
-     - 240.7 (slow), 189.8 (typical), 162.9 (fast), mean arrival
-   * - Skew between port registers (ps)
-     - 12.3 (limit 33.65)
-   * - Setup and hold slack, func (ps)
-     - Setup +2.8 (slow), hold +6.6 (fast)
-   * - Setup and hold slack, shift (ps)
-     - Setup +3,630 (slow), hold +6.6 (fast)
-   * - M7 reserved bands
-     - 18 bands of 4.99 um, at x = 4.93 + 14.85 k um for k = 0 to 17
-   * - Scan chain lengths
-     - 1,762 or 1,763 flops, 28,200 in all
+     - Value
+   * - Bands
+     - 18, from y 0 to 223.290 um
+   * - Pitch
+     - 14.838 um, the die width over 18
+   * - Band k, for k = 0 to 17
+     - x from (k + 1/3) x 14.838 to (k + 2/3) x 14.838 um, each edge rounded
+       to a multiple of 0.064 um
+   * - Width
+     - 4.928 or 4.992 um (77 or 78 M7 tracks)
+   * - First and last band
+     - x 4.928 to 9.920 um, x 257.216 to 262.144 um
+   * - Reserved in all
+     - 88.96 um, 1,390 of the 4,173 M7 tracks (33.3%)
+
+The abstract has no shape in the bands, and the chip's router sees every M7
+track in them free over the full height. M8 and up are free over the whole
+macro, because the block uses no layer above M7. The abstract's obstructions
+are the block's own drawn shapes and not a cover of each layer, which leaves
+free room between them on M1 to M7 as well. The chip must keep its wires out of
+the macro on M1 to M6, and on M7 outside the bands, with routing blockages of
+its own. The block was extracted with the bands and M8 empty, and the coupling
+between the chip's buses and the block's wires is in neither the SPEF nor the
+Liberty views.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are 18 vertical M7 straps each, 0.544 um wide, from y 2.151
+to 221.139 um, all outside the reserved bands. They are the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Left edges of the straps (um)
+   * - ``VDD``
+     - x 11.804 + 14.84 k for k = 0 to 17 (the last at 264.084)
+   * - ``VSS``
+     - x 3.000, and 16.751 + 14.84 k for k = 0 to 16 (the last at 254.191)
+
+The chip's grid connects to them from M8, with straps across the macro and vias
+at each crossing. Every strap of a rail must be connected, because the block's
+analysis held each one at the supply over its whole length.
+
+The specification's limit is a static drop of 2.5% of the supply on each rail
+(15.75 mV at 0.63 V), and the block's drop is measured from its M7 straps. If
+the 2.5% stands for the whole path from the chip's supply to the cells, the
+chip's grid may add the rest up to the straps, at the worst point of any strap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block, from its M7 straps
+     - Left for the chip's grid up to the straps
+   * - ``VDD``
+     - 1.67% (10.6 mV)
+     - 0.83% (5.2 mV)
+   * - ``VSS``
+     - 1.65% (10.4 mV)
+     - 0.85% (5.3 mV)
+
+Both block figures are worst at the left current-block SRAM at the west edge
+(x 10.5, y 58.3 um). The block draws 170.9 mW on the workload at the slow
+corner, about 271 mA on each rail at 0.63 V, and 116.5 mW of it in the SRAMs.
+These figures come from the sign-off run of the clean rebuild at commit
+b6cf078, and they are estimates because the SRAM power is (see Estimates).
+
+Clock and timing
+----------------
+
+``clk`` enters on M4 at the west edge. It runs at 1.485 GHz (673 ps) in
+functional mode and at up to 200 MHz (5 ns) in scan shift. The block's
+constraints take 20 ps of setup and 8 ps of hold uncertainty and 5% on-chip
+variation, with 10% on the SRAM macros. Each input is driven by a
+``BUFx4_ASAP7_75t_R``, and each output carries a load of 5 fF.
+
+Every port is registered inside the block. A budget is the largest delay
+outside the block and binds in both directions, the ready signals too. It
+counts from the mean clock arrival at the block's port registers. The smallest
+delay outside is taken as 0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Partner
+     - func (ps)
+     - shift (ps)
+   * - ``cb_*``
+     - Pre-processor
+     - 270
+     - 1,000
+   * - ``rf_*``, ``rq_*``
+     - Frame-store DMA
+     - 300
+     - 1,000
+   * - ``res_*``
+     - Mode decision
+     - 335
+     - 1,000
+   * - ``rst_n``
+     - Reset source
+     - 300
+     - 1,000
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - Tester
+     - 300
+     - 1,000
+
+The chip's clock tree must therefore clock each partner register at the same
+time as the block's port registers, that is, later than the ``clk`` pin by the
+block's insertion delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival at the port registers (ps)
+     - Largest distance of a port register from the mean (ps)
+   * - SS
+     - 240.7
+     - 12.3
+   * - TT
+     - 189.8
+     - 10.0
+   * - FF
+     - 162.9
+     - 9.1
+
+Both modes have the same figures, which come from the sign-off run of the clean
+rebuild at commit b6cf078. The distance is limited to 33.65 ps in functional
+mode, 5% of the period. In that run every
+port met its budget in both modes. The tightest is ``rq_ready`` at the slow
+corner, with +2.8 ps of setup slack, and its budget leaves the chip no margin.
+The worst output is ``rq_data[20]``, with +59.4 ps, and hold at the ports has
++17.6 ps or more at the fast corner.
+
+Boundary timing of the views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The setup, hold and clock-to-output figures of each port, counted from the
+``clk`` pin with the block's insertion delay included, are those of the hand-off
+views' Liberty at each corner.
+
+Reset
+-----
+
+``rst_n`` must be held low for at least 4 consecutive cycles with ``clk``
+running. The engine enters reset two edges after ``rst_n`` is first sampled low
+and leaves it two edges after it is first sampled high. In between,
+``cb_tready``, ``rf_tready``, ``rq_valid`` and ``res_tvalid`` are low, and no
+port accepts a transfer (Colobus-ME interface specification, section Reset).
+
+The DMA channel that serves ``rq_*`` and ``rf_*`` must be reset in the same
+cycles, and must cancel every request accepted before the reset with the beats
+it has not yet sent. The engine cannot tell a late beat from a new one, and a
+beat of an earlier request would corrupt every later window.
+
+The pre-processor and the mode decision need not be reset with the engine. A
+reset loses the following:
+
+- a beat accepted in the two cycles before the engine enters reset,
+- every block in flight, whose result is never sent,
+- row beats that arrive after the reset until the next header or configuration
+  beat,
+- the configuration, which returns to lambda and penalties of 0 and the full
+  ranges, so firmware must send a configuration packet after every reset and
+  before the first header,
+- the three reference windows, which the first block after the reset reloads
+  in full (3 x 720 beats).
+
+The flops have no asynchronous reset, and their state after power-up or scan
+shift is arbitrary. Functional operation therefore always starts with a reset.
+
+Scan
+----
+
+Full scan uses 16 chains of mux-scan flops, from ``scan_in[i]`` to
+``scan_out[i]``, shifted with ``scan_en`` high and ``clk`` at up to 200 MHz.
+``scan_en`` also opens every clock gate of the block, and it must be held low in
+functional mode. The scan flop has an inverting output only, and each flop
+passes on the complement of what it holds. The chains were stitched by location,
+chain i taking the i-th column of flops from the west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - At ``scan_out``
+   * - 0, 2, 4 to 14
+     - 1,762
+     - The data as shifted in
+   * - 1, 3, 5 to 15
+     - 1,763
+     - The complement of the data
+
+The chains hold 28,200 flops in all, and a pattern is shifted in 1,763 cycles,
+8.8 us at 200 MHz.
+
+Refill DMA
+----------
+
+The DMA channel that serves ``rq_*`` and ``rf_*`` must keep these rules
+(Colobus-ME interface specification, section Refill request):
+
+- It answers requests in the order in which it accepted them, and never
+  interleaves the beats of two requests. A request returns its rectangle row by
+  row from the top, left to right, with ``rf_tlast`` on the last beat.
+- It takes ``x`` and ``y`` as signed picture coordinates and returns the nearest
+  pel inside the picture for every pel outside it. Blocks near every edge ask
+  for such pels, and the engine does not know the picture size.
+- It does not time out while ``rf_tready`` is low. The engine holds a beat until
+  no search needs the word that the beat replaces. That takes up to a whole
+  fine pass (1,156 cycles), and longer while the result stream is held.
+- It is reset with the engine (see Reset).
+
+The throughput figures of the specification assume the first beat 50 cycles
+after a request is accepted and one beat a cycle after that, or 16 bytes a cycle
+(23.8 GB/s at 1.485 GHz). In ``test=workload`` of the sign-off run of the clean
+rebuild at commit b6cf078 (60 blocks, jumps on two references every tenth block
+and four block-row changes) the DMA model returned 31,360 beats for 960 requests
+in 90,660 cycles. That is a third of a beat a cycle on average (8.2 GB/s), but
+the beats come in bursts. A block-row change asks for three window reloads,
+2,160 beats, which the engine takes one a cycle. The workload averages 1,511
+cycles a block against the required 1,528. A DMA that answers later or sends
+more slowly than assumed can therefore cost the engine its throughput.
+
+Estimates
+---------
+
+These parts of the views and figures rest on estimates:
+
+- The 14 SRAMs are the platform's fakeram macros, whose timing views are typical
+  only. The block's constraints derate them by 10% at every corner, and the
+  paths to and from them inside the block remain estimates. No port path
+  reaches an SRAM, because every port is registered.
+- The SRAM power is a fixed figure a macro (5, 3 and 2 mW), added to what their
+  Liberty views give for the workload. The block's power and static drop, and
+  so the share of the drop left to the chip, are estimates. The activity comes
+  from a simulation without cell delays, and glitch power is left out.
+- The SRAMs have no layout of their own. The GDS carries their LEF geometry,
+  and the sign-off DRC and LVS took them as black boxes.
