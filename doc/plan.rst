@@ -20,7 +20,7 @@ The size is set by ``FINE_LANES`` (L), the fine lanes per reference. Each block
 is searched by three fine groups of L lanes and one coarse array of 2L lanes, so
 the engine has 5L SAD lanes. The requirements plan L = 8 at about 80,000 placed
 cells and accept any L from 4 to 10 once the first synthesis has been counted.
-The 80,000 cells are a planning figure. L is chosen by this rule: the value of
+The 80,000 cells are a planning figure. The rule for L is to take the value of
 the accepted range whose synthesized count comes nearest the planning figure,
 within the roughly 110,000 synthesized cells that sign-off can take in one
 level.
@@ -29,8 +29,9 @@ The first synthesis (commit 15f1ca8, slow corner) gave 118,039 cells at L = 8,
 107,379 at L = 6 and 95,197 at L = 4. Each step of L adds about 5,700 cells to
 some 72,000 that do not depend on L (see the run record Sizing from the first
 synthesis), so L = 4 has a fifth fewer cells than L = 8, where the planning
-figure expected a third fewer. Every accepted value lies above 80,000 cells, and
-the rule gives the least of them, L = 4, with 20 SAD lanes.
+figure expected a third fewer. Since the count grows with L and even the least
+value of the range lies above 80,000 cells, the rule gives L = 4, with 20 SAD
+lanes.
 
 The RTL was frozen at commit 5b65f35 with L = 4. From there an RTL change needs
 a reason from a report, a review or a failing test. The frozen RTL synthesizes
