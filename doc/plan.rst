@@ -21,9 +21,7 @@ is searched by three fine groups of L lanes and one coarse array of 2L lanes, so
 the engine has 5L SAD lanes. The requirements plan L = 8 at about 80,000 placed
 cells and accept any L from 4 to 10 once the first synthesis has been counted.
 The 80,000 cells are a planning figure. The rule for L is to take the value of
-the accepted range whose synthesized count comes nearest the planning figure,
-within the roughly 110,000 synthesized cells that sign-off can take in one
-level.
+the accepted range whose synthesized count comes nearest the planning figure.
 
 The first synthesis (commit 15f1ca8, slow corner) gave 118,039 cells at L = 8,
 107,379 at L = 6 and 95,197 at L = 4. Each step of L adds about 5,700 cells to
