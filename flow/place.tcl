@@ -6,13 +6,18 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 set_layer_adjustments
 
-global_placement -timing_driven -density $place_density -random_seed $seed
+global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 source flow/scan_stitch.tcl
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+
+# setup repair before the tree
+# Without it the placed slack swings with the placement seed by some 60 ps,
+# and only the tree stage's repair brings it back.
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 

@@ -50,6 +50,8 @@ set reserve_period 15.0
 # placement
 set place_density 0.70
 set scan_chains 16
+# PLACE_SEED changes the placement seed alone, to measure the spread of placed timing
+set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : $seed}]
 
 # clock tree
 set clock_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
