@@ -136,6 +136,60 @@ whose files the run used.
      - 1
      - 0
      - 18,624 (36,655 with macros)
+   * - placed spread before, seed 19
+     - ced7e5b
+     - eco
+     - +9.0
+     - 0
+     - +5.5
+     - 2
+     - 0
+     - 
+   * - placed spread before, seed 23
+     - ced7e5b
+     - eco
+     - +4.1
+     - 0
+     - +7.2
+     - 11
+     - 0
+     - 
+   * - setup repair at placement, seed 7
+     - 5ae72dc
+     - eco (placed WNS +8.2)
+     - +14.3
+     - 0
+     - +6.0
+     - 12
+     - 0
+     - 
+   * - setup repair at placement, seed 7, sign-off timing
+     - 5ae72dc
+     - sign-off (slack, clocks, electrical)
+     - +25.9
+     - 0
+     - +6.0
+     - 
+     - 
+     - 
+   * - setup repair at placement, seed 19
+     - 5ae72dc
+     - eco (placed WNS +8.4)
+     - +10.1
+     - 0
+     - +5.9
+     - 3
+     - 0
+     - 
+   * - setup repair at placement, seed 23
+     - 5ae72dc
+     - eco (placed WNS +9.0)
+     - +16.0
+     - 0
+     - +8.5
+     - 15
+     - 0
+     - 
 
 The records below give the cause and fix behind each decision.
 
