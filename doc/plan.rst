@@ -470,11 +470,57 @@ reset at four consecutive edges, and the engine leaves reset two edges after
 ``rst_n`` is first sampled high.
 
 Clock gating. Clock gates are ASAP7 ICG cells behind the ``clock_gate``
-wrapper. They gate each fine lane group, the coarse array, the accumulator banks
-and other wide registers that load rarely. A gate's enable is its block's active
-and not-stalled condition ORed with the unit reset, so gated registers are
-cleared in reset, and ``scan_en`` drives its test enable, so every gate is open
-in shift. The enables are timed as clock-gating checks.
+wrapper, 49 in all. A gated clock has an edge exactly when the enable of its
+gate, latched while ``clk`` is low, is high. Every enable is ORed with the reset
+register of its unit, so gated registers are cleared in reset, and ``scan_en``
+drives the test enable, so every gate is open in shift. The enables are timed as
+clock-gating checks. Outside reset a gate lets its clock through only in these
+cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Count
+     - Clock runs in a cycle where
+   * - Fine lane group
+     - 3
+     - A pass record is presented (``pass_valid``) or the group was busy in the
+       cycle before (``active``), and the stall copy of the group is low
+   * - Coarse array
+     - 1
+     - A record reaches the array (``record_valid[2]``) or the array was busy
+       in the cycle before (``active``), and the coarse stall copy is low
+   * - Accumulator bank
+     - 8, two in each array
+     - The bank is written or drained, and the stall copy of its array is low
+   * - Current-row broadcast
+     - 1
+     - A row is due from the skid or held in a stage, and the broadcast stall
+       copy is low
+   * - Block record
+     - 8
+     - The header of its slot is written
+   * - Shadow configuration
+     - 1
+     - A configuration beat is taken
+   * - Quarter carry
+     - 3
+     - A quarter row of its reference is complete
+   * - Write queue entry
+     - 24, eight for each reference
+     - A word is pushed into the entry
+
+A gate is therefore stopped while its block is idle, except that a fine group
+or the coarse array keeps its clock for one cycle after it goes idle, because
+``active`` is registered on the free clock. The gates of the search unit (fine
+groups, coarse array, accumulator banks and broadcast) are stopped for the whole
+of a stall, and the gates of the stream and refill units do not see the stall.
+In reset, with R the first edge that samples ``rst_n`` high, every gate gives an
+edge at each of the edges 3 to R + 2. The activity registers, valid flags and
+pointers are cleared there, so every gate is stopped from edge R + 3 until the
+engine has taken a beat on ``cb_*`` or ``rf_*``. Once every block that was taken
+has had its result sent and no beat arrives, every gate stays stopped.
 
 Scan. After the floorplan every flop is replaced by its SDFH mux-scan
 equivalent, which has an inverting output. After the first global placement the
