@@ -32,6 +32,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
 
+# The gate checks are bound into the gate cells, which the design's own bench may not reach.
+[[extra_bench]]
+top = "colobus_me_tb"
+files = ["tb/refill_dma_model.sv", "tb/colobus_me_tb.sv", "tb/gate_check.sv"]
+plusargs = ["+test=reset_reload", "+test=reset_twice +seed=4", "+test=reset_idle"]
+
 [[allow]]
 what = "unread_input"
 names = ["cb_tlast", "rf_tlast"]

@@ -177,6 +177,16 @@ module colobus_me_tb;
   logic         res_waiting = 1'b0;
   logic [63:0]  res_waiting_data;
 
+  // Clock gate rule for the edge just taken. Every gate gives an edge in each cycle of the unit
+  // reset, and none from the first edge after it until a beat has arrived, or once every result
+  // is out. The gating bench checks it at each gate cell.
+  logic gates_must_run = 1'b0;
+  logic gates_must_stop = 1'b0;
+  logic gates_quiet = 1'b0;
+  int gate_count = 0;
+  int gate_reset_edges = 0;
+  int gate_stopped_cycles = 0;
+
   function automatic int draw(input int range);
     random_state ^= random_state << 13;
     random_state ^= random_state >> 17;
@@ -514,6 +524,16 @@ module colobus_me_tb;
     end
     was_in_reset = in_reset;
 
+    // clock gates
+    gates_must_run = armed && in_reset;
+    gates_must_stop = armed && !in_reset && (gates_quiet || drain_left > 0 && drain_left <= 168);
+    if (in_reset) begin
+      gates_quiet = 1'b1;
+    end
+    if (cb_moved || rf_moved) begin
+      gates_quiet = 1'b0;
+    end
+
     // scoreboard
     if (res_moved) begin
       if (expect_index >= expect_stop) begin
@@ -759,6 +779,10 @@ module colobus_me_tb;
       if (accept_wait < 0 || accept_wait > 16) begin
         record_error("the engine did not take the stream soon after reset");
       end
+    end
+    if (gate_count > 0) begin
+      $display("clock gates: %0d gates, %0d edges in reset, %0d cycles stopped as required",
+               gate_count, gate_reset_edges, gate_stopped_cycles);
     end
     $display("refill: %0d requests, %0d beats since the last reset, %0d still owed",
              dma_requests, dma_beats_sent, dma_beats_owed);
