@@ -70,7 +70,7 @@
       "+test=edges",
       "+test=ties",
       "+test=config",
-      "+test=reset_reload",
+      "+test=reset_refill",
       "+test=reset_packet +seed=3",
       "+test=reset_twice +seed=4",
       "+test=backpressure",

@@ -36,7 +36,7 @@ reason = "the scan flops are swapped in after the floorplan and stitched after g
 [[extra_bench]]
 top = "colobus_me_tb"
 files = ["tb/refill_dma_model.sv", "tb/colobus_me_tb.sv", "tb/gate_check.sv"]
-plusargs = ["+test=reset_reload", "+test=reset_twice +seed=4", "+test=reset_idle"]
+plusargs = ["+test=reset_refill", "+test=reset_twice +seed=4", "+test=reset_idle"]
 
 [[allow]]
 what = "unread_input"

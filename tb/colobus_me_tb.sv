@@ -58,9 +58,12 @@ module colobus_me_tb;
   int dma_requests;
   int dma_errors;
 
+  logic dma_hold = 1'b0;
+
   refill_dma_model dma (
     .clk               (clk),
     .rst_n             (rst_n),
+    .hold_requests     (dma_hold),
     .rq_valid          (rq_valid),
     .rq_ready          (rq_ready),
     .rq_data           (rq_data),
@@ -104,20 +107,28 @@ module colobus_me_tb;
   int refill_column_period = 1;
   int request_ready_percent = 100;
   logic spaced = 1'b0;
-  int reset_plan = 0;
+  logic offer_at_exit = 1'b0;
+  int hold_after_reset = 0;
   int reset_beat = 240;
-  int reload_base = -1;
   int cycle_limit = 100000;
   int cycle_limit_extra = 0;
   int idle_limit = 20000;
 
-  localparam int PLAN_NONE = 0;
-  localparam int PLAN_RELOAD = 1;
-  localparam int PLAN_PACKET = 2;
-  localparam int PLAN_TWICE = 3;
-  localparam int PLAN_IDLE = 4;
+  // reset events, taken in the order that a test lists them
+  localparam int EVENT_RELOAD = 1;
+  localparam int EVENT_PACKET = 2;
+  localparam int EVENT_REQUEST = 3;
+  localparam int EVENT_BEAT_HELD = 4;
+  localparam int EVENT_RESULT = 5;
+  localparam int EVENT_RANDOM = 6;
+  localparam int EVENT_BACK = 7;
+  localparam int EVENT_NEAR = 8;
+  localparam int EVENT_IDLE = 9;
   localparam int SWEEP_FIRST = 4;
   localparam int SWEEP_STEPS = 24;
+  localparam int HELD_CYCLES = 4;
+
+  int events [$];
 
   // bench state
   int cycle = 0;
@@ -129,10 +140,22 @@ module colobus_me_tb;
   int reset_count = 0;
   int reset_left = 4;
   int release_cycle = -1;
-  int second_reset_cycle = -1;
-  int first_reset_result = 0;
-  int first_reset_delay = 0;
-  int first_reset_armed_cycle = -1;
+  int offer_cycle = -1;
+  int event_index = 0;
+  int event_results = 1;
+  int event_delay = 0;
+  int event_gap = 1;
+  int event_armed_cycle = -1;
+  int reload_base = -1;
+  int held_cycles = 0;
+  logic request_hold = 1'b0;
+  logic outputs_held = 1'b0;
+  int results_since_reset = 0;
+  logic first_request_due = 1'b1;
+  int first_request_wait = 0;
+  logic [47:0] first_request_a;
+  logic [47:0] first_request_b;
+  logic [47:0] first_request_expected;
   int accept_wait = -1;
   int sweep_latency = -1;
   int sweep_step = 0;
@@ -206,9 +229,9 @@ module colobus_me_tb;
       return;
     end
     finished = 1'b1;
-    $display("RUN %s case %s seed %0d: %0d blocks, %0d cycles, %0d of %0d results compared, %0d mismatches, %0d errors",
-             test_name, case_name, seed, results_compared, cycle, results_compared,
-             reset_count > 0 ? segment_a_results + results_b : results_a, mismatches, error_count + dma_errors);
+    $display("RUN %s case %s seed %0d: %0d blocks, %0d cycles, %0d resets, %0d results compared, %0d mismatches, %0d errors",
+             test_name, case_name, seed, results_compared, cycle, reset_count, results_compared, mismatches,
+             error_count + dma_errors);
     if (reason != "" || error_count + dma_errors + mismatches > 0) begin
       if (reason != "") begin
         $display("stopped: %s", reason);
@@ -264,26 +287,32 @@ module colobus_me_tb;
         trickle_start = 12000;
         trickle_period = 1400;
       end
-      "reset_reload": begin
+      "reset_refill": begin
         case_name = "reset";
-        reset_plan = PLAN_RELOAD;
+        events = '{EVENT_RELOAD, EVENT_REQUEST, EVENT_BEAT_HELD};
       end
       "reset_packet": begin
         case_name = "reset";
-        reset_plan = PLAN_PACKET;
+        events = '{EVENT_PACKET, EVENT_RESULT};
+        sink_low_percent = 40;
       end
       "reset_idle": begin
         // a reset once segment A has finished, then a reset in each of the cycles before the
         // first result of segment B is due. Every header waits for the results of all earlier
-        // blocks, so refill beats land while no search runs.
+        // blocks, so refill beats land while no search runs. After every reset the first beat is
+        // offered in the first cycle that the engine is out of reset, while both output ports are
+        // held, and the DMA answers in the cycle after a request.
         case_name = "reset";
-        reset_plan = PLAN_IDLE;
+        events = '{EVENT_IDLE};
         spaced = 1'b1;
+        offer_at_exit = 1'b1;
+        hold_after_reset = 64;
+        latency = 1;
         cycle_limit_extra = (SWEEP_STEPS + 1) * 8000;
       end
       "reset_twice": begin
         case_name = "reset";
-        reset_plan = PLAN_TWICE;
+        events = '{EVENT_RANDOM, EVENT_BACK, EVENT_RANDOM, EVENT_NEAR};
         sink_low_percent = 30;
         sink_phases = 1'b1;
         source_gap_percent = 20;
@@ -296,6 +325,27 @@ module colobus_me_tb;
       end
     endcase
   endtask
+
+  // strip 0 of the reference 0 reload for the first complete block packet in a segment
+  function automatic logic [47:0] first_request(input int start, input int stop);
+    logic [15:0] x;
+    logic [15:0] y;
+    for (int i = start; i + 16 < stop; i++) begin
+      logic complete;
+      complete = stream[i][129:128] == 2'd1;
+      for (int row = 1; row <= 16; row++) begin
+        if (stream[i + row][129:128] != 2'd0) begin
+          complete = 1'b0;
+        end
+      end
+      if (complete) begin
+        x = {4'd0, stream[i][7:0], 4'd0} + {{4{stream[i][27]}}, stream[i][27:16]} - 16'd64;
+        y = {4'd0, stream[i][15:8], 4'd0} + {{4{stream[i][39]}}, stream[i][39:28]} - 16'd32;
+        return {3'd0, 7'd16, 4'd9, y, x, 2'd0};
+      end
+    end
+    return '0;
+  endfunction
 
   task automatic load_case();
     string directory;
@@ -325,12 +375,15 @@ module colobus_me_tb;
       finish_run("case exceeds the bench arrays");
       return;
     end
-    if (reset_plan != PLAN_NONE && (stream_b < 1 || results_b < 1)) begin
+    if (events.size() > 0 && (stream_b < 1 || results_b < 1)) begin
       finish_run("reset test on a case without segment B");
       return;
     end
     $readmemh({directory, "stream.hex"}, stream);
     $readmemh({directory, "results.hex"}, expected);
+    first_request_a = first_request(0, stream_a);
+    first_request_b = first_request(stream_a, stream_a + stream_b);
+    first_request_expected = first_request_a;
     dma.configure({directory, "picture.hex"}, picture_width, picture_height, latency, latency_spread,
                   refill_gap_percent, refill_long_gap_per_mille, request_ready_percent,
                   refill_column_period, seed);
@@ -388,16 +441,18 @@ module colobus_me_tb;
     rst_n <= 1'b0;
     reset_left = 4;
     reset_count++;
-    cb_tvalid <= 1'b0;
-    source_held = 1'b1;
     accept_wait = -1;
-    source_gap_left = 0;
-    if (reset_plan == PLAN_PACKET && reset_count == 1) begin
-      // the upstream is not reset, so it finishes the interrupted packet, whose rows the engine must drop
+    request_hold = 1'b0;
+    if (events[event_index] == EVENT_PACKET) begin
+      // the upstream is not reset, so it keeps offering the interrupted packet through the reset
+      // and then finishes it, and the engine must drop those rows
       source_stop = target_header + 17;
       next_start = stream_a;
       next_stop = stream_a + stream_b;
     end else begin
+      cb_tvalid <= 1'b0;
+      source_held = 1'b1;
+      source_gap_left = 0;
       source_index = stream_a;
       source_stop = stream_a + stream_b;
       next_start = 0;
@@ -405,9 +460,33 @@ module colobus_me_tb;
     end
     pause_index = -1;
     in_packet = 1'b0;
-    $display("reset %0d at cycle %0d: %0d results compared, stream beat %0d, refill beats owed %0d, reload beats sent %0d",
-             reset_count, cycle, results_compared, source_index, dma_beats_owed,
-             dma_reload_beats_sent);
+    $display("reset %0d at cycle %0d: %0d results compared, stream beat %0d, refill beats owed %0d, reload beats sent %0d, valid and ready cb %b%b rf %b%b rq %b%b res %b%b",
+             reset_count, cycle, results_compared, source_index, dma_beats_owed, dma_reload_beats_sent,
+             cb_tvalid, cb_tready, rf_tvalid, rf_tready, rq_valid, rq_ready, res_tvalid, res_tready);
+  endtask
+
+  task automatic prepare_event();
+    event_armed_cycle = -1;
+    reload_base = -1;
+    held_cycles = 0;
+    if (event_index < events.size()) begin
+      case (events[event_index])
+        EVENT_RANDOM: begin
+          event_results = 1 + draw(3);
+          event_delay = draw(500);
+        end
+        EVENT_BACK: event_gap = 1;
+        EVENT_NEAR: event_gap = 2 + draw(5);
+        default: begin
+        end
+      endcase
+    end
+  endtask
+
+  task automatic reset_at_event();
+    begin_reset();
+    event_index++;
+    prepare_event();
   endtask
 
   initial begin
@@ -436,19 +515,17 @@ module colobus_me_tb;
                test_name, case_name, seed, picture_width, picture_height, results_a, results_b, latency,
                latency + latency_spread, colobus_me_pkg::FINE_LANES);
     end
-    if (!finished && reset_plan == PLAN_PACKET) begin
+    if (!finished && events.size() > 0 && events[0] == EVENT_PACKET) begin
       plan_packet_reset();
     end
-    if (reset_plan == PLAN_TWICE) begin
-      first_reset_result = 1 + draw(3);
-      if (first_reset_result > results_a - 1) begin
-        first_reset_result = results_a - 1;
-      end
-      first_reset_delay = draw(500);
-    end
+    prepare_event();
     if (finished) begin
       wait (1'b0);
     end
+
+    // Assertions in the RTL are disabled by an unknown reset but not by a random one, so they
+    // stay off until the reset has reached every unit.
+    $assertoff;
 
     period_ps = int'(period_ns * 1000.0 + 0.5);
     high_ns = real'(period_ps / 2) / 1000.0;
@@ -470,6 +547,12 @@ module colobus_me_tb;
 
     cycle++;
     reset_history = {reset_history[2:0], rst_n};
+
+    // the unit resets are known from the fourth edge on
+    if (cycle == 4) begin
+      $asserton;
+    end
+
     // the engine holds its ports quiet from three edges after rst_n is first sampled low
     // until two edges after it is first sampled high
     in_reset = !reset_history[3];
@@ -500,6 +583,13 @@ module colobus_me_tb;
                                res_waiting_data, res_tvalid, res_tdata));
       end
     end
+
+    // the inputs are ready and the outputs empty in the first cycle out of reset
+    if (release_cycle >= 0 && cycle == release_cycle + 4 &&
+        (cb_tready !== 1'b1 || rf_tready !== 1'b1 || rq_valid !== 1'b0 || res_tvalid !== 1'b0)) begin
+      record_error($sformatf("ports in the first cycle after reset: cb_tready %b rf_tready %b rq_valid %b res_tvalid %b",
+                             cb_tready, rf_tready, rq_valid, res_tvalid));
+    end
     rq_waiting = armed && rq_valid === 1'b1 && rq_ready !== 1'b1;
     rq_waiting_data = rq_data;
     res_waiting = armed && res_tvalid === 1'b1 && res_tready !== 1'b1;
@@ -521,8 +611,25 @@ module colobus_me_tb;
       expect_index = results_a;
       expect_stop = results_a + results_b;
       blocks_accepted = 0;
+      results_since_reset = 0;
+      first_request_due = 1'b1;
+      first_request_wait = 0;
+      first_request_expected = first_request_b;
     end
     was_in_reset = in_reset;
+
+    // every request before the reset is cancelled, so the first one after it starts the reload
+    // of reference 0 for the first complete packet
+    if (first_request_due && !in_reset && rq_valid === 1'b1) begin
+      if (rq_moved) begin
+        first_request_due = 1'b0;
+        if (rq_data !== first_request_expected) begin
+          record_error($sformatf("first request after reset is %h, expected %h", rq_data, first_request_expected));
+        end
+      end else begin
+        first_request_wait++;
+      end
+    end
 
     // clock gates
     gates_must_run = armed && in_reset;
@@ -550,6 +657,7 @@ module colobus_me_tb;
         result_cycle[expect_index] = cycle;
         expect_index++;
         results_compared++;
+        results_since_reset++;
         last_result_cycle = cycle;
       end
     end
@@ -599,33 +707,34 @@ module colobus_me_tb;
       if (reset_left == 0) begin
         rst_n <= 1'b1;
         release_cycle = cycle;
-        source_held = 1'b0;
         sink_forced_low = 1'b0;
-        if (reset_plan == PLAN_TWICE && reset_count == 1) begin
-          second_reset_cycle = cycle + 1 + draw(6);
+        if (offer_at_exit) begin
+          offer_cycle = cycle + 3;
+        end else begin
+          source_held = 1'b0;
         end
       end
-    end else if (rst_n) begin
-      case (reset_plan)
-        PLAN_RELOAD: begin
+    end else if (rst_n && event_index < events.size()) begin
+      case (events[event_index])
+        EVENT_RELOAD: begin
           // count reload beats from the first result on, so that the reset lands while searches run
-          if (reload_base < 0 && results_compared > 0) begin
+          if (reload_base < 0 && results_since_reset > 0) begin
             reload_base = dma_reload_beats_sent;
           end
-          if (reset_count == 0 && reload_base >= 0 && dma_reload_beats_sent - reload_base >= reset_beat) begin
+          if (reload_base >= 0 && dma_reload_beats_sent - reload_base >= reset_beat) begin
             if (dma_beats_owed == 0) begin
               record_error("no reload in progress at the reset point");
             end
-            begin_reset();
+            reset_at_event();
           end
         end
-        PLAN_PACKET: begin
-          if (reset_count == 0 && !sink_forced_low && hold_start_cycle < 0 && expect_index >= hold_result) begin
+        EVENT_PACKET: begin
+          if (!sink_forced_low && hold_start_cycle < 0 && expect_index >= hold_result) begin
             sink_forced_low = 1'b1;
             hold_start_cycle = cycle;
           end
           // if the engine stops taking the stream before the chosen row, reset where the stream stands
-          if (reset_count == 0 && hold_start_cycle >= 0 && cycle - hold_start_cycle >= hold_minimum &&
+          if (hold_start_cycle >= 0 && cycle - hold_start_cycle >= hold_minimum &&
               (source_index == pause_index && !cb_tvalid || cycle - last_stream_cycle >= 1000)) begin
             if (!in_packet) begin
               $display("note: the stream stopped at beat %0d between packets, so the reset falls there",
@@ -633,25 +742,46 @@ module colobus_me_tb;
             end
             $display("reset_packet: results held for %0d cycles, %0d rows of the packet at beat %0d accepted",
                      cycle - hold_start_cycle, rows_accepted, header_index);
-            begin_reset();
+            reset_at_event();
           end
         end
-        PLAN_TWICE: begin
-          if (reset_count == 0 && first_reset_armed_cycle < 0 && expect_index >= first_reset_result) begin
-            first_reset_armed_cycle = cycle;
-          end
-          if (reset_count == 0 && (expect_index == results_a ||
-              (first_reset_armed_cycle >= 0 && cycle >= first_reset_armed_cycle + first_reset_delay))) begin
-            begin_reset();
-          end else if (reset_count == 1 && cycle == second_reset_cycle) begin
-            begin_reset();
+        EVENT_REQUEST: begin
+          // the DMA holds rq_ready low once a result has come, and the reset falls while a request waits
+          request_hold = results_since_reset > 0;
+          held_cycles = request_hold && rq_valid === 1'b1 ? held_cycles + 1 : 0;
+          if (held_cycles >= HELD_CYCLES) begin
+            reset_at_event();
           end
         end
-        PLAN_IDLE: begin
+        EVENT_BEAT_HELD: begin
+          held_cycles = results_since_reset > 0 && rf_tvalid === 1'b1 && rf_tready === 1'b0 ? held_cycles + 1 : 0;
+          if (held_cycles >= HELD_CYCLES) begin
+            reset_at_event();
+          end
+        end
+        EVENT_RESULT: begin
+          if (results_since_reset > 0 && res_tvalid === 1'b1 && res_tready === 1'b0) begin
+            reset_at_event();
+          end
+        end
+        EVENT_RANDOM: begin
+          if (event_armed_cycle < 0 && results_since_reset >= event_results) begin
+            event_armed_cycle = cycle;
+          end
+          if (expect_index == expect_stop || event_armed_cycle >= 0 && cycle >= event_armed_cycle + event_delay) begin
+            reset_at_event();
+          end
+        end
+        EVENT_BACK, EVENT_NEAR: begin
+          if (cycle == release_cycle + event_gap) begin
+            reset_at_event();
+          end
+        end
+        EVENT_IDLE: begin
           if (reset_count == 0 && expect_index == results_a && source_index >= stream_a &&
               cycle - last_result_cycle >= 300) begin
             begin_reset();
-          end else if (reset_count > 0 && sweep_step < SWEEP_STEPS) begin
+          end else if (reset_count > 0) begin
             // the timing after a reset repeats exactly, so the delay to the first result is
             // taken once and each later reset falls one cycle earlier
             if (sweep_latency < 0 && expect_index > results_a) begin
@@ -660,7 +790,11 @@ module colobus_me_tb;
               begin_reset();
             end else if (sweep_latency >= 0 && cycle == release_cycle + sweep_latency - SWEEP_FIRST - sweep_step) begin
               sweep_step++;
-              begin_reset();
+              if (sweep_step == SWEEP_STEPS) begin
+                reset_at_event();
+              end else begin
+                begin_reset();
+              end
             end
           end
         end
@@ -668,6 +802,13 @@ module colobus_me_tb;
         end
       endcase
     end
+    if (offer_cycle == cycle) begin
+      source_held = 1'b0;
+    end
+
+    // output ports held after reset, and the request port held for a reset event
+    outputs_held = hold_after_reset > 0 && (!rst_n || reset_left > 0 || cycle < release_cycle + hold_after_reset);
+    dma_hold <= outputs_held || request_hold;
 
     // current-block source: next beat
     if (!cb_tvalid || cb_moved) begin
@@ -718,7 +859,7 @@ module colobus_me_tb;
     end else begin
       result_ready = !(sink_low_percent > 0 && draw(100) < sink_low_percent);
     end
-    res_tready <= result_ready && !sink_forced_low;
+    res_tready <= result_ready && !sink_forced_low && !outputs_held;
 
     // end of run
     if (drain_left > 0) begin
@@ -727,13 +868,12 @@ module colobus_me_tb;
         report();
       end
     end else if (drain_left < 0 && rst_n && reset_left == 0 && expect_index == expect_stop &&
-                 source_index >= source_stop && next_stop <= next_start &&
-                 !(reset_plan == PLAN_IDLE && sweep_step < SWEEP_STEPS)) begin
-      if ((reset_plan == PLAN_RELOAD || reset_plan == PLAN_PACKET) && reset_count == 0 ||
-          reset_plan == PLAN_TWICE && reset_count < 2) begin
-        finish_run("segment A ended before the reset point");
+                 source_index >= source_stop && next_stop <= next_start) begin
+      if (event_index >= events.size()) begin
+        drain_left = 200;
+      end else if (events[event_index] != EVENT_IDLE && events[event_index] != EVENT_RANDOM) begin
+        finish_run($sformatf("the stream ended before reset event %0d", event_index + 1));
       end
-      drain_left = 200;
     end
 
     // watchdog
@@ -773,11 +913,17 @@ module colobus_me_tb;
       end
       $display("FIGURE fine_lanes %0d", colobus_me_pkg::FINE_LANES);
     end
-    if (reset_plan != PLAN_NONE) begin
+    if (events.size() > 0) begin
       $display("reset: %0d of %0d segment A results sent, first stream beat taken %0d cycles after the engine left reset",
                segment_a_results, results_a, accept_wait);
-      if (accept_wait < 0 || accept_wait > 16) begin
+      if (accept_wait < 0 || accept_wait > 16 || offer_at_exit && accept_wait != 0) begin
         record_error("the engine did not take the stream soon after reset");
+      end
+    end
+    if (hold_after_reset > 0) begin
+      $display("reset: the first request after the last reset waited %0d cycles for rq_ready", first_request_wait);
+      if (first_request_wait == 0) begin
+        record_error("the first request after reset came after the output ports were released");
       end
     end
     if (gate_count > 0) begin

@@ -3,6 +3,7 @@
 module refill_dma_model (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         hold_requests,
 
   input  logic         rq_valid,
   output logic         rq_ready,
@@ -190,7 +191,7 @@ module refill_dma_model (
       end
     end
 
-    rq_ready <= queue_count < QUEUE_DEPTH && (ready_percent >= 100 || draw(100) < ready_percent);
+    rq_ready <= !hold_requests && queue_count < QUEUE_DEPTH && (ready_percent >= 100 || draw(100) < ready_percent);
 
     beats_sent <= sent_count;
     reload_beats_sent <= reload_sent_count;
