@@ -70,8 +70,9 @@ netlists, in the first sign-off run (layout of commit c401594).
        DMA). After reset
        the decoder discards row beats until the next header or configuration
        beat.
-     - ``test=reset_reload``, ``test=reset_packet`` at ``seed=3``,
-       ``test=reset_twice`` at ``seed=4``, ``test=reset_idle``
+     - ``test=reset_refill``, ``test=reset_packet`` at ``seed=3``,
+       ``test=reset_twice`` at ``seed=4``, ``test=reset_idle``, and in every
+       run the check of the first request after reset
    * - DR-5
      - Clock gates stay shut in reset. Reset comes during a backpressure stall,
        the gates of the lane groups and accumulators are closed, and their
@@ -81,7 +82,8 @@ netlists, in the first sign-off run (layout of commit c401594).
        length of 4 cycles covers the two input registers, the unit reset
        register and the gated registers.
      - ``test=reset_packet`` at ``seed=3`` (reset while results are held),
-       ``test=reset_idle``, the four-state netlist simulation (three runs)
+       ``test=reset_idle``, the gating bench (every gate gives an edge at each
+       edge of the unit reset), the four-state netlist simulation (three runs)
    * - DR-6
      - A left-edge winner puts slide, coarse and fine in series. With block n's
        winner at qdx <= -11 the slide for n + 1 waits for F(n), and C(n + 1)

@@ -380,7 +380,9 @@ so it enters reset two edges after rst_n is first sampled low and leaves it two
 edges after rst_n is first sampled high. During that time ``cb_tready``,
 ``rf_tready``, ``rq_valid`` and ``res_tvalid`` are low, and the ports accept no
 transfer. A beat accepted in the two cycles before the engine enters reset is
-discarded.
+discarded. In the first cycle after the engine leaves reset, ``cb_tready`` and
+``rf_tready`` are high, so a beat offered then is accepted, and ``rq_valid`` and
+``res_tvalid`` stay low until the first request and the first result.
 
 Reset clears every block in flight, every queue and every window, restores the
 configuration to its reset values, and discards results not yet sent. The first

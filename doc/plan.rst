@@ -733,7 +733,11 @@ configuration order, ranges, and every tie rule). The self-checking testbench
 drives the ports from the test cases, answers refill requests from a DMA model
 that replicates edge pels, and compares every result beat with the model's,
 bit for bit. In every run it also checks that no control output is unknown after
-reset and that the ports stay closed in reset.
+reset, that the ports stay closed in reset and that they come out of it as the
+interface specification states (``cb_tready`` and ``rf_tready`` high,
+``rq_valid`` and ``res_tvalid`` low). It checks too that the first request
+after each reset is strip 0 of the reference 0 reload for the first complete
+block packet, which shows that no request from before the reset survives it.
 
 .. list-table::
    :header-rows: 1
@@ -766,17 +770,21 @@ reset and that the ports stay closed in reset.
    * - ``test=config``
      - Configuration between blocks, stray rows, abandoned and reserved beats
      - Bit-exact results
-   * - ``test=reset_reload``
-     - Reset of 4 cycles in the middle of a 720-beat reload, DMA model reset
-       with it
-     - Results after reset, first beat taken soon after
+   * - ``test=reset_refill``
+     - Three resets, in the middle of a 720-beat reload, while a request waits
+       on ``rq_ready`` and while a refill beat waits on ``rf_tready``
+     - Results after every reset
    * - ``test=reset_packet`` at ``seed=3``
-     - Reset of 4 cycles in the middle of a block packet while results are held,
-       so a stall is in progress
-     - Results after reset
+     - Reset in the middle of a block packet while results are held, so a
+       stall is in progress and a result waits on ``res_tready``, with the
+       upstream offering the rest of the packet through the reset. Then a reset
+       while a result waits on a sink that is ready 60% of the time.
+     - Results after every reset
    * - ``test=reset_twice`` at ``seed=4``
-     - Two resets a random distance apart under random stalls
-     - Results after reset
+     - Two resets at random points under random stalls, each followed by a
+       second one, once back to back (``rst_n`` high for one cycle) and once 2
+       to 6 cycles later
+     - Results after every reset
    * - ``test=backpressure``
      - Result port closed until the queue is full, then opened for one beat
        in each period a little longer than a block, so every later result
@@ -784,8 +792,32 @@ reset and that the ports stay closed in reset.
      - Bit-exact results
    * - ``test=reset_idle``
      - Reset with no search running, then a reset in each of the cycles
-       before the first result after it is due
-     - Results after every reset
+       before the first result after it is due. After every reset the first
+       stream beat is offered in the first cycle out of reset while
+       ``res_tready`` and ``rq_ready`` are held low for 64 cycles, and the DMA
+       model answers a request in the next cycle.
+     - Results after every reset, first beat taken in the first cycle
+
+Every reset is held for exactly the minimum of 4 cycles, the power-on reset of
+each run included, and the DMA model is reset with the engine. The DMA model has
+no beat to offer until a request arrives after the reset, so the earliest refill
+beat follows the first request, as in ``test=reset_idle``. The bench check
+starts every run from zeros and the mutant runs start from ones. All twelve runs
+also pass from random register values at three seeds, for which the testbench
+keeps the RTL assertions off until the reset has reached every unit, because a
+random reset value does not disable them. The engine has one clock, so no reset
+or transfer crosses between clock domains and no test of one is needed.
+
+Clock gates. A second bench of the same top, the gating bench, binds a check to
+every one of the 49 gate cells and runs ``test=reset_refill``,
+``test=reset_twice`` at ``seed=4`` and ``test=reset_idle``. Each check counts
+the edges of its gated clock against the rule under Clock, reset and test: an
+edge at every edge of the unit reset, and none from the first edge after reset
+until a beat has been accepted, nor from 32 cycles after the last result to the
+end of the run. The stall part of the rule is covered by the bit-exact results
+under stall, since a gate that ran in a stall would lose rows. The sign-off
+command counts this bench for coverage and mutants but not at a release,
+because the design's own bench may not reach inside the design.
 
 Assertions in the RTL check that a stall lasts less than 4,096 cycles (a 13-bit
 counter) while the result queue has room (an underrun waits for D(m), which is next on the stream,
