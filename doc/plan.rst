@@ -828,17 +828,22 @@ floor((56 + 4 qdx) / 16) to floor((87 + 4 qdx) / 16) of the running pass or of
 the next pass once its winner is known), that a
 fine pass starts only on released windows, and that no write queue overflows.
 
-Coverage and mutants. One branch and one control mutant stay open, and no
-passing run can close them. The branch is the saturation of the stall-length
-counter in the search unit (``stall_length`` holding at bit 12). It is taken
-only in the cycle in which ``a_stall_bounded`` fails, so a run that reaches it
-fails, and a DMA that withholds a beat for 4,096 cycles is the only input that
-does. The mutant holds a fine group's ``active`` register at 1 in reset. Its
-only effect is one more edge of the group's gated clock in the first cycle after
-reset. On that edge every register with a reset loads its reset value again,
-every register with an enable keeps its value, and the registers with neither
-are loaded again before they are read, so no port can show it. Both are left
-in the sign-off figures with no exclusion.
+Coverage and mutants. The function checks of commit 99065a5 cover 1,337 of
+1,337 lines and 517 of 518 branches, and catch 30 of 30 mutants and 20 of 20
+control mutants. One branch stays open, and no passing run can close it. It is
+the saturation of the stall-length counter in the search unit
+(``stall_length`` holding at bit 12), which is taken only in the cycle in which
+``a_stall_bounded`` fails, so a run that reaches it fails. A DMA that withholds
+a beat for 4,096 cycles is the only input that does. The branch is left in the
+sign-off figures with no exclusion.
+
+One control mutant is caught by the gating bench alone, so the design's own
+bench, which is what binds at a release, catches 19 of 20. It holds the
+``active`` register of fine group 2 at 1, so the group's clock runs in every
+cycle without a stall, idle ones included. No port shows it in any run, because
+on the extra edges the registers with a reset or an enable keep their values and
+the others are loaded again before they are read. The gate checks see it in the
+first cycle after every reset and at the end of each run.
 
 The block is one flat level with no hardened partition inside it, so the
 sign-off command's flat timing of the level is its whole timing and no timing

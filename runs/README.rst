@@ -191,6 +191,27 @@ whose files the run used.
      - 0
      - 
 
+   * - function checks, one control mutant survives
+     - 9f4d6b7
+     - sign-off (design, bench, coverage, mutants), 30 of 30 and 19 of 20
+       mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - function checks with the reset tests and the gating bench
+     - 99065a5
+     - sign-off (design, bench, coverage, mutants), 30 of 30 and 20 of 20
+       mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
 The records below give the cause and fix behind each decision.
 
 .. toctree::
@@ -201,3 +222,4 @@ The records below give the cause and fix behind each decision.
    signoff_first
    stall_congestion
    signoff_final
+   reset_gating
