@@ -326,19 +326,24 @@ module colobus_me_tb;
     endcase
   endtask
 
+  // a header followed by its 16 rows
+  function automatic logic complete_packet(input int index);
+    logic complete;
+    complete = stream[index][129:128] == 2'd1;
+    for (int row = 1; row <= 16; row++) begin
+      if (stream[index + row][129:128] != 2'd0) begin
+        complete = 1'b0;
+      end
+    end
+    return complete;
+  endfunction
+
   // strip 0 of the reference 0 reload for the first complete block packet in a segment
   function automatic logic [47:0] first_request(input int start, input int stop);
     logic [15:0] x;
     logic [15:0] y;
     for (int i = start; i + 16 < stop; i++) begin
-      logic complete;
-      complete = stream[i][129:128] == 2'd1;
-      for (int row = 1; row <= 16; row++) begin
-        if (stream[i + row][129:128] != 2'd0) begin
-          complete = 1'b0;
-        end
-      end
-      if (complete) begin
+      if (complete_packet(i)) begin
         x = {4'd0, stream[i][7:0], 4'd0} + {{4{stream[i][27]}}, stream[i][27:16]} - 16'd64;
         y = {4'd0, stream[i][15:8], 4'd0} + {{4{stream[i][39]}}, stream[i][39:28]} - 16'd32;
         return {3'd0, 7'd16, 4'd9, y, x, 2'd0};
@@ -402,17 +407,8 @@ module colobus_me_tb;
     int headers [$];
     int choice;
     for (int i = 0; i + 16 < stream_a; i++) begin
-      if (stream[i][129:128] == 2'd1) begin
-        logic complete;
-        complete = 1'b1;
-        for (int row = 1; row <= 16; row++) begin
-          if (stream[i + row][129:128] != 2'd0) begin
-            complete = 1'b0;
-          end
-        end
-        if (complete) begin
-          headers.push_back(i);
-        end
+      if (complete_packet(i)) begin
+        headers.push_back(i);
       end
     end
     if (headers.size() == 0) begin
