@@ -95,6 +95,10 @@ Figures, before on commit 9f4d6b7 and after on commit 99065a5:
      - 1,511
      - 1,511
 
+The function checks were repeated on commit caefb4b, which only merged two
+loops of the bench, with the same mutant, coverage and workload figures and
+31.2 s for the 12 runs.
+
 The stall part of the gate rule is not checked at the gate, since the stall is
 inside the design. All twelve runs also passed with the gate checks bound, from
 zeros, from ones and from random register values at three seeds, in runs made
