@@ -119,8 +119,12 @@ $(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.spef &
 $(FLOW)/eco.sum: FORCE $(FLOW)/6_final.odb $(FLOW)/6_final.spef flow/eco.tcl $(SETTINGS) $(CONSTRAINTS)
 	$(STAMP)
 
+# When the stage changes nothing it copies the SPEF, and the copy keeps the
+# date of the original. It is touched, or the group would stay older than its
+# stamp and every later call of make would run the stage again.
 $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef &: $(FLOW)/eco.sum
 	$(call layout,eco)
+	touch $(FINAL).spef
 
 $(FLOW)/gds.sum: FORCE $(FINAL).def flow/gds_merge.py
 	$(STAMP)
