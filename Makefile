@@ -22,6 +22,10 @@ HANDOFF := build/handoff
 CORNERS := SS TT FF
 MODES := func shift
 MACROS := fakeram_256x128 fakeram7_64x256 fakeram7_128x64
+HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef \
+	$(foreach mode,$(MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
+	$(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+READBACK := $(HANDOFF)/logs/read_lef.log
 LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
@@ -56,9 +60,7 @@ eco: $(FINAL).odb
 finish gds: $(FINAL).gds
 picture: $(FLOW)/layout.png $(FLOW)/grid.png
 congestion: $(FLOW)/congestion.png
-handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef \
-	$(foreach mode,$(MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
-	$(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+handoff: $(HANDOFF_VIEWS) $(READBACK)
 
 # synthesis
 $(SYNTH)/synth.sum: FORCE $(RTL) design.json tools/synth.tcl $(SETTINGS) $(CONSTRAINTS)
@@ -165,6 +167,12 @@ $(HANDOFF)/liberty/func.sdc: constraints/func.sdc constraints/boundary.sdc
 
 $(HANDOFF)/$(DESIGN)_%.lib: $(FINAL).odb $(FINAL).spef $(HANDOFF)/liberty/func.sdc flow/liberty.tcl $(SETTINGS)
 	$(call handoff,liberty,liberty_$*,LIBERTY_CORNER=$* LIBERTY_SDC=$(HANDOFF)/liberty/func.sdc)
+
+# read-back of every view by the open tools that the chip reads it with
+$(HANDOFF)/logs/read_lef.log: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(FINAL).def scripts/read_lef.tcl scripts/readback.tcl $(SETTINGS)
+	READ_LEF=$< READ_NETLIST=$(HANDOFF)/$(DESIGN).v READ_DEF=$(FINAL).def \
+		$(OPENROAD) -no_init -no_splash -exit scripts/read_lef.tcl 2>&1 | tee $@.part
+	mv $@.part $@
 
 # congestion picture: the design with its clock tree, routed globally by the
 # open tools with the route stage's settings
