@@ -25,7 +25,7 @@ MACROS := fakeram_256x128 fakeram7_64x256 fakeram7_128x64
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef \
 	$(foreach mode,$(MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
 	$(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
-READBACK := $(HANDOFF)/logs/read_lef.log
+READBACK := $(HANDOFF)/logs/read_lef.log $(HANDOFF)/logs/read_gds.log
 LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
@@ -172,6 +172,10 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(FINAL).odb $(FINAL).spef $(HANDOFF)/liberty/func.s
 $(HANDOFF)/logs/read_lef.log: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(FINAL).def scripts/read_lef.tcl scripts/readback.tcl $(SETTINGS)
 	READ_LEF=$< READ_NETLIST=$(HANDOFF)/$(DESIGN).v READ_DEF=$(FINAL).def \
 		$(OPENROAD) -no_init -no_splash -exit scripts/read_lef.tcl 2>&1 | tee $@.part
+	mv $@.part $@
+
+$(HANDOFF)/logs/read_gds.log: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef scripts/read_gds.py
+	$(PYTHON_EXE) scripts/read_gds.py $(PLATFORM)/KLayout/asap7.lyt $< $(HANDOFF)/$(DESIGN).lef $(DESIGN) 2>&1 | tee $@.part
 	mv $@.part $@
 
 # congestion picture: the design with its clock tree, routed globally by the
