@@ -3,6 +3,7 @@ NUM_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python3
 OPENROAD ?= openroad
+STA ?= sta
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 export NUM_THREADS FLOW_HOME
@@ -25,7 +26,8 @@ MACROS := fakeram_256x128 fakeram7_64x256 fakeram7_128x64
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef \
 	$(foreach mode,$(MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
 	$(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
-READBACK := $(HANDOFF)/logs/read_lef.log $(HANDOFF)/logs/read_gds.log
+READBACK := $(HANDOFF)/logs/read_lef.log $(HANDOFF)/logs/read_gds.log \
+	$(foreach corner,$(CORNERS),$(HANDOFF)/logs/read_liberty_$(corner).log)
 LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
@@ -176,6 +178,11 @@ $(HANDOFF)/logs/read_lef.log: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(
 
 $(HANDOFF)/logs/read_gds.log: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef scripts/read_gds.py
 	$(PYTHON_EXE) scripts/read_gds.py $(PLATFORM)/KLayout/asap7.lyt $< $(HANDOFF)/$(DESIGN).lef $(DESIGN) 2>&1 | tee $@.part
+	mv $@.part $@
+
+$(HANDOFF)/logs/read_liberty_%.log: $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN).v scripts/read_liberty.tcl scripts/readback.tcl $(SETTINGS)
+	READ_LIBERTY=$< READ_NETLIST=$(HANDOFF)/$(DESIGN).v READ_TOP=$(HANDOFF)/logs/liberty_top_$*.v \
+		$(STA) -no_init -no_splash -exit scripts/read_liberty.tcl 2>&1 | tee $@.part
 	mv $@.part $@
 
 # congestion picture: the design with its clock tree, routed globally by the
