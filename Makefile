@@ -27,7 +27,8 @@ HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(
 	$(foreach mode,$(MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
 	$(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
 READBACK := $(HANDOFF)/logs/read_lef.log $(HANDOFF)/logs/read_gds.log \
-	$(foreach corner,$(CORNERS),$(HANDOFF)/logs/read_liberty_$(corner).log)
+	$(foreach corner,$(CORNERS),$(HANDOFF)/logs/read_liberty_$(corner).log) \
+	$(foreach mode,$(MODES),$(HANDOFF)/logs/read_timing_$(mode).log)
 LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
@@ -183,6 +184,14 @@ $(HANDOFF)/logs/read_gds.log: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef 
 $(HANDOFF)/logs/read_liberty_%.log: $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN).v scripts/read_liberty.tcl scripts/readback.tcl $(SETTINGS)
 	READ_LIBERTY=$< READ_NETLIST=$(HANDOFF)/$(DESIGN).v READ_TOP=$(HANDOFF)/logs/liberty_top_$*.v \
 		$(STA) -no_init -no_splash -exit scripts/read_liberty.tcl 2>&1 | tee $@.part
+	mv $@.part $@
+
+# The parasitics are read with the functional constraints only, which is
+# enough to check them and saves a minute.
+$(HANDOFF)/logs/read_timing_%.log: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/$(DESIGN)_%.sdc \
+		scripts/read_timing.tcl scripts/readback.tcl $(SETTINGS)
+	READ_NETLIST=$< READ_SPEF=$(if $(filter func,$*),$(HANDOFF)/$(DESIGN).spef) READ_SDC=$(HANDOFF)/$(DESIGN)_$*.sdc \
+		$(STA) -threads $(NUM_THREADS) -no_init -no_splash -exit scripts/read_timing.tcl 2>&1 | tee $@.part
 	mv $@.part $@
 
 # congestion picture: the design with its clock tree, routed globally by the
