@@ -63,7 +63,7 @@ eco: $(FINAL).odb
 finish gds: $(FINAL).gds
 picture: $(FLOW)/layout.png $(FLOW)/grid.png
 congestion: $(FLOW)/congestion.png
-handoff: $(HANDOFF_VIEWS) $(READBACK)
+handoff: $(HANDOFF)/MANIFEST.txt
 
 # synthesis
 $(SYNTH)/synth.sum: FORCE $(RTL) design.json tools/synth.tcl $(SETTINGS) $(CONSTRAINTS)
@@ -192,6 +192,15 @@ $(HANDOFF)/logs/read_timing_%.log: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).s
 		scripts/read_timing.tcl scripts/readback.tcl $(SETTINGS)
 	READ_NETLIST=$< READ_SPEF=$(if $(filter func,$*),$(HANDOFF)/$(DESIGN).spef) READ_SDC=$(HANDOFF)/$(DESIGN)_$*.sdc \
 		$(STA) -threads $(NUM_THREADS) -no_init -no_splash -exit scripts/read_timing.tcl 2>&1 | tee $@.part
+	mv $@.part $@
+
+# file, size and digest of every view, once all have been read back
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) $(READBACK)
+	cd $(HANDOFF) && printf '%-24s %10s  %s\n' file bytes sha256 > MANIFEST.txt.part && \
+	for view in $(notdir $(HANDOFF_VIEWS)); do \
+		size=$$(stat -c %s $$view) && sum=$$(sha256sum < $$view | cut -d' ' -f1) && \
+		printf '%-24s %10s  %s\n' $$view $$size $$sum >> MANIFEST.txt.part || exit 1; \
+	done
 	mv $@.part $@
 
 # congestion picture: the design with its clock tree, routed globally by the
