@@ -63,7 +63,7 @@ eco: $(FINAL).odb
 finish gds: $(FINAL).gds
 picture: $(FLOW)/layout.png $(FLOW)/grid.png
 congestion: $(FLOW)/congestion.png
-handoff: $(HANDOFF)/MANIFEST.txt
+handoff: $(HANDOFF)/MANIFEST.txt $(HANDOFF)/logs/boundary.rst
 
 # synthesis
 $(SYNTH)/synth.sum: FORCE $(RTL) design.json tools/synth.tcl $(SETTINGS) $(CONSTRAINTS)
@@ -192,6 +192,11 @@ $(HANDOFF)/logs/read_timing_%.log: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).s
 		scripts/read_timing.tcl scripts/readback.tcl $(SETTINGS)
 	READ_NETLIST=$< READ_SPEF=$(if $(filter func,$*),$(HANDOFF)/$(DESIGN).spef) READ_SDC=$(HANDOFF)/$(DESIGN)_$*.sdc \
 		$(STA) -threads $(NUM_THREADS) -no_init -no_splash -exit scripts/read_timing.tcl 2>&1 | tee $@.part
+	mv $@.part $@
+
+# boundary timing of the Liberty views, for the integration notes
+$(HANDOFF)/logs/boundary.rst: $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) scripts/boundary_table.py signoff/$(DESIGN).limits.toml
+	$(PYTHON_EXE) scripts/boundary_table.py signoff/$(DESIGN).limits.toml $(filter %.lib,$^) > $@.part
 	mv $@.part $@
 
 # file, size and digest of every view, once all have been read back

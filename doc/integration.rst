@@ -277,9 +277,168 @@ The worst output is ``rq_data[20]``, with +59.4 ps, and hold at the ports has
 Boundary timing of the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The setup, hold and clock-to-output figures of each port, counted from the
-``clk`` pin with the block's insertion delay included, are those of the hand-off
-views' Liberty at each corner.
+The table below gives the port figures of the three Liberty views that
+``make handoff`` writes from the layout of commit b6cf078, whose layout files
+are those of commit 053c35b. Each figure is the worst of its port group at
+20 ps of transition on ``clk`` and on the inputs and 5 fF of load on the
+outputs. It counts from the clock edge at the ``clk`` pin, so it includes the
+clock insertion delay of the block, which the ``clk`` row gives over all its
+registers. The partner clock window is the span after that edge in which the
+registers of the partner must be clocked for every port of the group to meet
+its budget, with 20 ps of setup and 8 ps of hold uncertainty. The budgets
+assume that these registers are clocked together with the port registers of
+the block, and the insertion delays to the port registers under Figures from
+sign-off lie inside every window of their corner.
+
+.. The table is printed by scripts/boundary_table.py from the Liberty views,
+   and make handoff writes it to build/handoff/logs/boundary.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - Budget (ps)
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - insertion delay
+     -
+     - 213.2 to 283.0
+     - 167.5 to 223.4
+     - 141.3 to 190.7
+   * - ``cb_*``
+     - setup
+     - 270
+     - 19.9
+     - -15.7
+     - -31.9
+   * - ``cb_*``
+     - hold
+     - 0
+     - 160.7
+     - 133.9
+     - 121.5
+   * - ``cb_*``
+     - clock to output
+     - 270
+     - 400.4 to 433.3
+     - 292.7 to 310.9
+     - 232.5 to 243.6
+   * - ``cb_*``
+     - partner clock window
+     -
+     - 168.7 to 363.1
+     - 141.9 to 284.7
+     - 129.5 to 224.5
+   * - ``rf_*``
+     - setup
+     - 300
+     - 50.4
+     - 5.2
+     - -11.8
+   * - ``rf_*``
+     - hold
+     - 0
+     - 162.7
+     - 131.8
+     - 118.1
+   * - ``rf_*``
+     - clock to output
+     - 300
+     - 405.7 to 439.4
+     - 300.3 to 317.1
+     - 240.0 to 249.9
+   * - ``rf_*``
+     - partner clock window
+     -
+     - 170.7 to 302.6
+     - 139.8 to 292.3
+     - 126.1 to 232.0
+   * - ``rq_*``
+     - setup
+     - 300
+     - 87.1
+     - 34.9
+     - 9.3
+   * - ``rq_*``
+     - hold
+     - 0
+     - 119.3
+     - 106.8
+     - 102.0
+   * - ``rq_*``
+     - clock to output
+     - 300
+     - 375.6 to 503.5
+     - 279.8 to 365.7
+     - 226.2 to 289.7
+   * - ``rq_*``
+     - partner clock window
+     -
+     - 150.5 to 265.9
+     - 114.8 to 271.8
+     - 110.0 to 218.2
+   * - ``res_*``
+     - setup
+     - 335
+     - -6.1
+     - -13.3
+     - -17.6
+   * - ``res_*``
+     - hold
+     - 0
+     - 130.5
+     - 106.4
+     - 96.5
+   * - ``res_*``
+     - clock to output
+     - 335
+     - 390.0 to 463.0
+     - 298.6 to 348.1
+     - 247.1 to 285.9
+   * - ``res_*``
+     - partner clock window
+     -
+     - 145.0 to 324.1
+     - 114.4 to 290.6
+     - 104.5 to 239.1
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - setup
+     - 300
+     - -2.7
+     - -34.4
+     - -52.6
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - hold
+     - 0
+     - 154.6
+     - 129.7
+     - 119.9
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - clock to output
+     - 300
+     - 374.5 to 464.7
+     - 283.8 to 335.8
+     - 229.9 to 263.9
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - partner clock window
+     -
+     - 162.6 to 355.7
+     - 137.7 to 275.8
+     - 127.9 to 221.9
+
+In a run with an ideal clock, OpenSTA takes the insertion delay of the ``clk``
+row out of these figures, as if the registers of the block were clocked at the
+edge itself.
+
+Read by OpenSTA with the hand-off netlist and SPEF at the slow corner, the
+func constraints give -0.1 ps of setup slack on the path from ``rq_ready``,
+where the sign-off run, which extracts its own parasitics, gives +2.8 ps. With
+the shift constraints, OpenSTA passes no clock through a clock gate whose test
+enable is held high, so it leaves the 19,014 registers behind the gates
+untimed in that mode.
 
 Reset
 -----
