@@ -172,7 +172,7 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(FINAL).odb $(FINAL).spef $(HANDOFF)/liberty/func.s
 	$(call handoff,liberty,liberty_$*,LIBERTY_CORNER=$* LIBERTY_SDC=$(HANDOFF)/liberty/func.sdc)
 
 # read-back of every view by the open tools that the chip reads it with
-$(HANDOFF)/logs/read_lef.log: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(FINAL).def scripts/read_lef.tcl scripts/readback.tcl $(SETTINGS)
+$(HANDOFF)/logs/read_lef.log: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(FINAL).def scripts/read_lef.tcl scripts/readback.tcl scripts/results.tcl $(SETTINGS)
 	READ_LEF=$< READ_NETLIST=$(HANDOFF)/$(DESIGN).v READ_DEF=$(FINAL).def \
 		$(OPENROAD) -no_init -no_splash -exit scripts/read_lef.tcl 2>&1 | tee $@.part
 	mv $@.part $@
@@ -181,7 +181,7 @@ $(HANDOFF)/logs/read_gds.log: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef 
 	$(PYTHON_EXE) scripts/read_gds.py $(PLATFORM)/KLayout/asap7.lyt $< $(HANDOFF)/$(DESIGN).lef $(DESIGN) 2>&1 | tee $@.part
 	mv $@.part $@
 
-$(HANDOFF)/logs/read_liberty_%.log: $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN).v scripts/read_liberty.tcl scripts/readback.tcl $(SETTINGS)
+$(HANDOFF)/logs/read_liberty_%.log: $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN).v scripts/read_liberty.tcl scripts/readback.tcl scripts/results.tcl $(SETTINGS)
 	READ_LIBERTY=$< READ_NETLIST=$(HANDOFF)/$(DESIGN).v READ_TOP=$(HANDOFF)/logs/liberty_top_$*.v \
 		$(STA) -no_init -no_splash -exit scripts/read_liberty.tcl 2>&1 | tee $@.part
 	mv $@.part $@
@@ -189,7 +189,7 @@ $(HANDOFF)/logs/read_liberty_%.log: $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESI
 # The parasitics are read with the functional constraints only, which is
 # enough to check them and saves a minute.
 $(HANDOFF)/logs/read_timing_%.log: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/$(DESIGN)_%.sdc \
-		scripts/read_timing.tcl scripts/readback.tcl $(SETTINGS)
+		scripts/read_timing.tcl scripts/readback.tcl scripts/results.tcl $(SETTINGS)
 	READ_NETLIST=$< READ_SPEF=$(if $(filter func,$*),$(HANDOFF)/$(DESIGN).spef) READ_SDC=$(HANDOFF)/$(DESIGN)_$*.sdc \
 		$(STA) -threads $(NUM_THREADS) -no_init -no_splash -exit scripts/read_timing.tcl 2>&1 | tee $@.part
 	mv $@.part $@

@@ -1,21 +1,6 @@
 source flow/settings.tcl
 
-set misses 0
-proc miss {text} {
-    global misses
-    puts "MISS $text"
-    incr misses
-}
-proc pass {text} {
-    puts "ok   $text"
-}
-proc check {condition text} {
-    if {[uplevel 1 [list expr $condition]]} {
-        pass $text
-    } else {
-        miss $text
-    }
-}
+source scripts/results.tcl
 
 # targets of the specification
 set target_utilization 0.62
@@ -336,5 +321,4 @@ if {[llength $lengths]} {
     check {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1} "[llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
 }
 
-puts "$misses misses"
-exit [expr {$misses ? 1 : 0}]
+finish
