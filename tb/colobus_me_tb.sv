@@ -4,7 +4,7 @@ module colobus_me_tb;
 
   localparam int STREAM_DEPTH = 2048;
   localparam int RESULT_DEPTH = 128;
-  localparam int PICTURE_WORDS = 8192;
+  localparam int PICTURE_WORDS = 16384;
   localparam int NOMINAL_INTERVAL = 4624 / colobus_me_pkg::FINE_LANES + 64;
 
   // ports
@@ -100,11 +100,16 @@ module colobus_me_tb;
   logic sink_phases = 1'b0;
   int trickle_start = 0;
   int trickle_period = 0;
+  int trickle_spread = 0;
+  int trickle_wait = 0;
   int source_gap_percent = 0;
   int source_long_gap_per_mille = 0;
   int refill_gap_percent = 0;
   int refill_long_gap_per_mille = 0;
   int refill_column_period = 1;
+  int refill_column_spread = 0;
+  int refill_paced_column_percent = 100;
+  int refill_paced_repeat_percent = 100;
   int request_ready_percent = 100;
   logic spaced = 1'b0;
   logic offer_at_exit = 1'b0;
@@ -391,7 +396,8 @@ module colobus_me_tb;
     first_request_expected = first_request_a;
     dma.configure({directory, "picture.hex"}, picture_width, picture_height, latency, latency_spread,
                   refill_gap_percent, refill_long_gap_per_mille, request_ready_percent,
-                  refill_column_period, seed);
+                  refill_column_period, refill_column_spread, refill_paced_column_percent,
+                  refill_paced_repeat_percent, seed);
 
     source_index = 0;
     source_stop = stream_a;
@@ -851,7 +857,11 @@ module colobus_me_tb;
         sink_wait = 800 + draw(2400);
       end
     end else if (trickle_period > 0) begin
-      result_ready = cycle >= trickle_start && cycle - last_result_cycle >= trickle_period;
+      result_ready = cycle >= trickle_start && cycle - last_result_cycle >= trickle_period + trickle_wait &&
+                     !(sink_low_percent > 0 && draw(100) < sink_low_percent);
+      if (res_moved && trickle_spread > 0) begin
+        trickle_wait = draw(trickle_spread + 1);
+      end
     end else begin
       result_ready = !(sink_low_percent > 0 && draw(100) < sink_low_percent);
     end

@@ -21,8 +21,9 @@ module refill_dma_model (
   output int           errors
 );
 
-  localparam int PICTURE_WORDS = 8192;
+  localparam int PICTURE_WORDS = 16384;
   localparam int QUEUE_DEPTH = 64;
+  localparam int RECENT_DEPTH = 32;
 
   // picture and behaviour
   logic [127:0] picture [PICTURE_WORDS];
@@ -34,6 +35,9 @@ module refill_dma_model (
   int long_gap_per_mille = 0;
   int ready_percent = 100;
   int column_period = 1;
+  int column_spread = 0;
+  int paced_column_percent = 100;
+  int paced_repeat_percent = 100;
   logic [31:0] random_state = 32'h1234_5678;
 
   // request queue
@@ -43,7 +47,10 @@ module refill_dma_model (
   int queue_width  [QUEUE_DEPTH];
   int queue_height [QUEUE_DEPTH];
   int queue_due    [QUEUE_DEPTH];
+  logic queue_paced [QUEUE_DEPTH];
   int queue_head = 0;
+  logic [47:0] recent [RECENT_DEPTH];
+  int recent_next = 0;
   int queue_count = 0;
   int head_beat = 0;
 
@@ -59,6 +66,7 @@ module refill_dma_model (
   task automatic configure(input string picture_file, input int width, input int height,
                            input int latency_cycles, input int spread, input int gaps,
                            input int long_gaps, input int ready, input int column_cycles,
+                           input int column_extra, input int paced_columns, input int paced_repeats,
                            input int seed);
     $readmemh(picture_file, picture);
     picture_width = width;
@@ -69,6 +77,9 @@ module refill_dma_model (
     long_gap_per_mille = long_gaps;
     ready_percent = ready;
     column_period = column_cycles;
+    column_spread = column_extra;
+    paced_column_percent = paced_columns;
+    paced_repeat_percent = paced_repeats;
     random_state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
     if (random_state == 0) begin
       random_state = 1;
@@ -109,6 +120,8 @@ module refill_dma_model (
     int slot;
     int width;
     int height;
+    logic repeated;
+    int paced_percent;
     width = int'(request[37:34]);
     height = int'(request[44:38]);
     if (request[1:0] == 2'd3 || !(width == 1 || width == 9) || height != 16 || request[47:45] != 0) begin
@@ -126,6 +139,17 @@ module refill_dma_model (
     queue_width[slot] = width;
     queue_height[slot] = height;
     queue_due[slot] = cycle + latency + (latency_spread > 0 ? draw(latency_spread + 1) : 0);
+
+    // a rectangle asked for again is a second fetch
+    repeated = 1'b0;
+    foreach (recent[i]) begin
+      repeated |= recent[i] == request;
+    end
+    recent[recent_next] = request;
+    recent_next = (recent_next + 1) % RECENT_DEPTH;
+    paced_percent = repeated ? paced_repeat_percent : paced_column_percent;
+    queue_paced[slot] = width == 1 && (paced_percent >= 100 || draw(100) < paced_percent);
+
     queue_count++;
     accepted_count++;
     owed_count += width * height;
@@ -142,6 +166,8 @@ module refill_dma_model (
       owed_count = 0;
       gap_left = 0;
       column_wait = 0;
+      recent = '{default: '0};
+      recent_next = 0;
       sent_count = 0;
       reload_sent_count = 0;
       rf_tvalid <= 1'b0;
@@ -154,8 +180,10 @@ module refill_dma_model (
         owed_count--;
         if (queue_width[queue_head] == 9) begin
           reload_sent_count++;
+        end else if (queue_paced[queue_head]) begin
+          column_wait = column_period + (column_spread > 0 ? draw(column_spread + 1) : 0);
         end else begin
-          column_wait = column_period;
+          column_wait = 1;
         end
         head_beat++;
         if (head_beat == queue_width[queue_head] * queue_height[queue_head]) begin
