@@ -341,36 +341,38 @@ def steady():
 
 
 def stalls():
-    case = Case("stalls", 192, 80, 13)
-    offsets = [(2, -2), (-11, 5), (17, 3)]
-    scene = Scene(case.rng, case.width, case.height, offsets, noise=[2, 2, 2])
-    case.pictures = scene.pictures
-    base = [scene.vector(r, (0, 0)) for r in range(3)]
+    # references 0 and 1 take turns with left-edge and right-edge winners along one block row,
+    # so every block after the first reads the column that its own second fetch brings
+    case = Case("stalls", 768, 80, 13)
+    for reference in range(3):
+        case.pictures[reference] = texture(case.rng, case.height, case.width)
 
-    def shifted(reference, x, y):
-        return (base[reference][0] + x, base[reference][1] + y)
+    # a short row first, so that the long row starts on a reload of every window
+    case.configure(lambda_=20, penalty=(0, 10, 30))
+    for block_x in range(5, 8):
+        at = case.results()
+        case.block(block_x, 1, ((0, 0),) * 3, case.copy(0, 16 * block_x + 2, 16 + 1, noise=2))
+        case.expect(at, wins(0, (2, 1)), "reference 0 does not win at the planted vector")
 
-    case.configure(lambda_=28, penalty=(0, 30, 20))
-    for block_x in range(8):
-        motion = (5, 2) if block_x in (2, 3) else (0, 0)
-        predictors = (shifted(0, 1, 0), shifted(1, 0, -1),
-                      shifted(2, -2, 1) if block_x < 4 else shifted(2, 20, -10))
-        case.block(block_x, 1, predictors, scene.block(block_x, 1, motion, noise=2))
-
-    case.configure(lambda_=12, penalty=(40, 0, 25))
-    for block_x in range(2, 8):
-        predictors = (shifted(0, 0, 0) if block_x < 5 else shifted(0, -6, 4),
-                      shifted(1, 47, 0) if 3 <= block_x <= 5 else shifted(1, 2, 2),
-                      shifted(2, 0, 0))
-        case.block(block_x, 3, predictors, scene.block(block_x, 3, (0, 0), noise=2))
-    case.expect(9, coarse_at(1, -12), "no left-edge winner on reference 1")
-    case.expect(10, coarse_at(1, -12), "no left-edge winner on reference 1")
-    case.expect(11, coarse_at(1, -12), "no left-edge winner on reference 1")
-
-    for block_x in range(6, 12):
-        motion = (-9, 4) if block_x >= 9 else (0, 0)
-        predictors = (shifted(0, -1, -1), shifted(1, 0, 0), shifted(2, 3, 3))
-        case.block(block_x, 2, predictors, scene.block(block_x, 2, motion, noise=2))
+    # right-edge winners at the top or the bottom of the window, so that the search waits for
+    # the first row of the second fetch or for most of its column
+    lefts = [(-49, 0), (-45, 0), (-53, 1), (-57, -1)]
+    rights = [(44, -24), (48, -24), (45, 24), (52, -24), (44, 20)]
+    case.configure(lambda_=4, penalty=(0, 6, 12))
+    for index, block_x in enumerate(range(4, 44)):
+        left = lefts[index % len(lefts)]
+        right = rights[index % len(rights)]
+        near, far = (0, 1) if index % 2 == 0 else (1, 0)
+        pels = case.copy(near, 16 * block_x + left[0], 32 + left[1], noise=1)
+        x, y = 16 * block_x + right[0], 32 + right[1]
+        case.pictures[far, y:y + 16, x:x + 16] = add_noise(case.rng, pels, 1)
+        jump = (0, 0) if block_x < 24 else (24, -8)
+        at = case.results()
+        case.block(block_x, 2, ((0, 0), (0, 0), jump), pels)
+        case.expect(at, coarse_at(near, (left[0] + 1) // 4, (left[1] + 1) // 4),
+                    f"reference {near} coarse winner not at the left edge")
+        case.expect(at, coarse_at(far, (right[0] + 1) // 4, (right[1] + 1) // 4),
+                    f"reference {far} coarse winner not at the right edge")
     return case
 
 

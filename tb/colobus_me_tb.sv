@@ -265,13 +265,22 @@ module colobus_me_tb;
         case_name = "steady";
       end
       "stalls": begin
+        // Once the result queue has filled, the sink takes one result about every block time, so
+        // most results meet a full queue. Most second fetches come at one beat in 4 to 10 cycles,
+        // slower than a fine pass reads new rows, so the pass stalls on one row after another.
         case_name = "stalls";
         sink_low_percent = 30;
-        sink_phases = 1'b1;
+        trickle_start = 12000;
+        trickle_period = 1350;
+        trickle_spread = 500;
         source_gap_percent = 20;
         source_long_gap_per_mille = 3;
         refill_gap_percent = 10;
         refill_long_gap_per_mille = 1;
+        refill_column_period = 4;
+        refill_column_spread = 6;
+        refill_paced_column_percent = 5;
+        refill_paced_repeat_percent = 60;
         request_ready_percent = 70;
         latency_spread = 150;
       end
