@@ -32,11 +32,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
 
-# The gate checks are bound into the gate cells, which the design's own bench may not reach.
+# The gate checks and the stall monitor are bound inside the design, which the design's own
+# bench may not reach.
 [[extra_bench]]
 top = "colobus_me_tb"
-files = ["tb/refill_dma_model.sv", "tb/colobus_me_tb.sv", "tb/gate_check.sv"]
-plusargs = ["+test=reset_refill", "+test=reset_twice +seed=4", "+test=reset_idle"]
+files = ["tb/refill_dma_model.sv", "tb/colobus_me_tb.sv", "tb/gate_check.sv", "tb/stall_monitor.sv"]
+plusargs = ["+test=reset_refill", "+test=reset_twice +seed=4", "+test=reset_idle", "+test=stalls +seed=1",
+            "+test=stalls +seed=2"]
 
 [[allow]]
 what = "unread_input"

@@ -215,6 +215,28 @@ module colobus_me_tb;
   int gate_reset_edges = 0;
   int gate_stopped_cycles = 0;
 
+  // Stall episodes, counted by a monitor that the gating bench binds to the stall register.
+  // Indices of the read paths are coarse, fine and current row, and the lengths fall in the
+  // bins 1 to 2, 3 to 16, 17 to 256 and over 256 cycles.
+  int stall_monitors = 0;
+  int stall_episodes = 0;
+  int stall_underrun_episodes = 0;
+  int stall_backpressure_episodes = 0;
+  int stall_both_episodes = 0;
+  int stall_cycles = 0;
+  int stall_underrun_cycles = 0;
+  int stall_backpressure_cycles = 0;
+  int stall_back_to_back = 0;
+  int stall_in_coarse = 0;
+  int stall_in_fine = 0;
+  int stall_in_refill = 0;
+  int stall_in_merge = 0;
+  int stall_on_read [3] = '{0, 0, 0};
+  int stall_on_two_reads [3] = '{0, 0, 0};
+  int stall_held_two [3] = '{0, 0, 0};
+  int stall_lengths [4] = '{0, 0, 0, 0};
+  int stall_longest = 0;
+
   function automatic int draw(input int range);
     random_state ^= random_state << 13;
     random_state ^= random_state >> 17;
@@ -944,6 +966,29 @@ module colobus_me_tb;
     if (gate_count > 0) begin
       $display("clock gates: %0d gates, %0d edges in reset, %0d cycles stopped as required",
                gate_count, gate_reset_edges, gate_stopped_cycles);
+    end
+    if (stall_monitors > 0 && test_name == "stalls") begin
+      $display("stall lengths: %0d of 1 to 2 cycles, %0d of 3 to 16, %0d of 17 to 256, %0d longer, longest %0d",
+               stall_lengths[0], stall_lengths[1], stall_lengths[2], stall_lengths[3], stall_longest);
+      $display("stall starts: %0d in a coarse pass, %0d in a fine pass, with reads in flight on the coarse, fine and current-row paths %0d, %0d and %0d (two reads %0d, %0d and %0d)",
+               stall_in_coarse, stall_in_fine, stall_on_read[0], stall_on_read[1], stall_on_read[2],
+               stall_on_two_reads[0], stall_on_two_reads[1], stall_on_two_reads[2]);
+      $display("stall episodes with refill writes %0d, with quarter merges %0d, with two rows in the coarse, fine and current-row skids %0d, %0d and %0d, of both causes %0d",
+               stall_in_refill, stall_in_merge, stall_held_two[0], stall_held_two[1], stall_held_two[2],
+               stall_both_episodes);
+      $display("FIGURE stall_episodes %0d", stall_episodes);
+      $display("FIGURE stall_underrun_episodes %0d", stall_underrun_episodes);
+      $display("FIGURE stall_backpressure_episodes %0d", stall_backpressure_episodes);
+      $display("FIGURE stall_back_to_back %0d", stall_back_to_back);
+      $display("FIGURE stall_cycles %0d", stall_cycles);
+      $display("FIGURE stall_underrun_cycles %0d", stall_underrun_cycles);
+      $display("FIGURE stall_backpressure_cycles %0d", stall_backpressure_cycles);
+
+      // fail a stall run that has thinned out, because it would still pass while testing far less
+      if (stall_underrun_episodes < 100 || stall_backpressure_episodes < 10 || stall_back_to_back < 10) begin
+        record_error($sformatf("too few stalls: %0d from underrun, %0d from backpressure, %0d back to back (floors 100, 10 and 10)",
+                               stall_underrun_episodes, stall_backpressure_episodes, stall_back_to_back));
+      end
     end
     $display("refill: %0d requests, %0d beats since the last reset, %0d still owed",
              dma_requests, dma_beats_sent, dma_beats_owed);
