@@ -973,7 +973,7 @@ module colobus_me_tb;
       $display("stall starts: %0d in a coarse pass, %0d in a fine pass, with reads in flight on the coarse, fine and current-row paths %0d, %0d and %0d (two reads %0d, %0d and %0d)",
                stall_in_coarse, stall_in_fine, stall_on_read[0], stall_on_read[1], stall_on_read[2],
                stall_on_two_reads[0], stall_on_two_reads[1], stall_on_two_reads[2]);
-      $display("stall episodes with refill writes %0d, with quarter merges %0d, with two rows in the coarse, fine and current-row skids %0d, %0d and %0d, of both causes %0d",
+      $display("stall episodes with refill beats taken %0d, with quarter merges %0d, with two rows in the coarse, fine and current-row skids %0d, %0d and %0d, of both causes %0d",
                stall_in_refill, stall_in_merge, stall_held_two[0], stall_held_two[1], stall_held_two[2],
                stall_both_episodes);
       $display("FIGURE stall_episodes %0d", stall_episodes);

@@ -8,7 +8,7 @@ module stall_monitor (
   input logic            backpressure,
   input logic            coarse_busy,
   input logic            fine_running,
-  input logic            refill_write,
+  input logic            refill_beat,
   input logic            quarter_merge,
   input logic [2:0][1:0] read_due,
   input logic [2:0][1:0] skid_count
@@ -115,7 +115,7 @@ module stall_monitor (
         colobus_me_tb.stall_backpressure_cycles++;
         episode_backpressure = 1'b1;
       end
-      episode_refill |= refill_write;
+      episode_refill |= refill_beat;
       episode_merge |= quarter_merge;
       for (int path = 0; path < PATHS; path++) begin
         episode_held_two[path] |= skid_count[path] == 2'd2;
@@ -132,16 +132,16 @@ module stall_monitor (
 
 endmodule
 
-bind colobus_me stall_monitor u_stall_monitor (
+bind search_unit stall_monitor u_stall_monitor (
   .clock         (clk),
   .reset         (reset_search),
-  .stall         (u_search.stall_decision),
+  .stall         (stall_decision),
   .underrun      (|underrun),
-  .backpressure  (u_search.result_due & u_search.u_stall.queue_full),
-  .coarse_busy   (u_search.u_coarse.sequence_valid | (|u_search.u_coarse.record_valid) | u_search.u_coarse.array_busy),
-  .fine_running  (u_search.u_control.running),
-  .refill_write  ((|u_refill.window_write_enable) | (|u_refill.quarter_write_enable)),
+  .backpressure  (result_due & u_stall.queue_full),
+  .coarse_busy   (u_coarse.sequence_valid | (|u_coarse.record_valid) | u_coarse.array_busy),
+  .fine_running  (u_control.running),
+  .refill_beat   (colobus_me_tb.rf_tvalid & colobus_me_tb.rf_tready),
   .quarter_merge (|u_refill.u_quarter.access_read),
-  .read_due      ({u_search.u_broadcast.u_skid.due, u_search.group[0].u_group.u_skid.due, u_search.u_coarse.u_skid.due}),
-  .skid_count    ({u_search.u_broadcast.u_skid.count, u_search.group[0].u_group.u_skid.count, u_search.u_coarse.u_skid.count})
+  .read_due      ({u_broadcast.u_skid.due, group[0].u_group.u_skid.due, u_coarse.u_skid.due}),
+  .skid_count    ({u_broadcast.u_skid.count, group[0].u_group.u_skid.count, u_coarse.u_skid.count})
 );
