@@ -10,7 +10,8 @@ Colobus-ME units, section Block phases.
 
 The last column names the runs that cover each row at ``FINE_LANES`` = 4. All
 twelve bench runs passed on the RTL, and on the synthesized and routed
-netlists, in the first sign-off run (layout of commit c401594).
+netlists, in the first sign-off run (layout of commit c401594). The stall runs
+were rebuilt at commit 7171159 and have since run on the RTL only.
 
 .. list-table::
    :header-rows: 1
@@ -57,9 +58,13 @@ netlists, in the first sign-off run (layout of commit c401594).
        refill unit's quarter merge, which the stall does not freeze, has its
        own capture register, and the broadcast stages have their own stall
        copy.
-     - ``test=stalls`` at ``seed=1`` and ``seed=2``, ``test=backpressure``,
-       ``test=edges`` (an underrun on the first two rows of a pass, with both
-       current rows held in the broadcast skid), bit-exact
+     - ``test=stalls`` at ``seed=1`` and ``seed=2`` (about 200 stall
+       episodes each, of both causes, counted by the gating bench),
+       ``test=backpressure``, ``test=edges`` (an underrun on the first two
+       rows of a pass, with both current rows held in the broadcast skid),
+       bit-exact. At L = 4 two reads in flight at a stall are reached on the
+       current-row path only (Colobus-ME specification, section Verification
+       plan)
    * - DR-4
      - A reset of the engine alone leaves refill beats owed. Reset arrives 250
        beats into a 720-beat reload, the DMA still sends 470, and the first

@@ -753,9 +753,15 @@ block packet, which shows that no request from before the reset survives it.
      - 16 blocks along one block row with constant predictors (slides only)
      - ``steady_interval``, at most 4624 / L + 64
    * - ``test=stalls`` at ``seed=1`` and ``seed=2``
-     - Random result backpressure, stream and refill gaps and request waits,
-       with left-edge winners
-     - Bit-exact results
+     - 43 blocks, 40 of them along one block row on which references 0 and 1
+       take turns with left-edge and right-edge winners, so that every block
+       reads the column of its own second fetch. 60% of the second-fetch
+       strips and 5% of the other column strips come at one beat in 4 to 10
+       cycles. From cycle 12,000 the sink takes one result every 1,350 to
+       1,850 cycles and is ready in 70% of them, so most results meet a full
+       queue. Stream and refill gaps, request waits and a jump of reference 2.
+     - Bit-exact results, and in the gating bench at least 100 underrun, 10
+       backpressure and 10 back-to-back stall episodes
    * - ``test=edges``
      - Blocks at all four picture edges with windows partly or wholly outside,
        a block row that ends on two left-edge winners with the next row
@@ -810,7 +816,8 @@ or transfer crosses between clock domains and no test of one is needed.
 
 Clock gates. A second bench of the same top, the gating bench, binds a check to
 every one of the 49 gate cells and runs ``test=reset_refill``,
-``test=reset_twice`` at ``seed=4`` and ``test=reset_idle``. Each check counts
+``test=reset_twice`` at ``seed=4``, ``test=reset_idle`` and ``test=stalls`` at
+``seed=1`` and ``seed=2``. Each check counts
 the edges of its gated clock against the rule under Clock, reset and test: an
 edge at every edge of the unit reset, and none from the first edge after reset
 until a beat has been accepted, nor from 32 cycles after the last result to the
@@ -818,6 +825,65 @@ end of the run. The stall part of the rule is covered by the bit-exact results
 under stall, since a gate that ran in a stall would lose rows. The sign-off
 command counts this bench for coverage and mutants but not at a release,
 because the design's own bench may not reach inside the design.
+
+Stalls. The stall is one register of the search unit for both causes, and the
+ports do not show it. ``rf_tready`` is also low while a beat waits for the write
+rule, and a result held by ``res_tready`` stops the search only once the queue
+is full and the next result is due. The gating bench therefore binds a monitor
+to the design, which charges every stalled cycle to the term of the lookahead
+that set it in the cycle before (``underrun``, or a due result with a full
+queue), because the register keeps no cause of its own. An episode is a run of
+stalled cycles, and it starts back to back when one free cycle separates it
+from the one before. The monitor prints its counts as FIGURE lines in
+``test=stalls``, and the run fails when they fall below the floors in the table
+above. The monitor is bound to the search unit, which the flattened design of
+the mutant runs does not contain, so those runs judge the stall runs by their
+results alone. The function checks of commit 0878115 gave these counts, with
+every result bit-exact:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``test=stalls``
+     - ``seed=1``
+     - ``seed=2``
+   * - Episodes (underrun, full queue)
+     - 198 (181, 17)
+     - 230 (216, 14)
+   * - Back to back
+     - 24
+     - 18
+   * - Stalled cycles (underrun, full queue)
+     - 7,562 (3,187, 4,375)
+     - 10,096 (5,757, 4,339)
+   * - Episodes of 1 to 2, 3 to 16, 17 to 256 and more cycles
+     - 63, 101, 25, 9
+     - 66, 130, 19, 15
+   * - Starting in a coarse pass, in a fine pass
+     - 3, 193
+     - 4, 222
+   * - With refill beats taken, with quarter merges
+     - 114, 4
+     - 132, 4
+   * - Starting with reads in flight on the coarse, fine and current-row
+       paths
+     - 2, 26, 193
+     - 3, 20, 221
+   * - Starting with two reads in flight on those paths
+     - 0, 0, 15
+     - 0, 0, 15
+   * - Holding both current rows in the broadcast skid
+     - 9
+     - 12
+
+An underrun never falls in a coarse pass. It waits for a word of D(m), whose
+beats come before those of S(m + 1), and C(m + 1) needs the complete quarter
+windows of S(m + 1). The coarse array therefore meets only backpressure stalls,
+which start when a result is due. At L = 4 the coarse array and the fine groups
+read in consecutive cycles only at the first two rows of a pass, and no stall in
+these runs rose in the cycle after, so a stall with two reads in flight (the
+case of design-review finding DR-3) is reached on the current-row path alone.
+All three paths use the same skid.
 
 Assertions in the RTL check that a stall lasts less than 4,096 cycles (a 13-bit
 counter) while the result queue has room (an underrun waits for D(m), which is next on the stream,
@@ -828,7 +894,7 @@ floor((56 + 4 qdx) / 16) to floor((87 + 4 qdx) / 16) of the running pass or of
 the next pass once its winner is known), that a
 fine pass starts only on released windows, and that no write queue overflows.
 
-Coverage and mutants. The function checks of commit 99065a5 cover 1,337 of
+Coverage and mutants. The function checks of commit 0878115 cover 1,337 of
 1,337 lines and 517 of 518 branches, and catch 30 of 30 mutants and 20 of 20
 control mutants. One branch stays open, and no passing run can close it. It is
 the saturation of the stall-length counter in the search unit
