@@ -211,6 +211,26 @@ whose files the run used.
      - 
      - 
      - 
+   * - function checks with dense stall runs, gating bench not built for
+       mutants
+     - 8112ef8
+     - sign-off (design, bench, coverage), mutants stopped by an error
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - function checks with dense stall runs and the stall monitor
+     - 0878115
+     - sign-off (design, bench, coverage, mutants), 30 of 30 and 20 of 20
+       mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The records below give the cause and fix behind each decision.
 
@@ -223,3 +243,4 @@ The records below give the cause and fix behind each decision.
    stall_congestion
    signoff_final
    reset_gating
+   stall_injection
