@@ -11,7 +11,7 @@ Colobus-ME units, section Block phases.
 The last column names the runs that cover each row at ``FINE_LANES`` = 4. All
 twelve bench runs passed on the RTL, and on the synthesized and routed
 netlists, in the first sign-off run (layout of commit c401594). The stall runs
-were rebuilt at commit 7171159 and have since run on the RTL only.
+were rebuilt at commit 9d6075b and have since run on the RTL only.
 
 .. list-table::
    :header-rows: 1

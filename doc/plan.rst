@@ -838,7 +838,7 @@ from the one before. The monitor prints its counts as FIGURE lines in
 ``test=stalls``, and the run fails when they fall below the floors in the table
 above. The monitor is bound to the search unit, which the flattened design of
 the mutant runs does not contain, so those runs judge the stall runs by their
-results alone. The function checks of commit 0878115 gave these counts, with
+results alone. The function checks of commit 97a7297 gave these counts, with
 every result bit-exact:
 
 .. list-table::
@@ -894,7 +894,7 @@ floor((56 + 4 qdx) / 16) to floor((87 + 4 qdx) / 16) of the running pass or of
 the next pass once its winner is known), that a
 fine pass starts only on released windows, and that no write queue overflows.
 
-Coverage and mutants. The function checks of commit 0878115 cover 1,337 of
+Coverage and mutants. The function checks of commit 97a7297 cover 1,337 of
 1,337 lines and 517 of 518 branches, and catch 30 of 30 mutants and 20 of 20
 control mutants. One branch stays open, and no passing run can close it. It is
 the saturation of the stall-length counter in the search unit

@@ -202,7 +202,7 @@ whose files the run used.
      - 
      - 
    * - function checks with the reset tests and the gating bench
-     - 99065a5
+     - 0ff280f
      - sign-off (design, bench, coverage, mutants), 30 of 30 and 20 of 20
        mutants
      - 
@@ -213,7 +213,7 @@ whose files the run used.
      - 
    * - function checks with dense stall runs, gating bench not built for
        mutants
-     - 8112ef8
+     - c80fcc5
      - sign-off (design, bench, coverage), mutants stopped by an error
      - 
      - 
@@ -222,7 +222,7 @@ whose files the run used.
      - 
      - 
    * - function checks with dense stall runs and the stall monitor
-     - 0878115
+     - 97a7297
      - sign-off (design, bench, coverage, mutants), 30 of 30 and 20 of 20
        mutants
      - 

@@ -68,7 +68,7 @@ build folder with one change:
      - ``first request after reset is 042400400080, expected 042400000040``
        in ``test=reset_refill``, followed by a mismatch
 
-Figures, before on commit 9f4d6b7 and after on commit 99065a5:
+Figures, before on commit 9f4d6b7 and after on commit 0ff280f:
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +95,7 @@ Figures, before on commit 9f4d6b7 and after on commit 99065a5:
      - 1,511
      - 1,511
 
-The function checks were repeated on commit caefb4b, which only merged two
+The function checks were repeated on commit acb01c7, which only merged two
 loops of the bench, with the same mutant, coverage and workload figures and
 31.2 s for the 12 runs.
 

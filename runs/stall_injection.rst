@@ -25,7 +25,7 @@ and every other run keeps its cycle count and results. The gating bench runs
 both stall runs, prints the counts as FIGURE lines, and fails a stall run below
 100 underrun, 10 backpressure or 10 back-to-back episodes.
 
-From the gating bench in the function checks of commit 0878115:
+From the gating bench in the function checks of commit 97a7297:
 
 ::
 
@@ -39,7 +39,7 @@ From the gating bench in the function checks of commit 0878115:
     BENCH PASS
 
 Stall episodes per run, before (commit 1e90ec0, counted by the same monitor in
-a build-folder copy) and after (commit 0878115):
+a build-folder copy) and after (commit 97a7297):
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +109,8 @@ checks gave the same figures as before:
    :header-rows: 1
 
    * - Figure
-     - Commit 99065a5
-     - Commit 0878115
+     - Commit 0ff280f
+     - Commit 97a7297
    * - Mutants, all
      - 30 of 30
      - 30 of 30
@@ -130,10 +130,10 @@ checks gave the same figures as before:
      - 1,511
      - 1,511
 
-The first try of commit 8112ef8 bound the monitor to the top level and reached
+The first try of commit c80fcc5 bound the monitor to the top level and reached
 the stall register by the search unit's instance name. The mutant runs flatten
 the design, so the gating bench did not build there (``Can't find definition of
-scope/variable: 'u_search'``). Commit 0878115 binds the monitor to the search
+scope/variable: 'u_search'``). Commit 97a7297 binds the monitor to the search
 unit, which a flattened design does not contain, so the mutant runs check the
 stall runs by their results alone.
 
