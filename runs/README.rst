@@ -241,6 +241,7 @@ The records below give the cause and fix behind each decision.
    placed_timing
    signoff_first
    stall_congestion
+   stall_requirement
    signoff_final
    reset_gating
    stall_injection
