@@ -9,10 +9,11 @@ specified in Colobus-ME interface specification, and the design and its
 derivations in Colobus-ME specification.
 
 The delivered layout is the one that the flow builds from the files of commit
-053c35b. A clean rebuild at commit b6cf078 gave the same layout and passed the
-whole sign-off. The geometry below was measured on that layout. The figures
-that depend on placement and routing come from the sign-off run of that rebuild
-and stand only under Supply and under Clock and timing.
+5ae72dc, which added setup repair at placement. Its floorplan, pins and power
+grid are those of the earlier layout of commit 053c35b, on which the geometry
+below was measured. The figures that depend on placement and routing come from
+the sign-off run of the layout of commit 5ae72dc and stand only under Supply,
+under Clock and timing and under Refill DMA.
 
 Views
 -----
@@ -44,7 +45,15 @@ Views
      - Extracted parasitics, for flat timing of the chip
    * - SDC
      - ``colobus_me_func.sdc``, ``colobus_me_shift.sdc``
-     - One file a mode, with the port budgets below
+     - One file a mode, with the port budgets below, readable by a plain
+       static timing session
+
+``make handoff`` reads each view back as the chip would read it: the LEF in
+OpenROAD with the kit's technology and cell LEFs, the Liberty, netlist, SPEF
+and SDC in OpenSTA, and the GDS in KLayout, whose top cell, outline and pin
+labels are held to the LEF. The target fails on a read error, and only then
+writes ``build/handoff/MANIFEST.txt`` with the size and SHA-256 digest of each
+view.
 
 Outline
 -------
@@ -192,17 +201,17 @@ chip's grid may add the rest up to the straps, at the worst point of any strap:
      - Block, from its M7 straps
      - Left for the chip's grid up to the straps
    * - ``VDD``
-     - 1.67% (10.6 mV)
-     - 0.83% (5.2 mV)
+     - 1.68% (10.6 mV)
+     - 0.82% (5.2 mV)
    * - ``VSS``
      - 1.65% (10.4 mV)
      - 0.85% (5.3 mV)
 
 Both block figures are worst at the left current-block SRAM at the west edge
-(x 10.5, y 58.3 um). The block draws 170.9 mW on the workload at the slow
-corner, about 271 mA on each rail at 0.63 V, and 116.5 mW of it in the SRAMs.
-These figures come from the sign-off run of the clean rebuild at commit
-b6cf078, and they are estimates because the SRAM power is (see Estimates).
+(x 10.5, y 58.3 um). The block draws 171.2 mW on the workload at the slow
+corner, about 272 mA on each rail at 0.63 V, and 116.5 mW of it in the SRAMs.
+These figures come from the sign-off run of the layout of commit 5ae72dc, and
+they are estimates because the SRAM power is (see Estimates).
 
 Clock and timing
 ----------------
@@ -257,29 +266,29 @@ block's insertion delay:
      - Mean arrival at the port registers (ps)
      - Largest distance of a port register from the mean (ps)
    * - SS
-     - 240.7
-     - 12.3
+     - 245.9
+     - 11.8
    * - TT
-     - 189.8
-     - 10.0
+     - 191.6
+     - 10.2
    * - FF
-     - 162.9
-     - 9.1
+     - 162.7
+     - 10.8
 
-Both modes have the same figures, which come from the sign-off run of the clean
-rebuild at commit b6cf078. The distance is limited to 33.65 ps in functional
-mode, 5% of the period. In that run every
-port met its budget in both modes. The tightest is ``rq_ready`` at the slow
-corner, with +2.8 ps of setup slack, and its budget leaves the chip no margin.
-The worst output is ``rq_data[20]``, with +59.4 ps, and hold at the ports has
-+17.6 ps or more at the fast corner.
+Both modes have the same figures, which come from the sign-off run of the
+layout of commit 5ae72dc. The distance is limited to 33.65 ps in functional
+mode, 5% of the period. In that run every port met its budget in both modes,
+the worst output by +88.7 ps of setup at the slow corner (``rq_data[28]``) and
++56.6 ps of hold at the fast corner (``rq_data[45]``). The block's worst setup
+path, +25.9 ps at the slow corner, lies inside it. Timed by OpenSTA from the
+hand-off netlist, SPEF and func constraints at the slow corner, the tightest
+input is ``rf_tdata[3]`` with +30.1 ps, and ``rq_ready`` has +65.4 ps.
 
 Boundary timing of the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table below gives the port figures of the three Liberty views that
-``make handoff`` writes from the layout of commit b6cf078, whose layout files
-are those of commit 053c35b. Each figure is the worst of its port group at
+``make handoff`` writes from the layout of commit 5ae72dc. Each figure is the worst of its port group at
 20 ps of transition on ``clk`` and on the inputs and 5 fF of load on the
 outputs. It counts from the clock edge at the ``clk`` pin, so it includes the
 clock insertion delay of the block, which the ``clk`` row gives over all its
@@ -287,8 +296,8 @@ registers. The partner clock window is the span after that edge in which the
 registers of the partner must be clocked for every port of the group to meet
 its budget, with 20 ps of setup and 8 ps of hold uncertainty. The budgets
 assume that these registers are clocked together with the port registers of
-the block, and the insertion delays to the port registers under Figures from
-sign-off lie inside every window of their corner.
+the block, and the mean arrivals at the port registers in the table above
+(245.9, 191.6 and 162.7 ps) lie inside every window of their corner.
 
 .. The table is printed by scripts/boundary_table.py from the Liberty views,
    and make handoff writes it to build/handoff/logs/boundary.rst.
@@ -305,138 +314,135 @@ sign-off lie inside every window of their corner.
    * - ``clk``
      - insertion delay
      -
-     - 213.2 to 283.0
-     - 167.5 to 223.4
-     - 141.3 to 190.7
+     - 217.6 to 288.1
+     - 170.9 to 219.7
+     - 143.3 to 182.8
    * - ``cb_*``
      - setup
      - 270
-     - 19.9
-     - -15.7
-     - -31.9
+     - 8.6
+     - -17.1
+     - -29.4
    * - ``cb_*``
      - hold
      - 0
-     - 160.7
-     - 133.9
-     - 121.5
+     - 173.9
+     - 141.2
+     - 127.0
    * - ``cb_*``
      - clock to output
      - 270
-     - 400.4 to 433.3
-     - 292.7 to 310.9
-     - 232.5 to 243.6
+     - 393.5 to 419.4
+     - 288.2 to 303.7
+     - 229.4 to 239.5
    * - ``cb_*``
      - partner clock window
      -
-     - 168.7 to 363.1
-     - 141.9 to 284.7
-     - 129.5 to 224.5
+     - 181.9 to 374.4
+     - 149.2 to 280.2
+     - 135.0 to 221.4
    * - ``rf_*``
      - setup
      - 300
-     - 50.4
-     - 5.2
-     - -11.8
+     - 52.6
+     - 5.8
+     - -11.4
    * - ``rf_*``
      - hold
      - 0
-     - 162.7
-     - 131.8
-     - 118.1
+     - 166.2
+     - 135.4
+     - 120.8
    * - ``rf_*``
      - clock to output
      - 300
-     - 405.7 to 439.4
-     - 300.3 to 317.1
-     - 240.0 to 249.9
+     - 412.4 to 446.4
+     - 301.6 to 319.6
+     - 239.1 to 249.7
    * - ``rf_*``
      - partner clock window
      -
-     - 170.7 to 302.6
-     - 139.8 to 292.3
-     - 126.1 to 232.0
+     - 174.2 to 300.4
+     - 143.4 to 293.6
+     - 128.8 to 231.1
    * - ``rq_*``
      - setup
      - 300
-     - 87.1
-     - 34.9
-     - 9.3
+     - 14.4
+     - -8.3
+     - -16.8
    * - ``rq_*``
      - hold
      - 0
+     - 151.5
+     - 123.3
+     - 110.3
+   * - ``rq_*``
+     - clock to output
+     - 300
+     - 364.5 to 483.2
+     - 270.8 to 349.5
+     - 218.1 to 275.0
+   * - ``rq_*``
+     - partner clock window
+     -
+     - 159.5 to 338.6
+     - 131.3 to 262.8
+     - 118.3 to 210.1
+   * - ``res_*``
+     - setup
+     - 335
+     - -34.5
+     - -28.5
+     - -23.7
+   * - ``res_*``
+     - hold
+     - 0
+     - 154.4
      - 119.3
-     - 106.8
-     - 102.0
-   * - ``rq_*``
-     - clock to output
-     - 300
-     - 375.6 to 503.5
-     - 279.8 to 365.7
-     - 226.2 to 289.7
-   * - ``rq_*``
-     - partner clock window
-     -
-     - 150.5 to 265.9
-     - 114.8 to 271.8
-     - 110.0 to 218.2
-   * - ``res_*``
-     - setup
-     - 335
-     - -6.1
-     - -13.3
-     - -17.6
-   * - ``res_*``
-     - hold
-     - 0
-     - 130.5
-     - 106.4
-     - 96.5
+     - 101.2
    * - ``res_*``
      - clock to output
      - 335
-     - 390.0 to 463.0
-     - 298.6 to 348.1
-     - 247.1 to 285.9
+     - 353.5 to 439.7
+     - 272.9 to 328.5
+     - 229.2 to 270.6
    * - ``res_*``
      - partner clock window
      -
-     - 145.0 to 324.1
-     - 114.4 to 290.6
-     - 104.5 to 239.1
+     - 162.4 to 345.5
+     - 127.3 to 264.9
+     - 109.2 to 221.2
    * - ``rst_n``, ``scan_in``, ``scan_out``
      - setup
      - 300
-     - -2.7
-     - -34.4
-     - -52.6
+     - 3.0
+     - -27.2
+     - -46.0
    * - ``rst_n``, ``scan_in``, ``scan_out``
      - hold
      - 0
-     - 154.6
-     - 129.7
-     - 119.9
+     - 159.6
+     - 134.1
+     - 122.6
    * - ``rst_n``, ``scan_in``, ``scan_out``
      - clock to output
      - 300
-     - 374.5 to 464.7
-     - 283.8 to 335.8
-     - 229.9 to 263.9
+     - 359.4 to 450.9
+     - 273.7 to 327.9
+     - 223.9 to 260.2
    * - ``rst_n``, ``scan_in``, ``scan_out``
      - partner clock window
      -
-     - 162.6 to 355.7
-     - 137.7 to 275.8
-     - 127.9 to 221.9
+     - 167.6 to 350.0
+     - 142.1 to 265.7
+     - 130.6 to 215.9
 
 In a run with an ideal clock, OpenSTA takes the insertion delay of the ``clk``
 row out of these figures, as if the registers of the block were clocked at the
 edge itself.
 
-Read by OpenSTA with the hand-off netlist and SPEF at the slow corner, the
-func constraints give -0.1 ps of setup slack on the path from ``rq_ready``,
-where the sign-off run, which extracts its own parasitics, gives +2.8 ps. With
-the shift constraints, OpenSTA passes no clock through a clock gate whose test
+With the shift constraints, OpenSTA passes no clock through a clock gate whose test
 enable is held high, so it leaves the 19,014 registers behind the gates
 untimed in that mode.
 
@@ -515,8 +521,8 @@ The DMA channel that serves ``rq_*`` and ``rf_*`` must keep these rules
 
 The throughput figures of the specification assume the first beat 50 cycles
 after a request is accepted and one beat a cycle after that, or 16 bytes a cycle
-(23.8 GB/s at 1.485 GHz). In ``test=workload`` of the sign-off run of the clean
-rebuild at commit b6cf078 (60 blocks, jumps on two references every tenth block
+(23.8 GB/s at 1.485 GHz). In ``test=workload`` of the function checks on
+commit 9136e49 (60 blocks, jumps on two references every tenth block
 and four block-row changes) the DMA model returned 31,360 beats for 960 requests
 in 90,660 cycles. That is a third of a beat a cycle on average (8.2 GB/s), but
 the beats come in bursts. A block-row change asks for three window reloads,

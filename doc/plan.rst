@@ -34,10 +34,10 @@ lanes.
 The RTL was frozen at commit 5b65f35 with L = 4. From there an RTL change needs
 a reason from a report, a review or a failing test. The frozen RTL synthesizes
 to 95,812 cells and 28,200 flops, with 15,316 um2 of standard cells (88.2% RVT,
-11.0% LVT and 0.8% SLVT by cell count). The delivered layout places 112,043
+11.0% LVT and 0.8% SLVT by cell count). The delivered layout places 111,701
 cells, taps and fill aside, most of the increase being buffers of the clock
-tree, timing repair and hold repair (sign-off run of the clean rebuild at commit
-b6cf078, whose layout files are those of commit 053c35b).
+tree, timing repair and hold repair (sign-off run of the layout of commit
+5ae72dc).
 
 The sign-off limits hold a cell ceiling of 160,000, twice the planning figure.
 It guards against uncontrolled growth and does not state the size of the design,
@@ -393,7 +393,8 @@ for the whole engine would drive some 18,000 loads across the die in front of
 the lookahead logic, which is why each region has its own copy and no multicycle
 exception is needed. At L = 4 each group copy freezes half as many lanes. In the
 placement of the frozen RTL (commit 5b65f35, seed 7) the worst path through the
-stall registers has +75.7 ps of setup slack.
+stall registers has +75.7 ps of setup slack, and on the delivered layout +71.1
+ps (``make stall-paths`` on the layout of commit 5ae72dc).
 
 Cost and decision
 -----------------
@@ -575,7 +576,7 @@ would round it to 812 rows, a core of 263.088 x 219.240 um and a die of
 59,781.7 um2.
 
 The delivered layout has this outline, with the core from (2.160, 2.160) to
-(264.924, 221.130) um (floorplan of the clean rebuild at commit b6cf078). The
+(264.924, 221.130) um (floorplan of commit 5ae72dc, the same as that of commit 053c35b). The
 rows hold 7,753 taps and end caps (226.1 um2), fewer than the estimate, and
 after the scan swap cells, taps and macros take 35,628 um2, 61.9% of the core.
 
@@ -612,7 +613,7 @@ wires can turn. Every edge has several times the room it needs. The window
 macros obstruct M1 to M4 only, so the north pins route down over them on M5. No
 west pin stands in front of the current-block SRAMs or the window band. The pins
 are placed with the floorplan, and the spans in the table are those of the
-delivered layout (clean rebuild at commit b6cf078), measured from the west or
+delivered layout (commit 5ae72dc), measured from the west or
 south die edge.
 
 .. list-table::
@@ -711,10 +712,9 @@ strap east of them. Without it the first sign-off run (layout of commit
 c401594) measured 3.18% (20.0 mV) on VSS at the right current-block SRAM
 (``u_stream.u_buffer.u_block_right``).
 
-The sign-off run of the clean rebuild at commit b6cf078 (layout files of commit
-053c35b) measured 170.9 mW on the workload at the slow corner, 116.5 mW of it in
-the SRAMs. The static drop was 1.67% (10.6 mV) on VDD and 1.65% (10.4 mV) on
-VSS, both worst at the left current-block SRAM, with every M7 strap held at the
+The sign-off run of the layout of commit 5ae72dc measured 171.2 mW on the
+workload at the slow corner, 116.5 mW of it in the SRAMs. The static drop was
+1.68% (10.6 mV) on VDD and 1.65% (10.4 mV) on VSS, both worst at the left current-block SRAM, with every M7 strap held at the
 supply.
 
 .. figure:: images/grid.png
@@ -927,7 +927,7 @@ keep-outs, pin sides, macro orientation, chains and routing layers. An
 equivalence run of the project's own also compares the routed netlist with the
 RTL, and a report of the stall paths at the slow corner fails on any of them
 that is untimed, excepted or negative. On the delivered layout (files of commit
-053c35b) they gave:
+5ae72dc, in the run of ``make signoff``) they gave:
 
 .. list-table::
    :header-rows: 1
@@ -943,9 +943,9 @@ that is untimed, excepted or negative. On the delivered layout (files of commit
    * - Floorplan check
      - Passes, on the placed and on the final layout
    * - SLVT share
-     - 5.3% of cells at the end (limit 32%)
+     - 7.9% of cells at the end (limit 32%)
    * - Stall paths at the slow corner
-     - Pass, worst +16.8 ps, no exception
+     - Pass, worst +71.1 ps, no exception
 
 Estimates
 ---------
@@ -985,14 +985,14 @@ remain estimates.
      - ``test=workload`` before the choice of L and in the first sign-off run
    * - SRAM read path margin
      - 373 ps (typical-only view)
-     - Not read alone, and every path meets setup with +2.8 ps
-     - Sign-off run of the clean rebuild at commit b6cf078, still an
+     - Not read alone, and every path meets setup with +25.9 ps
+     - Sign-off run of the layout of commit 5ae72dc, still an
        estimate (typical-only view)
    * - Stall fan-out and path
      - 50 loads, 380 ps at L = 8
-     - +75.7 ps placed slack at L = 4, +16.8 ps on the delivered layout
-     - Placement at commit 5b65f35, seed 7, and ``make stall-paths`` in the
-       clean rebuild at commit b6cf078
+     - +75.7 ps placed slack at L = 4, +71.1 ps on the delivered layout
+     - Placement at commit 5b65f35, seed 7, and ``make stall-paths`` on the
+       layout of commit 5ae72dc
    * - SRAM power for IR
      - 58 mW
      - Kept, as the specification's limits give it
