@@ -231,6 +231,15 @@ whose files the run used.
      - 
      - 
      - 
+   * - release 1.0, ``make signoff`` in a fresh clone (SIGNOFF PASS)
+     - d99b2ec
+     - sign-off (all checks)
+     - +25.9
+     - 0
+     - +6.0
+     - 12
+     - 0
+     - 18,696 (36,727 with macros)
 
 The records below give the cause and fix behind each decision.
 
@@ -242,6 +251,7 @@ The records below give the cause and fix behind each decision.
    signoff_first
    stall_congestion
    stall_requirement
+   release_1.0
    signoff_final
    reset_gating
    stall_injection
