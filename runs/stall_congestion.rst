@@ -196,3 +196,11 @@ no overflow on any layer:
      - 728,622
      - 18,248
      - 2.5%
+
+After the setup repair at placement (commit 5ae72dc) the first global route of
+the route stage leaves 12 edges one track over the derated capacity at the flow's
+seed, all at the west and east pin edges of the middle quarter SRAM, where the
+single edge stood before. Each has free tracks, detailed routing is clean, and
+the open global router of the congestion picture reports no overflow on that
+layout (``runs/placed_timing.rst``). The cause is the one found above, so the
+edges stay listed as open.
