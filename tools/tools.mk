@@ -9,3 +9,5 @@ SYNTHESIZE = $(GATESYN) tools/synth.tcl
 # one stage of the layout: flow/STAGE.tcl
 LAYOUT = $(LAYPNR) -threads $(NUM_THREADS) -no_init -no_splash -exit
 
+# a testbench run with monitors of its own: $(SIMULATE_BENCH) FILE_LIST PLUSARGS...
+SIMULATE_BENCH = $(POPPY) sim --threads 4 --build-threads 4 --seed 1 --top colobus_me_tb -f
