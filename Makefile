@@ -50,7 +50,8 @@ STAMP = @scripts/stamp.sh $@ $(filter-out FORCE,$^)
 layout = mkdir -p $(FLOW)/logs $(FLOW)/reports && $(LAYOUT) flow/$(1).tcl 2>&1 | tee $(FLOW)/logs/$(1).log
 
 .PHONY: all synth floorplan place cts route finish eco gds picture congestion handoff \
-	check-floorplan check-final-floorplan check-vt stall-paths stall-paths-negative own-checks signoff signoff-early clean FORCE
+	check-floorplan check-final-floorplan check-vt stall-paths stall-paths-negative own-checks signoff signoff-early clean FORCE \
+	power-units power-units-negative
 
 all: finish
 
@@ -237,6 +238,32 @@ stall-paths-negative: $(FINAL).odb $(FINAL).spef tests/cases/stall_paths/false_p
 	! STALL_SDC=tests/cases/stall_paths/false_path.sdc STALL_REPORT=$(FLOW)/reports/stall_paths_negative.rpt \
 		$(LAYOUT) flow/stall_paths.tcl > $(FLOW)/logs/stall_paths_negative.log 2>&1
 	grep -q "^EXCEPTION: u_search.u_stall.stall_pass" $(FLOW)/reports/stall_paths_negative.rpt
+
+# standard-cell power of the workload by unit and group, and the clock of every gate
+# POWER_RUN names the build folder whose final netlist and sign-off power report are read.
+POWER_RUN ?= build
+POWER_OUT := build/power
+POWER_NETLIST = $(POWER_RUN)/flow/7_eco.v
+POWER_SIGNOFF = $(POWER_RUN)/signoff/$(DESIGN)
+POWER_LIBERTY := $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*)
+BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+POWER_ARGS = --netlist $(POWER_NETLIST) --instances $(POWER_SIGNOFF)/power/instances.tsv \
+	--report $(POWER_SIGNOFF)/report.json --limits signoff/$(DESIGN).limits.toml --lef $(LEFS) --liberty $(POWER_LIBERTY)
+
+# The design's bench may not write files, so the gate counts come from a run of its own with a
+# monitor bound to every gate cell.
+$(POWER_OUT)/gates.log: $(RTL) $(BENCH) $(wildcard tb/cells/*.sv tb/macros/*.sv) tb/gate_activity.sv
+	mkdir -p $(POWER_OUT)
+	printf '%s\n' $^ > $(POWER_OUT)/files.f
+	$(SIMULATE_BENCH) $(POWER_OUT)/files.f +test=workload > $@.part 2>&1
+	mv $@.part $@
+
+power-units: $(POWER_OUT)/gates.log scripts/power_units.py signoff/$(DESIGN).limits.toml
+	python3 scripts/power_units.py $(POWER_ARGS) --gates $< --out $(POWER_OUT)
+
+# the same on broken inputs, each of which must fail
+power-units-negative: $(POWER_OUT)/gates.log scripts/power_units.py scripts/power_units_negative.sh
+	POWER_ARGS='$(POWER_ARGS)' scripts/power_units_negative.sh $(POWER_SIGNOFF) $< $(POWER_OUT)/negative
 
 signoff-early: $(FLOW)/3_place.def
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< --out build/signoff-early

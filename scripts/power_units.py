@@ -1,0 +1,620 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import gzip
+import json
+import math
+import re
+import sys
+import tomllib
+
+UNITS = [
+    ("stream", [r"u_cb_buffer\.", r"u_stream\.(?!u_queue\.)"]),
+    ("refill", [r"u_rf_buffer\.", r"u_rq_buffer\.", r"u_refill\."]),
+    ("coarse array", [r"u_search\.u_coarse\."]),
+    ("fine group 0", [r"u_search\.group\[0\]\."]),
+    ("fine group 1", [r"u_search\.group\[1\]\."]),
+    ("fine group 2", [r"u_search\.group\[2\]\."]),
+    ("row broadcast", [r"u_search\.u_broadcast\."]),
+    ("pass control and stall", [r"u_search\.u_control\.", r"u_search\.u_stall\.", r"u_search\.[^.]+$"]),
+    ("decision and result queue", [r"u_search\.u_decision\.", r"u_stream\.u_queue\.", r"u_res_buffer\."]),
+]
+UNIT_NAMES = [unit for unit, _ in UNITS]
+UNIT_PATTERNS = [(index, re.compile(pattern)) for index, (_, patterns) in enumerate(UNITS) for pattern in patterns]
+
+PORT_UNITS = {"cb": "stream", "rst": "stream", "rf": "refill", "rq": "refill", "res": "decision and result queue"}
+
+GROUPS = ["sequential", "clock", "combinational"]
+SIGNOFF_FIGURES = {"sequential": "sequential_power_mw", "clock": "clock_power_mw",
+                   "combinational": "combinational_power_mw", "macro": "macro_power_mw",
+                   "leakage": "leakage_power_mw", "total": "power_mw"}
+
+# allowed gap between a group sum and the sign-off figure, in mW
+TOLERANCE_MW = 0.005
+
+
+def fail(message):
+    print(f"power-units: FAIL {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def unit_of(name):
+    for index, pattern in UNIT_PATTERNS:
+        if pattern.match(name):
+            return index
+    return None
+
+
+def read_lef(paths):
+    cells = {}
+    for path in paths:
+        cell = None
+        pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    cell = {"class": None, "pins": {}}
+                    cells[words[1]] = cell
+                    pin = None
+                elif cell is None:
+                    continue
+                elif words[0] == "PIN":
+                    pin = re.sub(r"\[\d+\]$", "", words[1])
+                    cell["pins"].setdefault(pin, {"direction": None, "use": "SIGNAL"})
+                elif words[0] == "END" and len(words) > 1:
+                    if pin is not None and re.sub(r"\[\d+\]$", "", words[1]) == pin:
+                        pin = None
+                    elif cells.get(words[1]) is cell:
+                        cell = None
+                        pin = None
+                elif pin is None:
+                    if words[0] == "CLASS":
+                        cell["class"] = words[1]
+                elif words[0] == "DIRECTION":
+                    cell["pins"][pin]["direction"] = words[1]
+                elif words[0] == "USE":
+                    cell["pins"][pin]["use"] = words[1]
+    return cells
+
+
+def read_sequential_cells(paths):
+    sequential = set()
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = None
+        with opener(path, "rt") as liberty:
+            for line in liberty:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1)
+                elif cell and re.match(r"\s*(ff|latch|ff_bank|latch_bank|statetable)\s*\(", line):
+                    sequential.add(cell)
+    if not sequential:
+        fail("no sequential cell in the Liberty files")
+    return sequential
+
+
+def net_name(text):
+    text = text.strip()
+    if text.startswith("\\"):
+        return text[1:].strip()
+    return text
+
+
+def split_concat(text):
+    text = text.strip()
+    if text.startswith("{"):
+        if not text.endswith("}"):
+            fail(f"unparsed connection {text[:60]}")
+        return [net_name(part) for part in text[1:-1].split(",") if part.strip()]
+    if text == "":
+        return []
+    return [net_name(text)]
+
+
+def read_netlist(path, top):
+    with open(path) as netlist:
+        text = netlist.read()
+    match = re.search(r"\bmodule\s+" + re.escape(top) + r"\b(.*?)\bendmodule\b", text, re.S)
+    if not match:
+        fail(f"no module {top} in {path}")
+    ports = {}
+    instances = {}
+    for statement in match.group(1).split(";")[1:]:
+        statement = statement.strip()
+        if not statement:
+            continue
+        words = statement.split(None, 1)
+        if words[0] in ("input", "output", "inout"):
+            width = re.match(r"(\w+)\s*(\[(\d+):(\d+)\])?\s*(.*)$", statement, re.S)
+            names = [name.strip() for name in width.group(5).split(",")]
+            for name in names:
+                if width.group(2):
+                    high, low = int(width.group(3)), int(width.group(4))
+                    for bit in range(min(high, low), max(high, low) + 1):
+                        ports[f"{name}[{bit}]"] = words[0]
+                else:
+                    ports[name] = words[0]
+            continue
+        if words[0] == "wire":
+            continue
+        header = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, re.S)
+        if not header:
+            fail(f"unparsed statement {statement[:80]}")
+        cell, name, body = header.group(1), net_name(header.group(2)), header.group(3)
+        pins = {}
+        for pin, connection in re.findall(r"\.(\w+)\s*\(((?:[^()]|\\\S+)*?)\)\s*(?:,|$)", body, re.S):
+            pins[pin] = split_concat(connection)
+        if body.strip() and not pins:
+            fail(f"unparsed connections of {name}")
+        if name in instances:
+            fail(f"instance {name} twice in the netlist")
+        instances[name] = (cell, pins)
+    return ports, instances
+
+
+def read_instances(path):
+    power = {}
+    with open(path) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        if header != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
+            fail(f"unexpected header in {path}: {header}")
+        for number, line in enumerate(table, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6:
+                fail(f"{path} line {number}: {len(fields)} fields")
+            try:
+                internal, switching, leakage, total = (float(value) for value in fields[2:])
+            except ValueError:
+                fail(f"{path} line {number}: unparsed figure")
+            if any(math.isnan(value) or value < 0 for value in (internal, switching, leakage, total)):
+                fail(f"{path} line {number}: negative or unknown figure")
+            if abs(internal + switching + leakage - total) > 1e-9 + 1e-6 * total:
+                fail(f"{path} line {number}: parts do not add up to the total")
+            if fields[0] in power:
+                fail(f"{path} line {number}: instance {fields[0]} twice")
+            power[fields[0]] = (fields[1], internal, switching, leakage, total)
+    if not power:
+        fail(f"no instance in {path}")
+    return power
+
+
+def read_gate_log(path):
+    gates = {}
+    passed = False
+    with open(path) as log:
+        for line in log:
+            if line.startswith("BENCH PASS"):
+                passed = True
+            if line.startswith("BENCH FAIL"):
+                fail(f"the workload run failed ({path})")
+            match = re.match(r"GATE colobus_me_tb\.dut\.(\S+)\.u_activity cycles (\d+) edges (\d+) unknown (\d+)$",
+                             line.strip())
+            if match:
+                gates[match.group(1)] = tuple(int(value) for value in match.group(2, 3, 4))
+            elif line.startswith("GATE"):
+                fail(f"unparsed line in {path}: {line.strip()}")
+    if not passed:
+        fail(f"no BENCH PASS in {path}")
+    if not gates:
+        fail(f"no gate counts in {path}")
+    return gates
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--instances", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--gates", required=True)
+    parser.add_argument("--limits", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--top", default="colobus_me")
+    arguments = parser.parse_args()
+
+    lef = read_lef(arguments.lef)
+    sequential_cells = read_sequential_cells(arguments.liberty)
+    ports, instances = read_netlist(arguments.netlist, arguments.top)
+    power = read_instances(arguments.instances)
+    gate_counts = read_gate_log(arguments.gates)
+    with open(arguments.report) as report:
+        figures = json.load(report)["figures"]
+    with open(arguments.limits, "rb") as limits:
+        macro_estimates = tomllib.load(limits)["power"]["macro_mw"]
+
+    # the report and the netlist must hold the same instances
+    missing = sorted(set(instances) - set(power))
+    extra = sorted(set(power) - set(instances))
+    if missing or extra:
+        fail(f"{len(missing)} netlist instances without power (first {missing[:3]}), "
+             f"{len(extra)} reported instances not in the netlist (first {extra[:3]})")
+    for name, (cell, _) in instances.items():
+        if power[name][0] != cell:
+            fail(f"{name} is {cell} in the netlist and {power[name][0]} in the power report")
+        if cell not in lef:
+            fail(f"no LEF view of {cell}")
+
+    # drivers and loads of every net
+    drivers = {}
+    loads = collections.defaultdict(list)
+    for port, direction in ports.items():
+        if direction == "input":
+            drivers[port] = ("port", port)
+        else:
+            loads[port].append(("port", port))
+    for name, (cell, pins) in instances.items():
+        for pin, nets in pins.items():
+            view = lef[cell]["pins"].get(pin)
+            if view is None:
+                fail(f"{cell} has no pin {pin} in its LEF view")
+            if view["use"] in ("POWER", "GROUND"):
+                continue
+            for net in nets:
+                if view["direction"] == "OUTPUT":
+                    if net in drivers:
+                        fail(f"net {net} has two drivers")
+                    drivers[net] = (name, pin)
+                elif view["direction"] == "INPUT":
+                    loads[net].append((name, pin))
+                else:
+                    fail(f"pin {pin} of {cell} is {view['direction']}")
+
+    output_nets = {}
+    input_nets = {}
+    for name, (cell, pins) in instances.items():
+        views = lef[cell]["pins"]
+        output_nets[name] = [net for pin, nets in pins.items() if views[pin]["direction"] == "OUTPUT" for net in nets]
+        input_nets[name] = [net for pin, nets in pins.items()
+                            if views[pin]["direction"] == "INPUT" and views[pin]["use"] not in ("POWER", "GROUND")
+                            for net in nets]
+    # kinds of instance
+    macros = {name for name, (cell, _) in instances.items() if lef[cell]["class"] == "BLOCK"}
+    physical = {name for name in instances if name not in macros and not output_nets[name]}
+    gates = {name for name, (cell, _) in instances.items() if cell.startswith("ICG")}
+    registers = {name for name, (cell, _) in instances.items() if cell in sequential_cells and name not in gates}
+    for name in physical:
+        if power[name][4] != 0.0:
+            fail(f"{name} ({instances[name][0]}) has no output and draws {power[name][4]} W")
+
+    # clock network from the clock port, through buffers, inverters and gates up to the clock pins
+    clock_nets = set()
+    clock_sinks = collections.defaultdict(list)
+    pending = ["clk"]
+    while pending:
+        net = pending.pop()
+        if net in clock_nets:
+            continue
+        clock_nets.add(net)
+        for name, pin in loads[net]:
+            if name == "port":
+                fail(f"the clock reaches the output port {pin}")
+            if name in registers or name in macros:
+                if pin.lower() != "clk":
+                    fail(f"the clock reaches pin {pin} of {name}")
+                clock_sinks[net].append(name)
+            elif name in gates:
+                if pin != "CLK":
+                    fail(f"the clock reaches pin {pin} of gate {name}")
+                clock_sinks[net].append(name)
+                pending.extend(output_nets[name])
+            else:
+                pending.extend(output_nets[name])
+    clock_cells = {name for name in instances
+                   if name not in physical and name not in macros and output_nets[name]
+                   and all(net in clock_nets for net in output_nets[name])}
+    partial = {name for name in instances if name not in clock_cells and any(net in clock_nets for net in output_nets[name])}
+    if partial:
+        fail(f"{len(partial)} cells drive the clock and other nets (first {sorted(partial)[:3]})")
+
+    # named instances take the unit of their name
+    unit = {}
+    for name in instances:
+        if "." in name:
+            index = unit_of(name)
+            if index is None:
+                fail(f"no unit matches {name}")
+            unit[name] = index
+    for name in registers | gates | macros:
+        if name not in unit:
+            fail(f"{name} ({instances[name][0]}) has no hierarchical name")
+
+    def port_unit(port):
+        prefix = re.match(r"[a-z]+", port).group(0)
+        return UNIT_NAMES.index(PORT_UNITS[prefix]) if prefix in PORT_UNITS else None
+
+    # Clock-tree cells are split over the units of the clock pins that they reach, where a gate
+    # counts once for its own unit, because the gate and its branch belong to that unit.
+    share = {}
+    sink_count = {}
+
+    def clock_count(name):
+        if name in sink_count:
+            return sink_count[name]
+        counts = [0] * len(UNITS)
+        for net in output_nets[name]:
+            for sink in clock_sinks[net]:
+                counts[unit[sink]] += 1
+            for load, _ in loads[net]:
+                if load in clock_cells and load not in gates:
+                    for index, count in enumerate(clock_count(load)):
+                        counts[index] += count
+        sink_count[name] = counts
+        return counts
+
+    sys.setrecursionlimit(100000)
+    for name in clock_cells:
+        if name in gates:
+            share[name] = {unit[name]: 1.0}
+            continue
+        counts = clock_count(name)
+        if sum(counts) == 0:
+            fail(f"clock cell {name} reaches no clock pin")
+        share[name] = {index: count / sum(counts) for index, count in enumerate(counts) if count}
+
+    # Other unnamed cells take the unit of the registers, memories, gate enables and output ports
+    # that their outputs reach through unnamed logic. Where those lie in several units, the units
+    # of their start points decide, and where those are shared too the cell is split evenly over
+    # the units that it reaches.
+    logic = [name for name in instances
+             if name not in unit and name not in clock_cells and name not in physical and name not in macros]
+    logic_set = set(logic)
+
+    def neighbours(name, forward):
+        found = []
+        if forward:
+            for net in output_nets[name]:
+                found.extend(("port", pin) if load == "port" else load for load, pin in loads[net])
+        else:
+            for net in input_nets[name]:
+                if net in drivers:
+                    driver, pin = drivers[net]
+                    found.append(("port", pin) if driver == "port" else driver)
+        return found
+
+    def cone(name, forward, memo):
+        stack = [(name, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if current in memo:
+                continue
+            near = neighbours(current, forward)
+            if not expanded:
+                stack.append((current, True))
+                stack.extend((other, False) for other in near
+                             if isinstance(other, str) and other in logic_set and other not in memo)
+                continue
+            mask = 0
+            for other in near:
+                if isinstance(other, tuple):
+                    index = port_unit(other[1])
+                    if index is not None:
+                        mask |= 1 << index
+                elif other in logic_set:
+                    mask |= memo.get(other, 0)
+                elif other in unit:
+                    mask |= 1 << unit[other]
+            memo[current] = mask
+
+    ends = {}
+    starts = {}
+    for name in logic:
+        cone(name, True, ends)
+        cone(name, False, starts)
+
+    rules = collections.Counter()
+    rule_power = collections.Counter()
+    for name in logic:
+        end_units = [index for index in range(len(UNITS)) if ends[name] >> index & 1]
+        start_units = [index for index in range(len(UNITS)) if starts[name] >> index & 1]
+        if len(end_units) == 1:
+            share[name] = {end_units[0]: 1.0}
+            rule = "end"
+        elif len(start_units) == 1:
+            share[name] = {start_units[0]: 1.0}
+            rule = "start"
+        elif end_units:
+            share[name] = {index: 1.0 / len(end_units) for index in end_units}
+            rule = "split"
+        else:
+            fail(f"{name} ({instances[name][0]}) reaches no register, memory or port of a unit")
+        rules[rule] += 1
+        rule_power[rule] += power[name][4]
+    for name in instances:
+        if name in unit and name not in share:
+            share[name] = {unit[name]: 1.0}
+
+    # group of each standard cell as the sign-off power report takes it
+    def group(name):
+        if name in macros:
+            return "macro"
+        if name in clock_cells:
+            return "clock"
+        if instances[name][0] in sequential_cells:
+            return "sequential"
+        return "combinational"
+
+    table = collections.defaultdict(float)
+    totals = collections.defaultdict(float)
+    cells = collections.Counter()
+    for name in instances:
+        if name in physical:
+            cells["physical"] += 1
+            continue
+        _, internal, switching, leakage, total = power[name]
+        kind = group(name)
+        totals[kind] += total
+        totals["total"] += total
+        if kind == "macro":
+            totals["macro leakage"] += leakage
+            continue
+        totals["leakage"] += leakage
+        parts = share[name]
+        if abs(sum(parts.values()) - 1.0) > 1e-9:
+            fail(f"the shares of {name} add up to {sum(parts.values())}")
+        for index, part in parts.items():
+            table[index, kind] += total * part
+            table[index, "leakage"] += leakage * part
+            cells[index] += part
+
+    # the table against the sign-off figures
+    std_total = sum(table[index, kind] for index in range(len(UNITS)) for kind in GROUPS)
+    for kind in GROUPS:
+        column = sum(table[index, kind] for index in range(len(UNITS)))
+        if abs(column - totals[kind]) > 1e-12:
+            fail(f"the units' {kind} power adds up to {column * 1e3:.4f} mW, the cells' to {totals[kind] * 1e3:.4f}")
+    checks = []
+    for kind in GROUPS + ["macro", "leakage", "total"]:
+        figure = figures.get(SIGNOFF_FIGURES[kind])
+        if figure is None:
+            fail(f"the sign-off report has no figure {SIGNOFF_FIGURES[kind]}")
+        mine = totals[kind] * 1e3
+        if kind == "leakage":
+            mine = (totals["leakage"] + totals["macro leakage"]) * 1e3
+        checks.append((kind, mine, figure))
+    # The sign-off SRAM figure also holds the fixed power of each SRAM from the limits, which the
+    # per-instance report leaves out. The same amount must then close the total.
+    macro_fixed = figures[SIGNOFF_FIGURES["macro"]] - totals["macro"] * 1e3
+    estimated = sum(macro_estimates[instances[name][0]] for name in macros)
+    if abs(macro_fixed - estimated) > TOLERANCE_MW:
+        fail(f"the sign-off SRAM power exceeds the per-instance report by {macro_fixed:.4f} mW, "
+             f"the limits' SRAM estimates add up to {estimated:.4f} mW")
+    compared = []
+    for kind, mine, figure in checks:
+        if kind == "macro":
+            continue
+        if kind == "total":
+            mine += macro_fixed
+        if abs(mine - figure) > TOLERANCE_MW:
+            fail(f"{kind} power {mine:.4f} mW against {figure:.4f} mW of sign-off")
+        compared.append((kind, mine, figure))
+
+    # gates: registers behind each, traced through clock buffers, and the share of cycles
+    if set(gate_counts) != gates:
+        fail(f"gates simulated and in the netlist differ: {sorted(set(gate_counts) ^ gates)[:4]}")
+    cycle_totals = {counts[0] for counts in gate_counts.values()}
+    if len(cycle_totals) != 1:
+        fail(f"gates counted different numbers of cycles: {sorted(cycle_totals)}")
+    gate_rows = []
+    gated = set()
+    for gate in sorted(gates):
+        behind = set()
+        branch = [gate]
+        pending = list(output_nets[gate])
+        while pending:
+            net = pending.pop()
+            for load, pin in loads[net]:
+                if load in gates:
+                    fail(f"gate {load} sits behind gate {gate}")
+                if load in registers:
+                    behind.add(load)
+                elif load in clock_cells:
+                    branch.append(load)
+                    pending.extend(output_nets[load])
+                else:
+                    fail(f"gate {gate} drives {load} pin {pin}, which is no register or clock buffer")
+        if not behind:
+            fail(f"no register behind gate {gate}")
+        gated |= behind
+        foreign = {unit[register] for register in behind} - {unit[gate]}
+        if foreign:
+            fail(f"gate {gate} clocks registers of {[UNIT_NAMES[index] for index in foreign]}")
+        cycles, edges, unknown = gate_counts[gate]
+        if edges > cycles:
+            fail(f"gate {gate} gave {edges} edges in {cycles} cycles")
+        gate_rows.append({
+            "gate": gate, "unit": UNIT_NAMES[unit[gate]], "registers": len(behind), "cycles": cycles,
+            "edges": edges, "unknown": unknown,
+            "branch_mw": sum(power[name][4] for name in branch) * 1e3,
+            "registers_mw": sum(power[name][4] for name in behind) * 1e3,
+        })
+    if len(gate_rows) != 49:
+        fail(f"{len(gate_rows)} gates, not 49")
+
+    # registers on the free clock
+    free_registers = collections.Counter()
+    free_power = collections.Counter()
+    for name in registers - gated:
+        free_registers[unit[name]] += 1
+        free_power[unit[name]] += power[name][4]
+
+    # register power by block of the hierarchy, two levels deep
+    blocks = collections.defaultdict(lambda: [0, 0, 0.0, 0.0])
+    for name in registers:
+        block = ".".join(name.split(".")[:2]) if name.count(".") > 1 else name.split(".")[0]
+        entry = blocks[block]
+        entry[0] += 1
+        entry[2] += power[name][4]
+        if name in gated:
+            entry[1] += 1
+        else:
+            entry[3] += power[name][4]
+
+    # outputs
+    result = {
+        "units": [{"unit": UNIT_NAMES[index], "cells": cells[index],
+                   **{kind: table[index, kind] * 1e3 for kind in GROUPS + ["leakage"]}}
+                  for index in range(len(UNITS))],
+        "totals_mw": {kind: value * 1e3 for kind, value in totals.items()},
+        "standard_cells_mw": std_total * 1e3,
+        "signoff_mw": {kind: figure for kind, _, figure in checks},
+        "free_registers": {UNIT_NAMES[index]: count for index, count in free_registers.items()},
+        "free_registers_mw": {UNIT_NAMES[index]: value * 1e3 for index, value in free_power.items()},
+        "macro_fixed_mw": macro_fixed,
+        "physical_cells": cells["physical"],
+        "rules": {rule: {"cells": rules[rule], "mw": rule_power[rule] * 1e3} for rule in rules},
+        "clock_split": sum(1 for name in clock_cells if len(share[name]) > 1),
+        "clock_split_mw": sum(power[name][4] for name in clock_cells if len(share[name]) > 1) * 1e3,
+        "gates": gate_rows,
+        "register_blocks": {block: {"registers": entry[0], "gated": entry[1], "mw": entry[2] * 1e3,
+                                    "free_mw": entry[3] * 1e3} for block, entry in blocks.items()},
+    }
+    with open(f"{arguments.out}/power_units.json", "w") as output:
+        json.dump(result, output, indent=1)
+
+    with open(f"{arguments.out}/power_units.txt", "w") as output:
+        heading = f"{'unit':28s} {'cells':>9s} {'sequential':>11s} {'clock':>8s} {'comb':>8s} {'total':>8s} {'leakage':>8s}"
+        print(heading, file=output)
+        for row in result["units"]:
+            total = row["sequential"] + row["clock"] + row["combinational"]
+            print(f"{row['unit']:28s} {row['cells']:9.1f} {row['sequential']:11.2f} {row['clock']:8.2f} "
+                  f"{row['combinational']:8.2f} {total:8.2f} {row['leakage']:8.3f}", file=output)
+        print(f"{'standard cells':28s} {sum(cells[index] for index in range(len(UNITS))):9.1f} "
+              f"{totals['sequential'] * 1e3:11.2f} {totals['clock'] * 1e3:8.2f} {totals['combinational'] * 1e3:8.2f} "
+              f"{std_total * 1e3:8.2f} {totals['leakage'] * 1e3:8.3f}", file=output)
+        print("", file=output)
+        for kind, mine, figure in compared:
+            print(f"{kind}: {mine:.3f} mW here, {figure:.3f} mW in sign-off", file=output)
+        print(f"SRAMs: {totals['macro'] * 1e3:.3f} mW in the per-instance report (leakage "
+              f"{totals['macro leakage'] * 1e3:.3f} mW), {macro_fixed:.3f} mW more in sign-off, "
+              f"{estimated:.3f} mW by the limits' estimates, {figures[SIGNOFF_FIGURES['macro']]:.3f} mW in all",
+              file=output)
+        print(f"physical cells without outputs: {cells['physical']}, all at 0 W", file=output)
+        for rule in ("end", "start", "split"):
+            print(f"logic cells by rule {rule}: {rules[rule]}, {rule_power[rule] * 1e3:.3f} mW", file=output)
+        print(f"clock cells split over units: {result['clock_split']}, {result['clock_split_mw']:.3f} mW", file=output)
+        for index in range(len(UNITS)):
+            registers_here = sum(1 for name in registers if unit[name] == index)
+            print(f"{UNIT_NAMES[index]}: {registers_here} registers, {free_registers[index]} on the free clock "
+                  f"drawing {free_power[index] * 1e3:.3f} mW", file=output)
+        print("", file=output)
+        print(f"{'registers of':36s} {'count':>6s} {'gated':>6s} {'mW':>7s} {'free mW':>8s}", file=output)
+        for block, entry in sorted(blocks.items(), key=lambda item: -item[1][2]):
+            print(f"{block:36s} {entry[0]:6d} {entry[1]:6d} {entry[2] * 1e3:7.3f} {entry[3] * 1e3:8.3f}", file=output)
+        print("", file=output)
+        print(f"{'gate':60s} {'unit':26s} {'registers':>9s} {'edges':>7s} {'cycles':>7s} {'share':>7s} "
+              f"{'branch':>7s} {'regs':>7s}", file=output)
+        for row in gate_rows:
+            print(f"{row['gate']:60s} {row['unit']:26s} {row['registers']:9d} {row['edges']:7d} {row['cycles']:7d} "
+                  f"{100.0 * row['edges'] / row['cycles']:6.1f}% {row['branch_mw']:7.3f} {row['registers_mw']:7.3f}",
+                  file=output)
+    print(open(f"{arguments.out}/power_units.txt").read(), end="")
+    print("POWER-UNITS PASS")
+
+
+if __name__ == "__main__":
+    main()
