@@ -262,8 +262,8 @@ power-units: $(POWER_OUT)/gates.log scripts/power_units.py signoff/$(DESIGN).lim
 	python3 scripts/power_units.py $(POWER_ARGS) --gates $< --out $(POWER_OUT)
 
 # the same on broken inputs, each of which must fail
-power-units-negative: $(POWER_OUT)/gates.log scripts/power_units.py scripts/power_units_negative.sh
-	POWER_ARGS='$(POWER_ARGS)' scripts/power_units_negative.sh $(POWER_SIGNOFF) $< $(POWER_OUT)/negative
+power-units-negative: $(POWER_OUT)/gates.log scripts/power_units.py scripts/power_units_negative.sh $(wildcard tests/cases/power_units/*)
+	POWER_ARGS='$(POWER_ARGS)' scripts/power_units_negative.sh $(POWER_NETLIST) $(POWER_SIGNOFF) $< $(POWER_OUT)/negative
 
 signoff-early: $(FLOW)/3_place.def
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< --out build/signoff-early

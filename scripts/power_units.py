@@ -148,7 +148,7 @@ def read_netlist(path, top):
         pins = {}
         for pin, connection in re.findall(r"\.(\w+)\s*\(((?:[^()]|\\\S+)*?)\)\s*(?:,|$)", body, re.S):
             pins[pin] = split_concat(connection)
-        if body.strip() and not pins:
+        if len(pins) != len(re.findall(r"(?:^|,)\s*\.\w+\s*\(", body)):
             fail(f"unparsed connections of {name}")
         if name in instances:
             fail(f"instance {name} twice in the netlist")

@@ -1,16 +1,25 @@
 #!/bin/bash
-# usage: POWER_ARGS=... scripts/power_units_negative.sh SIGNOFF_FOLDER GATE_LOG OUT
+# usage: POWER_ARGS=... scripts/power_units_negative.sh NETLIST SIGNOFF_FOLDER GATE_LOG OUT
 set -u
 cd "$(dirname "$0")/.."
-signoff=$1
-gates=$2
-out=$3
+netlist=$1
+signoff=$2
+gates=$3
+out=$4
 cases=tests/cases/power_units
 mkdir -p "$out"
 
 # broken inputs
 cat "$signoff/power/instances.tsv" $cases/extra_instance.tsv > "$out/instances.tsv"
 grep -v -F -f $cases/dropped_gate.txt "$gates" > "$out/gates.log"
+python3 - "$netlist" "$signoff/power/instances.tsv" $cases/renamed_block.tsv "$out" <<'PYTHON'
+import sys
+
+old, new = open(sys.argv[3]).read().rstrip("\n").split("\t")
+for source, target in ((sys.argv[1], "renamed.v"), (sys.argv[2], "renamed.tsv")):
+    text = open(source).read()
+    open(f"{sys.argv[4]}/{target}", "w").write(text.replace(old, new))
+PYTHON
 python3 - "$signoff/report.json" $cases/report_offset.json "$out/report.json" <<'PYTHON'
 import json
 import sys
@@ -25,6 +34,7 @@ runs=(
     "extra-instance|--instances $out/instances.tsv --gates $gates|reported instances not in the netlist"
     "dropped-gate|--gates $out/gates.log|gates simulated and in the netlist differ"
     "report-offset|--report $out/report.json --gates $gates|sequential power"
+    "unknown-unit|--netlist $out/renamed.v --instances $out/renamed.tsv --gates $gates|no unit matches"
 )
 
 failed=0
