@@ -9,7 +9,7 @@ behind it and the share of workload cycles in which its clock runs. Nothing in
 the design, the flow or the constraints was changed for it.
 
 Every figure below comes from ``make power-units POWER_RUN=FOLDER`` on commit
-1eced9c, where FOLDER is the build folder of the release run (``make signoff``
+59d156f, where FOLDER is the build folder of the release run (``make signoff``
 in a fresh clone of commit d99b2ec). The target reads that run's final netlist
 (``build/flow/7_eco.v``), the per-instance report of the sign-off power check
 (``build/signoff/colobus_me/power/instances.tsv``, internal, switching and
@@ -17,7 +17,7 @@ leakage power of every instance) and the figures of its ``report.json``. The
 gate counts come from a simulation of ``test=workload`` on the RTL with the
 monitor ``tb/gate_activity.sv`` bound to every gate cell, which is a separate
 target because the design's own bench may not write files. The RTL and
-testbench files of commit 1eced9c are those of the release run, since every
+testbench files of commit 59d156f are those of the release run, since every
 source file that sign-off hashed in that run is unchanged.
 
 Attribution
@@ -294,21 +294,24 @@ simulation ran the workload to the end with every result compared:
 Checks
 ------
 
-``make power-units`` fails when an instance of the netlist has no power in the
-report or the other way round, when a named instance matches no unit or a cell
+``make power-units`` fails on a statement or connection of the netlist that
+it does not parse, when an instance of the netlist has no power in the report
+or the other way round, when a named instance matches no unit or a cell
 reaches no unit, when a cell without outputs draws power, when the units' sums
 differ from the groups' or a group from its sign-off figure by more than
 0.005 mW, when the extra SRAM power of sign-off differs from the limits'
 estimates, or when the gates of the simulation and of the netlist differ. It
-passed on the release run. ``make power-units-negative`` runs it on three
-broken inputs from ``tests/cases/power_units`` and requires each to fail. It
-did, in the same run:
+passed on the release run. ``make power-units-negative`` runs it on four
+broken inputs made from those of the release run with the files in
+``tests/cases/power_units`` and requires each to fail. It did, in the same
+run:
 
 ::
 
     PASS extra-instance fails as it must: power-units: FAIL 0 netlist instances without power (first []), 1 reported instances not in the netlist (first ['u_search.group[0].u_group.spare_sum[0]$_DFF_P_'])
     PASS dropped-gate fails as it must: power-units: FAIL gates simulated and in the netlist differ: ['u_search.u_broadcast.u_gate.u_cell']
     PASS report-offset fails as it must: power-units: FAIL sequential power 31.2036 mW against 31.3036 mW of sign-off
+    PASS unknown-unit fails as it must: power-units: FAIL no unit matches u_spare.u_stall.stall_broadcast$_DFF_P_
 
 What was not measured
 ---------------------
