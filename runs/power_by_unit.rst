@@ -171,14 +171,15 @@ The group sums match the sign-off figures of the release run to 0.001 mW:
     total: 171.248 mW here, 171.248 mW in sign-off
     SRAMs: 58.497 mW in the per-instance report (leakage 1.805 mW), 58.000 mW more in sign-off, 58.000 mW by the limits' estimates, 116.497 mW in all
 
-Two of the sign-off figures need care. Sign-off reports leakage (2.87 mW) beside the groups, but it is a part
-of them and not a fourth group, so the sequential, clock and combinational
-groups alone add up to the 54.75 mW of standard cells. The 2.87 mW also holds
-1.80 mW of SRAM leakage, so the standard cells leak 1.06 mW. The SRAM figure
-of 116.5 mW is the 58.5 mW that the Liberty views of the SRAMs give in the
-per-instance report plus the fixed estimates of the sign-off limits (5, 3 and
-2 mW a macro, 58.0 mW for the 14), which the per-instance report leaves out. By unit, 12 of the SRAMs and 54 mW of the estimates are in refill
-and 2 SRAMs and 4 mW in the stream unit.
+Two of the sign-off figures need care. Sign-off reports leakage (2.87 mW)
+beside the groups, but it is a part of them and not a fourth group, so the
+sequential, clock and combinational groups alone add up to the 54.75 mW of
+standard cells. The 2.87 mW also holds 1.80 mW of SRAM leakage, so the
+standard cells leak 1.06 mW. The SRAM figure of 116.5 mW is the 58.5 mW that
+the Liberty views of the SRAMs give in the per-instance report plus the fixed
+estimates of the sign-off limits (5, 3 and 2 mW a macro, 58.0 mW for the 14),
+which the per-instance report leaves out. By unit, 12 of the SRAMs and 54 mW
+of the estimates are in refill and 2 SRAMs and 4 mW in the stream unit.
 
 Where the power goes
 --------------------
@@ -220,12 +221,12 @@ Clock gates
 -----------
 
 The run lasts 90,867 cycles. That is the window of the sign-off power check,
-61,244.7 ns at the 0.674 ns clock that sign-off reports for the run. The share is the number of edges of the
-gated clock over that number of cycles. Every gate runs in each cycle of reset,
-as the specification states under Clock, reset and test, and those edges are
-counted.
-The registers behind a gate are traced from its output through the clock
-buffers of the final netlist, and every one of them is in the gate's unit.
+61,244.7 ns at the 0.674 ns clock that sign-off reports for the run. The share
+is the number of edges of the gated clock over that number of cycles. Every
+gate runs in each cycle of reset, as the specification states under Clock,
+reset and test, and those edges are counted. The registers behind a gate are
+traced from its output through the clock buffers of the final netlist, and
+every one of them is in the gate's unit.
 
 =========================================================== ============= ========= ====== ======
 Gate                                                        Unit          Registers Edges  Share
