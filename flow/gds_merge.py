@@ -27,7 +27,10 @@ if len(tops) != 1:
     sys.exit(f"{def_file}: {len(tops)} top cells, {', '.join(cell.name for cell in tops)}")
 top = tops[0]
 
+# The library and structure headers get zero dates in place of the write
+# time, so that two merges of one layout give the same bytes.
 save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
 save.add_cell(top.cell_index())
 layout.write(out_file, save)
 print(f"{out_file}: top {top.name}, {layout.cells()} cells")

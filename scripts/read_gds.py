@@ -3,6 +3,7 @@
 # Reads the merged GDS and holds its outline and pin labels to the abstract.
 
 import re
+import struct
 import sys
 
 import klayout.db as db
@@ -80,6 +81,22 @@ def read_abstract(path):
     return size, pins
 
 
+# header dates: every library and structure header of the stream, by record
+def header_dates(path):
+    dates = []
+    with open(path, "rb") as file:
+        data = file.read()
+    position = 0
+    while position + 4 <= len(data):
+        length, kind = struct.unpack_from(">HH", data, position)
+        if length < 4:
+            break
+        if kind >> 8 in (0x01, 0x05):
+            dates.append(data[position + 4:position + length])
+        position += length
+    return dates
+
+
 size, pins = read_abstract(lef)
 check(len(pins) > 0, f"{len(pins)} pins in {lef}")
 
@@ -91,6 +108,10 @@ top = layout.cell(top_name)
 check(top is not None and top.is_top(), f"top cell {top_name}")
 if top is None:
     finish()
+
+dates = header_dates(gds)
+dated = [date for date in dates if any(date)]
+check(dates and not dated, f"zero dates in {len(dates)} library and structure headers ({len(dated)} with a date)")
 
 # outline: the cell's extent and its die-area box against the abstract's size
 def same(first, second):
