@@ -794,7 +794,11 @@ block packet, which shows that no request from before the reset survives it.
    * - ``test=backpressure``
      - Result port closed until the queue is full, then opened for one beat
        in each period a little longer than a block, so every later result
-       meets a full queue and stops a pass that has just started
+       meets a full queue and stops a pass that has just started. The refill
+       latency is 374 cycles, so from the second pass until the port opens
+       each pass starts 31 cycles after the one before ends, and the first
+       result to meet the full queue stalls the search with rows 0 and 1 of a
+       pass in the two broadcast stages
      - Bit-exact results
    * - ``test=reset_idle``
      - Reset with no search running, then a reset in each of the cycles

@@ -322,6 +322,11 @@ module colobus_me_tb;
         case_name = "backpressure";
         trickle_start = 12000;
         trickle_period = 1400;
+
+        // At this refill latency every fine pass from the second until the sink opens starts 31
+        // cycles after the one before ends, so the first result to meet the full queue stalls the
+        // search while rows 0 and 1 of a pass sit in the two broadcast stages.
+        latency = 374;
       end
       "reset_refill": begin
         case_name = "reset";
