@@ -498,7 +498,9 @@ cycles:
    * - Current-row broadcast
      - 1
      - A row is due from the skid or held in a stage, and the broadcast stall
-       copy is low
+       copy is low. The stall term is the only hold of the two stages, which
+       load at every edge of this clock, so an edge in a stall moves a row
+       past the frozen lanes
    * - Block record
      - 8
      - The header of its slot is written
@@ -825,10 +827,17 @@ every one of the 49 gate cells and runs ``test=reset_refill``,
 the edges of its gated clock against the rule under Clock, reset and test: an
 edge at every edge of the unit reset, and none from the first edge after reset
 until a beat has been accepted, nor from 32 cycles after the last result to the
-end of the run. The stall part of the rule is covered by the bit-exact results
-under stall, since a gate that ran in a stall would lose rows. The sign-off
-command counts this bench for coverage and mutants but not at a release,
-because the design's own bench may not reach inside the design.
+end of the run. The stall part of the rule is checked at the 13 gates of the
+search unit by a second check, bound to the unit that owns each gate because
+the stall copy is inside the design. It fails on any gated edge in a cycle in
+which the gate's stall copy is high outside reset. Bit-exact results alone do
+not show such an edge. A broadcast gate that runs in a stall loses a row only
+when the stall rises with a row in one of its stages and the current-block
+buffer has since returned another row, which ``test=backpressure`` alone
+reaches. The sign-off command counts this bench for coverage and mutants but
+not at a release, because the design's own bench may not reach inside the
+design. The stall checks, like the stall monitor, are left out of the mutant
+runs, whose flattened design does not contain the units they are bound to.
 
 Stalls. The stall is one register of the search unit for both causes, and the
 ports do not show it. ``rf_tready`` is also low while a beat waits for the write

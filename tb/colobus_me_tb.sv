@@ -207,13 +207,16 @@ module colobus_me_tb;
 
   // Clock gate rule for the edge just taken. Every gate gives an edge in each cycle of the unit
   // reset, and none from the first edge after it until a beat has arrived, or once every result
-  // is out. The gating bench checks it at each gate cell.
+  // is out. The gating bench checks it at each gate cell, and the stall part at each gate of the
+  // search unit.
   logic gates_must_run = 1'b0;
   logic gates_must_stop = 1'b0;
   logic gates_quiet = 1'b0;
   int gate_count = 0;
   int gate_reset_edges = 0;
   int gate_stopped_cycles = 0;
+  int stall_gate_count = 0;
+  int stall_gate_cycles = 0;
 
   // Stall episodes, counted by a monitor that the gating bench binds to the stall register.
   // Indices of the read paths are coarse, fine and current row, and the lengths fall in the
@@ -971,6 +974,8 @@ module colobus_me_tb;
     if (gate_count > 0) begin
       $display("clock gates: %0d gates, %0d edges in reset, %0d cycles stopped as required",
                gate_count, gate_reset_edges, gate_stopped_cycles);
+      $display("clock gates in a stall: %0d gates, %0d cycles stopped as required",
+               stall_gate_count, stall_gate_cycles);
     end
     if (stall_monitors > 0 && test_name == "stalls") begin
       $display("stall lengths: %0d of 1 to 2 cycles, %0d of 3 to 16, %0d of 17 to 256, %0d longer, longest %0d",
