@@ -240,6 +240,17 @@ whose files the run used.
      - 12
      - 0
      - 18,696 (36,727 with macros)
+   * - function checks with a full-queue stall on the broadcast stages and
+       the gate stall check
+     - 7a3382e
+     - sign-off (design, bench, coverage, mutants), 30 of 30 and 20 of 20
+       mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The records below give the cause and fix behind each decision.
 
@@ -255,3 +266,4 @@ The records below give the cause and fix behind each decision.
    signoff_final
    reset_gating
    stall_injection
+   stall_broadcast
