@@ -50,7 +50,7 @@ STAMP = @scripts/stamp.sh $@ $(filter-out FORCE,$^)
 layout = mkdir -p $(FLOW)/logs $(FLOW)/reports && $(LAYOUT) flow/$(1).tcl 2>&1 | tee $(FLOW)/logs/$(1).log
 
 .PHONY: all synth floorplan place cts route finish eco gds picture congestion handoff \
-	check-floorplan check-final-floorplan check-vt stall-paths stall-paths-negative own-checks signoff signoff-early clean FORCE \
+	check-floorplan check-final-floorplan check-vt stall-paths stall-paths-negative own-checks signoff signoff-early released-figures clean FORCE \
 	power-units power-units-negative
 
 all: finish
@@ -217,6 +217,14 @@ $(FLOW)/4_cts.def: $(FLOW)/4_cts.odb flow/congestion_def.tcl
 $(FLOW)/congestion.png: $(FLOW)/4_cts.def flow/congestion.tcl $(SETTINGS)
 	QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$< CONGESTION_PNG=$@ $(OPENROAD) -threads $(NUM_THREADS) -no_init -exit flow/congestion.tcl \
 		2>&1 | tee $(FLOW)/logs/congestion.log
+
+# outline, pins and reserve bands of a release, written once by hand from its
+# floorplan database and read by every later floorplan
+RELEASED_NAME ?= release 1.0
+released-figures:
+	@test -f "$(RELEASED_DB)" || { echo "released-figures: RELEASED_DB names no floorplan database"; exit 1; }
+	RELEASED_DB=$(RELEASED_DB) RELEASED_NAME="$(RELEASED_NAME)" RELEASED_FIGURES=flow/released_floorplan.tcl \
+		$(LAYOUT) scripts/write_released_floorplan.tcl
 
 # own checks and the early sign-off on the placed design
 check-floorplan: $(FLOW)/3_place.def
