@@ -75,7 +75,7 @@ $(SYNTH)/$(DESIGN).v: $(SYNTH)/synth.sum
 	$(SYNTHESIZE) $@ $(SYNTH) $(RTL) 2>&1 | tee $(SYNTH)/synth.log
 
 # floorplan, scan flops and power grid
-$(FLOW)/floorplan.sum: FORCE $(SYNTH)/$(DESIGN).v flow/floorplan.tcl $(SETTINGS) $(CONSTRAINTS)
+$(FLOW)/floorplan.sum: FORCE $(SYNTH)/$(DESIGN).v flow/floorplan.tcl flow/released_floorplan.tcl $(SETTINGS) $(CONSTRAINTS)
 	$(STAMP)
 
 $(FLOW)/2_1_floorplan.odb: $(FLOW)/floorplan.sum

@@ -42,19 +42,35 @@ set taps [expr {($core_height / $row_height) * ($aspect * $core_height / $tap_di
 set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
 set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
 set core_width [expr {round($aspect * $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+puts [format "cells %.1f um2, macros %.1f um2, taps %.0f" $cell_area $macro_area $taps]
+puts [format "derived core %.3f x %.3f um" $core_width $core_height]
 
-initialize_floorplan -site $site \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+# released outline
+# The derived core is only reported. The outline is held at the released one,
+# and the flow stops when the netlist outgrows it, because a new outline moves
+# pins and bands that the chip has already taken.
+source $released_floorplan
+if {$released_dbu != $dbu} {
+    error "released figures at $released_dbu units a micron, database at $dbu"
+}
+lassign $released_core core_left core_bottom core_right core_top
+# The core is counted in whole sites and rows, as the derivation counts it.
+# The quarter memories sit at a tie of half a site, which the difference of
+# the two corners would round the other way.
+set core_width [expr {round(($core_right - $core_left) / $site_width) * $site_width}]
+set core_height [expr {round(($core_top - $core_bottom) / $row_height) * $row_height}]
+set core_right [expr {$core_left + $core_width}]
+set core_top [expr {$core_bottom + $core_height}]
+set starting_utilization [expr {($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]
+puts [format "released core %.3f x %.3f um, utilization %.1f%% against %.0f%%" \
+    $core_width $core_height [expr {100 * $starting_utilization}] [expr {100 * $utilization}]]
+if {$starting_utilization > $utilization_ceiling} {
+    error [format "the netlist fills %.1f%% of the core of $released_name, above the ceiling of %.0f%%" \
+        [expr {100 * $starting_utilization}] [expr {100 * $utilization_ceiling}]]
+}
+
+initialize_floorplan -site $site -die_area $released_die -core_area $released_core
 source $platform_dir/openRoad/make_tracks.tcl
-
-set core_left $core_margin
-set core_bottom $core_margin
-set core_right [expr {$core_margin + $core_width}]
-set core_top [expr {$core_margin + $core_height}]
 
 # macros by master, in the order of the indices in their names
 proc macros_of {master} {
@@ -120,53 +136,62 @@ set stack_bottom [expr {$core_bottom + round((($window_y - $core_bottom - $stack
 foreach name $blocks index {0 1} {
     place_macro -macro_name $name -location [list $core_left [expr {$stack_bottom + $index * $stack_pitch}]] -orientation MY
 }
-set stack_top [expr {$stack_bottom + $stack_pitch + $block_height}]
 
 # rows, with halos around the macros, and taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# scan pins, one pair for each column of flops that a chain takes
-# Chain i sits in the i-th column from the west once stitched by location, so
-# its input and output stand together under that column.
-set slot [expr {$core_width / $scan_chains}]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set x [expr {$core_left + ($chain + 0.5) * $slot}]
-    place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_vertical -location [list [expr {$x - 0.48}] 0] -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_vertical -location [list [expr {$x + 0.48}] 0] -force_to_die_boundary
+# pins at their released places
+# The scan pins pair under the flop columns of their chains, and the stream
+# pins sit on the edges of their interfaces, as placed for release 1.0.
+set ports [lsort [lmap bterm [$block getBTerms] { expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : [$bterm getName]} }]]
+set released_names [lsort [lmap pin $released_pins { lindex $pin 0 }]]
+if {$ports ne $released_names} {
+    set new_ports [lmap name $ports { expr {$name in $released_names ? [continue] : $name} }]
+    set gone [lmap name $released_names { expr {$name in $ports ? [continue] : $name} }]
+    error "ports differ from $released_name (new: [lrange $new_ports 0 9], gone: [lrange $gone 0 9])"
 }
-place_pin -pin_name scan_en -layer $pin_layer_vertical -location [list [expr {$core_left + $core_width / 2 + $slot / 4}] 0] -force_to_die_boundary
+foreach pin $released_pins {
+    lassign $pin name layer edge x_min y_min x_max y_max
+    place_pin -pin_name $name -layer $layer \
+        -location [list [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]] \
+        -pin_size [list [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]]
+}
 
-# pins by interface
-# Inputs and outputs of one stream sit together on their edge. No west pin
-# stands in front of the macros flush with that edge.
-set_io_pin_constraint -pin_names [get_ports {clk rst_n cb_*}] -region left:*
-set_io_pin_constraint -pin_names [get_ports {rf_* rq_*}] \
-    -region [format "top:%.2f-%.2f" [expr {$core_left + $group_width / 2}] [expr {$core_right - $group_width / 2}]]
-set_io_pin_constraint -pin_names [get_ports {res_*}] \
-    -region [format "right:%.2f-%.2f" $core_bottom $window_y]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -corner_avoidance [expr {2 * $core_margin}] \
-    -exclude [format "left:%.2f-%.2f" [expr {$stack_bottom - $core_margin}] [expr {$stack_top + $core_margin}]] \
-    -exclude [format "left:%.2f-%.2f" [expr {$window_y - $core_margin}] $die_height]
+# Every pin is read back, because place_pin may snap a pin to a track.
+set moved {}
+foreach pin $released_pins {
+    lassign $pin name layer edge x_min y_min x_max y_max
+    set expected [lmap value [list $x_min $y_min $x_max $y_max] { expr {round($value * $dbu)} }]
+    set found {}
+    foreach bpin [[$block findBTerm $name] getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend found [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+    }
+    if {$found ne [list $layer {*}$expected]} {
+        lappend moved "$name at {$found}"
+    }
+}
+if {[llength $moved]} {
+    error "[llength $moved] pins off their released places: [lrange $moved 0 4]"
+}
+puts "[llength $released_pins] pins at their released places"
 
 # reserve for the chip buses
-# One third of the M7 tracks, as routing blockage in evenly spaced vertical
-# bands over the whole height, each the middle third of its period.
+# One third of the M7 tracks, in the released bands of blockage over the whole
+# height.
 set layer [[ord::get_db_tech] findLayer $reserve_layer]
 set track_pitch [expr {[$layer getPitchX] / double($dbu)}]
-set bands [expr {max(1, round($die_width / $reserve_period))}]
-set period [expr {$die_width / $bands}]
 set reserved 0
-for {set band 0} {$band < $bands} {incr band} {
-    set first [expr {round(($band * $period + $period / 3) / $track_pitch)}]
-    set last [expr {round(($band * $period + 2 * $period / 3) / $track_pitch)}]
-    odb::dbObstruction_create $block $layer \
-        [expr {round($first * $track_pitch * $dbu)}] 0 \
-        [expr {round($last * $track_pitch * $dbu)}] [expr {round($die_height * $dbu)}]
-    incr reserved [expr {$last - $first}]
+foreach band $released_bands {
+    lassign $band band_layer x_min y_min x_max y_max
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $band_layer] \
+        {*}[lmap value [list $x_min $y_min $x_max $y_max] { expr {round($value * $dbu)} }]
+    incr reserved [expr {round(($x_max - $x_min) / $track_pitch)}]
 }
-puts [format "M7 reserve: %d bands of %.2f um, %d of %d tracks" $bands [expr {$period / 3}] $reserved [expr {round($die_width / $track_pitch)}]]
+set die_width [expr {[lindex $released_die 2] - [lindex $released_die 0]}]
+puts [format "M7 reserve: %d bands, %d of %d tracks" [llength $released_bands] $reserved [expr {round($die_width / $track_pitch)}]]
 
 report_design_area
 write_db $flow_dir/2_1_floorplan.odb

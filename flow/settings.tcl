@@ -46,6 +46,10 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set reserve_layer M7
 set reserve_period 15.0
+# The outline, pins and reserve bands are those of release 1.0. The floorplan
+# stops when the scan netlist would fill the released core beyond the ceiling.
+set released_floorplan flow/released_floorplan.tcl
+set utilization_ceiling 0.66
 
 # placement
 set place_density 0.70
