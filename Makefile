@@ -40,7 +40,7 @@ EQUIV_NETLIST := $(FINAL).v
 SCAN_NETLIST := $(FINAL).v
 
 # the project's own checks that make signoff runs beside the sign-off command
-OWN_CHECKS := check-floorplan check-final-floorplan check-vt stall-paths stall-paths-negative
+OWN_CHECKS := check-floorplan check-final-floorplan check-abstract check-abstract-negative check-vt stall-paths stall-paths-negative
 ifneq ($(wildcard tools/checks.mk),)
 OWN_CHECKS += scan-shift equiv four-state
 endif
@@ -50,7 +50,7 @@ STAMP = @scripts/stamp.sh $@ $(filter-out FORCE,$^)
 layout = mkdir -p $(FLOW)/logs $(FLOW)/reports && $(LAYOUT) flow/$(1).tcl 2>&1 | tee $(FLOW)/logs/$(1).log
 
 .PHONY: all synth floorplan place cts route finish eco gds picture congestion handoff \
-	check-floorplan check-final-floorplan check-vt stall-paths stall-paths-negative own-checks signoff signoff-early released-figures clean FORCE \
+	check-floorplan check-final-floorplan check-abstract check-abstract-negative check-vt stall-paths stall-paths-negative own-checks signoff signoff-early released-figures clean FORCE \
 	power-units power-units-negative
 
 all: finish
@@ -232,6 +232,20 @@ check-floorplan: $(FLOW)/3_place.def
 
 check-final-floorplan: $(FINAL).def
 	CHECK_DEF=$< $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# outline and pins of the abstract against the released ones
+check-abstract: $(HANDOFF)/$(DESIGN).lef
+	CHECK_LEF=$< $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# the same on a copy of the abstract with cb_tdata[0] one track higher, which
+# it must fail on that pin alone
+check-abstract-negative: $(HANDOFF)/$(DESIGN).lef tests/cases/released_outline/moved_pin.sed
+	mkdir -p $(HANDOFF)/logs
+	sed -f tests/cases/released_outline/moved_pin.sed $< > $(HANDOFF)/logs/moved_pin.lef
+	! CHECK_LEF=$(HANDOFF)/logs/moved_pin.lef $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+		> $(HANDOFF)/logs/check_abstract_negative.log 2>&1
+	grep -q '^MISS abstract: cb_tdata\[0\] at M4 0 43248 84 43272, released M4 0 43200 84 43224$$' $(HANDOFF)/logs/check_abstract_negative.log
+	grep -q '^MISS abstract: 415 pins against 415 of release 1.0 (0 missing, 0 not released, 1 moved)$$' $(HANDOFF)/logs/check_abstract_negative.log
 
 check-vt: $(FINAL).def
 	CHECK_DEF=$< $(OPENROAD) -no_init -exit scripts/check_vt_share.tcl

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 
 source scripts/results.tcl
+source $released_floorplan
 
 # targets of the specification
 set target_utilization 0.62
@@ -31,10 +32,82 @@ read_lef $tech_lef
 foreach file [concat $cell_lefs $macro_lefs] {
     read_lef $file
 }
+
+# released pins by name, as {layer x_min y_min x_max y_max} in database units
+# Every figure is taken relative to the lower left corner of the released die,
+# which is the origin of the abstract.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc units {values} {
+    return [lmap value $values { expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])} }]
+}
+lassign [units [lrange $released_die 0 1]] origin_x origin_y
+set released_boxes {}
+foreach pin $released_pins {
+    lassign $pin name layer edge x_min y_min x_max y_max
+    lassign [units [list $x_min $y_min $x_max $y_max]] x_min y_min x_max y_max
+    dict set released_boxes $name [list $layer [expr {$x_min - $origin_x}] [expr {$y_min - $origin_y}] \
+        [expr {$x_max - $origin_x}] [expr {$y_max - $origin_y}]]
+}
+
+proc box_entry {box {x 0} {y 0}} {
+    return [list [[$box getTechLayer] getName] [expr {[$box xMin] - $x}] [expr {[$box yMin] - $y}] \
+        [expr {[$box xMax] - $x}] [expr {[$box yMax] - $y}]]
+}
+
+proc compare_pins {found where} {
+    global released_boxes released_name
+    set missing {}
+    set moved {}
+    dict for {name box} $released_boxes {
+        if {![dict exists $found $name]} {
+            lappend missing $name
+        } elseif {[dict get $found $name] ne [list $box]} {
+            lappend moved "$name at [join [dict get $found $name] {, }], released $box"
+        }
+    }
+    set extra [lmap name [dict keys $found] { expr {[dict exists $released_boxes $name] ? [continue] : $name} }]
+    foreach line [concat [lmap name $missing { string cat "$name missing" }] [lmap name $extra { string cat "$name not released" }] $moved] {
+        miss "$where: $line"
+    }
+    check {![llength $missing] && ![llength $extra] && ![llength $moved]} \
+        "$where: [dict size $found] pins against [dict size $released_boxes] of $released_name ([llength $missing] missing, [llength $extra] not released, [llength $moved] moved)"
+}
+
+# abstract against the released outline and pins
+# Only the abstract is read, and the check ends there.
+if {[info exists ::env(CHECK_LEF)]} {
+    read_lef $::env(CHECK_LEF)
+    set master [[ord::get_db] findMaster $design]
+    if {$master eq "NULL"} {
+        miss "no macro $design in $::env(CHECK_LEF)"
+        finish
+    }
+    lassign [units $released_die] x_min y_min x_max y_max
+    set released_size [list [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]]
+    set size [list [$master getWidth] [$master getHeight]]
+    check {$size eq $released_size} "abstract: size $size units, released $released_size"
+    check {[$master getOrigin] eq {0 0}} "abstract: origin [$master getOrigin]"
+    set found {}
+    foreach term [$master getMTerms] {
+        if {[$term getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set boxes {}
+        foreach pin [$term getMPins] {
+            foreach box [$pin getGeometry] {
+                lappend boxes [box_entry $box]
+            }
+        }
+        dict set found [$term getName] $boxes
+    }
+    compare_pins $found abstract
+    finish
+    exit
+}
+
 read_def $::env(CHECK_DEF)
 
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 proc um {value} {
@@ -60,6 +133,35 @@ foreach inst [$block getInsts] {
 set placed_utilization [expr {$used / $core_area}]
 check {abs($core_width / $core_height - $target_aspect) < 0.01} [format "aspect %.3f (core %.2f x %.2f um)" [expr {$core_width / $core_height}] $core_width $core_height]
 check {abs($placed_utilization - $target_utilization) <= $utilization_band} [format "utilization %.1f%% (cells, taps and macros over the core)" [expr {100 * $placed_utilization}]]
+
+# outline, pins and reserve bands against the released ones
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+check {$die_box eq [units $released_die]} "die $die_box units, released [units $released_die]"
+check {$core_box eq [units $released_core]} "core $core_box units, released [units $released_core]"
+set found {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend boxes [box_entry $box $origin_x $origin_y]
+        }
+    }
+    dict set found [$bterm getName] $boxes
+}
+compare_pins $found layout
+set found_bands {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $reserve_layer} {
+        lappend found_bands [list $reserve_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set expected_bands [lmap band $released_bands { list [lindex $band 0] {*}[units [lrange $band 1 4]] }]
+check {[lsort $found_bands] eq [lsort $expected_bands]} "[llength $found_bands] $reserve_layer bands at the [llength $expected_bands] released ones"
 
 # macros: count, place, orientation and the channel that their pins face
 check {[llength $macros] == 14} "[llength $macros] macros"
