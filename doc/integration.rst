@@ -61,9 +61,13 @@ Outline
 The macro is 267.084 x 223.290 um (59,637.2 um2). Its origin is the south-west
 corner, and every coordinate in these notes counts from it. The core lies
 2.16 um inside each edge, from (2.160, 2.160) to (264.924, 221.130) um, and is
-1.2 times as wide as it is tall. The outline follows from the synthesized area
-at 62% starting utilization (Colobus-ME specification, section Floorplan) and
-meets the specification's goal of at most 59,700 um2.
+1.2 times as wide as it is tall. The outline was derived for release 1.0 from
+the synthesized area at 62% starting utilization (Colobus-ME specification,
+section Floorplan) and meets the specification's goal of at most 59,700 um2.
+From release 1.1 on it is held. The flow reads the outline, every signal pin
+and the M7 reserve bands from the released figures of release 1.0, and a change
+of the netlist no longer moves them. A netlist that outgrows the outline, or a
+new port, stops the floorplan and needs a new release of the abstract.
 
 The macro must be placed unrotated, because each interface sits on the edge
 that faces its partner: the pre-processor to the west, the frame-store DMA to
@@ -78,7 +82,9 @@ Pins
 
 Each signal pin is a rectangle at the die edge, 0.084 x 0.024 um on M4 (west
 and east) or 0.024 x 0.084 um on M5 (north and south). The LEF abstract gives
-every pin's position. The spans are these:
+every pin's position, which is that of release 1.0. The project's own checks
+fail when a pin of the abstract or of the layout differs from it by a database
+unit in layer or rectangle. The spans are these:
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +144,8 @@ M7 reserve
 
 One third of the M7 tracks over the macro is reserved for the chip's display
 and frame-store buses. The block has no M7 shape in 18 vertical bands that run
-over the full height of the die.
+over the full height of the die. The bands are those of release 1.0 and are
+held with the outline.
 
 .. list-table::
    :header-rows: 1

@@ -575,7 +575,8 @@ The specification's limits hold the die area to at most 59,700 um2, which this
 outline meets by 62.8 um2. The goal leaves no room for another row. The
 unrounded height is 811.26 rows, and about 21 um2 more of scan-netlist area
 would round it to 812 rows, a core of 263.088 x 219.240 um and a die of
-59,781.7 um2.
+59,781.7 um2. Such a growth no longer moves the outline, because the outline is
+held at the released one (Released outline, at the end of this section).
 
 The delivered layout has this outline, with the core from (2.160, 2.160) to
 (264.924, 221.130) um (floorplan of commit 5ae72dc, the same as that of commit 053c35b). The
@@ -614,9 +615,9 @@ pins would need 8.7 um, and the table allows four tracks a pin so that their
 wires can turn. Every edge has several times the room it needs. The window
 macros obstruct M1 to M4 only, so the north pins route down over them on M5. No
 west pin stands in front of the current-block SRAMs or the window band. The pins
-are placed with the floorplan, and the spans in the table are those of the
-delivered layout (commit 5ae72dc), measured from the west or
-south die edge.
+were placed for release 1.0 within the spans of the table and are held at
+those places since (Released outline, at the end of this section). The spans are measured from the
+west or south die edge.
 
 .. list-table::
    :header-rows: 1
@@ -660,14 +661,43 @@ south die edge.
 Layers. Signals use M1 to M7, with the router working from M2 up. One third of
 the M7 tracks is reserved for the chip's display and frame-store buses crossing
 overhead. The reserve is drawn as M7 routing blockage in vertical bands over the
-full height of the die. The band count is the die width over 15 um, rounded,
-and each band is the middle third of its period, with its edges rounded to the
-M7 track pitch of 0.064 um. In the delivered layout this gives 18 bands at a
+full height of the die. The bands of release 1.0, which are held, were set
+from the die width. The band count is the die width over 15 um, rounded, and
+each band is the middle third of its period, with its edges rounded to the M7
+track pitch of 0.064 um. This gives 18 bands at a
 period of 14.838 um, each 4.928 or 4.992 um wide, the first from x = 4.928 to
 9.920 um. Together they take 88.96 um of the 267.084 um die width, or 1,390 of
 the 4,173 M7 tracks (33.3%). Because that leaves M7 a third short for the long
 broadcast and window routes, those routes are registered and congestion is
 judged at global routing.
+
+Released outline. The derivation above is the origin of the outline, and the
+flow no longer sizes the die from it. The outline, the layer and rectangle of
+every signal pin and the M7 reserve bands of release 1.0 were read once from
+that release's floorplan database into the released figures
+(``flow/released_floorplan.tcl``, written by
+``scripts/write_released_floorplan.tcl``). The floorplan reads the die, the
+core, the 415 pins and the 18 bands from them and reads every pin back after
+placing it. It still derives the core from the netlist and prints the derived
+core beside the released one, with the starting utilization of the released
+core, so that a growth shows in its log.
+
+A larger netlist fills the released core more densely. The floorplan stops
+when the scan netlist with its taps would take more than 66% of the released
+core, which is the 62% target plus the 4% band that the floorplan check allows.
+It also stops when a port is added or removed. Both cases need a new outline or
+a new pin, which the chip top level must take over from a new abstract, so they
+are made as a new release. Its outline is derived and its pins placed as by
+the floorplan script of release 1.0 (commit d99b2ec), and the figures are
+written again from the database of that floorplan. They are never edited by
+hand.
+
+The floorplan check holds the placed and the final layout to the released
+figures: die, core, every pin's layer and rectangle, and the bands, each
+exactly in database units. A second run of the check holds the size and every
+pin of the LEF abstract to them. Both runs are among the project's own checks
+of ``make signoff``, with a third that must fail on a copy of the abstract in
+which ``cb_tdata[0]`` stands one M4 track higher.
 
 Power grid
 ----------
