@@ -158,8 +158,11 @@ foreach pin $released_pins {
         -pin_size [list [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]]
 }
 
-# Every pin is read back, because place_pin may snap a pin to a track.
+# Every pin is read back, and its centre must lie on a track of its layer.
+# place_pin keeps a centre that is off the tracks, which the router would
+# only find at the end.
 set moved {}
+set off_track {}
 foreach pin $released_pins {
     lassign $pin name layer edge x_min y_min x_max y_max
     set expected [lmap value [list $x_min $y_min $x_max $y_max] { expr {round($value * $dbu)} }]
@@ -172,11 +175,23 @@ foreach pin $released_pins {
     if {$found ne [list $layer {*}$expected]} {
         lappend moved "$name at {$found}"
     }
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set grid [$block findTrackGrid $tech_layer]
+    if {[$tech_layer getDirection] eq "HORIZONTAL"} {
+        set tracks [$grid getGridY]
+        set centre [expr {([lindex $expected 1] + [lindex $expected 3]) / 2}]
+    } else {
+        set tracks [$grid getGridX]
+        set centre [expr {([lindex $expected 0] + [lindex $expected 2]) / 2}]
+    }
+    if {$centre ni $tracks} {
+        lappend off_track "$name at $centre"
+    }
 }
-if {[llength $moved]} {
-    error "[llength $moved] pins off their released places: [lrange $moved 0 4]"
+if {[llength $moved] || [llength $off_track]} {
+    error "pins off their released places: [lrange $moved 0 4]; off the tracks: [lrange $off_track 0 4]"
 }
-puts "[llength $released_pins] pins at their released places"
+puts "[llength $released_pins] pins at their released places, on the tracks"
 
 # reserve for the chip buses
 # One third of the M7 tracks, in the released bands of blockage over the whole
