@@ -544,9 +544,9 @@ utilization of macros, cells and taps at the first scan netlist. The macros take
 
 The plan took about 13,000 um2 of standard cells at 80,000 cells, which gave a
 core of (18,031 + 13,000) / 0.62 = 50,050 um2, or about 245 x 204 um. The
-floorplan script sizes the core from the synthesized netlist of the frozen RTL
-instead. Every flop is counted as the SDFH cell that replaces it in the scan
-swap, and the core is rounded to whole rows and sites:
+floorplan of release 1.0 sized the core from the synthesized netlist of the
+frozen RTL instead. Every flop is counted as the SDFH cell that replaces it in
+the scan swap, and the core is rounded to whole rows and sites:
 
 .. list-table::
    :header-rows: 1
@@ -677,8 +677,9 @@ every signal pin and the M7 reserve bands of release 1.0 were read once from
 that release's floorplan database into the released figures
 (``flow/released_floorplan.tcl``, written by
 ``scripts/write_released_floorplan.tcl``). The floorplan reads the die, the
-core, the 415 pins and the 18 bands from them and reads every pin back after
-placing it. It still derives the core from the netlist and prints the derived
+core, the 415 pins and the 18 bands from them. It reads every pin back after
+placing it and stops when one is off its released rectangle or off the tracks
+of its layer. It still derives the core from the netlist and prints the derived
 core beside the released one, with the starting utilization of the released
 core, so that a growth shows in its log.
 
