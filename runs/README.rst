@@ -251,6 +251,28 @@ whose files the run used.
      - 
      - 
      - 
+   * - power by unit on the workload, layout of release 1.0
+     - 59d156f
+     - sign-off power report read back (``make power-units``), groups equal
+       to sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - released outline, rebuild with no earlier results at 4 threads
+     - 280e56b
+     - hand-off views and own checks, layout as in release 1.0
+     - +25.9
+     - 0
+     - +6.0
+     - 12
+     - 0
+     - 18,696 (36,727 with macros)
+
+The slacks, overflow and area of the released-outline rebuild are those of
+release 1.0, since its netlist and parasitics are byte-identical to that run's.
 
 The records below give the cause and fix behind each decision.
 
@@ -267,3 +289,5 @@ The records below give the cause and fix behind each decision.
    reset_gating
    stall_injection
    stall_broadcast
+   power_by_unit
+   released_outline

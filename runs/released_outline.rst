@@ -40,9 +40,11 @@ Rebuild
 -------
 
 ``make gds handoff NUM_THREADS=4`` followed by ``make -k own-checks
-NUM_THREADS=4`` ran on the files of commit 4e4f4c6, with no synthesis, flow or
-hand-off results in the build folder. The commit holds the GDS merge with zero
-dates, and the commits after it change only documents. Release 1.0 was built
+NUM_THREADS=4`` ran on the files that commit 280e56b holds for the flow, with
+no synthesis, flow or hand-off results in the build folder (the testbench and
+record commits ahead of it came in later and change no file that the flow
+reads). The commit holds the GDS merge with zero dates, and the commits after
+it change only documents. Release 1.0 was built
 with 8 threads. The floorplan reports:
 
 ::
@@ -143,8 +145,8 @@ run on copies of the flow files with a bad input each, and stopped every time:
    * - ``scan_en`` 0.016 um west of its M5 track in the figures
      - ``pins off their released places: ; off the tracks: {scan_en at 137612}``
 
-The first two ran with the floorplan of commit c8255b0 and the third with that
-of commit 4e4f4c6. Before the track test, ``place_pin`` placed the third input
+The first two ran with the floorplan of commit 1047a79 and the third with that
+of commit 280e56b. Before the track test, ``place_pin`` placed the third input
 as given and without a message.
 
 Open and unchecked
