@@ -53,7 +53,9 @@ OpenROAD with the kit's technology and cell LEFs, the Liberty, netlist, SPEF
 and SDC in OpenSTA, and the GDS in KLayout, whose top cell, outline and pin
 labels are held to the LEF. The target fails on a read error, and only then
 writes ``build/handoff/MANIFEST.txt`` with the size and SHA-256 digest of each
-view.
+view. Every view carries no date or host of its build, and the library and
+structure headers of the GDS carry zero dates, so two builds of one commit give
+the same bytes and the digests identify the views.
 
 Outline
 -------
