@@ -219,8 +219,8 @@ module colobus_me_tb;
   int stall_gate_cycles = 0;
 
   // Stall episodes, counted by a monitor that the gating bench binds to the stall register.
-  // Indices of the read paths are coarse, fine and current row, and the lengths fall in the
-  // bins 1 to 2, 3 to 16, 17 to 256 and over 256 cycles.
+  // Indices of the read paths are coarse, fine and current row, those of the causes underrun and
+  // backpressure, and the lengths fall in the bins 1 to 2, 3 to 16, 17 to 256 and over 256 cycles.
   int stall_monitors = 0;
   int stall_episodes = 0;
   int stall_underrun_episodes = 0;
@@ -236,6 +236,10 @@ module colobus_me_tb;
   int stall_in_merge = 0;
   int stall_on_read [3] = '{0, 0, 0};
   int stall_on_two_reads [3] = '{0, 0, 0};
+  int stall_two_reads_by_cause [3][2] = '{'{0, 0}, '{0, 0}, '{0, 0}};
+  logic [2:0][1:0] two_read_floors = '0;
+  string path_names [3] = '{"coarse", "fine", "row"};
+  string cause_names [2] = '{"underrun", "backpressure"};
   int stall_held_two [3] = '{0, 0, 0};
   int stall_lengths [4] = '{0, 0, 0, 0};
   int stall_longest = 0;
@@ -998,6 +1002,21 @@ module colobus_me_tb;
       if (stall_underrun_episodes < 100 || stall_backpressure_episodes < 10 || stall_back_to_back < 10) begin
         record_error($sformatf("too few stalls: %0d from underrun, %0d from backpressure, %0d back to back (floors 100, 10 and 10)",
                                stall_underrun_episodes, stall_backpressure_episodes, stall_back_to_back));
+      end
+    end
+    if (stall_monitors == 0 && two_read_floors != '0) begin
+      record_error("this run counts stalls with the stall monitor, which only the gating bench binds");
+    end
+    if (stall_monitors > 0 && (test_name == "stalls" || two_read_floors != '0)) begin
+      for (int path = 0; path < 3; path++) begin
+        for (int cause = 0; cause < 2; cause++) begin
+          $display("FIGURE stall_two_reads_%s_%s %0d", path_names[path], cause_names[cause],
+                   stall_two_reads_by_cause[path][cause]);
+          if (two_read_floors[path][cause] && stall_two_reads_by_cause[path][cause] == 0) begin
+            record_error($sformatf("no stall from %s rose with two %s reads in flight", cause_names[cause],
+                                   path_names[path]));
+          end
+        end
       end
     end
     $display("refill: %0d requests, %0d beats since the last reset, %0d still owed",

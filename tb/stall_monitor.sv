@@ -102,6 +102,18 @@ module stall_monitor (
           end
           if (read_due[path] == 2'b11) begin
             colobus_me_tb.stall_on_two_reads[path]++;
+            if (set_by_underrun) begin
+              colobus_me_tb.stall_two_reads_by_cause[path][0]++;
+            end
+            // Underrun is raised for the lookahead read of a fine pass, which never follows two
+            // window reads at L = 4, and never while a coarse pass reads, because the quarter
+            // windows of the next block arrive behind the second fetch that the pass waits for.
+            if (path != 2 && set_by_underrun) begin
+              $error("stall from underrun with two %s reads in flight", path == 0 ? "coarse" : "fine");
+            end
+            if (set_by_backpressure) begin
+              colobus_me_tb.stall_two_reads_by_cause[path][1]++;
+            end
           end
         end
       end
