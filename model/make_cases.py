@@ -340,10 +340,10 @@ def steady():
     return case
 
 
-def stalls():
+def stalls(name="stalls", length=40):
     # references 0 and 1 take turns with left-edge and right-edge winners along one block row,
     # so every block after the first reads the column that its own second fetch brings
-    case = Case("stalls", 768, 80, 13)
+    case = Case(name, 768, 80, 13)
     for reference in range(3):
         case.pictures[reference] = texture(case.rng, case.height, case.width)
 
@@ -359,7 +359,7 @@ def stalls():
     lefts = [(-49, 0), (-45, 0), (-53, 1), (-57, -1)]
     rights = [(44, -24), (48, -24), (45, 24), (52, -24), (44, 20)]
     case.configure(lambda_=4, penalty=(0, 6, 12))
-    for index, block_x in enumerate(range(4, 44)):
+    for index, block_x in enumerate(range(4, 4 + length)):
         left = lefts[index % len(lefts)]
         right = rights[index % len(rights)]
         near, far = (0, 1) if index % 2 == 0 else (1, 0)
@@ -374,6 +374,12 @@ def stalls():
         case.expect(at, coarse_at(far, (right[0] + 1) // 4, (right[1] + 1) // 4),
                     f"reference {far} coarse winner not at the right edge")
     return case
+
+
+def stall_reads():
+    # the stall case cut to 20 blocks, for the runs that time a stall against the first two
+    # reads of a pass
+    return stalls("stall_reads", 17)
 
 
 def edges():
@@ -732,7 +738,7 @@ def reset():
 
 
 def main():
-    builders = [workload, steady, stalls, edges, ties, config, reset, backpressure]
+    builders = [workload, steady, stalls, stall_reads, edges, ties, config, reset, backpressure]
     names = sys.argv[1:] or [builder.__name__ for builder in builders]
     for builder in builders:
         if builder.__name__ not in names:

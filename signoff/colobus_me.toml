@@ -38,7 +38,7 @@ reason = "the scan flops are swapped in after the floorplan and stitched after g
 top = "colobus_me_tb"
 files = ["tb/refill_dma_model.sv", "tb/colobus_me_tb.sv", "tb/gate_check.sv", "tb/stall_monitor.sv"]
 plusargs = ["+test=reset_refill", "+test=reset_twice +seed=4", "+test=reset_idle", "+test=stalls +seed=1",
-            "+test=stalls +seed=2"]
+            "+test=stalls +seed=2", "+test=two_reads_fine", "+test=two_reads_coarse"]
 
 [[allow]]
 what = "unread_input"

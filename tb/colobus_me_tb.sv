@@ -102,6 +102,7 @@ module colobus_me_tb;
   int trickle_period = 0;
   int trickle_spread = 0;
   int trickle_wait = 0;
+  logic sink_bursts = 1'b0;
   int source_gap_percent = 0;
   int source_long_gap_per_mille = 0;
   int refill_gap_percent = 0;
@@ -183,6 +184,8 @@ module colobus_me_tb;
   int sink_phase_left = 0;
   logic first_phase_done = 1'b0;
   int sink_wait = 1000;
+  logic sink_draining = 1'b0;
+  int burst_cycle = 0;
   logic sink_forced_low = 1'b0;
   int hold_result = 0;
   int hold_start_cycle = -1;
@@ -312,6 +315,25 @@ module colobus_me_tb;
         refill_paced_repeat_percent = 60;
         request_ready_percent = 70;
         latency_spread = 150;
+      end
+      "two_reads_fine", "two_reads_coarse": begin
+        // Every block waits for its windows at these refill latencies, so the passes keep a fixed
+        // distance that the latency sets. At 375 cycles a fine pass starts 32 cycles after the
+        // one before ends, so its first two window reads are in flight when the winner of that
+        // pass arrives. At 786 a coarse pass starts 4 cycles before the winner. The sink empties
+        // the result queue in bursts 12,000 cycles apart, so a winner meets a full queue every
+        // few blocks.
+        case_name = "stall_reads";
+        sink_bursts = 1'b1;
+        trickle_start = 4000;
+        trickle_period = 12000;
+        if (test_name == "two_reads_fine") begin
+          latency = 375;
+          two_read_floors[1][1] = 1'b1;
+        end else begin
+          latency = 786;
+          two_read_floors[0][1] = 1'b1;
+        end
       end
       "edges": begin
         // column requests are answered at one beat in three cycles, so a search that waits
@@ -899,6 +921,14 @@ module colobus_me_tb;
       if (res_moved) begin
         sink_wait = 800 + draw(2400);
       end
+    end else if (sink_bursts) begin
+      if (!sink_draining && cycle >= trickle_start && cycle - burst_cycle >= trickle_period) begin
+        sink_draining = 1'b1;
+        burst_cycle = cycle;
+      end else if (sink_draining && res_tvalid !== 1'b1 && cycle - burst_cycle > 2) begin
+        sink_draining = 1'b0;
+      end
+      result_ready = sink_draining;
     end else if (trickle_period > 0) begin
       result_ready = cycle >= trickle_start && cycle - last_result_cycle >= trickle_period + trickle_wait &&
                      !(sink_low_percent > 0 && draw(100) < sink_low_percent);
