@@ -306,6 +306,18 @@ signoff:
 clean:
 	rm -rf $(SYNTH) $(FLOW) $(HANDOFF) build/signoff-early
 
+# No fine window read underruns right after two window reads, proved at L = 4 and 10. At L = 16,
+# outside the allowed range, the proof must fail, which shows that the property can fail.
+.PHONY: formal
+formal:
+	mkdir -p build/formal
+	cd formal && for task in prove ten cover; do \
+		sby -f -d ../build/formal/fine_reads_$$task fine_reads.sby $$task > ../build/formal/fine_reads_$$task.log 2>&1 || exit 1; \
+	done
+	cd formal && ! sby -f -d ../build/formal/fine_reads_sixteen fine_reads.sby sixteen > ../build/formal/fine_reads_sixteen.log 2>&1
+	grep -q "failed assertion" build/formal/fine_reads_sixteen.log
+	grep -h "DONE" build/formal/fine_reads_*.log
+
 -include tools/four_state.mk
 -include tools/checks.mk
 
