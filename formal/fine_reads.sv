@@ -42,42 +42,7 @@ module fine_reads #(
 
   fine_control #(
     .LANES (LANES)
-  ) u_control (
-    .clk             (clk),
-    .reset           (reset),
-    .stall           (stall),
-    .pass_ready      (pass_ready),
-    .window_released (window_released),
-    .window_base     (window_base),
-    .qdx             (qdx),
-    .qdy             (qdy),
-    .block_slot      (block_slot),
-    .start_taken     (start_taken),
-    .start_parity    (start_parity),
-    .fine_start      (fine_start),
-    .fine_end        (fine_end),
-    .row_read        (row_read),
-    .row_slot        (row_slot),
-    .row_index       (row_index),
-    .slot_release    (slot_release),
-    .slot_release_id (slot_release_id),
-    .fine_read       (fine_read),
-    .fine_row        (fine_row),
-    .fine_slot       (fine_slot),
-    .fine_next_read  (fine_next_read),
-    .fine_next_row   (fine_next_row),
-    .fine_next_slot  (fine_next_slot),
-    .pass_valid      (pass_valid),
-    .pass_first      (pass_first),
-    .pass_last       (pass_last),
-    .pass_base       (pass_base),
-    .pass_step       (pass_step),
-    .pass_row        (pass_row),
-    .pass_advance    (pass_advance),
-    .pass_load       (pass_load),
-    .pass_parity     (pass_parity),
-    .window_offset   (window_offset)
-  );
+  ) u_control (.*);
 
   // fine read of the last cycle without a stall
   logic read_before;
