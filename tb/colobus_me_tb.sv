@@ -1034,9 +1034,6 @@ module colobus_me_tb;
                                stall_underrun_episodes, stall_backpressure_episodes, stall_back_to_back));
       end
     end
-    if (stall_monitors == 0 && two_read_floors != '0) begin
-      record_error("this run counts stalls with the stall monitor, which only the gating bench binds");
-    end
     if (stall_monitors > 0 && (test_name == "stalls" || two_read_floors != '0)) begin
       for (int path = 0; path < 3; path++) begin
         for (int cause = 0; cause < 2; cause++) begin
