@@ -62,9 +62,13 @@ were rebuilt at commit 9d6075b and have since run on the RTL only.
        episodes each, of both causes, counted by the gating bench),
        ``test=backpressure``, ``test=edges`` (an underrun on the first two
        rows of a pass, with both current rows held in the broadcast skid),
-       bit-exact. At L = 4 two reads in flight at a stall are reached on the
-       current-row path only (Colobus-ME specification, section Verification
-       plan)
+       bit-exact. A stall from a full result queue with two reads in flight
+       is raised on the fine path by ``test=two_reads_fine`` and on the
+       coarse path by ``test=two_reads_coarse`` in the gating bench, both
+       bit-exact, and each run fails at a count of zero. From underrun the
+       case cannot occur at L = 4 on either path (Colobus-ME specification,
+       section Stall). ``make formal`` proves it for the fine path, and the
+       stall monitor fails any gating-bench run in which it occurs
    * - DR-4
      - A reset of the engine alone leaves refill beats owed. Reset arrives 250
        beats into a 720-beat reload, the DMA still sends 470, and the first

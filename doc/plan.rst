@@ -379,6 +379,38 @@ frozen, so a stall can always end. A read issued before the stall rose still
 returns two cycles later, so every frozen read path has a two-entry skid that
 keeps those data and delivers them in order once the stall falls.
 
+A skid holds two reads when the stall rises right after reads in two
+consecutive cycles without a stall, so the term that raised it was in the
+lookahead of the second read's cycle. At L = 4 the coarse array and the fine
+groups read in consecutive cycles only at the first two rows of a pass. The
+pass sequencer loads a row on its first two records and after that only where
+the lane span wraps, which is at most every third record, and a fine group's
+next read comes six records after the second. The causes that can meet two
+reads in flight are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read path
+     - Full result queue
+     - Underrun
+   * - Coarse quarter rows
+     - Yes, when a coarse pass starts four cycles before a fine winner meets
+       a full queue
+     - Never. An underrun waits for a word of D(m), and C(m + 1) starts only
+       on the complete quarter windows of S(m + 1), whose beats come after
+       every beat of D(m). A quarter window needs at least 72 beats of its
+       column, in which time the write queue drains the last words of D(m).
+   * - Fine window rows
+     - Yes, when a fine pass starts 32 cycles after the one before ends, so
+       that its first two reads meet the winner of that pass
+     - Never. Underrun is raised only for the lookahead read, and no read
+       follows the second one in the next cycle. ``make formal`` proves this
+       for the fine pass control at L = 4 and L = 10.
+
+The current rows are read one cycle ahead of the window rows, so an underrun
+raised for the second window read of a pass finds both current rows in flight.
+
 Fan-out at L = 8 (estimate, derived before L was chosen). A fine group copy
 freezes 8 lanes, 2 x 17 accumulators and about 4 pass counters, 46 enables. As
 register bits that is about 8 x 300 lane bits, 544 accumulator bits and 30
@@ -840,6 +872,15 @@ block packet, which shows that no request from before the reset survives it.
        ``res_tready`` and ``rq_ready`` are held low for 64 cycles, and the DMA
        model answers a request in the next cycle.
      - Results after every reset, first beat taken in the first cycle
+   * - ``test=two_reads_fine`` and ``test=two_reads_coarse`` (gating bench
+       only)
+     - The stall case cut to 20 blocks, with a fixed refill latency of
+       375 or 786 cycles and no refill pacing or gaps, so that every block
+       waits for its windows and the passes keep fixed distances. The sink
+       empties the result queue in bursts 12,000 cycles apart from cycle 4,000.
+     - Bit-exact results, and at least one stall from a full queue with two
+       fine reads in flight (``two_reads_fine``) or two coarse reads in flight
+       (``two_reads_coarse``)
 
 Every reset is held for exactly the minimum of 4 cycles, the power-on reset of
 each run included, and the DMA model is reset with the engine. The DMA model has
@@ -853,22 +894,23 @@ or transfer crosses between clock domains and no test of one is needed.
 
 Clock gates. A second bench of the same top, the gating bench, binds a check to
 every one of the 49 gate cells and runs ``test=reset_refill``,
-``test=reset_twice`` at ``seed=4``, ``test=reset_idle`` and ``test=stalls`` at
-``seed=1`` and ``seed=2``. Each check counts
-the edges of its gated clock against the rule under Clock, reset and test: an
-edge at every edge of the unit reset, and none from the first edge after reset
-until a beat has been accepted, nor from 32 cycles after the last result to the
-end of the run. The stall part of the rule is checked at the 13 gates of the
-search unit by a second check, bound to the unit that owns each gate because
-the stall copy is inside the design. It fails on any gated edge in a cycle in
-which the gate's stall copy is high outside reset. Bit-exact results alone do
-not show such an edge. A broadcast gate that runs in a stall loses a row only
-when the stall rises with a row in one of its stages and the current-block
-buffer has since returned another row, which ``test=backpressure`` alone
-reaches. The sign-off command counts this bench for coverage and mutants but
-not at a release, because the design's own bench may not reach inside the
-design. The stall checks, like the stall monitor, are left out of the mutant
-runs, whose flattened design does not contain the units they are bound to.
+``test=reset_twice`` at ``seed=4``, ``test=reset_idle``, ``test=stalls`` at
+``seed=1`` and ``seed=2``, ``test=two_reads_fine`` and
+``test=two_reads_coarse``. Each check counts the edges of its gated clock
+against the rule under Clock, reset and test: an edge at every edge of the unit
+reset, and none from the first edge after reset until a beat has been accepted,
+nor from 32 cycles after the last result to the end of the run. The stall part
+of the rule is checked at the 13 gates of the search unit by a second check,
+bound to the unit that owns each gate because the stall copy is inside the
+design. It fails on any gated edge in a cycle in which the gate's stall copy is
+high outside reset. Bit-exact results alone do not show such an edge. A
+broadcast gate that runs in a stall loses a row only when the stall rises with a
+row in one of its stages and the current-block buffer has since returned another
+row, which ``test=backpressure`` alone reaches. The sign-off command counts this
+bench for coverage and mutants but not at a release, because the design's own
+bench may not reach inside the design. The stall checks, like the stall monitor,
+are left out of the mutant runs, whose flattened design does not contain the
+units they are bound to.
 
 Stalls. The stall is one register of the search unit for both causes, and the
 ports do not show it. ``rf_tready`` is also low while a beat waits for the write
@@ -877,13 +919,17 @@ is full and the next result is due. The gating bench therefore binds a monitor
 to the design, which charges every stalled cycle to the term of the lookahead
 that set it in the cycle before (``underrun``, or a due result with a full
 queue), because the register keeps no cause of its own. An episode is a run of
-stalled cycles, and it starts back to back when one free cycle separates it
-from the one before. The monitor prints its counts as FIGURE lines in
+stalled cycles, and it starts back to back when one free cycle separates it from
+the one before. The monitor prints its counts as FIGURE lines in
 ``test=stalls``, and the run fails when they fall below the floors in the table
-above. The monitor is bound to the search unit, which the flattened design of
-the mutant runs does not contain, so those runs judge the stall runs by their
-results alone. The function checks of commit 97a7297 gave these counts, with
-every result bit-exact:
+above. It also counts the episodes that start with two reads in flight by read
+path and cause (``stall_two_reads_coarse_backpressure`` and five more), prints
+them in ``test=stalls`` and the two-read runs, fails a two-read run whose own
+pair stays at zero, and fails every run in which such an episode on the coarse
+or fine path comes from underrun (section Stall). The monitor is bound to the
+search unit, which the flattened design of the mutant runs does not contain, so
+those runs judge the stall runs by their results alone. The function checks of
+commit 97a7297 gave these counts, with every result bit-exact:
 
 .. list-table::
    :header-rows: 1
@@ -920,14 +966,16 @@ every result bit-exact:
      - 9
      - 12
 
-An underrun never falls in a coarse pass. It waits for a word of D(m), whose
-beats come before those of S(m + 1), and C(m + 1) needs the complete quarter
-windows of S(m + 1). The coarse array therefore meets only backpressure stalls,
-which start when a result is due. At L = 4 the coarse array and the fine groups
-read in consecutive cycles only at the first two rows of a pass, and no stall in
-these runs rose in the cycle after, so a stall with two reads in flight (the
-case of design-review finding DR-3) is reached on the current-row path alone.
-All three paths use the same skid.
+The stall runs meet two reads in flight on the current-row path alone, because
+the stall must rise exactly two cycles after a pass starts reading. Two runs of
+the gating bench place it there on purpose. With a fixed refill latency every
+block waits for its windows, so the passes keep fixed distances, and at 375
+cycles a fine pass reads its first two rows as the winner of the pass before
+meets a full queue, while at 786 a coarse pass starts four cycles before that
+winner. In the function checks of commit 6063837, ``test=two_reads_fine`` raised
+1 such stall on the fine path (and 7 from underrun on the current-row path) and
+``test=two_reads_coarse`` raised 2 on the coarse path, with every result
+bit-exact. All three paths use the same skid.
 
 Assertions in the RTL check that a stall lasts less than 4,096 cycles (a 13-bit
 counter) while the result queue has room (an underrun waits for D(m), which is next on the stream,

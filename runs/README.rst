@@ -291,3 +291,4 @@ The records below give the cause and fix behind each decision.
    stall_broadcast
    power_by_unit
    released_outline
+   stall_reads
