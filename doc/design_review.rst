@@ -62,7 +62,11 @@ were rebuilt at commit 9d6075b and have since run on the RTL only.
        episodes each, of both causes, counted by the gating bench),
        ``test=backpressure``, ``test=edges`` (an underrun on the first two
        rows of a pass, with both current rows held in the broadcast skid),
-       bit-exact. A stall from a full result queue with two reads in flight
+       bit-exact. In ``test=backpressure`` a full-queue stall rises four
+       cycles after row 0 of a pass is read, with rows 0 and 1 in the two
+       broadcast stages, and the gating bench's stall check holds the 13
+       gates of the search unit (the broadcast gate among them) without an
+       edge in a stall. A stall from a full result queue with two reads in flight
        is raised on the fine path by ``test=two_reads_fine`` and on the
        coarse path by ``test=two_reads_coarse`` in the gating bench, both
        bit-exact, and each run fails at a count of zero. From underrun the
