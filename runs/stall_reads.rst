@@ -189,5 +189,19 @@ both two-read runs depend on exact cycle distances, so a change to the pass or
 decision latencies will make them fail rather than pass. The current-row path
 from a full queue is not reached by any run. The new runs have run on the RTL
 only and from zeros (the mutant runs start from ones), not from random register
-values, nor on the synthesized or routed netlists, because the layout was not
-rebuilt. The lock check was not part of this function run.
+values, nor on the synthesized or routed netlists, since the gate-level runs of
+the sign-off command take the design's own bench alone. The lock check was not
+part of this function run.
+
+A proof for the coarse path was also tried, with the same formulation as the
+monitor, on a harness that holds the whole engine (the window tracker's
+underrun depends on the refill requester's strip order, the receiver, the write
+queue and the quarter builder), the SRAMs with free read data, the clock gates
+modelled, and the refill DMA held only to the interface specification's rules
+(beats only for requests taken, in order, valid held until taken, one reset at
+the start). Property-directed reachability on its 19,310 latches was stopped
+undecided after 1,500 s at frame 41, and a cover of the two coarse reads found
+nothing within 40 steps, while the first coarse read after reset comes about
+1,900 cycles in. Neither is a result, and the harness is not committed. A proof
+would need helper invariants on the strip order, the receiver's beat counts and
+the write queue, or a split at the boundary between refill and search.
