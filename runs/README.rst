@@ -270,6 +270,25 @@ whose files the run used.
      - 12
      - 0
      - 18,696 (36,727 with macros)
+   * - release 1.1, ``make signoff`` in a fresh clone (SIGNOFF PASS), then
+       ``--release``
+     - eff670e
+     - sign-off (all checks and the release bars)
+     - +25.9
+     - 0
+     - +6.0
+     - 12
+     - 0
+     - 18,696 (36,727 with macros)
+   * - second build of release 1.1, ``make gds handoff`` at 4 threads
+     - eff670e
+     - hand-off views, manifest equal to the release run's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The slacks, overflow and area of the released-outline rebuild are those of
 release 1.0, since its netlist and parasitics are byte-identical to that run's.
@@ -291,4 +310,6 @@ The records below give the cause and fix behind each decision.
    stall_broadcast
    power_by_unit
    released_outline
+   gds_reproducible
+   release_1.1
    stall_reads
