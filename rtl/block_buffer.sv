@@ -1,6 +1,7 @@
 module block_buffer (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         row_read,
   input  logic [2:0]   row_slot,
   input  logic [3:0]   row_index,
@@ -40,6 +41,8 @@ module block_buffer (
   /* verilator lint_off PINCONNECTEMPTY */
   sram_block u_block_left (
     .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
     .read_enable  (read_enable),
     .write_enable (write_grant),
     .address      (address),
@@ -50,6 +53,8 @@ module block_buffer (
 
   sram_block u_block_right (
     .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
     .read_enable  (read_enable),
     .write_enable (write_grant),
     .address      (address),

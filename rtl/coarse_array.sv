@@ -180,6 +180,7 @@ module coarse_array #(
     .clk       (clk),
     .reset     (reset),
     .stall     (stall),
+    .scan_en   (scan_en),
     .read      (quarter_read),
     .in_valid  (quarter_valid),
     .in_data   (quarter_data),

@@ -78,6 +78,7 @@ module fine_group #(
     .clk       (clk),
     .reset     (reset),
     .stall     (stall),
+    .scan_en   (scan_en),
     .read      (fine_read),
     .in_valid  (fine_valid),
     .in_data   (span),

@@ -4,6 +4,7 @@ module read_skid #(
   input  logic             clk,
   input  logic             reset,
   input  logic             stall,
+  input  logic             scan_en,
   input  logic             read,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
@@ -19,6 +20,7 @@ module read_skid #(
   logic             deliver;
   logic             push;
   logic             pop;
+  logic             data_clk;
 
   // a read is due two unstalled cycles after it was issued, however long the stall
   always_ff @(posedge clk) begin
@@ -45,7 +47,15 @@ module read_skid #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // a read lands whatever the stall, so the gate carries no stall term
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (in_valid | (count != 2'd0) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (pop) begin
       if (count == 2'd2) begin
         head <= tail;

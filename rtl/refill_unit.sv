@@ -210,6 +210,8 @@ module refill_unit (
 
   sram_window u_window_ref0_bank0 (
     .clk          (clk),
+    .reset        (reset_refill),
+    .scan_en      (scan_en),
     .read_enable  (window_read_enable[0][0]),
     .write_enable (window_write_enable[0][0]),
     .address      (window_address[0][0]),
@@ -220,6 +222,8 @@ module refill_unit (
 
   sram_window u_window_ref0_bank1 (
     .clk          (clk),
+    .reset        (reset_refill),
+    .scan_en      (scan_en),
     .read_enable  (window_read_enable[0][1]),
     .write_enable (window_write_enable[0][1]),
     .address      (window_address[0][1]),
@@ -230,6 +234,8 @@ module refill_unit (
 
   sram_window u_window_ref0_bank2 (
     .clk          (clk),
+    .reset        (reset_refill),
+    .scan_en      (scan_en),
     .read_enable  (window_read_enable[0][2]),
     .write_enable (window_write_enable[0][2]),
     .address      (window_address[0][2]),
@@ -240,6 +246,8 @@ module refill_unit (
 
   sram_window u_window_ref1_bank0 (
     .clk          (clk),
+    .reset        (reset_refill),
+    .scan_en      (scan_en),
     .read_enable  (window_read_enable[1][0]),
     .write_enable (window_write_enable[1][0]),
     .address      (window_address[1][0]),
@@ -250,6 +258,8 @@ module refill_unit (
 
   sram_window u_window_ref1_bank1 (
     .clk          (clk),
+    .reset        (reset_refill),
+    .scan_en      (scan_en),
     .read_enable  (window_read_enable[1][1]),
     .write_enable (window_write_enable[1][1]),
     .address      (window_address[1][1]),
@@ -260,6 +270,8 @@ module refill_unit (
 
   sram_window u_window_ref1_bank2 (
     .clk          (clk),
+    .reset        (reset_refill),
+    .scan_en      (scan_en),
     .read_enable  (window_read_enable[1][2]),
     .write_enable (window_write_enable[1][2]),
     .address      (window_address[1][2]),
@@ -270,6 +282,8 @@ module refill_unit (
 
   sram_window u_window_ref2_bank0 (
     .clk          (clk),
+    .reset        (reset_refill),
+    .scan_en      (scan_en),
     .read_enable  (window_read_enable[2][0]),
     .write_enable (window_write_enable[2][0]),
     .address      (window_address[2][0]),
@@ -280,6 +294,8 @@ module refill_unit (
 
   sram_window u_window_ref2_bank1 (
     .clk          (clk),
+    .reset        (reset_refill),
+    .scan_en      (scan_en),
     .read_enable  (window_read_enable[2][1]),
     .write_enable (window_write_enable[2][1]),
     .address      (window_address[2][1]),
@@ -290,6 +306,8 @@ module refill_unit (
 
   sram_window u_window_ref2_bank2 (
     .clk          (clk),
+    .reset        (reset_refill),
+    .scan_en      (scan_en),
     .read_enable  (window_read_enable[2][2]),
     .write_enable (window_write_enable[2][2]),
     .address      (window_address[2][2]),
@@ -336,6 +354,8 @@ module refill_unit (
 
   sram_quarter u_quarter_ref0 (
     .clk          (clk),
+    .reset        (reset_refill),
+    .scan_en      (scan_en),
     .read_enable  (quarter_read_enable[0]),
     .write_enable (quarter_write_enable[0]),
     .address      (quarter_address[0]),
@@ -346,6 +366,8 @@ module refill_unit (
 
   sram_quarter u_quarter_ref1 (
     .clk          (clk),
+    .reset        (reset_refill),
+    .scan_en      (scan_en),
     .read_enable  (quarter_read_enable[1]),
     .write_enable (quarter_write_enable[1]),
     .address      (quarter_address[1]),
@@ -356,6 +378,8 @@ module refill_unit (
 
   sram_quarter u_quarter_ref2 (
     .clk          (clk),
+    .reset        (reset_refill),
+    .scan_en      (scan_en),
     .read_enable  (quarter_read_enable[2]),
     .write_enable (quarter_write_enable[2]),
     .address      (quarter_address[2]),

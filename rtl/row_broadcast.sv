@@ -23,6 +23,7 @@ module row_broadcast (
     .clk       (clk),
     .reset     (reset),
     .stall     (stall),
+    .scan_en   (scan_en),
     .read      (row_read),
     .in_valid  (row_valid),
     .in_data   (row_data),

@@ -1,5 +1,7 @@
 module sram_quarter (
   input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
   input  logic         read_enable,
   input  logic         write_enable,
   input  logic [5:0]   address,
@@ -9,10 +11,20 @@ module sram_quarter (
 );
 
   logic [255:0] macro_out;
+  logic         macro_clk;
+  logic         capture_clk;
   logic         read_pending;
 
+  // macro clock, running only for an access
+  clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (read_enable | write_enable | reset),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (read_enable | write_enable),
     .we_in   (write_enable),
     .addr_in (address),
@@ -20,10 +32,20 @@ module sram_quarter (
     .rd_out  (macro_out)
   );
 
-  // the macro output lasts one cycle, so it is captured at once
   always_ff @(posedge clk) begin
     read_pending <= read_enable & ~write_enable;
     read_valid <= read_pending;
+  end
+
+  // the macro output lasts one cycle, so it is captured in the cycle after the read
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_pending | reset),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     if (read_pending) begin
       read_data <= macro_out;
     end

@@ -106,6 +106,7 @@ module stream_unit (
   block_buffer u_buffer (
     .clk              (clk),
     .reset            (reset_stream),
+    .scan_en          (scan_en),
     .row_read         (row_read),
     .row_slot         (row_slot),
     .row_index        (row_index),
