@@ -112,11 +112,16 @@ module colobus_me (
   logic [2:0]          underrun;
 
   // port registers
+  // The stream buffer stays on the free clock, because its first beat after reset is taken while
+  // the engine is still idle.
   stream_skid #(
-    .WIDTH (130)
+    .WIDTH (130),
+    .GATED (1'b0)
   ) u_cb_buffer (
     .clk       (clk),
-    .reset     (reset_port),
+    .reset      (reset_port),
+    .gate_reset (reset_refill),
+    .scan_en    (scan_en),
     .in_valid  (cb_tvalid),
     .in_ready  (cb_tready),
     .in_data   ({cb_tuser, cb_tdata}),
@@ -129,7 +134,9 @@ module colobus_me (
     .WIDTH (128)
   ) u_rf_buffer (
     .clk       (clk),
-    .reset     (reset_port),
+    .reset      (reset_port),
+    .gate_reset (reset_refill),
+    .scan_en    (scan_en),
     .in_valid  (rf_tvalid),
     .in_ready  (rf_tready),
     .in_data   (rf_tdata),
@@ -142,7 +149,9 @@ module colobus_me (
     .WIDTH (48)
   ) u_rq_buffer (
     .clk       (clk),
-    .reset     (reset_port),
+    .reset      (reset_port),
+    .gate_reset (reset_refill),
+    .scan_en    (scan_en),
     .in_valid  (request_valid),
     .in_ready  (request_ready),
     .in_data   (request_data),
@@ -155,7 +164,9 @@ module colobus_me (
     .WIDTH (64)
   ) u_res_buffer (
     .clk       (clk),
-    .reset     (reset_port),
+    .reset      (reset_port),
+    .gate_reset (reset_refill),
+    .scan_en    (scan_en),
     .in_valid  (result_valid),
     .in_ready  (result_ready),
     .in_data   (result_head),

@@ -38,12 +38,30 @@ module quarter_builder (
   logic         held_slide;
   logic         held_parity;
 
+  // the chain runs on gates of its own, each opened by the valid flag of the stage before
+  logic held_clk;
+  logic pair_clk;
+  logic sum_clk;
+  logic moved_clk;
+  logic accumulate_clk;
+  logic write_clk;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       held_decimate <= 1'b0;
     end else begin
       held_decimate <= beat_decimate;
     end
+  end
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (beat_decimate | reset),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     if (beat_decimate) begin
       held_data <= beat_data;
       held_ref <= beat_ref;
@@ -86,7 +104,6 @@ module quarter_builder (
   logic            sum_slide;
   logic            sum_parity;
 
-  // both stages load every cycle, since their readers look at them only behind the valid flags
   always_ff @(posedge clk) begin
     if (reset) begin
       pair_valid <= 1'b0;
@@ -95,6 +112,17 @@ module quarter_builder (
       pair_valid <= held_decimate & in_rows;
       sum_valid <= pair_valid;
     end
+  end
+
+  // the data of a stage are read only behind its valid flag
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (held_decimate | reset),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
     for (int pair = 0; pair < 8; pair++) begin
       pair_sum[pair] <= 9'(held_data[16*pair +: 8]) + 9'(held_data[16*pair+8 +: 8]);
     end
@@ -105,7 +133,16 @@ module quarter_builder (
     pair_quarter_row <= held_quarter_row;
     pair_slide <= held_slide;
     pair_parity <= held_parity;
+  end
 
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (pair_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     for (int group = 0; group < 4; group++) begin
       sum_group[group] <= 10'(pair_sum[2*group]) + 10'(pair_sum[2*group+1]);
     end
@@ -136,6 +173,16 @@ module quarter_builder (
     end else begin
       moved_valid <= sum_valid;
     end
+  end
+
+  clock_gate u_moved_gate (
+    .clk         (clk),
+    .enable      (sum_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (moved_clk)
+  );
+
+  always_ff @(posedge moved_clk) begin
     moved_group <= sum_group;
     moved_ref <= sum_ref;
     moved_column <= sum_column;
@@ -149,7 +196,15 @@ module quarter_builder (
   // one accumulator per quarter pel of window x 8 to 143; word k feeds quarter pels 4k-2 to 4k+1
   logic [33:0][11:0] accumulator;
 
-  always_ff @(posedge clk) begin
+  // the done stage is read only in the cycle after a completed row, so it shares this gate
+  clock_gate u_accumulate_gate (
+    .clk         (clk),
+    .enable      (moved_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (accumulate_clk)
+  );
+
+  always_ff @(posedge accumulate_clk) begin
     for (int pel = 0; pel < 34; pel++) begin
       if (moved_valid && moved_column == 4'((pel + 2) / 4)) begin
         // the rounding constant is loaded with the first row
@@ -170,6 +225,9 @@ module quarter_builder (
     end else begin
       row_done <= moved_valid & moved_complete;
     end
+  end
+
+  always_ff @(posedge accumulate_clk) begin
     done_ref <= moved_ref;
     done_quarter_row <= moved_quarter_row;
     done_slide <= moved_slide;
@@ -271,9 +329,21 @@ module quarter_builder (
     end
     if (row_done) begin
       access_address <= {done_parity, done_quarter_row};
-      macro_write_data <= new_row;
     end else if (read_pending) begin
       access_address <= pending_address;
+    end
+  end
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (row_done | reset),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (row_done) begin
+      macro_write_data <= new_row;
     end
   end
 

@@ -97,7 +97,18 @@ module sad_array #(
   assign window_load = record_valid[0] & record_load;
   assign window_advance = record_valid[0] & record_advance[0];
 
-  always_ff @(posedge lane_clk) begin
+  // the rows load once per window-row read, so they run on gates of their own
+  logic window_clk;
+  logic current_clk;
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      ((window_advance & ~stall) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     if (window_advance) begin
       window_a <= window_b;
       window_b <= window_data;
@@ -109,7 +120,14 @@ module sad_array #(
 
   assign current_load = record_valid[1] & record_advance[1];
 
-  always_ff @(posedge lane_clk) begin
+  clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      ((current_load & ~stall) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
     if (current_load) begin
       current_a <= current_b;
       current_b <= current_data;

@@ -119,7 +119,16 @@ module search_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic record_clk;
+
+  clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (block_take | reset_search),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     if (block_take) begin
       record_slot <= block_slot;
       record_x <= block_x;
@@ -254,18 +263,38 @@ module search_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_taken) begin
-      fine_x[start_parity] <= record_x;
-      fine_y[start_parity] <= record_y;
-      fine_lambda[start_parity] <= record_lambda;
-      fine_range[start_parity] <= record_fine_range;
-      for (int r = 0; r < 3; r++) begin
-        fine_offset_x[r][start_parity] <= start_offset_x[r];
-        fine_offset_y[r][start_parity] <= start_offset_y[r];
-        fine_center_x[r][start_parity] <= 13'(signed'(record_pred_x[r])) + 13'(signed'(start_offset_x[r]));
-        fine_center_y[r][start_parity] <= 13'(signed'(record_pred_y[r])) + 13'(signed'(start_offset_y[r]));
-        fine_penalty[r][start_parity] <= record_penalty[r];
+  // parameters of each parity
+  for (genvar p = 0; p < 2; p++) begin : parameters
+    logic parameter_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((start_taken & (start_parity == 1'(p))) | reset_search),
+      .test_enable (scan_en),
+      .gated_clk   (parameter_clk)
+    );
+
+    always_ff @(posedge parameter_clk) begin
+      if (start_taken & (start_parity == 1'(p))) begin
+        fine_x[p] <= record_x;
+        fine_y[p] <= record_y;
+        fine_lambda[p] <= record_lambda;
+        fine_range[p] <= record_fine_range;
+        fine_offset_x[0][p] <= start_offset_x[0];
+        fine_offset_x[1][p] <= start_offset_x[1];
+        fine_offset_x[2][p] <= start_offset_x[2];
+        fine_offset_y[0][p] <= start_offset_y[0];
+        fine_offset_y[1][p] <= start_offset_y[1];
+        fine_offset_y[2][p] <= start_offset_y[2];
+        fine_center_x[0][p] <= 13'(signed'(record_pred_x[0])) + 13'(signed'(start_offset_x[0]));
+        fine_center_x[1][p] <= 13'(signed'(record_pred_x[1])) + 13'(signed'(start_offset_x[1]));
+        fine_center_x[2][p] <= 13'(signed'(record_pred_x[2])) + 13'(signed'(start_offset_x[2]));
+        fine_center_y[0][p] <= 13'(signed'(record_pred_y[0])) + 13'(signed'(start_offset_y[0]));
+        fine_center_y[1][p] <= 13'(signed'(record_pred_y[1])) + 13'(signed'(start_offset_y[1]));
+        fine_center_y[2][p] <= 13'(signed'(record_pred_y[2])) + 13'(signed'(start_offset_y[2]));
+        fine_penalty[0][p] <= record_penalty[0];
+        fine_penalty[1][p] <= record_penalty[1];
+        fine_penalty[2][p] <= record_penalty[2];
       end
     end
   end

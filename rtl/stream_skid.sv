@@ -1,8 +1,13 @@
 module stream_skid #(
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  parameter bit GATED = 1'b1
 ) (
   input  logic             clk,
   input  logic             reset,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic             gate_reset,
+  input  logic             scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -35,11 +40,40 @@ module stream_skid #(
     end
   end
 
+  // data clocks
+  // Each entry is clocked only for a beat that it keeps. The enables come from the port's valid
+  // or ready, which the port budget times like the data. The gates run in the units' reset, a
+  // cycle after the buffer's own.
+  logic spare_clk;
+  logic out_clk;
+
+  if (GATED) begin : gates
+    clock_gate u_spare_gate (
+      .clk         (clk),
+      .enable      ((in_fire & ~spare_valid) | gate_reset),
+      .test_enable (scan_en),
+      .gated_clk   (spare_clk)
+    );
+
+    clock_gate u_out_gate (
+      .clk         (clk),
+      .enable      ((out_free & (spare_valid | in_fire)) | gate_reset),
+      .test_enable (scan_en),
+      .gated_clk   (out_clk)
+    );
+  end else begin : free
+    assign spare_clk = clk;
+    assign out_clk = clk;
+  end
+
   // the spare entry follows the input while empty, so its load needs no ready term
-  always_ff @(posedge clk) begin
+  always_ff @(posedge spare_clk) begin
     if (!spare_valid) begin
       spare_data <= in_data;
     end
+  end
+
+  always_ff @(posedge out_clk) begin
     if (out_free) begin
       out_data <= spare_valid ? spare_data : in_data;
     end
