@@ -287,6 +287,23 @@ power-units: $(POWER_OUT)/gates.log scripts/power_units.py signoff/$(DESIGN).lim
 power-units-negative: $(POWER_OUT)/gates.log scripts/power_units.py scripts/power_units_negative.sh $(wildcard tests/cases/power_units/*)
 	POWER_ARGS='$(POWER_ARGS)' scripts/power_units_negative.sh $(POWER_NETLIST) $(POWER_SIGNOFF) $< $(POWER_OUT)/negative
 
+# Gates broken on purpose must fail the gating bench: a window-row gate without its stall term
+# fails the stall check, and a read skid's gate with one loses rows in five runs.
+GATE_NEGATIVE := build/gate_negative
+SKID_RUNS := two_reads_fine two_reads_coarse backpressure stalls_1 stalls_2
+gate_plusargs = $(if $(filter stalls_%,$(1)),+test=stalls +seed=$(subst stalls_,,$(1)),+test=$(1))
+
+.PHONY: gate-negative $(addprefix gate-negative-skid-,$(SKID_RUNS)) gate-negative-window
+gate-negative: gate-negative-window $(addprefix gate-negative-skid-,$(SKID_RUNS))
+
+gate-negative-window:
+	SIMULATE_BENCH='$(SIMULATE_BENCH)' scripts/gate_negative.sh tests/cases/gate_negative/window_stall_dropped.sed \
+		rtl/sad_array.sv $(GATE_NEGATIVE)/window 'u_stall_check_window: gated edge in a stall' +test=backpressure
+
+$(addprefix gate-negative-skid-,$(SKID_RUNS)): gate-negative-skid-%:
+	SIMULATE_BENCH='$(SIMULATE_BENCH)' scripts/gate_negative.sh tests/cases/gate_negative/skid_stall_added.sed \
+		rtl/read_skid.sv $(GATE_NEGATIVE)/skid_$* '^RUN .*, [1-9][0-9]* mismatches' $(call gate_plusargs,$*)
+
 signoff-early: $(FLOW)/3_place.def
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< --out build/signoff-early
 

@@ -26,6 +26,7 @@ step() {
 # model, testbench, coverage and mutants
 step model python3 -m unittest discover -s model
 step formal make formal
+step gate-negative make -j 3 gate-negative
 step function signoff run signoff/colobus_me.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff-function
 
 # the flow at full size through detailed routing and the last fixes
