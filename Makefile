@@ -51,7 +51,7 @@ layout = mkdir -p $(FLOW)/logs $(FLOW)/reports && $(LAYOUT) flow/$(1).tcl 2>&1 |
 
 .PHONY: all synth floorplan place cts route finish eco gds picture congestion handoff \
 	check-floorplan check-final-floorplan check-abstract check-abstract-negative check-vt stall-paths stall-paths-negative own-checks signoff signoff-early released-figures clean FORCE \
-	power-units power-units-negative
+	power-units power-units-negative load-rates load-rates-negative
 
 all: finish
 
@@ -303,6 +303,41 @@ gate-negative-window:
 $(addprefix gate-negative-skid-,$(SKID_RUNS)): gate-negative-skid-%:
 	SIMULATE_BENCH='$(SIMULATE_BENCH)' scripts/gate_negative.sh tests/cases/gate_negative/skid_stall_added.sed \
 		rtl/read_skid.sv $(GATE_NEGATIVE)/skid_$* '^RUN .*, [1-9][0-9]* mismatches' $(call gate_plusargs,$*)
+
+# loads of the register groups and accesses of the SRAMs on the workload, and the share of every gate
+# LOAD_RATES_COMMIT names another commit, whose RTL is written from git into the output folder.
+LOAD_RATES_COMMIT ?=
+LOAD_RATES_OUT := build/load_rates/$(if $(LOAD_RATES_COMMIT),$(LOAD_RATES_COMMIT),checkout)
+LOAD_RATES_BENCH := $(BENCH) $(wildcard tb/cells/*.sv tb/macros/*.sv) tb/gate_activity.sv tb/load_rates.sv
+
+load-rates: $(RTL) $(LOAD_RATES_BENCH) scripts/load_rates.py
+	rm -rf $(LOAD_RATES_OUT) && mkdir -p $(LOAD_RATES_OUT)
+	if [ -n "$(LOAD_RATES_COMMIT)" ]; then \
+		files=$$(git show $(LOAD_RATES_COMMIT):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))') || exit 1; \
+		for file in $$files; do \
+			mkdir -p $(LOAD_RATES_OUT)/$$(dirname $$file) && git show $(LOAD_RATES_COMMIT):$$file > $(LOAD_RATES_OUT)/$$file || exit 1; \
+			echo $(LOAD_RATES_OUT)/$$file >> $(LOAD_RATES_OUT)/files.f; \
+		done; \
+	else \
+		printf '%s\n' $(RTL) > $(LOAD_RATES_OUT)/files.f; \
+	fi
+	printf '%s\n' $(LOAD_RATES_BENCH) >> $(LOAD_RATES_OUT)/files.f
+	git rev-parse $(if $(LOAD_RATES_COMMIT),$(LOAD_RATES_COMMIT),HEAD) > $(LOAD_RATES_OUT)/commit
+	$(SIMULATE_BENCH) $(LOAD_RATES_OUT)/files.f +test=workload > $(LOAD_RATES_OUT)/rates.log 2>&1
+	python3 scripts/load_rates.py $(LOAD_RATES_OUT)/rates.log | tee $(LOAD_RATES_OUT)/rates.txt
+
+# the same summary on broken copies of a log, each of which must fail
+load-rates-negative: scripts/load_rates.py $(wildcard tests/cases/load_rates/*.sed)
+	@test -f $(LOAD_RATES_OUT)/rates.log || { echo "load-rates-negative: run make load-rates first"; exit 1; }
+	mkdir -p $(LOAD_RATES_OUT)/negative
+	for case in tests/cases/load_rates/*.sed; do \
+		name=$$(basename $$case .sed); \
+		sed -f $$case $(LOAD_RATES_OUT)/rates.log > $(LOAD_RATES_OUT)/negative/$$name.log; \
+		if python3 scripts/load_rates.py $(LOAD_RATES_OUT)/negative/$$name.log > $(LOAD_RATES_OUT)/negative/$$name.txt 2>&1; then \
+			echo "MISS $$name passed"; exit 1; \
+		fi; \
+		echo "PASS $$name fails as it must: $$(tail -1 $(LOAD_RATES_OUT)/negative/$$name.txt)"; \
+	done
 
 signoff-early: $(FLOW)/3_place.def
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< --out build/signoff-early
