@@ -51,7 +51,7 @@ layout = mkdir -p $(FLOW)/logs $(FLOW)/reports && $(LAYOUT) flow/$(1).tcl 2>&1 |
 
 .PHONY: all synth floorplan place cts route finish eco gds picture congestion handoff \
 	check-floorplan check-final-floorplan check-abstract check-abstract-negative check-vt stall-paths stall-paths-negative own-checks signoff signoff-early released-figures clean FORCE \
-	power-units power-units-negative load-rates load-rates-negative
+	power-units power-units-negative load-rates load-rates-negative power-plan power-plan-negative
 
 all: finish
 
@@ -337,6 +337,38 @@ load-rates-negative: scripts/load_rates.py $(wildcard tests/cases/load_rates/*.s
 			echo "MISS $$name passed"; exit 1; \
 		fi; \
 		echo "PASS $$name fails as it must: $$(tail -1 $(LOAD_RATES_OUT)/negative/$$name.txt)"; \
+	done
+
+# savings of the planned gates, from the load rates of the RTL of POWER_RUN's netlist (release 1.1)
+# and those of the checkout, which must load in the same cycles
+POWER_RATES ?= build/load_rates/eff670e/rates.log
+POWER_NEW_RATES ?= build/load_rates/checkout/rates.log
+MACRO_LIBERTY := $(foreach macro,$(MACROS),$(PLATFORM)/lib/NLDM/$(macro).lib)
+
+power-plan: $(POWER_RATES) $(POWER_NEW_RATES) scripts/power_units.py scripts/load_rates.py signoff/$(DESIGN).limits.toml
+	mkdir -p build/power_plan
+	python3 scripts/power_units.py $(POWER_ARGS) --gates $(POWER_RATES) --rates $(POWER_RATES) \
+		--new-rates $(POWER_NEW_RATES) --macro-liberty $(MACRO_LIBERTY) --out build/power_plan
+
+# the same on load rates with one count changed, each of which must fail with the message that
+# the first line of its case gives
+power-plan-negative: $(POWER_RATES) $(POWER_NEW_RATES) scripts/power_units.py $(wildcard tests/cases/power_plan/*.sed)
+	mkdir -p build/power_plan/negative
+	for case in tests/cases/power_plan/*.sed; do \
+		name=$$(basename $$case .sed); \
+		expected=$$(sed -n '1s/^# expect: //p' $$case); \
+		broken=build/power_plan/negative/$$name.rates; \
+		case $$name in \
+			old_*) source=$(POWER_RATES); old=$$broken; new=$(POWER_NEW_RATES);; \
+			*) source=$(POWER_NEW_RATES); old=$(POWER_RATES); new=$$broken;; \
+		esac; \
+		sed -f $$case $$source > $$broken; \
+		if python3 scripts/power_units.py $(POWER_ARGS) --gates $(POWER_RATES) --rates $$old --new-rates $$new \
+			--macro-liberty $(MACRO_LIBERTY) --out build/power_plan/negative > build/power_plan/negative/$$name.log 2>&1; then \
+			echo "MISS $$name passed"; exit 1; \
+		fi; \
+		grep -q -F "$$expected" build/power_plan/negative/$$name.log || { echo "MISS $$name failed without '$$expected'"; exit 1; }; \
+		echo "PASS $$name fails as it must: $$(grep -F "$$expected" build/power_plan/negative/$$name.log)"; \
 	done
 
 signoff-early: $(FLOW)/3_place.def

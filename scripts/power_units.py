@@ -6,7 +6,11 @@ import json
 import math
 import re
 import sys
+import os
 import tomllib
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from load_rates import read_rates  # noqa: E402
 
 UNITS = [
     ("stream", [r"u_cb_buffer\.", r"u_stream\.(?!u_queue\.)"]),
@@ -203,6 +207,272 @@ def read_gate_log(path):
         fail(f"no gate counts in {path}")
     return gates
 
+# register groups of the power plan by row, as the load-rate run names them with their load condition
+# Rows named "candidate" are free groups that the plan leaves out.
+PLAN_GROUPS = [
+    ("SRAM capture", "read_data", "read_pending", None),
+    ("read skids", "head+tail", "in_valid|count!=0", None),
+    ("block record", "record_*", "block_take", None),
+    ("fine parameters", "fine_*[0]", "start_taken&start_parity==0", None),
+    ("fine parameters", "fine_*[1]", "start_taken&start_parity==1", None),
+    ("quarter builder", "held_*", "beat_decimate", None),
+    ("quarter builder", "pair_*", "pair_valid", None),
+    ("quarter builder", "sum_*", "sum_valid", None),
+    ("quarter builder", "moved_*", "moved_valid", None),
+    ("quarter builder", "accumulator", "moved_valid", None),
+    ("quarter builder", "done_*", "row_done", None),
+    ("quarter builder", "macro_write_data", "row_done", None),
+    ("port buffers", "spare_data", "in_fire&!out_free", r"u_(rf|rq)_buffer$"),
+    ("port buffers", "out_data", "out_free&(spare_valid|in_fire)", r"u_(rf|rq)_buffer$"),
+    ("window and current rows", "window_a+window_b", "window_advance", None),
+    ("window and current rows", "current_a+current_b", "current_load", None),
+    ("candidate", "spare_data", "in_fire&!out_free", r"u_(cb|res)_buffer$"),
+    ("candidate", "out_data", "out_free&(spare_valid|in_fire)", r"u_(cb|res)_buffer$"),
+    ("candidate", "bank_write_data+write_address", "write_next", None),
+    ("candidate", "read_bank_address", "read_next", None),
+    ("candidate", "entries", "result_push", None),
+    ("candidate", "row_sum+sum_row", "read_return", None),
+    ("candidate", "group_sum", "sum_valid", None),
+    ("candidate", "quarter", "group_end", None),
+    ("candidate", "new_x+new_y", "header_take", None),
+    ("candidate", "origin_x+origin_y+slide+second+base", "record_push", None),
+]
+
+# flags that share a prefix with a group but load on a condition of their own
+OWN_FLAGS = {"held_decimate", "pair_valid", "sum_valid", "moved_valid"}
+
+
+def group_registers(instance, group, registers):
+    wanted = []
+    for part in group.split("+"):
+        part = re.sub(r"\[\d+\]$", "", part)
+        if part.endswith("*"):
+            wanted.append(re.compile(re.escape(part[:-1]) + r"\w*$"))
+        else:
+            wanted.append(re.compile(re.escape(part) + "$"))
+    found = []
+    prefix = instance + "."
+    for name in registers:
+        if not name.startswith(prefix):
+            continue
+        base = re.sub(r"(\[\d+\])*(\$.*)?$", "", name[len(prefix):])
+        if "." in base or base in OWN_FLAGS:
+            continue
+        if any(pattern.match(base) for pattern in wanted):
+            found.append(name)
+    return found
+
+
+def macro_clock_energy(paths):
+    # the largest table value at the clk pin, which the views give in pJ for each edge
+    energy = {}
+    for path in paths:
+        cell = None
+        in_clock = False
+        with open(path) as liberty:
+            for line in liberty:
+                match = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1)
+                    in_clock = False
+                elif re.match(r"\s*(pin|bus)\s*\(", line):
+                    in_clock = re.match(r"\s*pin\s*\(\s*clk\s*\)", line) is not None
+                elif in_clock and cell and "values" in line:
+                    values = [float(value) for value in re.findall(r"[-\d.eE]+", line.split("values", 1)[1])]
+                    energy[cell] = max([energy.get(cell, 0.0)] + values)
+    return energy
+
+
+def plan_savings(arguments, instances, power, registers, gates, macros, gated, gate_of, clock_cells, clock_sinks,
+                 output_nets, branch_cells, gate_rows, figures, totals, std_total):
+    rates, rate_gates, cycles = read_rates(arguments.rates)
+    if arguments.new_rates:
+        new_rates, _, new_cycles = read_rates(arguments.new_rates)
+        old_loads = {(row["instance"], row["group"], row["condition"]): row["loads"] for row in rates}
+        new_loads = {(row["instance"], row["group"], row["condition"]): row["loads"] for row in new_rates}
+        if new_cycles != cycles or old_loads != new_loads:
+            differ = sorted(key for key in set(old_loads) | set(new_loads) if old_loads.get(key) != new_loads.get(key))
+            fail(f"the changed RTL loads in other cycles: {differ[:3]}")
+    run_ns = figures.get("workload_ns")
+    if not run_ns:
+        fail("the sign-off report has no figure workload_ns")
+    frequency = cycles / (run_ns * 1e-9)
+
+    # Clock-pin power of each register cell at a clock in every cycle: the least internal power of a
+    # free register of that cell, whose data hardly move. A cell with fewer than 20 free registers
+    # takes its least figure too, and the table marks it.
+    free_internal = collections.defaultdict(list)
+    for name in registers - gated:
+        free_internal[instances[name][0]].append(power[name][1])
+    if not free_internal:
+        fail("no register on the free clock")
+    common = max(free_internal, key=lambda cell: len(free_internal[cell]))
+    clock_pin = {cell: min(values) for cell, values in free_internal.items() if len(values) >= 20}
+    clock_pin_note = {cell: len(values) for cell, values in free_internal.items()}
+
+    def pin_power(cell):
+        if cell in clock_pin:
+            return clock_pin[cell]
+        if cell in free_internal:
+            return min(free_internal[cell])
+        fail(f"no free register of cell {cell} to take its clock-pin power from")
+
+    # Clock tree: the free tree per clock pin that it drives, and the branch behind a gate per
+    # register and share of cycles, less the gate itself.
+    free_tree = [name for name in clock_cells if name not in branch_cells]
+    free_tree_w = sum(power[name][4] for name in free_tree)
+    free_sinks = len(registers - gated) + len(macros) + len(gates)
+    per_free_sink = free_tree_w / free_sinks
+    # the trunk of the free tree stays whatever it drives, so its leaves alone give a lower bound
+    free_leaves = [name for name in free_tree if any(clock_sinks[net] for net in output_nets[name])]
+    per_free_leaf = sum(power[name][4] for name in free_leaves) / free_sinks
+    branch_w = sum(power[name][4] for name in branch_cells if name not in gates)
+    register_share = sum(row["registers"] * row["edges"] / row["cycles"] for row in gate_rows)
+    per_gated_sink = branch_w / register_share
+    gate_w = sum(power[name][4] for name in gates) / len(gates)
+    new_gate_w = gate_w + per_free_sink
+
+    shares = {name + ".u_cell": edges / total for name, (total, edges, _) in rate_gates.items()}
+    if set(shares) != gates:
+        fail(f"gates of the load-rate run and of the netlist differ: {sorted(set(shares) ^ gates)[:4]}")
+
+    rows = []
+    used = set()
+    for plan_row, group, condition, instance_pattern in PLAN_GROUPS:
+        matched = [row for row in rates if row["group"] == group and row["condition"] == condition
+                   and (instance_pattern is None or re.search(instance_pattern, row["instance"]))]
+        if not matched:
+            fail(f"the load-rate run has no group {group} on {condition}")
+        for row in matched:
+            names = group_registers(row["instance"], group, registers)
+            if group.startswith("fine_*"):
+                # both parities share the netlist names; each parity holds half of them
+                expected = 2 * row["registers"]
+            else:
+                expected = row["registers"]
+            if len(names) != expected:
+                fail(f"{row['instance']} {group}: {len(names)} registers in the netlist, {expected} in the RTL")
+            clocks = {gate_of.get(name) for name in names}
+            if len(clocks) != 1:
+                fail(f"{row['instance']} {group} lies behind several clocks: {sorted(map(str, clocks))}")
+            clock = clocks.pop()
+            old_rate = 1.0 if clock is None else shares[clock]
+            new_rate = row["loads"] / cycles
+            if new_rate > old_rate:
+                fail(f"{row['instance']} {group} loads in more cycles than its clock runs")
+            weight = 0.5 if group.startswith("fine_*") else 1.0
+            register_w = weight * sum(power[name][4] for name in names)
+            clock_w = weight * sum(min(power[name][1], pin_power(instances[name][0]) * old_rate) for name in names)
+            register_saving = clock_w * (1.0 - new_rate / old_rate)
+            count = weight * len(names)
+            tree_old = count * (per_free_sink if clock is None else per_gated_sink * old_rate)
+            tree_new = count * per_gated_sink * new_rate + new_gate_w
+            leaf_old = count * (per_free_leaf if clock is None else per_gated_sink * old_rate)
+            key = (row["instance"], group, condition)
+            if key in used:
+                fail(f"{key} is counted twice")
+            used.add(key)
+            rows.append({"plan": plan_row, "instance": row["instance"], "group": group, "condition": condition,
+                         "registers": row["registers"], "clock": clock or "free", "old_rate": old_rate,
+                         "new_rate": new_rate, "register_mw": register_w * 1e3, "clock_pin_mw": clock_w * 1e3,
+                         "register_saving_mw": register_saving * 1e3, "tree_saving_mw": (tree_old - tree_new) * 1e3,
+                         "leaf_saving_mw": (leaf_old - tree_new) * 1e3})
+
+    # SRAM clock pins, each behind a gate that opens for an access
+    energy = macro_clock_energy(arguments.macro_liberty)
+    macro_rows = []
+    for row in rates:
+        if row["group"] != "u_macro":
+            continue
+        name = row["instance"] + ".u_macro"
+        if name not in macros:
+            fail(f"no SRAM {name} in the netlist")
+        cell = instances[name][0]
+        if cell not in energy:
+            fail(f"no clock-pin energy of {cell} in the SRAM views")
+        clock_w = 2 * energy[cell] * 1e-12 * frequency
+        if clock_w > power[name][1] * (1 + 1e-6):
+            fail(f"{name}: clock-pin power {clock_w * 1e3:.4f} mW above its internal power")
+        access_rate = row["loads"] / cycles
+        macro_rows.append({"instance": name, "cell": cell, "access_rate": access_rate, "power_mw": power[name][4] * 1e3,
+                           "clock_pin_mw": clock_w * 1e3, "saving_mw": clock_w * (1 - access_rate) * 1e3})
+    if len(macro_rows) != len(macros):
+        fail(f"{len(macro_rows)} SRAMs in the load-rate run, {len(macros)} in the netlist")
+
+    by_plan = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0, 0.0])
+    for row in rows:
+        entry = by_plan[row["plan"]]
+        entry[0] += row["registers"]
+        entry[1] += row["register_mw"]
+        entry[2] += row["clock_pin_mw"]
+        entry[3] += row["register_saving_mw"]
+        entry[4] += row["tree_saving_mw"]
+        entry[5] += row["leaf_saving_mw"]
+    planned = [row for row in rows if row["plan"] != "candidate"]
+    register_saving = sum(row["register_saving_mw"] for row in planned)
+    tree_saving = sum(row["tree_saving_mw"] for row in planned)
+    leaf_saving = sum(row["leaf_saving_mw"] for row in planned)
+    macro_saving = sum(row["saving_mw"] for row in macro_rows)
+    macro_gates = len(macro_rows)
+    macro_gate_mw = macro_gates * new_gate_w * 1e3
+    std_now = std_total * 1e3
+    std_new = std_now - register_saving - tree_saving + macro_gate_mw
+    std_new_leaf = std_now - register_saving - leaf_saving + macro_gate_mw
+    macro_now = figures[SIGNOFF_FIGURES["macro"]]
+    macro_new = macro_now - macro_saving
+    plan = {
+        "cycles": cycles, "frequency_ghz": frequency * 1e-9, "clock_pin_uw": {cell: value * 1e6 for cell, value in clock_pin.items()},
+        "free_registers_by_cell": clock_pin_note, "common_cell": common,
+        "free_tree_mw": free_tree_w * 1e3, "free_sinks": free_sinks, "per_free_sink_uw": per_free_sink * 1e6,
+        "per_gated_sink_uw": per_gated_sink * 1e6, "gate_uw": gate_w * 1e6,
+        "groups": rows, "macros": macro_rows,
+        "per_free_leaf_uw": per_free_leaf * 1e6,
+        "standard_cells_mw": std_now, "standard_cells_new_mw": std_new, "standard_cells_new_leaf_mw": std_new_leaf,
+        "macro_mw": macro_now, "macro_new_mw": macro_new, "total_new_mw": std_new + macro_new,
+    }
+
+    with open(f"{arguments.out}/power_plan.txt", "w") as output:
+        print("", file=output)
+        print(f"workload {cycles} cycles at {frequency * 1e-9:.4f} GHz", file=output)
+        print("clock-pin power at a clock in every cycle, by register cell (uW, free registers):", file=output)
+        for cell in sorted(clock_pin_note, key=lambda cell: -clock_pin_note[cell]):
+            value = clock_pin.get(cell)
+            text = f"{value * 1e6:.3f}" if value is not None else f"{min(free_internal[cell]) * 1e6:.3f} (few)"
+            print(f"  {cell:24s} {clock_pin_note[cell]:6d} {text}", file=output)
+        print(f"free clock tree {free_tree_w * 1e3:.3f} mW over {free_sinks} clock pins, {per_free_sink * 1e6:.3f} uW a pin, "
+              f"its {len(free_leaves)} leaves {per_free_leaf * 1e6:.3f} uW a pin", file=output)
+        print(f"gated branches {branch_w * 1e3:.3f} mW, {per_gated_sink * 1e6:.3f} uW a register at a clock in every cycle",
+              file=output)
+        print(f"clock gate {gate_w * 1e6:.3f} uW on average, {new_gate_w * 1e6:.3f} uW with its pin on the free tree",
+              file=output)
+        print("", file=output)
+        print(f"{'plan':24s} {'instance':40s} {'group':36s} {'regs':>5s} {'clock':>6s} {'old':>7s} {'new':>7s} "
+              f"{'mW':>7s} {'pin mW':>7s} {'save':>7s} {'tree':>7s} {'leaf':>7s}", file=output)
+        for row in rows:
+            print(f"{row['plan']:24s} {row['instance']:40s} {row['group']:36s} {row['registers']:5d} "
+                  f"{'free' if row['clock'] == 'free' else 'gated':>6s} {100 * row['old_rate']:6.2f}% "
+                  f"{100 * row['new_rate']:6.2f}% {row['register_mw']:7.3f} {row['clock_pin_mw']:7.3f} "
+                  f"{row['register_saving_mw']:7.3f} {row['tree_saving_mw']:7.3f} {row['leaf_saving_mw']:7.3f}", file=output)
+        print("", file=output)
+        print(f"{'plan row':24s} {'regs':>6s} {'mW':>7s} {'pin mW':>7s} {'save':>7s} {'tree':>7s} {'leaf':>7s}", file=output)
+        for plan_row, entry in by_plan.items():
+            print(f"{plan_row:24s} {entry[0]:6d} {entry[1]:7.3f} {entry[2]:7.3f} {entry[3]:7.3f} {entry[4]:7.3f} {entry[5]:7.3f}",
+                  file=output)
+        print("", file=output)
+        print(f"{'SRAM':40s} {'access':>7s} {'mW':>7s} {'pin mW':>7s} {'save':>7s}", file=output)
+        for row in macro_rows:
+            print(f"{row['instance']:40s} {100 * row['access_rate']:6.2f}% {row['power_mw']:7.3f} "
+                  f"{row['clock_pin_mw']:7.3f} {row['saving_mw']:7.3f}", file=output)
+        print("", file=output)
+        print(f"planned register groups: {register_saving:.3f} mW at the registers, {tree_saving:.3f} mW in the clock tree "
+              f"({leaf_saving:.3f} mW from its leaves alone)", file=output)
+        print(f"SRAM clock pins: {macro_saving:.3f} mW, {macro_gates} gates with their pins {macro_gate_mw:.3f} mW",
+              file=output)
+        print(f"standard cells {std_now:.3f} -> {std_new:.3f} mW ({std_new_leaf:.3f} mW from the leaves alone), "
+              f"SRAMs {macro_now:.3f} -> {macro_new:.3f} mW, total {std_now + macro_now:.3f} -> {std_new + macro_new:.3f} mW "
+              f"({std_new_leaf + macro_new:.3f} mW)", file=output)
+    return plan
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -215,6 +485,9 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--top", default="colobus_me")
+    parser.add_argument("--rates", help="load rates of the netlist's RTL, for the savings of the planned gates")
+    parser.add_argument("--new-rates", help="load rates of the changed RTL, which must load in the same cycles")
+    parser.add_argument("--macro-liberty", nargs="+", default=[])
     arguments = parser.parse_args()
 
     lef = read_lef(arguments.lef)
@@ -501,6 +774,8 @@ def main():
         fail(f"gates counted different numbers of cycles: {sorted(cycle_totals)}")
     gate_rows = []
     gated = set()
+    gate_of = {}
+    branch_cells = set()
     for gate in sorted(gates):
         behind = set()
         branch = [gate]
@@ -520,6 +795,8 @@ def main():
         if not behind:
             fail(f"no register behind gate {gate}")
         gated |= behind
+        gate_of.update((register, gate) for register in behind)
+        branch_cells.update(branch)
         foreign = {unit[register] for register in behind} - {unit[gate]}
         if foreign:
             fail(f"gate {gate} clocks registers of {[UNIT_NAMES[index] for index in foreign]}")
@@ -613,6 +890,13 @@ def main():
                   f"{100.0 * row['edges'] / row['cycles']:6.1f}% {row['branch_mw']:7.3f} {row['registers_mw']:7.3f}",
                   file=output)
     print(open(f"{arguments.out}/power_units.txt").read(), end="")
+
+    if arguments.rates:
+        plan = plan_savings(arguments, instances, power, registers, gates, macros, gated, gate_of, clock_cells,
+                            clock_sinks, output_nets, branch_cells, gate_rows, figures, totals, std_total)
+        with open(f"{arguments.out}/power_plan.json", "w") as output:
+            json.dump(plan, output, indent=1)
+        print(open(f"{arguments.out}/power_plan.txt").read(), end="")
     print("POWER-UNITS PASS")
 
 
