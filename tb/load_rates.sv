@@ -134,6 +134,15 @@ bind quarter_builder load_rate #(
 );
 
 bind quarter_builder load_rate #(
+  .GROUP     ("pair_*"),
+  .CONDITION ("held_decimate"),
+  .REGISTERS ($bits(pair_sum) + $bits(pair_ref) + $bits(pair_column) + $bits(pair_first) + $bits(pair_complete)
+              + $bits(pair_quarter_row) + $bits(pair_slide) + $bits(pair_parity))
+) u_rate_pair_beat (
+  .clock (clk), .load_clock (clk), .load (held_decimate)
+);
+
+bind quarter_builder load_rate #(
   .GROUP     ("sum_*"),
   .CONDITION ("sum_valid"),
   .REGISTERS ($bits(sum_group) + $bits(sum_ref) + $bits(sum_column) + $bits(sum_first) + $bits(sum_complete)
@@ -143,12 +152,30 @@ bind quarter_builder load_rate #(
 );
 
 bind quarter_builder load_rate #(
+  .GROUP     ("sum_*"),
+  .CONDITION ("pair_valid"),
+  .REGISTERS ($bits(sum_group) + $bits(sum_ref) + $bits(sum_column) + $bits(sum_first) + $bits(sum_complete)
+              + $bits(sum_quarter_row) + $bits(sum_slide) + $bits(sum_parity))
+) u_rate_sum_pair (
+  .clock (clk), .load_clock (clk), .load (pair_valid)
+);
+
+bind quarter_builder load_rate #(
   .GROUP     ("moved_*"),
   .CONDITION ("moved_valid"),
   .REGISTERS ($bits(moved_group) + $bits(moved_ref) + $bits(moved_column) + $bits(moved_first)
               + $bits(moved_complete) + $bits(moved_quarter_row) + $bits(moved_slide) + $bits(moved_parity))
 ) u_rate_moved (
   .clock (clk), .load_clock (clk), .load (moved_valid)
+);
+
+bind quarter_builder load_rate #(
+  .GROUP     ("moved_*"),
+  .CONDITION ("sum_valid"),
+  .REGISTERS ($bits(moved_group) + $bits(moved_ref) + $bits(moved_column) + $bits(moved_first)
+              + $bits(moved_complete) + $bits(moved_quarter_row) + $bits(moved_slide) + $bits(moved_parity))
+) u_rate_moved_sum (
+  .clock (clk), .load_clock (clk), .load (sum_valid)
 );
 
 bind quarter_builder load_rate #(.GROUP("accumulator"), .CONDITION("moved_valid"), .REGISTERS($bits(accumulator))) u_rate_accumulator (
@@ -163,6 +190,14 @@ bind quarter_builder load_rate #(
   .clock (clk), .load_clock (clk), .load (row_done)
 );
 
+bind quarter_builder load_rate #(
+  .GROUP     ("done_*"),
+  .CONDITION ("moved_valid"),
+  .REGISTERS ($bits(done_ref) + $bits(done_quarter_row) + $bits(done_slide) + $bits(done_parity))
+) u_rate_done_moved (
+  .clock (clk), .load_clock (clk), .load (moved_valid)
+);
+
 bind quarter_builder load_rate #(.GROUP("macro_write_data"), .CONDITION("row_done"), .REGISTERS($bits(macro_write_data))) u_rate_write (
   .clock (clk), .load_clock (clk), .load (row_done)
 );
@@ -174,6 +209,10 @@ bind stream_skid load_rate #(.GROUP("spare_data"), .CONDITION("!spare_valid"), .
 
 bind stream_skid load_rate #(.GROUP("spare_data"), .CONDITION("in_fire&!out_free"), .REGISTERS($bits(spare_data))) u_rate_spare_used (
   .clock (clk), .load_clock (clk), .load (in_fire & ~out_free)
+);
+
+bind stream_skid load_rate #(.GROUP("spare_data"), .CONDITION("in_fire&!spare_valid"), .REGISTERS($bits(spare_data))) u_rate_spare_taken (
+  .clock (clk), .load_clock (clk), .load (in_fire & ~spare_valid)
 );
 
 bind stream_skid load_rate #(.GROUP("out_data"), .CONDITION("out_free"), .REGISTERS($bits(out_data))) u_rate_out (
