@@ -503,59 +503,181 @@ reset at four consecutive edges, and the engine leaves reset two edges after
 ``rst_n`` is first sampled high.
 
 Clock gating. Clock gates are ASAP7 ICG cells behind the ``clock_gate``
-wrapper, 49 in all. A gated clock has an edge exactly when the enable of its
-gate, latched while ``clk`` is low, is high. Every enable is ORed with the reset
-register of its unit, so gated registers are cleared in reset, and ``scan_en``
-drives the test enable, so every gate is open in shift. The enables are timed as
-clock-gating checks. Outside reset a gate lets its clock through only in these
-cycles:
+wrapper, 105 in all. A gated clock has an edge exactly when the enable of its
+gate, latched while ``clk`` is low, is high. Every enable is ORed with a reset
+register (the reset term below), so gated registers are cleared in reset, and
+``scan_en`` drives the test enable of every gate, so every gate is open in
+shift. The enables are timed as clock-gating checks. A gate with a stall term
+is closed while that stall copy is high. Outside reset a gate lets its clock
+through only in these cycles:
 
 .. list-table::
    :header-rows: 1
 
    * - Gate
      - Count
+     - Registers
      - Clock runs in a cycle where
+     - Stall term
+     - Reset term
    * - Fine lane group
      - 3
-     - A pass record is presented (``pass_valid``) or the group was busy in the
-       cycle before (``active``), and the stall copy of the group is low
+     - Lanes, pass records, shifters and cost selection of the group
+     - A pass record is presented (``pass_valid``) or the group was busy in
+       the cycle before (``active``)
+     - Stall copy of the group
+     - ``reset_search``
    * - Coarse array
      - 1
+     - Lanes, pass records, shifters and cost selection of the array
      - A record reaches the array (``record_valid[2]``) or the array was busy
-       in the cycle before (``active``), and the coarse stall copy is low
+       in the cycle before (``active``)
+     - Coarse stall copy
+     - ``reset_search``
    * - Accumulator bank
      - 8, two in each array
-     - The bank is written or drained, and the stall copy of its array is low
+     - The bank's ring of accumulators
+     - The bank is written or drained
+     - Stall copy of its array
+     - ``reset_search``
+   * - Window rows
+     - 4, one in each array
+     - ``window_a``, ``window_b``
+     - A window row advances (``window_advance``)
+     - Stall copy of its array
+     - ``reset_search``
+   * - Current rows
+     - 4, one in each array
+     - ``current_a``, ``current_b``
+     - A current row advances (``current_load``)
+     - Stall copy of its array
+     - ``reset_search``
    * - Current-row broadcast
      - 1
-     - A row is due from the skid or held in a stage, and the broadcast stall
-       copy is low. The stall term is the only hold of the two stages, which
-       load at every edge of this clock, so an edge in a stall moves a row
-       past the frozen lanes
-   * - Block record
-     - 8
-     - The header of its slot is written
-   * - Shadow configuration
+     - The two broadcast stages
+     - A row is due from the skid or held in a stage. The stall term is the
+       only hold of the two stages, which load at every edge of this clock, so
+       an edge in a stall moves a row past the frozen lanes
+     - Broadcast stall copy
+     - ``reset_search``
+   * - Read skid
+     - 5, one in each fine group, the coarse array and the broadcast
+     - ``head``, ``tail``
+     - A read lands (``in_valid``) or the skid holds data (``count != 0``)
+     - None
+     - ``reset_search``
+   * - Block record of the search
      - 1
-     - A configuration beat is taken
+     - ``record_*``
+     - A block is taken (``block_take``)
+     - Coarse stall copy, through ``block_take``
+     - ``reset_search``
+   * - Fine parameters
+     - 2, one for each parity
+     - ``fine_*`` of the parity
+     - A pass of that parity starts (``start_taken`` with ``start_parity``)
+     - Pass-control stall copy, through ``start_taken``
+     - ``reset_search``
+   * - SRAM macro clock
+     - 14, one in each SRAM wrapper
+     - The macro's ``clk`` pin
+     - The macro is read or written (``read_enable | write_enable``, which is
+       ``ce_in``)
+     - None
+     - ``reset_refill``, ``reset_stream`` for the current-block SRAMs
+   * - SRAM capture
+     - 14, one in each SRAM wrapper
+     - ``read_data``
+     - A read was issued in the cycle before (``read_pending``)
+     - None
+     - ``reset_refill``, ``reset_stream`` for the current-block SRAMs
+   * - Quarter held beat
+     - 1
+     - ``held_*`` except ``held_decimate``
+     - A refill beat is decimated (``beat_decimate``)
+     - None
+     - ``reset_refill``
+   * - Quarter pair stage
+     - 1
+     - ``pair_*`` except ``pair_valid``
+     - The held beat is valid (``held_decimate``)
+     - None
+     - ``reset_refill``
+   * - Quarter sum stage
+     - 1
+     - ``sum_*`` except ``sum_valid``
+     - The pair stage is valid (``pair_valid``)
+     - None
+     - ``reset_refill``
+   * - Quarter moved stage
+     - 1
+     - ``moved_*`` except ``moved_valid``
+     - The sum stage is valid (``sum_valid``)
+     - None
+     - ``reset_refill``
+   * - Quarter accumulators
+     - 1
+     - ``accumulator``, ``done_*``
+     - The moved stage is valid (``moved_valid``)
+     - None
+     - ``reset_refill``
+   * - Quarter write data
+     - 1
+     - ``macro_write_data``
+     - A quarter row is complete (``row_done``)
+     - None
+     - ``reset_refill``
    * - Quarter carry
      - 3
+     - The carried quarter pels of its reference
      - A quarter row of its reference is complete
+     - None
+     - ``reset_refill``
    * - Write queue entry
      - 24, eight for each reference
+     - The entry
      - A word is pushed into the entry
+     - None
+     - ``reset_refill``
+   * - Port buffer spare entry
+     - 3, in the refill, request and result buffers
+     - ``spare_data``
+     - A beat is taken while the spare entry is empty
+     - None
+     - ``reset_refill``
+   * - Port buffer output
+     - 3, in the refill, request and result buffers
+     - ``out_data``
+     - The output is free and a beat is waiting or taken
+     - None
+     - ``reset_refill``
+   * - Block record of the stream
+     - 8
+     - The header fields of its slot
+     - The header of its slot is written
+     - None
+     - ``reset_stream``
+   * - Shadow configuration
+     - 1
+     - The shadow configuration registers
+     - A configuration beat is taken
+     - None
+     - ``reset_stream``
 
 A gate is therefore stopped while its block is idle, except that a fine group
 or the coarse array keeps its clock for one cycle after it goes idle, because
-``active`` is registered on the free clock. The gates of the search unit (fine
-groups, coarse array, accumulator banks and broadcast) are stopped for the whole
-of a stall, and the gates of the stream and refill units do not see the stall.
-In reset, with R the first edge that samples ``rst_n`` high, every gate gives an
-edge at each of the edges 3 to R + 2. The activity registers, valid flags and
-pointers are cleared there, so every gate is stopped from edge R + 3 until the
-engine has taken a beat on ``cb_*`` or ``rf_*``. Once every block that was taken
-has had its result sent and no beat arrives, every gate stays stopped.
+``active`` is registered on the free clock. The gates with a stall term are
+stopped for the whole of a stall. The read skids' gates have none, because a
+read issued before the stall rose still lands during it and must be kept
+(section Stall), and the gates of the stream and refill units and of the port
+buffers do not see the stall. The current-block port buffer has
+no gate, because its first beat after reset is taken while the engine is still
+idle. In reset, with R the first edge that samples ``rst_n`` high, every gate
+gives an edge at each of the edges 3 to R + 2. The activity registers, valid
+flags and pointers are cleared there, so every gate is stopped from edge R + 3
+until the engine has taken a beat on ``cb_*`` or ``rf_*``. Once every block
+that was taken has had its result sent and no beat arrives, every gate stays
+stopped.
 
 Scan. After the floorplan every flop is replaced by its SDFH mux-scan
 equivalent, which has an inverting output. After the first global placement the
