@@ -911,6 +911,173 @@ supply.
    Straps on M5 to M7 of the final layout, drawn by ``make picture``. The M1
    and M2 rails are left out.
 
+Power
+-----
+
+Release 1.1 draws 171.2 mW on ``test=workload`` at the slow corner in mode
+func, as the sign-off power check reports it in the release run (``make
+signoff`` in a fresh clone of commit eff670e).
+The SRAM models take 116.5 mW of it and the standard cells 54.75 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - mW
+   * - SRAM clock pins, 3.991 mW in each of the 14 macros
+     - 55.88
+   * - SRAM leakage
+     - 1.80
+   * - Other SRAM pins
+     - 0.82
+   * - Fixed SRAM power of the limits (5, 3 and 2 mW a macro)
+     - 58.00
+   * - Registers on the free clock (9,186)
+     - 13.99
+   * - Registers behind a clock gate (19,014)
+     - 17.21
+   * - Clock tree
+     - 12.37
+   * - Combinational cells
+     - 11.18
+   * - In all
+     - 171.25
+
+The standard cells leak 1.06 mW, which is part of their groups. By unit the
+three fine groups draw 30.6 mW, the refill unit 12.3 mW and the coarse array
+5.7 mW (see the run record Power by unit on the workload). The fakeram views
+charge 1.345 pJ at the clock pin on every clock edge whatever ``ce_in`` says,
+and every macro clock of release 1.1 runs free, which gives the 3.991 mW a macro
+at the 1.4837 GHz of that run (90,867 cycles in 61,244.7 ns).
+
+Revision 1.2 keeps the function cycle for cycle and gates the clocks of the
+SRAMs and of the register groups that load on a known condition (section Clock,
+reset and test). The targets on the same workload are at most 45.0 mW for the
+standard cells (``power_mw`` less ``macro_power_mw``) and at most 125 mW for
+``power_mw``.
+
+Load rates. ``make load-rates`` runs the workload with a monitor bound into
+the design that counts, for each register group, the cycles in which it must
+load and, for each SRAM, the cycles with ``ce_in`` high. It was run on the RTL
+of release 1.1 (``LOAD_RATES_COMMIT=eff670e``) and on the RTL of commit dd22900,
+which holds all 105 gates, and both give the same count in every group. Every
+new gate of commit dd22900 gives exactly the loads of its group plus the seven
+edges of reset. The counts of each instance are in the run record Load rates on
+the workload.
+
+Rule. The clock-pin power of a register is taken as the least internal power
+of a free register of the same cell in the per-instance report of the release
+1.1 sign-off run (1.284 uW for ``SDFHx1_ASAP7_75t_R`` at a clock in every
+cycle), times the share of cycles in which its clock runs. Gating a group
+saves its clock-pin power times one minus the ratio of the new clock rate (the
+share of cycles in which its gate's enable is high) to the old one. The rest of a register's power moves with its data
+and stays. The free clock tree draws 6.655 mW for 9,249 clock pins, 0.720 uW a
+pin (0.625 uW counting its leaf cells alone), and a gated branch 0.651 uW a
+register at a clock in every cycle. A group that leaves the free tree saves its
+pins' share of the tree, less its branch at the new rate and less the new gate
+(3.04 uW with its own pin on the tree). An SRAM saves its clock-pin power times
+one minus its access rate. ``make power-plan`` applies the rule to every group
+of the release 1.1 netlist and fails where the netlist and the RTL count a
+group differently. At commit dd22900 it gave these figures (in mW, release 1.1
+layout, ``make power-plan POWER_RUN=`` the build folder of the release 1.1
+sign-off run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Registers
+     - Release 1.1
+     - Clock then
+     - Clock now
+     - Saving at the registers
+     - Saving in the clock tree
+   * - SRAM clock pins
+     - 14 macros
+     - 58.50
+     - Every cycle
+     - 5.4% to 22.1%
+     - 45.84
+     - 
+   * - SRAM capture
+     - 2,048
+     - 3.74
+     - Every cycle
+     - 4.3% to 19.0%
+     - 2.32
+     - 1.26
+   * - Read skids
+     - 2,304
+     - 3.23
+     - Every cycle
+     - 10.3% to 18.0%
+     - 2.48
+     - 1.40
+   * - Block record
+     - 294
+     - 0.41
+     - Every cycle
+     - 0.07%
+     - 0.39
+     - 0.21
+   * - Fine parameters
+     - 420
+     - 0.58
+     - Every cycle
+     - 0.03% a parity
+     - 0.54
+     - 0.30
+   * - Quarter builder
+     - 1,009
+     - 1.45
+     - Every cycle
+     - 3.2% to 33.5%
+     - 1.02
+     - 0.56
+   * - Refill, request and result port buffers
+     - 480
+     - 0.77
+     - Every cycle
+     - 0.07% to 34.5%
+     - 0.54
+     - 0.27
+   * - Window and current rows
+     - 2,880
+     - 2.98
+     - 76.8% (fine), 39.5% (coarse)
+     - 18.0% (fine), 10.5% (coarse)
+     - 1.96
+     - 0.97
+   * - In all
+     - 9,435 and 14 macros
+     - 71.66
+     - 
+     - 
+     - 55.08
+     - 4.96
+
+The free registers that revision 1.2 gates (6,555 of the 9,186) save 7.3 mW at
+the registers and 4.0 mW in the tree, and the window and current rows 2.9 mW in
+all. The SRAMs come to 70.66 mW, of which 12.66 mW remain at their pins. The
+standard cells come to 54.75 - 9.24 - 4.96 + 0.04 = 40.60 mW (41.22 mW if the
+tree gains only at its leaves), and ``power_mw`` to 111.25 mW (111.88 mW),
+against 45.0 and 125 mW. The combinational power is taken as unchanged.
+
+Where the estimate is weakest. With no gain in the clock tree the standard
+cells would come to 45.7 mW, over the target, so the result rests on the tree
+giving at least 0.7 mW of the 4.3 to 5.0 mW estimated. The tree figure spreads
+the free tree evenly over its pins, while the tree that the layout of revision
+1.2 builds around 105 gates may keep more of its trunk. The clock-pin figure of
+each cell comes from its quietest free register, and synthesis of the new RTL
+will remove the data-enable multiplexers ahead of gated registers and add
+enable logic, neither of which is counted. The activity is that of the RTL
+simulation without glitches, on the workload alone. The SRAM gain is the
+clock-pin energy of the fakeram model, which charges 1.345 pJ on every clock
+edge whatever ``ce_in`` says. A compiled SRAM that gates its own clock when
+``ce_in`` is low would show less of that gain. The synthesized netlist of
+revision 1.2 must therefore be measured with the workload activity before
+layout.
+
 Verification plan
 -----------------
 

@@ -289,6 +289,17 @@ whose files the run used.
      - 
      - 
      - 
+   * - load rates of release 1.1 and revision 1.2 on the workload, and the
+       savings of the planned gates on the release 1.1 layout
+     - dd22900
+     - RTL simulation (``make load-rates``) and per-instance power read back
+       (``make power-plan``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The slacks, overflow and area of the released-outline rebuild are those of
 release 1.0, since its netlist and parasitics are byte-identical to that run's.
@@ -313,3 +324,4 @@ The records below give the cause and fix behind each decision.
    gds_reproducible
    release_1.1
    stall_reads
+   load_rates
