@@ -223,7 +223,7 @@ bind stream_skid load_rate #(.GROUP("out_data"), .CONDITION("out_free&(spare_val
   .clock (clk), .load_clock (clk), .load (out_free & (spare_valid | in_fire))
 );
 
-// window and current rows, counted at the edges of the lane clock that they load on
+// window and current rows, counted at the edges of the lane clock, which they loaded on in release 1.1
 bind sad_array load_rate #(.GROUP("window_a+window_b"), .CONDITION("window_advance"), .REGISTERS($bits(window_a) + $bits(window_b))) u_rate_window (
   .clock (clk), .load_clock (lane_clk), .load (window_advance)
 );
