@@ -965,22 +965,22 @@ new gate of commit dd22900 gives exactly the loads of its group plus the seven
 edges of reset. The counts of each instance are in the run record Load rates on
 the workload.
 
-Rule. The clock-pin power of a register is taken as the least internal power
-of a free register of the same cell in the per-instance report of the release
-1.1 sign-off run (1.284 uW for ``SDFHx1_ASAP7_75t_R`` at a clock in every
-cycle), times the share of cycles in which its clock runs. Gating a group
-saves its clock-pin power times one minus the ratio of the new clock rate (the
-share of cycles in which its gate's enable is high) to the old one. The rest of a register's power moves with its data
-and stays. The free clock tree draws 6.655 mW for 9,249 clock pins, 0.720 uW a
-pin (0.625 uW counting its leaf cells alone), and a gated branch 0.651 uW a
-register at a clock in every cycle. A group that leaves the free tree saves its
-pins' share of the tree, less its branch at the new rate and less the new gate
-(3.04 uW with its own pin on the tree). An SRAM saves its clock-pin power times
-one minus its access rate. ``make power-plan`` applies the rule to every group
-of the release 1.1 netlist and fails where the netlist and the RTL count a
-group differently. At commit dd22900 it gave these figures (in mW, release 1.1
-layout, ``make power-plan POWER_RUN=`` the build folder of the release 1.1
-sign-off run):
+Rule. The clock-pin power of a register is taken as the least internal power of
+a free register of the same cell in the per-instance report of the release 1.1
+sign-off run (1.284 uW for ``SDFHx1_ASAP7_75t_R`` at a clock in every cycle),
+times the share of cycles in which its clock runs. Gating a group saves its
+clock-pin power times one minus the ratio of the new clock rate (the share of
+cycles in which its gate's enable is high) to the old one. The rest of a
+register's power moves with its data and stays. The free clock tree draws 6.655
+mW for 9,249 clock pins, 0.720 uW a pin (0.625 uW counting its leaf cells
+alone), and a gated branch 0.651 uW a register at a clock in every cycle. A
+group that leaves the free tree saves its pins' share of the tree, less its
+branch at the new rate and less the new gate (3.04 uW with its own pin on the
+tree). An SRAM saves its clock-pin power times one minus its access rate. ``make
+power-plan`` applies the rule to every group of the release 1.1 netlist and
+fails where the netlist and the RTL count a group differently. At commit dd22900
+it gave these figures (in mW, release 1.1 layout, ``make power-plan POWER_RUN=``
+the build folder of the release 1.1 sign-off run):
 
 .. list-table::
    :header-rows: 1
