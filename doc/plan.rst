@@ -1182,20 +1182,23 @@ random reset value does not disable them. The engine has one clock, so no reset
 or transfer crosses between clock domains and no test of one is needed.
 
 Clock gates. A second bench of the same top, the gating bench, binds a check to
-every one of the 49 gate cells and runs ``test=reset_refill``,
+every one of the 105 gate cells and runs ``test=reset_refill``,
 ``test=reset_twice`` at ``seed=4``, ``test=reset_idle``, ``test=stalls`` at
 ``seed=1`` and ``seed=2``, ``test=two_reads_fine`` and
 ``test=two_reads_coarse``. Each check counts the edges of its gated clock
 against the rule under Clock, reset and test: an edge at every edge of the unit
 reset, and none from the first edge after reset until a beat has been accepted,
 nor from 32 cycles after the last result to the end of the run. The stall part
-of the rule is checked at the 13 gates of the search unit by a second check,
-bound to the unit that owns each gate because the stall copy is inside the
-design. It fails on any gated edge in a cycle in which the gate's stall copy is
-high outside reset. Bit-exact results alone do not show such an edge. A
-broadcast gate that runs in a stall loses a row only when the stall rises with a
-row in one of its stages and the current-block buffer has since returned another
-row, which ``test=backpressure`` alone reaches. The sign-off command counts this
+of the rule is checked at the 13 gates that the search unit had in release 1.1
+by a second check, bound to the unit that owns each gate because the stall copy
+is inside the design, and at the 11 gates of revision 1.2 with a stall term
+(window and current rows of the four arrays, block record and fine parameters)
+by the same check, bound in a bench file of its own beside the locked ones. Each
+fails on any gated edge in a cycle in which the gate's stall copy is high
+outside reset. Bit-exact results alone do not show such an edge. A broadcast
+gate that runs in a stall loses a row only when the stall rises with a row in
+one of its stages and the current-block buffer has since returned another row,
+which ``test=backpressure`` alone reaches. The sign-off command counts this
 bench for coverage and mutants but not at a release, because the design's own
 bench may not reach inside the design. The stall checks, like the stall monitor,
 are left out of the mutant runs, whose flattened design does not contain the
