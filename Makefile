@@ -51,7 +51,8 @@ layout = mkdir -p $(FLOW)/logs $(FLOW)/reports && $(LAYOUT) flow/$(1).tcl 2>&1 |
 
 .PHONY: all synth floorplan place cts route finish eco gds picture congestion handoff \
 	check-floorplan check-final-floorplan check-abstract check-abstract-negative check-vt stall-paths stall-paths-negative own-checks signoff signoff-early released-figures clean FORCE \
-	power-units power-units-negative load-rates load-rates-negative power-plan power-plan-negative
+	power-units power-units-negative load-rates load-rates-negative power-plan power-plan-negative \
+	lockstep lockstep-negative
 
 all: finish
 
@@ -370,6 +371,40 @@ power-plan-negative: $(POWER_RATES) $(POWER_NEW_RATES) scripts/power_units.py $(
 		grep -q -F "$$expected" build/power_plan/negative/$$name.log || { echo "MISS $$name failed without '$$expected'"; exit 1; }; \
 		echo "PASS $$name fails as it must: $$(grep -F "$$expected" build/power_plan/negative/$$name.log)"; \
 	done
+
+# every run of the design's bench with release 1.1 beside the design, whose ports must agree in
+# every cycle once the first reset has acted
+RELEASE_COMMIT := eff670e
+LOCKSTEP := build/lockstep
+# each run of the simulator takes 4 threads
+LOCKSTEP_JOBS ?= 2
+
+# written from git, never from a copy in the repository
+$(LOCKSTEP)/release_1_1.sv: scripts/reference_rtl.py
+	python3 scripts/reference_rtl.py $(RELEASE_COMMIT) release_1_1_ $@
+
+lockstep: $(LOCKSTEP)/release_1_1.sv $(RTL) $(BENCH) tb/lockstep.sv scripts/lockstep.sh
+	SIMULATE='$(SIMULATE_BENCH)' scripts/lockstep.sh rtl $< $(LOCKSTEP)/runs $(LOCKSTEP_JOBS)
+
+# The same on a copy of the RTL whose read skid gate no longer opens on a landing read, so that
+# head and tail miss a read that lands before it is due. Only a stall makes a read land early, so
+# the runs listed in the case, those with such stalls, must each fail on a port.
+lockstep-negative: $(LOCKSTEP)/release_1_1.sv $(RTL) $(BENCH) tb/lockstep.sv scripts/lockstep.sh \
+		tests/cases/lockstep/dropped_load.sed tests/cases/lockstep/dropped_load.runs
+	rm -rf $(LOCKSTEP)/negative
+	mkdir -p $(LOCKSTEP)/negative
+	cp -r rtl $(LOCKSTEP)/negative/rtl
+	sed -i -f tests/cases/lockstep/dropped_load.sed $(LOCKSTEP)/negative/rtl/read_skid.sv
+	test "$$(diff rtl/read_skid.sv $(LOCKSTEP)/negative/rtl/read_skid.sv | grep -c '^>')" = 1
+	! SIMULATE='$(SIMULATE_BENCH)' scripts/lockstep.sh $(LOCKSTEP)/negative/rtl $< $(LOCKSTEP)/negative/runs \
+		$(LOCKSTEP_JOBS) > $(LOCKSTEP)/negative/lockstep.log
+	cat $(LOCKSTEP)/negative/lockstep.log
+	while read -r run; do \
+		grep -q "^FAIL $$run: " $(LOCKSTEP)/negative/lockstep.log && \
+		grep -q '^LOCKSTEP MISMATCH cycle ' "$(LOCKSTEP)/negative/runs/$$run.log" || \
+		{ echo "lockstep-negative: $$run did not fail on a port"; exit 1; }; \
+	done < tests/cases/lockstep/dropped_load.runs
+	echo "lockstep-negative: $$(wc -l < tests/cases/lockstep/dropped_load.runs) runs failed on a port as they must"
 
 signoff-early: $(FLOW)/3_place.def
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< --out build/signoff-early

@@ -1,0 +1,160 @@
+`timescale 1ns/1ps
+
+module lockstep_compare (
+  input logic         clk,
+  input logic         rst_n,
+  input logic         cb_tvalid,
+  input logic         cb_tready,
+  input logic [127:0] cb_tdata,
+  input logic [1:0]   cb_tuser,
+  input logic         cb_tlast,
+  input logic         rf_tvalid,
+  input logic         rf_tready,
+  input logic [127:0] rf_tdata,
+  input logic         rf_tlast,
+  input logic         rq_valid,
+  input logic         rq_ready,
+  input logic [47:0]  rq_data,
+  input logic         res_tvalid,
+  input logic         res_tready,
+  input logic [63:0]  res_tdata,
+  input logic         scan_en,
+  input logic [15:0]  scan_in,
+  input logic [15:0]  scan_out
+);
+
+  // The first reset is sampled at rising edge 1 and reaches the units at edge 3, so the ports
+  // are fixed from cycle 4 on, the first that the bench checks too.
+  localparam int FIRST_CYCLE = 4;
+
+  logic         release_cb_tready;
+  logic         release_rf_tready;
+  logic         release_rq_valid;
+  logic [47:0]  release_rq_data;
+  logic         release_res_tvalid;
+  logic [63:0]  release_res_tdata;
+  logic [15:0]  release_scan_out;
+
+  release_1_1_colobus_me u_release (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .cb_tvalid  (cb_tvalid),
+    .cb_tready  (release_cb_tready),
+    .cb_tdata   (cb_tdata),
+    .cb_tuser   (cb_tuser),
+    .cb_tlast   (cb_tlast),
+    .rf_tvalid  (rf_tvalid),
+    .rf_tready  (release_rf_tready),
+    .rf_tdata   (rf_tdata),
+    .rf_tlast   (rf_tlast),
+    .rq_valid   (release_rq_valid),
+    .rq_ready   (rq_ready),
+    .rq_data    (release_rq_data),
+    .res_tvalid (release_res_tvalid),
+    .res_tready (res_tready),
+    .res_tdata  (release_res_tdata),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (release_scan_out)
+  );
+
+  int edges = 0;
+  int cycle = 0;
+  int compared = 0;
+  int mismatched = 0;
+  logic reported = 1'b0;
+
+  task automatic compare(input string name, input logic [63:0] value, input logic [63:0] expected,
+                         inout logic differs);
+    if (value !== expected) begin
+      if (mismatched == 0) begin
+        $display("LOCKSTEP MISMATCH cycle %0d %s: %h, release 1.1 %h", cycle, name, value, expected);
+      end
+      differs = 1'b1;
+    end
+  endtask
+
+  function automatic void summary();
+    reported = 1'b1;
+    if (mismatched == 0 && compared > 0) begin
+      $display("LOCKSTEP PASS %0d cycles compared from cycle %0d", compared, FIRST_CYCLE);
+    end else begin
+      $display("LOCKSTEP FAIL %0d cycles compared from cycle %0d, %0d mismatched", compared, FIRST_CYCLE,
+               mismatched);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    edges++;
+  end
+
+  // The release is judged at its ports alone, so its assertions are turned off once the bench has
+  // turned them on at edge 4. Its no_live_overwrite reads the window store's state inside a
+  // function, which the simulator takes after the edge and not as sampled.
+  always @(negedge clk) begin
+    if (edges == 4) begin
+      $assertoff(0, u_release);
+    end
+  end
+
+  // Both designs have settled by the falling edge. The values are those that the next rising edge
+  // samples, so they count to the cycle that it ends, as the bench numbers its own checks.
+  always @(negedge clk) begin
+    logic differs;
+    differs = 1'b0;
+    cycle = edges + 1;
+    if (cycle >= FIRST_CYCLE) begin
+      compare("cb_tready", cb_tready, release_cb_tready, differs);
+      compare("rf_tready", rf_tready, release_rf_tready, differs);
+      compare("rq_valid", rq_valid, release_rq_valid, differs);
+      compare("rq_data", rq_data, release_rq_data, differs);
+      compare("res_tvalid", res_tvalid, release_res_tvalid, differs);
+      compare("res_tdata", res_tdata, release_res_tdata, differs);
+      compare("scan_out", scan_out, release_scan_out, differs);
+      compared++;
+      if (differs) begin
+        if (mismatched == 0) begin
+          colobus_me_tb.record_error($sformatf("lockstep: outputs differ from release 1.1 in cycle %0d", cycle));
+          $error("lockstep: outputs differ from release 1.1 in cycle %0d", cycle);
+        end
+        mismatched++;
+      end
+    end
+
+    // The bench ends its run at the next rising edge and its verdict must stay the last line, so
+    // the summary is printed here.
+    if (colobus_me_tb.drain_left == 1 && !reported) begin
+      summary();
+    end
+  end
+
+  final begin
+    if (!reported) begin
+      summary();
+    end
+  end
+
+endmodule
+
+bind colobus_me lockstep_compare u_lockstep (
+  .clk        (clk),
+  .rst_n      (rst_n),
+  .cb_tvalid  (cb_tvalid),
+  .cb_tready  (cb_tready),
+  .cb_tdata   (cb_tdata),
+  .cb_tuser   (cb_tuser),
+  .cb_tlast   (cb_tlast),
+  .rf_tvalid  (rf_tvalid),
+  .rf_tready  (rf_tready),
+  .rf_tdata   (rf_tdata),
+  .rf_tlast   (rf_tlast),
+  .rq_valid   (rq_valid),
+  .rq_ready   (rq_ready),
+  .rq_data    (rq_data),
+  .res_tvalid (res_tvalid),
+  .res_tready (res_tready),
+  .res_tdata  (res_tdata),
+  .scan_en    (scan_en),
+  .scan_in    (scan_in),
+  .scan_out   (scan_out)
+);
