@@ -29,6 +29,12 @@ step formal make formal
 step gate-negative make -j 3 gate-negative
 step function signoff run signoff/colobus_me.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff-function
 
+# ports against release 1.1 in every run of the bench, and a copy with a lost load that must fail
+# (each simulation takes 4 threads)
+lockstep_jobs=$((threads >= 8 ? threads / 4 : 1))
+step lockstep make lockstep LOCKSTEP_JOBS=$lockstep_jobs
+step lockstep-negative make lockstep-negative LOCKSTEP_JOBS=$lockstep_jobs
+
 # the flow at full size through detailed routing and the last fixes
 step flow make eco NUM_THREADS="$threads"
 step flow-report scripts/check_flow.sh
