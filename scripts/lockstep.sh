@@ -65,6 +65,7 @@ for plusargs in "${runs[@]}"; do
         verdict=$(grep -s -E '^BENCH (PASS|FAIL)$' "$log" | tail -1)
         echo "FAIL $name: simulator exit $status, ${verdict:-no bench verdict}, ${line:-no LOCKSTEP line}, see $log"
         grep -s -m 1 '^LOCKSTEP MISMATCH' "$log" | sed 's/^/    /'
+        grep -s -m 1 '^LOCKSTEP IDLE DATA' "$log" | sed 's/^/    /'
         grep -s -m 1 '^stopped:' "$log" | sed 's/^/    /'
     fi
 done

@@ -62,25 +62,38 @@ module lockstep_compare (
   int cycle = 0;
   int compared = 0;
   int mismatched = 0;
+  int idle_mismatched = 0;
+  logic differs;
+  logic idle_differs;
   logic reported = 1'b0;
 
+  // Data that differ while their valid is low in both designs still fail the run, but are counted
+  // apart, so that a later difference in a transfer or a control port is printed too.
   task automatic compare(input string name, input logic [63:0] value, input logic [63:0] expected,
-                         inout logic differs);
+                         input logic idle = 1'b0, input string valid_name = "");
     if (value !== expected) begin
-      if (mismatched == 0) begin
-        $display("LOCKSTEP MISMATCH cycle %0d %s: %h, release 1.1 %h", cycle, name, value, expected);
+      if (!idle) begin
+        if (mismatched == 0) begin
+          $display("LOCKSTEP MISMATCH cycle %0d %s: %h, release 1.1 %h", cycle, name, value, expected);
+        end
+        differs = 1'b1;
+      end else begin
+        if (idle_mismatched == 0) begin
+          $display("LOCKSTEP IDLE DATA cycle %0d %s: %h, release 1.1 %h, %s low in both", cycle, name, value,
+                   expected, valid_name);
+        end
+        idle_differs = 1'b1;
       end
-      differs = 1'b1;
     end
   endtask
 
   function automatic void summary();
     reported = 1'b1;
-    if (mismatched == 0 && compared > 0) begin
+    if (mismatched == 0 && idle_mismatched == 0 && compared > 0) begin
       $display("LOCKSTEP PASS %0d cycles compared from cycle %0d", compared, FIRST_CYCLE);
     end else begin
-      $display("LOCKSTEP FAIL %0d cycles compared from cycle %0d, %0d mismatched", compared, FIRST_CYCLE,
-               mismatched);
+      $display("LOCKSTEP FAIL %0d cycles compared from cycle %0d, %0d mismatched, %0d more only in idle data",
+               compared, FIRST_CYCLE, mismatched, idle_mismatched);
     end
   endfunction
 
@@ -100,24 +113,27 @@ module lockstep_compare (
   // Both designs have settled by the falling edge. The values are those that the next rising edge
   // samples, so they count to the cycle that it ends, as the bench numbers its own checks.
   always @(negedge clk) begin
-    logic differs;
     differs = 1'b0;
+    idle_differs = 1'b0;
     cycle = edges + 1;
     if (cycle >= FIRST_CYCLE) begin
-      compare("cb_tready", cb_tready, release_cb_tready, differs);
-      compare("rf_tready", rf_tready, release_rf_tready, differs);
-      compare("rq_valid", rq_valid, release_rq_valid, differs);
-      compare("rq_data", rq_data, release_rq_data, differs);
-      compare("res_tvalid", res_tvalid, release_res_tvalid, differs);
-      compare("res_tdata", res_tdata, release_res_tdata, differs);
-      compare("scan_out", scan_out, release_scan_out, differs);
+      compare("cb_tready", cb_tready, release_cb_tready);
+      compare("rf_tready", rf_tready, release_rf_tready);
+      compare("rq_valid", rq_valid, release_rq_valid);
+      compare("rq_data", rq_data, release_rq_data, rq_valid === 1'b0 && release_rq_valid === 1'b0, "rq_valid");
+      compare("res_tvalid", res_tvalid, release_res_tvalid);
+      compare("res_tdata", res_tdata, release_res_tdata, res_tvalid === 1'b0 && release_res_tvalid === 1'b0,
+              "res_tvalid");
+      compare("scan_out", scan_out, release_scan_out);
       compared++;
+      if ((differs || idle_differs) && mismatched + idle_mismatched == 0) begin
+        colobus_me_tb.record_error($sformatf("lockstep: outputs differ from release 1.1 in cycle %0d", cycle));
+        $error("lockstep: outputs differ from release 1.1 in cycle %0d", cycle);
+      end
       if (differs) begin
-        if (mismatched == 0) begin
-          colobus_me_tb.record_error($sformatf("lockstep: outputs differ from release 1.1 in cycle %0d", cycle));
-          $error("lockstep: outputs differ from release 1.1 in cycle %0d", cycle);
-        end
         mismatched++;
+      end else if (idle_differs) begin
+        idle_mismatched++;
       end
     end
 
