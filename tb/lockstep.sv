@@ -23,10 +23,10 @@ module lockstep_compare (
   input logic [15:0]  scan_out
 );
 
-  // The first reset is sampled at rising edge 1 and reaches the units at edge 3, so the ports
-  // are fixed from cycle 4 on, the first that the bench checks too.
+  // the reset sampled at edge 1 reaches the units at edge 3, which fixes the ports from cycle 4
   localparam int FIRST_CYCLE = 4;
 
+  // release 1.1 on the same inputs
   logic         release_cb_tready;
   logic         release_rf_tready;
   logic         release_rq_valid;
@@ -36,26 +36,14 @@ module lockstep_compare (
   logic [15:0]  release_scan_out;
 
   release_1_1_colobus_me u_release (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .cb_tvalid  (cb_tvalid),
     .cb_tready  (release_cb_tready),
-    .cb_tdata   (cb_tdata),
-    .cb_tuser   (cb_tuser),
-    .cb_tlast   (cb_tlast),
-    .rf_tvalid  (rf_tvalid),
     .rf_tready  (release_rf_tready),
-    .rf_tdata   (rf_tdata),
-    .rf_tlast   (rf_tlast),
     .rq_valid   (release_rq_valid),
-    .rq_ready   (rq_ready),
     .rq_data    (release_rq_data),
     .res_tvalid (release_res_tvalid),
-    .res_tready (res_tready),
     .res_tdata  (release_res_tdata),
-    .scan_en    (scan_en),
-    .scan_in    (scan_in),
-    .scan_out   (release_scan_out)
+    .scan_out   (release_scan_out),
+    .*
   );
 
   int edges = 0;
@@ -67,8 +55,8 @@ module lockstep_compare (
   logic idle_differs;
   logic reported = 1'b0;
 
-  // Data that differ while their valid is low in both designs still fail the run, but are counted
-  // apart, so that a later difference in a transfer or a control port is printed too.
+  // Data that differ while their valid is low in both designs still fail the run. They are
+  // counted apart, so that a later difference in a transfer is printed too.
   task automatic compare(input string name, input logic [63:0] value, input logic [63:0] expected,
                          input logic idle = 1'b0, input string valid_name = "");
     if (value !== expected) begin
@@ -110,8 +98,7 @@ module lockstep_compare (
     end
   end
 
-  // Both designs have settled by the falling edge. The values are those that the next rising edge
-  // samples, so they count to the cycle that it ends, as the bench numbers its own checks.
+  // ports at the falling edge, counted to the cycle of the rising edge that samples them
   always @(negedge clk) begin
     differs = 1'b0;
     idle_differs = 1'b0;
@@ -152,25 +139,4 @@ module lockstep_compare (
 
 endmodule
 
-bind colobus_me lockstep_compare u_lockstep (
-  .clk        (clk),
-  .rst_n      (rst_n),
-  .cb_tvalid  (cb_tvalid),
-  .cb_tready  (cb_tready),
-  .cb_tdata   (cb_tdata),
-  .cb_tuser   (cb_tuser),
-  .cb_tlast   (cb_tlast),
-  .rf_tvalid  (rf_tvalid),
-  .rf_tready  (rf_tready),
-  .rf_tdata   (rf_tdata),
-  .rf_tlast   (rf_tlast),
-  .rq_valid   (rq_valid),
-  .rq_ready   (rq_ready),
-  .rq_data    (rq_data),
-  .res_tvalid (res_tvalid),
-  .res_tready (res_tready),
-  .res_tdata  (res_tdata),
-  .scan_en    (scan_en),
-  .scan_in    (scan_in),
-  .scan_out   (scan_out)
-);
+bind colobus_me lockstep_compare u_lockstep (.*);
