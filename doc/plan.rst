@@ -1204,6 +1204,47 @@ bench may not reach inside the design. The stall checks, like the stall monitor,
 are left out of the mutant runs, whose flattened design does not contain the
 units they are bound to.
 
+Lockstep with release 1.1. Revision 1.2 changes where registers are clocked and
+nothing that the ports show, so every output port must carry the value that
+release 1.1 gives it in every cycle of every run. A third bench of the same top
+runs the twelve runs of the design's bench with release 1.1 beside the design.
+The release's RTL is read with git from commit eff670e, never from a copy in the
+repository, and written to the build folder as one file in which every module
+and package is renamed (prefix ``release_1_1_``). The bench file
+``tb/lockstep.sv`` binds the renamed top into ``colobus_me`` on the same inputs.
+Both designs use the same models of the SRAM macros and of the gate cell, each
+instance with its own state.
+
+The seven output ports are compared at the falling edge of every cycle with
+four-state equality, so an unknown bit must be unknown in both designs. Cycles
+are numbered as the testbench numbers them, cycle n ending at rising edge n of
+``clk``. The comparison starts in cycle 4 and goes on to the end of the run,
+through every later reset. ``rst_n`` is low from the start and is first sampled
+at edge 1, and the engine enters reset two edges later (Colobus-ME interface
+specification, section Reset), so cycle 4 is the first whose port values that
+section fixes. Before it the registers hold their start values, which are
+unknown, or random in a run from random register values.
+
+A difference in ``rq_data`` or ``res_tdata`` while the port's valid is low in
+both designs fails the run like any other, but is counted apart as idle data,
+so that a later difference in a transfer or a control port is still printed.
+The bench prints ``LOCKSTEP PASS`` and the number of compared cycles just
+before the testbench's verdict, or ``LOCKSTEP FAIL`` with both counts and the
+cycle, port and values of the first difference of each kind, and it fails the
+run through the testbench's error count. The release's assertions are turned
+off from edge 4 on, because it is judged at its ports alone.
+
+``make lockstep`` runs the twelve runs in the simulator, two at a time, and
+fails when a run fails (its verdict, its exit status or an assertion), differs in
+any cycle or compares none. ``make lockstep-negative`` runs them on a copy of
+the RTL whose read skid gate leaves out ``in_valid``, so that a read that lands
+before it is due no longer loads head or tail. A read lands early only in a
+stall with the read in flight, so the case names the eight runs in which the
+copy differs, and each of them must fail on a transfer. Both targets are steps
+of the test command. The gate checks are not part of this bench, because the
+simulator does not bind them to the gate cells of the release, which lie below
+a bound instance.
+
 Stalls. The stall is one register of the search unit for both causes, and the
 ports do not show it. ``rf_tready`` is also low while a beat waits for the write
 rule, and a result held by ``res_tready`` stops the search only once the queue

@@ -325,3 +325,4 @@ The records below give the cause and fix behind each decision.
    release_1.1
    stall_reads
    load_rates
+   lockstep
