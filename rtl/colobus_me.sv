@@ -113,10 +113,12 @@ module colobus_me (
 
   // port registers
   // The stream buffer stays on the free clock, because its first beat after reset is taken while
-  // the engine is still idle.
+  // the engine is still idle. The request and result data registers drive ports, which hold the
+  // next beat in every free cycle, so they stay on the free clock too.
   stream_skid #(
-    .WIDTH (130),
-    .GATED (1'b0)
+    .WIDTH      (130),
+    .GATE_SPARE (1'b0),
+    .GATE_OUT   (1'b0)
   ) u_cb_buffer (
     .clk       (clk),
     .reset      (reset_port),
@@ -146,7 +148,8 @@ module colobus_me (
   );
 
   stream_skid #(
-    .WIDTH (48)
+    .WIDTH    (48),
+    .GATE_OUT (1'b0)
   ) u_rq_buffer (
     .clk       (clk),
     .reset      (reset_port),
@@ -161,7 +164,8 @@ module colobus_me (
   );
 
   stream_skid #(
-    .WIDTH (64)
+    .WIDTH    (64),
+    .GATE_OUT (1'b0)
   ) u_res_buffer (
     .clk       (clk),
     .reset      (reset_port),

@@ -1,6 +1,7 @@
 module stream_skid #(
   parameter int WIDTH = 64,
-  parameter bit GATED = 1'b1
+  parameter bit GATE_SPARE = 1'b1,
+  parameter bit GATE_OUT = 1'b1
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -41,28 +42,31 @@ module stream_skid #(
   end
 
   // data clocks
-  // Each entry is clocked only for a beat that it keeps. The enables come from the port's valid
-  // or ready, which the port budget times like the data. The gates run in the units' reset, a
-  // cycle after the buffer's own.
+  // A gated entry is clocked only for a beat that it keeps. The enables come from the port's
+  // valid or ready, which the port budget times like the data. The gates run in the units'
+  // reset, a cycle after the buffer's own.
   logic spare_clk;
   logic out_clk;
 
-  if (GATED) begin : gates
-    clock_gate u_spare_gate (
+  if (GATE_SPARE) begin : spare
+    clock_gate u_gate (
       .clk         (clk),
       .enable      ((in_fire & ~spare_valid) | gate_reset),
       .test_enable (scan_en),
       .gated_clk   (spare_clk)
     );
+  end else begin : spare_free
+    assign spare_clk = clk;
+  end
 
-    clock_gate u_out_gate (
+  if (GATE_OUT) begin : out
+    clock_gate u_gate (
       .clk         (clk),
       .enable      ((out_free & (spare_valid | in_fire)) | gate_reset),
       .test_enable (scan_en),
       .gated_clk   (out_clk)
     );
-  end else begin : free
-    assign spare_clk = clk;
+  end else begin : out_free_clock
     assign out_clk = clk;
   end
 

@@ -267,24 +267,32 @@ module window_store #(
     written_second <= head_second;
   end
 
-  function automatic logic live_write(input int bank, input int address);
+  // The state goes in as arguments, so that the assertion samples it with the write and not
+  // after the edge.
+  function automatic logic live_write(input int bank, input int address, input logic running,
+                                      input logic [1:0] count, input logic second, input logic parity,
+                                      input logic run_parity, input logic wait_parity, input int run_base,
+                                      input int wait_base, input int qdx, input int qdy);
     int row;
     int slot;
     row = address / 3;
     slot = 3 * (address % 3) + (bank - row % 3 + 3) % 3;
     live_write = 1'b0;
-    if (fine_running) begin
-      if (winner_count != 2'd0 && !(written_second && written_parity == running_parity)) begin
-        live_write = region_hit(row, slot, int'(running_base), int'($signed(winner_qdx[0])), int'($signed(winner_qdy[0])));
+    if (running) begin
+      if (count != 2'd0 && !(second && parity == run_parity)) begin
+        live_write = region_hit(row, slot, run_base, qdx, qdy);
       end
-    end else if (winner_count != 2'd0 && written_parity != waiting_parity && !written_second) begin
-      live_write = region_hit(row, slot, int'(waiting_base), int'($signed(winner_qdx[0])), int'($signed(winner_qdy[0])));
+    end else if (count != 2'd0 && parity != wait_parity && !second) begin
+      live_write = region_hit(row, slot, wait_base, qdx, qdy);
     end
   endfunction
 
   for (genvar bank = 0; bank < 3; bank++) begin : g_check
     no_live_overwrite: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-      bank_write_enable[bank] |-> !live_write(bank, int'(bank_address[bank])));
+      bank_write_enable[bank] |-> !live_write(bank, int'(bank_address[bank]), fine_running, winner_count,
+                                              written_second, written_parity, running_parity, waiting_parity,
+                                              int'(running_base), int'(waiting_base),
+                                              int'($signed(winner_qdx[0])), int'($signed(winner_qdy[0]))));
     one_access: assert property (@(posedge clk) disable iff (reset !== 1'b0)
       !(bank_write_enable[bank] && bank_read_enable[bank]));
   end
