@@ -503,7 +503,7 @@ reset at four consecutive edges, and the engine leaves reset two edges after
 ``rst_n`` is first sampled high.
 
 Clock gating. Clock gates are ASAP7 ICG cells behind the ``clock_gate``
-wrapper, 105 in all. A gated clock has an edge exactly when the enable of its
+wrapper, 103 in all. A gated clock has an edge exactly when the enable of its
 gate, latched while ``clk`` is low, is high. Every enable is ORed with a reset
 register (the reset term below), so gated registers are cleared in reset, and
 ``scan_en`` drives the test enable of every gate, so every gate is open in
@@ -646,7 +646,7 @@ through only in these cycles:
      - None
      - ``reset_refill``
    * - Port buffer output
-     - 3, in the refill, request and result buffers
+     - 1, in the refill buffer
      - ``out_data``
      - The output is free and a beat is waiting or taken
      - None
@@ -672,7 +672,10 @@ read issued before the stall rose still lands during it and must be kept
 (section Stall), and the gates of the stream and refill units and of the port
 buffers do not see the stall. The current-block port buffer has
 no gate, because its first beat after reset is taken while the engine is still
-idle. In reset, with R the first edge that samples ``rst_n`` high, every gate
+idle. The output registers of the request and result buffers drive ``rq_data``
+and ``res_tdata`` and take the next beat in every free cycle, as in release
+1.1, so they have no gate either and the ports keep their values in every
+cycle. In reset, with R the first edge that samples ``rst_n`` high, every gate
 gives an edge at each of the edges 3 to R + 2. The activity registers, valid
 flags and pointers are cleared there, so every gate is stopped from edge R + 3
 until the engine has taken a beat on ``cb_*`` or ``rf_*``. Once every block
@@ -962,7 +965,10 @@ load and, for each SRAM, the cycles with ``ce_in`` high. It was run on the RTL
 of release 1.1 (``LOAD_RATES_COMMIT=eff670e``) and on the RTL of commit dd22900,
 which holds all 105 gates, and both give the same count in every group. Every
 new gate of commit dd22900 gives exactly the loads of its group plus the seven
-edges of reset. The counts of each instance are in the run record Load rates on
+edges of reset. The two gates of that commit on the request and result output
+registers were then taken out again, because those registers drive ports (see
+Clock gating), which leaves 103. The estimate below still counts them, about
+0.1 mW of the port buffers' row. The counts of each instance are in the run record Load rates on
 the workload.
 
 Rule. The clock-pin power of a register is taken as the least internal power of
@@ -1067,7 +1073,7 @@ Where the estimate is weakest. With no gain in the clock tree the standard
 cells would come to 45.7 mW, over the target, so the result rests on the tree
 giving at least 0.7 mW of the 4.3 to 5.0 mW estimated. The tree figure spreads
 the free tree evenly over its pins, while the tree that the layout of revision
-1.2 builds around 105 gates may keep more of its trunk. The clock-pin figure of
+1.2 builds around 103 gates may keep more of its trunk. The clock-pin figure of
 each cell comes from its quietest free register, and synthesis of the new RTL
 will remove the data-enable multiplexers ahead of gated registers and add
 enable logic, neither of which is counted. The activity is that of the RTL
@@ -1182,7 +1188,7 @@ random reset value does not disable them. The engine has one clock, so no reset
 or transfer crosses between clock domains and no test of one is needed.
 
 Clock gates. A second bench of the same top, the gating bench, binds a check to
-every one of the 105 gate cells and runs ``test=reset_refill``,
+every one of the 103 gate cells and runs ``test=reset_refill``,
 ``test=reset_twice`` at ``seed=4``, ``test=reset_idle``, ``test=stalls`` at
 ``seed=1`` and ``seed=2``, ``test=two_reads_fine`` and
 ``test=two_reads_coarse``. Each check counts the edges of its gated clock
