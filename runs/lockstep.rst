@@ -5,131 +5,83 @@ Revision 1.2 must keep every output port of release 1.1 in every cycle of every
 run of the design's bench. The lockstep bench binds the RTL of release 1.1,
 written from git at commit eff670e with its modules renamed, beside the design
 and compares the seven output ports from cycle 4 on (Colobus-ME specification,
-section Verification plan). The figures below come from ``make lockstep`` and
-``make lockstep-negative`` on commit 190fe91, whose RTL is unchanged since
-commit 36821d4 (105 gates), unless a paragraph names another run. The twelve
-runs took 19 s in all, two simulations of four threads at a time, and the
-negative case 18 s.
+section Verification plan). The figures below come from ``make lockstep`` and ``make lockstep-negative``
+on commit 9a9178a (103 gates), unless a paragraph names another run. The
+twelve runs took 16 s in all, two simulations of four threads at a time, and
+the negative case about 18 s.
 
 Result
 ------
 
-Every run fails, and every difference lies in ``res_tdata`` while
-``res_tvalid`` is low in both designs. No control port and no transfer differs
-in any cycle. The testbench's own checks pass in every run (every result
-bit-exact, no error of its own), and the bench verdict is BENCH FAIL only
-through the lockstep error.
+All twelve runs pass, with every output port equal to release 1.1's in every
+compared cycle, 870,033 cycles in all:
 
 ::
 
-    LOCKSTEP IDLE DATA cycle 3684 res_tdata: 0015d000800c0000, release 1.1 xxxxxxxxxxxxxxxx, res_tvalid low in both
-    LOCKSTEP FAIL 90865 cycles compared from cycle 4, 0 mismatched, 87117 more only in idle data
-    RUN workload case workload seed 1: 60 blocks, 90868 cycles, 0 resets, 60 results compared, 0 mismatches, 1 errors
+    PASS test=workload: 90865 of 90868 cycles compared
+    PASS test=stalls,seed=1: 78362 of 78365 cycles compared
+    PASS test=reset_idle: 160380 of 160383 cycles compared
+    LOCKSTEP PASS: 12 runs, 870033 cycles compared
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Cycles compared
-     - Differing in a transfer or control port
-     - Differing only in idle ``res_tdata``
-     - First idle difference
    * - ``test=workload``
      - 90,865
-     - 0
-     - 87,117
-     - 3,684
    * - ``test=steady``
      - 21,235
-     - 0
-     - 17,540
-     - 3,684
    * - ``test=stalls`` at ``seed=1``
      - 78,362
-     - 0
-     - 200
-     - 78,166
    * - ``test=stalls`` at ``seed=2``
      - 79,056
-     - 0
-     - 200
-     - 78,860
    * - ``test=edges``
      - 68,411
-     - 0
-     - 64,699
-     - 3,684
    * - ``test=ties``
      - 82,266
-     - 0
-     - 78,564
-     - 3,684
    * - ``test=config``
      - 60,629
-     - 0
-     - 56,910
-     - 3,701
    * - ``test=reset_refill``
      - 60,532
-     - 0
-     - 45,751
-     - 3,684
    * - ``test=reset_packet`` at ``seed=3``
      - 74,825
-     - 0
-     - 50,228
-     - 3,686
    * - ``test=reset_twice`` at ``seed=4``
      - 65,863
-     - 0
-     - 37,931
-     - 10,388
    * - ``test=backpressure``
      - 27,609
-     - 0
-     - 200
-     - 27,413
    * - ``test=reset_idle``
      - 160,380
-     - 0
-     - 61,570
-     - 3,674
 
-Cause. The output register of the result port buffer (``u_res_buffer``, a
-``stream_skid``) is now clocked only for a beat that it keeps. Between results
-it therefore holds the last beat sent, while in release 1.1 it loads the head of
-the result queue in every cycle in which it is free, which is unknown before the
-first result and a later entry at the end of a run. A build-folder copy of the
-RTL of commit 527cc09 with ``GATED`` set to 0 on ``u_res_buffer``, run by
-``scripts/lockstep.sh``, gave no difference of either kind in any of the twelve
-runs. The interface specification asks nothing of ``res_tdata`` while
-``res_tvalid`` is low beyond the AXI4-Stream rules, but the rule of revision 1.2
-is every port in every cycle, so the comparison counts these cycles as failures.
-Either the buffer's data registers go back to a free clock or the rule and the
-specification exempt data whose valid is low. Neither was done here.
+Earlier failures. The first runs, on commit 190fe91 (105 gates), failed all
+twelve runs in ``res_tdata`` while ``res_tvalid`` was low in both designs, and
+in no transfer or control port (87,117 such cycles in ``test=workload``). The
+result buffer's output register was then gated and held the last beat sent,
+while release 1.1 loads the head of the result queue in every free cycle. The
+request buffer's output register had the same origin (``rq_data`` differed in
+cycle 4 when the registers start from zeros). Commit 9a9178a puts both output
+registers back on the free clock, since they drive ports.
 
-The two stall runs also fail for a reason that the ports do not show. The
-assertion ``no_live_overwrite`` of the window store fails there in the
-simulator, 73 times at ``seed=1`` and 60 at ``seed=2``, in the design and in
-release 1.1 alike, and in release 1.1 run alone. The assertion calls
-``live_write``, which reads the store's state by name and not through its
-arguments, and only the arguments are sampled in this simulator. Verilator,
-which the sign-off command uses, passes the same runs (the Verilator runs
-below). A build-folder copy whose ``live_write`` takes the state as arguments
-passes both runs, and with its region test forced true the assertion still fails
-(3,586 times in ``test=steady``). The release's assertions are turned off in the
-lockstep bench, so these failures are the design's alone. With both copies'
-changes together, all twelve runs passed, 870,033 cycles compared.
+The two stall runs also failed the window store's assertion
+``no_live_overwrite`` in the simulator, 73 times at ``seed=1`` and 60 at
+``seed=2``, in release 1.1 run alone as well. The assertion called
+``live_write``, which read the store's state by name inside a concurrent
+assertion, and the simulator reads such names after the edge, where only the
+arguments are sampled. Verilator, which the sign-off command uses, passed the
+same runs. Commit 9a9178a passes the state as arguments. A copy with its region
+test forced true still fails the assertion (3,586 times in ``test=steady``).
+The release's own assertions are turned off in the lockstep bench, so they
+cannot fail a run.
 
 Negative case
 -------------
 
 ``make lockstep-negative`` removes ``in_valid`` from the enable of the read
 skid's gate in a copy of the RTL. Eight runs then differ in a transfer, each
-at a result with unknown bits, and the target passed. The four others
-(``test=steady``, ``test=ties``, ``test=config`` and ``test=reset_idle``)
-show only the idle differences above, because no read lands before it is due
-in them.
+at a result with unknown bits, and the target passed (commit 190fe91, and
+again on commit 9a9178a with the same eight runs and first differences). The
+four others (``test=steady``, ``test=ties``, ``test=config`` and
+``test=reset_idle``) pass, because no read lands before it is due in them.
 
 .. list-table::
    :header-rows: 1
