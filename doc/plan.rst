@@ -1201,14 +1201,18 @@ is inside the design, and at the 11 gates of revision 1.2 with a stall term
 (window and current rows of the four arrays, block record and fine parameters)
 by the same check, bound in a bench file of its own beside the locked ones. Each
 fails on any gated edge in a cycle in which the gate's stall copy is high
-outside reset. Bit-exact results alone do not show such an edge. A broadcast
+outside reset. Bit-exact results alone do not show such an edge. A scoreboard
+bound to every read skid in the gating bench requires each delivered row to be
+the oldest row landed and not yet delivered, bit for bit, which catches a fault
+in a row that a skid held even where the SAD it feeds does not change the
+winner. A broadcast
 gate that runs in a stall loses a row only when the stall rises with a row in
 one of its stages and the current-block buffer has since returned another row,
 which ``test=backpressure`` alone reaches. The sign-off command counts this
 bench for coverage and mutants but not at a release, because the design's own
-bench may not reach inside the design. The stall checks, like the stall monitor,
-are left out of the mutant runs, whose flattened design does not contain the
-units they are bound to.
+bench may not reach inside the design. The stall checks and the skid scoreboard, like the
+stall monitor, are left out of the mutant runs, whose flattened design does not
+contain the units they are bound to.
 
 Lockstep with release 1.1. Revision 1.2 changes where registers are clocked and
 nothing that the ports show, so every output port must carry the value that

@@ -43,12 +43,12 @@ stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
 
 # The gate checks and the stall monitor are bound inside the design, which the design's own
-# bench may not reach. The stall checks of the row, record and parameter gates stand in a file
-# of their own beside the locked checks.
+# bench may not reach. The stall checks of the row, record and parameter gates and the read
+# skids' scoreboard stand in files of their own beside the locked checks.
 [[extra_bench]]
 top = "colobus_me_tb"
 files = ["tb/refill_dma_model.sv", "tb/colobus_me_tb.sv", "tb/gate_check.sv", "tb/stall_gate_binds.sv",
-         "tb/stall_monitor.sv"]
+         "tb/stall_monitor.sv", "tb/skid_check.sv"]
 plusargs = ["+test=reset_refill", "+test=reset_twice +seed=4", "+test=reset_idle", "+test=stalls +seed=1",
             "+test=stalls +seed=2", "+test=two_reads_fine", "+test=two_reads_coarse"]
 
