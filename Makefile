@@ -52,7 +52,7 @@ layout = mkdir -p $(FLOW)/logs $(FLOW)/reports && $(LAYOUT) flow/$(1).tcl 2>&1 |
 .PHONY: all synth floorplan place cts route finish eco gds picture congestion handoff \
 	check-floorplan check-final-floorplan check-abstract check-abstract-negative check-vt stall-paths stall-paths-negative own-checks signoff signoff-early released-figures clean FORCE \
 	power-units power-units-negative load-rates load-rates-negative power-plan power-plan-negative \
-	lockstep lockstep-negative
+	lockstep lockstep-negative power-synth power-synth-negative
 
 all: finish
 
@@ -405,6 +405,86 @@ lockstep-negative: $(LOCKSTEP)/release_1_1.sv $(RTL) $(BENCH) tb/lockstep.sv scr
 		{ echo "lockstep-negative: $$run did not fail on a port"; exit 1; }; \
 	done < tests/cases/lockstep/dropped_load.runs
 	echo "lockstep-negative: $$(wc -l < tests/cases/lockstep/dropped_load.runs) runs failed on a port as they must"
+
+# standard-cell and SRAM power of the synthesized netlist on the workload, before layout
+# POWER_SYNTH_COMMIT names another commit, whose RTL is written into the build folder and
+# synthesized there in place of the checkout's.
+POWER_SYNTH_COMMIT ?=
+POWER_SYNTH := build/power_synth/$(or $(POWER_SYNTH_COMMIT),checkout)
+POWER_SYNTH_NETLIST := $(if $(POWER_SYNTH_COMMIT),$(POWER_SYNTH)/synth/$(DESIGN).v,$(SYNTH)/$(DESIGN).v)
+CELL_MODELS := $(filter-out %_SEQ_RVT_TT_220101.v,$(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v)) \
+	$(PLATFORM)/verilog/stdcell/empty.v
+BENCH_MODELS := $(wildcard tb/cells/*.sv tb/macros/*.sv)
+
+ifeq ($(POWER_SYNTH_COMMIT),)
+$(POWER_SYNTH)/rtl.f: $(RTL) design.json
+	mkdir -p $(@D)
+	printf '%s\n' $(RTL) > $@
+else
+$(POWER_SYNTH)/rtl.f:
+	rm -rf $(POWER_SYNTH)/source
+	mkdir -p $(POWER_SYNTH)/source
+	git archive $(POWER_SYNTH_COMMIT) rtl design.json | tar -x -C $(POWER_SYNTH)/source
+	python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' \
+		$(POWER_SYNTH)/source > $@
+
+$(POWER_SYNTH)/synth/$(DESIGN).v: $(POWER_SYNTH)/rtl.f tools/synth.tcl $(SETTINGS) $(CONSTRAINTS)
+	mkdir -p $(@D)
+	$(SYNTHESIZE) $@ $(@D) $$(cat $<) 2>&1 | tee $(@D)/synth.log
+endif
+
+# gate counts of the RTL, which the netlist run must repeat edge for edge
+$(POWER_SYNTH)/rtl_gates.log: $(POWER_SYNTH)/rtl.f $(BENCH) $(BENCH_MODELS) tb/gate_activity.sv
+	{ cat $<; printf '%s\n' $(BENCH) $(BENCH_MODELS) tb/gate_activity.sv; } > $(POWER_SYNTH)/rtl_files.f
+	$(SIMULATE_BENCH) $(POWER_SYNTH)/rtl_files.f +test=workload > $@.part 2>&1
+	mv $@.part $@
+
+# The clock gate takes the bench's model, which the gate monitor binds to, so the kit's copy
+# of that cell is left out.
+$(POWER_SYNTH)/sim/sequential.v: $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	mkdir -p $(@D)
+	sed '/^module ICGx1_ASAP7_75t_R /,/^endmodule/d' $< > $@
+	! grep -q ICGx1_ASAP7_75t_R $@
+
+$(POWER_SYNTH)/workload.saif $(POWER_SYNTH)/netlist_gates.log &: $(POWER_SYNTH_NETLIST) $(POWER_SYNTH)/rtl.f \
+		$(POWER_SYNTH)/sim/sequential.v $(BENCH) $(BENCH_MODELS) tb/gate_activity.sv scripts/scan_netlist.py
+	python3 scripts/scan_netlist.py $< $(POWER_SYNTH)/sim/netlist.v > /dev/null
+	{ printf '%s\n' $(CELL_MODELS) $(POWER_SYNTH)/sim/sequential.v $(BENCH_MODELS) $(POWER_SYNTH)/sim/netlist.v; \
+		grep '/colobus_me_pkg.sv$$' $(POWER_SYNTH)/rtl.f; printf '%s\n' $(BENCH) tb/gate_activity.sv; } > $(POWER_SYNTH)/sim/files.f
+	$(call simulate_activity,$(POWER_SYNTH)/workload.saif.part,$(POWER_SYNTH)/sim/files.f,+test=workload) \
+		> $(POWER_SYNTH)/netlist_gates.log.part 2>&1
+	mv $(POWER_SYNTH)/workload.saif.part $(POWER_SYNTH)/workload.saif
+	mv $(POWER_SYNTH)/netlist_gates.log.part $(POWER_SYNTH)/netlist_gates.log
+
+$(POWER_SYNTH)/pins.saif: $(POWER_SYNTH)/workload.saif $(POWER_SYNTH_NETLIST) scripts/activity_pins.py scripts/power_units.py
+	python3 scripts/activity_pins.py $(POWER_SYNTH_NETLIST) $< colobus_me_tb/dut $@.part
+	mv $@.part $@
+
+$(POWER_SYNTH)/reports/power.txt: $(POWER_SYNTH)/pins.saif $(POWER_SYNTH_NETLIST) scripts/power_synth.tcl $(SETTINGS) \
+		constraints/func.sdc constraints/boundary.sdc
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	POWER_REPORTS=$(@D) POWER_LIBERTY='$(POWER_LIBERTY)' POWER_NETLIST=$(POWER_SYNTH_NETLIST) POWER_ACTIVITY=$< \
+		$(STA) -threads $(NUM_THREADS) -no_init -no_splash -exit scripts/power_synth.tcl 2>&1 | tee $(POWER_SYNTH)/timer.log
+
+# Until the chains are stitched, buffers tie the scan outputs low. They are counted to the stream
+# unit, beside the reset input.
+POWER_SYNTH_ARGS = --netlist $(POWER_SYNTH_NETLIST) --instances $(POWER_SYNTH)/reports/instances.tsv \
+	--report $(POWER_SYNTH)/reports/report.json --limits signoff/$(DESIGN).limits.toml --lef $(LEFS) \
+	--liberty $(POWER_LIBERTY) --gates $(POWER_SYNTH)/netlist_gates.log --reference "the timer" --port-unit scan=stream
+
+power-synth: $(POWER_SYNTH)/reports/power.txt $(POWER_SYNTH)/rtl_gates.log $(POWER_SYNTH)/netlist_gates.log \
+		scripts/power_table.py scripts/power_units.py signoff/$(DESIGN).limits.toml
+	python3 scripts/power_table.py $(POWER_SYNTH)/reports signoff/$(DESIGN).limits.toml \
+		$(POWER_SYNTH)/rtl_gates.log $(POWER_SYNTH)/netlist_gates.log | tee $(POWER_SYNTH)/table.txt
+	python3 scripts/power_units.py $(POWER_SYNTH_ARGS) --out $(POWER_SYNTH) \
+		--gate-count $$(sed -n 's/^gates: //p' $(POWER_SYNTH)/table.txt)
+
+# the same steps on broken inputs, each of which must fail
+power-synth-negative: $(POWER_SYNTH)/reports/power.txt $(POWER_SYNTH)/rtl_gates.log $(POWER_SYNTH)/netlist_gates.log \
+		scripts/power_synth_negative.sh scripts/activity_pins.py scripts/power_table.py $(wildcard tests/cases/power_synth/*)
+	scripts/power_synth_negative.sh $(POWER_SYNTH_NETLIST) $(POWER_SYNTH)/workload.saif $(POWER_SYNTH)/reports \
+		$(POWER_SYNTH)/rtl_gates.log $(POWER_SYNTH)/netlist_gates.log signoff/$(DESIGN).limits.toml $(POWER_SYNTH)/negative
 
 signoff-early: $(FLOW)/3_place.def
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< --out build/signoff-early

@@ -488,6 +488,9 @@ def main():
     parser.add_argument("--rates", help="load rates of the netlist's RTL, for the savings of the planned gates")
     parser.add_argument("--new-rates", help="load rates of the changed RTL, which must load in the same cycles")
     parser.add_argument("--macro-liberty", nargs="+", default=[])
+    parser.add_argument("--gate-count", type=int, default=49)
+    parser.add_argument("--reference", default="sign-off")
+    parser.add_argument("--port-unit", action="append", default=[], metavar="PREFIX=UNIT")
     arguments = parser.parse_args()
 
     lef = read_lef(arguments.lef)
@@ -596,9 +599,16 @@ def main():
         if name not in unit:
             fail(f"{name} ({instances[name][0]}) has no hierarchical name")
 
+    port_units = dict(PORT_UNITS)
+    for entry in arguments.port_unit:
+        prefix, _, name = entry.partition("=")
+        if name not in UNIT_NAMES:
+            fail(f"no unit {name} for the ports {prefix}_*")
+        port_units[prefix] = name
+
     def port_unit(port):
         prefix = re.match(r"[a-z]+", port).group(0)
-        return UNIT_NAMES.index(PORT_UNITS[prefix]) if prefix in PORT_UNITS else None
+        return UNIT_NAMES.index(port_units[prefix]) if prefix in port_units else None
 
     # Clock-tree cells are split over the units of the clock pins that they reach, where a gate
     # counts once for its own unit, because the gate and its branch belong to that unit.
@@ -744,7 +754,7 @@ def main():
     for kind in GROUPS + ["macro", "leakage", "total"]:
         figure = figures.get(SIGNOFF_FIGURES[kind])
         if figure is None:
-            fail(f"the sign-off report has no figure {SIGNOFF_FIGURES[kind]}")
+            fail(f"the report of {arguments.reference} has no figure {SIGNOFF_FIGURES[kind]}")
         mine = totals[kind] * 1e3
         if kind == "leakage":
             mine = (totals["leakage"] + totals["macro leakage"]) * 1e3
@@ -754,7 +764,7 @@ def main():
     macro_fixed = figures[SIGNOFF_FIGURES["macro"]] - totals["macro"] * 1e3
     estimated = sum(macro_estimates[instances[name][0]] for name in macros)
     if abs(macro_fixed - estimated) > TOLERANCE_MW:
-        fail(f"the sign-off SRAM power exceeds the per-instance report by {macro_fixed:.4f} mW, "
+        fail(f"the SRAM power of {arguments.reference} exceeds the per-instance report by {macro_fixed:.4f} mW, "
              f"the limits' SRAM estimates add up to {estimated:.4f} mW")
     compared = []
     for kind, mine, figure in checks:
@@ -763,7 +773,7 @@ def main():
         if kind == "total":
             mine += macro_fixed
         if abs(mine - figure) > TOLERANCE_MW:
-            fail(f"{kind} power {mine:.4f} mW against {figure:.4f} mW of sign-off")
+            fail(f"{kind} power {mine:.4f} mW against {figure:.4f} mW of {arguments.reference}")
         compared.append((kind, mine, figure))
 
     # gates: registers behind each, traced through clock buffers, and the share of cycles
@@ -809,8 +819,8 @@ def main():
             "branch_mw": sum(power[name][4] for name in branch) * 1e3,
             "registers_mw": sum(power[name][4] for name in behind) * 1e3,
         })
-    if len(gate_rows) != 49:
-        fail(f"{len(gate_rows)} gates, not 49")
+    if len(gate_rows) != arguments.gate_count:
+        fail(f"{len(gate_rows)} gates, not {arguments.gate_count}")
 
     # registers on the free clock
     free_registers = collections.Counter()
@@ -865,9 +875,9 @@ def main():
               f"{std_total * 1e3:8.2f} {totals['leakage'] * 1e3:8.3f}", file=output)
         print("", file=output)
         for kind, mine, figure in compared:
-            print(f"{kind}: {mine:.3f} mW here, {figure:.3f} mW in sign-off", file=output)
+            print(f"{kind}: {mine:.3f} mW here, {figure:.3f} mW in {arguments.reference}", file=output)
         print(f"SRAMs: {totals['macro'] * 1e3:.3f} mW in the per-instance report (leakage "
-              f"{totals['macro leakage'] * 1e3:.3f} mW), {macro_fixed:.3f} mW more in sign-off, "
+              f"{totals['macro leakage'] * 1e3:.3f} mW), {macro_fixed:.3f} mW more in {arguments.reference}, "
               f"{estimated:.3f} mW by the limits' estimates, {figures[SIGNOFF_FIGURES['macro']]:.3f} mW in all",
               file=output)
         print(f"physical cells without outputs: {cells['physical']}, all at 0 W", file=output)

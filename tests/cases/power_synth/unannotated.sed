@@ -1,0 +1,1 @@
+s/^unannotated .*/unannotated    12/
