@@ -20,7 +20,8 @@ UNITS = [
     ("fine group 1", [r"u_search\.group\[1\]\."]),
     ("fine group 2", [r"u_search\.group\[2\]\."]),
     ("row broadcast", [r"u_search\.u_broadcast\."]),
-    ("pass control and stall", [r"u_search\.u_control\.", r"u_search\.u_stall\.", r"u_search\.[^.]+$"]),
+    ("pass control and stall", [r"u_search\.u_control\.", r"u_search\.u_stall\.", r"u_search\.[^.]+$",
+                                r"u_search\.(u_record_gate|parameters\[\d+\])\."]),
     ("decision and result queue", [r"u_search\.u_decision\.", r"u_stream\.u_queue\.", r"u_res_buffer\."]),
 ]
 UNIT_NAMES = [unit for unit, _ in UNITS]
@@ -788,6 +789,7 @@ def main():
     branch_cells = set()
     for gate in sorted(gates):
         behind = set()
+        memories = set()
         branch = [gate]
         pending = list(output_nets[gate])
         while pending:
@@ -797,24 +799,27 @@ def main():
                     fail(f"gate {load} sits behind gate {gate}")
                 if load in registers:
                     behind.add(load)
+                elif load in macros and pin.lower() == "clk":
+                    memories.add(load)
                 elif load in clock_cells:
                     branch.append(load)
                     pending.extend(output_nets[load])
                 else:
-                    fail(f"gate {gate} drives {load} pin {pin}, which is no register or clock buffer")
-        if not behind:
-            fail(f"no register behind gate {gate}")
+                    fail(f"gate {gate} drives {load} pin {pin}, which is no register, SRAM clock or clock buffer")
+        if not behind and not memories:
+            fail(f"no register or SRAM behind gate {gate}")
         gated |= behind
         gate_of.update((register, gate) for register in behind)
         branch_cells.update(branch)
-        foreign = {unit[register] for register in behind} - {unit[gate]}
+        foreign = {unit[name] for name in behind | memories} - {unit[gate]}
         if foreign:
             fail(f"gate {gate} clocks registers of {[UNIT_NAMES[index] for index in foreign]}")
         cycles, edges, unknown = gate_counts[gate]
         if edges > cycles:
             fail(f"gate {gate} gave {edges} edges in {cycles} cycles")
         gate_rows.append({
-            "gate": gate, "unit": UNIT_NAMES[unit[gate]], "registers": len(behind), "cycles": cycles,
+            "gate": gate, "unit": UNIT_NAMES[unit[gate]], "registers": len(behind), "macros": len(memories),
+            "cycles": cycles,
             "edges": edges, "unknown": unknown,
             "branch_mw": sum(power[name][4] for name in branch) * 1e3,
             "registers_mw": sum(power[name][4] for name in behind) * 1e3,
@@ -893,10 +898,10 @@ def main():
         for block, entry in sorted(blocks.items(), key=lambda item: -item[1][2]):
             print(f"{block:36s} {entry[0]:6d} {entry[1]:6d} {entry[2] * 1e3:7.3f} {entry[3] * 1e3:8.3f}", file=output)
         print("", file=output)
-        print(f"{'gate':60s} {'unit':26s} {'registers':>9s} {'edges':>7s} {'cycles':>7s} {'share':>7s} "
+        print(f"{'gate':60s} {'unit':26s} {'registers':>9s} {'macros':>6s} {'edges':>7s} {'cycles':>7s} {'share':>7s} "
               f"{'branch':>7s} {'regs':>7s}", file=output)
         for row in gate_rows:
-            print(f"{row['gate']:60s} {row['unit']:26s} {row['registers']:9d} {row['edges']:7d} {row['cycles']:7d} "
+            print(f"{row['gate']:60s} {row['unit']:26s} {row['registers']:9d} {row['macros']:6d} {row['edges']:7d} {row['cycles']:7d} "
                   f"{100.0 * row['edges'] / row['cycles']:6.1f}% {row['branch_mw']:7.3f} {row['registers_mw']:7.3f}",
                   file=output)
     print(open(f"{arguments.out}/power_units.txt").read(), end="")
