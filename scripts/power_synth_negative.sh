@@ -28,7 +28,7 @@ runs=(
     "missing-net|scripts/activity_pins.py $netlist $out/missing_net.saif colobus_me_tb/dut $out/pins.saif|pins sit on nets without activity (first ['rst_n'])"
     "unannotated|scripts/power_table.py $out/unannotated $limits $rtl_gates $netlist_gates|pins annotated, 12 not"
     "extra-instance|scripts/power_table.py $out/extra_instance $limits $rtl_gates $netlist_gates|1 instances have no power"
-    "gate-edges|scripts/power_table.py $reports $limits $rtl_gates $out/gate_edges.log|gates give other counts on the netlist"
+    "gate-edges|scripts/power_table.py $reports $limits $rtl_gates $out/gate_edges.log|gates give other cycles or edges on the netlist"
 )
 
 failed=0

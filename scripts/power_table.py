@@ -5,9 +5,13 @@
 
 import json
 import math
+import os
 import re
 import sys
 import tomllib
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from power_units import read_gate_log  # noqa: E402
 
 GROUPS = {"Sequential": "sequential_power_mw", "Combinational": "combinational_power_mw",
           "Clock": "clock_power_mw", "Macro": "macro_power_mw", "Pad": "pad_power_mw"}
@@ -31,27 +35,6 @@ def read_json(path):
         return json.loads(text)
     except json.JSONDecodeError as error:
         fail(f"unparsed {path}: {error}")
-
-
-def read_gates(path):
-    gates = {}
-    passed = False
-    with open(path) as log:
-        for line in log:
-            if line.startswith("BENCH PASS"):
-                passed = True
-            if line.startswith("BENCH FAIL"):
-                fail(f"the workload run failed ({path})")
-            match = re.match(r"GATE (\S+) cycles (\d+) edges (\d+) unknown (\d+)$", line.strip())
-            if match:
-                gates[match.group(1)] = (int(match.group(2)), int(match.group(3)))
-            elif line.startswith("GATE"):
-                fail(f"unparsed line in {path}: {line.strip()}")
-    if not passed:
-        fail(f"no BENCH PASS in {path}")
-    if not gates:
-        fail(f"no gate counts in {path}")
-    return gates
 
 
 def main():
@@ -122,14 +105,15 @@ def main():
     figures["free_clock_load_ff"] = float(load.group(2) or load.group(1))
 
     # gates of the netlist run against those of the RTL run, edge for edge
-    rtl = read_gates(rtl_gates)
-    netlist = read_gates(netlist_gates)
+    rtl = {name: counts[:2] for name, counts in read_gate_log(rtl_gates).items()}
+    netlist = {name: counts[:2] for name, counts in read_gate_log(netlist_gates).items()}
     if set(rtl) != set(netlist):
         fail(f"gates of the RTL and netlist runs differ: {sorted(set(rtl) ^ set(netlist))[:4]}")
     differ = sorted(name for name in rtl if rtl[name] != netlist[name])
     if differ:
         name = differ[0]
-        fail(f"{len(differ)} gates give other counts on the netlist (first {name}: {rtl[name]} against {netlist[name]})")
+        fail(f"{len(differ)} gates give other cycles or edges on the netlist (first {name}: {rtl[name]} "
+             f"against {netlist[name]})")
     figures["gates"] = len(rtl)
 
     with open(f"{reports}/report.json", "w") as output:
