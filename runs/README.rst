@@ -300,6 +300,28 @@ whose files the run used.
      - 
      - 
      - 
+   * - power of the synthesized netlist on the workload, RTL of release 1.1
+       (``make power-synth POWER_SYNTH_COMMIT=eff670e``)
+     - ac5d53f
+     - synthesis, netlist simulation and the timer's power, groups equal to
+       the timer's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15,316
+   * - power of the synthesized netlist on the workload, RTL of commit 9a9178a
+       (``make power-synth``)
+     - ac5d53f
+     - synthesis, netlist simulation and the timer's power, groups equal to
+       the timer's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15,322
 
 The slacks, overflow and area of the released-outline rebuild are those of
 release 1.0, since its netlist and parasitics are byte-identical to that run's.
@@ -326,3 +348,4 @@ The records below give the cause and fix behind each decision.
    stall_reads
    load_rates
    lockstep
+   power_synth
