@@ -270,8 +270,11 @@ POWER_NETLIST = $(POWER_RUN)/flow/7_eco.v
 POWER_SIGNOFF = $(POWER_RUN)/signoff/$(DESIGN)
 POWER_LIBERTY := $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*)
 BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# gate cells of the RTL; a build of release 1.1 has 49
+POWER_GATES ?= 103
 POWER_ARGS = --netlist $(POWER_NETLIST) --instances $(POWER_SIGNOFF)/power/instances.tsv \
-	--report $(POWER_SIGNOFF)/report.json --limits signoff/$(DESIGN).limits.toml --lef $(LEFS) --liberty $(POWER_LIBERTY)
+	--report $(POWER_SIGNOFF)/report.json --limits signoff/$(DESIGN).limits.toml --lef $(LEFS) --liberty $(POWER_LIBERTY) \
+	--gate-count $(POWER_GATES)
 
 # The design's bench may not write files, so the gate counts come from a run of its own with a
 # monitor bound to every gate cell.
