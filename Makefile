@@ -102,7 +102,7 @@ $(FLOW)/3_place.odb $(FLOW)/3_place.def &: $(FLOW)/place.sum
 	$(call layout,place)
 
 # clock tree
-$(FLOW)/cts.sum: FORCE $(FLOW)/3_place.odb flow/cts.tcl $(SETTINGS) $(CONSTRAINTS)
+$(FLOW)/cts.sum: FORCE $(FLOW)/3_place.odb flow/cts.tcl flow/memory_clocks.tcl $(SETTINGS) $(CONSTRAINTS)
 	$(STAMP)
 
 $(FLOW)/4_cts.odb: $(FLOW)/cts.sum

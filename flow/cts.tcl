@@ -8,85 +8,163 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_la
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+source flow/memory_clocks.tcl
 
-# memories off the tree
-# The tree builder would give the memories a tree of their own, clocked well
-# before the flops. Their clock pins are taken off here and joined to the
-# register tree once it is built.
-set memories {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend memories $inst
-        [$inst findITerm clk] disconnect
-    }
+# memory gates off the tree
+# Each memory is clocked through a gate of its own. The gate is taken off the
+# clock here, or the tree builder would give it a tree of its own and clock
+# the memory well before the flops, and it joins the register tree once that
+# is built. It stands beside the memory's clock pin, where its buffer goes.
+set memories [memory_gates $block]
+set clock_roots {}
+foreach {memory gate} $memories {
+    set clock_pin [$gate findITerm CLK]
+    dict set clock_roots [$gate getName] [$clock_pin getNet]
+    $clock_pin disconnect
+
+    lassign [[$memory findITerm clk] getAvgXY] found x y
+    set box [$memory getBBox]
+    set side [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? -1 : 1}]
+    $gate setLocation [expr {$x + $side * round(($macro_halo + 3.0) * $dbu)}] $y
+    $gate setPlacementStatus PLACED
 }
+
+# other gates at their sinks
+proc centre {terms} {
+    set x 0
+    set y 0
+    foreach term $terms {
+        lassign [$term getAvgXY] found term_x term_y
+        set x [expr {$x + $term_x}]
+        set y [expr {$y + $term_y}]
+    }
+    list [expr {round($x / [llength $terms])}] [expr {round($y / [llength $terms])}]
+}
+set moved {}
+foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst] || [dict exists $clock_roots [$inst getName]]} {
+        continue
+    }
+    set sinks [clock_loads [[$inst findITerm GCLK] getNet]]
+    if {![llength $sinks]} {
+        continue
+    }
+    lassign [centre $sinks] x y
+    lassign [[$inst findITerm GCLK] getAvgXY] found old_x old_y
+    lappend moved [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+puts [format "clock gates moved to their sinks: %d, mean %.1f um, most %.1f um" \
+    [llength $moved] [expr {[tcl::mathop::+ 0 {*}$moved] / max(1, [llength $moved])}] [tcl::mathfunc::max 0 {*}$moved]]
+detailed_placement
+estimate_parasitics -placement
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_sink_slew $clock_max_slew -no_inverters
 
-# memories on the register tree
-# Each memory gets a buffer of its own, driven by the net that feeds the leaf
-# buffer nearest to it, so that it is clocked at the depth of its flops. Only
-# leaves of the free-running tree count, never those behind a clock gate.
-proc ungated {net} {
-    while {[set driver [$net getFirstOutput]] ne "NULL"} {
-        set inst [$driver getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} {
-            return 0
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    return 1
-}
-
-proc leaf_buffers {} {
-    set leaves {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match BUF* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set output [$inst findITerm Y]
-        set input [$inst findITerm A]
-        if {[$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
-            continue
-        }
-        foreach load [[$output getNet] getITerms] {
-            if {[[$load getMTerm] getName] eq "CLK" && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
-                if {[ungated [$input getNet]]} {
-                    lappend leaves [list $inst [$input getNet]]
-                }
-                break
+# memory gates on the register tree
+# A gate joins the leaf net nearest to it, or a net further up that leaf's
+# branch, whichever brings the memory clock nearest the mean arrival at the
+# flops. Gate and buffer take the place of about two levels of the tree. Only the tree
+# under the gate's own clock net counts, so a gate that stood behind another
+# gate stays behind it.
+proc tree_nets {root} {
+    set parents [dict create $root ""]
+    set queue [list $root]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {[$term isOutputSignal] || ![is_buffer $inst]} {
+                continue
+            }
+            set next [[$inst findITerm Y] getNet]
+            if {$next ne "NULL" && ![dict exists $parents $next]} {
+                dict set parents $next $net
+                lappend queue $next
             }
         }
     }
-    return $leaves
+    return $parents
 }
-set leaves [leaf_buffers]
-set dbu [$block getDefUnits]
-foreach inst $memories {
-    set pin [$inst findITerm clk]
-    lassign [$pin getAvgXY] found x y
-    set nearest ""
-    set best 1e30
-    foreach leaf $leaves {
-        set box [[lindex $leaf 0] getBBox]
-        set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
-        if {$distance < $best} {
-            set best $distance
-            set nearest [lindex $leaf 1]
+
+proc drives_flops {net} {
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {![$term isOutputSignal] && [[$term getMTerm] getName] eq "CLK"
+            && ![is_buffer $inst] && ![is_clock_gate $inst]} {
+            return 1
         }
     }
-    $pin connect $nearest
-    insert_buffer -buffer_cell $clock_memory_buffer -load_pins [get_pins "[$inst getName]/clk"] \
+    return 0
+}
+
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival clk slow]
+
+set choices {}
+foreach {memory gate} $memories {
+    set root [dict get $clock_roots [$gate getName]]
+    set parents [tree_nets $root]
+    lassign [[$gate findITerm CLK] getAvgXY] found x y
+    set nearest ""
+    set best 1e30
+    dict for {net parent} $parents {
+        if {![drives_flops $net]} {
+            continue
+        }
+        lassign [[$net getFirstOutput] getAvgXY] found net_x net_y
+        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $net
+        }
+    }
+    if {$nearest eq ""} {
+        error "no leaf of the tree of [$root getName] for [$gate getName]"
+    }
+
+    set memory_pin "[$memory getName]/clk"
+    lassign [[$memory findITerm clk] getAvgXY] found pin_x pin_y
+    set box [$memory getBBox]
+    set side [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? -1 : 1}]
+    insert_buffer -buffer_cell $clock_memory_buffer -load_pins [get_pins $memory_pin] \
         -buffer_name memory_clock -net_name memory_clock \
-        -location [list [expr {($x / double($dbu)) - 4}] [expr {$y / double($dbu)}]]
+        -location [list [expr {$pin_x / double($dbu) + $side * ($macro_halo + 1.0)}] [expr {$pin_y / double($dbu)}]]
+
+    set level 0
+    set net $nearest
+    set chosen ""
+    while {$net ne ""} {
+        [$gate findITerm CLK] connect $net
+        estimate_parasitics -placement
+        set gap [expr {[clock_arrival $memory_pin] - $register_mean}]
+        [$gate findITerm CLK] disconnect
+        puts [format "%s on %s (%d up from the leaf): %+.1f ps from the mean" [$memory getName] [$net getName] $level $gap]
+        if {$chosen eq "" || abs($gap) < abs($chosen_gap)} {
+            set chosen $level
+            set chosen_net $net
+            set chosen_gap $gap
+        }
+        if {$gap < 0} {
+            break
+        }
+        set net [dict get $parents $net]
+        incr level
+    }
+    [$gate findITerm CLK] connect $chosen_net
+    dict set choices [$memory getName] [list $chosen [$chosen_net getName] [expr {$best / double($dbu)}]]
 }
 detailed_placement
+memory_gates $block
 
 # timing behind the tree
-# The constraints are read again now that the tree is built, so that the
+# The constraints are read again with the memories on the tree, so that the
 # port budgets count from the mean arrival at the registers.
-set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
 
@@ -100,10 +178,7 @@ estimate_parasitics -placement
 report_cts
 report_clock_skew
 report_clock_latency -digits 1
-puts [format "mean register clock arrival %.1f" [mean_clock_arrival clk slow]]
-foreach inst $memories {
-    report_arrival -scene slow -digits 1 [get_pins "[$inst getName]/clk"]
-}
+report_memory_clocks $memories $choices
 report_design_area
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
@@ -114,4 +189,5 @@ report_checks -path_delay max -fields {fanout capacitance slew} -digits 1
 report_checks -path_delay min -fields {fanout capacitance slew} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+memory_gates $block
 write_db $flow_dir/4_cts.odb
