@@ -40,7 +40,8 @@ EQUIV_NETLIST := $(FINAL).v
 SCAN_NETLIST := $(FINAL).v
 
 # the project's own checks that make signoff runs beside the sign-off command
-OWN_CHECKS := check-floorplan check-final-floorplan check-abstract check-abstract-negative check-vt stall-paths stall-paths-negative
+OWN_CHECKS := check-floorplan check-final-floorplan check-abstract check-abstract-negative check-vt stall-paths stall-paths-negative \
+	memory-clocks-negative
 ifneq ($(wildcard tools/checks.mk),)
 OWN_CHECKS += scan-shift equiv four-state
 endif
@@ -50,7 +51,7 @@ STAMP = @scripts/stamp.sh $@ $(filter-out FORCE,$^)
 layout = mkdir -p $(FLOW)/logs $(FLOW)/reports && $(LAYOUT) flow/$(1).tcl 2>&1 | tee $(FLOW)/logs/$(1).log
 
 .PHONY: all synth floorplan place cts route finish eco gds picture congestion handoff \
-	check-floorplan check-final-floorplan check-abstract check-abstract-negative check-vt stall-paths stall-paths-negative own-checks signoff signoff-early released-figures clean FORCE \
+	check-floorplan check-final-floorplan check-abstract check-abstract-negative check-vt stall-paths stall-paths-negative memory-clocks-negative own-checks signoff signoff-early released-figures clean FORCE \
 	power-units power-units-negative load-rates load-rates-negative power-plan power-plan-negative \
 	lockstep lockstep-negative power-synth power-synth-negative
 
@@ -261,6 +262,16 @@ stall-paths-negative: $(FINAL).odb $(FINAL).spef tests/cases/stall_paths/false_p
 	! STALL_SDC=tests/cases/stall_paths/false_path.sdc STALL_REPORT=$(FLOW)/reports/stall_paths_negative.rpt \
 		$(LAYOUT) flow/stall_paths.tcl > $(FLOW)/logs/stall_paths_negative.log 2>&1
 	grep -q "^EXCEPTION: u_search.u_stall.stall_pass" $(FLOW)/reports/stall_paths_negative.rpt
+
+# The clock-tree stage stops on a memory that is not clocked through a gate of
+# its own. This runs that check on the placed design with one memory moved onto
+# the gate of another and one onto the free clock, which it must fail on both.
+memory-clocks-negative: $(FLOW)/3_place.odb flow/memory_clocks.tcl tests/cases/memory_clocks/broken_gates.tcl
+	mkdir -p $(FLOW)/logs
+	! $(LAYOUT) tests/cases/memory_clocks/broken_gates.tcl > $(FLOW)/logs/memory_clocks_negative.log 2>&1
+	grep -q '^memory clock: u_refill.u_window_ref0_bank0.u_macro: gate .* also clocks other pins (1), first u_refill.u_window_ref0_bank1.u_macro/clk$$' $(FLOW)/logs/memory_clocks_negative.log
+	grep -q '^memory clock: u_refill.u_quarter_ref0.u_macro: clock net clk is driven by no cell$$' $(FLOW)/logs/memory_clocks_negative.log
+	grep -q 'memory clocks: 3 of 14 memories are not clocked through a gate of their own' $(FLOW)/logs/memory_clocks_negative.log
 
 # standard-cell power of the workload by unit and group, and the clock of every gate
 # POWER_RUN names the build folder whose final netlist and sign-off power report are read.
