@@ -92,3 +92,7 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
 report_check_types -max_slew -max_capacitance -violators
+
+# memory clocks of the final layout
+source flow/memory_clocks.tcl
+report_memory_clocks [memory_gates $block]
