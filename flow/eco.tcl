@@ -96,3 +96,4 @@ report_check_types -max_slew -max_capacitance -violators
 # memory clocks of the final layout
 source flow/memory_clocks.tcl
 report_memory_clocks [memory_gates $block]
+report_clock_network [$block findNet clk]
