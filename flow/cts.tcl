@@ -62,7 +62,7 @@ detailed_placement
 estimate_parasitics -placement
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew -max_sink_slew $clock_max_slew -load_ratio $clock_load_ratio -no_inverters
+    -max_skew $clock_max_skew -max_sink_slew $clock_max_slew -no_inverters
 
 # memory gates on the register tree
 # A gate joins the leaf net nearest to it, or a net further up that leaf's

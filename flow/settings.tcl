@@ -63,10 +63,6 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_max_skew 25
 set clock_max_slew 55
-# The leaves aim at the sink slew limit less the routing allowance (44 ps)
-# and not at the libraries' pace (33 ps), which takes some 300 buffers out of
-# the gated trees.
-set clock_load_ratio 0.8
 set clock_memory_buffer BUFx4_ASAP7_75t_SL
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set setup_margin 0
