@@ -51,7 +51,7 @@ STAMP = @scripts/stamp.sh $@ $(filter-out FORCE,$^)
 layout = mkdir -p $(FLOW)/logs $(FLOW)/reports && $(LAYOUT) flow/$(1).tcl 2>&1 | tee $(FLOW)/logs/$(1).log
 
 .PHONY: all synth floorplan place cts route finish eco gds picture congestion handoff \
-	check-floorplan check-final-floorplan check-abstract check-abstract-negative check-vt stall-paths stall-paths-negative memory-clocks-negative own-checks signoff signoff-early released-figures clean FORCE \
+	check-floorplan check-final-floorplan check-abstract check-abstract-negative check-vt stall-paths stall-paths-negative memory-clocks-negative clock-figures own-checks signoff signoff-early released-figures clean FORCE \
 	power-units power-units-negative load-rates load-rates-negative power-plan power-plan-negative \
 	lockstep lockstep-negative power-synth power-synth-negative
 
@@ -272,6 +272,12 @@ memory-clocks-negative: $(FLOW)/3_place.odb flow/memory_clocks.tcl tests/cases/m
 	grep -q '^memory clock: u_refill.u_window_ref0_bank0.u_macro: gate .* also clocks other pins (1), first u_refill.u_window_ref0_bank1.u_macro/clk$$' $(FLOW)/logs/memory_clocks_negative.log
 	grep -q '^memory clock: u_refill.u_quarter_ref0.u_macro: clock net clk is driven by no cell$$' $(FLOW)/logs/memory_clocks_negative.log
 	grep -q 'memory clocks: 3 of 14 memories are not clocked through a gate of their own' $(FLOW)/logs/memory_clocks_negative.log
+
+# macro clock arrivals and the clock network of the final layout in a build folder, which
+# may be that of a release whose macros have no gates
+CLOCK_RUN ?= build
+clock-figures:
+	CLOCK_DB=$(CLOCK_RUN)/flow/7_eco.odb CLOCK_SPEF=$(CLOCK_RUN)/flow/7_eco.spef $(LAYOUT) scripts/clock_figures.tcl
 
 # standard-cell power of the workload by unit and group, and the clock of every gate
 # POWER_RUN names the build folder whose final netlist and sign-off power report are read.
