@@ -322,6 +322,16 @@ whose files the run used.
      - 
      - 
      - 15,322
+   * - memory clocks behind their gates, RTL of revision 1.2 with 103 gates,
+       ``make gds`` at 4 threads, then the sign-off command's timing and power
+     - 881dfdc
+     - sign-off (timing, power)
+     - +38.6
+     - 0
+     - +2.1
+     - 4
+     - 0
+     - 37,028 with macros (last stage's report; release 1.1 36,953)
 
 The slacks, overflow and area of the released-outline rebuild are those of
 release 1.0, since its netlist and parasitics are byte-identical to that run's.
@@ -349,3 +359,4 @@ The records below give the cause and fix behind each decision.
    load_rates
    lockstep
    power_synth
+   memory_clocks
