@@ -73,13 +73,16 @@ The final run is commit 881dfdc on the RTL of revision 1.2 with 103 gates
     make memory-clocks-negative NUM_THREADS=4
     make clock-figures NUM_THREADS=4 CLOCK_RUN=<build folder of this run>
     make clock-figures NUM_THREADS=4 CLOCK_RUN=<build folder of the release 1.1 sign-off run>
+    make equiv SYNTH=<build folder>/synth EQUIV_NETLIST=<build folder>/flow/7_eco.v EQUIV_DIR=build/equiv-b
 
 The three checks ran as the commands of their targets on that layout, and
 ``make clock-figures`` at the commit that adds it. The runs were made before
 these commits were rebased onto commit 85f42f0, which changes no RTL,
 constraint or flow file, and the commits are named as they stand after it.
 Later commits change no flow file against commit 881dfdc.
-``runs/stall_paths.rpt`` is the report of this run.
+``runs/stall_paths.rpt`` is the report of this run. The equivalence run proved
+the final netlist, with every macro clocked through its gate and buffer, equal
+to the RTL with ``scan_en`` at 0 (exit 0).
 
 Results
 -------
@@ -192,10 +195,9 @@ Open points
   (``u_refill.u_quarter.g_carry[1].value[181]``). The port-register skew rose from 11.8 to 21.4
   ps against a limit of 33.65 ps, and the sign-off clock skew from 23.9 to 51.1
   ps. Neither was diagnosed further.
-- Only the timing and power groups of the sign-off command were run. The
-  equivalence of the final netlist with the RTL, the gate-level simulations,
-  scan shift, routing, DRC, LVS and the static IR drop were not run on this
-  layout.
+- Only the timing and power groups of the sign-off command and the project's
+  own equivalence run were done. The gate-level simulations, scan shift,
+  routing, DRC, LVS and the static IR drop were not run on this layout.
 - The SRAM timing views are typical only, so the macro clock arrivals and the
   paths through the macros are estimates. The SRAM power is the Liberty
   clock-pin energy plus the fixed figures of the limits.
