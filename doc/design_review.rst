@@ -151,3 +151,91 @@ were rebuilt at commit 9d6075b and have since run on the RTL only.
        integration notes make it part of the DMA contract.
      - ``test=edges`` (blocks at all four edges, windows partly or wholly
        outside)
+
+Revision 1.2
+------------
+
+The power recovery of revision 1.2 was reviewed in the same way before its RTL
+changed. Its rows name the runs of revision 1.2 that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - A gate over registers that load on other conditions loses them. Behind
+       a gate opened only while a refill beat is built, a coarse read in steady
+       state never raises ``quarter_valid``, the coarse SADs use stale rows,
+       and ``quarter_ready`` stays set, so the next coarse pass starts before
+       its slide is built. In the search unit a gate over ``coarse_done`` and
+       ``coarse_full`` stops ``block_take`` for good.
+     - High
+     - A gate's registers load on its enable and on nothing else. The coarse
+       read flags, ``quarter_ready``, ``coarse_full``, ``coarse_finished``,
+       the valid flags and the pointers stay on the free clock. The block
+       record is gated on ``block_take`` and the fine parameters on
+       ``start_taken`` of their parity.
+     - ``test=steady`` and ``test=workload`` bit-exact with 1,157 and 1,511
+       cycles, ``make lockstep`` (every port equal to release 1.1's in every
+       cycle of the twelve runs), ``make load-rates`` (each new gate gives
+       exactly its group's loads)
+   * - PR-2
+     - The clock-tree stage puts the macro clocks back on the free tree. The
+       stage of release 1.1 takes every macro clock pin off the tree and feeds
+       it from a free leaf, so the 14 gates would drive nothing and the SRAMs
+       keep their clock power. Dropping the step instead clocks the macros
+       early, against the 110 ps left on the stall path into the quarter
+       macros' ``ce_in``.
+     - High
+     - The clock-tree stage takes each macro's gate off the tree, places it at
+       the macro clock pin, and joins it to the free leaf net, or a net up that
+       branch, that brings the macro clock nearest the registers' mean, with a
+       buffer at the pin. It stops when a macro clock does not come from a
+       gate of its own, and the last stage checks that again.
+     - The memory clock check in the clock-tree and last stages, ``make
+       memory-clocks-negative`` (a copy with one macro on another's gate and
+       one on the free clock fails), ``make clock-figures`` (each macro's
+       clock arrival against the registers' mean), ``make stall-paths``
+       (``ce_in`` and ``addr_in`` of the quarter macros and every gate
+       enable), the sign-off ``power`` and ``equiv`` checks
+   * - PR-3
+     - A stall term on a read skid's gate reopens DR-3. Two window reads are
+       issued and the stall rises before they land, so with the gate shut the
+       rows land in stalled cycles and the pass resumes on the previous rows.
+     - High
+     - A skid's gate opens when a read lands, while it holds data and in
+       reset, whatever the stall.
+     - ``test=two_reads_fine``, ``test=two_reads_coarse``,
+       ``test=backpressure`` and ``test=stalls`` at ``seed=1`` and ``seed=2``,
+       bit-exact with the two-read counts above zero, and ``make
+       gate-negative``, in which a copy with the stall on the skid gate fails
+       all five
+   * - PR-4
+     - The locked bench checks the stall at none of the new gates. A row gate
+       built without the stall term passes every gate check, and results alone
+       do not show a gated edge in a stall.
+     - Medium
+     - A bench file beside the locked ones binds the same stall check to the
+       11 new gates with a stall term (window and current rows of the four SAD
+       arrays, block record, fine parameters of each parity), and the gating
+       bench runs it.
+     - The gating bench (24 gates checked in a stall), ``make gate-negative``,
+       in which the window-row gates without their stall term fail the check
+       in ``test=backpressure``
+   * - PR-5
+     - The plan's standard-cell estimates did not follow from its figures. The
+       named free groups hold 6.1 mW and the window capture is used after 18%
+       of cycles, so their saving is about 5 mW and the rows' about 2.6 mW,
+       which leaves under 2 mW against the 45.0 mW target.
+     - Medium
+     - The specification derives each row again from load rates measured on
+       the workload and the per-instance power of release 1.1, and the
+       synthesized netlist is measured before layout.
+     - ``make load-rates``, ``make power-plan``, ``make power-synth`` (the
+       synthesized netlist with the workload activity), and the sign-off
+       ``power`` check with the two power goals

@@ -488,6 +488,12 @@ Every port is registered at the boundary (see Colobus-ME units, section Port
 registers), so the path between a port and its register has the period less the
 budget.
 
+Memory clocks. Each SRAM macro is clocked through its own gate and a buffer at
+its clock pin. The clock-tree stage joins the gate to the net of the register
+tree that brings the macro clock nearest the registers' mean arrival, and stops
+when a macro clock does not come from a gate of its own. The last stage of the
+layout checks that again.
+
 Reset. The flops have no asynchronous reset, because the ASAP7 scan flops have
 none. ``rst_n`` passes through two input registers, and the second drives the
 port registers and one reset register per unit, which synthesis keeps apart to
@@ -1083,6 +1089,12 @@ edge whatever ``ce_in`` says. A compiled SRAM that gates its own clock when
 ``ce_in`` is low would show less of that gain. The synthesized netlist of
 revision 1.2 must therefore be measured with the workload activity before
 layout.
+
+Measured on the synthesized netlists with their own workload activity (``make
+power-synth``, run record Power of the synthesized netlist on the workload),
+revision 1.2's registers draw 34.4% less than release 1.1's and its SRAM pins
+11.95 mW before layout. Carried to the layout with this estimate's clock tree,
+the standard cells come to 39.2 to 43.6 mW, so the estimate holds.
 
 Verification plan
 -----------------
