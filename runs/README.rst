@@ -332,6 +332,16 @@ whose files the run used.
      - 4
      - 0
      - 37,028 with macros (last stage's report; release 1.1 36,953)
+   * - SRAM clocks, captures and read skids gated (82 gates), ``make gds`` at
+       4 threads, then the sign-off command's timing and power
+     - RTL of afadd01, clock-tree stage of c17b0b8
+     - sign-off (timing, power), 116.8 mW, 46.55 mW of standard cells
+     - +20.5
+     - 0
+     - +6.8
+     - 
+     - 0
+     - 
 
 The slacks, overflow and area of the released-outline rebuild are those of
 release 1.0, since its netlist and parasitics are byte-identical to that run's.
@@ -360,3 +370,4 @@ The records below give the cause and fix behind each decision.
    lockstep
    power_synth
    memory_clocks
+   power_recovery
