@@ -8,12 +8,33 @@ request and refill stream) and the mode decision (result stream). The beats are
 specified in Colobus-ME interface specification, and the design and its
 derivations in Colobus-ME specification.
 
-The delivered layout is the one that the flow builds from the files of commit
-5ae72dc, which added setup repair at placement. Its floorplan, pins and power
-grid are those of the earlier layout of commit 053c35b, on which the geometry
-below was measured. The figures that depend on placement and routing come from
-the sign-off run of the layout of commit 5ae72dc and stand only under Supply,
-under Clock and timing and under Refill DMA.
+The delivered layout is that of release 1.2, which the flow builds from the
+files of commit 3a4dd08. Its outline, pins, M7 reserve bands and power grid
+are those of release 1.0, on which the geometry below was measured, and the
+figures that depend on placement and routing come from the release run of
+release 1.2 (run record Release 1.2).
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 recovers power and changes nothing that the chip connects to. The
+block does the same as release 1.1 in every cycle: every output port of its RTL
+equals that of release 1.1's in every run of the testbench. For the chip top
+level:
+
+- The LEF abstract keeps the outline, the 415 pins and the 18 M7 reserve bands
+  of release 1.0 (``make check-abstract``). The obstructions inside follow the
+  new routing.
+- The Liberty views carry new timing. The clock insertion delay is longer at
+  its slow end (up to 306.1 ps at SS against 288.1) and the boundary figures
+  below moved by up to 54 ps, but every mean arrival at the port registers
+  still lies inside each partner clock window of its corner.
+- The block draws 111.1 mW on the workload at SS instead of 171.2 mW, about
+  176 mA on each rail at 0.63 V instead of 272 mA. Most of the saving is the
+  SRAM models' clock-pin energy (see Estimates).
+- Each SRAM is clocked through a gate of its own inside the block. Nothing of
+  this reaches a port, and the chip needs no new constraint.
+- The netlist, SPEF and GDS are new, and the manifest gives their digests.
 
 Views
 -----
@@ -210,17 +231,17 @@ chip's grid may add the rest up to the straps, at the worst point of any strap:
      - Block, from its M7 straps
      - Left for the chip's grid up to the straps
    * - ``VDD``
-     - 1.68% (10.6 mV)
-     - 0.82% (5.2 mV)
+     - 1.00% (6.3 mV)
+     - 1.50% (9.5 mV)
    * - ``VSS``
-     - 1.65% (10.4 mV)
-     - 0.85% (5.3 mV)
+     - 1.00% (6.3 mV)
+     - 1.50% (9.5 mV)
 
-Both block figures are worst at the left current-block SRAM at the west edge
-(x 10.5, y 58.3 um). The block draws 171.2 mW on the workload at the slow
-corner, about 272 mA on each rail at 0.63 V, and 116.5 mW of it in the SRAMs.
-These figures come from the sign-off run of the layout of commit 5ae72dc, and
-they are estimates because the SRAM power is (see Estimates).
+Both block figures are worst at a clock buffer of the tree's third level
+(x 75.4, y 174.2 um). The block draws 111.1 mW on the workload at the slow
+corner, about 176 mA on each rail at 0.63 V, and 70.3 mW of it in the SRAMs.
+These figures come from the release run of release 1.2, and they are estimates
+because the SRAM power is (see Estimates).
 
 Clock and timing
 ----------------
@@ -275,29 +296,31 @@ block's insertion delay:
      - Mean arrival at the port registers (ps)
      - Largest distance of a port register from the mean (ps)
    * - SS
-     - 245.9
-     - 11.8
+     - 254.2
+     - 21.4
    * - TT
-     - 191.6
-     - 10.2
+     - 199.5
+     - 19.7
    * - FF
-     - 162.7
-     - 10.8
+     - 170.8
+     - 19.0
 
-Both modes have the same figures, which come from the sign-off run of the
-layout of commit 5ae72dc. The distance is limited to 33.65 ps in functional
-mode, 5% of the period. In that run every port met its budget in both modes,
-the worst output by +88.7 ps of setup at the slow corner (``rq_data[28]``) and
-+56.6 ps of hold at the fast corner (``rq_data[45]``). The block's worst setup
-path, +25.9 ps at the slow corner, lies inside it. Timed by OpenSTA from the
-hand-off netlist, SPEF and func constraints at the slow corner, the tightest
-input is ``rf_tdata[3]`` with +30.1 ps, and ``rq_ready`` has +65.4 ps.
+Both modes have the same figures, which come from the release run of release
+1.2 (release 1.1: 245.9, 191.6 and 162.7 ps, at most 11.8 ps apart). The
+distance is limited to 33.65 ps in functional mode, 5% of the period. In that
+run every port met its budget in both modes. At the slow corner the worst
+output had +77.2 ps of setup (``res_tdata[1]``) and the worst input +145.0 ps
+(``res_tready``). The worst hold at a port is +2.1 ps at the fast corner, from
+``scan_in[13]`` to the head of its chain. The block's worst setup path, +38.6
+ps at the slow corner, lies inside it. Timed by OpenSTA from the hand-off
+netlist, SPEF and func constraints at the slow corner, the worst path has +35.6
+ps of setup and +18.6 ps of hold.
 
 Boundary timing of the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table below gives the port figures of the three Liberty views that
-``make handoff`` writes from the layout of commit 5ae72dc. Each figure is the worst of its port group at
+``make handoff`` writes from the layout of release 1.2. Each figure is the worst of its port group at
 20 ps of transition on ``clk`` and on the inputs and 5 fF of load on the
 outputs. It counts from the clock edge at the ``clk`` pin, so it includes the
 clock insertion delay of the block, which the ``clk`` row gives over all its
@@ -306,7 +329,7 @@ registers of the partner must be clocked for every port of the group to meet
 its budget, with 20 ps of setup and 8 ps of hold uncertainty. The budgets
 assume that these registers are clocked together with the port registers of
 the block, and the mean arrivals at the port registers in the table above
-(245.9, 191.6 and 162.7 ps) lie inside every window of their corner.
+(254.2, 199.5 and 170.8 ps) lie inside every window of their corner.
 
 .. The table is printed by scripts/boundary_table.py from the Liberty views,
    and make handoff writes it to build/handoff/logs/boundary.rst.
@@ -323,137 +346,137 @@ the block, and the mean arrivals at the port registers in the table above
    * - ``clk``
      - insertion delay
      -
-     - 217.6 to 288.1
-     - 170.9 to 219.7
-     - 143.3 to 182.8
+     - 218.9 to 306.1
+     - 170.3 to 245.7
+     - 142.8 to 212.1
    * - ``cb_*``
      - setup
      - 270
-     - 8.6
-     - -17.1
-     - -29.4
+     - -15.7
+     - -36.4
+     - -45.0
    * - ``cb_*``
+     - hold
+     - 0
+     - 190.5
+     - 155.6
+     - 139.9
+   * - ``cb_*``
+     - clock to output
+     - 270
+     - 407.6 to 443.0
+     - 301.3 to 321.7
+     - 242.0 to 254.8
+   * - ``cb_*``
+     - partner clock window
+     -
+     - 198.5 to 398.7
+     - 163.6 to 293.3
+     - 147.9 to 234.0
+   * - ``rf_*``
+     - setup
+     - 300
+     - 23.5
+     - -12.2
+     - -23.3
+   * - ``rf_*``
+     - hold
+     - 0
+     - 197.2
+     - 160.1
+     - 142.4
+   * - ``rf_*``
+     - clock to output
+     - 300
+     - 438.0 to 474.4
+     - 328.5 to 347.3
+     - 267.3 to 278.9
+   * - ``rf_*``
+     - partner clock window
+     -
+     - 205.2 to 329.5
+     - 168.1 to 320.5
+     - 150.4 to 259.3
+   * - ``rq_*``
+     - setup
+     - 300
+     - -9.7
+     - -23.3
+     - -27.6
+   * - ``rq_*``
+     - hold
+     - 0
+     - 167.2
+     - 142.5
+     - 129.7
+   * - ``rq_*``
+     - clock to output
+     - 300
+     - 386.7 to 484.1
+     - 293.5 to 356.8
+     - 240.5 to 288.4
+   * - ``rq_*``
+     - partner clock window
+     -
+     - 175.2 to 362.7
+     - 150.5 to 285.5
+     - 137.7 to 232.5
+   * - ``res_*``
+     - setup
+     - 335
+     - -59.0
+     - -49.4
+     - -44.0
+   * - ``res_*``
      - hold
      - 0
      - 173.9
-     - 141.2
-     - 127.0
-   * - ``cb_*``
-     - clock to output
-     - 270
-     - 393.5 to 419.4
-     - 288.2 to 303.7
-     - 229.4 to 239.5
-   * - ``cb_*``
-     - partner clock window
-     -
-     - 181.9 to 374.4
-     - 149.2 to 280.2
-     - 135.0 to 221.4
-   * - ``rf_*``
-     - setup
-     - 300
-     - 52.6
-     - 5.8
-     - -11.4
-   * - ``rf_*``
-     - hold
-     - 0
-     - 166.2
-     - 135.4
-     - 120.8
-   * - ``rf_*``
-     - clock to output
-     - 300
-     - 412.4 to 446.4
-     - 301.6 to 319.6
-     - 239.1 to 249.7
-   * - ``rf_*``
-     - partner clock window
-     -
-     - 174.2 to 300.4
-     - 143.4 to 293.6
-     - 128.8 to 231.1
-   * - ``rq_*``
-     - setup
-     - 300
-     - 14.4
-     - -8.3
-     - -16.8
-   * - ``rq_*``
-     - hold
-     - 0
-     - 151.5
-     - 123.3
-     - 110.3
-   * - ``rq_*``
-     - clock to output
-     - 300
-     - 364.5 to 483.2
-     - 270.8 to 349.5
-     - 218.1 to 275.0
-   * - ``rq_*``
-     - partner clock window
-     -
-     - 159.5 to 338.6
-     - 131.3 to 262.8
-     - 118.3 to 210.1
-   * - ``res_*``
-     - setup
-     - 335
-     - -34.5
-     - -28.5
-     - -23.7
-   * - ``res_*``
-     - hold
-     - 0
-     - 154.4
-     - 119.3
-     - 101.2
+     - 137.1
+     - 117.2
    * - ``res_*``
      - clock to output
      - 335
-     - 353.5 to 439.7
-     - 272.9 to 328.5
-     - 229.2 to 270.6
+     - 404.7 to 472.3
+     - 308.6 to 350.3
+     - 253.4 to 284.8
    * - ``res_*``
      - partner clock window
      -
-     - 162.4 to 345.5
-     - 127.3 to 264.9
-     - 109.2 to 221.2
+     - 181.9 to 377.0
+     - 145.1 to 300.6
+     - 125.2 to 245.4
    * - ``rst_n``, ``scan_in``, ``scan_out``
      - setup
      - 300
-     - 3.0
-     - -27.2
-     - -46.0
+     - -50.9
+     - -64.6
+     - -72.7
    * - ``rst_n``, ``scan_in``, ``scan_out``
      - hold
      - 0
-     - 159.6
-     - 134.1
-     - 122.6
+     - 204.3
+     - 165.9
+     - 146.7
    * - ``rst_n``, ``scan_in``, ``scan_out``
      - clock to output
      - 300
-     - 359.4 to 450.9
-     - 273.7 to 327.9
-     - 223.9 to 260.2
+     - 395.6 to 475.8
+     - 297.3 to 345.9
+     - 238.5 to 275.5
    * - ``rst_n``, ``scan_in``, ``scan_out``
      - partner clock window
      -
-     - 167.6 to 350.0
-     - 142.1 to 265.7
-     - 130.6 to 215.9
+     - 212.3 to 387.6
+     - 173.9 to 289.3
+     - 154.7 to 230.5
 
 In a run with an ideal clock, OpenSTA takes the insertion delay of the ``clk``
 row out of these figures, as if the registers of the block were clocked at the
 edge itself.
 
 With the shift constraints, OpenSTA passes no clock through a clock gate whose test
-enable is held high, so it leaves the 19,014 registers behind the gates
-untimed in that mode.
+enable is held high, so it leaves the 25,457 registers and the 14 SRAM macros
+behind the gates untimed in that mode.
 
 Reset
 -----
@@ -549,7 +572,10 @@ These parts of the views and figures rest on estimates:
   paths to and from them inside the block remain estimates. No port path
   reaches an SRAM, because every port is registered.
 - The SRAM power is a fixed figure a macro (5, 3 and 2 mW), added to what their
-  Liberty views give for the workload. The block's power and static drop, and
+  Liberty views give for the workload. Those views charge 1.345 pJ on every
+  clock edge whatever ``ce_in`` says, so most of the saving of release 1.2 is
+  that energy, spared by clocking each macro only for an access. A compiled
+  SRAM that gates its own clock when ``ce_in`` is low would show less of it. The block's power and static drop, and
   so the share of the drop left to the chip, are estimates. The activity comes
   from a simulation without cell delays, and glitch power is left out.
 - The SRAMs have no layout of their own. The GDS carries their LEF geometry,

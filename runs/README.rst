@@ -332,6 +332,17 @@ whose files the run used.
      - 4
      - 0
      - 37,028 with macros (last stage's report; release 1.1 36,953)
+   * - release 1.2, ``make signoff`` in a fresh clone (SIGNOFF PASS), then
+       ``--release``
+     - 3a4dd08
+     - sign-off (all checks and the release bars), 111.1 mW, 40.78 mW of
+       standard cells
+     - +38.6
+     - 0
+     - +2.1
+     - 4
+     - 0
+     - 18,771 (37,028 with macros)
    * - SRAM clocks, captures and read skids gated (82 gates), ``make gds`` at
        4 threads, then the sign-off command's timing and power
      - RTL of afadd01, clock-tree stage of c17b0b8
@@ -371,3 +382,4 @@ The records below give the cause and fix behind each decision.
    power_synth
    memory_clocks
    power_recovery
+   release_1.2
