@@ -1094,7 +1094,11 @@ Measured on the synthesized netlists with their own workload activity (``make
 power-synth``, run record Power of the synthesized netlist on the workload),
 revision 1.2's registers draw 34.4% less than release 1.1's and its SRAM pins
 11.95 mW before layout. Carried to the layout with this estimate's clock tree,
-the standard cells come to 39.2 to 43.6 mW, so the estimate holds.
+the standard cells come to 39.2 to 43.6 mW, so the estimate holds. The layout
+of release 1.2 gives 40.78 mW in standard cells and 111.06 mW in all in its
+release run, against the estimate's 40.60 and 111.25 mW, with 9.32 mW in the
+clock tree against 12.37 mW in release 1.1 (run record Power recovery of
+revision 1.2).
 
 Verification plan
 -----------------
