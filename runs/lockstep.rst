@@ -154,7 +154,8 @@ Not checked
 
 The twelve runs were not repeated in Verilator with the lockstep bench alone,
 nor from random register values. Coverage and mutants were not run with the
-lockstep bench. The window store change above was not run in Verilator. The
+lockstep bench. The window store change above has since passed in Verilator in
+the sign-off command's bench, coverage and mutant runs of the release run. The
 lockstep bench was not combined with the stall monitor or the stall checks of
 the gating bench. The four-state comparison takes an unknown bit in both designs
 as equal, so it did not show the difference of ``rq_data`` in cycle 4 that the
