@@ -134,7 +134,23 @@ build/signoff-release``, on the build folder of the release run:
 
 ::
 
-    {BARS}
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  coverage     3 of 3 items passed, 235 s
+    PASS  bench        15 of 15 items passed, 272 s
+    PASS  slack        36 of 36 items passed, 708 s
+    PASS  drc          3 of 3 items passed, 2934 s
+    PASS  mutants      2 of 2 items passed, 3022 s
+            note: survivor 3 (all): rtl/read_skid.sv:58: u_search.group[0].u_group.u_skid.head[17] stuck at 0 (Yosys's $dff, pin Q, bit 17 of 256)
+            note: survivor 17 (all): rtl/search_unit.sv:278: u_search.group[0].u_group.u_select.penalty[12] inverted in 'if (start_taken & (start_parity == 1'(p))) begin', in the logic of u_search.fine_penalty (Yosys's $mux, pin A, bit 12 of 16)
+            note: survivor 94 (control): rtl/fine_group.sv:50: the value after 'active <= 1'b0;' stuck at 1, in the logic of u_search.group[2].u_group.active
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS colobus_me: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The report gives release true with nothing open. At a release the design's own
+bench alone counts, so the mutants stand at 28 of 30 (93.3%, bar 85%) and the
+control mutants at 19 of 20 (95%, bar 70%), the survivors being those named
+under Sign-off. The run took 51 minutes.
 
 Continuous integration
 ----------------------
