@@ -150,7 +150,7 @@ build/signoff-release``, on the build folder of the release run:
 The report gives release true with nothing open. At a release the design's own
 bench alone counts, so the mutants stand at 28 of 30 (93.3%, bar 85%) and the
 control mutants at 19 of 20 (95%, bar 70%), the survivors being those named
-under Sign-off. The run took 51 minutes.
+under Sign-off. The run took 50 minutes.
 
 Continuous integration
 ----------------------
