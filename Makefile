@@ -537,6 +537,37 @@ formal:
 	grep -q "failed assertion" build/formal/fine_reads_sixteen.log
 	grep -h "DONE" build/formal/fine_reads_*.log
 
+# Revision 1.3, reference exclusion, is an ECO on the routed layout of release 1.2. The RTL, model,
+# cases and bench of release 1.2 stay as they are. The change is a set of patches in eco/, applied
+# to a copy of the sources in the build folder, which is synthesized with the same script and
+# settings into a folder of its own.
+ECO := build/eco
+ECO_SOURCE := $(ECO)/source
+ECO_SYNTH := $(ECO)/synth
+ECO_FLOW := $(ECO)/flow
+ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL))
+ECO_INPUTS := design.json $(RTL) $(sort $(wildcard tb/*.sv tb/cells/*.sv tb/macros/*.sv model/*.py eco/*.patch)) \
+	$(shell find tests/cases eco/cases -type f 2>/dev/null | sort)
+
+.PHONY: eco-source eco-synth
+eco-source: $(ECO_SOURCE)/design.json
+eco-synth: $(ECO_SYNTH)/$(DESIGN).v
+
+$(ECO)/source.sum: FORCE $(ECO_INPUTS) scripts/eco_source.sh
+	$(STAMP)
+
+$(ECO_SOURCE)/design.json: $(ECO)/source.sum
+	scripts/eco_source.sh $(ECO_SOURCE)
+
+$(ECO_RTL): $(ECO_SOURCE)/design.json ;
+
+$(ECO)/synth.sum: FORCE $(ECO_RTL) tools/synth.tcl $(SETTINGS) $(CONSTRAINTS)
+	$(STAMP)
+
+$(ECO_SYNTH)/$(DESIGN).v: $(ECO)/synth.sum
+	mkdir -p $(ECO_SYNTH)
+	$(SYNTHESIZE) $@ $(ECO_SYNTH) $(ECO_RTL) 2>&1 | tee $(ECO_SYNTH)/synth.log
+
 -include tools/four_state.mk
 -include tools/checks.mk
 
