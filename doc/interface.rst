@@ -193,15 +193,16 @@ Configuration beat:
    * - ``[31:16]``
      - ``penalty0``
      - 0
-     - Error-propagation penalty of reference 0, unsigned
+     - Error-propagation penalty of reference 0, unsigned, 0xFFFF excludes
+       the reference
    * - ``[47:32]``
      - ``penalty1``
      - 0
-     - Penalty of reference 1
+     - Penalty of reference 1, 0xFFFF excludes it
    * - ``[63:48]``
      - ``penalty2``
      - 0
-     - Penalty of reference 2
+     - Penalty of reference 2, 0xFFFF excludes it
    * - ``[71:64]``
      - ``coarse_range_x``
      - 14
@@ -223,6 +224,14 @@ A configuration beat writes every field at once. The values are copied into a
 block when its header is accepted, so a configuration beat applies from the next
 header in stream order and never to a block whose header came before it.
 
+A penalty from 0 to 0xFFFE is added to the fine cost of its reference, so
+0xFFFE is the largest penalty that counts. A penalty of 0xFFFF excludes its
+reference from the blocks that the configuration applies to. The reset value
+of 0 excludes nothing, so a reset ends every exclusion. An excluded reference is still refilled and
+searched, so the requests, the ready signals and the cycle of every beat are
+the same as with any other penalty, but it never wins (section Search).
+Release 1.2 and earlier add 0xFFFF to the cost like any other penalty.
+
 Result stream
 -------------
 
@@ -243,7 +252,7 @@ order of the headers.
      - From the header
    * - ``[17:16]``
      - ``ref``
-     - Winning reference (0, 1 or 2)
+     - Winning reference (0, 1 or 2), or 3 when every reference is excluded
    * - ``[30:18]``
      - ``mv_x``
      - Motion vector, signed, full pels
@@ -253,6 +262,12 @@ order of the headers.
    * - ``[63:44]``
      - ``cost``
      - Cost of the winner, unsigned
+
+When all three references of a block are excluded, its beat has ``ref`` = 3,
+``mv_x`` = ``mv_y`` = 0 and ``cost`` = 0xFFFFF, with ``block_x`` and
+``block_y`` from the header as usual. The mode decision reads it as a block
+with no inter prediction. No other beat has ``ref`` = 3, and a real cost is
+always below 0x40000.
 
 Refill request
 --------------
@@ -344,7 +359,8 @@ Narrower ranges do not shorten the search.
 Winner. Within a reference, coarse or fine, the winner has the lowest cost, then
 the smaller x^2 + y^2 of its vector, then the first position in raster order
 (dy before dx, qdy before qdx). Across references the lowest cost wins, and a tie
-goes to the lower reference index. The result carries the winning reference, its
+goes to the lower reference index. An excluded reference never wins, and among
+the others the same rule applies. The result carries the winning reference, its
 fine vector and its fine cost, penalty included.
 
 Ordering and shared resources
