@@ -432,9 +432,11 @@ Cost and decision
 -----------------
 
 The coarse and fine costs, the Exp-Golomb rate and the winner order are fixed in
-Colobus-ME interface specification, section Search. The fine cost needs 20 bits
-(SAD up to 65,280, rate up to (65,535 x 28) >> 4 = 114,686 and penalty up to
-65,535, 245,501 in all), which is the width of the result field. The tie key
+Colobus-ME interface specification, section Search. The fine cost is 18 bits
+wide. Its sum reaches at most 245,501 (SAD 65,280, rate 114,686 and penalty
+65,535, derived under Reference exclusion), below 2^18 = 262,144, so it never
+wraps. The result field is 20 bits wide, and its top two bits are 0 in every
+beat but the one for a block with every reference excluded. The tie key
 x^2 + y^2 of a vector needs 24 bits, since a component lies within +/-2,112.
 
 Each fine group compares its candidates in raster order and replaces the
@@ -1099,6 +1101,288 @@ of release 1.2 gives 40.78 mW in standard cells and 111.06 mW in all in its
 release run, against the estimate's 40.60 and 111.25 mW, with 9.32 mW in the
 clock tree against 12.37 mW in release 1.1 (run record Power recovery of
 revision 1.2).
+
+Reference exclusion
+-------------------
+
+Firmware learns from the receiver's loss reports when a reference picture is
+lost at the far end, and the encoder must then stop predicting from it.
+Release 1.2 can only add a penalty of at most 65,535, and a penalized reference
+still wins when the others cost more. Revision 1.3 therefore lets a penalty of
+0xFFFF exclude its reference. The chip top level already holds the views of
+release 1.2, so the change is made as a functional ECO on the routed layout of
+release 1.2 and not as a new layout from synthesis.
+
+Function. A penalty of 0xFFFF excludes its reference from every block whose
+header follows the configuration beat, and penalties from 0 to 0xFFFE count as
+before. An excluded reference never wins, and among the others the lowest cost
+wins with a tie to the lower index. A block with all three references excluded
+gives a beat with ``ref`` = 3, a zero vector and a cost of 0xFFFFF (Colobus-ME
+interface specification, section Result stream). The search, the refill
+requests, the ready signals and every cycle are those of release 1.2. An
+excluded reference is still refilled and searched, so bandwidth and power do
+not fall. The configuration run of release 1.2 sets all three penalties to
+0xFFFF for blocks (5, 1) and (6, 1), whose beats become ``ref`` = 3 in revision
+1.3.
+
+Cost mark. No register and no port is added. Each fine select loads ``cost5``
+with the three-input sum ORed with 0x3FFFF when the block's penalty
+(``penalty4``) is 0xFFFF. Every candidate of an excluded reference then costs
+0x3FFFF, and so does its winner (``best_cost``, the fine select's
+``winner_cost``). No real cost reaches that value:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Largest value
+     - Reason
+   * - SAD
+     - 65,280
+     - 256 pels of at most 255
+   * - Rate
+     - 114,686
+     - (65,535 x 28) >> 4. A component difference reaches +/-64 in x
+       (4 x 14 + 8) and +/-32 in y (4 x 6 + 8), whose codes are 15 and 13
+       bits long
+   * - Penalty that counts
+     - 65,534
+     - 0xFFFE
+   * - Real cost
+     - 245,500
+     - Below 0x3FFFF = 262,143
+
+With a penalty of 0xFFFF the 18-bit sum reaches 245,501 and does not wrap
+ahead of the OR. The decision's lowest-cost compare therefore ranks an excluded
+winner below every real cost without a change. The decision recognizes three
+winner costs of 0x3FFFF and, when it takes such a block, loads ``result_data``
+with the all-excluded beat. The top two bits of the cost field ([63:62] of the
+beat) are 0 in release 1.2, but ``result_data``, the result queue and the
+result port buffer keep them as registers, which now carry the ones of
+0xFFFFF.
+
+Gate-level patch. The ECO adds to the routed netlist of release 1.2 a patch
+written from the difference of the RTL, not from a new synthesis. The
+scan flops have an inverting output only, so each AND of register bits is
+built from NOR gates on the inverted outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Cells
+     - Function
+     - Count
+   * - Each fine select
+     - 4 NOR4, 1 AND4
+     - ``penalty4`` equal to 0xFFFF (16-input AND)
+     - 5
+   * - Each fine select
+     - 18 OR2
+     - Between the cost adder's outputs and the D inputs of ``cost5``
+     - 18
+   * - Three fine selects
+     -
+     -
+     - 69
+   * - Decision
+     - 13 NOR4, 1 NOR2, 4 + 1 AND
+     - The three winner costs equal to 0x3FFFF (54-input compare)
+     - 19
+   * - Decision
+     - 1 AND2, 1 NAND2
+     - The compare joined with ``take``, in both polarities
+     - 2
+   * - Decision
+     - 26 AND2
+     - ``mv_x`` and ``mv_y`` cleared
+     - 26
+   * - Decision
+     - 2 OR2
+     - ``ref`` set to 3
+     - 2
+   * - Decision
+     - 2 OR2
+     - Cost bits [63:62] set
+     - 2
+   * - Decision
+     -
+     -
+     - 51
+   * - In all
+     -
+     -
+     - 120
+
+The AND2 and OR2 gates on ``result_data`` follow its existing load-enable logic
+and act only while ``take`` is high, so a register that holds keeps its value.
+Cost bits [61:44] need no gate, because with three equal costs the choice is
+reference 0, whose cost is already 0x3FFFF. The ECO may add buffers on the new
+nets.
+
+Touched nets. A net is touched when it is new or when it gains or loses a load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Change
+     - Count
+   * - Outputs of the new cells
+     - New
+     - 120
+   * - ``penalty4`` of the three fine selects
+     - Gain a NOR4 input
+     - 48
+   * - Cost adder outputs
+     - Move from a D input of ``cost5`` to an OR2 input
+     - 54
+   * - Winner costs
+     - Gain a NOR input
+     - 54
+   * - ``take`` of the decision
+     - Gains the AND2 and NAND2
+     - 1
+   * - D nets of ``result_data``
+     - Move from the D input to an AND2 or OR2 input
+     - 30
+   * - In all
+     -
+     - 307
+
+The ECO level's goals allow twice the patch, 240 added cells, and twice the
+touched nets, 614 rerouted nets, which leaves room for buffers on the new nets
+and for nets whose wires the router must rebuild to reach a new pin.
+
+Timing. Two paths gain a gate level inside the cycle. In each fine select the
+sum of ``sad4``, ``rate4`` and ``penalty4`` passes one OR2 more on its way into
+``cost5``. The mark itself reaches the OR2 through two gate levels and a
+fan-out of 18, which is shorter than the adder. In the decision the path from
+the winner costs through the lowest-cost compare and the choice mux into
+``result_data`` gains an AND2 or OR2 after the mux. The new compare reaches
+those gates through three levels and the AND2 or NAND2 that joins ``take``,
+which drive 4 and 26 of them. ``take`` comes from the decision's stall copy, so the
+second path is also a stall path and, like every stall path, must close in one
+cycle with no exception (section Stall). The run record of the ECO gives the
+slack of both paths at SS and FF before and after the ECO.
+
+ECO method. Release 1.2's RTL, testbench, model, cases, constraints and flow
+scripts stay as they are, so that ``make`` rebuilds its routed database with
+the same digests and the lock check passes. Every change of revision 1.3 to
+RTL, model, cases or bench is a patch in ``eco/``, which ``make eco-source``
+applies in name order and without fuzz to a copy in the build folder. Cases
+written by the patched model stand in ``eco/cases`` and replace those of the
+copy. The copy's design description names the copy's files from the
+project's root, where the sign-off command runs, and the patched bench must read
+the patched cases of the copy (EX-1). ``make eco-synth`` synthesizes the copy
+with release 1.2's synthesis script and settings into a folder of its own, and
+that netlist is the ECO level's synthesized netlist, which equivalence and gate
+simulation read (EX-2).
+
+The ECO script reads release 1.2's final database and its parasitics, adds the
+cells of the patch in free sites near their loads with every start cell locked,
+reroutes only the touched nets, repairs antennas, removes the fill and places
+it again around the new cells, and writes the GDS. New cells may be sized
+freely. A start cell keeps its footprint and changes only by a swap of
+threshold flavour within the SLVT share (at most 32% of cells), which keeps its
+routing. A start cell that must grow is listed under ``except`` in the frozen
+table with its reason (EX-4). The scan chains, the clock tree, the outline, the
+pins and the M7 reserve bands stay those of release 1.2. The project's own
+equivalence run must prove the ECO's final netlist equal to the patched RTL
+with ``scan_en`` at 0.
+
+Sign-off level. The ECO level has a sign-off configuration of its own, which
+includes the same locked limits and reads the patched copy. Its frozen table
+starts from release 1.2's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Setting
+   * - ``start``
+     - Release 1.2's final database
+   * - ``keep``
+     - ``ports``, ``pins``, ``pin_order``, ``outline``, ``clock_tree`` and
+       ``placement``
+   * - ``except``
+     - Fill cells, because the fill is removed and placed again around the
+       new cells
+
+Its goals add these to the two power goals of release 1.2 (45.0 and 125 mW).
+The power figures of release 1.2 are those of its release run (``make
+signoff`` in a fresh clone of commit 3a4dd08).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - At most
+     - Derived from
+   * - ``cells_moved``
+     - 0
+     - Every start cell is locked
+   * - ``cells_added``
+     - 240
+     - Twice the 120 cells of the patch
+   * - ``nets_rerouted``
+     - 614
+     - Twice the 307 touched nets
+   * - ``eco_power_mw`` (``power_mw``)
+     - 112.2 mW
+     - 111.06 mW of release 1.2 plus 1%, to 0.1 mW
+   * - ``eco_standard_cell_power_mw`` (``power_mw`` less
+       ``macro_power_mw``)
+     - 41.2 mW
+     - 40.78 mW of release 1.2 plus 1%, to 0.1 mW
+
+Tests. The bench has twelve runs at most and all are taken, and an extra bench
+does not count at a release. The exclusion cases therefore go into the cases
+of existing runs, written again by the patched model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Cases folder
+     - Runs
+   * - One, two and three references excluded
+     - ``config``
+     - ``test=config``
+   * - A penalty of 0xFFFE, which counts and does not exclude
+     - ``config``
+     - ``test=config``
+   * - An exclusion set and cleared in mid-stream, each from the next header
+     - ``config``
+     - ``test=config``
+   * - Blocks (5, 1) and (6, 1) with all three penalties at 0xFFFF, now
+       ``ref`` = 3
+     - ``config``
+     - ``test=config``
+   * - A reset ending every exclusion
+     - ``reset``
+     - The four reset runs
+   * - A stall while a block with an excluded reference is decided
+     - ``backpressure``
+     - ``test=backpressure``
+
+Release 1.2's RTL must fail the new ``test=config``, in which blocks (5, 1) and
+(6, 1) give ``ref`` = 2 with cost 84,168 and ``ref`` = 1 with cost 93,025.
+The ECO level's gate simulation must pass every run on both netlists, its
+synthesized netlist and the ECO's final one, and its mutants are drawn on the
+patched RTL.
+
+Lockstep with release 1.2. A lockstep bench runs every run with release 1.2's
+RTL (commit 3a4dd08) beside the patched design, in the same way as the lockstep
+with release 1.1, and every port must be equal in every cycle. Release 1.2's
+``res_tdata`` is first mapped, in every cycle whether valid or not, from the
+beat of release 1.2 of each block with an excluded reference to its patched
+beat, both taken from the models. The result port shows a queue entry while
+``res_tvalid`` is low, so a map of valid beats alone fails on idle data (EX-3).
+Because the map goes from beat to beat, two blocks of one run whose release 1.2
+beats are equal and whose patched beats differ would make it ambiguous, and the
+cases must hold no such pair. A copy that excludes the wrong
+reference must fail the lockstep runs.
 
 Verification plan
 -----------------
