@@ -239,3 +239,71 @@ changed. Its rows name the runs of revision 1.2 that cover them.
      - ``make load-rates``, ``make power-plan``, ``make power-synth`` (the
        synthesized netlist with the workload activity), and the sign-off
        ``power`` check with the two power goals
+
+Revision 1.3
+------------
+
+The reference exclusion of revision 1.3, a functional ECO on the routed layout
+of release 1.2, was reviewed in the same way. Its rows name the checks and runs
+of the ECO level that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EX-1
+     - The sign-off bench reads the cases of release 1.2. The locked bench
+       opens ``tests/cases`` from the project's root, and in
+       ``test=config`` blocks (5, 1) and (6, 1) have all three penalties at
+       0xFFFF. Release 1.2's cases expect block (5, 1) as ``ref`` = 2 with
+       cost 84,168, the patched RTL gives ``ref`` = 3 with cost 0xFFFFF, and
+       the run fails, with gate simulation and mutants after it. A thirteenth
+       run cannot be added, and an extra bench does not count at a release.
+     - High
+     - A patch makes the copy of the bench read the cases of the copy, and
+       the exclusion cases go into the cases of existing runs, written again
+       by the patched model. The locked files in ``tb/`` do not change.
+     - Every run of the ECO level's bench on the patched RTL and on both
+       netlists, its synthesized netlist and the ECO's final one, with
+       ``test=config`` giving the beats with ``ref`` = 3
+   * - EX-2
+     - Equivalence and gate simulation read release 1.2's netlist. The
+       synthesized netlist of the level stays the one that ``make`` builds
+       from release 1.2's RTL. With a penalty of 0xFFFF the ECO's netlist
+       loads 0x3FFFF into ``cost5`` and that netlist loads the sum, so
+       equivalence fails on the cost and result bits, and gate simulation of
+       ``test=config`` on it gives ``ref`` = 2 where ``ref`` = 3 is expected.
+     - High
+     - The patched copy is synthesized with release 1.2's script and settings
+       into a folder of its own (``make eco-synth``), and that netlist is the
+       ECO level's synthesized netlist.
+     - The ECO level's ``equiv`` and ``gatesim`` checks, and the project's
+       own equivalence run of the ECO's final netlist against the patched
+       RTL with ``scan_en`` at 0
+   * - EX-3
+     - The lockstep exemption misses idle data. ``res_tdata`` shows a queue
+       entry while ``res_tvalid`` is low. Once block (5, 1)'s beat and three
+       more have been sent, the idle port shows that entry again, ``ref`` = 3
+       in the ECO and ``ref`` = 2 in release 1.2, and a comparison that maps
+       valid beats alone fails on idle data.
+     - Medium
+     - Release 1.2's ``res_tdata`` is mapped in every cycle, valid or not,
+       from the release 1.2 beat of each block with an excluded reference to
+       its patched beat, both taken from the two models.
+     - The lockstep runs of the ECO level against release 1.2's RTL, and a
+       copy that excludes the wrong reference failing them
+   * - EX-4
+     - Sizing a start cell moves it. The OR2 after the cost adder loads the
+       adder's output drivers, and repair upsizes one (BUFx2 to BUFx4).
+       Locked, the wider cell overlaps its neighbour. Unlocked, it moves, and
+       the frozen table's ``placement`` keep fails.
+     - Medium
+     - A start cell changes only by a swap of threshold flavour, which keeps
+       its footprint and its routing. New cells are sized freely. A start cell
+       that must grow is listed under ``except`` with its reason.
+     - The ECO level's ``frozen`` check, with ``cells_moved`` at 0
