@@ -14,6 +14,37 @@ are those of release 1.0, on which the geometry below was measured, and the
 figures that depend on placement and routing come from the release run of
 release 1.2 (run record Release 1.2).
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 adds reference exclusion. It is made as an ECO on the routed layout
+of release 1.2, which adds the 120 cells of a gate-level patch in the fine
+selects and the decision, with buffers on their nets where needed, and reroutes
+only the nets that they touch. For the chip top level:
+
+- A penalty of 0xFFFF in the configuration beat now excludes its reference from
+  the blocks that follow, where release 1.2 added it to the cost. Firmware that
+  wants the largest penalty that still counts must send 0xFFFE (Colobus-ME
+  interface specification, section Current-block stream).
+- A block whose three references are all excluded gives a result beat with
+  ``ref`` = 3, ``mv_x`` = ``mv_y`` = 0 and ``cost`` = 0xFFFFF. The mode decision
+  must read it as a block with no inter prediction. No other beat has
+  ``ref`` = 3.
+- The requests, the ready signals and the cycle of every beat are those of
+  release 1.2. An excluded reference is still refilled and searched, so the
+  DMA sees the same traffic.
+- The outline, the 415 pins and their order, the 18 M7 reserve bands and the
+  clock tree are those of release 1.2 by construction. The ECO starts from
+  release 1.2's database and keeps every cell of it in its place, and the ECO
+  level's sign-off holds the ports, pins, pin order, outline, clock tree and
+  placement to that start. The boundary timing arcs therefore come from the
+  same port registers, clock tree and port wires.
+- The ECO level's power goals allow at most 1% more than release 1.2, 112.2 mW
+  on the workload at SS.
+- The Liberty views, the netlist, the SPEF and the GDS are new and come from
+  the ECO's layout. The LEF abstract keeps the outline and the pins, and its
+  obstructions follow the rerouted wires. The manifest gives their digests.
+
 Changes in release 1.2
 ----------------------
 
