@@ -23,12 +23,6 @@ HANDOFF := build/handoff
 CORNERS := SS TT FF
 MODES := func shift
 MACROS := fakeram_256x128 fakeram7_64x256 fakeram7_128x64
-HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef \
-	$(foreach mode,$(MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
-	$(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
-READBACK := $(HANDOFF)/logs/read_lef.log $(HANDOFF)/logs/read_gds.log \
-	$(foreach corner,$(CORNERS),$(HANDOFF)/logs/read_liberty_$(corner).log) \
-	$(foreach mode,$(MODES),$(HANDOFF)/logs/read_timing_$(mode).log)
 LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
@@ -144,72 +138,83 @@ $(FINAL).gds: $(FLOW)/gds.sum
 $(FLOW)/layout.png $(FLOW)/grid.png &: $(FINAL).def flow/picture.py
 	$(PYTHON_EXE) flow/picture.py $(FINAL).def $(FLOW)/layout.png $(FLOW)/grid.png $(LEFS)
 
-# hand-off views of the final layout
-handoff = mkdir -p $(HANDOFF)/logs && $(3) $(LAYOUT) flow/$(1).tcl 2>&1 | tee $(HANDOFF)/logs/$(2).log
+# Hand-off views of a final layout and their read-back, for release 1.2's layout in build/handoff
+# and for the ECO's in build/eco/handoff. $(call views,FOLDER,LAYOUT,RUNNER) writes the rules.
+# RUNNER names the function that runs a view script on that layout.
+view_script = $(LAYOUT) flow/$(1).tcl
+define views
+$(1)/$(DESIGN).gds: $(2).gds
+	mkdir -p $(1)
+	cp $$< $$@
 
-$(HANDOFF)/$(DESIGN).gds: $(FINAL).gds
-	mkdir -p $(HANDOFF)
-	cp $< $@
+$(1)/$(DESIGN).lef: $(2).odb flow/abstract.tcl $(SETTINGS) $(VIEW_SCRIPTS)
+	mkdir -p $(1)/logs && $$(call $(3),abstract) 2>&1 | tee $(1)/logs/abstract.log
 
-$(HANDOFF)/$(DESIGN).lef: $(FINAL).odb flow/abstract.tcl $(SETTINGS)
-	$(call handoff,abstract,abstract)
+$(1)/$(DESIGN).v: $(2).odb flow/netlist.tcl $(SETTINGS) $(VIEW_SCRIPTS)
+	mkdir -p $(1)/logs && $$(call $(3),netlist) 2>&1 | tee $(1)/logs/netlist.log
 
-$(HANDOFF)/$(DESIGN).v: $(FINAL).odb flow/netlist.tcl $(SETTINGS)
-	$(call handoff,netlist,netlist)
+$(1)/$(DESIGN).spef: $(2).spef
+	mkdir -p $(1)
+	cp $$< $$@
 
-$(HANDOFF)/$(DESIGN).spef: $(FINAL).spef
-	mkdir -p $(HANDOFF)
-	cp $< $@
-
-$(HANDOFF)/$(DESIGN)_%.sdc: $(FINAL).odb $(FINAL).spef constraints/%.sdc constraints/boundary.sdc flow/sdc.tcl $(SETTINGS)
-	$(call handoff,sdc,sdc_$*,SDC_MODE=$*)
+$(1)/$(DESIGN)_%.sdc: $(2).odb $(2).spef constraints/%.sdc constraints/boundary.sdc flow/sdc.tcl $(SETTINGS) $(VIEW_SCRIPTS)
+	mkdir -p $(1)/logs && SDC_MODE=$$* $$(call $(3),sdc) 2>&1 | tee $(1)/logs/sdc_$$*.log
 
 # Each corner is written from a copy of the functional constraints without
 # the driving cell on the inputs, which the model would count into every arc.
-$(HANDOFF)/liberty/func.sdc: constraints/func.sdc constraints/boundary.sdc
-	mkdir -p $(@D)
-	cp constraints/func.sdc $@
-	sed '/^set_driving_cell/d' constraints/boundary.sdc > $(@D)/boundary.sdc
+$(1)/liberty/func.sdc: constraints/func.sdc constraints/boundary.sdc
+	mkdir -p $$(@D)
+	cp constraints/func.sdc $$@
+	sed '/^set_driving_cell/d' constraints/boundary.sdc > $$(@D)/boundary.sdc
 
-$(HANDOFF)/$(DESIGN)_%.lib: $(FINAL).odb $(FINAL).spef $(HANDOFF)/liberty/func.sdc flow/liberty.tcl $(SETTINGS)
-	$(call handoff,liberty,liberty_$*,LIBERTY_CORNER=$* LIBERTY_SDC=$(HANDOFF)/liberty/func.sdc)
+$(1)/$(DESIGN)_%.lib: $(2).odb $(2).spef $(1)/liberty/func.sdc flow/liberty.tcl $(SETTINGS) $(VIEW_SCRIPTS)
+	mkdir -p $(1)/logs && LIBERTY_CORNER=$$* LIBERTY_SDC=$(1)/liberty/func.sdc $$(call $(3),liberty) 2>&1 | tee $(1)/logs/liberty_$$*.log
 
 # read-back of every view by the open tools that the chip reads it with
-$(HANDOFF)/logs/read_lef.log: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(FINAL).def scripts/read_lef.tcl scripts/readback.tcl scripts/results.tcl $(SETTINGS)
-	READ_LEF=$< READ_NETLIST=$(HANDOFF)/$(DESIGN).v READ_DEF=$(FINAL).def \
-		$(OPENROAD) -no_init -no_splash -exit scripts/read_lef.tcl 2>&1 | tee $@.part
-	mv $@.part $@
+$(1)/logs/read_lef.log: $(1)/$(DESIGN).lef $(1)/$(DESIGN).v $(2).def scripts/read_lef.tcl scripts/readback.tcl scripts/results.tcl $(SETTINGS)
+	READ_LEF=$$< READ_NETLIST=$(1)/$(DESIGN).v READ_DEF=$(2).def \
+		$(OPENROAD) -no_init -no_splash -exit scripts/read_lef.tcl 2>&1 | tee $$@.part
+	mv $$@.part $$@
 
-$(HANDOFF)/logs/read_gds.log: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef scripts/read_gds.py
-	$(PYTHON_EXE) scripts/read_gds.py $(PLATFORM)/KLayout/asap7.lyt $< $(HANDOFF)/$(DESIGN).lef $(DESIGN) 2>&1 | tee $@.part
-	mv $@.part $@
+$(1)/logs/read_gds.log: $(1)/$(DESIGN).gds $(1)/$(DESIGN).lef scripts/read_gds.py
+	$(PYTHON_EXE) scripts/read_gds.py $(PLATFORM)/KLayout/asap7.lyt $$< $(1)/$(DESIGN).lef $(DESIGN) 2>&1 | tee $$@.part
+	mv $$@.part $$@
 
-$(HANDOFF)/logs/read_liberty_%.log: $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN).v scripts/read_liberty.tcl scripts/readback.tcl scripts/results.tcl $(SETTINGS)
-	READ_LIBERTY=$< READ_NETLIST=$(HANDOFF)/$(DESIGN).v READ_TOP=$(HANDOFF)/logs/liberty_top_$*.v \
-		$(STA) -no_init -no_splash -exit scripts/read_liberty.tcl 2>&1 | tee $@.part
-	mv $@.part $@
+$(1)/logs/read_liberty_%.log: $(1)/$(DESIGN)_%.lib $(1)/$(DESIGN).v scripts/read_liberty.tcl scripts/readback.tcl scripts/results.tcl $(SETTINGS)
+	READ_LIBERTY=$$< READ_NETLIST=$(1)/$(DESIGN).v READ_TOP=$(1)/logs/liberty_top_$$*.v \
+		$(STA) -no_init -no_splash -exit scripts/read_liberty.tcl 2>&1 | tee $$@.part
+	mv $$@.part $$@
 
 # The parasitics are read with the functional constraints only, which is
 # enough to check them and saves a minute.
-$(HANDOFF)/logs/read_timing_%.log: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/$(DESIGN)_%.sdc \
+$(1)/logs/read_timing_%.log: $(1)/$(DESIGN).v $(1)/$(DESIGN).spef $(1)/$(DESIGN)_%.sdc \
 		scripts/read_timing.tcl scripts/readback.tcl scripts/results.tcl $(SETTINGS)
-	READ_NETLIST=$< READ_SPEF=$(if $(filter func,$*),$(HANDOFF)/$(DESIGN).spef) READ_SDC=$(HANDOFF)/$(DESIGN)_$*.sdc \
-		$(STA) -threads $(NUM_THREADS) -no_init -no_splash -exit scripts/read_timing.tcl 2>&1 | tee $@.part
-	mv $@.part $@
+	READ_NETLIST=$$< READ_SPEF=$$(if $$(filter func,$$*),$(1)/$(DESIGN).spef) READ_SDC=$(1)/$(DESIGN)_$$*.sdc \
+		$(STA) -threads $(NUM_THREADS) -no_init -no_splash -exit scripts/read_timing.tcl 2>&1 | tee $$@.part
+	mv $$@.part $$@
 
 # boundary timing of the Liberty views, for the integration notes
-$(HANDOFF)/logs/boundary.rst: $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) scripts/boundary_table.py signoff/$(DESIGN).limits.toml
-	$(PYTHON_EXE) scripts/boundary_table.py signoff/$(DESIGN).limits.toml $(filter %.lib,$^) > $@.part
-	mv $@.part $@
+$(1)/logs/boundary.rst: $(foreach corner,$(CORNERS),$(1)/$(DESIGN)_$(corner).lib) scripts/boundary_table.py signoff/$(DESIGN).limits.toml
+	$(PYTHON_EXE) scripts/boundary_table.py signoff/$(DESIGN).limits.toml $$(filter %.lib,$$^) > $$@.part
+	mv $$@.part $$@
 
 # file, size and digest of every view, once all have been read back
-$(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) $(READBACK)
-	cd $(HANDOFF) && printf '%-24s %10s  %s\n' file bytes sha256 > MANIFEST.txt.part && \
-	for view in $(notdir $(HANDOFF_VIEWS)); do \
-		size=$$(stat -c %s $$view) && sum=$$(sha256sum < $$view | cut -d' ' -f1) && \
-		printf '%-24s %10s  %s\n' $$view $$size $$sum >> MANIFEST.txt.part || exit 1; \
+$(1)/MANIFEST.txt: $(call view_files,$(1)) $(call readback_files,$(1))
+	cd $(1) && printf '%-24s %10s  %s\n' file bytes sha256 > MANIFEST.txt.part && \
+	for view in $$(notdir $(call view_files,$(1))); do \
+		size=$$$$(stat -c %s $$$$view) && sum=$$$$(sha256sum < $$$$view | cut -d' ' -f1) && \
+		printf '%-24s %10s  %s\n' $$$$view $$$$size $$$$sum >> MANIFEST.txt.part || exit 1; \
 	done
-	mv $@.part $@
+	mv $$@.part $$@
+endef
+view_files = $(1)/$(DESIGN).gds $(1)/$(DESIGN).lef $(1)/$(DESIGN).v $(1)/$(DESIGN).spef \
+	$(foreach mode,$(MODES),$(1)/$(DESIGN)_$(mode).sdc) \
+	$(foreach corner,$(CORNERS),$(1)/$(DESIGN)_$(corner).lib)
+readback_files = $(1)/logs/read_lef.log $(1)/logs/read_gds.log \
+	$(foreach corner,$(CORNERS),$(1)/logs/read_liberty_$(corner).log) \
+	$(foreach mode,$(MODES),$(1)/logs/read_timing_$(mode).log)
+VIEW_SCRIPTS :=
+$(eval $(call views,$(HANDOFF),$(FINAL),view_script))
 
 # congestion picture: the design with its clock tree, routed globally by the
 # open tools with the route stage's settings
@@ -567,6 +572,36 @@ $(ECO)/synth.sum: FORCE $(ECO_RTL) tools/synth.tcl $(SETTINGS) $(CONSTRAINTS)
 $(ECO_SYNTH)/$(DESIGN).v: $(ECO)/synth.sum
 	mkdir -p $(ECO_SYNTH)
 	$(SYNTHESIZE) $@ $(ECO_SYNTH) $(ECO_RTL) 2>&1 | tee $(ECO_SYNTH)/synth.log
+
+# The ECO on release 1.2's final database: the patch's gates, placed among locked cells, the
+# touched nets routed again, fill and GDS.
+ECO_FINAL := $(ECO_FLOW)/8_exclusion
+
+.PHONY: eco-layout eco-gds
+eco-layout: $(ECO_FINAL).odb
+eco-gds: $(ECO_FINAL).gds
+
+$(ECO)/layout.sum: FORCE $(FINAL).odb $(FINAL).spef flow/exclusion.tcl $(SETTINGS) $(CONSTRAINTS)
+	$(STAMP)
+
+$(ECO_FINAL).odb $(ECO_FINAL).def $(ECO_FINAL).v $(ECO_FINAL).spef &: $(ECO)/layout.sum
+	mkdir -p $(ECO_FLOW)/logs
+	$(LAYOUT) flow/exclusion.tcl 2>&1 | tee $(ECO_FLOW)/logs/exclusion.log
+
+$(ECO)/gds.sum: FORCE $(ECO_FINAL).def flow/gds_merge.py
+	$(STAMP)
+
+$(ECO_FINAL).gds: $(ECO)/gds.sum
+	$(PYTHON_EXE) flow/gds_merge.py $(PLATFORM)/KLayout/asap7.lyt $(ECO_FINAL).def $@ $(LEFS) $(CELL_GDS)
+
+# hand-off views of the ECO's layout, by release 1.2's scripts
+ECO_HANDOFF := $(ECO)/handoff
+eco_view_script = VIEW_SCRIPT=flow/$(1).tcl $(LAYOUT) flow/exclusion_views.tcl
+VIEW_SCRIPTS := flow/exclusion_views.tcl
+$(eval $(call views,$(ECO_HANDOFF),$(ECO_FINAL),eco_view_script))
+
+.PHONY: eco-handoff
+eco-handoff: $(ECO_HANDOFF)/MANIFEST.txt $(ECO_HANDOFF)/logs/boundary.rst
 
 -include tools/four_state.mk
 -include tools/checks.mk

@@ -4,7 +4,7 @@
      end
    end
  
-+  // every reference excluded: no inter prediction
++  // all three references excluded
 +  logic excluded;
 +
 +  assign excluded = (winner_cost[0] == 18'h3FFFF) & (winner_cost[1] == 18'h3FFFF) & (winner_cost[2] == 18'h3FFFF);
