@@ -12,15 +12,20 @@ EQUIV_DIR := build/equiv
 EQUIV_WALL ?= 1800
 
 equiv: $(EQUIV_NETLIST)
-	@test -f $(SYNTH)/stages/hints.lec || { echo "equiv: synthesis wrote no stages in $(SYNTH)/stages"; exit 1; }
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
-	cp -r $(SYNTH)/stages $(EQUIV_DIR)/in/stages
+	$(call equivalence,$(EQUIV_NETLIST),$(SYNTH),$(RTL),$(EQUIV_DIR))
+
+# $(call equivalence,NETLIST,SYNTHESIS_FOLDER,RTL,OUT)
+define equivalence
+	@test -f $(2)/stages/hints.lec || { echo "equiv: synthesis wrote no stages in $(2)/stages"; exit 1; }
+	rm -rf $(4)
+	mkdir -p $(4)/in
+	cp -r $(2)/stages $(4)/in/stages
 	$(GATESYN) ref --top $(DESIGN) $$(tclsh tools/equiv_job.tcl libraries) --remove-port scan_out \
-		--findings $(EQUIV_DIR)/in/findings.txt --threads 4 -o $(EQUIV_DIR)/in/ref.v $(RTL) 2>&1 | tee $(EQUIV_DIR)/ref.log
-	python3 scripts/drop_port.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v scan_out
-	tclsh tools/equiv_job.tcl job $(EQUIV_WALL) > $(EQUIV_DIR)/job.yaml
-	cd "$$(realpath $(EQUIV_DIR))" && $(EQCHECK) --config job.yaml 2>&1 | grep -v "search is at work" | tee run.log
+		--findings $(4)/in/findings.txt --threads 4 -o $(4)/in/ref.v $(3) 2>&1 | tee $(4)/ref.log
+	python3 scripts/drop_port.py $(1) $(4)/in/netlist.v scan_out
+	tclsh tools/equiv_job.tcl job $(EQUIV_WALL) > $(4)/job.yaml
+	cd "$$(realpath $(4))" && $(EQCHECK) --config job.yaml 2>&1 | grep -v "search is at work" | tee run.log
+endef
 
 # scan shift through every chain of the last netlist
 SCAN_NETLIST ?= $(FLOW)/6_final.v
@@ -28,8 +33,22 @@ SCAN_DIR := build/scan
 SCAN_MODELS = $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM)/verilog/stdcell/empty.v
 
 scan-shift: $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv
-	mkdir -p $(SCAN_DIR)
-	flops=$$(python3 scripts/scan_netlist.py $(SCAN_NETLIST) $(SCAN_DIR)/netlist.v) && \
+	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_DIR))
+
+# $(call scan_shift,NETLIST,OUT)
+define scan_shift
+	mkdir -p $(2)
+	flops=$$(python3 scripts/scan_netlist.py $(1) $(2)/netlist.v) && \
 	$(POPPY) sim --threads 4 --build-threads 4 --seed 1 -nospecify --top scan_shift_tb \
-		$(SCAN_MODELS) $(wildcard tb/macros/*.sv) $(SCAN_DIR)/netlist.v tests/scan/scan_shift_tb.sv \
-		+scan_flops=$$flops 2>&1 | tee $(SCAN_DIR)/scan_shift.log
+		$(SCAN_MODELS) $(wildcard tb/macros/*.sv) $(2)/netlist.v tests/scan/scan_shift_tb.sv \
+		+scan_flops=$$flops 2>&1 | tee $(2)/scan_shift.log
+endef
+
+# the same checks on the final netlist of the reference exclusion ECO, against the patched copy
+# and its own synthesis
+.PHONY: eco-equiv eco-scan-shift
+eco-equiv: $(ECO_FINAL).v $(ECO_SYNTH)/$(DESIGN).v
+	$(call equivalence,$(ECO_FINAL).v,$(ECO_SYNTH),$(ECO_RTL),$(ECO)/equiv)
+
+eco-scan-shift: $(ECO_FINAL).v tests/scan/scan_shift_tb.sv
+	$(call scan_shift,$(ECO_FINAL).v,$(ECO)/scan)
