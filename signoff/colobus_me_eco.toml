@@ -11,6 +11,19 @@ max = 45.0
 figure = "power_mw"
 max = 125
 
+# the ECO's own targets: the patch is 120 cells and touches 307 nets
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 240
+
+[[goal]]
+figure = "nets_rerouted"
+max = 614
+
 [[goal]]
 figure = "eco_power_mw"
 value = "power_mw"
@@ -25,6 +38,13 @@ max = 41.2
 synth = "build/eco/synth/colobus_me.v"
 def = "build/eco/flow/8_exclusion.def"
 gds = "build/eco/flow/8_exclusion.gds"
+
+# release 1.2's final layout, of which the ECO keeps all but the fill
+[frozen]
+start = "build/flow/7_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["FILLER_*"]
+reason = "fill is removed before the new cells are placed and put back around them afterwards"
 
 [[mode]]
 name = "func"
@@ -51,6 +71,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
+
+# the gate checks, stall monitor and skid scoreboard of release 1.2, bound to the copy
+[[extra_bench]]
+top = "colobus_me_tb"
+files = ["build/eco/source/tb/refill_dma_model.sv", "build/eco/source/tb/colobus_me_tb.sv", "build/eco/source/tb/gate_check.sv",
+         "build/eco/source/tb/stall_gate_binds.sv", "build/eco/source/tb/stall_monitor.sv", "build/eco/source/tb/skid_check.sv"]
+plusargs = ["+test=reset_refill", "+test=reset_twice +seed=4", "+test=reset_idle", "+test=stalls +seed=1",
+            "+test=stalls +seed=2", "+test=two_reads_fine", "+test=two_reads_coarse"]
 
 [[allow]]
 what = "unread_input"
