@@ -520,11 +520,13 @@ signoff-early: $(FLOW)/3_place.def
 own-checks: $(OWN_CHECKS)
 
 signoff:
-	rm -rf $(SYNTH) $(FLOW) $(HANDOFF) build/signoff/$(DESIGN)
+	rm -rf $(SYNTH) $(FLOW) $(HANDOFF) $(ECO) build/signoff/$(DESIGN) build/signoff/$(DESIGN)_eco
 	$(MAKE) gds handoff picture congestion
+	$(MAKE) eco-gds eco-handoff eco-picture
 	status=0; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k own-checks eco-own-checks || status=1; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)_eco || status=1; \
 	exit $$status
 
 clean:
@@ -602,6 +604,38 @@ $(eval $(call views,$(ECO_HANDOFF),$(ECO_FINAL),eco_view_script))
 
 .PHONY: eco-handoff
 eco-handoff: $(ECO_HANDOFF)/MANIFEST.txt $(ECO_HANDOFF)/logs/boundary.rst
+
+# pictures of the ECO's layout and of its power grid
+$(ECO_FLOW)/layout.png $(ECO_FLOW)/grid.png &: $(ECO_FINAL).def flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $(ECO_FINAL).def $(ECO_FLOW)/layout.png $(ECO_FLOW)/grid.png $(LEFS)
+
+# own checks of the ECO's layout and views, the scripts of release 1.2 on the ECO's files
+.PHONY: eco-picture eco-own-checks check-start-digests eco-check-final-floorplan eco-check-abstract eco-check-vt eco-stall-paths
+eco-picture: $(ECO_FLOW)/layout.png
+
+ECO_OWN_CHECKS := check-start-digests eco-check-final-floorplan eco-check-abstract eco-check-vt eco-stall-paths
+ifneq ($(wildcard tools/checks.mk),)
+ECO_OWN_CHECKS += eco-scan-shift eco-equiv
+endif
+eco-own-checks: $(ECO_OWN_CHECKS)
+
+# release 1.2's GDS and DEF as make builds them, against the digests of its release run
+check-start-digests: $(FINAL).gds $(FINAL).def eco/start.sha256
+	sha256sum -c eco/start.sha256
+
+eco-check-final-floorplan: $(ECO_FINAL).def
+	CHECK_DEF=$< $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+eco-check-abstract: $(ECO_HANDOFF)/$(DESIGN).lef
+	CHECK_LEF=$< $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+eco-check-vt: $(ECO_FINAL).def
+	CHECK_DEF=$< $(OPENROAD) -no_init -exit scripts/check_vt_share.tcl
+
+eco-stall-paths: $(ECO_FINAL).odb $(ECO_FINAL).spef constraints/func.sdc constraints/boundary.sdc flow/stall_paths.tcl \
+		flow/exclusion_views.tcl $(SETTINGS)
+	mkdir -p $(ECO_FLOW)/logs
+	STALL_REPORT=$(ECO_FLOW)/reports/stall_paths.rpt $(call eco_view_script,stall_paths) 2>&1 | tee $(ECO_FLOW)/logs/stall_paths.log
 
 -include tools/four_state.mk
 -include tools/checks.mk

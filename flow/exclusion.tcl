@@ -69,7 +69,7 @@ proc pin_net {inst pin} {
 # drive, and are legalized later.
 proc add_cell {name role connections {beside ""}} {
     set master [$::db findMaster [dict get $::exclusion_cells $role]]
-    set inst [odb::dbInst_create $::block $master exclusion.$name]
+    set inst [odb::dbInst_create $::block $master exclusion_[string map {. _} $name]]
     set x 0
     set y 0
     set count 0
@@ -96,8 +96,10 @@ proc add_cell {name role connections {beside ""}} {
     return $inst
 }
 
+# Names of new cells and nets hold no dot, and a net never takes the name of a cell, as the
+# parasitics file maps both through one table.
 proc add_net {name} {
-    set net [odb::dbNet_create $::block exclusion.$name]
+    set net [odb::dbNet_create $::block exclusion_net_[string map {. _} $name]]
     lappend ::touched $net
     return $net
 }
