@@ -49,5 +49,11 @@ step four-state make four-state
 step scan-shift make scan-shift
 step equivalence make equiv
 
+# the reference exclusion ECO: its bench on the patched copy, the ECO on the routed layout and
+# the equivalence of its netlist with the patched copy
+step eco-function bash -c "make eco-source && signoff run signoff/colobus_me_eco.toml --only lock,design,bench -j $threads --out build/signoff-eco-function"
+step eco-layout make eco-layout NUM_THREADS="$threads"
+step eco-equivalence make eco-equiv
+
 echo "check: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
