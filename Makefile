@@ -644,3 +644,18 @@ eco-stall-paths: $(ECO_FINAL).odb $(ECO_FINAL).spef constraints/func.sdc constra
 .PHONY: check
 check:
 	NUM_THREADS=$(NUM_THREADS) scripts/check_all.sh
+
+# reference exclusion: cases, bench and lockstep
+ECO_CASES := $(ECO)/cases
+
+.PHONY: eco-cases eco-cases-check eco-model-test
+
+# eco/cases, written again by the patched model
+eco-cases: eco-source scripts/eco_cases.sh
+	scripts/eco_cases.sh write $(ECO_SOURCE) $(ECO_CASES)
+
+eco-cases-check: eco-source scripts/eco_cases.sh
+	scripts/eco_cases.sh check $(ECO_SOURCE) $(ECO_CASES)
+
+eco-model-test: eco-source
+	python3 -m unittest discover -s $(ECO_SOURCE)/model
