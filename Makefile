@@ -647,8 +647,12 @@ check:
 
 # reference exclusion: cases, bench and lockstep
 ECO_CASES := $(ECO)/cases
+ECO_LOCKSTEP := $(ECO)/lockstep
+ECO_RELEASE_COMMIT := 3a4dd08
+ECO_BENCH := $(addprefix $(ECO_SOURCE)/,$(BENCH))
+ECO_WRONG_MARK := eco/cases/exclusion_lockstep/wrong_mark
 
-.PHONY: eco-cases eco-cases-check eco-model-test
+.PHONY: eco-cases eco-cases-check eco-model-test eco-lockstep eco-lockstep-negative eco-bench-negative
 
 # eco/cases, written again by the patched model
 eco-cases: eco-source scripts/eco_cases.sh
@@ -659,3 +663,45 @@ eco-cases-check: eco-source scripts/eco_cases.sh
 
 eco-model-test: eco-source
 	python3 -m unittest discover -s $(ECO_SOURCE)/model
+
+# written from git, never from a copy in the repository
+$(ECO_LOCKSTEP)/release_1_2.sv: scripts/reference_rtl.py
+	python3 scripts/reference_rtl.py $(ECO_RELEASE_COMMIT) release_1_2_ $@
+
+# every run of the patched bench with release 1.2 beside the patched RTL, whose result data is
+# mapped through the case's exclusion map
+eco-lockstep: eco-source $(ECO_LOCKSTEP)/release_1_2.sv eco/lockstep.sv scripts/eco_lockstep.sh
+	SIMULATE='$(SIMULATE_BENCH)' scripts/eco_lockstep.sh $(ECO_SOURCE)/rtl $(ECO_LOCKSTEP)/release_1_2.sv \
+		$(ECO_LOCKSTEP)/runs $(LOCKSTEP_JOBS)
+
+# The same on a copy of the patched RTL whose fine group 1 takes the mark of reference 0 in place
+# of its own. The runs listed in the case, those whose results depend on the mark of reference 0
+# or 1, must each fail on a port, and every other run must still pass.
+eco-lockstep-negative: eco-source $(ECO_LOCKSTEP)/release_1_2.sv eco/lockstep.sv scripts/eco_lockstep.sh \
+		$(ECO_WRONG_MARK).sed $(ECO_WRONG_MARK).runs
+	rm -rf $(ECO_LOCKSTEP)/negative
+	mkdir -p $(ECO_LOCKSTEP)/negative
+	cp -r $(ECO_SOURCE)/rtl $(ECO_LOCKSTEP)/negative/rtl
+	sed -i -f $(ECO_WRONG_MARK).sed $(ECO_LOCKSTEP)/negative/rtl/search_unit.sv
+	test "$$(diff $(ECO_SOURCE)/rtl/search_unit.sv $(ECO_LOCKSTEP)/negative/rtl/search_unit.sv | grep -c '^>')" = 1
+	! SIMULATE='$(SIMULATE_BENCH)' scripts/eco_lockstep.sh $(ECO_LOCKSTEP)/negative/rtl $(ECO_LOCKSTEP)/release_1_2.sv \
+		$(ECO_LOCKSTEP)/negative/runs $(LOCKSTEP_JOBS) > $(ECO_LOCKSTEP)/negative/lockstep.log
+	cat $(ECO_LOCKSTEP)/negative/lockstep.log
+	while read -r run; do \
+		grep -q "^FAIL $$run: " $(ECO_LOCKSTEP)/negative/lockstep.log && \
+		grep -q '^LOCKSTEP MISMATCH cycle [0-9]* res_tdata: ' "$(ECO_LOCKSTEP)/negative/runs/$$run.log" || \
+		{ echo "eco-lockstep-negative: $$run did not fail on a port"; exit 1; }; \
+	done < $(ECO_WRONG_MARK).runs
+	test "$$(grep -c '^FAIL ' $(ECO_LOCKSTEP)/negative/lockstep.log)" = "$$(wc -l < $(ECO_WRONG_MARK).runs)"
+	echo "eco-lockstep-negative: $$(wc -l < $(ECO_WRONG_MARK).runs) runs failed on a port as they must, the others passed"
+
+# Release 1.2's RTL in the patched bench must fail the config run at block (5,1), whose three
+# references are excluded.
+eco-bench-negative: eco-source $(RTL)
+	mkdir -p $(ECO)/bench_negative
+	{ printf '%s\n' $(RTL) $(ECO_BENCH); ls tb/cells/*.sv tb/macros/*.sv; } > $(ECO)/bench_negative/files.f
+	# the bench gives its verdict in its last line and not in the simulator's exit code
+	$(SIMULATE_BENCH) $(ECO)/bench_negative/files.f +test=config +period_ns=0.673 > $(ECO)/bench_negative/config.log 2>&1 || true
+	grep -q '^  expected fffff00000030105  block (5, 1) ref 3 mv (0, 0) cost 1048575$$' $(ECO)/bench_negative/config.log
+	grep -q '^BENCH FAIL$$' $(ECO)/bench_negative/config.log
+	grep -m 1 -A 2 '^MISMATCH' $(ECO)/bench_negative/config.log
