@@ -75,7 +75,6 @@ module exclusion_lockstep (
     if ($isunknown(map_words[0]) || map_words[0] > MAP_DEPTH) begin
       colobus_me_tb.record_error({"lockstep: no exclusion map in ", path});
       $error("lockstep: no exclusion map in %s", path);
-      pairs = 0;
       return;
     end
     pairs = int'(map_words[0]);
