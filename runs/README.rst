@@ -353,6 +353,17 @@ whose files the run used.
      - 
      - 0
      - 
+   * - reference exclusion of revision 1.3 on the patched copy: bench with the
+       exclusion cases, lockstep with release 1.2 and their negative cases
+     - 6e046a1
+     - sign-off (lock not applicable, design, bench, mutants), 12 of 12 runs,
+       mutants 28 of 30 and 20 of 20 (19 of 20 by the bench alone)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The slacks, overflow and area of the released-outline rebuild are those of
 release 1.0, since its netlist and parasitics are byte-identical to that run's.
@@ -383,3 +394,4 @@ The records below give the cause and fix behind each decision.
    memory_clocks
    power_recovery
    release_1.2
+   eco_bench
