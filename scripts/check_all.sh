@@ -51,7 +51,12 @@ step equivalence make equiv
 
 # the reference exclusion ECO: its bench on the patched copy, the ECO on the routed layout and
 # the equivalence of its netlist with the patched copy
+step eco-cases make eco-cases-check
+step eco-model make eco-model-test
 step eco-function bash -c "make eco-source && signoff run signoff/colobus_me_eco.toml --only lock,design,bench -j $threads --out build/signoff-eco-function"
+step eco-lockstep make eco-lockstep LOCKSTEP_JOBS=$lockstep_jobs
+step eco-lockstep-negative make eco-lockstep-negative LOCKSTEP_JOBS=$lockstep_jobs
+step eco-bench-negative make eco-bench-negative
 step eco-layout make eco-layout NUM_THREADS="$threads"
 step eco-equivalence make eco-equiv
 

@@ -39,12 +39,11 @@ synth = "build/eco/synth/colobus_me.v"
 def = "build/eco/flow/8_exclusion.def"
 gds = "build/eco/flow/8_exclusion.gds"
 
-# release 1.2's final layout, of which the ECO keeps all but the fill
+# Release 1.2's final layout. Fill is removed before the new cells are placed and put back around
+# them, and the placement keep does not count fill cells, so it needs no exception.
 [frozen]
 start = "build/flow/7_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "fill is removed before the new cells are placed and put back around them afterwards"
 
 [[mode]]
 name = "func"
