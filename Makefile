@@ -705,3 +705,41 @@ eco-bench-negative: eco-source $(RTL)
 	grep -q '^  expected fffff00000030105  block (5, 1) ref 3 mv (0, 0) cost 1048575$$' $(ECO)/bench_negative/config.log
 	grep -q '^BENCH FAIL$$' $(ECO)/bench_negative/config.log
 	grep -m 1 -A 2 '^MISMATCH' $(ECO)/bench_negative/config.log
+
+# reference exclusion: four-state netlist run
+# The ECO's final netlist runs the copy's bench from unknown registers, in the runs of the RTL's
+# four-state check, and must report no unknown control output after reset.
+ECO_FOUR_STATE := $(ECO)/four_state
+# each run of the simulator takes 4 threads
+ECO_FOUR_STATE_JOBS ?= 2
+KIT_MODELS := $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM)/verilog/stdcell/empty.v
+four_state_netlist = FOUR_STATE_NETLIST='$(FOUR_STATE_NETLIST)' FOUR_STATE_MODELS='$(KIT_MODELS)' \
+	FOUR_STATE_JOBS=$(ECO_FOUR_STATE_JOBS) scripts/four_state_netlist.sh
+
+.PHONY: eco-four-state eco-four-state-negative
+eco-four-state: $(ECO_FINAL).v $(ECO_SOURCE)/design.json scripts/four_state_netlist.sh scripts/scan_netlist.py
+	$(four_state_netlist) $< $(ECO_SOURCE) $(ECO_FOUR_STATE)
+
+# Two broken copies of the netlist must each fail test=reset_idle. In the first the result
+# buffer's valid register loads an unknown value, which leaves res_tvalid unknown after reset.
+# The second has lost its endmodule, so the simulator exits with an error and no verdict.
+ECO_FOUR_STATE_NEGATIVE := $(ECO)/four_state_negative
+
+eco-four-state-negative: $(ECO_FINAL).v $(ECO_SOURCE)/design.json scripts/four_state_netlist.sh scripts/scan_netlist.py \
+		tests/cases/four_state/unknown_valid.sed tests/cases/four_state/cut_netlist.sed
+	rm -rf $(ECO_FOUR_STATE_NEGATIVE)
+	mkdir -p $(ECO_FOUR_STATE_NEGATIVE)
+	sed -f tests/cases/four_state/unknown_valid.sed $< > $(ECO_FOUR_STATE_NEGATIVE)/unknown_valid.v
+	test "$$(diff $< $(ECO_FOUR_STATE_NEGATIVE)/unknown_valid.v | grep -c '^>')" = 1
+	! $(four_state_netlist) $(ECO_FOUR_STATE_NEGATIVE)/unknown_valid.v $(ECO_SOURCE) \
+		$(ECO_FOUR_STATE_NEGATIVE)/unknown_valid +test=reset_idle > $(ECO_FOUR_STATE_NEGATIVE)/unknown_valid.log
+	cat $(ECO_FOUR_STATE_NEGATIVE)/unknown_valid.log
+	grep -q '^FAIL +test=reset_idle: exit [0-9]*, BENCH FAIL, unknown control output reported [1-9]' \
+		$(ECO_FOUR_STATE_NEGATIVE)/unknown_valid.log
+	grep -q 'unknown control output: .* res_tvalid x' $(ECO_FOUR_STATE_NEGATIVE)/unknown_valid/test-reset_idle.log
+	sed -f tests/cases/four_state/cut_netlist.sed $< > $(ECO_FOUR_STATE_NEGATIVE)/cut_netlist.v
+	test "$$(diff $< $(ECO_FOUR_STATE_NEGATIVE)/cut_netlist.v | grep -c '^<')" = 1
+	! $(four_state_netlist) $(ECO_FOUR_STATE_NEGATIVE)/cut_netlist.v $(ECO_SOURCE) \
+		$(ECO_FOUR_STATE_NEGATIVE)/cut_netlist +test=reset_idle > $(ECO_FOUR_STATE_NEGATIVE)/cut_netlist.log
+	cat $(ECO_FOUR_STATE_NEGATIVE)/cut_netlist.log
+	grep -q '^FAIL +test=reset_idle: exit [1-9][0-9]*, no verdict, ' $(ECO_FOUR_STATE_NEGATIVE)/cut_netlist.log
