@@ -617,6 +617,9 @@ ECO_OWN_CHECKS := check-start-digests eco-check-final-floorplan eco-check-abstra
 ifneq ($(wildcard tools/checks.mk),)
 ECO_OWN_CHECKS += eco-scan-shift eco-equiv
 endif
+ifneq ($(wildcard tools/four_state.mk),)
+ECO_OWN_CHECKS += eco-four-state eco-four-state-negative
+endif
 eco-own-checks: $(ECO_OWN_CHECKS)
 
 # release 1.2's GDS and DEF as make builds them, against the digests of its release run
