@@ -8,19 +8,23 @@ request and refill stream) and the mode decision (result stream). The beats are
 specified in Colobus-ME interface specification, and the design and its
 derivations in Colobus-ME specification.
 
-The delivered layout is that of release 1.2, which the flow builds from the
-files of commit 3a4dd08. Its outline, pins, M7 reserve bands and power grid
-are those of release 1.0, on which the geometry below was measured, and the
+The delivered layout is that of release 1.3, the reference exclusion ECO on
+the layout of release 1.2. ``make`` builds release 1.2's layout from its
+unchanged files and then the ECO on it (``build/eco/flow/8_exclusion``), and
+``make eco-handoff`` writes the views of the ECO's layout into
+``build/eco/handoff``. Its outline, pins, M7 reserve bands and power grid are
+those of release 1.0, on which the geometry below was measured, and the
 figures that depend on placement and routing come from the release run of
-release 1.2 (run record Release 1.2).
+release 1.3 (run record Release 1.3).
 
 Changes in release 1.3
 ----------------------
 
 Release 1.3 adds reference exclusion. It is made as an ECO on the routed layout
 of release 1.2, which adds the 120 cells of a gate-level patch in the fine
-selects and the decision, with buffers on their nets where needed, and reroutes
-only the nets that they touch. For the chip top level:
+selects and the decision, swaps the 83 flops that gain a load to their SLVT
+flavour of the same footprint, and reroutes only the nets that the patch
+touches (350 with the router's neighbours). For the chip top level:
 
 - A penalty of 0xFFFF in the configuration beat now excludes its reference from
   the blocks that follow, where release 1.2 added it to the cost. Firmware that
@@ -70,7 +74,9 @@ level:
 Views
 -----
 
-``make handoff`` writes the views of the delivered layout.
+``make eco-handoff`` writes the views of the delivered layout into
+``build/eco/handoff``, and ``make handoff`` those of release 1.2's layout, on
+which it was made, into ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -100,11 +106,11 @@ Views
      - One file a mode, with the port budgets below, readable by a plain
        static timing session
 
-``make handoff`` reads each view back as the chip would read it: the LEF in
+Each target reads each view back as the chip would read it: the LEF in
 OpenROAD with the kit's technology and cell LEFs, the Liberty, netlist, SPEF
 and SDC in OpenSTA, and the GDS in KLayout, whose top cell, outline and pin
 labels are held to the LEF. The target fails on a read error, and only then
-writes ``build/handoff/MANIFEST.txt`` with the size and SHA-256 digest of each
+writes ``MANIFEST.txt`` beside the views with the size and SHA-256 digest of each
 view. Every view carries no date or host of its build, and the library and
 structure headers of the GDS carry zero dates, so two builds of one commit give
 the same bytes and the digests identify the views.

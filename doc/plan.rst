@@ -1263,8 +1263,43 @@ the winner costs through the lowest-cost compare and the choice mux into
 those gates through three levels and the AND2 or NAND2 that joins ``take``,
 which drive 4 and 26 of them. ``take`` comes from the decision's stall copy, so the
 second path is also a stall path and, like every stall path, must close in one
-cycle with no exception (section Stall). The run record of the ECO gives the
-slack of both paths at SS and FF before and after the ECO.
+cycle with no exception (section Stall).
+
+The new loads cost more than the gates. With each cell placed at the mean of
+the pins that it joins, ``cost5`` lost 53 ps of setup slack at SS (59.3 to
+6.5 ps) and ``result_data`` 65 ps (42.9 to -22.4 ps): a NOR input and its wire
+on the inverting output of each ``penalty4`` and ``best_cost`` flop slowed
+that flop by about 15 ps, and on ``result_data[27]`` the AND2 went behind the
+hold buffer that drives D. The ECO therefore places each OR2 and AND2 on a D
+input beside its register, puts the gate ahead of a hold buffer that drives D
+alone, and swaps the flops that gain a load to their SLVT flavour, which has
+the same footprint and pins (83 of the 102, the others being SLVT already).
+The SLVT share rises from 7.6% to 7.8%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Release 1.2, SS setup
+     - ECO, SS setup
+     - Release 1.2, FF hold
+     - ECO, FF hold
+   * - ``cost5`` of the three fine selects
+     - +59.3 ps
+     - +39.9 ps
+     - +34.6 ps
+     - +41.7 ps
+   * - ``result_data``
+     - +42.9 ps
+     - +26.5 ps
+     - +21.3 ps
+     - +24.7 ps
+
+The figures are the layout stage's own reports on extracted wires
+(``build/eco/flow/reports/exclusion_before.rpt`` and ``exclusion_after.rpt``).
+The sign-off command's worst setup slack of the whole layout is +30.0 ps
+against +38.6 ps in release 1.2, and the stall paths keep at least +59.1 ps,
++92.9 ps from the decision's stall copy (run record Reference exclusion ECO).
 
 ECO method. Release 1.2's RTL, testbench, model, cases, constraints and flow
 scripts stay as they are, so that ``make`` rebuilds its routed database with
@@ -1306,8 +1341,8 @@ starts from release 1.2's final database:
      - ``ports``, ``pins``, ``pin_order``, ``outline``, ``clock_tree`` and
        ``placement``
    * - ``except``
-     - Fill cells, because the fill is removed and placed again around the
-       new cells
+     - None. The fill is removed and placed again around the new cells, but
+       the placement keep does not count fill cells
 
 Its goals add these to the two power goals of release 1.2 (45.0 and 125 mW).
 The power figures of release 1.2 are those of its release run (``make

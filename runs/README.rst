@@ -364,6 +364,38 @@ whose files the run used.
      - 
      - 
      - 
+   * - reference exclusion ECO, first layout: patch cells at the mean of
+       their pins, ``make eco-layout`` at 8 threads
+     - 9f35c38 (RTL patch), first version of ``flow/exclusion.tcl``
+     - ECO on release 1.2's final layout, 120 cells added
+     - -22.4
+     - -56.4
+     - +6.2
+     - 
+     - 0
+     - 
+   * - reference exclusion ECO, second layout: OR2 and AND2 beside their
+       registers, ahead of a hold buffer at D, 83 loaded flops swapped to SLVT
+     - 64c1bd3
+     - ECO, 120 cells added, 0 moved, 307 nets touched
+     - +26.5
+     - 0
+     - +4.3
+     - 
+     - 0
+     - 
+   * - the second layout with new nets named apart from cells, the sign-off
+       command on all but the function checks
+     - f89e323
+     - sign-off (equiv, rtl, layout, timing, power, decks pass; frozen fails
+       on a fill exception that matches no change), 111.11 mW, 40.83 mW of
+       standard cells, 350 nets rerouted
+     - +30.0
+     - 0
+     - +2.1
+     - 
+     - 0
+     - 18,785
 
 The slacks, overflow and area of the released-outline rebuild are those of
 release 1.0, since its netlist and parasitics are byte-identical to that run's.
@@ -395,3 +427,4 @@ The records below give the cause and fix behind each decision.
    power_recovery
    release_1.2
    eco_bench
+   eco_reference_exclusion
