@@ -277,8 +277,8 @@ chip's grid may add the rest up to the straps, at the worst point of any strap:
 Both block figures are worst at a clock buffer of the tree's third level
 (x 75.4, y 174.2 um). The block draws 111.1 mW on the workload at the slow
 corner, about 176 mA on each rail at 0.63 V, and 70.3 mW of it in the SRAMs.
-These figures come from the release run of release 1.2, and they are estimates
-because the SRAM power is (see Estimates).
+These figures come from the release run of release 1.3 and equal release 1.2's
+to 0.05 mW, and they are estimates because the SRAM power is (see Estimates).
 
 Clock and timing
 ----------------
@@ -343,21 +343,23 @@ block's insertion delay:
      - 19.0
 
 Both modes have the same figures, which come from the release run of release
-1.2 (release 1.1: 245.9, 191.6 and 162.7 ps, at most 11.8 ps apart). The
-distance is limited to 33.65 ps in functional mode, 5% of the period. In that
-run every port met its budget in both modes. At the slow corner the worst
-output had +77.2 ps of setup (``res_tdata[1]``) and the worst input +145.0 ps
-(``res_tready``). The worst hold at a port is +2.1 ps at the fast corner, from
-``scan_in[13]`` to the head of its chain. The block's worst setup path, +38.6
-ps at the slow corner, lies inside it. Timed by OpenSTA from the hand-off
-netlist, SPEF and func constraints at the slow corner, the worst path has +35.6
-ps of setup and +18.6 ps of hold.
+1.3 and equal release 1.2's to 0.1 ps (release 1.1: 245.9, 191.6 and 162.7 ps,
+at most 11.8 ps apart). The distance is limited to 33.65 ps in functional mode,
+5% of the period. In that run every port met its budget in both modes. At the
+slow corner the worst output had +77.5 ps of setup (``res_tdata[1]``). The
+worst hold at a port is +2.1 ps at the fast corner, from ``scan_in[13]`` to the
+head of its chain. The block's worst setup path, +30.0 ps at the slow corner,
+lies inside it, from a fine select's winner cost into the decision's
+``result_data``. Timed by OpenSTA from the hand-off netlist, SPEF and func
+constraints at the slow corner, the worst path has +26.5 ps of setup and +17.7
+ps of hold.
 
 Boundary timing of the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table below gives the port figures of the three Liberty views that
-``make handoff`` writes from the layout of release 1.2. Each figure is the worst of its port group at
+``make eco-handoff`` writes from the layout of release 1.3. They differ from
+release 1.2's by at most 0.1 ps. Each figure is the worst of its port group at
 20 ps of transition on ``clk`` and on the inputs and 5 fF of load on the
 outputs. It counts from the clock edge at the ``clk`` pin, so it includes the
 clock insertion delay of the block, which the ``clk`` row gives over all its
@@ -369,7 +371,7 @@ the block, and the mean arrivals at the port registers in the table above
 (254.2, 199.5 and 170.8 ps) lie inside every window of their corner.
 
 .. The table is printed by scripts/boundary_table.py from the Liberty views,
-   and make handoff writes it to build/handoff/logs/boundary.rst.
+   and make eco-handoff writes it to build/eco/handoff/logs/boundary.rst.
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +385,7 @@ the block, and the mean arrivals at the port registers in the table above
    * - ``clk``
      - insertion delay
      -
-     - 218.9 to 306.1
+     - 219.0 to 306.1
      - 170.3 to 245.7
      - 142.8 to 212.1
    * - ``cb_*``
@@ -437,7 +439,7 @@ the block, and the mean arrivals at the port registers in the table above
    * - ``rq_*``
      - setup
      - 300
-     - -9.7
+     - -9.8
      - -23.3
      - -27.6
    * - ``rq_*``
@@ -455,7 +457,7 @@ the block, and the mean arrivals at the port registers in the table above
    * - ``rq_*``
      - partner clock window
      -
-     - 175.2 to 362.7
+     - 175.2 to 362.8
      - 150.5 to 285.5
      - 137.7 to 232.5
    * - ``res_*``

@@ -396,6 +396,17 @@ whose files the run used.
      - 
      - 0
      - 18,785
+   * - release 1.3, ``make signoff`` in a fresh clone (SIGNOFF PASS at both
+       levels), then ``--release`` on the ECO level
+     - 71b4cf7
+     - sign-off of release 1.2's layout and of the ECO's, 111.11 mW, 40.83 mW
+       of standard cells, 120 cells added, 0 moved, 350 nets rerouted
+     - +30.0
+     - 0
+     - +2.1
+     - 
+     - 0
+     - 18,785
 
 The slacks, overflow and area of the released-outline rebuild are those of
 release 1.0, since its netlist and parasitics are byte-identical to that run's.
@@ -428,3 +439,4 @@ The records below give the cause and fix behind each decision.
    release_1.2
    eco_bench
    eco_reference_exclusion
+   release_1.3
