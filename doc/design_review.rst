@@ -270,7 +270,9 @@ of the ECO level that cover them.
        by the patched model. The locked files in ``tb/`` do not change.
      - Every run of the ECO level's bench on the patched RTL and on both
        netlists, its synthesized netlist and the ECO's final one, with
-       ``test=config`` giving the beats with ``ref`` = 3
+       ``test=config`` giving the beats with ``ref`` = 3 (release run of
+       71b4cf7: ``bench`` 15 of 15, ``gatesim`` 24 of 24), and ``make
+       eco-bench-negative``, in which release 1.2's RTL fails that run
    * - EX-2
      - Equivalence and gate simulation read release 1.2's netlist. The
        synthesized netlist of the level stays the one that ``make`` builds
@@ -284,7 +286,8 @@ of the ECO level that cover them.
        ECO level's synthesized netlist.
      - The ECO level's ``equiv`` and ``gatesim`` checks, and the project's
        own equivalence run of the ECO's final netlist against the patched
-       RTL with ``scan_en`` at 0
+       RTL with ``scan_en`` at 0 (``make eco-equiv``, EQUIVALENT in the
+       release run)
    * - EX-3
      - The lockstep exemption misses idle data. ``res_tdata`` shows a queue
        entry while ``res_tvalid`` is low. Once block (5, 1)'s beat and three
@@ -295,8 +298,10 @@ of the ECO level that cover them.
      - Release 1.2's ``res_tdata`` is mapped in every cycle, valid or not,
        from the release 1.2 beat of each block with an excluded reference to
        its patched beat, both taken from the two models.
-     - The lockstep runs of the ECO level against release 1.2's RTL, and a
-       copy that excludes the wrong reference failing them
+     - The lockstep runs of the ECO level against release 1.2's RTL (``make
+       eco-lockstep``, 12 runs), and a copy that excludes the wrong reference
+       failing the seven runs with marked blocks (``make
+       eco-lockstep-negative``)
    * - EX-4
      - Sizing a start cell moves it. The OR2 after the cost adder loads the
        adder's output drivers, and repair upsizes one (BUFx2 to BUFx4).
@@ -306,4 +311,5 @@ of the ECO level that cover them.
      - A start cell changes only by a swap of threshold flavour, which keeps
        its footprint and its routing. New cells are sized freely. A start cell
        that must grow is listed under ``except`` with its reason.
-     - The ECO level's ``frozen`` check, with ``cells_moved`` at 0
+     - The ECO level's ``frozen`` check, with ``cells_moved`` at 0 (release
+       run of 71b4cf7: 0 moved, 0 removed, 83 swapped to SLVT, none excepted)
