@@ -131,6 +131,27 @@ Hand-off views of the ECO's layout
 
 The two SDC files are those of release 1.2, byte for byte.
 
+Release bars
+------------
+
+``signoff run signoff/colobus_me_eco.toml --release -j 8 --out
+build/signoff-release-eco`` on the same build folder passed in 66 minutes::
+
+    PASS  coverage     3 of 3 items passed, 556 s
+    PASS  mutants      2 of 2 items passed, 3097 s
+            note: survivor 3 (all): .../eco/source/rtl/read_skid.sv:58: u_search.group[0].u_group.u_skid.head[17] stuck at 0
+            note: survivor 17 (all): .../eco/source/rtl/search_unit.sv:278: u_search.group[0].u_group.u_select.penalty[12] inverted in 'if (start_taken & (start_parity == 1'(p))) begin'
+            note: survivor 94 (control): .../eco/source/rtl/fine_group.sv:50: the value after 'active <= 1'b0;' stuck at 1
+    SIGNOFF PASS colobus_me_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The report says ``release: true`` with nothing open. The mutants are drawn on
+the patched RTL: 28 of 30 caught (one more proved equivalent), and 19 of 20
+control mutants by the design's own bench, against bars of 85% and 70%. The
+survivors are those of release 1.2, none in the exclusion logic, and no better
+test was written for them in this release. Coverage is 100% of lines and 521
+of 522 branches, the one left being the saturation of the stall-length
+monitor in ``search_unit.sv``, which is taken only when its assertion fails.
+
 Continuous integration
 ----------------------
 
