@@ -20,6 +20,13 @@ PREDICTOR_BITS = 12
 VECTOR_BITS = 13
 COST_BITS = 20
 
+# a penalty of all ones excludes its reference, whose fine candidates then all cost 0x3FFFF,
+# more than any real cost (at most 245,500)
+EXCLUDED_PENALTY = 0xFFFF
+EXCLUDED_COST = 0x3FFFF
+NO_REFERENCE = 3
+NO_REFERENCE_COST = (1 << COST_BITS) - 1
+
 ROW_BEAT = 0
 HEADER_BEAT = 1
 CONFIG_BEAT = 2
@@ -249,7 +256,7 @@ def coarse_search(block_quarter, quarter, predictor, config):
     return select(costs, config.coarse_range_x, config.coarse_range_y, predictor, 4)
 
 
-def fine_search(pels, window, predictor, coarse, config, penalty):
+def fine_search(pels, window, predictor, coarse, config, penalty, exclusion=True):
     left = WINDOW_OFFSET_X + 4 * coarse[0] - FINE_RANGE
     top = WINDOW_OFFSET_Y + 4 * coarse[1] - FINE_RANGE
     span = BLOCK_SIZE + 2 * FINE_RANGE
@@ -262,13 +269,15 @@ def fine_search(pels, window, predictor, coarse, config, penalty):
         for offset_x in range(-FINE_RANGE, FINE_RANGE + 1):
             costs[offset_y + FINE_RANGE, offset_x + FINE_RANGE] += rate(
                 config.lambda_, 4 * coarse[0] + offset_x, 4 * coarse[1] + offset_y)
+    if exclusion and penalty == EXCLUDED_PENALTY:
+        costs |= EXCLUDED_COST
 
     centre = (predictor[0] + 4 * coarse[0], predictor[1] + 4 * coarse[1])
     winner = select(costs, config.fine_range, config.fine_range, centre, 1)
     return Candidate(centre[0] + winner.x, centre[1] + winner.y, winner.cost, winner.ties)
 
 
-def search_block(block, pictures):
+def search_block(block, pictures, exclusion=True):
     pels = block.pels
     block_quarter = decimate(pels)
     config = block.config
@@ -281,7 +290,7 @@ def search_block(block, pictures):
         coarse_winner = coarse_search(block_quarter, quarter_window(window), predictor, config)
         coarse.append(coarse_winner)
         fine.append(fine_search(pels, window, predictor, coarse_winner, config,
-                                config.penalty[reference]))
+                                config.penalty[reference], exclusion))
 
     # a tie across references keeps the lower index
     best = 0
@@ -290,13 +299,15 @@ def search_block(block, pictures):
             best = reference
     reference_ties = sum(1 for winner in fine if winner.cost == fine[best].cost)
 
+    if exclusion and all(winner.cost == EXCLUDED_COST for winner in fine):
+        return Search(block, coarse, fine, NO_REFERENCE, (0, 0), NO_REFERENCE_COST, reference_ties)
     return Search(block, coarse, fine, best, (fine[best].x, fine[best].y), fine[best].cost,
                   reference_ties)
 
 
-def run_detailed(beats, pictures):
-    return [search_block(block, pictures) for block in decode_stream(beats)]
+def run_detailed(beats, pictures, exclusion=True):
+    return [search_block(block, pictures, exclusion) for block in decode_stream(beats)]
 
 
-def run(beats, pictures):
-    return [search.beat for search in run_detailed(beats, pictures)]
+def run(beats, pictures, exclusion=True):
+    return [search.beat for search in run_detailed(beats, pictures, exclusion)]

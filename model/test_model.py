@@ -8,6 +8,7 @@ from colobus_me_model import Beat, Config
 
 WIDTH = 192
 HEIGHT = 80
+RATE = (48 * 14) >> 4
 
 
 def texture(seed, height=HEIGHT, width=WIDTH):
@@ -456,6 +457,104 @@ class TieTest(unittest.TestCase):
         self.assertEqual((search.reference, search.vector), (0, (4, 0)))
 
 
+class ExclusionTest(unittest.TestCase):
+    # three equal references and one block at (5, 4), so that the penalties alone rank them
+
+    def setUp(self):
+        picture = texture(4)
+        self.pictures = np.stack([picture, picture, picture])
+        self.pels = picture[20:36, 37:53]
+
+    def search(self, penalty, exclusion=True, lambda_=48):
+        beats = block_stream([(2, 1, ((0, 0),) * 3, self.pels)],
+                             config=dict(lambda_=lambda_, penalty=penalty))
+        return model.run_detailed(beats, self.pictures, exclusion)[0]
+
+    def test_none(self):
+        search = self.search((3, 1, 2))
+        self.assertEqual((search.reference, search.vector, search.cost), (1, (5, 4), RATE + 1))
+
+    def test_one(self):
+        cases = [((0xFFFF, 0xFFFE, 0xFFFD), 2), ((0xFFFD, 0xFFFF, 0xFFFE), 0),
+                 ((0xFFFE, 0xFFFE, 0xFFFF), 0)]
+        for excluded, (penalty, winner) in enumerate(cases):
+            with self.subTest(excluded=excluded):
+                search = self.search(penalty)
+                self.assertEqual(search.reference, winner)
+                self.assertEqual(search.fine[excluded].cost, model.EXCLUDED_COST)
+                self.assertEqual(search.cost, RATE + penalty[winner])
+
+    def test_one_against_release(self):
+        # release 1.2 lets the cheapest reference win with a penalty of 0xFFFF
+        penalty = (0xFFFF, 0xFFFE, 0xFFFE)
+        self.assertEqual(self.search(penalty, exclusion=False).reference, 1)
+        pels = self.pictures[0, 20:36, 37:53]
+        pictures = self.pictures.copy()
+        pictures[1:, 20:36, 37:53] = 255 - pels
+        beats = block_stream([(2, 1, ((0, 0),) * 3, pels)], config=dict(lambda_=48, penalty=penalty))
+        self.assertEqual(model.run_detailed(beats, pictures, exclusion=False)[0].reference, 0)
+        self.assertNotEqual(model.run_detailed(beats, pictures)[0].reference, 0)
+
+    def test_two(self):
+        for kept in range(3):
+            penalty = [0xFFFF] * 3
+            penalty[kept] = 7
+            with self.subTest(kept=kept):
+                search = self.search(tuple(penalty))
+                self.assertEqual((search.reference, search.vector), (kept, (5, 4)))
+                self.assertEqual(search.cost, RATE + 7)
+                self.assertEqual(sorted(winner.cost for winner in search.fine)[1:],
+                                 [model.EXCLUDED_COST] * 2)
+
+    def test_three(self):
+        search = self.search((0xFFFF,) * 3)
+        self.assertEqual((search.reference, search.vector, search.cost), (3, (0, 0), 0xFFFFF))
+        self.assertEqual(search.beat, model.pack_result(2, 1, 3, 0, 0, 0xFFFFF))
+        self.assertEqual(search.beat, 0xFFFFF00000030102)
+
+    def test_three_released(self):
+        search = self.search((0xFFFF,) * 3, exclusion=False)
+        self.assertEqual((search.reference, search.vector), (0, (5, 4)))
+        self.assertEqual(search.cost, RATE + 0xFFFF)
+
+    def test_largest_penalty_counts(self):
+        search = self.search((0xFFFF, 0xFFFE, 0xFFFF))
+        self.assertEqual((search.reference, search.vector), (1, (5, 4)))
+        self.assertEqual(search.cost, RATE + 0xFFFE)
+        search = self.search((0xFFFE,) * 3)
+        self.assertEqual((search.reference, search.reference_ties), (0, 3))
+
+    def test_ties_kept(self):
+        search = self.search((0xFFFF, 5, 5))
+        self.assertEqual((search.reference, search.reference_ties), (1, 2))
+        search = self.search((5, 0xFFFF, 5))
+        self.assertEqual((search.reference, search.reference_ties), (0, 2))
+
+    def test_excluded_winner(self):
+        # every candidate costs the same, so the shortest vector in range wins, as in the fine select
+        search = self.search((0xFFFF, 0, 0))
+        self.assertEqual(search.coarse[0][:2], (1, 1))
+        self.assertEqual(search.fine[0], (0, 0, model.EXCLUDED_COST, 17 * 17))
+
+    def test_largest_real_cost(self):
+        largest = 255 * 256 + model.rate(0xFFFF, 64, -32) + 0xFFFE
+        self.assertEqual(largest, 245_500)
+        self.assertLess(largest, model.EXCLUDED_COST)
+
+    def test_from_next_header(self):
+        beats = (block_stream([(2, 1, ((0, 0),) * 3, self.pels)], config=dict(penalty=(0, 1, 1)))
+                 + block_stream([(2, 1, ((0, 0),) * 3, self.pels)],
+                                config=dict(penalty=(0xFFFF, 1, 2)))
+                 + block_stream([(2, 1, ((0, 0),) * 3, self.pels)], config=dict(penalty=(0, 1, 1))))
+        self.assertEqual([search.reference for search in model.run_detailed(beats, self.pictures)],
+                         [0, 1, 0])
+
+    def test_reset_clears(self):
+        # a segment after reset starts on the reset penalties, whatever marks came before
+        beats = block_stream([(2, 1, ((0, 0),) * 3, self.pels)])
+        self.assertEqual(model.run_detailed(beats, self.pictures)[0].reference, 0)
+
+
 class BruteForceTest(unittest.TestCase):
     # a direct transcription of the search over picture coordinates, without windows
 
@@ -503,17 +602,22 @@ class BruteForceTest(unittest.TestCase):
                     vx, vy = px + 4 * qdx + dx, py + 4 * qdy + dy
                     bits = self.golomb(vx - px) + self.golomb(vy - py)
                     cost = sad + ((config.lambda_ * bits) >> 4) + config.penalty[reference]
+                    if config.penalty[reference] == 0xFFFF:
+                        cost = 0x3FFFF
                     keys.append((cost, vx * vx + vy * vy, dy, dx, vx, vy))
             cost, _, _, _, vx, vy = min(keys)
             winners.append((cost, reference, vx, vy))
         cost, reference, vx, vy = min(winners)
+        if cost == 0x3FFFF:
+            return model.pack_result(block.block_x, block.block_y, 3, 0, 0, 0xFFFFF)
         return model.pack_result(block.block_x, block.block_y, reference, vx, vy, cost)
 
     def test_against_model(self):
         rng = np.random.default_rng(7)
         pictures = np.stack([texture(10 + r, 48, 64) for r in range(3)])
         configs = [Config(), Config(40, (3, 60, 9), 5, 2, 3), Config(200, (0, 0, 0), 14, 6, 1),
-                   Config(65535, (65535, 0, 1), 0, 6, 8)]
+                   Config(65535, (65535, 0, 1), 0, 6, 8), Config(16, (65535, 65534, 65535), 3, 2, 4),
+                   Config(16, (65535, 65535, 65535), 3, 2, 4)]
         for trial, config in enumerate(configs):
             source = trial % 3
             block_x, block_y = int(rng.integers(0, 4)), int(rng.integers(0, 3))
@@ -536,9 +640,12 @@ class CaseFileTest(unittest.TestCase):
 
     CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
+    HEADLINES = ("// generated by model/make_cases.py",
+                 "// generated by model/make_cases.py with eco/model.patch applied")
+
     def words(self, path, digits):
         lines = path.read_text().splitlines()
-        self.assertEqual(lines[0], "// generated by model/make_cases.py")
+        self.assertIn(lines[0], self.HEADLINES)
         for line in lines[1:]:
             self.assertEqual(len(line), digits, path)
         return [int(line, 16) for line in lines[1:]]
@@ -568,6 +675,16 @@ class CaseFileTest(unittest.TestCase):
                 second = model.run(beats[meta[2]:], pictures) if meta[4] else []
                 self.assertEqual(first, results[:meta[3]])
                 self.assertEqual(second, results[meta[3]:])
+
+                # the map from release 1.2's beats, one pair a line after the count
+                lines = (folder / "exclusion_map.hex").read_text().splitlines()
+                self.assertEqual(lines[0], self.HEADLINES[1])
+                self.assertEqual(int(lines[1], 16), len(lines) - 2)
+                pairs = {int(old, 16): int(new, 16) for old, new in map(str.split, lines[2:])}
+                segments = [beats[:meta[2]], beats[meta[2]:]]
+                for old, new in zip(sum((model.run(part, pictures, exclusion=False)
+                                         for part in segments), []), results):
+                    self.assertEqual(pairs.get(old, old), new)
 
 
 if __name__ == "__main__":

@@ -29,6 +29,11 @@ module decision (
     end
   end
 
+  // all three references excluded
+  logic excluded;
+
+  assign excluded = (winner_cost[0] == 18'h3FFFF) & (winner_cost[1] == 18'h3FFFF) & (winner_cost[2] == 18'h3FFFF);
+
   assign take = winner_valid & ~stall;
   assign result_push = pending & ~stall;
   assign result_due = (pending & stall) | take;
@@ -45,7 +50,11 @@ module decision (
 
   always_ff @(posedge clk) begin
     if (take) begin
-      result_data <= {2'b00, winner_cost[choice], winner_mv_y[choice], winner_mv_x[choice], choice, block_y[winner_parity], block_x[winner_parity]};
+      if (excluded) begin
+        result_data <= {20'hFFFFF, 13'd0, 13'd0, 2'd3, block_y[winner_parity], block_x[winner_parity]};
+      end else begin
+        result_data <= {2'b00, winner_cost[choice], winner_mv_y[choice], winner_mv_x[choice], choice, block_y[winner_parity], block_x[winner_parity]};
+      end
     end
   end
 

@@ -175,6 +175,11 @@ module fine_select (
   logic [23:0] magnitude5;
   logic        in_range5;
   logic [9:0]  raster5;
+  logic        excluded4;
+
+  // A penalty of 0xFFFF excludes the reference. Its candidates then cost 0x3FFFF, which no real
+  // cost reaches (at most 245,500), so the decision can tell an excluded winner by its cost.
+  assign excluded4 = &penalty4;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -185,7 +190,7 @@ module fine_select (
     first5 <= first4;
     last5 <= last4;
     parity5 <= parity4;
-    cost5 <= 18'(sad4) + 18'(rate4) + 18'(penalty4);
+    cost5 <= (18'(sad4) + 18'(rate4) + 18'(penalty4)) | {18{excluded4}};
     magnitude5 <= magnitude4;
     in_range5 <= in_range4;
     raster5 <= raster4;
