@@ -677,6 +677,16 @@ def main():
     scan_inputs = sum(1 for name in short if name.endswith("/SI"))
 
     instances = read_power(args.power)
+    flavours = {}
+    for row in instances:
+        match = re.match(r"(?!FILLER|DECAP|TAPCELL)\w+_ASAP7_75t_(R|L|SL)$", row[1])
+        if match:
+            flavours[match.group(1)] = flavours.get(match.group(1), 0) + 1
+    logic = sum(flavours.values())
+    if not logic:
+        fail(f"no kit cells in {args.power}")
+    print(f"cells: {logic} logic cells placed, "
+          + ", ".join(f"{100 * flavours.get(flavour, 0) / logic:.1f}% {flavour}" for flavour in ("R", "L", "SL")))
     hold_instances = [row for row in instances if re.match(r"HB\dxp67_", row[1])]
     if not hold_instances:
         fail(f"no hold buffers in {args.power}")
