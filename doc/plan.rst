@@ -1419,6 +1419,403 @@ beats are equal and whose patched beats differ would make it ambiguous, and the
 cases must hold no such pair. A copy that excludes the wrong
 reference must fail the lockstep runs.
 
+Base layout with spare cells
+----------------------------
+
+Release 1.3 is an ECO on the routed layout of release 1.2, whose base layers
+hold no spare cells, so any later change would need every mask again.
+Revision 2.0 is the base layout for tape-out. Its RTL holds the reference
+exclusion of section Reference exclusion, its layout is built again from
+synthesis, and spare cells are spread over the core so that a later change can
+be made in metal alone. The ports, pins, pin order, outline, M7 reserve bands,
+clocks, modes, constraints and function are those of release 1.3. Revision 2.1
+is planned as a metal-only ECO on this layout, and the spares are sized for it.
+
+What carries over. ``rtl/``, the model and the cases equal release 1.3's
+patched copy file by file. The lock holds only the limits and the testbench in
+``tb/``, and the bench reads its cases from ``tests/cases``, so the change
+touches no locked file and release 1.3's commit still passes its own lock check
+(SP-1). The bench's runs and their cycle counts stay as they are (1,511 cycles
+a block on the workload, 1,157 steady). The layout is built by release 1.2's
+flow with the released outline and pins (section Floorplan), plus the spare
+step and the hold margin below. Synthesis of release 1.3's RTL gave 96,057
+cells.
+
+Spare clusters. A cluster is 24 cells placed together around a planned centre.
+The centres are planned on the placed design by three rules, in this order:
+
+#. A grid over the standard-cell area below the window band. The core width,
+   and the height from the south core edge to the macro halo below the band, are
+   each divided into the fewest equal steps of at most 30 um, and a centre
+   stands in the middle of each step. A centre on a macro or in its 2 um halo
+   moves to the nearest point outside.
+#. Every pin channel of the window band that holds registers gets
+   ceil(h / (2 sqrt(25^2 - (w / 2)^2))) centres, evenly spaced up its middle,
+   where h is the height of the band and w the width of the channel between
+   the halos, in um. A channel is a gap of the band between two macros, or
+   between a macro and the core edge.
+#. A register more than 25 um from every centre gets a centre at its own place,
+   the farthest first, until no such register is left.
+
+Every register must then lie within 25 um of a centre, so that a metal change
+reaches a spare over a local route (SP-2). A 30 um step leaves a register at
+most 21.2 um (half the diagonal) from its centre, and about 4 um for a centre
+that moves off a halo. A single centre in an 84 um channel would leave its top
+and bottom 42 um away, and the channels are 12.9 to 16.6 um wide, so each takes
+two. A grid that dropped its points on a halo would leave a register below the
+halo 31 um from a cluster, and one halfway up a channel 42 um from one. On
+release 1.3's placement the rules give these clusters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Clusters
+   * - Grid of 9 x 5 steps of 29.2 x 26.6 um, 9 centres moved off a macro
+     - 45
+   * - Six pin channels of the window band, two each
+     - 12
+   * - Gaps
+     - 0
+   * - In all, with the farthest register 22.1 um from a centre
+     - 57
+
+The figures come from ``scripts/hold_estimate.py`` (commit 4a57c09) on the
+sign-off folder of release 1.3's release run (``make signoff`` in a fresh clone
+of commit 71b4cf7). The spare step plans on the new placement, whose count may
+differ by a few clusters of the gap rule.
+
+Cells of a cluster. The gates have the flavour and the smallest drive that the
+flow places most. Release 1.3's layout places 81.6% of its 112,822 cells in RVT,
+and the flow bars the small xp cells, so every spare is RVT at x1 or x2. The
+three-input gates come at x1 although synthesis placed none of them in RVT. The
+flops are the design's own scan flop, and the gate is the kit's ICG cell, as
+in the design's clock gates. Area and leakage are from the kit's cell LEF and SS Liberty,
+with the leakage state of mode func (data inputs low, ``scan_en`` low, the gate
+closed, the flops' clock low):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Pins on the tie cell
+     - Area each (um2)
+     - Leakage each (nW)
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 4
+     - A
+     - 0.0437
+     - 0.45
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - A
+     - 0.0729
+     - 2.22
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - A, B
+     - 0.0875
+     - 0.36
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - A, B
+     - 0.0875
+     - 0.91
+   * - ``and2``
+     - ``AND2x2_ASAP7_75t_R``
+     - 1
+     - A, B
+     - 0.0875
+     - 2.10
+   * - ``or2``
+     - ``OR2x2_ASAP7_75t_R``
+     - 1
+     - A, B
+     - 0.0875
+     - 2.53
+   * - ``nand3``
+     - ``NAND3x1_ASAP7_75t_R``
+     - 1
+     - A, B, C
+     - 0.1604
+     - 0.35
+   * - ``nor3``
+     - ``NOR3x1_ASAP7_75t_R``
+     - 1
+     - A, B, C
+     - 0.1604
+     - 1.36
+   * - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_R``
+     - 1
+     - A1, A2, B
+     - 0.1166
+     - 0.97
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 1
+     - A1, A2, B
+     - 0.1166
+     - 0.52
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - A1, A2, B1, B2
+     - 0.1458
+     - 0.72
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - A1, A2, B1, B2
+     - 0.1458
+     - 0.72
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - A, B
+     - 0.1750
+     - 2.83
+   * - ``xnor2``
+     - ``XNOR2x1_ASAP7_75t_R``
+     - 1
+     - A, B
+     - 0.1750
+     - 1.93
+   * - ``icg``
+     - ``ICGx1_ASAP7_75t_R``
+     - 1
+     - ENA
+     - 0.2624
+     - 3.91
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - D
+     - 0.3645
+     - 3.63
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     -
+     - 0.0437
+     - 0.00
+   * - Cluster
+     -
+     - 24
+     - 45 pins
+     - 3.08
+     - 34.0
+
+Tie, clock and scan. Every data input of a spare (42 gate inputs, the gate's
+``ENA`` and the flops' ``D``) is on the cluster's own tie cell, so that a metal
+change moves an input to new logic without a new cell. The tie cell's output
+has no capacitance limit in the kit's Liberty, and the constraints set no
+fan-out limit. The gate outputs are left unconnected. The spare gate's ``CLK``
+is a sink of the register tree, and its output clocks the two spare flops
+alone, so they are balanced with the design's flops from the start and a metal
+ECO that uses them changes no cell, place or sink of the tree. Its enable is
+tied low, so the spare flops never load in mode func. ``scan_en`` drives the
+gate's ``SE`` and the flops' ``SE``, so the gate opens in shift and the spare
+flops shift in the 16 chains like any other flop (SP-5). A spare flop's output
+drives only the next scan input. The chains of release 1.3 hold 28,209 flops
+(15 of 1,763 and one of 1,764), and 57 clusters add 114, which gives 28,323
+flops in 13 chains of 1,770 and 3 of 1,771.
+
+Names. The centre at (x, y) names its cluster ``spare_<row>_<col>``, with row =
+floor(y / 15 um) and col = floor(x / 15 um), measured from the die origin. Its
+cells and nets take the cluster's name as a prefix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Name
+   * - Gates
+     - ``spare_<row>_<col>_inv0`` to ``inv3``, ``buf0``, ``buf1``, ``nand20``,
+       ``nand21``, ``nor20``, ``nor21``, ``and20``, ``or20``, ``nand30``,
+       ``nor30``, ``aoi210``, ``oai210``, ``aoi220``, ``oai220``, ``xor20``,
+       ``xnor20``
+   * - Clock gate and flops
+     - ``spare_<row>_<col>_icg0``, ``spare_<row>_<col>_flop0``,
+       ``spare_<row>_<col>_flop1``
+   * - Tie cell
+     - ``spare_<row>_<col>_tie0``
+   * - Tie net
+     - ``spare_<row>_<col>_low``
+   * - Gated clock of the flops
+     - ``spare_<row>_<col>_clock``
+
+The 57 centres on release 1.3's placement fall in 57 different 15 um squares.
+Two centres in one square would share a name, and the spare step must then
+stop.
+
+Spare step. ``flow/spares.tcl`` is sourced by the placement stage after global
+placement and before scan stitching. It plans the centres, creates each
+cluster's cells at its centre and connects them, the gate's ``CLK`` to
+``clk``, and the detailed placement of the stage legalizes them with the
+rest. The gates and tie cells and their nets
+are ``dont_touch``, so that repair neither sizes, buffers nor removes them. The
+spare gate and flops are not, because the tree builder must reach the gate's
+clock pin and the stitcher the flops. The clock-tree stage leaves the spare
+gates where they are, unlike the gates of the SRAMs, which it moves to their
+macros (section Clock, reset and test). No spare may be removed or resized by
+any later stage, which ``make check-spares`` holds (SP-4).
+
+Checks that see clock gates. The spare gate has no RTL instance and no
+``clock_gate`` wrapper, so the bench's gate checks do not bind to it. The
+project's own checks that find clock gates by their cell, the power split by
+gate among them, leave out cells named ``spare_*`` and count them apart. The
+sign-off command's checks treat spares as any cell, and nothing is waived for
+them. Two of its checks may see them: the structure check of the final
+netlist, which may count the unconnected gate outputs or the constant outputs
+of the tied gates, and the equivalence checks, which compare the final netlist
+with netlists that have no spare flops. The spare flops never load in mode
+func and with ``scan_en`` low reach no port but a scan output, so they change
+no compared output, but how those checks treat them is first seen in the
+release run.
+
+Hold margin. Release 1.3 holds at +2.1 ps at the fast corner, from
+``scan_in[13]`` to the head of its chain, in both modes. A chip top's flat
+timing reads hold inside a block a few picoseconds worse than the block alone,
+so revision 2.0 keeps at least +6 ps at FF in both modes, on top of the 8 ps
+uncertainty. The flow's last report of release 1.2's layout read +6.2 ps where
+sign-off read +2.1 ps, so the flow saw hold 4.1 ps better than sign-off. That
+report reads one parasitics file without naming a corner. Every hold repair
+margin therefore rises by 6 ps, and the last stage reads each corner's own
+extracted parasitics (``read_spef -corner``) and repairs hold to its target.
+Whether its figure then equals sign-off's is first seen in the release run.
+The flow's constraints leave ``scan_en`` free, so one session sees the paths of
+both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold repair
+     - Release 1.3
+     - Revision 2.0
+   * - Clock-tree stage, placement estimate
+     - 5 ps
+     - 11 ps
+   * - Route stage, global routes
+     - 5 ps
+     - 11 ps
+   * - Route stage, extracted
+     - 2 ps
+     - 8 ps
+   * - Last stage, each corner's own extracted parasitics
+     - Repairs only below 0 ps
+     - Target +6 ps at FF
+
+Estimate before layout. ``scripts/hold_estimate.py`` reads the sign-off
+timing, power and activity of release 1.3 and the kit's LEF and Liberty, and
+adds the spares and the hold buffers to release 1.3's power on the workload at
+the slow corner in mode func. The spare gate's clock pin takes 0.287 fJ a cycle
+inside the cell and 2.06 fF of pin charge at 0.63 V, with the clock at the
+workload's 1.4837 GHz. The tree's share of one more sink is release 1.1's
+0.720 uW a pin (section Power). An endpoint needs more delay when its sign-off
+hold slack at FF is under 6 ps plus the flow's reading margin of 4.1 ps, that
+is under 10.1 ps in either mode. One ``HB1xp67_ASAP7_75t_R`` adds 16.2 ps at FF
+(10 ps of input slew, 1 fF of load), more than any of those endpoints lacks, so
+each takes one. A hold buffer of release 1.3 draws 27.9 nW on average. Scaled
+by the activity of each endpoint the new ones draw about 40 nW each, because
+most sit on scan inputs, which toggle with their chain neighbour in mode
+func.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Figure
+     - Power (mW)
+   * - Spare cells
+     - 57 clusters, 1,368 cells, 175.4 um2 (1.2% of the placed cells, 0.9% of
+       the cell area, 0.3% of the core)
+     -
+   * - Spare leakage
+     - 34.0 nW a cluster
+     - 0.002
+   * - Spare gate clock pins
+     - 0.426 uW inside the cell and 1.215 uW of pin charge a cluster
+     - 0.094
+   * - Clock tree, one more sink a cluster
+     - 0.720 uW a cluster
+     - 0.041
+   * - Hold buffers added
+     - 77 endpoints under 10.1 ps (53 scan inputs), 77 buffers, 4.5 um2
+     - 0.003
+   * - Standard cells, release 1.3 and added
+     - 40.832 + 0.140
+     - 40.971, goal 42.05
+   * - ``power_mw``, release 1.3 and added
+     - 111.109 + 0.140
+     - 111.249, goal 114.4
+
+The estimate leaves 1.08 mW on the standard cells and 3.15 mW on ``power_mw``.
+The new layout's own spread (placement, tree and repair from synthesis) is not
+estimated and comes on top. The hold count is the least certain figure. Under
+12 ps and 16 ps of sign-off slack stand 356 and 3,026 endpoints, and the tree
+stage repairs on placement estimates with 11 ps, so it may pad far more than
+77. Even so, all 10,237 hold buffers of release 1.3 draw 0.286 mW, so twice
+their number would still leave the standard cells near 41.3 mW. Stitching a
+spare flop into a chain moves one toggling scan net onto its scan input and
+leaves the next flop's scan input still, so the chains draw about what they
+did. The scan paths of the 114 spare flops get hold buffers like the others,
+a few microwatts. The measured figures go
+beside the estimate in the run record Spare cells and hold margin (SP-3).
+
+Targets of revision 2.0. The locked limits hold as for every release. The
+level's goals add to release 1.2's (``power_mw`` at most 125 mW, standard
+cells at most 45.0 mW, die area at most 59,700 um2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Derived from
+   * - ``hold_slack_ns``
+     - At least 0.006
+     - The margin left for the chip's flat timing
+   * - ``power_mw``
+     - At most 114.4 mW
+     - 111.11 mW of release 1.3 plus 3%
+   * - Standard cells (``power_mw`` less ``macro_power_mw``)
+     - At most 42.05 mW
+     - 40.832 mW of release 1.3 plus 3%
+
+The project's own checks add these to every check of release 1.3's level that
+still applies (four-state, equivalence of the final netlist with the RTL, SLVT
+share, stall paths with no exception, memory clocks, outline, 415 pins, pin
+order and 18 M7 bands as released):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it holds
+   * - ``make check-spares``
+     - On the final layout, for every cluster: one cell of each name with the
+       cell of the table above, none removed or resized; every pin of the
+       table's fourth column on the cluster's tie net; every gate output
+       unloaded; the gate's ``CLK`` on a net of the register tree and
+       ``spare_<row>_<col>_clock`` on the two flops' ``CLK`` alone; the gate's
+       and the flops' ``SE`` on ``scan_en``; both flops in a scan chain. Every
+       register within 25 um of a cluster centre, the mean place of the
+       cluster's cells
+   * - ``make check-spares-negative``
+     - Three broken copies of the final layout must fail: one with a cluster
+       removed, one with a spare input left floating, and one with a spare
+       resized
+   * - ``make scan-shift``
+     - A pattern through all 16 chains at their new lengths, with the spare
+       flops counted in them
+
 Verification plan
 -----------------
 
@@ -1771,3 +2168,18 @@ remain estimates.
      - 82 um of bands
      - 18 bands, 88.96 um (1,390 of 4,173 tracks)
      - Floorplan of the frozen RTL
+   * - Spare clusters of revision 2.0
+     - 57 on release 1.3's placement, farthest register 22.1 um from a centre
+     - [figure from release run]
+     - ``scripts/hold_estimate.py`` at commit 4a57c09 on release 1.3's
+       release run, then ``make check-spares`` in the release run of 2.0
+   * - Power of the spares and added hold buffers
+     - 0.140 mW, standard cells 40.971 mW, ``power_mw`` 111.249 mW
+     - [figure from release run]
+     - The same estimate, then the sign-off ``power`` check in the release run
+       of 2.0
+   * - Hold at FF, revision 2.0
+     - At least +6 ps with 77 more hold buffers
+     - [figure from release run]
+     - The same estimate, then the sign-off ``slack`` check in the release run
+       of 2.0
