@@ -313,3 +313,102 @@ of the ECO level that cover them.
        that must grow is listed under ``except`` with its reason.
      - The ECO level's ``frozen`` check, with ``cells_moved`` at 0 (release
        run of 71b4cf7: 0 moved, 0 removed, 83 swapped to SLVT, none excepted)
+
+Revision 2.0
+------------
+
+The base layout of revision 2.0, with spare cells and a larger hold margin, was
+reviewed in the same way. Four findings held and the plan was fixed. One (SP-1)
+did not hold when checked, and the plan now states why. The rows name the
+checks and runs of revision 2.0 that cover them. Figures marked as coming from
+the release run are filled in from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - Folding the change into ``rtl/`` breaks the lock or release 1.3. If the
+       RTL were locked, a changed ``rtl/`` would fail the lock check on every
+       landing, and a new lock would fail release 1.3's commit.
+     - Not a fault
+     - None needed. The lock holds only the limits and the testbench in
+       ``tb/``, and the bench reads ``tests/cases``, which is not locked
+       either, so the fold changes no locked file. The plan says which files
+       the lock holds (Colobus-ME specification, section Base layout with
+       spare cells).
+     - ``signoff run --only lock`` beside the locked files: 3 of 3 items for
+       ``colobus_me`` and 2 of 2 for ``colobus_me_eco`` at release 1.3's
+       commit 6210496 and at commit 7388a8a, which holds the fold. At the 2.0
+       release commit: [figure from release run]. ``rtl/`` (36 files) and
+       ``model/`` (3 files) equal the patched copy of release 1.3's release
+       run file by file (run record Spare cells and hold margin)
+   * - SP-2
+     - A 30 um grid that drops its points on macros leaves registers far from
+       any spare. A grid row 3 um inside the window macros' halo is dropped,
+       so a capture register below the halo midway between two columns is
+       31 um from the nearest cluster, and one halfway up a pin channel of the
+       84 um band at least 42 um.
+     - Medium
+     - A grid point on a macro or its halo moves to the nearest place outside
+       it, every pin channel that holds registers gets clusters up its
+       height (two in each channel of the band), and a cluster is added at any
+       register that is still over 25 um from every centre. On release 1.3's
+       placement this gives 57 clusters, the farthest register 22.1 um from a
+       centre.
+     - ``make check-spares`` measures every register's distance to its nearest
+       cluster centre (at most 25 um, [figure from release run]), and
+       ``make check-spares-negative`` fails on a copy of the layout with one
+       cluster removed
+   * - SP-3
+     - Release 1.2's flow will not reach +6 ps of hold, and the power goal is
+       tight. With its own margins the flow stopped at +2.1 ps, from a scan
+       input to the head of its chain, so the same flow lands near +2 ps
+       again. A larger margin adds hold buffers, many on scan paths whose
+       drivers toggle in mode func, and 41.65 mW left only 0.82 mW over
+       release 1.3 with 0.3 mW already taken by the spares.
+     - Medium
+     - Every hold repair margin of the flow rises by 6 ps (11 ps at the tree
+       and global routes, 8 ps extracted), and the last stage reads each
+       corner's own parasitics and repairs to +6 ps. The added buffers are
+       estimated before layout, and the power goals are release 1.3's plus
+       3% (114.4 mW, 42.05 mW of standard cells). The estimate gives 0.140 mW
+       for spares and buffers, 40.971 mW of standard cells.
+     - The goals ``hold_slack_ns`` (at least 0.006), ``power_mw`` and the
+       standard cells in the release run ([figure from release run]), and
+       the estimate beside the measured figures in the run record Spare cells
+       and hold margin
+   * - SP-4
+     - The spare clusters fail the project's own checks by construction. The
+       spare ICG's output drives two flop clock pins and its clock pin hangs on
+       the tree, so a check that wants every input tied and every output
+       unloaded reports four pins in each cluster. The gate checks of release
+       1.2 want a wrapper, ``scan_en`` on the test enable, the registered reset
+       in the enable and about 16 registers, which a spare ICG does not have.
+       The listed kinds came to 24 cells a cluster, not 26.
+     - Medium
+     - The spare-cell check reads data pins, and checks the spare ICG's clock,
+       its output and the flops' scan pins apart against the plan. The
+       project's gate checks leave out cells named ``spare_*`` and count them
+       apart. A cluster has 24 cells.
+     - ``make check-spares`` on the release layout ([figure from release
+       run]), and ``make check-spares-negative``, which fails on a copy with a
+       spare input left floating and on one with a spare resized
+   * - SP-5
+     - A spare flop taken by a metal ECO falls outside full scan. Revision 2.1
+       uses a spare flop for a new status bit. With its scan enable, scan
+       input and its ICG's test enable tied low it shifts in no chain, and
+       putting it into one in metal takes several edits a flop and lengthens a
+       chain.
+     - Medium
+     - The spare flops are stitched into the 16 chains in revision 2.0, with
+       their scan enable and the spare ICG's test enable on ``scan_en`` and
+       their data inputs tied low. 57 clusters add 114 flops, about seven a
+       chain.
+     - ``make scan-shift`` through all 16 chains at their new lengths, with
+       the spare flops counted in them ([figure from release run])
