@@ -17,6 +17,106 @@ those of release 1.0, on which the geometry below was measured, and the
 figures that depend on placement and routing come from the release run of
 release 1.3 (run record Release 1.3).
 
+Changes in release 2.0
+----------------------
+
+Release 2.0 is the base layout for tape-out. It does what release 1.3 does,
+reference exclusion included, in every cycle, and it is built again from
+synthesis instead of as an ECO. For the chip top level:
+
+- The ports, the 415 pins and their order, the outline, the 18 M7 reserve bands
+  and both constraint files are those of release 1.3. The flow reads the
+  outline, pins and bands from the released figures, and the project's own
+  checks hold the layout and the LEF abstract to them.
+- Every layer is new. Cells, wires and vias are placed and routed afresh, so the
+  GDS, the abstract's obstructions, the netlist, the SPEF and the Liberty views
+  all change, and the chip must take every view again. The manifest gives
+  their digests.
+- The core holds spare cells for metal-only changes: [figure from release
+  run] clusters (57 planned) of 24 cells each (Colobus-ME specification,
+  section Base layout with spare cells). Their list stands beside the views
+  (below).
+- Hold inside the block is at least +6 ps at the fast corner in both modes,
+  against +2.1 ps in release 1.3, so that the chip's flat timing, which reads
+  hold inside a block a few picoseconds worse, keeps a margin
+  ([figure from release run]).
+- The spare flops are in the 16 scan chains, which grow by two flops a cluster
+  to [figure from release run] flops each (13 chains of 1,770 and 3 of 1,771
+  at 57 clusters). A pattern takes as many shift cycles as the longest chain.
+- The power goals allow 3% more than release 1.3, 114.4 mW on the workload at
+  SS and 42.05 mW in standard cells. The estimate before layout is 111.25 mW
+  and 40.97 mW, and the release run measured [figure from release run] and
+  [figure from release run].
+
+Spare cells. ``make handoff`` writes the spare list ``colobus_me_spares.tsv``
+beside the views, one row a spare cell, with the die origin at the south-west
+corner as everywhere in these notes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``name``
+     - Instance, such as ``spare_5_10_nand20``
+   * - ``cell``
+     - Kit cell, such as ``NAND2x1_ASAP7_75t_R``
+   * - ``x``, ``y``, ``orient``
+     - Placed origin in um and orientation, as in the DEF
+   * - ``cluster``
+     - ``spare_<row>_<col>``, from the planned centre (row = floor(y / 15 um),
+       col = floor(x / 15 um))
+
+A metal-only change may use, in any cluster, each of the 20 gates, the spare
+clock gate and its two flops, and the tie net for inputs that it leaves unused.
+A gate input is moved from the cluster's tie net ``spare_<row>_<col>_low`` to
+new logic, and a gate output, which is unconnected, to its new loads. The two
+flops are clocked from the register tree through the spare gate, whose enable
+is on the tie net. Moving the enable to a new signal, and a flop's ``D`` to new
+logic, makes a register that is balanced with the design's flops and already in
+its scan chain. The flops have an inverting output only (``QN``), which drives
+the next scan input and may take new loads. A change must keep every cell in
+its place, leave the fill and decap cells alone, and keep the chain order, so
+that only metal and via masks change. The revision that makes it will be held
+to the base layers of release 2.0 by its own sign-off.
+
+Boundary timing. The figures of section Boundary timing of the views are
+measured again on the views of release 2.0 and compared here with release
+1.3's. Every mean arrival at the port registers must lie inside each partner
+clock window of its corner, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Corner
+     - Release 1.3 (ps)
+     - Release 2.0 (ps)
+   * - Mean arrival at the port registers
+     - SS, TT, FF
+     - 254.2, 199.5, 170.8
+     - [figure from release run]
+   * - Largest distance of a port register from the mean
+     - SS, TT, FF
+     - 21.4, 19.7, 19.0
+     - [figure from release run]
+   * - ``clk`` insertion delay
+     - SS
+     - 219.0 to 306.1
+     - [figure from release run]
+   * - Worst hold at a port
+     - FF
+     - +2.1 (``scan_in[13]``)
+     - [figure from release run]
+   * - Worst setup at an output
+     - SS
+     - +77.5 (``res_tdata[1]``)
+     - [figure from release run]
+   * - Largest change of any figure of the boundary table
+     - SS, TT, FF
+     -
+     - [figure from release run]
+
 Changes in release 1.3
 ----------------------
 
