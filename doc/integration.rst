@@ -48,9 +48,9 @@ synthesis instead of as an ECO. For the chip top level:
   and 40.97 mW, and the release run measured [figure from release run] and
   [figure from release run].
 
-Spare cells. ``make handoff`` writes the spare list ``colobus_me_spares.tsv``
-beside the views, one row a spare cell, with the die origin at the south-west
-corner as everywhere in these notes:
+Spare cells. ``make handoff`` writes the spare list ``colobus_me_spares.txt``
+beside the views, a header line and then one line a spare cell in columns, with
+the die origin at the south-west corner as everywhere in these notes:
 
 .. list-table::
    :header-rows: 1
@@ -61,8 +61,9 @@ corner as everywhere in these notes:
      - Instance, such as ``spare_5_10_nand20``
    * - ``cell``
      - Kit cell, such as ``NAND2x1_ASAP7_75t_R``
-   * - ``x``, ``y``, ``orient``
-     - Placed origin in um and orientation, as in the DEF
+   * - ``x_um``, ``y_um``, ``orientation``
+     - Lower left corner of the placed cell in um, and its orientation as in
+       the DEF
    * - ``cluster``
      - ``spare_<row>_<col>``, from the planned centre (row = floor(y / 15 um),
        col = floor(x / 15 um))

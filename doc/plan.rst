@@ -1661,11 +1661,14 @@ cluster's cells at its centre and connects them, the gate's ``CLK`` to
 ``clk``, and the detailed placement of the stage legalizes them with the
 rest. The gates and tie cells and their nets
 are ``dont_touch``, so that repair neither sizes, buffers nor removes them. The
-spare gate and flops are not, because the tree builder must reach the gate's
-clock pin and the stitcher the flops. The clock-tree stage leaves the spare
-gates where they are, unlike the gates of the SRAMs, which it moves to their
-macros (section Clock, reset and test). No spare may be removed or resized by
-any later stage, which ``make check-spares`` holds (SP-4).
+spare gate and flops are not at first, because the tree builder must reach the
+gate's clock pin and the stitcher the flops. They become ``dont_touch`` once
+the clock-tree stage has built the tree, because timing repair otherwise
+resizes spare gates and flops on the clock and scan paths that it mends. The
+clock-tree stage leaves the spare gates where they are, unlike the gates of the
+SRAMs, which it moves to their macros (section Clock, reset and test). No spare
+may be removed or resized by any later stage, which ``make check-spares``
+holds (SP-4).
 
 Checks that see clock gates. The spare gate has no RTL instance and no
 ``clock_gate`` wrapper, so the bench's gate checks do not bind to it. The
