@@ -36,8 +36,12 @@ SCAN_NETLIST := $(FINAL).v
 # the project's own checks that make signoff runs beside the sign-off command
 OWN_CHECKS := check-floorplan check-final-floorplan check-abstract check-abstract-negative check-vt stall-paths stall-paths-negative \
 	memory-clocks-negative
+OWN_CHECKS += check-spares check-spares-negative
 ifneq ($(wildcard tools/checks.mk),)
 OWN_CHECKS += scan-shift equiv four-state
+endif
+ifneq ($(wildcard tools/four_state.mk),)
+OWN_CHECKS += four-state-netlist four-state-netlist-negative
 endif
 
 # a stage runs when the hash of its inputs changes (scripts/stamp.sh)
@@ -138,9 +142,9 @@ $(FINAL).gds: $(FLOW)/gds.sum
 $(FLOW)/layout.png $(FLOW)/grid.png &: $(FINAL).def flow/picture.py
 	$(PYTHON_EXE) flow/picture.py $(FINAL).def $(FLOW)/layout.png $(FLOW)/grid.png $(LEFS)
 
-# Hand-off views of a final layout and their read-back, for release 1.2's layout in build/handoff
-# and for the ECO's in build/eco/handoff. $(call views,FOLDER,LAYOUT,RUNNER) writes the rules.
-# RUNNER names the function that runs a view script on that layout.
+# Hand-off views of the final layout and their read-back in build/handoff.
+# $(call views,FOLDER,LAYOUT,RUNNER) writes the rules. RUNNER names the function that runs a view
+# script on that layout.
 view_script = $(LAYOUT) flow/$(1).tcl
 define views
 $(1)/$(DESIGN).gds: $(2).gds
@@ -397,24 +401,25 @@ power-plan-negative: $(POWER_RATES) $(POWER_NEW_RATES) scripts/power_units.py $(
 		echo "PASS $$name fails as it must: $$(grep -F "$$expected" build/power_plan/negative/$$name.log)"; \
 	done
 
-# every run of the design's bench with release 1.1 beside the design, whose ports must agree in
-# every cycle once the first reset has acted
-RELEASE_COMMIT := eff670e
+# every run of the design's bench with release 1.2 beside the design, whose ports must agree in
+# every cycle once the first reset has acted, with the result data of blocks whose references are
+# all excluded mapped through the case's exclusion map
+RELEASE_COMMIT := 3a4dd08
 LOCKSTEP := build/lockstep
 # each run of the simulator takes 4 threads
 LOCKSTEP_JOBS ?= 2
 
 # written from git, never from a copy in the repository
-$(LOCKSTEP)/release_1_1.sv: scripts/reference_rtl.py
-	python3 scripts/reference_rtl.py $(RELEASE_COMMIT) release_1_1_ $@
+$(LOCKSTEP)/release_1_2.sv: scripts/reference_rtl.py
+	python3 scripts/reference_rtl.py $(RELEASE_COMMIT) release_1_2_ $@
 
-lockstep: $(LOCKSTEP)/release_1_1.sv $(RTL) $(BENCH) tb/lockstep.sv scripts/lockstep.sh
+lockstep: $(LOCKSTEP)/release_1_2.sv $(RTL) $(BENCH) tb/lockstep.sv scripts/lockstep.sh
 	SIMULATE='$(SIMULATE_BENCH)' scripts/lockstep.sh rtl $< $(LOCKSTEP)/runs $(LOCKSTEP_JOBS)
 
 # The same on a copy of the RTL whose read skid gate no longer opens on a landing read, so that
 # head and tail miss a read that lands before it is due. Only a stall makes a read land early, so
 # the runs listed in the case, those with such stalls, must each fail on a port.
-lockstep-negative: $(LOCKSTEP)/release_1_1.sv $(RTL) $(BENCH) tb/lockstep.sv scripts/lockstep.sh \
+lockstep-negative: $(LOCKSTEP)/release_1_2.sv $(RTL) $(BENCH) tb/lockstep.sv scripts/lockstep.sh \
 		tests/cases/lockstep/dropped_load.sed tests/cases/lockstep/dropped_load.runs
 	rm -rf $(LOCKSTEP)/negative
 	mkdir -p $(LOCKSTEP)/negative
@@ -520,13 +525,11 @@ signoff-early: $(FLOW)/3_place.def
 own-checks: $(OWN_CHECKS)
 
 signoff:
-	rm -rf $(SYNTH) $(FLOW) $(HANDOFF) $(ECO) build/signoff/$(DESIGN) build/signoff/$(DESIGN)_eco
-	$(MAKE) gds handoff picture congestion
-	$(MAKE) eco-gds eco-handoff eco-picture
+	rm -rf $(SYNTH) $(FLOW) $(HANDOFF) build/signoff/$(DESIGN)
+	$(MAKE) gds handoff spare-list picture congestion
 	status=0; \
-	$(MAKE) -k own-checks eco-own-checks || status=1; \
+	$(MAKE) -k own-checks || status=1; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) || status=1; \
-	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)_eco || status=1; \
 	exit $$status
 
 clean:
@@ -544,102 +547,6 @@ formal:
 	grep -q "failed assertion" build/formal/fine_reads_sixteen.log
 	grep -h "DONE" build/formal/fine_reads_*.log
 
-# Revision 1.3, reference exclusion, is an ECO on the routed layout of release 1.2. The RTL, model,
-# cases and bench of release 1.2 stay as they are. The change is a set of patches in eco/, applied
-# to a copy of the sources in the build folder, which is synthesized with the same script and
-# settings into a folder of its own.
-ECO := build/eco
-ECO_SOURCE := $(ECO)/source
-ECO_SYNTH := $(ECO)/synth
-ECO_FLOW := $(ECO)/flow
-ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL))
-ECO_INPUTS := design.json $(RTL) $(sort $(wildcard tb/*.sv tb/cells/*.sv tb/macros/*.sv model/*.py eco/*.patch)) \
-	$(shell find tests/cases eco/cases -type f 2>/dev/null | sort)
-
-.PHONY: eco-source eco-synth
-eco-source: $(ECO_SOURCE)/design.json
-eco-synth: $(ECO_SYNTH)/$(DESIGN).v
-
-$(ECO)/source.sum: FORCE $(ECO_INPUTS) scripts/eco_source.sh
-	$(STAMP)
-
-$(ECO_SOURCE)/design.json: $(ECO)/source.sum
-	scripts/eco_source.sh $(ECO_SOURCE)
-
-$(ECO_RTL): $(ECO_SOURCE)/design.json ;
-
-$(ECO)/synth.sum: FORCE $(ECO_RTL) tools/synth.tcl $(SETTINGS) $(CONSTRAINTS)
-	$(STAMP)
-
-$(ECO_SYNTH)/$(DESIGN).v: $(ECO)/synth.sum
-	mkdir -p $(ECO_SYNTH)
-	$(SYNTHESIZE) $@ $(ECO_SYNTH) $(ECO_RTL) 2>&1 | tee $(ECO_SYNTH)/synth.log
-
-# The ECO on release 1.2's final database: the patch's gates, placed among locked cells, the
-# touched nets routed again, fill and GDS.
-ECO_FINAL := $(ECO_FLOW)/8_exclusion
-
-.PHONY: eco-layout eco-gds
-eco-layout: $(ECO_FINAL).odb
-eco-gds: $(ECO_FINAL).gds
-
-$(ECO)/layout.sum: FORCE $(FINAL).odb $(FINAL).spef flow/exclusion.tcl $(SETTINGS) $(CONSTRAINTS)
-	$(STAMP)
-
-$(ECO_FINAL).odb $(ECO_FINAL).def $(ECO_FINAL).v $(ECO_FINAL).spef &: $(ECO)/layout.sum
-	mkdir -p $(ECO_FLOW)/logs
-	$(LAYOUT) flow/exclusion.tcl 2>&1 | tee $(ECO_FLOW)/logs/exclusion.log
-
-$(ECO)/gds.sum: FORCE $(ECO_FINAL).def flow/gds_merge.py
-	$(STAMP)
-
-$(ECO_FINAL).gds: $(ECO)/gds.sum
-	$(PYTHON_EXE) flow/gds_merge.py $(PLATFORM)/KLayout/asap7.lyt $(ECO_FINAL).def $@ $(LEFS) $(CELL_GDS)
-
-# hand-off views of the ECO's layout, by release 1.2's scripts
-ECO_HANDOFF := $(ECO)/handoff
-eco_view_script = VIEW_SCRIPT=flow/$(1).tcl $(LAYOUT) flow/exclusion_views.tcl
-VIEW_SCRIPTS := flow/exclusion_views.tcl
-$(eval $(call views,$(ECO_HANDOFF),$(ECO_FINAL),eco_view_script))
-
-.PHONY: eco-handoff
-eco-handoff: $(ECO_HANDOFF)/MANIFEST.txt $(ECO_HANDOFF)/logs/boundary.rst
-
-# pictures of the ECO's layout and of its power grid
-$(ECO_FLOW)/layout.png $(ECO_FLOW)/grid.png &: $(ECO_FINAL).def flow/picture.py
-	$(PYTHON_EXE) flow/picture.py $(ECO_FINAL).def $(ECO_FLOW)/layout.png $(ECO_FLOW)/grid.png $(LEFS)
-
-# own checks of the ECO's layout and views, the scripts of release 1.2 on the ECO's files
-.PHONY: eco-picture eco-own-checks check-start-digests eco-check-final-floorplan eco-check-abstract eco-check-vt eco-stall-paths
-eco-picture: $(ECO_FLOW)/layout.png
-
-ECO_OWN_CHECKS := check-start-digests eco-check-final-floorplan eco-check-abstract eco-check-vt eco-stall-paths
-ifneq ($(wildcard tools/checks.mk),)
-ECO_OWN_CHECKS += eco-scan-shift eco-equiv
-endif
-ifneq ($(wildcard tools/four_state.mk),)
-ECO_OWN_CHECKS += eco-four-state eco-four-state-negative
-endif
-eco-own-checks: $(ECO_OWN_CHECKS)
-
-# release 1.2's GDS and DEF as make builds them, against the digests of its release run
-check-start-digests: $(FINAL).gds $(FINAL).def eco/start.sha256
-	sha256sum -c eco/start.sha256
-
-eco-check-final-floorplan: $(ECO_FINAL).def
-	CHECK_DEF=$< $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
-
-eco-check-abstract: $(ECO_HANDOFF)/$(DESIGN).lef
-	CHECK_LEF=$< $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
-
-eco-check-vt: $(ECO_FINAL).def
-	CHECK_DEF=$< $(OPENROAD) -no_init -exit scripts/check_vt_share.tcl
-
-eco-stall-paths: $(ECO_FINAL).odb $(ECO_FINAL).spef constraints/func.sdc constraints/boundary.sdc flow/stall_paths.tcl \
-		flow/exclusion_views.tcl $(SETTINGS)
-	mkdir -p $(ECO_FLOW)/logs
-	STALL_REPORT=$(ECO_FLOW)/reports/stall_paths.rpt $(call eco_view_script,stall_paths) 2>&1 | tee $(ECO_FLOW)/logs/stall_paths.log
-
 -include tools/four_state.mk
 -include tools/checks.mk
 
@@ -648,101 +555,85 @@ eco-stall-paths: $(ECO_FINAL).odb $(ECO_FINAL).spef constraints/func.sdc constra
 check:
 	NUM_THREADS=$(NUM_THREADS) scripts/check_all.sh
 
-# reference exclusion: cases, bench and lockstep
-ECO_CASES := $(ECO)/cases
-ECO_LOCKSTEP := $(ECO)/lockstep
-ECO_RELEASE_COMMIT := 3a4dd08
-ECO_BENCH := $(addprefix $(ECO_SOURCE)/,$(BENCH))
-ECO_WRONG_MARK := eco/cases/exclusion_lockstep/wrong_mark
+# the cases as the model writes them, byte for byte
+cases-check: model/make_cases.py model/colobus_me_model.py
+	rm -rf build/cases
+	python3 model/make_cases.py --out build/cases > build/cases.log
+	status=0; \
+	for file in $$(cd build/cases && find . -type f | sed 's|^\./||' | sort); do \
+		cmp -s build/cases/$$file tests/cases/$$file || { echo "MISS tests/cases/$$file differs from the model's"; status=1; }; \
+	done; \
+	test $$status = 0 && echo "cases: $$(cd build/cases && find . -type f | wc -l) files as the model writes them"
 
-.PHONY: eco-cases eco-cases-check eco-model-test eco-lockstep eco-lockstep-negative eco-bench-negative
-
-# eco/cases, written again by the patched model
-eco-cases: eco-source scripts/eco_cases.sh
-	scripts/eco_cases.sh write $(ECO_SOURCE) $(ECO_CASES)
-
-eco-cases-check: eco-source scripts/eco_cases.sh
-	scripts/eco_cases.sh check $(ECO_SOURCE) $(ECO_CASES)
-
-eco-model-test: eco-source
-	python3 -m unittest discover -s $(ECO_SOURCE)/model
-
-# written from git, never from a copy in the repository
-$(ECO_LOCKSTEP)/release_1_2.sv: scripts/reference_rtl.py
-	python3 scripts/reference_rtl.py $(ECO_RELEASE_COMMIT) release_1_2_ $@
-
-# every run of the patched bench with release 1.2 beside the patched RTL, whose result data is
-# mapped through the case's exclusion map
-eco-lockstep: eco-source $(ECO_LOCKSTEP)/release_1_2.sv eco/lockstep.sv scripts/eco_lockstep.sh
-	SIMULATE='$(SIMULATE_BENCH)' scripts/eco_lockstep.sh $(ECO_SOURCE)/rtl $(ECO_LOCKSTEP)/release_1_2.sv \
-		$(ECO_LOCKSTEP)/runs $(LOCKSTEP_JOBS)
-
-# The same on a copy of the patched RTL whose fine group 1 takes the mark of reference 0 in place
+# The same lockstep on a copy of the RTL whose fine group 1 takes the mark of reference 0 in place
 # of its own. The runs listed in the case, those whose results depend on the mark of reference 0
-# or 1, must each fail on a port, and every other run must still pass.
-eco-lockstep-negative: eco-source $(ECO_LOCKSTEP)/release_1_2.sv eco/lockstep.sv scripts/eco_lockstep.sh \
-		$(ECO_WRONG_MARK).sed $(ECO_WRONG_MARK).runs
-	rm -rf $(ECO_LOCKSTEP)/negative
-	mkdir -p $(ECO_LOCKSTEP)/negative
-	cp -r $(ECO_SOURCE)/rtl $(ECO_LOCKSTEP)/negative/rtl
-	sed -i -f $(ECO_WRONG_MARK).sed $(ECO_LOCKSTEP)/negative/rtl/search_unit.sv
-	test "$$(diff $(ECO_SOURCE)/rtl/search_unit.sv $(ECO_LOCKSTEP)/negative/rtl/search_unit.sv | grep -c '^>')" = 1
-	! SIMULATE='$(SIMULATE_BENCH)' scripts/eco_lockstep.sh $(ECO_LOCKSTEP)/negative/rtl $(ECO_LOCKSTEP)/release_1_2.sv \
-		$(ECO_LOCKSTEP)/negative/runs $(LOCKSTEP_JOBS) > $(ECO_LOCKSTEP)/negative/lockstep.log
-	cat $(ECO_LOCKSTEP)/negative/lockstep.log
+# or 1, must each fail on the result data, and every other run must still pass.
+WRONG_MARK := tests/cases/lockstep/wrong_mark
+
+lockstep-negative-mark: $(LOCKSTEP)/release_1_2.sv $(RTL) $(BENCH) tb/lockstep.sv scripts/lockstep.sh \
+		$(WRONG_MARK).sed $(WRONG_MARK).runs
+	rm -rf $(LOCKSTEP)/negative_mark
+	mkdir -p $(LOCKSTEP)/negative_mark
+	cp -r rtl $(LOCKSTEP)/negative_mark/rtl
+	sed -i -f $(WRONG_MARK).sed $(LOCKSTEP)/negative_mark/rtl/search_unit.sv
+	test "$$(diff rtl/search_unit.sv $(LOCKSTEP)/negative_mark/rtl/search_unit.sv | grep -c '^>')" = 1
+	! SIMULATE='$(SIMULATE_BENCH)' scripts/lockstep.sh $(LOCKSTEP)/negative_mark/rtl $(LOCKSTEP)/release_1_2.sv \
+		$(LOCKSTEP)/negative_mark/runs $(LOCKSTEP_JOBS) > $(LOCKSTEP)/negative_mark/lockstep.log
+	cat $(LOCKSTEP)/negative_mark/lockstep.log
 	while read -r run; do \
-		grep -q "^FAIL $$run: " $(ECO_LOCKSTEP)/negative/lockstep.log && \
-		grep -q '^LOCKSTEP MISMATCH cycle [0-9]* res_tdata: ' "$(ECO_LOCKSTEP)/negative/runs/$$run.log" || \
-		{ echo "eco-lockstep-negative: $$run did not fail on a port"; exit 1; }; \
-	done < $(ECO_WRONG_MARK).runs
-	test "$$(grep -c '^FAIL ' $(ECO_LOCKSTEP)/negative/lockstep.log)" = "$$(wc -l < $(ECO_WRONG_MARK).runs)"
-	echo "eco-lockstep-negative: $$(wc -l < $(ECO_WRONG_MARK).runs) runs failed on a port as they must, the others passed"
+		grep -q "^FAIL $$run: " $(LOCKSTEP)/negative_mark/lockstep.log && \
+		grep -q '^LOCKSTEP MISMATCH cycle [0-9]* res_tdata: ' "$(LOCKSTEP)/negative_mark/runs/$$run.log" || \
+		{ echo "lockstep-negative-mark: $$run did not fail on a port"; exit 1; }; \
+	done < $(WRONG_MARK).runs
+	test "$$(grep -c '^FAIL ' $(LOCKSTEP)/negative_mark/lockstep.log)" = "$$(wc -l < $(WRONG_MARK).runs)"
+	echo "lockstep-negative-mark: $$(wc -l < $(WRONG_MARK).runs) runs failed on a port as they must, the others passed"
 
-# Release 1.2's RTL in the patched bench must fail the config run at block (5,1), whose three
+# Release 1.2's RTL in the design's bench must fail the config run at block (5,1), whose three
 # references are excluded.
-eco-bench-negative: eco-source $(RTL)
-	mkdir -p $(ECO)/bench_negative
-	{ printf '%s\n' $(RTL) $(ECO_BENCH); ls tb/cells/*.sv tb/macros/*.sv; } > $(ECO)/bench_negative/files.f
+bench-negative: scripts/reference_rtl.py $(BENCH)
+	mkdir -p build/bench_negative
+	python3 scripts/reference_rtl.py $(RELEASE_COMMIT) "" build/bench_negative/release_1_2.sv
+	{ echo build/bench_negative/release_1_2.sv; printf '%s\n' $(BENCH); ls tb/cells/*.sv tb/macros/*.sv; } > build/bench_negative/files.f
 	# the bench gives its verdict in its last line and not in the simulator's exit code
-	$(SIMULATE_BENCH) $(ECO)/bench_negative/files.f +test=config +period_ns=0.673 > $(ECO)/bench_negative/config.log 2>&1 || true
-	grep -q '^  expected fffff00000030105  block (5, 1) ref 3 mv (0, 0) cost 1048575$$' $(ECO)/bench_negative/config.log
-	grep -q '^BENCH FAIL$$' $(ECO)/bench_negative/config.log
-	grep -m 1 -A 2 '^MISMATCH' $(ECO)/bench_negative/config.log
+	$(SIMULATE_BENCH) build/bench_negative/files.f +test=config +period_ns=0.673 > build/bench_negative/config.log 2>&1 || true
+	grep -q '^  expected fffff00000030105  block (5, 1) ref 3 mv (0, 0) cost 1048575$$' build/bench_negative/config.log
+	grep -q '^BENCH FAIL$$' build/bench_negative/config.log
+	grep -m 1 -A 2 '^MISMATCH' build/bench_negative/config.log
 
-# reference exclusion: four-state netlist run
-# The ECO's final netlist runs the copy's bench from unknown registers, in the runs of the RTL's
-# four-state check, and must report no unknown control output after reset.
-ECO_FOUR_STATE := $(ECO)/four_state
+# four-state run of the final netlist
+# The netlist runs the design's bench from unknown registers, in the runs of the RTL's four-state
+# check, and must report no unknown control output after reset.
+NETLIST_FOUR_STATE := build/four_state_netlist
 # each run of the simulator takes 4 threads
-ECO_FOUR_STATE_JOBS ?= 2
+NETLIST_FOUR_STATE_JOBS ?= 2
 KIT_MODELS := $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM)/verilog/stdcell/empty.v
 four_state_netlist = FOUR_STATE_NETLIST='$(FOUR_STATE_NETLIST)' FOUR_STATE_MODELS='$(KIT_MODELS)' \
-	FOUR_STATE_JOBS=$(ECO_FOUR_STATE_JOBS) scripts/four_state_netlist.sh
+	FOUR_STATE_JOBS=$(NETLIST_FOUR_STATE_JOBS) scripts/four_state_netlist.sh
 
-.PHONY: eco-four-state eco-four-state-negative
-eco-four-state: $(ECO_FINAL).v $(ECO_SOURCE)/design.json scripts/four_state_netlist.sh scripts/scan_netlist.py
-	$(four_state_netlist) $< $(ECO_SOURCE) $(ECO_FOUR_STATE)
+.PHONY: cases-check lockstep-negative-mark bench-negative four-state-netlist four-state-netlist-negative
+four-state-netlist: $(FINAL).v design.json scripts/four_state_netlist.sh scripts/scan_netlist.py
+	$(four_state_netlist) $< . $(NETLIST_FOUR_STATE)
 
 # Two broken copies of the netlist must each fail test=reset_idle. In the first the result
 # buffer's valid register loads an unknown value, which leaves res_tvalid unknown after reset.
 # The second has lost its endmodule, so the simulator exits with an error and no verdict.
-ECO_FOUR_STATE_NEGATIVE := $(ECO)/four_state_negative
+NETLIST_FOUR_STATE_NEGATIVE := build/four_state_netlist_negative
 
-eco-four-state-negative: $(ECO_FINAL).v $(ECO_SOURCE)/design.json scripts/four_state_netlist.sh scripts/scan_netlist.py \
+four-state-netlist-negative: $(FINAL).v design.json scripts/four_state_netlist.sh scripts/scan_netlist.py \
 		tests/cases/four_state/unknown_valid.sed tests/cases/four_state/cut_netlist.sed
-	rm -rf $(ECO_FOUR_STATE_NEGATIVE)
-	mkdir -p $(ECO_FOUR_STATE_NEGATIVE)
-	sed -f tests/cases/four_state/unknown_valid.sed $< > $(ECO_FOUR_STATE_NEGATIVE)/unknown_valid.v
-	test "$$(diff $< $(ECO_FOUR_STATE_NEGATIVE)/unknown_valid.v | grep -c '^>')" = 1
-	! $(four_state_netlist) $(ECO_FOUR_STATE_NEGATIVE)/unknown_valid.v $(ECO_SOURCE) \
-		$(ECO_FOUR_STATE_NEGATIVE)/unknown_valid +test=reset_idle > $(ECO_FOUR_STATE_NEGATIVE)/unknown_valid.log
-	cat $(ECO_FOUR_STATE_NEGATIVE)/unknown_valid.log
+	rm -rf $(NETLIST_FOUR_STATE_NEGATIVE)
+	mkdir -p $(NETLIST_FOUR_STATE_NEGATIVE)
+	sed -f tests/cases/four_state/unknown_valid.sed $< > $(NETLIST_FOUR_STATE_NEGATIVE)/unknown_valid.v
+	test "$$(diff $< $(NETLIST_FOUR_STATE_NEGATIVE)/unknown_valid.v | grep -c '^>')" = 1
+	! $(four_state_netlist) $(NETLIST_FOUR_STATE_NEGATIVE)/unknown_valid.v . \
+		$(NETLIST_FOUR_STATE_NEGATIVE)/unknown_valid +test=reset_idle > $(NETLIST_FOUR_STATE_NEGATIVE)/unknown_valid.log
+	cat $(NETLIST_FOUR_STATE_NEGATIVE)/unknown_valid.log
 	grep -q '^FAIL +test=reset_idle: exit [0-9]*, BENCH FAIL, unknown control output reported [1-9]' \
-		$(ECO_FOUR_STATE_NEGATIVE)/unknown_valid.log
-	grep -q 'unknown control output: .* res_tvalid x' $(ECO_FOUR_STATE_NEGATIVE)/unknown_valid/test-reset_idle.log
-	sed -f tests/cases/four_state/cut_netlist.sed $< > $(ECO_FOUR_STATE_NEGATIVE)/cut_netlist.v
-	test "$$(diff $< $(ECO_FOUR_STATE_NEGATIVE)/cut_netlist.v | grep -c '^<')" = 1
-	! $(four_state_netlist) $(ECO_FOUR_STATE_NEGATIVE)/cut_netlist.v $(ECO_SOURCE) \
-		$(ECO_FOUR_STATE_NEGATIVE)/cut_netlist +test=reset_idle > $(ECO_FOUR_STATE_NEGATIVE)/cut_netlist.log
-	cat $(ECO_FOUR_STATE_NEGATIVE)/cut_netlist.log
-	grep -q '^FAIL +test=reset_idle: exit [1-9][0-9]*, no verdict, ' $(ECO_FOUR_STATE_NEGATIVE)/cut_netlist.log
+		$(NETLIST_FOUR_STATE_NEGATIVE)/unknown_valid.log
+	grep -q 'unknown control output: .* res_tvalid x' $(NETLIST_FOUR_STATE_NEGATIVE)/unknown_valid/test-reset_idle.log
+	sed -f tests/cases/four_state/cut_netlist.sed $< > $(NETLIST_FOUR_STATE_NEGATIVE)/cut_netlist.v
+	test "$$(diff $< $(NETLIST_FOUR_STATE_NEGATIVE)/cut_netlist.v | grep -c '^<')" = 1
+	! $(four_state_netlist) $(NETLIST_FOUR_STATE_NEGATIVE)/cut_netlist.v . \
+		$(NETLIST_FOUR_STATE_NEGATIVE)/cut_netlist +test=reset_idle > $(NETLIST_FOUR_STATE_NEGATIVE)/cut_netlist.log
+	cat $(NETLIST_FOUR_STATE_NEGATIVE)/cut_netlist.log
+	grep -q '^FAIL +test=reset_idle: exit [1-9][0-9]*, no verdict, ' $(NETLIST_FOUR_STATE_NEGATIVE)/cut_netlist.log

@@ -1,6 +1,6 @@
 #!/bin/bash
 # usage: scripts/four_state_netlist.sh NETLIST SOURCE OUT [RUN...]
-# SOURCE is the folder whose design.json names the bench and package (. or the ECO's copy),
+# SOURCE is the folder whose design.json names the bench and package (. for the checkout),
 # and each RUN one quoted set of plusargs.
 set -u
 cd "$(dirname "$0")/.."
@@ -10,13 +10,13 @@ source=$2
 out=$3
 shift 3
 
-# the simulator command and the kit's cell models come from make (target eco-four-state)
+# the simulator command and the kit's cell models come from make (target four-state-netlist)
 sim=${FOUR_STATE_NETLIST:-}
 models=${FOUR_STATE_MODELS:-}
 jobs=${FOUR_STATE_JOBS:-2}
 limit=${FOUR_STATE_SECONDS:-1800}
 if [ -z "$sim" ] || [ -z "$models" ]; then
-    echo "four-state netlist: no simulator command or cell models, run it from make (target eco-four-state)"
+    echo "four-state netlist: no simulator command or cell models, run it from make (target four-state-netlist)"
     exit 1
 fi
 for file in "$netlist" "$source/design.json" $models; do

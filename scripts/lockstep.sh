@@ -13,23 +13,22 @@ fi
 mkdir -p "$out"
 rm -f "$out"/*.log "$out"/*.status
 
-# the design from RTL_FOLDER, the released design, the design's own bench and the lockstep check
-python3 - "$rtl" "$release" > "$out/files.f" <<'PYTHON' || exit 1
+# the design from RTL_FOLDER, release 1.2, the design's own bench and the lockstep check
+python3 - "$rtl" "$release" design.json > "$out/files.f" <<'PYTHON' || exit 1
 import json
 import sys
 
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[3]))
 for path in design["files"]:
-    print(sys.argv[1] + "/" + path.split("/", 1)[1])
+    print(sys.argv[1] + "/" + path.rsplit("/", 1)[1])
 print(sys.argv[2])
 print("\n".join(design["bench"]["files"]))
 PYTHON
 ls tb/cells/*.sv tb/macros/*.sv >> "$out/files.f"
 echo tb/lockstep.sv >> "$out/files.f"
 
-# every run of the design's own bench, at the period that design.json gives the clock
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' design.json)
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' design.json)
 if [ ${#runs[@]} -eq 0 ]; then
     echo "LOCKSTEP FAIL: design.json lists no bench run"
     exit 1
@@ -57,13 +56,16 @@ for plusargs in "${runs[@]}"; do
     line=$(grep -s -E '^LOCKSTEP (PASS|FAIL) ' "$log" | tail -1)
     compared=$(echo "$line" | sed -n 's/^LOCKSTEP PASS \([0-9]*\) cycles compared from cycle [0-9]*$/\1/p')
     cycles=$(sed -n 's/^RUN .*: [0-9]* blocks, \([0-9]*\) cycles, .*$/\1/p' "$log" | tail -1)
-    if [ "$status" = 0 ] && [ -n "$compared" ] && [ "$compared" -gt 0 ] && grep -q '^BENCH PASS$' "$log" && ! grep -q '^BENCH FAIL$' "$log"; then
+    pairs=$(sed -n 's/^LOCKSTEP MAP \([0-9]*\) pairs from .*$/\1/p' "$log" | tail -1)
+    exclusion=$(sed -n 's/^LOCKSTEP EXCLUSION //p' "$log" | tail -1)
+    if [ "$status" = 0 ] && [ -n "$compared" ] && [ "$compared" -gt 0 ] && [ -n "$pairs" ] && [ -n "$exclusion" ] &&
+        grep -q '^BENCH PASS$' "$log" && ! grep -q '^BENCH FAIL$' "$log"; then
         total=$((total + compared))
-        echo "PASS $name: $compared of $cycles cycles compared"
+        echo "PASS $name: $compared of $cycles cycles compared, $pairs map pairs, $exclusion"
     else
         failed=$((failed + 1))
         verdict=$(grep -s -E '^BENCH (PASS|FAIL)$' "$log" | tail -1)
-        echo "FAIL $name: simulator exit $status, ${verdict:-no bench verdict}, ${line:-no LOCKSTEP line}, see $log"
+        echo "FAIL $name: simulator exit $status, ${verdict:-no bench verdict}, ${line:-no LOCKSTEP line}, ${pairs:-no} map pairs, see $log"
         grep -s -m 1 '^LOCKSTEP MISMATCH' "$log" | sed 's/^/    /'
         grep -s -m 1 '^LOCKSTEP IDLE DATA' "$log" | sed 's/^/    /'
         grep -s -m 1 '^stopped:' "$log" | sed 's/^/    /'
