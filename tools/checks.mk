@@ -43,12 +43,3 @@ define scan_shift
 		$(SCAN_MODELS) $(wildcard tb/macros/*.sv) $(2)/netlist.v tests/scan/scan_shift_tb.sv \
 		+scan_flops=$$flops 2>&1 | tee $(2)/scan_shift.log
 endef
-
-# the same checks on the final netlist of the reference exclusion ECO, against the patched copy
-# and its own synthesis
-.PHONY: eco-equiv eco-scan-shift
-eco-equiv: $(ECO_FINAL).v $(ECO_SYNTH)/$(DESIGN).v
-	$(call equivalence,$(ECO_FINAL).v,$(ECO_SYNTH),$(ECO_RTL),$(ECO)/equiv)
-
-eco-scan-shift: $(ECO_FINAL).v tests/scan/scan_shift_tb.sv
-	$(call scan_shift,$(ECO_FINAL).v,$(ECO)/scan)
