@@ -1,0 +1,3 @@
+# expect: ^MISS spare_[0-9]+_[0-9]+_nand20/B is floating$
+# expect: ^MISS spare data inputs off their tie net: 1$
+0,/( spare_[0-9]*_[0-9]*_nand20 B ) \?/s///
