@@ -137,6 +137,7 @@ foreach inst [$block getInsts] {
 
 set present {}
 set by_kind {}
+set changed {}
 dict for {cluster names} $members {
     set found [lmap name $names { expr {[dict exists $spares $name] ? $name : [continue]} }]
     if {![llength $found]} {
@@ -151,24 +152,26 @@ dict for {cluster names} $members {
             continue
         }
         set inst [dict get $spares $name]
+        set kind [expr {[dict exists $kind_of $name] ? [dict get $kind_of $name] : "other"}]
+        dict incr by_kind $kind
         if {[[$inst getMaster] getName] ne $master} {
             miss "$name is [[$inst getMaster] getName], listed as $master"
-            continue
+            dict incr changed $kind
         }
         if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED FIXED}} {
             miss "$name is not placed ([$inst getPlacementStatus])"
-        }
-        if {[dict exists $kind_of $name]} {
-            dict incr by_kind [dict get $kind_of $name]
         }
     }
 }
 check {[dict size $present] == [dict size $clusters]} "spare clusters: [dict size $present] of [dict size $clusters] in the layout"
 set total [tcl::mathop::+ 0 {*}[dict values $by_kind]]
-check {$total == [dict size $listed]} "spare cells: $total of [dict size $listed] in the layout with their listed masters"
+set total_changed [tcl::mathop::+ 0 {*}[dict values $changed]]
+check {$total == [dict size $listed] && $total_changed == 0} \
+    "spare cells: $total of [dict size $listed] in the layout, $total_changed on another master than listed"
 foreach {kind count function} $kinds {
     set found [expr {[dict exists $by_kind $kind] ? [dict get $by_kind $kind] : 0}]
-    puts [format "spare %-6s %5d of %d" $kind $found [expr {$count * [dict size $clusters]}]]
+    set other [expr {[dict exists $changed $kind] ? [dict get $changed $kind] : 0}]
+    puts [format "spare %-6s %5d of %d, %d on another master" $kind $found [expr {$count * [dict size $clusters]}] $other]
 }
 set spare_gates [expr {[dict exists $by_kind icg] ? [dict get $by_kind icg] : 0}]
 puts "clock gates: $design_gates of the design, $spare_gates spare"
@@ -456,6 +459,8 @@ check {$unchained == 0} "spare flops in one chain each: [expr {[llength $spare_f
 set centres {}
 set shift_largest 0.0
 set shift_cluster ""
+set spread_largest 0.0
+set spread_cell ""
 dict for {cluster names} $present {
     set xs {}
     set ys {}
@@ -467,6 +472,13 @@ dict for {cluster names} $present {
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     dict set centres $cluster [list $x $y]
+    foreach name $names cell_x $xs cell_y $ys {
+        set spread [expr {hypot($cell_x - $x, $cell_y - $y)}]
+        if {$spread > $spread_largest} {
+            set spread_largest $spread
+            set spread_cell $name
+        }
+    }
     lassign [dict get $clusters $cluster] planned_x planned_y
     set shift [expr {hypot($x - $planned_x, $y - $planned_y)}]
     if {$shift > $shift_largest} {
@@ -475,6 +487,7 @@ dict for {cluster names} $present {
     }
 }
 puts [format "largest shift of a cluster centre from its planned point: %.2f um (%s)" $shift_largest $shift_cluster]
+puts [format "largest distance of a spare from its cluster centre: %.2f um (%s)" $spread_largest $spread_cell]
 
 set largest -1.0
 set farthest ""
