@@ -54,7 +54,7 @@ if {![dict size $clusters] || ![dict size $listed]} {
     exit 1
 }
 
-# list against the plan
+# list against the cluster kinds
 # A cluster takes its name from the 15 um grid square of its planned centre.
 set members {}
 set kind_of {}

@@ -1,10 +1,7 @@
 #!/bin/bash
 # check_spares_negative.sh DEF SPARE_LIST OUT_DIR [CASE_DIR]
-# Runs the spare-cell check on the layout and on broken copies of it, one for
-# each case in CASE_DIR (tests/cases/spares). A .sed case edits one line of the
-# DEF, a .tcl case is a database session that reads SOURCE_DEF and writes
-# BROKEN_DEF. The layout must pass, and each copy must fail with every line
-# that its "# expect:" lines give. FLOW_HOME and OPENROAD come from make.
+# A .sed case must change exactly one line of the DEF. A .tcl case is a
+# database session that reads SOURCE_DEF and writes BROKEN_DEF.
 set -u -o pipefail
 def=$1
 list=$2
