@@ -31,8 +31,8 @@ committed, so its figures name the DEF and list by their SHA-256:
     728f807c021fd7fead2290c5c63e577150eb2497bc8aecb6ee6a8615cf401c5c  7_eco.def
     62dc4cfcabb0bc9a4521e17e36ac86f6f447adf36d6f7e0d743b71b52a2eb18c  spares.txt
 
-The check ran at commit 05c16b9, with the kit's LEFs taken from
-``flow/settings.tcl``:
+The check and the scripts below ran at commit 0757012, with the kit's LEFs
+taken from ``flow/settings.tcl``:
 
 ::
 
