@@ -238,6 +238,7 @@ proc source_port {iterm pattern} {
 
 # data pins, clock and scan enable, cluster by cluster
 set floating 0
+set tied_count 0
 set loaded 0
 set clock_faults 0
 set enable_faults 0
@@ -259,6 +260,7 @@ dict for {cluster names} $present {
                 continue
             }
             lappend tied $iterm
+            incr tied_count
             set net [$iterm getNet]
             if {$net eq "NULL"} {
                 miss "[pin_name $iterm] is floating"
@@ -348,7 +350,7 @@ dict for {cluster names} $present {
         }
     }
 }
-check {$floating == 0} "spare data inputs off their tie net: $floating"
+check {$floating == 0} "spare data inputs off their tie net: $floating of $tied_count"
 check {$loaded == 0} "loads on spare gate outputs and tie nets: $loaded"
 if {[llength $clock_depths]} {
     set depth_range "[tcl::mathfunc::min {*}$clock_depths] to [tcl::mathfunc::max {*}$clock_depths]"
