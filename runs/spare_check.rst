@@ -31,7 +31,7 @@ committed, so its figures name the DEF and list by their SHA-256:
     728f807c021fd7fead2290c5c63e577150eb2497bc8aecb6ee6a8615cf401c5c  7_eco.def
     62dc4cfcabb0bc9a4521e17e36ac86f6f447adf36d6f7e0d743b71b52a2eb18c  spares.txt
 
-The check and the scripts below ran at commit 0757012, with the kit's LEFs
+The check and the scripts below ran at commit 4a06d6e, with the kit's LEFs
 taken from ``flow/settings.tcl``:
 
 ::
@@ -58,11 +58,11 @@ It failed on 21 spares that repair had put on another master:
 Seventeen spare gates were swapped to the LVT flavour, one gate was sized up to
 ICGx8DC in SLVT and three spare flops to SDFHx2. The spare gates and flops are
 left open to the tree builder and the stitcher, so the later repair steps can
-also resize them. The fix belongs in the flow: the spare gates and flops must
-be kept from resizing once the tree is built (for example ``set_dont_touch`` on
-them after clock-tree synthesis), and the check then run on the new layout. A
-copy of the trial DEF with the 21 masters put back by ``sed`` passes every
-check, so no other fault is hidden behind these.
+also resize them. The spare gates and flops now become ``dont_touch`` once the
+tree is built (Colobus-ME specification, section Base layout with spare cells),
+and the check must be run again on a layout of that flow. A copy of the trial
+DEF with the 21 masters put back by ``sed`` passes every check, so no other
+fault is hidden behind these.
 
 .. list-table::
    :header-rows: 1
@@ -77,8 +77,8 @@ check, so no other fault is hidden behind these.
      - 1,584, 21
      - 1,584, 0
    * - Data inputs off their tie net, loads on spare outputs
-     - 0, 0
-     - 0, 0
+     - 0 of 2,970, 0
+     - 0 of 2,970, 0
    * - Spare clock gate faults, test enables off ``scan_en``
      - 0, 0
      - 0, 0
