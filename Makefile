@@ -94,10 +94,10 @@ $(FLOW)/2_3_pdn.odb: $(FLOW)/pdn.sum
 	$(call layout,pdn)
 
 # placement and scan chains
-$(FLOW)/place.sum: FORCE $(FLOW)/2_3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) $(CONSTRAINTS)
+$(FLOW)/place.sum: FORCE $(FLOW)/2_3_pdn.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(SETTINGS) $(CONSTRAINTS)
 	$(STAMP)
 
-$(FLOW)/3_place.odb $(FLOW)/3_place.def &: $(FLOW)/place.sum
+$(FLOW)/3_place.odb $(FLOW)/3_place.def $(FLOW)/reports/spares.txt &: $(FLOW)/place.sum
 	$(call layout,place)
 
 # clock tree
@@ -257,6 +257,25 @@ check-abstract-negative: $(HANDOFF)/$(DESIGN).lef tests/cases/released_outline/m
 		> $(HANDOFF)/logs/check_abstract_negative.log 2>&1
 	grep -q '^MISS abstract: cb_tdata\[0\] at M4 0 43248 84 43272, released M4 0 43200 84 43224$$' $(HANDOFF)/logs/check_abstract_negative.log
 	grep -q '^MISS abstract: 415 pins against 415 of release 1.0 (0 missing, 0 not released, 1 moved)$$' $(HANDOFF)/logs/check_abstract_negative.log
+
+# spare cells of the final layout against the list that the placement stage writes
+SPARES_LIST := $(FLOW)/reports/spares.txt
+
+.PHONY: check-spares check-spares-negative spare-list
+check-spares: $(FINAL).def $(SPARES_LIST) scripts/check_spares.tcl
+	CHECK_DEF=$(FINAL).def SPARES_LIST=$(SPARES_LIST) $(OPENROAD) -no_init -exit scripts/check_spares.tcl
+
+# The same on broken copies of the final layout, each of which must fail with the lines that its
+# case expects, while the layout itself passes.
+check-spares-negative: $(FINAL).def $(SPARES_LIST) scripts/check_spares.tcl scripts/check_spares_negative.sh \
+		$(wildcard tests/cases/spares/*)
+	OPENROAD=$(OPENROAD) scripts/check_spares_negative.sh $(FINAL).def $(SPARES_LIST) build/spares_negative
+
+# spare-cell list of the hand-off
+spare-list: $(HANDOFF)/$(DESIGN)_spares.txt
+
+$(HANDOFF)/$(DESIGN)_spares.txt: $(FINAL).def scripts/spare_list.tcl
+	SPARES_DEF=$< SPARES_OUT=$@ $(OPENROAD) -no_init -exit scripts/spare_list.tcl
 
 check-vt: $(FINAL).def
 	CHECK_DEF=$< $(OPENROAD) -no_init -exit scripts/check_vt_share.tcl

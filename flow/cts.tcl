@@ -43,7 +43,7 @@ proc centre {terms} {
 }
 set moved {}
 foreach inst [$block getInsts] {
-    if {![is_clock_gate $inst] || [dict exists $clock_roots [$inst getName]]} {
+    if {![is_clock_gate $inst] || [dict exists $clock_roots [$inst getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set sinks [clock_loads [[$inst findITerm GCLK] getNet]]
@@ -63,6 +63,19 @@ estimate_parasitics -placement
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_sink_slew $clock_max_slew -no_inverters
+
+# spare clock gates and flops keep their cells
+# They stay free until the tree is built, which must reach them, and are held
+# from here on, so that no repair resizes them.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+        set planned [expr {[string match *_icg* [$inst getName]] ? "ICGx1_ASAP7_75t_R" : "SDFHx1_ASAP7_75t_R"}]
+        if {[[$inst getMaster] getName] ne $planned} {
+            $inst swapMaster [[ord::get_db] findMaster $planned]
+        }
+        $inst setDoNotTouch 1
+    }
+}
 
 # memory gates on the register tree
 # A gate joins the leaf net nearest to it, or a net further up that leaf's
@@ -169,7 +182,7 @@ read_constraints func
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 repair_design_after_hold
 detailed_placement
 check_placement

@@ -6,7 +6,7 @@ load_design $flow_dir/6_final.odb func
 unset_dont_use $hold_cells
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 set_layer_adjustments
-read_spef $flow_dir/6_final.spef
+read_parasitics $flow_dir/6_final.spef
 
 set block [ord::get_db_block]
 
@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 proc misses {} {
     dict create \
         setup [expr {min(0.0, [worst_slack -max])}] \
-        hold [expr {min(0.0, [worst_slack -min])}] \
+        hold [expr {min(0.0, [worst_slack -min] - $::hold_goal)}] \
         slew [sta::max_slew_violation_count] \
         capacitance [sta::max_capacitance_violation_count]
 }
@@ -24,10 +24,9 @@ proc missed {found} {
 
 # rounds of repair on the routed design
 # A round runs only where the extracted timing misses, so a clean design
-# leaves this stage unchanged. The placed cells are locked, and hold is
-# repaired with a margin just under zero, so that only the ends that miss get
-# new cells. Padding the ends that meet narrowly would reroute their
-# neighbours too, which can leave new misses.
+# leaves this stage unchanged. The placed cells are locked. Hold counts as a
+# miss under its goal, and is repaired to just above it, so that only the ends
+# that miss get new cells.
 set round 0
 set found [misses]
 puts "eco round $round: $found"
@@ -71,7 +70,7 @@ while {[missed $found] && $round < $eco_rounds} {
     write_verilog $flow_dir/7_eco.v
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $flow_dir/7_eco.spef
-    read_spef $flow_dir/7_eco.spef
+    read_parasitics $flow_dir/7_eco.spef
     set found [misses]
     puts "eco round $round: $found"
 }

@@ -60,6 +60,7 @@ groups = {"fakeram_256x128": "window", "fakeram7_64x256": "quarter", "fakeram7_1
 rows = db.Region()
 cells = db.Region()
 macros = []
+spares = {}
 for instance in top.each_inst():
     master = layout.cell(instance.cell_index).name
     if master not in outlines:
@@ -71,9 +72,12 @@ for instance in top.each_inst():
     rows.insert(box)
     if not re.match(r"(FILLER|DECAP|TAPCELL)", master):
         cells.insert(box)
+    spare = re.match(r"(spare_\d+_\d+)_", str(instance.property("name")))
+    if spare:
+        spares[spare.group(1)] = spares.get(spare.group(1), db.Box()) + box
 if len(macros) != 14:
     sys.exit(f"{def_file}: {len(macros)} SRAM macros")
-print(f"{def_file}: {cells.count()} cells, {len(macros)} macros, {reserve.count()} reserve bands")
+print(f"{def_file}: {cells.count()} cells, {len(macros)} macros, {reserve.count()} reserve bands, {len(spares)} spare clusters")
 
 picture = db.Layout()
 picture.dbu = layout.dbu
@@ -126,6 +130,8 @@ die_layer = layer(None, "#303030", width=2)
 label_layer = layer("#ffffff", None)
 text_layer = layer("#1a1a1a", None)
 
+spare_layer = layer("#d81b60", "#1a1a1a")
+spare_size = um(5.0)
 label_height = um(6.0)
 legend_height = um(6.0)
 tick_length = um(6.0)
@@ -138,6 +144,12 @@ for name, group, box in macros:
     floorplan.shapes(sram_layers[group]).insert(box)
 floorplan.shapes(reserve_layer).insert(reserve)
 floorplan.shapes(die_layer).insert(die)
+
+# spare clusters, each a square over its cells, which are too small to see
+for box in spares.values():
+    centre = box.center()
+    floorplan.shapes(spare_layer).insert(db.Box(centre.x - spare_size // 2, centre.y - spare_size // 2,
+                                                centre.x + spare_size // 2, centre.y + spare_size // 2))
 
 # SRAM labels, upright in the tall windows
 for name, group, box in macros:
@@ -194,6 +206,9 @@ legend(floorplan, [(sram_layers["window"], "WINDOW SRAM"), (sram_layers["quarter
                    (sram_layers["block"], "CURRENT-BLOCK SRAM")], die.left, legend_y, legend_height)
 legend(floorplan, [(row_layer, "ROWS"), (cell_layer, "CELLS"), (reserve_layer, "M7 RESERVE"), (pin_layers["M4"], "M4 PINS"),
                    (pin_layers["M5"], "M5 PINS")], die.left, legend_y - 2 * legend_height, legend_height)
+if spares:
+    legend(floorplan, [(spare_layer, f"SPARE CLUSTERS ({len(spares)})")], die.left, legend_y - 4 * legend_height,
+           legend_height)
 
 # power grid: straps on M5 to M7 over the SRAM outlines, with the reserve
 for name, group, box in macros:

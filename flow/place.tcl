@@ -8,6 +8,7 @@ set_layer_adjustments
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 
 estimate_parasitics -placement

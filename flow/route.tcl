@@ -18,7 +18,7 @@ report_worst_slack -min -digits 1
 # repair on global routes
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 repair_design_after_hold
 detailed_placement
 global_route -end_incremental
@@ -35,12 +35,12 @@ detailed_route -output_drc $flow_dir/reports/5_route_drc.rpt -or_seed $seed \
 # global routes. Those are mended here and routed again in place.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/5_route.spef
-read_spef $flow_dir/5_route.spef
+read_parasitics $flow_dir/5_route.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $extracted_hold_margin
+repair_timing -hold -hold_margin $extracted_hold_margin -setup_margin $hold_setup_margin
 repair_design_after_hold
 detailed_placement
 global_route -end_incremental

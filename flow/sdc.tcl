@@ -6,7 +6,7 @@ set mode $::env(SDC_MODE)
 set_thread_count $threads
 load_libraries {slow fast}
 read_db $flow_dir/$final_stage.odb
-read_spef $flow_dir/$final_stage.spef
+read_parasitics $flow_dir/$final_stage.spef
 
 # The port budgets are written against the register clock pin that sits at
 # the mean arrival of the built tree, so the file needs no helper of its own.

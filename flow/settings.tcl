@@ -54,6 +54,13 @@ set utilization_ceiling 0.66
 # placement
 set place_density 0.70
 set scan_chains 16
+# spare cells: clusters on a grid of at most this pitch below the window band,
+# in its pin channels, and more until every register lies within reach of
+# one, a few um under the limit that the final layout must keep
+set spare_pitch 30.0
+set spare_band_macro fakeram_256x128
+set spare_limit 25.0
+set spare_reach 22.0
 # PLACE_SEED changes the placement seed alone, to measure the spread of placed timing
 set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : $seed}]
 
@@ -66,7 +73,12 @@ set clock_max_slew 55
 set clock_memory_buffer BUFx4_ASAP7_75t_SL
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set setup_margin 0
-set hold_margin 5
+# The hold margins are 6 ps above those of release 1.2, which ended at +2.1 ps
+# at the fast corner, so that a chip's flat timing still finds +6 ps.
+set hold_margin 11
+# Hold repair keeps this much setup slack, or the padding on the input ports
+# that no hold miss needs takes their setup margin at the slow corner.
+set hold_setup_margin 20
 
 # routing
 set min_layer M2
@@ -77,11 +89,12 @@ set min_clock_layer M4
 # derated less than the rest. M7 carries no pins and keeps its reserve bands
 # as blockages.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.20 M5 0.25 M6 0.10 M7 0.15}
-set extracted_hold_margin 2
+set extracted_hold_margin 8
 
 # repair on the routed design
 set eco_rounds 3
-set eco_hold_margin -0.01
+set hold_goal 6.5
+set eco_hold_margin 7
 
 # fill
 set fill_cells {}
@@ -137,6 +150,14 @@ proc repair_design_after_hold {} {
         unset_dont_touch $delays
     }
     unset_dont_use $hold_cells
+}
+
+# Each corner gets the extracted parasitics. Read once, the file left the fast
+# corner's hold some ps off from sign-off, which reads one corner at a time.
+proc read_parasitics {spef} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
 }
 
 proc set_layer_adjustments {} {
