@@ -1,15 +1,31 @@
 include = "signoff/colobus_me.limits.toml"
 design = "design.json"
 
-# power of revision 1.2 on the workload at the slow corner
+# power on the workload at the slow corner: release 1.3 plus 3% for the spare cells and the hold
+# buffers of the larger margin, within the bounds of revision 1.2
 [[goal]]
 figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 42.05
+
+[[goal]]
+figure = "standard_cell_power_bound_mw"
 value = "power_mw - macro_power_mw"
 max = 45.0
 
 [[goal]]
 figure = "power_mw"
+max = 114.4
+
+[[goal]]
+figure = "power_bound_mw"
+value = "power_mw"
 max = 125
+
+# hold at the fast corner in both modes, with room for a chip's flat timing
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
 
 [files]
 synth = "build/synth/colobus_me.v"
