@@ -24,6 +24,29 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend chains [lmap flop [concat $north $south] { lindex $flop 0 }]
 }
 
+# no chain starts or ends on a spare flop
+# A spare flop's clock is off in mode func, so a chain end there would leave
+# its scan port without timing in that mode. Such an end trades places with
+# the nearest design flop of its chain.
+proc is_spare {flop} {
+    string match spare_* [$flop getName]
+}
+proc design_end {flops target step} {
+    if {![is_spare [lindex $flops $target]]} {
+        return $flops
+    }
+    for {set index [expr {$target + $step}]} {$index >= 0 && $index < [llength $flops]} {incr index $step} {
+        if {![is_spare [lindex $flops $index]]} {
+            set spare [lindex $flops $target]
+            lset flops $target [lindex $flops $index]
+            lset flops $index $spare
+            return $flops
+        }
+    }
+    error "a scan chain of spare flops alone"
+}
+set chains [lmap flops $chains { design_end [design_end $flops 0 1] [expr {[llength $flops] - 1}] -1 }]
+
 proc output_net {inst} {
     set output [$inst findITerm QN]
     set net [$output getNet]
