@@ -265,6 +265,11 @@ foreach centre [lsort -index 1 -integer [lsort -index 0 -integer $centres]] {
 }
 close $report
 
+# supplies of the new cells, which come after the grid's own connection
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
 set worst 0
 foreach register $registers {
     set worst [expr {max($worst, [distance_to_centres {*}$register])}]
