@@ -211,7 +211,7 @@ $(1)/MANIFEST.txt: $(call view_files,$(1)) $(call readback_files,$(1))
 	done
 	mv $$@.part $$@
 endef
-view_files = $(1)/$(DESIGN).gds $(1)/$(DESIGN).lef $(1)/$(DESIGN).v $(1)/$(DESIGN).spef \
+view_files = $(1)/$(DESIGN).gds $(1)/$(DESIGN).lef $(1)/$(DESIGN).v $(1)/$(DESIGN).spef $(1)/$(DESIGN)_spares.txt \
 	$(foreach mode,$(MODES),$(1)/$(DESIGN)_$(mode).sdc) \
 	$(foreach corner,$(CORNERS),$(1)/$(DESIGN)_$(corner).lib)
 readback_files = $(1)/logs/read_lef.log $(1)/logs/read_gds.log \
