@@ -664,7 +664,7 @@ def backpressure():
     for reference in range(3):
         case.pictures[reference] = texture(case.rng, case.height, case.width)
 
-    # slides whose reference 0 winner sits in the first fine row, at (0, -8) from the
+    # slides whose reference 0 winner sits in the first fine row, at (-6, -8) from the
     # predictor, which the results held at the port freeze in mid-search. The blocks in the
     # middle of the row are decided in those stalls with one, three and two references excluded,
     # and the penalty of 0xFFFE lets reference 0 win release 1.2 while excluded.
@@ -674,14 +674,22 @@ def backpressure():
         if block_x == 0 or penalty != marks[block_x - 1]:
             case.configure(8, penalty, coarse_range_x=0, coarse_range_y=0)
         at = case.results()
-        case.block(block_x, 2, ((0, 0), (3, -1), (-2, 2)), case.copy(0, 16 * block_x, 24, noise=2))
+
+        # The winner's first column is pel 2 of the fine span. Its bit 1 is set in every row of
+        # the winner and the block copies that column without noise, so a row that waits in
+        # fine group 0's read skid in a stall changes the cost if it loses that bit.
+        left = 16 * block_x - 6
+        case.pictures[0, 24:40, max(left, 0)] |= 2
+        pels = case.copy(0, left, 24, noise=2)
+        pels[:, 0] = case.copy(0, left, 24)[:, 0]
+        case.block(block_x, 2, ((0, 0), (3, -1), (-2, 2)), pels)
         if penalty == (0xFFFF,) * 3:
             case.expect(at, wins(model.NO_REFERENCE, (0, 0)), "not every reference excluded")
         elif penalty[0] == 0xFFFF:
             case.expect(at, lambda s: s.reference != 0 and released(s, case.pictures).reference == 0,
                         "excluded reference 0 wins")
         else:
-            case.expect(at, wins(0, (0, -8)), "reference 0 does not win at (0, -8)")
+            case.expect(at, wins(0, (-6, -8)), "reference 0 does not win at (-6, -8)")
     return case
 
 
