@@ -1893,7 +1893,11 @@ block packet, which shows that no request from before the reset survives it.
        latency is 374 cycles, so from the second pass until the port opens
        each pass starts 31 cycles after the one before ends, and the first
        result to meet the full queue stalls the search with rows 0 and 1 of a
-       pass in the two broadcast stages
+       pass in the two broadcast stages. Reference 0 wins every block that
+       does not exclude it at (-6, -8) from the predictor, whose first column
+       is pel 2 of the fine span, and bit 1 of that column is set in every row
+       of the winner, so that a window row held in fine group 0's read skid in
+       these stalls decides the cost
      - Bit-exact results
    * - ``test=reset_idle``
      - Reset with no search running, then a reset in each of the cycles
@@ -2072,6 +2076,15 @@ the saturation of the stall-length counter in the search unit
 ``a_stall_bounded`` fails, so a run that reaches it fails. A DMA that withholds
 a beat for 4,096 cycles is the only input that does. The branch is left in the
 sign-off figures with no exclusion.
+
+Two mutants survived the mutant runs of releases 1.2 and 1.3. The one that
+holds bit 17 of fine group 0's skid head at 0 is caught by ``test=backpressure``
+since its winners were moved for it (see the run table above). The other
+inverts bit 12 of the hold input of fine group 0's parity 0 penalty register,
+which its gate reaches only in reset, before a pass of that parity loads the
+register again. No run can show it, and ``formal/penalty.sby`` proves that it
+changes no output of the group while ``scan_en`` is low. The sign-off command
+still counts it as a survivor.
 
 One control mutant is caught by the gating bench alone, so the design's own
 bench, which is what binds at a release, catches 19 of 20. It holds the

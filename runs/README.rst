@@ -407,6 +407,17 @@ whose files the run used.
      - 
      - 0
      - 18,785
+   * - function checks with the skid mutant's backpressure case
+     - e65c943
+     - sign-off (design, bench, coverage, mutants), 29 of 30 and 20 of 20
+       mutants, the survivor proved to change no output by the project's own
+       proof
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The slacks, overflow and area of the released-outline rebuild are those of
 release 1.0, since its netlist and parasitics are byte-identical to that run's.
@@ -440,3 +451,4 @@ The records below give the cause and fix behind each decision.
    eco_bench
    eco_reference_exclusion
    release_1.3
+   mutant_tests
