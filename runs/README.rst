@@ -408,7 +408,7 @@ whose files the run used.
      - 0
      - 18,785
    * - function checks with the skid mutant's backpressure case
-     - e65c943
+     - 7daf50b
      - sign-off (design, bench, coverage, mutants), 29 of 30 and 20 of 20
        mutants, the survivor proved to change no output by the project's own
        proof

@@ -2,7 +2,8 @@ Tests for the two surviving mutants
 ===================================
 
 The sign-off command's mutant runs of releases 1.2 and 1.3 left the same two of
-the 30 drawn mutants alive (release 1.3's run of commit 6210496, 28 of 30):
+the 30 drawn mutants alive. In release 1.3's ``make signoff`` of commit
+71b4cf7, the level of release 1.2's layout caught 28 of 30:
 
 ::
 
@@ -10,7 +11,7 @@ the 30 drawn mutants alive (release 1.3's run of commit 6210496, 28 of 30):
     17,all,survived,,"rtl/search_unit.sv:278: u_search.group[0].u_group.u_select.penalty[12] inverted in 'if (start_taken & (start_parity == 1'(p))) begin', in the logic of u_search.fine_penalty (Yosys's $mux, pin A, bit 12 of 16)"
 
 Mutant 3 is now caught by ``test=backpressure``, whose case was changed for it.
-Mutant 17 cannot be caught by any run, and a proof shows that it changes no
+Mutant 17 cannot be caught by any run of the bench, and a proof shows that it changes no
 output of the fine group while ``scan_en`` is low.
 
 Skid head, bit 17
@@ -40,8 +41,8 @@ so the held row's bit 17 is 1 and the winner's SAD changes by 2 when it is lost.
    :header-rows: 1
 
    * - Block
-     - Commit 87e15ad
-     - Commit e65c943
+     - Commit 3f45994
+     - Commit 434cd64
    * - (0,2) to (3,2), (10,2), (11,2): penalties 0, 20, 20
      - ref 0 (0, -8), cost 311, 299, 331, 312, 310, 290
      - ref 0 (-6, -8), cost 291, 285, 314, 302, 295, 279
@@ -58,7 +59,7 @@ so the held row's bit 17 is 1 and the winner's SAD changes by 2 when it is lost.
 The mutation by hand holds bit 17 of the head register at 0 in fine group 0
 alone, with a force in a bind file (``tests/cases/mutants/skid_head_bit17.sv``).
 The simulator ran the design's bench with and without it, from the project's
-root at commit a1fd93a:
+root at commit 7daf50b:
 
 ::
 
@@ -79,20 +80,25 @@ failed on the four blocks that reference 0 decides:
     RUN backpressure case backpressure seed 1: 12 blocks, 27612 cycles, 0 resets, 12 results compared, 4 mismatches, 0 errors
     BENCH FAIL
 
+The same two runs on the cases of commit 3f45994, before the change, both
+pass, so the forced bit is not seen there (``BENCH PASS`` with 0 mismatches
+for the mutant).
+
 The sign-off command's own mutant runs (``signoff run signoff/colobus_me.toml
---only mutants -j 4``, commit e65c943, 557 s) catch it on the same run:
+--only coverage,mutants -j 4``, commit 7daf50b, 647 s) catch it on
+the same run:
 
 ::
 
     3,all,caught,test=backpressure,"rtl/read_skid.sv:58: u_search.group[0].u_group.u_skid.head[17] stuck at 0 (Yosys's $dff, pin Q, bit 17 of 256)"
-    PASS  mutants      2 of 2 items passed, 557 s
+    PASS  mutants      2 of 2 items passed, 647 s
 
 .. list-table:: Mutants
    :header-rows: 1
 
    * - Draw
-     - Commit 6210496 (release 1.3)
-     - Commit e65c943
+     - Commit 71b4cf7 (release 1.3)
+     - Commit 7daf50b
    * - All modules
      - 28 of 30 caught
      - 29 of 30 caught, one proved equivalent and one set aside by the
@@ -108,12 +114,12 @@ the same, and each one caught in release 1.3's run is caught again, most by a
 different first failing run.
 
 The backpressure run still takes 27,612 cycles. The bench check of ``signoff
-run signoff/colobus_me.toml --only lock,design,bench -j 4`` passed all twelve
-runs with 1,511 cycles a block on the workload and a steady interval of 1,157,
-as before. Their simulation time (``rtl_simulation_s``) was 31.6 s on commit
-e65c943 and 35.6 s on commit 868b34c, the second with the lock check and a load
-average of 16 on the machine's 15 cores from other jobs, against the 40 s that
-the command allows. Every other case is written again byte for byte.
+run signoff/colobus_me.toml --only lock,design,bench -j 4`` on commit 7daf50b
+passed the lock and all twelve runs, with 1,511 cycles a block on the workload
+and a steady interval of 1,157, as before. The twelve runs took 36.7 s of
+simulation (``rtl_simulation_s``) against the 40 s that the command allows,
+and commit 3f45994, run next at the same load (an average of 17 on the
+machine's 15 cores from other jobs), took 36.0 s.
 
 Penalty hold path, bit 12
 -------------------------
@@ -128,8 +134,8 @@ selector reads the penalty at its third stage, for every candidate and also in
 idle cycles, but the cost reaches the winner only for a valid candidate. No
 bench can show the mutant, because the bench holds ``scan_en`` low.
 
-Proof. The command's own equivalence run does not decide the mutant on the
-whole design. A miter of two whole fine group selectors with the group's pass
+Proof. The command's mutant check tries a proof of each survivor for about a
+minute and leaves this one undecided on the whole design. A miter of two whole fine group selectors with the group's pass
 control was tried first and was stopped undecided after 27 minutes (three of
 its six outputs proved), so it is not kept and is no result. The proof in
 ``formal/penalty.sby`` has two parts instead:
@@ -166,7 +172,7 @@ holds the register to the design's wherever the selector reads it for a
 candidate, and the second shows the selector's outputs then equal, ``busy``
 among them, so the group clock and the decision see the same values.
 
-Commands, from ``formal/`` at commit 868b34c
+Commands, from ``formal/`` at commit 7daf50b
 (``sby -f -d ../build/formal/penalty_TASK penalty.sby TASK``):
 
 .. list-table::
@@ -184,11 +190,11 @@ Commands, from ``formal/`` at commit 868b34c
    * - ``loads_pdr``
      - the first part without the stage rules, abc pdr
      - PASS
-     - 541 s
+     - 534 s
    * - ``select``
      - abc pdr
      - PASS
-     - 17 s
+     - 19 s
    * - ``loads_inverted_load``
      - bit 12 inverted in the loaded value of parity 1 (a path that
        candidates read), inputs held steady after reset, abc bmc3 to 200 steps
@@ -202,7 +208,7 @@ Commands, from ``formal/`` at commit 868b34c
    * - ``select_unrelated``
      - the second selector's penalty free at every parity, abc pdr
      - FAIL, ``winner_cost`` differs at step 7
-     - 3 s
+     - 5 s
 
 The failing variants use parity 1, which the first pass after reset takes, so
 that a counterexample is 84 cycles long; parity 0 needs a whole first pass
@@ -213,13 +219,23 @@ hierarchical names of the stage rules reach the design's registers.
 Other checks
 ------------
 
-On commit e65c943 and later, ``python3 -m unittest discover -s model`` ran 62
-tests (OK). ``python3 model/make_cases.py --out DIR`` wrote every case again,
-and every file equals ``tests/cases``; against commit 87e15ad only the four
-files of the backpressure case differ. ``make gate-negative`` still sees both
-broken gate copies fail, the window-row gate on ``test=backpressure``. The
-coverage check (``--only coverage -j 4``, commit e65c943) gave 1,361 of 1,361
-lines and 521 of 522 branches, as in release 1.3.
+On commit 7daf50b, ``python3 -m unittest discover -s model`` ran 62 tests
+(OK), and ``make cases-check`` wrote every case again, 45 files each equal to
+``tests/cases`` (against commit 3f45994 only the four files of the
+backpressure case differ). ``make gate-negative`` still sees both
+broken gate copies fail, the window-row gate on ``test=backpressure``.
+``make lockstep`` passed every run beside release 1.2 through the exclusion
+map:
+
+::
+
+    PASS test=backpressure: 27609 of 27612 cycles compared, 6 map pairs, 4 beats sent that the map changes, 5604 cycles of changed result data, 5600 of them held at the port, 1341 stalled cycles in the fine pass of a marked block
+    LOCKSTEP PASS: 12 runs, 891824 cycles compared
+
+and ``make lockstep-negative`` and ``make lockstep-negative-mark`` saw their
+broken copies fail every listed run, ``test=backpressure`` among them. The
+coverage check of the sign-off run above (``--only coverage,mutants``) gave
+1,361 of 1,361 lines and 521 of 522 branches, as in release 1.3.
 
 Not checked, and weaknesses
 ---------------------------
@@ -237,6 +253,5 @@ Not checked, and weaknesses
   from the first fine step, and the bench would then pass that mutant again.
   Bit 17 of the skids of fine groups 1 and 2, and other head bits of group 0,
   decide a result only where a held row happens to meet a winner.
-- The lockstep comparison with release 1.2 and the ECO level's check of its
-  cases were not run with the new backpressure case. The gating bench's runs
-  ran only inside the mutant runs, with no mutant on.
+- The gating bench's runs ran only inside the mutant runs, with no mutant on.
+  Gate-level runs of the new case were not made.
