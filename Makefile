@@ -556,6 +556,9 @@ clean:
 
 # No fine window read underruns right after two window reads, proved at L = 4 and 10. At L = 16,
 # outside the allowed range, the proof must fail, which shows that the property can fail.
+# The surviving penalty mutant (bit 12 of the hold input of fine group 0's parity 0 penalty)
+# changes no output of the group with scan_en low. Its load-path and scan variants and a selector
+# pair without the agreement rule must fail.
 .PHONY: formal
 formal:
 	mkdir -p build/formal
@@ -564,7 +567,32 @@ formal:
 	done
 	cd formal && ! sby -f -d ../build/formal/fine_reads_sixteen fine_reads.sby sixteen > ../build/formal/fine_reads_sixteen.log 2>&1
 	grep -q "failed assertion" build/formal/fine_reads_sixteen.log
-	grep -h "DONE" build/formal/fine_reads_*.log
+	cd formal && for task in loads select; do \
+		sby -f -d ../build/formal/penalty_$$task penalty.sby $$task > ../build/formal/penalty_$$task.log 2>&1 || exit 1; \
+	done
+	cd formal && for task in loads_inverted_load loads_scan select_unrelated; do \
+		! sby -f -d ../build/formal/penalty_$$task penalty.sby $$task > ../build/formal/penalty_$$task.log 2>&1 || exit 1; \
+		grep -q "failed assertion" ../build/formal/penalty_$$task.log || exit 1; \
+	done
+	grep -h "DONE" build/formal/fine_reads_*.log build/formal/penalty_*.log
+
+# The surviving skid mutant of the sign-off draw holds bit 17 of fine group 0's skid head at 0. A
+# bind file forces that bit, and the backpressure run must fail with it and pass without it.
+MUTANT_SKID := build/mutant_skid
+
+.PHONY: mutant-skid
+mutant-skid: $(RTL) $(BENCH) $(BENCH_MODELS) tests/cases/mutants/skid_head_bit17.sv
+	rm -rf $(MUTANT_SKID)
+	mkdir -p $(MUTANT_SKID)
+	printf '%s\n' $(RTL) $(BENCH) $(BENCH_MODELS) > $(MUTANT_SKID)/intact.f
+	{ cat $(MUTANT_SKID)/intact.f; echo tests/cases/mutants/skid_head_bit17.sv; } > $(MUTANT_SKID)/mutant.f
+	# the bench gives its verdict in its last line and not in the simulator's exit code
+	$(SIMULATE_BENCH) $(MUTANT_SKID)/intact.f +test=backpressure +period_ns=0.673 > $(MUTANT_SKID)/intact.log 2>&1 || true
+	$(SIMULATE_BENCH) $(MUTANT_SKID)/mutant.f +test=backpressure +period_ns=0.673 > $(MUTANT_SKID)/mutant.log 2>&1 || true
+	grep -q '^BENCH PASS$$' $(MUTANT_SKID)/intact.log
+	! grep -q '^BENCH FAIL$$' $(MUTANT_SKID)/intact.log
+	grep -q '^BENCH FAIL$$' $(MUTANT_SKID)/mutant.log
+	grep -m 1 -A 2 '^MISMATCH' $(MUTANT_SKID)/mutant.log
 
 -include tools/four_state.mk
 -include tools/checks.mk

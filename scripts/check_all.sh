@@ -28,6 +28,7 @@ step model python3 -m unittest discover -s model
 step cases make cases-check
 step formal make formal
 step gate-negative make -j 3 gate-negative
+step mutant-skid make mutant-skid
 step function signoff run signoff/colobus_me.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff-function
 step bench-negative make bench-negative
 
