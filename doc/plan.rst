@@ -1454,8 +1454,12 @@ The centres are planned on the placed design by three rules, in this order:
    where h is the height of the band and w the width of the channel between
    the halos, in um. A channel is a gap of the band between two macros, or
    between a macro and the core edge.
-#. A register more than 25 um from every centre gets a centre at its own place,
-   the farthest first, until no such register is left.
+#. A register more than 22 um from every centre gets a centre at the free point
+   nearest to it, the farthest first, until no such register is left. The
+   3 um under the limit allow for legalization and repair, which move both
+   registers and spares. A register that global placement left over a halo,
+   whose free point falls in a 15 um square that already holds a centre, gets
+   none (see Names).
 
 Every register must then lie within 25 um of a centre, so that a metal change
 reaches a spare over a local route (SP-2). A 30 um step leaves a register at
@@ -1482,8 +1486,12 @@ release 1.3's placement the rules give these clusters:
 
 The figures come from ``scripts/hold_estimate.py`` (commit 4a57c09) on the
 sign-off folder of release 1.3's release run (``make signoff`` in a fresh clone
-of commit 71b4cf7). The spare step plans on the new placement, whose count may
-differ by a few clusters of the gap rule.
+of commit 71b4cf7), on legalized registers. The spare step plans on the global
+placement of the new netlist, where registers stand less evenly and some over
+the halos, and there it gives 68 clusters: 36 grid centres, 9 moved off a
+macro, 12 in the channels and 11 at gaps, with 9 registers over a halo left to
+the final check. On the final layout the farthest register is 22.1 um from a
+cluster centre (run record Spare cells and hold margin).
 
 Cells of a cluster. The gates have the flavour and the smallest drive that the
 flow places most. Release 1.3's layout places 81.6% of its 112,822 cells in RVT,
@@ -1624,8 +1632,12 @@ tied low, so the spare flops never load in mode func. ``scan_en`` drives the
 gate's ``SE`` and the flops' ``SE``, so the gate opens in shift and the spare
 flops shift in the 16 chains like any other flop (SP-5). A spare flop's output
 drives only the next scan input. The chains of release 1.3 hold 28,209 flops
-(15 of 1,763 and one of 1,764), and 57 clusters add 114, which gives 28,323
-flops in 13 chains of 1,770 and 3 of 1,771.
+(15 of 1,763 and one of 1,764), and the 68 clusters of the layout add 136,
+which gives 28,345 flops in chains of 1,771 and 1,772. No chain starts or ends
+on a spare flop. Its clock is off in mode func, so a chain end there would
+leave its scan port without arcs in the functional timing views, as the
+read-back of the views showed on a first layout. The stitcher trades such an
+end with the nearest design flop of its chain.
 
 Names. The centre at (x, y) names its cluster ``spare_<row>_<col>``, with row =
 floor(y / 15 um) and col = floor(x / 15 um), measured from the die origin. Its
@@ -1651,9 +1663,9 @@ cells and nets take the cluster's name as a prefix:
    * - Gated clock of the flops
      - ``spare_<row>_<col>_clock``
 
-The 57 centres on release 1.3's placement fall in 57 different 15 um squares.
-Two centres in one square would share a name, and the spare step must then
-stop.
+Two centres in one 15 um square would share a name, so the spare step keeps
+the first centre of a square and drops any later one there. The gap rule then
+leaves that register to the final distance check.
 
 Spare step. ``flow/spares.tcl`` is sourced by the placement stage after global
 placement and before scan stitching. It plans the centres, creates each
@@ -1672,16 +1684,25 @@ holds (SP-4).
 
 Checks that see clock gates. The spare gate has no RTL instance and no
 ``clock_gate`` wrapper, so the bench's gate checks do not bind to it. The
-project's own checks that find clock gates by their cell, the power split by
-gate among them, leave out cells named ``spare_*`` and count them apart. The
-sign-off command's checks treat spares as any cell, and nothing is waived for
-them. Two of its checks may see them: the structure check of the final
-netlist, which may count the unconnected gate outputs or the constant outputs
-of the tied gates, and the equivalence checks, which compare the final netlist
-with netlists that have no spare flops. The spare flops never load in mode
-func and with ``scan_en`` low reach no port but a scan output, so they change
-no compared output, but how those checks treat them is first seen in the
-release run.
+clock-tree stage leaves spare gates out of its moves, the constraints' choice
+of an ungated reference register passes over the flops behind them, and
+``make check-spares`` counts them apart from the design's 103 gates. The power
+split by unit (``make power-units``) has not been run on a layout with spares,
+whose unloaded gates it would take for cells without an output. The sign-off
+command's checks treat spares as any cell, and nothing is waived for them. Its
+structure check passes with the unconnected gate outputs and the tied inputs.
+Its equivalence check of the final netlist with the synthesized one leaves
+most spare flops undecided: behind a gate whose enable is tied low, a spare
+flop never loads in mode func and holds its power-up state, which the
+synthesized netlist has no counterpart for. The flops change no compared
+output (their outputs reach only scan inputs, which ``scan_en`` low switches
+off), the comparison with the RTL passes, and the project's own equivalence
+check proves the final netlist equal to the RTL with registers free. The item
+stands open as a tool row in ``signoff/pending``. With the gates' enables tied
+high the spare flops would load 0 in every cycle and the check passed on such a
+copy, but that costs 0.29 mW of standard-cell power (measured on a copy of the
+first layout) and gives up the plan's rule that the spare flops never load in
+mode func, so the enable stays tied low.
 
 Hold margin. Release 1.3 holds at +2.1 ps at the fast corner, from
 ``scan_in[13]`` to the head of its chain, in both modes. A chip top's flat
@@ -1691,10 +1712,18 @@ uncertainty. The flow's last report of release 1.2's layout read +6.2 ps where
 sign-off read +2.1 ps, so the flow saw hold 4.1 ps better than sign-off. That
 report reads one parasitics file without naming a corner. Every hold repair
 margin therefore rises by 6 ps, and the last stage reads each corner's own
-extracted parasitics (``read_spef -corner``) and repairs hold to its target.
-Whether its figure then equals sign-off's is first seen in the release run.
+extracted parasitics (``read_spef -corner``) and repairs hold under 6.5 ps.
 The flow's constraints leave ``scan_en`` free, so one session sees the paths of
 both modes.
+
+Read with each corner's parasitics, the flow's setup at the slow corner came
+out some 35 ps lower than it had read before, close to sign-off's figure. On a
+first layout with the higher margins the hold repair took the input ports'
+setup margin: the refill data inputs got four delay cells each and ended at
++6.7 ps of setup at sign-off, with +60 ps of hold, because each stage's repair
+padded on the estimate of its own stage and none took the padding back. Hold
+repair now keeps 20 ps of setup slack (``repair_timing -hold -setup_margin``),
+which it may not spend on padding.
 
 .. list-table::
    :header-rows: 1
@@ -1713,7 +1742,10 @@ both modes.
      - 8 ps
    * - Last stage, each corner's own extracted parasitics
      - Repairs only below 0 ps
-     - Target +6 ps at FF
+     - Repairs below 6.5 ps, to 7 ps
+   * - Setup slack that hold repair keeps
+     - 0 ps
+     - 20 ps
 
 Estimate before layout. ``scripts/hold_estimate.py`` reads the sign-off
 timing, power and activity of release 1.3 and the kit's LEF and Liberty, and
