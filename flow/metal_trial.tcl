@@ -62,16 +62,17 @@ proc pin_name {iterm} {
 }
 
 # spare inverter pairs that are free
-set clusters {}
+set members {}
 foreach inst [$block getInsts] {
-    if {![regexp {^(spare_\d+_\d+)_(.*)$} [$inst getName] -> cluster kind]} {
+    if {![regexp {^(spare_\d+_\d+)_} [$inst getName] -> cluster]} {
         continue
     }
     dict lappend members $cluster $inst
 }
-if {![info exists members]} {
+if {![dict size $members]} {
     error "metal trial: the layout holds no spare cluster"
 }
+set clusters {}
 dict for {cluster insts} $members {
     set pair {}
     foreach kind {inv0 inv1} {
@@ -194,12 +195,24 @@ foreach iterm $loads {
 }
 puts [format "metal trial: farthest pin %.2f um from the centre, setup slack %.1f ps at the driver" $farthest $slack_before]
 
-# negative variant: one cell off its site
+# Negative variant: the fill cell nearest the cluster centre moves by one site, a change that
+# only the frozen check of base layers sees.
 if {[info exists ::env(METAL_TRIAL_MOVE)] && $::env(METAL_TRIAL_MOVE)} {
+    set nearest {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set gap [distance [centre $inst] [dict get $clusters $cluster]]
+        if {![llength $nearest] || $gap < [lindex $nearest 1]} {
+            set nearest [list $inst $gap]
+        }
+    }
+    set fill [lindex $nearest 0]
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-    lassign [$inv1 getLocation] x y
-    $inv1 setLocation [expr {$x + $site_width}] $y
-    puts "metal trial: [$inv1 getName] moved by one site, as the negative variant asks"
+    lassign [$fill getLocation] x y
+    $fill setLocation [expr {$x + $site_width}] $y
+    puts "metal trial: fill cell [$fill getName] ([[$fill getMaster] getName]) moved east by one site"
 }
 
 # splice driver -> inv0 -> inv1 -> loads
