@@ -362,7 +362,6 @@ foreach iterm $loads {
     puts [format "metal trial: setup slack at %s %.1f ps" [pin_name $iterm] [get_property [get_pins [pin_name $iterm]] slack_max]]
 }
 report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
 if {$faults} {
     error "metal trial: $faults faults"
