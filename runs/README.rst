@@ -418,6 +418,17 @@ whose files the run used.
      - 
      - 
      - 
+   * - metal-only trial on a copy of revision 2.0's final layout, an inverter
+       pair of ``spare_2_4`` spliced into one net, ``make metal-trial``
+     - fcd0f1a
+     - frozen check only (pass), 0 cells added, moved or resized, 4 nets
+       rerouted
+     - +27.5
+     - 
+     - 
+     - 
+     - 0
+     - 
 
 The slacks, overflow and area of the released-outline rebuild are those of
 release 1.0, since its netlist and parasitics are byte-identical to that run's.
@@ -452,3 +463,4 @@ The records below give the cause and fix behind each decision.
    eco_reference_exclusion
    release_1.3
    mutant_tests
+   metal_trial
