@@ -594,8 +594,37 @@ mutant-skid: $(RTL) $(BENCH) $(BENCH_MODELS) tests/cases/mutants/skid_head_bit17
 	grep -q '^BENCH FAIL$$' $(MUTANT_SKID)/mutant.log
 	grep -m 1 -A 2 '^MISMATCH' $(MUTANT_SKID)/mutant.log
 
+# metal-only change on a scratch copy of the final layout, never on build/flow
+METAL_TRIAL := build/metal_trial
+METAL_BASE ?= $(FINAL)
+METAL_TRIAL_SIGNOFF = $(SIGNOFF) run signoff/$(DESIGN)_metal_trial.toml --only frozen -D base=$(METAL_BASE)
+
+# $(call metal_trial,FOLDER,VARIABLES)
+define metal_trial
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp $(METAL_BASE).def $(1)/start.def
+	cp $(METAL_BASE).spef $(1)/start.spef
+	METAL_TRIAL_DIR=$(1) $(2) $(LAYOUT) flow/metal_trial.tcl 2>&1 | tee $(1)/metal_trial.log
+endef
+
+.PHONY: metal-trial metal-trial-negative
+metal-trial: $(METAL_BASE).def $(METAL_BASE).spef flow/metal_trial.tcl signoff/$(DESIGN)_metal_trial.toml $(SETTINGS) $(CONSTRAINTS)
+	$(call metal_trial,$(METAL_TRIAL),)
+	$(METAL_TRIAL_SIGNOFF) -D trial=$(METAL_TRIAL) --out build/signoff-metal-trial
+
+# The same with the fill cell nearest the chosen cluster moved by one site, which the frozen check
+# must fail on its base layers.
+metal-trial-negative: $(METAL_BASE).def $(METAL_BASE).spef flow/metal_trial.tcl signoff/$(DESIGN)_metal_trial.toml $(SETTINGS) $(CONSTRAINTS)
+	$(call metal_trial,$(METAL_TRIAL)_moved,METAL_TRIAL_MOVE=1)
+	! $(METAL_TRIAL_SIGNOFF) -D trial=$(METAL_TRIAL)_moved --out build/signoff-metal-trial-moved \
+		> $(METAL_TRIAL)_moved/signoff.log 2>&1
+	cat $(METAL_TRIAL)_moved/signoff.log
+	grep -q -E '^ +fail base_layers: ' $(METAL_TRIAL)_moved/signoff.log
+
 -include tools/four_state.mk
 -include tools/checks.mk
+-include tools/metal_trial.mk
 
 # the test command of the README and of continuous integration
 .PHONY: check
