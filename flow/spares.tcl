@@ -192,10 +192,13 @@ if {[llength $unreached]} {
 }
 
 # cells of a cluster
+# The spare gate's enable is tied high, so that the spare flops load their
+# tied-low data in every cycle of mode func. Behind a closed gate they would
+# hold their power-up state and leave the scan input after them unconstrained.
 set spare_kinds {
     inv INVx1 4 buf BUFx2 2 nand2 NAND2x1 2 nor2 NOR2x1 2 and2 AND2x2 1 or2 OR2x2 1
     nand3 NAND3x1 1 nor3 NOR3x1 1 aoi21 AOI21x1 1 oai21 OAI21x1 1 aoi22 AOI22x1 1 oai22 OAI22x1 1
-    xor2 XOR2x1 1 xnor2 XNOR2x1 1 icg ICGx1 1 flop SDFHx1 2 tie TIELOx1 1
+    xor2 XOR2x1 1 xnor2 XNOR2x1 1 icg ICGx1 1 flop SDFHx1 2 tie TIELOx1 1 high TIEHIx1 1
 }
 set db [ord::get_db]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -211,6 +214,7 @@ foreach centre [lsort -index 1 -integer [lsort -index 0 -integer $centres]] {
     puts $report [format "cluster %s %.3f %.3f" $cluster [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
 
     set low [odb::dbNet_create $block ${cluster}_low]
+    set high [odb::dbNet_create $block ${cluster}_high]
     set gated [odb::dbNet_create $block ${cluster}_clock]
     set cells {}
     foreach {kind cell count} $spare_kinds {
@@ -227,6 +231,8 @@ foreach centre [lsort -index 1 -integer [lsort -index 0 -integer $centres]] {
                 }
                 switch -- $kind/$pin {
                     tie/L { $term connect $low }
+                    high/H { $term connect $high }
+                    icg/ENA { $term connect $high }
                     icg/CLK { $term connect $clock_net }
                     icg/SE - flop/SE { $term connect $scan_enable_net }
                     icg/GCLK { $term connect $gated }
@@ -245,6 +251,7 @@ foreach centre [lsort -index 1 -integer [lsort -index 0 -integer $centres]] {
         }
     }
     $low setDoNotTouch 1
+    $high setDoNotTouch 1
 
     # four short rows around the centre, legalized with the rest
     set per_row [expr {([llength $cells] + 3) / 4}]

@@ -24,6 +24,7 @@ set kinds {
     icg   1 ICG
     flop  2 SDFH
     tie   1 TIELO
+    high  1 TIEHI
 }
 
 # spare list of the flow
@@ -189,7 +190,7 @@ proc data_inputs {inst} {
     set master [$inst getMaster]
     set name [$master getName]
     if {[string match ICG* $name]} {
-        return [list [$inst findITerm ENA]]
+        return {}
     }
     if {[string match SDFH* $name]} {
         return [list [$inst findITerm D]]
@@ -251,7 +252,7 @@ dict for {cluster names} $present {
     }
     set tied {}
     foreach name $names {
-        if {![dict exists $spares $name] || [regexp {_tie0$} $name]} {
+        if {![dict exists $spares $name] || [regexp {_(tie|high)0$} $name]} {
             continue
         }
         set inst [dict get $spares $name]
@@ -307,6 +308,14 @@ dict for {cluster names} $present {
     set gate ${cluster}_icg0
     if {![dict exists $spares $gate]} {
         continue
+    }
+    set enable [pin $gate ENA]
+    set high [pin ${cluster}_high0 H]
+    set enable_net [expr {$enable eq "NULL" ? "NULL" : [$enable getNet]}]
+    if {$high eq "NULL" || $enable_net eq "NULL" || $enable_net ne [$high getNet]
+            || [llength [$enable_net getITerms]] != 2 || [llength [$enable_net getBTerms]]} {
+        miss "$gate/ENA is not on the tie-high net of $cluster alone"
+        incr clock_faults
     }
     set output [[pin $gate GCLK] getNet]
     set flop_clocks [lmap name [list ${cluster}_flop0 ${cluster}_flop1] { pin $name CLK }]
