@@ -1,4 +1,4 @@
-# expect: ^MISS spare_[0-9]+_[0-9]+: none of its 24 cells is in the layout$
+# expect: ^MISS spare_[0-9]+_[0-9]+: none of its 25 cells is in the layout$
 # expect: ^MISS spare clusters: [0-9]+ of [0-9]+ in the layout$
 # expect: ^MISS [0-9]+ registers over 25 um from a cluster
 # expect: ^MISS largest register distance
