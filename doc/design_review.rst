@@ -319,9 +319,10 @@ Revision 2.0
 
 The base layout of revision 2.0, with spare cells and a larger hold margin, was
 reviewed in the same way. Four findings held and the plan was fixed. One (SP-1)
-did not hold when checked, and the plan now states why. The rows name the
-checks and runs of revision 2.0 that cover them. Figures marked as coming from
-the release run are filled in from it.
+did not hold when checked, and the plan now states why. A sixth (SP-6) was
+found on the first layouts, by the sign-off command and the read-back of the
+views, and the plan was changed for it. The rows name the checks and runs of
+revision 2.0 that cover them.
 
 .. list-table::
    :header-rows: 1
@@ -357,10 +358,9 @@ the release run are filled in from it.
      - Medium
      - A grid point on a macro or its halo moves to the nearest place outside
        it, every pin channel that holds registers gets clusters up its
-       height (two in each channel of the band), and a cluster is added at any
-       register that is still over 25 um from every centre. On release 1.3's
-       placement this gives 57 clusters, the farthest register 22.1 um from a
-       centre.
+       height (two in each channel of the band), and a cluster is added near
+       any register that is still over 22 um from every centre. On the global
+       placement of release 2.0 this gives 68 clusters.
      - ``make check-spares`` measures every register's distance to its nearest
        cluster centre (at most 25 um, [figure from release run]), and
        ``make check-spares-negative`` fails on a copy of the layout with one
@@ -395,7 +395,7 @@ the release run are filled in from it.
      - The spare-cell check reads data pins, and checks the spare ICG's clock,
        its output and the flops' scan pins apart against the plan. The
        project's gate checks leave out cells named ``spare_*`` and count them
-       apart. A cluster has 24 cells.
+       apart. A cluster has 24 cells, and 25 with the tie-high cell of SP-6.
      - ``make check-spares`` on the release layout ([figure from release
        run]), and ``make check-spares-negative``, which fails on a copy with a
        spare input left floating and on one with a spare resized
@@ -408,7 +408,25 @@ the release run are filled in from it.
      - Medium
      - The spare flops are stitched into the 16 chains in revision 2.0, with
        their scan enable and the spare ICG's test enable on ``scan_en`` and
-       their data inputs tied low. 57 clusters add 114 flops, about seven a
-       chain.
+       their data inputs tied low. 68 clusters add 136 flops, eight or nine a
+       chain on average, and no chain starts or ends on one.
      - ``make scan-shift`` through all 16 chains at their new lengths, with
        the spare flops counted in them ([figure from release run])
+   * - SP-6
+     - Spare flops behind a closed gate are neither clocked nor decided. With
+       the spare gate's enable tied low, as planned, a spare flop never sees a
+       clock in mode func. It holds its power-up state, which the synthesized
+       netlist has no counterpart for (the sign-off equivalence check left 80
+       of 136 undecided), and it launches nothing, so the scan input after it
+       was unconstrained (82 endpoints in each mode). A chain that ended on a
+       spare flop also left its scan port without arcs in the functional
+       timing views.
+     - Medium
+     - The spare gate's enable is tied high by a tie-high cell of the cluster,
+       so the spare flops load 0 in every cycle (0.29 mW on a copy of the
+       first layout), and the stitcher keeps spare flops off the chain ends
+       (Colobus-ME specification, section Base layout with spare cells).
+     - The sign-off command's equiv and constrained checks in the release run,
+       the read-back of the Liberty views (every pin has its arcs), and
+       ``make check-spares``, which holds each enable on its cluster's
+       tie-high net alone

@@ -1441,7 +1441,7 @@ flow with the released outline and pins (section Floorplan), plus the spare
 step and the hold margin below. Synthesis of release 1.3's RTL gave 96,057
 cells.
 
-Spare clusters. A cluster is 24 cells placed together around a planned centre.
+Spare clusters. A cluster is 25 cells placed together around a planned centre.
 The centres are planned on the placed design by three rules, in this order:
 
 #. A grid over the standard-cell area below the window band. The core width,
@@ -1598,7 +1598,7 @@ closed, the flops' clock low):
    * - ``icg``
      - ``ICGx1_ASAP7_75t_R``
      - 1
-     - ENA
+     - (ENA on the tie-high cell)
      - 0.2624
      - 3.91
    * - ``flop``
@@ -1613,11 +1613,17 @@ closed, the flops' clock low):
      -
      - 0.0437
      - 0.00
+   * - ``high``
+     - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     -
+     - 0.0437
+     - 0.00
    * - Cluster
      -
-     - 24
-     - 45 pins
-     - 3.08
+     - 25
+     - 44 pins, and ENA
+     - 3.12
      - 34.0
 
 Tie, clock and scan. Every data input of a spare (42 gate inputs, the gate's
@@ -1628,7 +1634,9 @@ fan-out limit. The gate outputs are left unconnected. The spare gate's ``CLK``
 is a sink of the register tree, and its output clocks the two spare flops
 alone, so they are balanced with the design's flops from the start and a metal
 ECO that uses them changes no cell, place or sink of the tree. Its enable is
-tied low, so the spare flops never load in mode func. ``scan_en`` drives the
+tied high, on a tie-high cell of the cluster, so the spare flops load their
+tied-low data in every cycle of mode func and hold 0 (the plan had the enable
+tied low, see Checks that see clock gates). ``scan_en`` drives the
 gate's ``SE`` and the flops' ``SE``, so the gate opens in shift and the spare
 flops shift in the 16 chains like any other flop (SP-5). A spare flop's output
 drives only the next scan input. The chains of release 1.3 hold 28,209 flops
@@ -1691,18 +1699,20 @@ split by unit (``make power-units``) has not been run on a layout with spares,
 whose unloaded gates it would take for cells without an output. The sign-off
 command's checks treat spares as any cell, and nothing is waived for them. Its
 structure check passes with the unconnected gate outputs and the tied inputs.
-Its equivalence check of the final netlist with the synthesized one leaves
-most spare flops undecided: behind a gate whose enable is tied low, a spare
-flop never loads in mode func and holds its power-up state, which the
-synthesized netlist has no counterpart for. The flops change no compared
-output (their outputs reach only scan inputs, which ``scan_en`` low switches
-off), the comparison with the RTL passes, and the project's own equivalence
-check proves the final netlist equal to the RTL with registers free. The item
-stands open as a tool row in ``signoff/pending``. With the gates' enables tied
-high the spare flops would load 0 in every cycle and the check passed on such a
-copy, but that costs 0.29 mW of standard-cell power (measured on a copy of the
-first layout) and gives up the plan's rule that the spare flops never load in
-mode func, so the enable stays tied low.
+The plan tied the spare gate's enable low, so that the spare flops never load
+in mode func. On the first layout so built two of the sign-off command's checks
+failed on them. Behind a closed gate a spare flop holds its power-up state,
+which the synthesized netlist has no counterpart for, and the equivalence check
+left 80 of the 136 undecided. A flop that never sees a clock also launches
+nothing, so the scan input of the flop after it in its chain was unconstrained,
+82 endpoints in each mode. Both are true of the layout and not of the checks
+alone: an unclocked register with a timed endpoint after it is no state that
+sign-off can stand behind. The enable is therefore tied high by a tie-high cell
+of the cluster, and the flops load 0 in every cycle. On a copy of that first
+layout with the enables tied high the equivalence check passed, and the
+standard cells drew 0.29 mW more (41.87 against 41.58 mW), mostly in the clock
+pins of the 136 flops. A metal ECO that takes a spare flop moves its ``D`` and,
+for an enable, the gate's ``ENA`` from the tie nets to new logic.
 
 Hold margin. Release 1.3 holds at +2.1 ps at the fast corner, from
 ``scan_in[13]`` to the head of its chain, in both modes. A chip top's flat
