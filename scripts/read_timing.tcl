@@ -67,14 +67,16 @@ set added [lmap name [lsort [info procs]] { expr {$name in $procs ? [continue] :
 check {![llength $added]} "the constraints define no procedure ([lrange $added 0 4])"
 check {[llength [all_clocks]] > 0} "clocks [get_name [all_clocks]]"
 
-# OpenSTA disables the clock arc of a clock gate whose test enable is held
-# at 1 (scan shift), so the registers behind it have no clock in this
-# session, although sign-off times them. Their endpoints, and those that they
-# drive, are let pass, and any other finding of the setup check is a miss.
+# OpenSTA disables the clock arc of a clock gate whose test enable or enable
+# is held at 1 (scan shift, and the spare gates, whose enable is tied high),
+# so the registers behind it have no clock in this session, although sign-off
+# times them. Their endpoints, and those that they drive, are let pass, and
+# any other finding of the setup check is a miss.
 set gated {}
 set frontier {}
 foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
-    if {[sta::pin_sim_logic_value [get_pins [get_full_name $gate]/SE]] eq "1"} {
+    set name [get_full_name $gate]
+    if {[sta::pin_sim_logic_value [get_pins $name/SE]] eq "1" || [sta::pin_sim_logic_value [get_pins $name/ENA]] eq "1"} {
         lappend frontier {*}[get_pins -of_objects $gate -filter "direction == output"]
     }
 }
