@@ -6,6 +6,8 @@ OPENROAD ?= openroad
 STA ?= sta
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
+# --release for the release bars in the same run
+SIGNOFF_FLAGS ?=
 export NUM_THREADS FLOW_HOME
 
 SHELL := /bin/bash
@@ -548,7 +550,7 @@ signoff:
 	$(MAKE) gds handoff spare-list picture congestion
 	status=0; \
 	$(MAKE) -k own-checks || status=1; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	exit $$status
 
 clean:

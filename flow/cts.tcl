@@ -62,7 +62,7 @@ detailed_placement
 estimate_parasitics -placement
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew -max_sink_slew $clock_max_slew -no_inverters
+    -max_skew $clock_max_skew -max_sink_slew $clock_max_slew -sink_clustering_size $clock_cluster_size -no_inverters
 
 # spare clock gates and flops keep their cells
 # They stay free until the tree is built, which must reach them, and are held

@@ -70,6 +70,10 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_max_skew 25
 set clock_max_slew 55
+# Leaves are filled up to this many sinks. Left at the builder's 64, the tree
+# came out with 2,200 buffers on some placements and 1,600 on others, a
+# milliwatt apart.
+set clock_cluster_size 40
 set clock_memory_buffer BUFx4_ASAP7_75t_SL
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set setup_margin 0
