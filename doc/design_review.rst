@@ -245,7 +245,10 @@ Revision 1.3
 
 The reference exclusion of revision 1.3, a functional ECO on the routed layout
 of release 1.2, was reviewed in the same way. Its rows name the checks and runs
-of the ECO level that cover them.
+of the ECO level that cover them, as they stand at release 1.3's commit
+6210496. From release 2.0 on, the lockstep and the bench negative run on
+``rtl/`` (``make lockstep``, ``make bench-negative``) and the ECO level is
+gone.
 
 .. list-table::
    :header-rows: 1
@@ -345,8 +348,8 @@ revision 2.0 that cover them.
        spare cells).
      - ``signoff run --only lock`` beside the locked files: 3 of 3 items for
        ``colobus_me`` and 2 of 2 for ``colobus_me_eco`` at release 1.3's
-       commit 6210496 and at commit 7388a8a, which holds the fold. At the 2.0
-       release commit: [figure from release run]. ``rtl/`` (36 files) and
+       commit 6210496 and at commit 7388a8a, which holds the fold, and 3 of 3
+       in the release run of release 2.0 (commits 36f9246 and 7c55df1). ``rtl/`` (36 files) and
        ``model/`` (3 files) equal the patched copy of release 1.3's release
        run file by file (run record Spare cells and hold margin)
    * - SP-2
@@ -362,7 +365,7 @@ revision 2.0 that cover them.
        any register that is still over 22 um from every centre. On the global
        placement of release 2.0 this gives 68 clusters.
      - ``make check-spares`` measures every register's distance to its nearest
-       cluster centre (at most 25 um, [figure from release run]), and
+       cluster centre (at most 25 um, 22.13 um in the release run), and
        ``make check-spares-negative`` fails on a copy of the layout with one
        cluster removed
    * - SP-3
@@ -380,7 +383,8 @@ revision 2.0 that cover them.
        3% (114.4 mW, 42.05 mW of standard cells). The estimate gives 0.140 mW
        for spares and buffers, 40.971 mW of standard cells.
      - The goals ``hold_slack_ns`` (at least 0.006), ``power_mw`` and the
-       standard cells in the release run ([figure from release run]), and
+       standard cells in the release run (+10.3 ps, 111.95 mW and 41.70 mW),
+       and
        the estimate beside the measured figures in the run record Spare cells
        and hold margin
    * - SP-4
@@ -396,9 +400,10 @@ revision 2.0 that cover them.
        its output and the flops' scan pins apart against the plan. The
        project's gate checks leave out cells named ``spare_*`` and count them
        apart. A cluster has 24 cells, and 25 with the tie-high cell of SP-6.
-     - ``make check-spares`` on the release layout ([figure from release
-       run]), and ``make check-spares-negative``, which fails on a copy with a
-       spare input left floating and on one with a spare resized
+     - ``make check-spares`` on the release layout (68 of 68 clusters, 0 of
+       2,992 inputs off their tie net, 0 loads on spare outputs), and
+       ``make check-spares-negative``, which fails on a copy with a spare
+       input left floating and on one with a spare resized
    * - SP-5
      - A spare flop taken by a metal ECO falls outside full scan. Revision 2.1
        uses a spare flop for a new status bit. With its scan enable, scan
@@ -411,7 +416,8 @@ revision 2.0 that cover them.
        their data inputs tied low. 68 clusters add 136 flops, eight or nine a
        chain on average, and no chain starts or ends on one.
      - ``make scan-shift`` through all 16 chains at their new lengths, with
-       the spare flops counted in them ([figure from release run])
+       the spare flops counted in them (1,771 and 1,772 flops, 136 spare, no
+       miss in the release run)
    * - SP-6
      - Spare flops behind a closed gate are neither clocked nor decided. With
        the spare gate's enable tied low, as planned, a spare flop never sees a

@@ -8,14 +8,12 @@ request and refill stream) and the mode decision (result stream). The beats are
 specified in Colobus-ME interface specification, and the design and its
 derivations in Colobus-ME specification.
 
-The delivered layout is that of release 1.3, the reference exclusion ECO on
-the layout of release 1.2. ``make`` builds release 1.2's layout from its
-unchanged files and then the ECO on it (``build/eco/flow/8_exclusion``), and
-``make eco-handoff`` writes the views of the ECO's layout into
-``build/eco/handoff``. Its outline, pins, M7 reserve bands and power grid are
-those of release 1.0, on which the geometry below was measured, and the
-figures that depend on placement and routing come from the release run of
-release 1.3 (run record Release 1.3).
+The delivered layout is that of release 2.0, built from synthesis with spare
+cells for later metal-only changes (``build/flow/7_eco``), and ``make handoff``
+writes its views into ``build/handoff``. Its outline, pins, M7 reserve bands
+and power grid are those of release 1.0, on which the geometry below was
+measured, and the figures that depend on placement and routing come from the
+release run of release 2.0 (run record Release 2.0).
 
 Changes in release 2.0
 ----------------------
@@ -32,21 +30,25 @@ synthesis instead of as an ECO. For the chip top level:
   GDS, the abstract's obstructions, the netlist, the SPEF and the Liberty views
   all change, and the chip must take every view again. The manifest gives
   their digests.
-- The core holds spare cells for metal-only changes: [figure from release
-  run] clusters (57 planned) of 24 cells each (Colobus-ME specification,
-  section Base layout with spare cells). Their list stands beside the views
-  (below).
+- The core holds spare cells for metal-only changes: 68 clusters of 25 cells
+  each, 1,700 cells in all (Colobus-ME specification, section Base layout with
+  spare cells). Their list stands beside the views (below).
 - Hold inside the block is at least +6 ps at the fast corner in both modes,
   against +2.1 ps in release 1.3, so that the chip's flat timing, which reads
-  hold inside a block a few picoseconds worse, keeps a margin
-  ([figure from release run]).
+  hold inside a block a few picoseconds worse, keeps a margin (+10.3 ps
+  inside, +17.3 ps at the worst port, ``rf_tdata[89]``, in the release run).
 - The spare flops are in the 16 scan chains, which grow by two flops a cluster
-  to [figure from release run] flops each (13 chains of 1,770 and 3 of 1,771
-  at 57 clusters). A pattern takes as many shift cycles as the longest chain.
+  to 1,771 and 1,772 flops (28,345 in all). A pattern takes as many shift
+  cycles as the longest chain. No chain starts or ends on a spare flop.
+- The spare clock gates' enables are tied high, so the spare flops load 0 in
+  every cycle. OpenSTA passes no clock through a clock gate whose enable or
+  test enable is held at 1, so in a chip session with these views the 136
+  spare flops have no clock in mode func, as the design's gated flops have
+  none in mode shift, and their scan inputs show as unconstrained endpoints.
+  Sign-off times them.
 - The power goals allow 3% more than release 1.3, 114.4 mW on the workload at
   SS and 42.05 mW in standard cells. The estimate before layout is 111.25 mW
-  and 40.97 mW, and the release run measured [figure from release run] and
-  [figure from release run].
+  and 40.97 mW, and the release run measured 111.95 mW and 41.70 mW.
 
 Spare cells. ``make handoff`` writes the spare list ``colobus_me_spares.txt``
 beside the views, a header line and then one line a spare cell in columns, with
@@ -73,9 +75,10 @@ clock gate and its two flops, and the tie net for inputs that it leaves unused.
 A gate input is moved from the cluster's tie net ``spare_<row>_<col>_low`` to
 new logic, and a gate output, which is unconnected, to its new loads. The two
 flops are clocked from the register tree through the spare gate, whose enable
-is on the tie net. Moving the enable to a new signal, and a flop's ``D`` to new
-logic, makes a register that is balanced with the design's flops and already in
-its scan chain. The flops have an inverting output only (``QN``), which drives
+is on the cluster's tie-high net ``spare_<row>_<col>_high``. Moving a flop's
+``D`` to new logic, and the enable to a new signal if the flops need one, makes
+a register that is balanced with the design's flops and already in its scan
+chain. The flops have an inverting output only (``QN``), which drives
 the next scan input and may take new loads. A change must keep every cell in
 its place, leave the fill and decap cells alone, and keep the chain order, so
 that only metal and via masks change. The revision that makes it will be held
@@ -96,27 +99,27 @@ clock window of its corner, as before.
    * - Mean arrival at the port registers
      - SS, TT, FF
      - 254.2, 199.5, 170.8
-     - [figure from release run]
+     - 256.9, 201.4, 171.9
    * - Largest distance of a port register from the mean
      - SS, TT, FF
      - 21.4, 19.7, 19.0
-     - [figure from release run]
+     - 28.3 at most
    * - ``clk`` insertion delay
      - SS
      - 219.0 to 306.1
-     - [figure from release run]
+     - 219.3 to 294.2
    * - Worst hold at a port
      - FF
      - +2.1 (``scan_in[13]``)
-     - [figure from release run]
+     - +17.3 (``rf_tdata[89]``)
    * - Worst setup at an output
      - SS
      - +77.5 (``res_tdata[1]``)
-     - [figure from release run]
+     - +74.8 (``res_tdata[59]``)
    * - Largest change of any figure of the boundary table
      - SS, TT, FF
      -
-     - [figure from release run]
+     - +69.7 (``cb_*`` setup at SS, -15.7 to +54.0)
 
 Changes in release 1.3
 ----------------------
@@ -175,9 +178,8 @@ level:
 Views
 -----
 
-``make eco-handoff`` writes the views of the delivered layout into
-``build/eco/handoff``, and ``make handoff`` those of release 1.2's layout, on
-which it was made, into ``build/handoff``.
+``make handoff`` writes the views of the delivered layout into
+``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -206,6 +208,10 @@ which it was made, into ``build/handoff``.
      - ``colobus_me_func.sdc``, ``colobus_me_shift.sdc``
      - One file a mode, with the port budgets below, readable by a plain
        static timing session
+   * - Spare list
+     - ``colobus_me_spares.txt``
+     - Every spare cell with its cell, place and cluster (section Changes in
+       release 2.0)
 
 Each target reads each view back as the chip would read it: the LEF in
 OpenROAD with the kit's technology and cell LEFs, the Liberty, netlist, SPEF
@@ -432,35 +438,31 @@ block's insertion delay:
 
    * - Corner
      - Mean arrival at the port registers (ps)
-     - Largest distance of a port register from the mean (ps)
    * - SS
-     - 254.2
-     - 21.4
+     - 256.9
    * - TT
-     - 199.5
-     - 19.7
+     - 201.4
    * - FF
-     - 170.8
-     - 19.0
+     - 171.9
 
 Both modes have the same figures, which come from the release run of release
-1.3 and equal release 1.2's to 0.1 ps (release 1.1: 245.9, 191.6 and 162.7 ps,
-at most 11.8 ps apart). The distance is limited to 33.65 ps in functional mode,
-5% of the period. In that run every port met its budget in both modes. At the
-slow corner the worst output had +77.5 ps of setup (``res_tdata[1]``). The
-worst hold at a port is +2.1 ps at the fast corner, from ``scan_in[13]`` to the
-head of its chain. The block's worst setup path, +30.0 ps at the slow corner,
-lies inside it, from a fine select's winner cost into the decision's
-``result_data``. Timed by OpenSTA from the hand-off netlist, SPEF and func
-constraints at the slow corner, the worst path has +26.5 ps of setup and +17.7
-ps of hold.
+2.0 (release 1.3: 254.2, 199.5 and 170.8 ps). No port register is more than
+28.3 ps from the mean at any corner (release 1.3: 21.4 ps), against a limit of
+33.65 ps in functional mode, 5% of the period. In that run every port met its
+budget in both modes. At the slow corner the worst output had +74.8 ps of
+setup (``res_tdata[59]``). The worst hold at a port is +17.3 ps at the fast
+corner, from ``rf_tdata[89]`` into the refill buffer. The block's worst setup
+path, +19.0 ps at the slow corner, lies inside it, from a pair register of the coarse array into the magnitude
+of the coarse select (``x_cross[9]``). The worst hold inside, +10.3 ps at the
+fast corner, is on a scan input of fine group 0.
 
 Boundary timing of the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table below gives the port figures of the three Liberty views that
-``make eco-handoff`` writes from the layout of release 1.3. They differ from
-release 1.2's by at most 0.1 ps. Each figure is the worst of its port group at
+``make handoff`` writes from the layout of release 2.0. They differ from
+release 1.3's by up to 69.7 ps (section Changes in release 2.0), so every view
+must be read again. Each figure is the worst of its port group at
 20 ps of transition on ``clk`` and on the inputs and 5 fF of load on the
 outputs. It counts from the clock edge at the ``clk`` pin, so it includes the
 clock insertion delay of the block, which the ``clk`` row gives over all its
@@ -469,10 +471,10 @@ registers of the partner must be clocked for every port of the group to meet
 its budget, with 20 ps of setup and 8 ps of hold uncertainty. The budgets
 assume that these registers are clocked together with the port registers of
 the block, and the mean arrivals at the port registers in the table above
-(254.2, 199.5 and 170.8 ps) lie inside every window of their corner.
+(256.9, 201.4 and 171.9 ps) lie inside every window of their corner.
 
 .. The table is printed by scripts/boundary_table.py from the Liberty views,
-   and make eco-handoff writes it to build/eco/handoff/logs/boundary.rst.
+   and make handoff writes it to build/handoff/logs/boundary.rst.
 
 .. list-table::
    :header-rows: 1
@@ -486,137 +488,139 @@ the block, and the mean arrivals at the port registers in the table above
    * - ``clk``
      - insertion delay
      -
-     - 219.0 to 306.1
-     - 170.3 to 245.7
-     - 142.8 to 212.1
+     - 219.3 to 294.2
+     - 172.7 to 233.5
+     - 143.5 to 202.2
    * - ``cb_*``
      - setup
      - 270
-     - -15.7
-     - -36.4
-     - -45.0
+     - 54.0
+     - 5.7
+     - -19.9
    * - ``cb_*``
      - hold
      - 0
-     - 190.5
-     - 155.6
-     - 139.9
+     - 164.6
+     - 140.6
+     - 128.0
    * - ``cb_*``
      - clock to output
      - 270
-     - 407.6 to 443.0
-     - 301.3 to 321.7
-     - 242.0 to 254.8
+     - 442.3 to 474.2
+     - 323.5 to 342.8
+     - 257.0 to 270.1
    * - ``cb_*``
      - partner clock window
      -
-     - 198.5 to 398.7
-     - 163.6 to 293.3
-     - 147.9 to 234.0
+     - 172.6 to 329.0
+     - 148.6 to 315.5
+     - 136.0 to 249.0
    * - ``rf_*``
      - setup
      - 300
-     - 23.5
-     - -12.2
-     - -23.3
+     - 40.7
+     - -6.7
+     - -26.8
    * - ``rf_*``
      - hold
      - 0
-     - 197.2
-     - 160.1
-     - 142.4
+     - 170.2
+     - 140.0
+     - 130.0
    * - ``rf_*``
      - clock to output
      - 300
-     - 438.0 to 474.4
-     - 328.5 to 347.3
-     - 267.3 to 278.9
+     - 456.8 to 475.1
+     - 340.6 to 351.8
+     - 275.0 to 282.8
    * - ``rf_*``
      - partner clock window
      -
-     - 205.2 to 329.5
-     - 168.1 to 320.5
-     - 150.4 to 259.3
+     - 178.2 to 312.3
+     - 148.0 to 332.6
+     - 138.0 to 267.0
    * - ``rq_*``
      - setup
      - 300
-     - -9.8
-     - -23.3
-     - -27.6
+     - 0.6
+     - -19.0
+     - -29.4
    * - ``rq_*``
      - hold
      - 0
-     - 167.2
-     - 142.5
-     - 129.7
+     - 160.6
+     - 136.5
+     - 124.8
    * - ``rq_*``
      - clock to output
      - 300
-     - 386.7 to 484.1
-     - 293.5 to 356.8
-     - 240.5 to 288.4
+     - 398.0 to 503.4
+     - 297.3 to 370.7
+     - 239.6 to 295.6
    * - ``rq_*``
      - partner clock window
      -
-     - 175.2 to 362.8
-     - 150.5 to 285.5
-     - 137.7 to 232.5
+     - 168.6 to 352.4
+     - 144.5 to 289.3
+     - 132.8 to 231.6
    * - ``res_*``
      - setup
      - 335
-     - -59.0
-     - -49.4
-     - -44.0
+     - -45.6
+     - -37.4
+     - -32.8
    * - ``res_*``
      - hold
      - 0
-     - 173.9
-     - 137.1
-     - 117.2
+     - 170.2
+     - 137.8
+     - 118.8
    * - ``res_*``
      - clock to output
      - 335
-     - 404.7 to 472.3
-     - 308.6 to 350.3
-     - 253.4 to 284.8
+     - 398.3 to 473.7
+     - 301.9 to 356.2
+     - 248.2 to 293.0
    * - ``res_*``
      - partner clock window
      -
-     - 181.9 to 377.0
-     - 145.1 to 300.6
-     - 125.2 to 245.4
+     - 178.2 to 363.6
+     - 145.8 to 293.9
+     - 126.8 to 240.2
    * - ``rst_n``, ``scan_in``, ``scan_out``
      - setup
      - 300
-     - -50.9
-     - -64.6
-     - -72.7
+     - 5.6
+     - -29.6
+     - -47.7
    * - ``rst_n``, ``scan_in``, ``scan_out``
      - hold
      - 0
-     - 204.3
-     - 165.9
-     - 146.7
+     - 179.0
+     - 145.7
+     - 130.4
    * - ``rst_n``, ``scan_in``, ``scan_out``
      - clock to output
      - 300
-     - 395.6 to 475.8
-     - 297.3 to 345.9
-     - 238.5 to 275.5
+     - 373.1 to 479.3
+     - 277.2 to 347.3
+     - 223.9 to 274.1
    * - ``rst_n``, ``scan_in``, ``scan_out``
      - partner clock window
      -
-     - 212.3 to 387.6
-     - 173.9 to 289.3
-     - 154.7 to 230.5
+     - 187.0 to 347.4
+     - 153.7 to 269.2
+     - 138.4 to 215.9
 
 In a run with an ideal clock, OpenSTA takes the insertion delay of the ``clk``
 row out of these figures, as if the registers of the block were clocked at the
 edge itself.
 
 With the shift constraints, OpenSTA passes no clock through a clock gate whose test
-enable is held high, so it leaves the 25,457 registers and the 14 SRAM macros
-behind the gates untimed in that mode.
+enable is held high, so it leaves 25,607 instances behind the gates untimed in
+that mode, the 14 SRAM macros and the 136 spare flops among them. With the func constraints it leaves the
+136 spare flops untimed for the same reason, since the spare gates' enables
+are tied high.
 
 Reset
 -----
@@ -664,15 +668,15 @@ chain i taking the i-th column of flops from the west.
    * - Chains
      - Flops each
      - At ``scan_out``
-   * - 0, 2, 4 to 14
-     - 1,762
-     - The data as shifted in
-   * - 1, 3, 5 to 15
-     - 1,763
+   * - 0, 2, 4, 6, 9, 11, 13
+     - 1,771
      - The complement of the data
+   * - 1, 3, 5, 7, 8, 10, 12, 14, 15
+     - 1,772
+     - The data as shifted in
 
-The chains hold 28,200 flops in all, and a pattern is shifted in 1,763 cycles,
-8.8 us at 200 MHz.
+The chains hold 28,345 flops in all, the 136 spare flops among them, and a
+pattern is shifted in 1,772 cycles, 8.9 us at 200 MHz.
 
 Refill DMA
 ----------

@@ -1301,8 +1301,11 @@ The sign-off command's worst setup slack of the whole layout is +30.0 ps
 against +38.6 ps in release 1.2, and the stall paths keep at least +59.1 ps,
 +92.9 ps from the decision's stall copy (run record Reference exclusion ECO).
 
-ECO method. Release 1.2's RTL, testbench, model, cases, constraints and flow
-scripts stay as they are, so that ``make`` rebuilds its routed database with
+ECO method. This paragraph and the next describe release 1.3 (commit
+6210496). From revision 2.0 on the change stands in ``rtl/``, the model and
+the cases, and the ECO's targets, patches and script have left ``main``
+(section Base layout with spare cells). Release 1.2's RTL, testbench, model,
+cases, constraints and flow scripts stay as they are, so that ``make`` rebuilds its routed database with
 the same digests and the lock check passes. Every change of revision 1.3 to
 RTL, model, cases or bench is a patch in ``eco/``, which ``make eco-source``
 applies in name order and without fuzz to a copy in the build folder. Cases
@@ -2228,16 +2231,17 @@ remain estimates.
      - Floorplan of the frozen RTL
    * - Spare clusters of revision 2.0
      - 57 on release 1.3's placement, farthest register 22.1 um from a centre
-     - [figure from release run]
+     - 68 clusters of 25 cells, farthest register 22.13 um
      - ``scripts/hold_estimate.py`` at commit 4a57c09 on release 1.3's
        release run, then ``make check-spares`` in the release run of 2.0
    * - Power of the spares and added hold buffers
      - 0.140 mW, standard cells 40.971 mW, ``power_mw`` 111.249 mW
-     - [figure from release run]
+     - Standard cells 41.70 mW, ``power_mw`` 111.95 mW (spares clocked in
+       every cycle and a new layout, run record Spare cells and hold margin)
      - The same estimate, then the sign-off ``power`` check in the release run
        of 2.0
    * - Hold at FF, revision 2.0
      - At least +6 ps with 77 more hold buffers
-     - [figure from release run]
+     - +10.3 ps with 14,096 hold cells against release 1.3's 10,237
      - The same estimate, then the sign-off ``slack`` check in the release run
        of 2.0

@@ -418,6 +418,49 @@ whose files the run used.
      - 
      - 
      - 
+   * - revision 2.0, layout 1: spares and hold margins 6 ps higher, each corner
+       reading its own parasitics, sign-off slack and power only
+     - working tree ahead of c421068
+     - sign-off (slack and power, 66 clusters), 111.88 mW, 41.6 mW of
+       standard cells
+     - +6.7
+     -
+     - +10.7
+     -
+     - 0
+     -
+   * - layout 2: hold repair keeps 20 ps of setup, the plan's cluster rules, the
+       whole sign-off
+     - c086088
+     - sign-off (grid, equiv, constrained and ir fail on the spares),
+       41.58 mW of standard cells
+     - +17.3
+     -
+     - +10.9
+     -
+     - 0
+     -
+   * - layout 4: spare gates' enables tied high, figure checks only
+     - 88fc9ce
+     - sign-off (equiv and constrained pass, goal of 42.05 mW missed at
+       43.10 mW, 2,242 clock buffers)
+     - +2.0
+     -
+     - +11.1
+     -
+     - 0
+     - 19,445
+   * - release 2.0, ``make signoff`` with ``SIGNOFF_FLAGS=--release`` in a
+       fresh clone (SIGNOFF PASS, release true), tree leaves of 40 sinks
+     - 36f9246 (record of 7c55df1)
+     - sign-off, 111.95 mW, 41.70 mW of standard cells, 68 clusters, 1,574
+       clock buffers, 14 gcell edges one track over
+     - +19.0
+     - 0
+     - +10.3
+     - 14
+     - 0
+     - 19,287
    * - metal-only trial on a copy of revision 2.0's final layout, an inverter
        pair of ``spare_2_4`` spliced into one net, ``make metal-trial``
      - fcd0f1a
@@ -464,3 +507,6 @@ The records below give the cause and fix behind each decision.
    release_1.3
    mutant_tests
    metal_trial
+   spare_cells
+   spare_check
+   release_2.0

@@ -123,9 +123,16 @@ $S <cell LEF> build/hold_estimate_negative``, gives it five broken inputs from
 The fold and the lock
 ---------------------
 
-``rtl/`` (36 files) and ``model/`` (3 files) at commit 7388a8a equal the
-patched copy that release 1.3's release run wrote into its build folder, by
-``diff -rq``. ``tests/cases`` holds every case folder of that copy except
+At commit 87e15ad, the fold itself, ``scripts/eco_source.sh`` of a worktree
+at release 1.3's commit 6210496 wrote the patched copy, and ``diff -r`` found
+``rtl/`` and ``model/`` equal to it and ``tests/cases`` equal but for the
+copy's ``exclusion_lockstep`` folder, whose two files moved to
+``tests/cases/lockstep/wrong_mark.*``. The same held at commit 7388a8a, where
+``rtl/`` (36 files) and ``model/`` (3 files) equal the patched copy that
+release 1.3's release run wrote into its build folder, by ``diff -rq``. Two
+later commits change the cases on purpose: the backpressure case's winner
+moves (run record Tests of the surviving mutants), and every case now begins
+with the model's plain first line. ``tests/cases`` holds every case folder of that copy except
 ``exclusion_lockstep``, the maps of the ECO lockstep, and adds the cases of
 the lockstep negative run and of the estimate.
 
@@ -135,8 +142,74 @@ the lockstep negative run and of the estimate.
 files missing or changed at 7388a8a. The lock check of the 2.0 release commit
 is run in the release run.
 
+Layouts of revision 2.0
+-----------------------
+
+Five layouts were built before the release run, each from synthesis with the
+spare step, and four were judged by the sign-off command (``--only`` runs of
+slack, power and the checks named, and one whole run of layout 2). Slack is
+sign-off's, at SS for setup and FF for hold, standard-cell power on the
+workload at SS. Layouts 3 to 5 were built at 6 threads, the others at 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Change
+     - Setup
+     - Hold
+     - Standard cells
+     - Found
+   * - 1, a working tree ahead of c421068
+     - Spares (66 clusters by a first rule), margins 11 and 8 ps, each
+       corner's parasitics
+     - +6.7 ps
+     - +10.7 ps
+     - 41.6 mW
+     - The refill inputs padded with four delay cells each (+60 ps of hold),
+       14,469 hold cells against 10,237
+   * - 2, c086088
+     - Hold repair keeps 20 ps of setup, the plan's cluster rules (68)
+     - +17.3 ps
+     - +10.9 ps
+     - 41.58 mW
+     - Spare supply pins off the grid, 80 spare flops undecided by equiv, 82
+       scan inputs unconstrained, two scan ports without arcs in the views
+   * - 3, 3253d54
+     - Spares on the supplies, chain ends off spare flops
+     -
+     -
+     -
+     - 2,196 clock buffers against 1,590 (sign-off not run)
+   * - 4, 88fc9ce
+     - Spare gates' enables tied high
+     - +2.0 ps
+     - +11.1 ps
+     - 43.10 mW
+     - Equiv and constrained pass, the standard cells over 42.05 mW: 0.96 mW
+       in a clock tree of 2,242 buffers, 0.29 mW in the clocked spare flops
+   * - 5, 36f9246
+     - Tree leaves filled up to 40 sinks
+     - +19.0 ps
+     - +10.3 ps
+     - 41.70 mW
+     - 1,560 clock buffers at the tree stage; the release layout
+
+The first layout showed what the higher margins cost when each stage pads on
+its own estimate: sign-off found the refill data inputs at +60 ps of hold and
++6.7 ps of setup, the padding of earlier stages never taken back. From the
+second layout on, hold repair keeps 20 ps of setup slack. The second layout
+was the first judged whole; its findings are review row SP-6 and the supply
+connection of the spare step. The tree builder's buffer count moved by 40%
+between layouts 2 and 3, whose placements differ only in a few scan nets; the
+leaves are now filled up to 40 sinks, which gave 1,560 buffers on layout 5.
+
 Measured in the release run
 ---------------------------
+
+Layout 5 is the release layout: the release run at commit 36f9246 built it
+again with the same DEF and GDS digests (run record Release 2.0). Its figures
+against the estimate:
 
 .. list-table::
    :header-rows: 1
@@ -146,19 +219,65 @@ Measured in the release run
      - Release run of 2.0
    * - Clusters, farthest register from a centre
      - 57, 22.1 um
-     - [figure from release run]
-   * - Spare cells, hold buffers
+     - 68, 22.13 um
+   * - Spare cells, hold cells
      - 1,368, 10,237 + 77
-     - [figure from release run]
+     - 1,700, 14,096
    * - Hold at FF (``hold_slack_ns``)
-     - +6 ps
-     - [figure from release run]
+     - at least +6 ps
+     - +10.3 ps
+   * - Setup at SS
+     - not estimated
+     - +19.0 ps (release 1.2: +38.6 ps)
    * - Standard cells
      - 40.971 mW
-     - [figure from release run]
+     - 41.70 mW (goal 42.05)
    * - ``power_mw``
      - 111.249 mW
-     - [figure from release run]
+     - 111.95 mW (goal 114.4)
    * - Scan chains
      - 13 of 1,770 and 3 of 1,771 flops
-     - [figure from release run]
+     - 1,771 and 1,772 flops, 28,345 in all
+
+The standard cells by kind, from the sign-off power report of each release
+run (per-instance power on the workload at SS, summed by cell and name):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.3 (mW)
+     - Release 2.0 (mW)
+   * - Flops
+     - 21.398
+     - 21.390
+   * - Clock tree buffers
+     - 9.019 (1,681)
+     - 9.310 (1,574)
+   * - Other logic
+     - 6.085
+     - 6.158
+   * - Other buffers and inverters
+     - 3.746
+     - 3.781
+   * - Hold cells
+     - 0.286 (10,237)
+     - 0.380 (14,096)
+   * - Design clock gates
+     - 0.298
+     - 0.359
+   * - Spare cells
+     -
+     - 0.320 (flops 0.195, clock gates 0.124)
+   * - In all
+     - 40.832
+     - 41.699
+
+The estimate held for the spares' leakage but not for the rest. It counted
+77 more hold cells and 0.003 mW, and the flow added 3,859 for 0.094 mW,
+because every hold margin rose by 6 ps and the tree stage pads on placement
+estimates, as the estimate's own caveat said. The spares draw 0.320 mW against
+0.140 estimated, because their flops load in every cycle since review finding
+SP-6. The clock tree's share depends more on the builder than on the sinks:
+the same design took from 1,560 to 2,242 buffers before its leaves were
+limited to 40 sinks.
