@@ -181,6 +181,31 @@ a copy whose load reads ``spare_2_4_splice0``, after one inverter alone
 not: the prover gave no proof and no trace (exit 2) after 393 s, rather than
 a difference. Both ran at commit fcd0f1a.
 
+On the release layout
+---------------------
+
+The trial was run again on the release layout of release 2.0, in the build
+folder of its release run (``make metal-trial NUM_THREADS=6`` and
+``make metal-trial-negative NUM_THREADS=6`` in the clone of commit db74e60,
+whose flow files are those of commit 36f9246). The rule chose cluster
+``spare_8_12`` at (191.91, 121.61) um and net ``_087589_``, driven by a
+``NOR2x1`` into pins A2 and A3 of one ``AO332x1``, 0.25 um from the centre at
+most, with 231.0 ps of setup slack at the driver (205.1 ps after the splice).
+2,803 held nets were copied into the window as 71,775 special shapes, and the
+written layout had 0 rule violations before and after.
+
+::
+
+    PASS  frozen       5 of 5 items passed, 304 s
+    cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=4
+
+    FAIL  frozen       4 of 5 items passed, 307 s
+            fail base_layers: 2 changes: FILLER_440_3508 (FILLERxp5_ASAP7_75t_R gone from 191.592 120.96 R0), FILLER_440_3508 (FILLERxp5_ASAP7_75t_R new at 191.646 120.96 R0)
+
+The second run is the negative variant, with the fill cell nearest the
+cluster moved by one site, and it fails the base layers as it must. The
+equivalence of this trial's netlist was not run again.
+
 What it shows for revision 2.1
 ------------------------------
 

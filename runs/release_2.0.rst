@@ -189,7 +189,8 @@ equivalence.
 Not run or not checked
 ----------------------
 
-- The metal-only trial (``make metal-trial``) is not part of ``make signoff``
-  and was run on an earlier layout of revision 2.0 (run record Metal-only
-  trial).
+- The metal-only trial (``make metal-trial``) is not part of ``make signoff``.
+  It was run afterwards on this run's build folder, and passed the frozen
+  check with base layers kept, its moved-fill negative failing (run record
+  Metal-only trial).
 - ``make power-units`` was not run on this layout.
