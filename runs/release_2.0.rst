@@ -6,7 +6,8 @@ SIGNOFF_FLAGS=--release`` in a fresh clone of commit 36f9246, beside the locked
 files, with an empty build folder. The target built the layout from synthesis
 with its spare cells, the hand-off views with the spare list and their
 read-back, the pictures, ran the project's own checks and then the whole
-sign-off with the release bars in the same run. It ended after 1 hour 17 minutes with every part passed.
+sign-off with the release bars in the same run. It ended after 1 hour 17
+minutes with every part passed.
 
 The clone was brought to commit 7c55df1 before the target reached its sign-off
 step. That commit adds only the figures of ``runs/signoff.csv``, written by
