@@ -472,6 +472,17 @@ whose files the run used.
      - 
      - 0
      - 
+   * - metal-only trial on the release layout of 2.0, ``spare_8_12``'s
+       inverter pair, ``make metal-trial`` and ``make metal-trial-negative``
+     - db74e60 (flow of 36f9246)
+     - frozen check only (pass, and fail with one fill cell moved), 0 cells
+       added, moved or resized, 4 nets rerouted
+     - +14.7
+     -
+     -
+     -
+     - 0
+     -
 
 The slacks, overflow and area of the released-outline rebuild are those of
 release 1.0, since its netlist and parasitics are byte-identical to that run's.
