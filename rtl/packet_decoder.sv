@@ -119,7 +119,7 @@ module packet_decoder (
   assign fine_range = (beat_fields[87:80] > 8'(FINE_RANGE)) ? 4'(FINE_RANGE) : beat_fields[83:80];
 
   // shadow configuration
-  assign configuration_next = reset ? {4'(FINE_RANGE), 3'(COARSE_RANGE_Y), 4'(COARSE_RANGE_X), 64'd0} : {fine_range, coarse_range_y, coarse_range_x, beat_fields[63:0]};
+  assign configuration_next = reset ? {4'(FINE_RANGE), 3'(COARSE_RANGE_Y), 4'(COARSE_RANGE_X), 64'd16} : {fine_range, coarse_range_y, coarse_range_x, beat_fields[63:0]};
 
   clock_gate u_config_gate (
     .clk         (clk),
