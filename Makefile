@@ -1,5 +1,7 @@
 DESIGN := colobus_me
-NUM_THREADS ?= 8
+# The layout runs at 6 threads, as release 2.0's did. The router's result depends on the count,
+# and the base must repeat release 2.0's digests.
+override NUM_THREADS := 6
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python3
 OPENROAD ?= openroad
@@ -30,17 +32,25 @@ LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# the last stage of the layout, which sign-off and the hand-off read
-FINAL := $(FLOW)/7_eco
+# Release 2.0's final layout, rebuilt from its RTL, is the base of the metal-only change, whose
+# layout sign-off and the hand-off read. The base's own netlist is synthesized from a copy of rtl/
+# with that change taken back, and the checkout's RTL is synthesized apart for equivalence.
+BASE := $(FLOW)/7_eco
+FINAL := $(FLOW)/8_metal
+BASE_RTL_DIR := build/base_rtl
+BASE_RTL := $(addprefix $(BASE_RTL_DIR)/,$(RTL))
+DESIGN_SYNTH := build/design_synth
 EQUIV_NETLIST := $(FINAL).v
+EQUIV_SYNTH := $(DESIGN_SYNTH)
 SCAN_NETLIST := $(FINAL).v
 
 # the project's own checks that make signoff runs beside the sign-off command
 OWN_CHECKS := check-floorplan check-final-floorplan check-abstract check-abstract-negative check-vt stall-paths stall-paths-negative \
 	memory-clocks-negative
 OWN_CHECKS += check-spares check-spares-negative
+OWN_CHECKS += check-base check-base-negative metal-timing metal-timing-negative
 ifneq ($(wildcard tools/checks.mk),)
-OWN_CHECKS += scan-shift equiv four-state
+OWN_CHECKS += scan-shift equiv equiv-base equiv-base-negative four-state
 endif
 ifneq ($(wildcard tools/four_state.mk),)
 OWN_CHECKS += four-state-netlist four-state-netlist-negative
@@ -50,7 +60,7 @@ endif
 STAMP = @scripts/stamp.sh $@ $(filter-out FORCE,$^)
 layout = mkdir -p $(FLOW)/logs $(FLOW)/reports && $(LAYOUT) flow/$(1).tcl 2>&1 | tee $(FLOW)/logs/$(1).log
 
-.PHONY: all synth floorplan place cts route finish eco gds picture congestion handoff \
+.PHONY: all synth floorplan place cts route finish eco base metal gds picture congestion handoff \
 	check-floorplan check-final-floorplan check-abstract check-abstract-negative check-vt stall-paths stall-paths-negative memory-clocks-negative clock-figures own-checks signoff signoff-early released-figures clean FORCE \
 	power-units power-units-negative load-rates load-rates-negative power-plan power-plan-negative \
 	lockstep lockstep-negative power-synth power-synth-negative
@@ -62,19 +72,38 @@ floorplan: $(FLOW)/2_3_pdn.odb
 place: $(FLOW)/3_place.odb
 cts: $(FLOW)/4_cts.odb
 route: $(FLOW)/5_route.odb
-eco: $(FINAL).odb
-finish gds: $(FINAL).gds
+eco: $(BASE).odb
+base: $(BASE).gds
+metal finish gds: $(FINAL).gds
 picture: $(FLOW)/layout.png $(FLOW)/grid.png
 congestion: $(FLOW)/congestion.png
 handoff: $(HANDOFF)/MANIFEST.txt $(HANDOFF)/logs/boundary.rst
 
-# synthesis
-$(SYNTH)/synth.sum: FORCE $(RTL) design.json tools/synth.tcl $(SETTINGS) $(CONSTRAINTS)
+# release 2.0's RTL, which keeps the paths and lines of rtl/ so that its netlist is release 2.0's
+$(BASE_RTL_DIR)/rtl.sum: FORCE $(RTL) flow/base_rtl.patch
+	$(STAMP)
+
+$(BASE_RTL) &: $(BASE_RTL_DIR)/rtl.sum
+	rm -rf $(BASE_RTL_DIR)/rtl
+	cp -r rtl $(BASE_RTL_DIR)/rtl
+	patch -s -d $(BASE_RTL_DIR) -p1 < flow/base_rtl.patch
+	test "$$(diff -r rtl $(BASE_RTL_DIR)/rtl | grep -c '^>')" = 1
+
+# synthesis of the base
+$(SYNTH)/synth.sum: FORCE $(BASE_RTL) design.json tools/synth.tcl $(SETTINGS) $(CONSTRAINTS)
 	$(STAMP)
 
 $(SYNTH)/$(DESIGN).v: $(SYNTH)/synth.sum
 	mkdir -p $(SYNTH)
-	$(SYNTHESIZE) $@ $(SYNTH) $(RTL) 2>&1 | tee $(SYNTH)/synth.log
+	$(SYNTHESIZE) $@ $(SYNTH) $(BASE_RTL) 2>&1 | tee $(SYNTH)/synth.log
+
+# synthesis of the checkout's RTL, against which the metal stage's netlist is proved
+$(DESIGN_SYNTH)/synth.sum: FORCE $(RTL) design.json tools/synth.tcl $(SETTINGS) $(CONSTRAINTS)
+	$(STAMP)
+
+$(DESIGN_SYNTH)/$(DESIGN).v: $(DESIGN_SYNTH)/synth.sum
+	mkdir -p $(DESIGN_SYNTH)
+	$(SYNTHESIZE) $@ $(DESIGN_SYNTH) $(RTL) 2>&1 | tee $(DESIGN_SYNTH)/synth.log
 
 # floorplan, scan flops and power grid
 $(FLOW)/floorplan.sum: FORCE $(SYNTH)/$(DESIGN).v flow/floorplan.tcl flow/released_floorplan.tcl $(SETTINGS) $(CONSTRAINTS)
@@ -130,9 +159,68 @@ $(FLOW)/eco.sum: FORCE $(FLOW)/6_final.odb $(FLOW)/6_final.spef flow/eco.tcl flo
 # When the stage changes nothing it copies the SPEF, and the copy keeps the
 # date of the original. It is touched, or the group would stay older than its
 # stamp and every later call of make would run the stage again.
-$(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef &: $(FLOW)/eco.sum
+$(BASE).odb $(BASE).def $(BASE).v $(BASE).spef &: $(FLOW)/eco.sum
 	$(call layout,eco)
-	touch $(FINAL).spef
+	touch $(BASE).spef
+
+$(FLOW)/base_gds.sum: FORCE $(BASE).def flow/gds_merge.py
+	$(STAMP)
+
+$(BASE).gds: $(FLOW)/base_gds.sum
+	$(PYTHON_EXE) flow/gds_merge.py $(PLATFORM)/KLayout/asap7.lyt $(BASE).def $@ $(LEFS) $(CELL_GDS)
+
+# the base against release 2.0's final layout, digest for digest
+.PHONY: check-base check-base-negative
+check-base: $(BASE).def $(BASE).spef $(BASE).gds flow/base.sha256
+	cd $(FLOW) && sha256sum -c $(CURDIR)/flow/base.sha256
+
+# the same on a copy of the base DEF with one cell moved by a site, which must fail
+check-base-negative: $(BASE).def flow/base.sha256
+	rm -rf build/base_negative
+	mkdir -p build/base_negative
+	awk '!moved && match($$0, / PLACED \( [0-9]+ /) { x = substr($$0, RSTART + 10, RLENGTH - 11); \
+		$$0 = substr($$0, 1, RSTART + 9) (x + 54) substr($$0, RSTART + RLENGTH - 1); moved = 1 } 1' \
+		$(BASE).def > build/base_negative/7_eco.def
+	test "$$(diff $(BASE).def build/base_negative/7_eco.def | grep -c '^>')" = 1
+	grep 7_eco.def flow/base.sha256 > build/base_negative/base.sha256
+	! (cd build/base_negative && sha256sum -c base.sha256)
+
+# metal-only change of revision 2.1 on the base, which refuses any other start
+$(FLOW)/metal.sum: FORCE $(BASE).def $(BASE).spef flow/base.sha256 flow/metal_eco.tcl $(SETTINGS) $(CONSTRAINTS)
+	$(STAMP)
+
+$(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef $(FLOW)/reports/used_spares.txt $(FLOW)/reports/8_metal_pins.txt &: $(FLOW)/metal.sum
+	$(call layout,metal_eco)
+
+# slack of the change's touched pins on the base and on the metal layout, one session a layout
+# and corner
+METAL_TIMING := build/metal_timing
+
+.PHONY: metal-timing metal-timing-negative
+metal-timing: $(BASE).odb $(BASE).spef $(FINAL).odb $(FINAL).spef $(FLOW)/reports/8_metal_pins.txt flow/metal_timing.tcl \
+		scripts/metal_timing.py
+	mkdir -p $(FLOW)/logs
+	for layout in 7_eco 8_metal; do \
+		for corner in slow fast; do \
+			TIMING_LAYOUT=$$layout TIMING_CORNER=$$corner $(LAYOUT) flow/metal_timing.tcl \
+				> $(FLOW)/logs/metal_timing_$${layout}_$$corner.log 2>&1 || exit 1; \
+		done; \
+	done
+	python3 scripts/metal_timing.py $(FLOW)/reports | tee $(FLOW)/reports/metal_timing.txt
+
+# the same table on broken copies of the reports, each of which must fail
+metal-timing-negative: scripts/metal_timing.py $(wildcard tests/cases/metal_timing/*.sed)
+	@test -f $(FLOW)/reports/metal_timing_8_metal_slow.txt || { echo "metal-timing-negative: run make metal-timing first"; exit 1; }
+	for case in tests/cases/metal_timing/*.sed; do \
+		name=$$(basename $$case .sed); \
+		rm -rf $(METAL_TIMING)/$$name && mkdir -p $(METAL_TIMING)/$$name; \
+		cp $(FLOW)/reports/metal_timing_*.txt $(METAL_TIMING)/$$name/; \
+		sed -i -f $$case $(METAL_TIMING)/$$name/metal_timing_8_metal_$$(sed -n '1s/^# corner: //p' $$case).txt; \
+		if python3 scripts/metal_timing.py $(METAL_TIMING)/$$name > $(METAL_TIMING)/$$name.log 2>&1; then \
+			echo "MISS $$name passed"; exit 1; \
+		fi; \
+		echo "PASS $$name fails as it must: $$(tail -1 $(METAL_TIMING)/$$name.log)"; \
+	done
 
 $(FLOW)/gds.sum: FORCE $(FINAL).def flow/gds_merge.py
 	$(STAMP)
@@ -547,7 +635,7 @@ own-checks: $(OWN_CHECKS)
 
 signoff:
 	rm -rf $(SYNTH) $(FLOW) $(HANDOFF) build/signoff/$(DESIGN)
-	$(MAKE) gds handoff spare-list picture congestion
+	$(MAKE) base gds handoff spare-list picture congestion
 	status=0; \
 	$(MAKE) -k own-checks || status=1; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
@@ -596,37 +684,8 @@ mutant-skid: $(RTL) $(BENCH) $(BENCH_MODELS) tests/cases/mutants/skid_head_bit17
 	grep -q '^BENCH FAIL$$' $(MUTANT_SKID)/mutant.log
 	grep -m 1 -A 2 '^MISMATCH' $(MUTANT_SKID)/mutant.log
 
-# metal-only change on a scratch copy of the final layout, never on build/flow
-METAL_TRIAL := build/metal_trial
-METAL_BASE ?= $(FINAL)
-METAL_TRIAL_SIGNOFF = $(SIGNOFF) run signoff/$(DESIGN)_metal_trial.toml --only frozen -D base=$(METAL_BASE)
-
-# $(call metal_trial,FOLDER,VARIABLES)
-define metal_trial
-	rm -rf $(1)
-	mkdir -p $(1)
-	cp $(METAL_BASE).def $(1)/start.def
-	cp $(METAL_BASE).spef $(1)/start.spef
-	METAL_TRIAL_DIR=$(1) $(2) $(LAYOUT) flow/metal_trial.tcl 2>&1 | tee $(1)/metal_trial.log
-endef
-
-.PHONY: metal-trial metal-trial-negative
-metal-trial: $(METAL_BASE).def $(METAL_BASE).spef flow/metal_trial.tcl signoff/$(DESIGN)_metal_trial.toml $(SETTINGS) $(CONSTRAINTS)
-	$(call metal_trial,$(METAL_TRIAL),)
-	$(METAL_TRIAL_SIGNOFF) -D trial=$(METAL_TRIAL) --out build/signoff-metal-trial
-
-# The same with the fill cell nearest the chosen cluster moved by one site, which the frozen check
-# must fail on its base layers.
-metal-trial-negative: $(METAL_BASE).def $(METAL_BASE).spef flow/metal_trial.tcl signoff/$(DESIGN)_metal_trial.toml $(SETTINGS) $(CONSTRAINTS)
-	$(call metal_trial,$(METAL_TRIAL)_moved,METAL_TRIAL_MOVE=1)
-	! $(METAL_TRIAL_SIGNOFF) -D trial=$(METAL_TRIAL)_moved --out build/signoff-metal-trial-moved \
-		> $(METAL_TRIAL)_moved/signoff.log 2>&1
-	cat $(METAL_TRIAL)_moved/signoff.log
-	grep -q -E '^ +fail base_layers: ' $(METAL_TRIAL)_moved/signoff.log
-
 -include tools/four_state.mk
 -include tools/checks.mk
--include tools/metal_trial.mk
 
 # the test command of the README and of continuous integration
 .PHONY: check

@@ -39,10 +39,15 @@ step lockstep make lockstep LOCKSTEP_JOBS=$lockstep_jobs
 step lockstep-negative make lockstep-negative LOCKSTEP_JOBS=$lockstep_jobs
 step lockstep-negative-mark make lockstep-negative-mark LOCKSTEP_JOBS=$lockstep_jobs
 
-# the flow at full size with its spare cells, through detailed routing and the last fixes
-step flow make eco NUM_THREADS="$threads"
+# release 2.0's layout rebuilt at full size with its spare cells, and the metal-only change of
+# revision 2.1 on it
+step flow make base metal
+step base make check-base
+step base-negative make check-base-negative
 step flow-report scripts/check_flow.sh
-step early make signoff-early NUM_THREADS="$threads"
+step metal-timing make metal-timing
+step metal-timing-negative make metal-timing-negative
+step early make signoff-early
 step floorplan make check-floorplan
 step threshold make check-vt
 step stall-paths make stall-paths
@@ -54,6 +59,7 @@ step spares-negative make check-spares-negative
 step four-state make four-state
 step scan-shift make scan-shift
 step equivalence make equiv
+step equivalence-base-negative make equiv-base-negative
 
 echo "check: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

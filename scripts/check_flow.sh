@@ -1,6 +1,7 @@
 #!/bin/bash
 # usage: scripts/check_flow.sh [FLOW_FOLDER]
-# fails on negative slack or a router violation that signoff/pending does not list
+# fails on negative slack or a router violation that signoff/pending does not list, in the
+# base flow and in the metal stage
 set -u
 cd "$(dirname "$0")/.."
 flow=${1:-build/flow}
@@ -37,5 +38,27 @@ for kind in max min; do
         echo "PASS slack $kind: $slack ps"
     fi
 done
+
+# the metal stage on the base
+faults=$(grep -h "^metal stage: rule violations" "$flow/logs/metal_eco.log" 2>/dev/null | tail -1)
+if [ -z "$faults" ]; then
+    echo "FAIL metal stage: no rule check in $flow/logs/metal_eco.log"
+    failed=1
+elif [ "$faults" != "metal stage: rule violations 0, wiring faults 0" ] && ! listed routing; then
+    echo "FAIL ${faults#metal stage: }"
+    failed=1
+else
+    echo "PASS metal stage: ${faults#metal stage: }"
+fi
+slack=$(grep -h "^worst slack max" "$flow/logs/metal_eco.log" 2>/dev/null | tail -1 | awk '{print $4}')
+if [ -z "$slack" ]; then
+    echo "FAIL metal stage slack: no figure in $flow/logs/metal_eco.log"
+    failed=1
+elif awk -v s="$slack" 'BEGIN {exit !(s < 0)}' && ! listed slack; then
+    echo "FAIL metal stage slack: $slack ps"
+    failed=1
+else
+    echo "PASS metal stage slack max: $slack ps"
+fi
 
 exit $failed

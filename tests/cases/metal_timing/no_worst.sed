@@ -1,0 +1,2 @@
+# corner: slow
+/^worst /d

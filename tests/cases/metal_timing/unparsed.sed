@@ -1,0 +1,2 @@
+# corner: slow
+2s/ [0-9.-]* / slack /
