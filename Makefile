@@ -367,6 +367,21 @@ spare-list: $(HANDOFF)/$(DESIGN)_spares.txt
 $(HANDOFF)/$(DESIGN)_spares.txt: $(FINAL).def scripts/spare_list.tcl
 	SPARES_DEF=$< SPARES_OUT=$@ $(OPENROAD) -no_init -exit scripts/spare_list.tcl
 
+# GDS of the final layout against the base layout's, layer by layer
+BASE_LAYOUT := $(FLOW)/7_eco
+
+.PHONY: compare-gds compare-gds-negative
+compare-gds: $(FINAL).gds $(BASE_LAYOUT).gds scripts/compare_gds.py
+	mkdir -p $(FLOW)/logs
+	$(PYTHON_EXE) scripts/compare_gds.py $(PLATFORM)/KLayout/asap7.lyt $(BASE_LAYOUT).gds $(FINAL).gds 2>&1 | tee $(FLOW)/logs/compare_gds.log
+
+# The base against itself must pass with every layer equal, and broken copies of the final GDS
+# must fail on the layer that their case names.
+compare-gds-negative: $(FINAL).gds $(BASE_LAYOUT).gds scripts/compare_gds.py scripts/compare_gds_negative.sh \
+		$(wildcard tests/cases/compare_gds/*)
+	PYTHON_EXE=$(PYTHON_EXE) scripts/compare_gds_negative.sh $(PLATFORM)/KLayout/asap7.lyt $(BASE_LAYOUT).gds $(FINAL).gds \
+		build/compare_gds_negative
+
 check-vt: $(FINAL).def
 	CHECK_DEF=$< $(OPENROAD) -no_init -exit scripts/check_vt_share.tcl
 
