@@ -348,18 +348,29 @@ check-abstract-negative: $(HANDOFF)/$(DESIGN).lef tests/cases/released_outline/m
 	grep -q '^MISS abstract: cb_tdata\[0\] at M4 0 43248 84 43272, released M4 0 43200 84 43224$$' $(HANDOFF)/logs/check_abstract_negative.log
 	grep -q '^MISS abstract: 415 pins against 415 of release 1.0 (0 missing, 0 not released, 1 moved)$$' $(HANDOFF)/logs/check_abstract_negative.log
 
-# spare cells of the final layout against the list that the placement stage writes
+# Spare cells of the final layout against the list that the placement stage writes. The spares
+# that the metal stage used are counted apart, and every spare must stand where the base layout
+# placed it. A layout without a list of used spares has none.
 SPARES_LIST := $(FLOW)/reports/spares.txt
+SPARES_USED ?= $(FLOW)/reports/used_spares.txt
+SPARES_PLACES := $(FLOW)/reports/base_spares.txt
+BASE_LAYOUT := $(FLOW)/7_eco
 
 .PHONY: check-spares check-spares-negative spare-list
-check-spares: $(FINAL).def $(SPARES_LIST) scripts/check_spares.tcl
-	CHECK_DEF=$(FINAL).def SPARES_LIST=$(SPARES_LIST) $(OPENROAD) -no_init -exit scripts/check_spares.tcl
+check-spares: $(FINAL).def $(SPARES_LIST) $(SPARES_PLACES) scripts/check_spares.tcl
+	CHECK_DEF=$(FINAL).def SPARES_LIST=$(SPARES_LIST) SPARES_USED=$(SPARES_USED) SPARES_PLACES=$(SPARES_PLACES) \
+		$(OPENROAD) -no_init -exit scripts/check_spares.tcl
 
-# The same on broken copies of the final layout, each of which must fail with the lines that its
-# case expects, while the layout itself passes.
-check-spares-negative: $(FINAL).def $(SPARES_LIST) scripts/check_spares.tcl scripts/check_spares_negative.sh \
+# The same on broken copies of the final layout and of its list of used spares, each of which
+# must fail with the lines that its case expects, while the layout itself passes.
+check-spares-negative: $(FINAL).def $(SPARES_LIST) $(SPARES_PLACES) scripts/check_spares.tcl scripts/check_spares_negative.sh \
 		$(wildcard tests/cases/spares/*)
-	OPENROAD=$(OPENROAD) scripts/check_spares_negative.sh $(FINAL).def $(SPARES_LIST) build/spares_negative
+	OPENROAD=$(OPENROAD) SPARES_USED=$(SPARES_USED) SPARES_PLACES=$(SPARES_PLACES) \
+		scripts/check_spares_negative.sh $(FINAL).def $(SPARES_LIST) build/spares_negative
+
+# places of the spares in the base layout
+$(SPARES_PLACES): $(BASE_LAYOUT).def scripts/spare_list.tcl
+	SPARES_DEF=$< SPARES_USED= SPARES_OUT=$@ $(OPENROAD) -no_init -exit scripts/spare_list.tcl
 
 # spare-cell list of the hand-off
 spare-list: $(HANDOFF)/$(DESIGN)_spares.txt
@@ -368,8 +379,6 @@ $(HANDOFF)/$(DESIGN)_spares.txt: $(FINAL).def scripts/spare_list.tcl
 	SPARES_DEF=$< SPARES_OUT=$@ $(OPENROAD) -no_init -exit scripts/spare_list.tcl
 
 # GDS of the final layout against the base layout's, layer by layer
-BASE_LAYOUT := $(FLOW)/7_eco
-
 .PHONY: compare-gds compare-gds-negative
 compare-gds: $(FINAL).gds $(BASE_LAYOUT).gds scripts/compare_gds.py
 	mkdir -p $(FLOW)/logs

@@ -55,6 +55,63 @@ if {![dict size $clusters] || ![dict size $listed]} {
     exit 1
 }
 
+# spares that a metal change took
+# No file, or an empty one, means that none is used.
+set used {}
+set used_file [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
+if {$used_file ne "" && [file exists $used_file]} {
+    set line_number 0
+    set handle [open $used_file]
+    while {[gets $handle line] >= 0} {
+        incr line_number
+        set fields [regexp -all -inline {\S+} $line]
+        if {![llength $fields]} {
+            continue
+        }
+        if {[llength $fields] != 3} {
+            miss "used spares line $line_number not understood: $line"
+            continue
+        }
+        lassign $fields name master net
+        if {[dict exists $used $name]} {
+            miss "used spares line $line_number: $name listed twice"
+        } elseif {![dict exists $listed $name]} {
+            miss "used spares line $line_number: $name is no cell of the spare list"
+        } else {
+            if {$master ne [lindex [dict get $listed $name] 0]} {
+                miss "used spares line $line_number: $name as $master, listed as [lindex [dict get $listed $name] 0]"
+            }
+            dict set used $name $net
+        }
+    }
+    close $handle
+}
+if {$used_file eq ""} {
+    puts "used spares: none, no list given"
+} elseif {![file exists $used_file]} {
+    puts "used spares: none, $used_file does not exist"
+} else {
+    puts "used spares: [dict size $used] in $used_file"
+}
+
+# places of the base layout, from its hand-off spare list
+set places {}
+if {[info exists ::env(SPARES_PLACES)]} {
+    set handle [open $::env(SPARES_PLACES)]
+    while {[gets $handle line] >= 0} {
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] in {6 7} && [lindex $fields 0] ne "name"} {
+            dict set places [lindex $fields 0] [lrange $fields 2 4]
+        } elseif {[llength $fields] && [lindex $fields 0] ne "name"} {
+            miss "spare places: line not understood: $line"
+        }
+    }
+    close $handle
+    if {[dict size $places] != [dict size $listed]} {
+        miss "spare places: [dict size $places] spares in $::env(SPARES_PLACES), [dict size $listed] in the spare list"
+    }
+}
+
 # list against the cluster kinds
 # A cluster takes its name from the 15 um grid square of its planned centre.
 set members {}
@@ -136,9 +193,11 @@ foreach inst [$block getInsts] {
     }
 }
 
+set orientations {R0 N R180 S MY FN MX FS}
 set present {}
 set by_kind {}
 set changed {}
+set moved 0
 dict for {cluster names} $members {
     set found [lmap name $names { expr {[dict exists $spares $name] ? $name : [continue]} }]
     if {![llength $found]} {
@@ -162,18 +221,63 @@ dict for {cluster names} $members {
         if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED FIXED}} {
             miss "$name is not placed ([$inst getPlacementStatus])"
         }
+        if {[dict size $places]} {
+            lassign [$inst getLocation] x y
+            set place [list [format %.3f [expr {double($x - [$die xMin]) / $dbu}]] \
+                [format %.3f [expr {double($y - [$die yMin]) / $dbu}]] [dict get $orientations [$inst getOrient]]]
+            if {![dict exists $places $name]} {
+                miss "$name has no place in $::env(SPARES_PLACES)"
+                incr moved
+            } elseif {$place ne [dict get $places $name]} {
+                miss "$name is at [join $place], placed at [join [dict get $places $name]] in the base layout"
+                incr moved
+            }
+        }
     }
+}
+if {[dict size $places]} {
+    check {$moved == 0} "spares off their place in the base layout: $moved"
 }
 check {[dict size $present] == [dict size $clusters]} "spare clusters: [dict size $present] of [dict size $clusters] in the layout"
 set total [tcl::mathop::+ 0 {*}[dict values $by_kind]]
 set total_changed [tcl::mathop::+ 0 {*}[dict values $changed]]
 check {$total == [dict size $listed] && $total_changed == 0} \
     "spare cells: $total of [dict size $listed] in the layout, $total_changed on another master than listed"
+set used_by_kind {}
+set used_by_cluster {}
+dict for {name net} $used {
+    dict incr used_by_kind [expr {[dict exists $kind_of $name] ? [dict get $kind_of $name] : "other"}]
+    dict lappend used_by_cluster [lindex [dict get $listed $name] 1] $name
+}
 foreach {kind count function} $kinds {
     set found [expr {[dict exists $by_kind $kind] ? [dict get $by_kind $kind] : 0}]
     set other [expr {[dict exists $changed $kind] ? [dict get $changed $kind] : 0}]
-    puts [format "spare %-6s %5d of %d, %d on another master" $kind $found [expr {$count * [dict size $clusters]}] $other]
+    set taken [expr {[dict exists $used_by_kind $kind] ? [dict get $used_by_kind $kind] : 0}]
+    puts [format "spare %-6s %5d of %d, %d on another master, %d used, %d free" $kind $found \
+        [expr {$count * [dict size $clusters]}] $other $taken [expr {$found - $taken}]]
 }
+
+# used and free cells of every cluster against the plan
+set planned 0
+foreach {kind count function} $kinds {
+    incr planned $count
+}
+set short 0
+dict for {cluster names} $members {
+    set found [expr {[dict exists $present $cluster] ? [llength [dict get $present $cluster]] : 0}]
+    set taken [expr {[dict exists $used_by_cluster $cluster] ? [dict get $used_by_cluster $cluster] : {}}]
+    set free [llength [lmap name [expr {[dict exists $present $cluster] ? [dict get $present $cluster] : {}}] \
+        { expr {$name in $taken ? [continue] : $name} }]]
+    if {[llength $taken]} {
+        set short_names [lmap name [lsort -dictionary $taken] { string range $name [string length ${cluster}_] end }]
+        puts "$cluster: [llength $taken] used ([join $short_names {, }]), $free free"
+    }
+    if {[llength $taken] + $free != $planned} {
+        miss "$cluster: [llength $taken] used and $free free, $planned planned"
+        incr short
+    }
+}
+check {$short == 0} "clusters with their $planned planned cells, used and free: [expr {[dict size $members] - $short}] of [dict size $members], [dict size $used] used in [dict size $used_by_cluster]"
 set spare_gates [expr {[dict exists $by_kind icg] ? [dict get $by_kind icg] : 0}]
 puts "clock gates: $design_gates of the design, $spare_gates spare"
 
@@ -244,6 +348,8 @@ set loaded 0
 set clock_faults 0
 set enable_faults 0
 set clock_depths {}
+set used_found 0
+set used_faults 0
 dict for {cluster names} $present {
     set tie [pin ${cluster}_tie0 L]
     set tie_net [expr {$tie eq "NULL" ? "NULL" : [$tie getNet]}]
@@ -251,11 +357,42 @@ dict for {cluster names} $present {
         miss "${cluster}_tie0/L drives no net"
     }
     set tied {}
+    set kept {}
     foreach name $names {
-        if {![dict exists $spares $name] || [regexp {_(tie|high)0$} $name]} {
+        if {![dict exists $spares $name]} {
             continue
         }
         set inst [dict get $spares $name]
+
+        # used spare
+        # Its inputs may stay on the cluster's tie nets, as a three-input gate
+        # taken for two inputs needs.
+        if {[dict exists $used $name]} {
+            incr used_found
+            lappend kept {*}[lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+            set outputs [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+            set listed_net [dict get $used $name]
+            set output [lindex $outputs 0]
+            if {[llength $outputs] != 1 || [$output getNet] eq "NULL"} {
+                miss "$name drives no net, listed as used on $listed_net"
+                incr used_faults
+                continue
+            }
+            set net [$output getNet]
+            set drivers [llength [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]]
+            set loads [expr {[llength [$net getITerms]] - $drivers + [llength [$net getBTerms]]}]
+            if {[$net getName] ne $listed_net} {
+                miss "[pin_name $output] drives [$net getName], listed as used on $listed_net"
+                incr used_faults
+            } elseif {$drivers != 1 || $loads < 1} {
+                miss "[pin_name $output] on $listed_net with $drivers drivers and $loads loads"
+                incr used_faults
+            }
+            continue
+        }
+        if {[regexp {_(tie|high)0$} $name]} {
+            continue
+        }
         foreach iterm [data_inputs $inst] {
             if {$iterm eq "NULL"} {
                 continue
@@ -292,7 +429,7 @@ dict for {cluster names} $present {
             incr loaded
         }
         foreach iterm [$tie_net getITerms] {
-            if {$iterm eq $tie || $iterm in $tied} {
+            if {$iterm eq $tie || $iterm in $tied || $iterm in $kept} {
                 continue
             }
             if {[$iterm isOutputSignal]} {
@@ -312,8 +449,11 @@ dict for {cluster names} $present {
     set enable [pin $gate ENA]
     set high [pin ${cluster}_high0 H]
     set enable_net [expr {$enable eq "NULL" ? "NULL" : [$enable getNet]}]
+    if {$enable_net ne "NULL"} {
+        set others [lmap iterm [$enable_net getITerms] { expr {$iterm in [list $enable $high] || $iterm in $kept ? [continue] : $iterm} }]
+    }
     if {$high eq "NULL" || $enable_net eq "NULL" || $enable_net ne [$high getNet]
-            || [llength [$enable_net getITerms]] != 2 || [llength [$enable_net getBTerms]]} {
+            || [llength $others] || [llength [$enable_net getBTerms]]} {
         miss "$gate/ENA is not on the tie-high net of $cluster alone"
         incr clock_faults
     }
@@ -359,6 +499,8 @@ dict for {cluster names} $present {
         }
     }
 }
+check {$used_found == [dict size $used] && $used_faults == 0} \
+    "used spares driving their listed net: [expr {$used_found - $used_faults}] of [dict size $used]"
 check {$floating == 0} "spare data inputs off their tie net: $floating of $tied_count"
 check {$loaded == 0} "loads on spare gate outputs and tie nets: $loaded"
 if {[llength $clock_depths]} {
@@ -424,7 +566,7 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
     set previous ""
     while {$length <= $flop_count} {
         lassign [scan_loads $net] loads other
-        if {$previous in $spare_flops && $other} {
+        if {$previous in $spare_flops && $other && ![dict exists $used $previous]} {
             miss "$previous/QN drives $other loads beside the chain"
         }
         if {[llength $loads] != 1} {

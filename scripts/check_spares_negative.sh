@@ -1,13 +1,16 @@
 #!/bin/bash
 # check_spares_negative.sh DEF SPARE_LIST OUT_DIR [CASE_DIR]
 # A .sed case must change exactly one line of the DEF. A .tcl case is a
-# database session that reads SOURCE_DEF and writes BROKEN_DEF.
+# database session that reads SOURCE_DEF and writes BROKEN_DEF. A .used case
+# is a sed script on the list of used spares (SPARES_USED), checked on the
+# intact DEF.
 set -u -o pipefail
 def=$1
 list=$2
 out=$3
 cases=${4:-tests/cases/spares}
 openroad=${OPENROAD:-openroad}
+used=${SPARES_USED:-}
 
 rm -rf "$out"
 mkdir -p "$out"
@@ -18,7 +21,7 @@ miss() {
 }
 
 check() {
-    CHECK_DEF=$1 SPARES_LIST=$list $openroad -no_init -exit scripts/check_spares.tcl > "$2" 2>&1
+    CHECK_DEF=$1 SPARES_LIST=$list SPARES_USED=${3-$used} $openroad -no_init -exit scripts/check_spares.tcl > "$2" 2>&1
 }
 
 if check "$def" "$out/intact.log" && [ "$(tail -n 1 "$out/intact.log")" = "SPARES PASS" ]; then
@@ -28,12 +31,13 @@ else
 fi
 
 count=0
-for case_file in "$cases"/*.sed "$cases"/*.tcl; do
+for case_file in "$cases"/*.sed "$cases"/*.tcl "$cases"/*.used; do
     [ -e "$case_file" ] || continue
     count=$((count + 1))
     name=$(basename "$case_file")
     name=${name%.*}
     broken=$out/$name.def
+    broken_used=$used
     case $case_file in
         *.sed)
             if ! sed -f "$case_file" "$def" > "$broken"; then
@@ -53,12 +57,29 @@ for case_file in "$cases"/*.sed "$cases"/*.tcl; do
             fi
             grep '^removed ' "$out/$name.edit.log"
             ;;
+        *.used)
+            broken=$def
+            broken_used=$out/$name.txt
+            if [ ! -s "$used" ]; then
+                miss "$name: no used spares in '$used' to change"
+                continue
+            fi
+            if ! sed -f "$case_file" "$used" > "$broken_used"; then
+                miss "$name: sed failed"
+                continue
+            fi
+            if cmp -s "$used" "$broken_used"; then
+                miss "$name changed nothing"
+                continue
+            fi
+            echo "$name: $(grep -c . "$used") used spares listed, $(grep -c . "$broken_used") in the copy"
+            ;;
     esac
-    if cmp -s "$def" "$broken"; then
+    if [ "$broken" != "$def" ] && cmp -s "$def" "$broken"; then
         miss "$name changed nothing"
         continue
     fi
-    if check "$broken" "$out/$name.log"; then
+    if check "$broken" "$out/$name.log" "$broken_used"; then
         miss "$name passed the check"
         continue
     fi
