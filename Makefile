@@ -372,11 +372,11 @@ check-spares-negative: $(FINAL).def $(SPARES_LIST) $(SPARES_PLACES) scripts/chec
 $(SPARES_PLACES): $(BASE_LAYOUT).def scripts/spare_list.tcl
 	SPARES_DEF=$< SPARES_USED= SPARES_OUT=$@ $(OPENROAD) -no_init -exit scripts/spare_list.tcl
 
-# spare-cell list of the hand-off
+# spare-cell list of the hand-off, with the used spares apart
 spare-list: $(HANDOFF)/$(DESIGN)_spares.txt
 
-$(HANDOFF)/$(DESIGN)_spares.txt: $(FINAL).def scripts/spare_list.tcl
-	SPARES_DEF=$< SPARES_OUT=$@ $(OPENROAD) -no_init -exit scripts/spare_list.tcl
+$(HANDOFF)/$(DESIGN)_spares.txt: $(FINAL).def scripts/spare_list.tcl $(wildcard $(SPARES_USED))
+	SPARES_DEF=$< SPARES_USED=$(SPARES_USED) SPARES_OUT=$@ $(OPENROAD) -no_init -exit scripts/spare_list.tcl
 
 # GDS of the final layout against the base layout's, layer by layer
 .PHONY: compare-gds compare-gds-negative
