@@ -369,7 +369,16 @@ dict for {cluster names} $present {
         # taken for two inputs needs.
         if {[dict exists $used $name]} {
             incr used_found
-            lappend kept {*}[lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+            set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+            lappend kept {*}$inputs
+            set open [lmap iterm $inputs { expr {[$iterm getNet] eq "NULL" ? $iterm : [continue]} }]
+            foreach iterm $open {
+                miss "[pin_name $iterm] is floating"
+            }
+            if {[llength $open]} {
+                incr used_faults
+                continue
+            }
             set outputs [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
             set listed_net [dict get $used $name]
             set output [lindex $outputs 0]
@@ -500,7 +509,7 @@ dict for {cluster names} $present {
     }
 }
 check {$used_found == [dict size $used] && $used_faults == 0} \
-    "used spares driving their listed net: [expr {$used_found - $used_faults}] of [dict size $used]"
+    "used spares with every input on a net and driving their listed net: [expr {$used_found - $used_faults}] of [dict size $used]"
 check {$floating == 0} "spare data inputs off their tie net: $floating of $tied_count"
 check {$loaded == 0} "loads on spare gate outputs and tie nets: $loaded"
 if {[llength $clock_depths]} {
