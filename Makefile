@@ -378,6 +378,21 @@ spare-list: $(HANDOFF)/$(DESIGN)_spares.txt
 $(HANDOFF)/$(DESIGN)_spares.txt: $(FINAL).def scripts/spare_list.tcl $(wildcard $(SPARES_USED))
 	SPARES_DEF=$< SPARES_USED=$(SPARES_USED) SPARES_OUT=$@ $(OPENROAD) -no_init -exit scripts/spare_list.tcl
 
+# The same with the first used spare on a net that it does not drive and a used spare that the
+# layout lacks, which must write no list.
+SPARE_LIST_NEGATIVE := build/spare_list_negative
+
+.PHONY: spare-list-negative
+spare-list-negative: $(FINAL).def scripts/spare_list.tcl tests/cases/spare_list/wrong_net.sed
+	test -s $(SPARES_USED)
+	rm -rf $(SPARE_LIST_NEGATIVE) && mkdir -p $(SPARE_LIST_NEGATIVE)
+	sed -f tests/cases/spare_list/wrong_net.sed $(SPARES_USED) > $(SPARE_LIST_NEGATIVE)/used_spares.txt
+	! SPARES_DEF=$< SPARES_USED=$(SPARE_LIST_NEGATIVE)/used_spares.txt SPARES_OUT=$(SPARE_LIST_NEGATIVE)/spares.txt \
+		$(OPENROAD) -no_init -exit scripts/spare_list.tcl > $(SPARE_LIST_NEGATIVE)/spare_list.log 2>&1
+	grep -E "^spare list: \S+ drives '\S+', listed as used on spare_0_0_eco0$$" $(SPARE_LIST_NEGATIVE)/spare_list.log
+	grep -E '^spare list: used spare spare_99_99_inv0 is no spare of the layout$$' $(SPARE_LIST_NEGATIVE)/spare_list.log
+	test ! -e $(SPARE_LIST_NEGATIVE)/spares.txt
+
 # GDS of the final layout against the base layout's, layer by layer
 .PHONY: compare-gds compare-gds-negative
 compare-gds: $(FINAL).gds $(BASE_LAYOUT).gds scripts/compare_gds.py

@@ -70,6 +70,12 @@ the die origin at the south-west corner as everywhere in these notes:
      - ``spare_<row>_<col>``, from the planned centre (row = floor(y / 15 um),
        col = floor(x / 15 um))
 
+The first table holds the free spares. Once a metal-only change has used
+spares, they leave it and follow in a second table after a blank line, with the
+same columns and a last one, ``net``, which gives the net that the spare's
+output now drives in the layout. A layout without used spares has no second
+table.
+
 A metal-only change may use, in any cluster, each of the 20 gates, the spare
 clock gate and its two flops, and the tie net for inputs that it leaves unused.
 A gate input is moved from the cluster's tie net ``spare_<row>_<col>_low`` to
