@@ -521,3 +521,4 @@ The records below give the cause and fix behind each decision.
    spare_cells
    spare_check
    release_2.0
+   metal_checks
