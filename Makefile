@@ -350,32 +350,31 @@ check-abstract-negative: $(HANDOFF)/$(DESIGN).lef tests/cases/released_outline/m
 
 # Spare cells of the final layout against the list that the placement stage writes. The spares
 # that the metal stage used are counted apart, and every spare must stand where the base layout
-# placed it. A layout without a list of used spares has none.
+# placed it.
 SPARES_LIST := $(FLOW)/reports/spares.txt
 SPARES_USED ?= $(FLOW)/reports/used_spares.txt
 SPARES_PLACES := $(FLOW)/reports/base_spares.txt
-BASE_LAYOUT := $(FLOW)/7_eco
 
 .PHONY: check-spares check-spares-negative spare-list
-check-spares: $(FINAL).def $(SPARES_LIST) $(SPARES_PLACES) scripts/check_spares.tcl
+check-spares: $(FINAL).def $(SPARES_LIST) $(SPARES_USED) $(SPARES_PLACES) scripts/check_spares.tcl
 	CHECK_DEF=$(FINAL).def SPARES_LIST=$(SPARES_LIST) SPARES_USED=$(SPARES_USED) SPARES_PLACES=$(SPARES_PLACES) \
 		$(OPENROAD) -no_init -exit scripts/check_spares.tcl
 
 # The same on broken copies of the final layout and of its list of used spares, each of which
 # must fail with the lines that its case expects, while the layout itself passes.
-check-spares-negative: $(FINAL).def $(SPARES_LIST) $(SPARES_PLACES) scripts/check_spares.tcl scripts/check_spares_negative.sh \
+check-spares-negative: $(FINAL).def $(SPARES_LIST) $(SPARES_USED) $(SPARES_PLACES) scripts/check_spares.tcl scripts/check_spares_negative.sh \
 		$(wildcard tests/cases/spares/*)
 	OPENROAD=$(OPENROAD) SPARES_USED=$(SPARES_USED) SPARES_PLACES=$(SPARES_PLACES) \
 		scripts/check_spares_negative.sh $(FINAL).def $(SPARES_LIST) build/spares_negative
 
 # places of the spares in the base layout
-$(SPARES_PLACES): $(BASE_LAYOUT).def scripts/spare_list.tcl
+$(SPARES_PLACES): $(BASE).def scripts/spare_list.tcl
 	SPARES_DEF=$< SPARES_USED= SPARES_OUT=$@ $(OPENROAD) -no_init -exit scripts/spare_list.tcl
 
 # spare-cell list of the hand-off, with the used spares apart
 spare-list: $(HANDOFF)/$(DESIGN)_spares.txt
 
-$(HANDOFF)/$(DESIGN)_spares.txt: $(FINAL).def scripts/spare_list.tcl $(wildcard $(SPARES_USED))
+$(HANDOFF)/$(DESIGN)_spares.txt: $(FINAL).def $(SPARES_USED) scripts/spare_list.tcl
 	SPARES_DEF=$< SPARES_USED=$(SPARES_USED) SPARES_OUT=$@ $(OPENROAD) -no_init -exit scripts/spare_list.tcl
 
 # The same with the first used spare on a net that it does not drive and a used spare that the
@@ -383,7 +382,7 @@ $(HANDOFF)/$(DESIGN)_spares.txt: $(FINAL).def scripts/spare_list.tcl $(wildcard 
 SPARE_LIST_NEGATIVE := build/spare_list_negative
 
 .PHONY: spare-list-negative
-spare-list-negative: $(FINAL).def scripts/spare_list.tcl tests/cases/spare_list/wrong_net.sed
+spare-list-negative: $(FINAL).def $(SPARES_USED) scripts/spare_list.tcl tests/cases/spare_list/wrong_net.sed
 	test -s $(SPARES_USED)
 	rm -rf $(SPARE_LIST_NEGATIVE) && mkdir -p $(SPARE_LIST_NEGATIVE)
 	sed -f tests/cases/spare_list/wrong_net.sed $(SPARES_USED) > $(SPARE_LIST_NEGATIVE)/used_spares.txt
@@ -395,15 +394,15 @@ spare-list-negative: $(FINAL).def scripts/spare_list.tcl tests/cases/spare_list/
 
 # GDS of the final layout against the base layout's, layer by layer
 .PHONY: compare-gds compare-gds-negative
-compare-gds: $(FINAL).gds $(BASE_LAYOUT).gds scripts/compare_gds.py
+compare-gds: $(FINAL).gds $(BASE).gds scripts/compare_gds.py
 	mkdir -p $(FLOW)/logs
-	$(PYTHON_EXE) scripts/compare_gds.py $(PLATFORM)/KLayout/asap7.lyt $(BASE_LAYOUT).gds $(FINAL).gds 2>&1 | tee $(FLOW)/logs/compare_gds.log
+	$(PYTHON_EXE) scripts/compare_gds.py $(PLATFORM)/KLayout/asap7.lyt $(BASE).gds $(FINAL).gds 2>&1 | tee $(FLOW)/logs/compare_gds.log
 
 # The base against itself must pass with every layer equal, and broken copies of the final GDS
 # must fail on the layer that their case names.
-compare-gds-negative: $(FINAL).gds $(BASE_LAYOUT).gds scripts/compare_gds.py scripts/compare_gds_negative.sh \
+compare-gds-negative: $(FINAL).gds $(BASE).gds scripts/compare_gds.py scripts/compare_gds_negative.sh \
 		$(wildcard tests/cases/compare_gds/*)
-	PYTHON_EXE=$(PYTHON_EXE) scripts/compare_gds_negative.sh $(PLATFORM)/KLayout/asap7.lyt $(BASE_LAYOUT).gds $(FINAL).gds \
+	PYTHON_EXE=$(PYTHON_EXE) scripts/compare_gds_negative.sh $(PLATFORM)/KLayout/asap7.lyt $(BASE).gds $(FINAL).gds \
 		build/compare_gds_negative
 
 check-vt: $(FINAL).def
