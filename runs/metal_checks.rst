@@ -70,8 +70,8 @@ on a used list edited by ``tests/cases/spare_list/wrong_net.sed``.
 First metal layout
 ------------------
 
-The checks ran on the first result of the metal stage, whose script is not yet
-in the repository, so its files are named by SHA-256:
+The checks ran on a first build of the metal stage (``flow/metal_eco.tcl``)
+made outside this record, so its files are named by SHA-256:
 
 .. list-table::
    :header-rows: 1
@@ -96,9 +96,9 @@ The stage used two spares of cluster ``spare_2_1``:
     spare_2_1_inv0 INVx1_ASAP7_75t_R spare_2_1_eco0
     spare_2_1_nand20 NAND2x1_ASAP7_75t_R spare_2_1_eco1
 
-The runs below were made at commit 438ecdf with ``FINAL=build/flow/8_metal``
-on copies of these files, and with ``-o`` on the layout files so that make
-took them as they were. The GDS merge of ``8_metal.def`` by
+The runs below were made at commit 13fa080 on copies of these files, with
+``-o`` on the layout files and the two spare lists so that make took them as
+they were. The GDS merge of ``8_metal.def`` by
 ``flow/gds_merge.py`` was also compared with ``8_metal.gds`` and equals it on
 every layer, so the GDS is that of the DEF.
 
@@ -159,7 +159,7 @@ release 2.0 (SHA-256 ``a79f69cc...5d752a14``).
 Negative runs
 -------------
 
-``make compare-gds-negative`` passed in 109 s:
+``make compare-gds-negative`` passed in 105 s:
 
 ::
 
@@ -179,9 +179,9 @@ the layout difference without its verbose mode, in which it reports no shape
 or instance, and so named no layer on either copy. It failed both only through
 its last line (``the layouts differ in a way that no layer shows``).
 
-``make check-spares-negative`` passed with five cases in 240 s. On the first
-run of the new cases, at commit 26e2955, the floating-input case of release 2.0
-passed the check:
+``make check-spares-negative`` passed with five cases in 257 s. On the first
+run of the new cases, with the scripts of commit a133508, the floating-input
+case of release 2.0 passed the check:
 
 ::
 
