@@ -47,7 +47,7 @@ SCAN_NETLIST := $(FINAL).v
 # the project's own checks that make signoff runs beside the sign-off command
 OWN_CHECKS := check-floorplan check-final-floorplan check-abstract check-abstract-negative check-vt stall-paths stall-paths-negative \
 	memory-clocks-negative
-OWN_CHECKS += check-spares check-spares-negative
+OWN_CHECKS += check-spares check-spares-negative spare-list-negative compare-gds compare-gds-negative
 OWN_CHECKS += check-base check-base-negative metal-timing metal-timing-negative
 ifneq ($(wildcard tools/checks.mk),)
 OWN_CHECKS += scan-shift equiv equiv-base equiv-base-negative four-state
@@ -302,6 +302,7 @@ $(1)/MANIFEST.txt: $(call view_files,$(1)) $(call readback_files,$(1))
 	mv $$@.part $$@
 endef
 view_files = $(1)/$(DESIGN).gds $(1)/$(DESIGN).lef $(1)/$(DESIGN).v $(1)/$(DESIGN).spef $(1)/$(DESIGN)_spares.txt \
+	$(1)/$(DESIGN)_masks.txt \
 	$(foreach mode,$(MODES),$(1)/$(DESIGN)_$(mode).sdc) \
 	$(foreach corner,$(CORNERS),$(1)/$(DESIGN)_$(corner).lib)
 readback_files = $(1)/logs/read_lef.log $(1)/logs/read_gds.log \
@@ -394,6 +395,12 @@ spare-list-negative: $(FINAL).def $(SPARES_USED) scripts/spare_list.tcl tests/ca
 
 # GDS of the final layout against the base layout's, layer by layer
 .PHONY: compare-gds compare-gds-negative
+# the layers of the hand-off GDS that differ from the base's, beside the views
+$(HANDOFF)/$(DESIGN)_masks.txt: $(FINAL).gds $(BASE).gds scripts/compare_gds.py
+	mkdir -p $(HANDOFF)
+	$(PYTHON_EXE) scripts/compare_gds.py $(PLATFORM)/KLayout/asap7.lyt $(BASE).gds $(FINAL).gds | sed 's/, [0-9]* s$$//' > $@.part
+	mv $@.part $@
+
 compare-gds: $(FINAL).gds $(BASE).gds scripts/compare_gds.py
 	mkdir -p $(FLOW)/logs
 	$(PYTHON_EXE) scripts/compare_gds.py $(PLATFORM)/KLayout/asap7.lyt $(BASE).gds $(FINAL).gds 2>&1 | tee $(FLOW)/logs/compare_gds.log
@@ -432,14 +439,17 @@ memory-clocks-negative: $(FLOW)/3_place.odb flow/memory_clocks.tcl tests/cases/m
 # macro clock arrivals and the clock network of the final layout in a build folder, which
 # may be that of a release whose macros have no gates
 CLOCK_RUN ?= build
+CLOCK_STAGE ?= 8_metal
 clock-figures:
-	CLOCK_DB=$(CLOCK_RUN)/flow/7_eco.odb CLOCK_SPEF=$(CLOCK_RUN)/flow/7_eco.spef $(LAYOUT) scripts/clock_figures.tcl
+	CLOCK_DB=$(CLOCK_RUN)/flow/$(CLOCK_STAGE).odb CLOCK_SPEF=$(CLOCK_RUN)/flow/$(CLOCK_STAGE).spef $(LAYOUT) scripts/clock_figures.tcl
 
 # standard-cell power of the workload by unit and group, and the clock of every gate
 # POWER_RUN names the build folder whose final netlist and sign-off power report are read.
 POWER_RUN ?= build
 POWER_OUT := build/power
-POWER_NETLIST = $(POWER_RUN)/flow/7_eco.v
+# the last stage of that build: 7_eco for release 2.0 and earlier
+POWER_STAGE ?= 8_metal
+POWER_NETLIST = $(POWER_RUN)/flow/$(POWER_STAGE).v
 POWER_SIGNOFF = $(POWER_RUN)/signoff/$(DESIGN)
 POWER_LIBERTY := $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*)
 BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')

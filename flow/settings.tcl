@@ -1,7 +1,7 @@
 set design colobus_me
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set flow_dir build/flow
-set final_stage 7_eco
+set final_stage 8_metal
 set handoff_dir build/handoff
 set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
 set seed 7

@@ -54,6 +54,8 @@ step stall-paths make stall-paths
 step stall-paths-negative make stall-paths-negative
 step spares make check-spares
 step spares-negative make check-spares-negative
+step compare-gds make compare-gds
+step compare-gds-negative make compare-gds-negative
 
 # own simulations and the equivalence of the last netlist with the RTL
 step four-state make four-state
