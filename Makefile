@@ -740,10 +740,11 @@ mutant-skid: $(RTL) $(BENCH) $(BENCH_MODELS) tests/cases/mutants/skid_head_bit17
 check:
 	NUM_THREADS=$(NUM_THREADS) scripts/check_all.sh
 
-# the cases as the model writes them, byte for byte
+# the cases as the model writes them, byte for byte, and the coarse winners of every block
+# searched with the reset value under lambda 0 and 16
 cases-check: model/make_cases.py model/colobus_me_model.py
 	rm -rf build/cases
-	python3 model/make_cases.py --out build/cases > build/cases.log
+	python3 model/make_cases.py --out build/cases --report build/reset_values.txt > build/cases.log
 	status=0; \
 	for file in $$(cd build/cases && find . -type f | sed 's|^\./||' | sort); do \
 		cmp -s build/cases/$$file tests/cases/$$file || { echo "MISS tests/cases/$$file differs from the model's"; status=1; }; \

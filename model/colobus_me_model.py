@@ -20,6 +20,10 @@ PREDICTOR_BITS = 12
 VECTOR_BITS = 13
 COST_BITS = 20
 
+# the rate controller's starting weight; releases up to 2.0 reset lambda to 0
+RESET_LAMBDA = 16
+RELEASE_2_0_RESET_LAMBDA = 0
+
 # a penalty of all ones excludes its reference, whose fine candidates then all cost 0x3FFFF,
 # more than any real cost (at most 245,500)
 EXCLUDED_PENALTY = 0xFFFF
@@ -59,7 +63,7 @@ def signed(value, width):
 
 @dataclass(frozen=True)
 class Config:
-    lambda_: int = 0
+    lambda_: int = RESET_LAMBDA
     penalty: tuple = (0, 0, 0)
     coarse_range_x: int = COARSE_RANGE_X
     coarse_range_y: int = COARSE_RANGE_Y
@@ -83,6 +87,8 @@ class Block:
     predictors: tuple
     config: Config
     rows: list = field(default_factory=list)
+    # header accepted before the first configuration beat after reset
+    reset_value: bool = False
 
     @property
     def pels(self):
@@ -162,8 +168,9 @@ def unpack_result(word):
 
 # current-block stream
 
-def decode_stream(beats):
-    config = Config()
+def decode_stream(beats, reset_lambda=RESET_LAMBDA):
+    config = Config(lambda_=reset_lambda)
+    configured = False
     blocks = []
     open_block = None
 
@@ -178,10 +185,11 @@ def decode_stream(beats):
                     open_block = None
         elif user == HEADER_BEAT:
             block_x, block_y, predictors = parse_header(data)
-            open_block = Block(block_x, block_y, predictors, config)
+            open_block = Block(block_x, block_y, predictors, config, reset_value=not configured)
         elif user == CONFIG_BEAT:
             open_block = None
             config = Config.from_beat(data)
+            configured = True
 
     return blocks
 
@@ -305,9 +313,9 @@ def search_block(block, pictures, exclusion=True):
                   reference_ties)
 
 
-def run_detailed(beats, pictures, exclusion=True):
-    return [search_block(block, pictures, exclusion) for block in decode_stream(beats)]
+def run_detailed(beats, pictures, exclusion=True, reset_lambda=RESET_LAMBDA):
+    return [search_block(block, pictures, exclusion) for block in decode_stream(beats, reset_lambda)]
 
 
-def run(beats, pictures, exclusion=True):
-    return [search.beat for search in run_detailed(beats, pictures, exclusion)]
+def run(beats, pictures, exclusion=True, reset_lambda=RESET_LAMBDA):
+    return [search.beat for search in run_detailed(beats, pictures, exclusion, reset_lambda)]

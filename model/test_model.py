@@ -149,7 +149,7 @@ class ConfigTest(unittest.TestCase):
 
     def test_reset_values(self):
         config = Config()
-        self.assertEqual((config.lambda_, config.penalty), (0, (0, 0, 0)))
+        self.assertEqual((config.lambda_, config.penalty), (16, (0, 0, 0)))
         self.assertEqual((config.coarse_range_x, config.coarse_range_y, config.fine_range),
                          (14, 6, 8))
 
@@ -211,7 +211,14 @@ class StreamTest(unittest.TestCase):
                  + [self.header(2)] + self.rows(16) + [self.header(3)] + self.rows(16)
                  + [self.config(7)])
         blocks = model.decode_stream(beats)
-        self.assertEqual([block.config.lambda_ for block in blocks], [0, 6, 6])
+        self.assertEqual([block.config.lambda_ for block in blocks], [16, 6, 6])
+        self.assertEqual([block.reset_value for block in blocks], [True, False, False])
+
+    def test_release_reset_weight(self):
+        beats = [self.header(1)] + self.rows(16) + [self.config(5)] + [self.header(2)] + self.rows(16)
+        blocks = model.decode_stream(beats, reset_lambda=model.RELEASE_2_0_RESET_LAMBDA)
+        self.assertEqual([block.config.lambda_ for block in blocks], [0, 5])
+        self.assertEqual([block.reset_value for block in blocks], [True, False])
 
     def test_reset_configuration(self):
         # a segment after reset starts from the reset values, whatever came before it
@@ -346,7 +353,7 @@ class TieTest(unittest.TestCase):
     def test_fine_around_coarse(self):
         window = flat_window([(4 * 2 - 1, 4 * -1 + 3)], 77)
         pels = np.full((16, 16), 77)
-        winner = model.fine_search(pels, window, (10, -20), (2, -1), Config(), 0)
+        winner = model.fine_search(pels, window, (10, -20), (2, -1), Config(lambda_=0), 0)
         self.assertEqual(winner[:3], (10 + 7, -20 - 1, 0))
 
     def test_coarse_shorter_vector(self):
@@ -367,24 +374,32 @@ class TieTest(unittest.TestCase):
         winner = model.coarse_search(np.full((4, 4), 150), quarter, (0, 0), Config(lambda_=32))
         self.assertEqual(winner, (1, -1, (32 * 14) >> 4, 2))
 
+    def test_coarse_reset_weight(self):
+        # decimated sad 0 at (-12, -6) with 24 bits and 1 at (0, 0) with 2 bits
+        quarter = flat_quarter([(-12, -6), (0, 0)], 150)
+        quarter[6, 14] = 151
+        block = np.full((4, 4), 150)
+        self.assertEqual(model.coarse_search(block, quarter, (0, 0), Config(lambda_=0)), (-12, -6, 0, 1))
+        self.assertEqual(model.coarse_search(block, quarter, (0, 0), Config()), (0, 0, 18, 1))
+
     def test_coarse_rows_norm(self):
         # between rows, with negative predictors, the smaller x^2 + y^2 wins over raster order
         quarter = flat_quarter([(0, -2), (-1, 2)], 150)
-        winner = model.coarse_search(np.full((4, 4), 150), quarter, (-3, -1), Config())
+        winner = model.coarse_search(np.full((4, 4), 150), quarter, (-3, -1), Config(lambda_=0))
         self.assertEqual(winner, (0, -2, 0, 2))
         quarter = flat_quarter([(3, -2), (-3, 0)], 150)
-        winner = model.coarse_search(np.full((4, 4), 150), quarter, (-1, 0), Config())
+        winner = model.coarse_search(np.full((4, 4), 150), quarter, (-1, 0), Config(lambda_=0))
         self.assertEqual(winner, (-3, 0, 0, 2))
 
     def test_coarse_rows_raster(self):
         quarter = flat_quarter([(-2, -1), (4, 1)], 150)
-        winner = model.coarse_search(np.full((4, 4), 150), quarter, (-4, 0), Config())
+        winner = model.coarse_search(np.full((4, 4), 150), quarter, (-4, 0), Config(lambda_=0))
         self.assertEqual(winner, (-2, -1, 0, 2))
 
     def test_coarse_row_distance(self):
         # |x| decides within a row, here 44 against 72
         quarter = flat_quarter([(-14, 0), (-7, 0)], 150)
-        winner = model.coarse_search(np.full((4, 4), 150), quarter, (100, 0), Config())
+        winner = model.coarse_search(np.full((4, 4), 150), quarter, (100, 0), Config(lambda_=0))
         self.assertEqual(winner, (-14, 0, 0, 2))
 
     def test_coarse_cost_scale(self):
@@ -675,16 +690,26 @@ class CaseFileTest(unittest.TestCase):
                 self.assertEqual(first, results[:meta[3]])
                 self.assertEqual(second, results[meta[3]:])
 
-                # the map from release 1.2's beats, one pair a line after the count
-                lines = (folder / "exclusion_map.hex").read_text().splitlines()
+                # release 2.0's beats with lambda 0 after reset, mapped to this release's
+                lines = (folder / "reset_value_map.hex").read_text().splitlines()
                 self.assertEqual(lines[0], self.HEADLINE)
                 self.assertEqual(int(lines[1], 16), len(lines) - 2)
                 pairs = {int(old, 16): int(new, 16) for old, new in map(str.split, lines[2:])}
                 segments = [beats[:meta[2]], beats[meta[2]:]]
-                for old, new in zip(sum((model.run(part, pictures, exclusion=False)
-                                         for part in segments), []), results):
+                release = sum((model.run(part, pictures, reset_lambda=model.RELEASE_2_0_RESET_LAMBDA)
+                               for part in segments), [])
+                for old, new in zip(release, results):
                     self.assertEqual(pairs.get(old, old), new)
 
+                # reset-value blocks whose coarse winner crosses the left edge before a slide
+                lines = (folder / "coarse_crossings.hex").read_text().splitlines()
+                self.assertEqual(lines[0], self.HEADLINE)
+                self.assertEqual(int(lines[1], 16), len(lines) - 2)
+                for line in lines[2:]:
+                    word = int(line, 16)
+                    design_x = model.signed(word >> 24, 5)
+                    release_x = model.signed(word >> 32, 5)
+                    self.assertNotEqual(design_x <= -11, release_x <= -11)
 
 if __name__ == "__main__":
     unittest.main()
