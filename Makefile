@@ -558,25 +558,26 @@ power-plan-negative: $(POWER_RATES) $(POWER_NEW_RATES) scripts/power_units.py $(
 		echo "PASS $$name fails as it must: $$(grep -F "$$expected" build/power_plan/negative/$$name.log)"; \
 	done
 
-# every run of the design's bench with release 1.2 beside the design, whose ports must agree in
-# every cycle once the first reset has acted, with the result data of blocks whose references are
-# all excluded mapped through the case's exclusion map
-RELEASE_COMMIT := 3a4dd08
+# every run of the design's bench with release 2.0 beside the design, whose ports must agree in
+# every cycle once the first reset has acted, with the result data of blocks searched with the
+# reset value mapped through the case's map, and up to the coarse decision of a reset-value block
+# that moves across the -11 line before a slide
+RELEASE_COMMIT := 36f9246
 LOCKSTEP := build/lockstep
 # each run of the simulator takes 4 threads
 LOCKSTEP_JOBS ?= 2
 
 # written from git, never from a copy in the repository
-$(LOCKSTEP)/release_1_2.sv: scripts/reference_rtl.py
-	python3 scripts/reference_rtl.py $(RELEASE_COMMIT) release_1_2_ $@
+$(LOCKSTEP)/release_2_0.sv: scripts/reference_rtl.py
+	python3 scripts/reference_rtl.py $(RELEASE_COMMIT) release_2_0_ $@
 
-lockstep: $(LOCKSTEP)/release_1_2.sv $(RTL) $(BENCH) tb/lockstep.sv scripts/lockstep.sh
+lockstep: $(LOCKSTEP)/release_2_0.sv $(RTL) $(BENCH) tb/lockstep.sv scripts/lockstep.sh
 	SIMULATE='$(SIMULATE_BENCH)' scripts/lockstep.sh rtl $< $(LOCKSTEP)/runs $(LOCKSTEP_JOBS)
 
 # The same on a copy of the RTL whose read skid gate no longer opens on a landing read, so that
 # head and tail miss a read that lands before it is due. Only a stall makes a read land early, so
 # the runs listed in the case, those with such stalls, must each fail on a port.
-lockstep-negative: $(LOCKSTEP)/release_1_2.sv $(RTL) $(BENCH) tb/lockstep.sv scripts/lockstep.sh \
+lockstep-negative: $(LOCKSTEP)/release_2_0.sv $(RTL) $(BENCH) tb/lockstep.sv scripts/lockstep.sh \
 		tests/cases/lockstep/dropped_load.sed tests/cases/lockstep/dropped_load.runs
 	rm -rf $(LOCKSTEP)/negative
 	mkdir -p $(LOCKSTEP)/negative
@@ -753,38 +754,94 @@ cases-check: model/make_cases.py model/colobus_me_model.py
 
 # The same lockstep on a copy of the RTL whose fine group 1 takes the mark of reference 0 in place
 # of its own. The runs listed in the case, those whose results depend on the mark of reference 0
-# or 1, must each fail on the result data, and every other run must still pass.
+# or 1, must each fail on the result data, and every other run must still pass. In a run that the
+# lockstep compares only up to a crossing, the fault shows after it, where the bench's own
+# result check must fail.
 WRONG_MARK := tests/cases/lockstep/wrong_mark
 
-lockstep-negative-mark: $(LOCKSTEP)/release_1_2.sv $(RTL) $(BENCH) tb/lockstep.sv scripts/lockstep.sh \
-		$(WRONG_MARK).sed $(WRONG_MARK).runs
-	rm -rf $(LOCKSTEP)/negative_mark
-	mkdir -p $(LOCKSTEP)/negative_mark
+# Then the true RTL on a copy of the cases with two faults in the maps: the config case's crossing
+# left out, so that its run must fail on a request port after the crossing, and one reset-value
+# beat of the reset case mapped to a wrong cost, so that the reset runs must fail on the result
+# data. Every other run must pass.
+LOST_CROSSING := tests/cases/lockstep/lost_crossing
+WRONG_RESET_VALUE := tests/cases/lockstep/wrong_reset_value
+
+lockstep-negative-mark: $(LOCKSTEP)/release_2_0.sv $(RTL) $(BENCH) tb/lockstep.sv scripts/lockstep.sh \
+		$(WRONG_MARK).sed $(WRONG_MARK).runs $(LOST_CROSSING).sed $(LOST_CROSSING).runs \
+		$(WRONG_RESET_VALUE).sed $(WRONG_RESET_VALUE).runs
+	rm -rf $(LOCKSTEP)/negative_mark $(LOCKSTEP)/negative_map
+	mkdir -p $(LOCKSTEP)/negative_mark $(LOCKSTEP)/negative_map
 	cp -r rtl $(LOCKSTEP)/negative_mark/rtl
 	sed -i -f $(WRONG_MARK).sed $(LOCKSTEP)/negative_mark/rtl/search_unit.sv
 	test "$$(diff rtl/search_unit.sv $(LOCKSTEP)/negative_mark/rtl/search_unit.sv | grep -c '^>')" = 1
-	! SIMULATE='$(SIMULATE_BENCH)' scripts/lockstep.sh $(LOCKSTEP)/negative_mark/rtl $(LOCKSTEP)/release_1_2.sv \
+	! SIMULATE='$(SIMULATE_BENCH)' scripts/lockstep.sh $(LOCKSTEP)/negative_mark/rtl $(LOCKSTEP)/release_2_0.sv \
 		$(LOCKSTEP)/negative_mark/runs $(LOCKSTEP_JOBS) > $(LOCKSTEP)/negative_mark/lockstep.log
 	cat $(LOCKSTEP)/negative_mark/lockstep.log
 	while read -r run; do \
+		log="$(LOCKSTEP)/negative_mark/runs/$$run.log"; \
 		grep -q "^FAIL $$run: " $(LOCKSTEP)/negative_mark/lockstep.log && \
-		grep -q '^LOCKSTEP MISMATCH cycle [0-9]* res_tdata: ' "$(LOCKSTEP)/negative_mark/runs/$$run.log" || \
-		{ echo "lockstep-negative-mark: $$run did not fail on a port"; exit 1; }; \
+		{ grep -q '^LOCKSTEP MISMATCH cycle [0-9]* res_tdata: ' "$$log" || \
+		  { grep -q '^LOCKSTEP CROSSING ' "$$log" && grep -q '^MISMATCH result ' "$$log"; }; } || \
+		{ echo "lockstep-negative-mark: $$run did not fail on the result data"; exit 1; }; \
 	done < $(WRONG_MARK).runs
 	test "$$(grep -c '^FAIL ' $(LOCKSTEP)/negative_mark/lockstep.log)" = "$$(wc -l < $(WRONG_MARK).runs)"
-	echo "lockstep-negative-mark: $$(wc -l < $(WRONG_MARK).runs) runs failed on a port as they must, the others passed"
+	echo "lockstep-negative-mark: $$(wc -l < $(WRONG_MARK).runs) runs failed on the result data as they must, the others passed"
+	cp -r tests/cases $(LOCKSTEP)/negative_map/cases
+	sed -i -f $(LOST_CROSSING).sed $(LOCKSTEP)/negative_map/cases/config/coarse_crossings.hex
+	sed -i -f $(WRONG_RESET_VALUE).sed $(LOCKSTEP)/negative_map/cases/reset/reset_value_map.hex
+	test "$$(diff -r tests/cases $(LOCKSTEP)/negative_map/cases | grep -c '^>')" = 2
+	! LOCKSTEP_PLUSARGS=+lockstep_cases=$(LOCKSTEP)/negative_map/cases SIMULATE='$(SIMULATE_BENCH)' scripts/lockstep.sh \
+		rtl $(LOCKSTEP)/release_2_0.sv $(LOCKSTEP)/negative_map/runs $(LOCKSTEP_JOBS) > $(LOCKSTEP)/negative_map/lockstep.log
+	cat $(LOCKSTEP)/negative_map/lockstep.log
+	while read -r run; do \
+		grep -q "^FAIL $$run: " $(LOCKSTEP)/negative_map/lockstep.log && \
+		grep -q -E '^LOCKSTEP MISMATCH cycle [0-9]* (rq_valid|rq_data|rf_tready): ' "$(LOCKSTEP)/negative_map/runs/$$run.log" || \
+		{ echo "lockstep-negative-mark: $$run did not fail on a request port"; exit 1; }; \
+	done < $(LOST_CROSSING).runs
+	while read -r run; do \
+		grep -q "^FAIL $$run: " $(LOCKSTEP)/negative_map/lockstep.log && \
+		grep -q '^LOCKSTEP MISMATCH cycle [0-9]* res_tdata: ' "$(LOCKSTEP)/negative_map/runs/$$run.log" || \
+		{ echo "lockstep-negative-mark: $$run did not fail on the result data"; exit 1; }; \
+	done < $(WRONG_RESET_VALUE).runs
+	test "$$(grep -c '^FAIL ' $(LOCKSTEP)/negative_map/lockstep.log)" = "$$(cat $(LOST_CROSSING).runs $(WRONG_RESET_VALUE).runs | wc -l)"
+	echo "lockstep-negative-mark: the maps' faults failed $$(cat $(LOST_CROSSING).runs $(WRONG_RESET_VALUE).runs | wc -l) runs as they must, the others passed"
 
-# Release 1.2's RTL in the design's bench must fail the config run at block (5,1), whose three
-# references are excluded.
-bench-negative: scripts/reference_rtl.py $(BENCH)
-	mkdir -p build/bench_negative
-	python3 scripts/reference_rtl.py $(RELEASE_COMMIT) "" build/bench_negative/release_1_2.sv
-	{ echo build/bench_negative/release_1_2.sv; printf '%s\n' $(BENCH); ls tb/cells/*.sv tb/macros/*.sv; } > build/bench_negative/files.f
+# Release 2.0's RTL in the design's bench must fail exactly the runs listed in the case, those
+# with blocks searched with the reset value, each first on the result of such a block, and pass
+# every other run.
+BENCH_NEGATIVE := build/bench_negative
+BENCH_NEGATIVE_RUNS := tests/cases/bench_negative/release_2_0.runs
+
+bench-negative: scripts/reference_rtl.py $(BENCH) $(BENCH_NEGATIVE_RUNS) $(wildcard tests/cases/*/reset_value_map.hex)
+	rm -rf $(BENCH_NEGATIVE)
+	mkdir -p $(BENCH_NEGATIVE)
+	python3 scripts/reference_rtl.py $(RELEASE_COMMIT) "" $(BENCH_NEGATIVE)/release_2_0.sv
+	{ echo $(BENCH_NEGATIVE)/release_2_0.sv; printf '%s\n' $(BENCH); ls tb/cells/*.sv tb/macros/*.sv; } > $(BENCH_NEGATIVE)/files.f
 	# the bench gives its verdict in its last line and not in the simulator's exit code
-	$(SIMULATE_BENCH) build/bench_negative/files.f +test=config +period_ns=0.673 > build/bench_negative/config.log 2>&1 || true
-	grep -q '^  expected fffff00000030105  block (5, 1) ref 3 mv (0, 0) cost 1048575$$' build/bench_negative/config.log
-	grep -q '^BENCH FAIL$$' build/bench_negative/config.log
-	grep -m 1 -A 2 '^MISMATCH' build/bench_negative/config.log
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' design.json | \
+		while read -r plusargs; do \
+			name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g'); \
+			echo "$(SIMULATE_BENCH) $(BENCH_NEGATIVE)/files.f $$plusargs +period_ns=0.673 > $(BENCH_NEGATIVE)/$$name.log 2>&1"; \
+		done > $(BENCH_NEGATIVE)/commands.txt
+	xargs -P $(LOCKSTEP_JOBS) -I COMMAND bash -c 'COMMAND || true' < $(BENCH_NEGATIVE)/commands.txt
+	status=0; \
+	while read -r plusargs; do \
+		name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g'); \
+		log=$(BENCH_NEGATIVE)/$$name.log; \
+		if grep -q -x -F "$$name" $(BENCH_NEGATIVE_RUNS); then \
+			expected=$$(grep -m 1 -A 2 '^MISMATCH' $$log | sed -n 's/^  expected \([0-9a-f]*\)  .*$$/\1/p'); \
+			if grep -q '^BENCH FAIL$$' $$log && [ -n "$$expected" ] && grep -q -h " $$expected$$" tests/cases/*/reset_value_map.hex; then \
+				echo "PASS $$name fails on a reset-value block: $$(grep -m 1 '^  expected' $$log)"; \
+			else \
+				echo "MISS $$name did not fail on a reset-value block with release 2.0"; status=1; \
+			fi; \
+		elif grep -q '^BENCH PASS$$' $$log && ! grep -q '^BENCH FAIL$$' $$log; then \
+			echo "PASS $$name passes with release 2.0"; \
+		else \
+			echo "MISS $$name failed with release 2.0"; status=1; \
+		fi; \
+	done < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' design.json); \
+	exit $$status
 
 # four-state run of the final netlist
 # The netlist runs the design's bench from unknown registers, in the runs of the RTL's four-state

@@ -25,8 +25,9 @@ module lockstep_compare (
 
   localparam int FIRST_CYCLE = 4;
   localparam int MAP_DEPTH = 128;
+  localparam int CROSSING_DEPTH = 16;
 
-  // release 1.2 on the same inputs
+  // release 2.0 on the same inputs
   logic         release_cb_tready;
   logic         release_rf_tready;
   logic         release_rq_valid;
@@ -35,7 +36,7 @@ module lockstep_compare (
   logic [63:0]  release_res_tdata;
   logic [15:0]  release_scan_out;
 
-  release_1_2_colobus_me u_release (
+  release_2_0_colobus_me u_release (
     .cb_tready  (release_cb_tready),
     .rf_tready  (release_rf_tready),
     .rq_valid   (release_rq_valid),
@@ -46,11 +47,16 @@ module lockstep_compare (
     .*
   );
 
-  // release 1.2 beat and patched beat of every marked block, from the models
+  // release 2.0 beat and revision 2.1 beat of every block searched with the reset value, from
+  // the models
   logic [63:0] map_words [1 + 2 * MAP_DEPTH];
   int pairs = -1;
   logic [63:0] release_beat [MAP_DEPTH];
-  logic [63:0] patched_beat [MAP_DEPTH];
+  logic [63:0] design_beat [MAP_DEPTH];
+
+  // reset-value blocks whose coarse winner crosses the -11 line before a slide
+  logic [63:0] crossing_words [1 + CROSSING_DEPTH];
+  int crossings = -1;
 
   int edges = 0;
   int cycle = 0;
@@ -60,65 +66,110 @@ module lockstep_compare (
   int mapped_cycles = 0;
   int mapped_beats = 0;
   int held_cycles = 0;
-  int stalled_cycles = 0;
+  int stop_cycle = -1;
+  string stop_block = "";
+  logic [7:0] search_x = 'x;
+  logic [7:0] search_y = 'x;
   logic differs;
   logic idle_differs;
   logic reported = 1'b0;
 
+  // +lockstep_cases=FOLDER reads the maps from a copy of the cases
+  string cases = "tests/cases";
+
   task automatic load_map();
     string path;
-    path = {"tests/cases/", colobus_me_tb.case_name, "/exclusion_map.hex"};
+    void'($value$plusargs("lockstep_cases=%s", cases));
+    path = {cases, "/", colobus_me_tb.case_name, "/reset_value_map.hex"};
     foreach (map_words[i]) begin
       map_words[i] = 'x;
     end
     $readmemh(path, map_words);
     if ($isunknown(map_words[0]) || map_words[0] > MAP_DEPTH) begin
-      colobus_me_tb.record_error({"lockstep: no exclusion map in ", path});
-      $error("lockstep: no exclusion map in %s", path);
+      colobus_me_tb.record_error({"lockstep: no reset-value map in ", path});
+      $error("lockstep: no reset-value map in %s", path);
       return;
     end
     pairs = int'(map_words[0]);
     for (int i = 0; i < pairs; i++) begin
       release_beat[i] = map_words[1 + 2 * i];
-      patched_beat[i] = map_words[2 + 2 * i];
-      if ($isunknown({release_beat[i], patched_beat[i]})) begin
-        colobus_me_tb.record_error($sformatf("lockstep: exclusion map %s ends before pair %0d of %0d", path, i, pairs));
-        $error("lockstep: exclusion map %s ends before pair %0d of %0d", path, i, pairs);
+      design_beat[i] = map_words[2 + 2 * i];
+      if ($isunknown({release_beat[i], design_beat[i]})) begin
+        colobus_me_tb.record_error($sformatf("lockstep: map %s ends before pair %0d of %0d", path, i, pairs));
+        $error("lockstep: map %s ends before pair %0d of %0d", path, i, pairs);
       end
     end
-    $display("LOCKSTEP MAP %0d pairs from %s", pairs, path);
+
+    path = {cases, "/", colobus_me_tb.case_name, "/coarse_crossings.hex"};
+    foreach (crossing_words[i]) begin
+      crossing_words[i] = 'x;
+    end
+    $readmemh(path, crossing_words);
+    if ($isunknown(crossing_words[0]) || crossing_words[0] > CROSSING_DEPTH) begin
+      colobus_me_tb.record_error({"lockstep: no crossing list in ", path});
+      $error("lockstep: no crossing list in %s", path);
+      return;
+    end
+    crossings = int'(crossing_words[0]);
+    for (int i = 0; i < crossings; i++) begin
+      if ($isunknown(crossing_words[1 + i])) begin
+        colobus_me_tb.record_error($sformatf("lockstep: crossing list %s ends before entry %0d of %0d", path, i, crossings));
+        $error("lockstep: crossing list %s ends before entry %0d of %0d", path, i, crossings);
+      end
+    end
+    $display("LOCKSTEP MAP %0d pairs and %0d crossings from %s/%s", pairs, crossings, cases, colobus_me_tb.case_name);
   endtask
 
   function automatic logic [63:0] mapped(input logic [63:0] beat);
     for (int i = 0; i < pairs; i++) begin
       if (beat === release_beat[i]) begin
-        return patched_beat[i];
+        return design_beat[i];
       end
     end
     return beat;
   endfunction
 
-  // the fine pass of parity p searches a block with a penalty of 0xFFFF
-  function automatic logic marked_pass(input logic parity);
-    for (int r = 0; r < 3; r++) begin
-      if (colobus_me_tb.dut.u_search.fine_penalty[r][parity] === 16'hFFFF) begin
-        return 1'b1;
+  // The crossing block's coarse decision is the last cycle compared. The design and release 2.0
+  // must both show the model's coarse offsets there, one on each side of the line.
+  task automatic check_crossing();
+    logic [2:0] done;
+    logic [2:0] release_done;
+    logic [63:0] word;
+    int reference;
+    done = colobus_me_tb.dut.u_refill.u_requester.coarse_done;
+    release_done = u_release.u_refill.u_requester.coarse_done;
+    for (int i = 0; i < crossings; i++) begin
+      word = crossing_words[1 + i];
+      reference = int'(word[17:16]);
+      if (done[reference] === 1'b1 && search_x === word[7:0] && search_y === word[15:8]) begin
+        stop_cycle = cycle;
+        stop_block = $sformatf("block (%0d, %0d) reference %0d", word[7:0], word[15:8], reference);
+        $display("LOCKSTEP CROSSING cycle %0d %s: coarse qdx %0d, release 2.0 %0d",
+                 cycle, stop_block, $signed(colobus_me_tb.dut.u_refill.u_requester.coarse_qdx[reference]),
+                 $signed(u_release.u_refill.u_requester.coarse_qdx[reference]));
+        if (release_done[reference] !== 1'b1 ||
+            colobus_me_tb.dut.u_refill.u_requester.coarse_qdx[reference] !== word[28:24] ||
+            u_release.u_refill.u_requester.coarse_qdx[reference] !== word[36:32]) begin
+          colobus_me_tb.record_error($sformatf("lockstep: coarse decision of %s is not the model's (qdx %0d, release 2.0 %0d)",
+                                               stop_block, $signed(word[28:24]), $signed(word[36:32])));
+          $error("lockstep: coarse decision of %s is not the model's", stop_block);
+        end
+        return;
       end
     end
-    return 1'b0;
-  endfunction
+  endtask
 
   task automatic compare(input string name, input logic [63:0] value, input logic [63:0] expected,
                          input logic idle = 1'b0, input string valid_name = "");
     if (value !== expected) begin
       if (!idle) begin
         if (mismatched == 0) begin
-          $display("LOCKSTEP MISMATCH cycle %0d %s: %h, release 1.2 %h", cycle, name, value, expected);
+          $display("LOCKSTEP MISMATCH cycle %0d %s: %h, release 2.0 %h", cycle, name, value, expected);
         end
         differs = 1'b1;
       end else begin
         if (idle_mismatched == 0) begin
-          $display("LOCKSTEP IDLE DATA cycle %0d %s: %h, release 1.2 %h, %s low in both", cycle, name, value,
+          $display("LOCKSTEP IDLE DATA cycle %0d %s: %h, release 2.0 %h, %s low in both", cycle, name, value,
                    expected, valid_name);
         end
         idle_differs = 1'b1;
@@ -127,14 +178,16 @@ module lockstep_compare (
   endtask
 
   function automatic void summary();
+    string span;
     reported = 1'b1;
-    $display("LOCKSTEP EXCLUSION %0d beats sent that the map changes, %0d cycles of changed result data, %0d of them held at the port, %0d stalled cycles in the fine pass of a marked block",
-             mapped_beats, mapped_cycles, held_cycles, stalled_cycles);
-    if (mismatched == 0 && idle_mismatched == 0 && compared > 0 && pairs >= 0) begin
-      $display("LOCKSTEP PASS %0d cycles compared from cycle %0d", compared, FIRST_CYCLE);
+    span = stop_cycle < 0 ? "in full" : $sformatf("to cycle %0d, the coarse decision of %s", stop_cycle, stop_block);
+    $display("LOCKSTEP RESET VALUE %0d beats sent that the map changes, %0d cycles of changed result data, %0d of them held at the port",
+             mapped_beats, mapped_cycles, held_cycles);
+    if (mismatched == 0 && idle_mismatched == 0 && compared > 0 && pairs >= 0 && crossings >= 0) begin
+      $display("LOCKSTEP PASS %0d cycles compared from cycle %0d %s", compared, FIRST_CYCLE, span);
     end else begin
-      $display("LOCKSTEP FAIL %0d cycles compared from cycle %0d, %0d mismatched, %0d more only in idle data",
-               compared, FIRST_CYCLE, mismatched, idle_mismatched);
+      $display("LOCKSTEP FAIL %0d cycles compared from cycle %0d %s, %0d mismatched, %0d more only in idle data",
+               compared, FIRST_CYCLE, span, mismatched, idle_mismatched);
     end
   endfunction
 
@@ -142,7 +195,7 @@ module lockstep_compare (
     edges++;
   end
 
-  // the release is judged at its ports alone, as in the lockstep with release 1.1
+  // release 2.0 is judged at its ports, besides its coarse decision at a crossing
   always @(negedge clk) begin
     if (edges == 1) begin
       load_map();
@@ -158,7 +211,7 @@ module lockstep_compare (
     differs = 1'b0;
     idle_differs = 1'b0;
     cycle = edges + 1;
-    if (cycle >= FIRST_CYCLE) begin
+    if (cycle >= FIRST_CYCLE && stop_cycle < 0) begin
       release_result = mapped(release_res_tdata);
       if (release_result !== release_res_tdata) begin
         mapped_cycles++;
@@ -168,10 +221,6 @@ module lockstep_compare (
         if (res_tvalid === 1'b1 && res_tready !== 1'b1) begin
           held_cycles++;
         end
-      end
-      if (colobus_me_tb.dut.u_search.u_control.running === 1'b1 && colobus_me_tb.dut.u_search.stall_decision === 1'b1 &&
-          marked_pass(colobus_me_tb.dut.u_search.pass_parity)) begin
-        stalled_cycles++;
       end
 
       compare("cb_tready", cb_tready, release_cb_tready);
@@ -184,14 +233,21 @@ module lockstep_compare (
       compare("scan_out", scan_out, release_scan_out);
       compared++;
       if ((differs || idle_differs) && mismatched + idle_mismatched == 0) begin
-        colobus_me_tb.record_error($sformatf("lockstep: outputs differ from release 1.2 in cycle %0d", cycle));
-        $error("lockstep: outputs differ from release 1.2 in cycle %0d", cycle);
+        colobus_me_tb.record_error($sformatf("lockstep: outputs differ from release 2.0 in cycle %0d", cycle));
+        $error("lockstep: outputs differ from release 2.0 in cycle %0d", cycle);
       end
       if (differs) begin
         mismatched++;
       end else if (idle_differs) begin
         idle_mismatched++;
       end
+      check_crossing();
+    end
+
+    // the block whose coarse search runs next
+    if (colobus_me_tb.dut.u_refill.u_requester.header_take === 1'b1) begin
+      search_x = colobus_me_tb.dut.u_refill.u_requester.header_block_x;
+      search_y = colobus_me_tb.dut.u_refill.u_requester.header_block_y;
     end
 
     if (colobus_me_tb.drain_left == 1 && !reported) begin
