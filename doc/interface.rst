@@ -188,7 +188,7 @@ Configuration beat:
      - Description
    * - ``[15:0]``
      - ``lambda``
-     - 0
+     - 16
      - Rate weight, unsigned
    * - ``[31:16]``
      - ``penalty0``
@@ -231,6 +231,22 @@ of 0 excludes nothing, so a reset ends every exclusion. An excluded reference is
 searched, so the requests, the ready signals and the cycle of every beat are
 the same as with any other penalty, but it never wins (section Search).
 Release 1.2 and earlier add 0xFFFF to the cost like any other penalty.
+
+The reset value of ``lambda`` is the rate controller's starting weight, at
+which the rate term is one cost unit for each MV bit. Releases up to 2.0 reset
+``lambda`` to 0. A block whose header is accepted before the first
+configuration beat after a reset is searched with the reset value, so its
+cost, and its reference and vector where the rate term moves the winner, can
+differ from the result of those releases. Every other block is searched as in
+release 2.0.
+
+Lambda is also part of the coarse cost, so the coarse winner of such a block
+can move. A slide fetches the departing column a second time when the coarse
+winner of the previous block on that reference lies at qdx = -11 or less
+(section Refill request). Where the coarse winner of a block searched with the
+reset value moves across that line and the next block slides, the requests,
+``rf_tready`` and the cycle of every later beat can therefore differ from those
+of release 2.0.
 
 Result stream
 -------------
