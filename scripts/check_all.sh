@@ -32,8 +32,8 @@ step mutant-skid make mutant-skid
 step function signoff run signoff/colobus_me.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff-function
 step bench-negative make bench-negative
 
-# ports against release 1.2 in every run of the bench, with the result data of excluded blocks
-# mapped, and two broken copies that must fail (each simulation takes 4 threads)
+# ports against release 2.0 in every run of the bench, with the result data of reset-value blocks
+# mapped, and broken copies of the RTL and the maps that must fail (each simulation takes 4 threads)
 lockstep_jobs=$((threads >= 8 ? threads / 4 : 1))
 step lockstep make lockstep LOCKSTEP_JOBS=$lockstep_jobs
 step lockstep-negative make lockstep-negative LOCKSTEP_JOBS=$lockstep_jobs
