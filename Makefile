@@ -857,6 +857,18 @@ four_state_netlist = FOUR_STATE_NETLIST='$(FOUR_STATE_NETLIST)' FOUR_STATE_MODEL
 four-state-netlist: $(FINAL).v design.json scripts/four_state_netlist.sh scripts/scan_netlist.py
 	$(four_state_netlist) $< . $(NETLIST_FOUR_STATE)
 
+# Release 2.0's final netlist must fail the config run, whose block (8, 3) is searched with the
+# reset value, where the metal stage's netlist passes it.
+FOUR_STATE_BASE := build/four_state_netlist_base
+
+.PHONY: four-state-netlist-base-negative
+four-state-netlist-base-negative: $(BASE).v design.json scripts/four_state_netlist.sh scripts/scan_netlist.py
+	rm -rf $(FOUR_STATE_BASE)
+	mkdir -p $(FOUR_STATE_BASE)
+	! $(four_state_netlist) $< . $(FOUR_STATE_BASE)/runs +test=config > $(FOUR_STATE_BASE)/runs.log
+	cat $(FOUR_STATE_BASE)/runs.log
+	grep -q '^FAIL +test=config: exit [0-9]*, BENCH FAIL' $(FOUR_STATE_BASE)/runs.log
+
 # Two broken copies of the netlist must each fail test=reset_idle. In the first the result
 # buffer's valid register loads an unknown value, which leaves res_tvalid unknown after reset.
 # The second has lost its endmodule, so the simulator exits with an error and no verdict.

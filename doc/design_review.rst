@@ -436,3 +436,84 @@ revision 2.0 that cover them.
        the read-back of the Liberty views (every pin has its arcs), and
        ``make check-spares``, which holds each enable on its cluster's
        tie-high net alone
+
+Revision 2.1
+------------
+
+The metal-only change of revision 2.1 was reviewed in the same way, against
+the plan and release 2.0's netlist and layout. Three findings held and the plan
+was fixed. The rows name the checks and runs of revision 2.1 that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MO-1
+     - A block searched with the reset value can change the refill requests.
+       Straight after reset, with reference 0's decimated SAD D at (-12, -6)
+       with 24 MV bits and D + 1 at (0, 0) with 2 bits, lambda 0 picks
+       (-12, -6) and lambda 16 picks (0, 0). The refill requester marks a
+       coarse winner at -11 quarter pels or less, and the next slide then
+       fetches the departing column a second time, so release 2.0 fetches it
+       twice and revision 2.1 once, and ``rq_valid``, ``rq_data``,
+       ``rf_tready`` and every later cycle differ. The plan claimed the
+       requests and cycles unchanged, and no case showed it.
+     - High
+     - The plan and the interface specification state that requests, refill
+       ready and cycles can differ after such a block. The model reports each
+       reset-value block's coarse winners under both lambdas, and the lockstep
+       with release 2.0 compares a run with such a block cycle by cycle up to
+       its coarse decision and leaves the rest to the bench's own checks,
+       saying which runs it compares in full.
+     - Blocks (8, 3) and (9, 3) of the config case: reference 0's coarse
+       winner at (-12, -6) under lambda 0 and (0, 0) under 16, then a slide.
+       ``make lockstep`` compares the config run to cycle 12,815, that block's
+       coarse decision, and the other eleven runs in full. With the crossing
+       left out of the map the run fails at cycle 13,214 on ``rq_valid`` and
+       ``rq_data``, where release 2.0 fetches reference 0's column a second
+       time. ``make bench-negative`` fails release 2.0's RTL on the config and
+       reset runs, and ``make four-state-netlist-base-negative`` fails release
+       2.0's final netlist on the config run, which the metal stage's netlist
+       passes (run record Lockstep with release 2.0)
+   * - MO-2
+     - Rerouting a whole net removes its wires above M4. The new gate joins
+       the reset branch and its inputs leave the cluster's tie net, so both
+       nets are routed again. Release 2.0 routes signals on M2 to M7, and a
+       V4, M5 or M6 segment of either would be lost by a route held to M1 to
+       M4, so the masks above M4 would change. Rerouting the reset branch also
+       moves the reset's arrival at its other loads, which the plan did not
+       time, and the plan counted three touched nets, not four.
+     - Medium
+     - The cluster, the gates and the reset tap are chosen after reading each
+       existing touched net's layers in release 2.0's DEF, so that a net routed
+       again lies on M4 or below. Every load of a rerouted reset net is timed
+       before and after, and four or five nets are counted.
+     - The metal stage reads the layers of ``_065446_`` (M2 to M4),
+       ``net7674`` (M2, M3) and ``spare_2_1_low`` (M2, M3) before it routes,
+       and stops on any above M4. The sign-off command's frozen check with V4
+       to M7 kept (13 of 13 items, 5 nets rerouted), ``make compare-gds``
+       (only M1 to M4 and V1 to V3 differ), and ``make metal-timing``, which
+       times the 34 other loads of ``net7674`` at SS and FF before and after
+       (run record Metal-only change of revision 2.1)
+   * - MO-3
+     - CI would prove release 2.0's netlist against revision 2.1's RTL. CI's
+       flow ends at detailed routing and its equivalence reads the netlist of
+       that flow. With ``rtl/`` at revision 2.1 and the base built from
+       release 2.0's RTL, ``shadow_configuration[4]`` loads 0 in reset in the
+       netlist and 1 in the RTL, so the first landing would fail CI.
+     - Medium
+     - CI's flow ends with the metal stage, and its equivalence proves that
+       stage's netlist against revision 2.1's RTL. Release 2.0's netlist is
+       proved only against release 2.0's RTL, and must fail against revision
+       2.1's.
+     - ``make equiv`` on the metal stage's netlist (EQUIVALENT), in CI and in
+       the release run, ``make equiv-base`` on release 2.0's netlist against
+       release 2.0's RTL (EQUIVALENT), and ``make equiv-base-negative``, where
+       the same netlist against revision 2.1's RTL is not proved (the prover
+       ends INCONCLUSIVE with exit 2 and no trace). The sign-off command's
+       equiv check reads the synthesis of revision 2.1's RTL

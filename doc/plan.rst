@@ -1864,6 +1864,177 @@ order and 18 M7 bands as released):
      - A pattern through all 16 chains at their new lengths, with the spare
        flops counted in them
 
+Metal-only change of the rate weight's reset value
+--------------------------------------------------
+
+Revision 2.1 changes one reset value and is made on the final layout of
+release 2.0 by metal alone, so that every base layer, and every mask above the
+layers that the change needs, is release 2.0's. The rate weight ``lambda``
+comes out of reset at 16, the rate controller's starting weight, in place of 0
+(Colobus-ME interface specification, section Configuration). A configuration
+beat writes ``lambda`` as before, the penalties still reset to 0 and the ranges
+to 14, 6 and 8. Only the blocks whose header is accepted before the first
+configuration beat after a reset are searched differently. Their coarse
+winner can move, and one at a horizontal offset of -11 quarter pels or less
+makes the next slide fetch the departing column a second time, so after such a
+block the requests, refill ready and cycles can differ from release 2.0's
+(MO-1).
+
+In the RTL the change is the reset value of bit 4 of the decoder's shadow
+configuration (``64'd16`` in place of ``64'd0`` in ``rtl/packet_decoder.sv``).
+
+Base. ``make base`` rebuilds release 2.0's final layout from committed files.
+``flow/base_rtl.patch`` takes the one change back on a copy of ``rtl/`` in
+``build/base_rtl``, which keeps every file's name and line numbers, and the
+flow of release 2.0 builds the layout from that copy at 6 threads, the count
+that the Makefile pins. Its netlist, DEF, SPEF and GDS have the digests of
+release 2.0's release run (DEF ``715449b4...``, GDS ``49e003f5...``, in
+``flow/base.sha256``), and ``make check-base`` fails on any other. The
+checkout's RTL is synthesized apart (``build/design_synth``), as the netlist
+that the metal stage's netlist is proved against.
+
+The netlist of release 2.0. ``shadow_configuration[4]`` is a scan flop
+(SDFHx1) whose ``D`` is driven by an AND2 of the field bit and an active-low
+copy of the stream reset (``net7674``), the output of a BUFx4 in the reset
+tree of ``u_stream.u_reset.reset_stream``, with 34 loads, all of them such
+data gates of the decoder. The register must load 1 in reset and the field bit
+otherwise, which is the old data or the reset. No active-high copy of the
+reset runs within 40 um of the register, so the change uses the active-low
+branch that the data gate already takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Release 2.0
+     - Revision 2.1
+   * - ``spare_2_1_inv0/A``
+     - tie net ``spare_2_1_low``
+     - old data net ``_065446_`` (AND2 output)
+   * - ``spare_2_1_nand20/A``
+     - tie net
+     - ``spare_2_1_eco0`` (inverter output)
+   * - ``spare_2_1_nand20/B``
+     - tie net
+     - reset tap ``net7674``
+   * - ``shadow_configuration[4]/D``
+     - ``_065446_``
+     - ``spare_2_1_eco1`` (NAND2 output)
+
+The NAND2 gives ``not (not old and reset_n)``, that is the old data or the
+reset. The estimate before the change was one or two spare gates of the
+nearest cluster and four or five nets. The change uses two gates and touches
+five nets, and changes no register, clock gate, scan connection or tree cell.
+
+Choice of spares and tap. Release 2.0 routes signals on M2 to M7, and a net
+that is routed again loses all its wires, while the new route is held to M2 to
+M4. Every existing net that the change touches must therefore lie on M4 or
+below in release 2.0's DEF (MO-2). The metal stage reads each of them before it
+changes anything:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Role
+     - Pins
+     - Release 2.0
+     - Revision 2.1
+   * - ``_065446_``
+     - old data, now to the inverter
+     - 2
+     - 3.8 um on M2 to M4
+     - 17.8 um on M2 to M4
+   * - ``net7674``
+     - reset tap, one load more
+     - 35, then 36
+     - 32.8 um on M2 and M3
+     - 43.7 um on M2 to M4
+   * - ``spare_2_1_low``
+     - tie net, three loads fewer
+     - 45, then 42
+     - 10.7 um on M2 and M3
+     - 9.6 um on M2 to M4
+   * - ``spare_2_1_eco0``
+     - inverter to NAND2
+     - 2
+     - new
+     - 1.2 um on M2 to M4
+   * - ``spare_2_1_eco1``
+     - NAND2 to the register
+     - 2
+     - new
+     - 12.5 um on M2 to M4
+
+The tap is found by tracing each input of the data gate back through buffers
+and inverters to the reset register, which also gives its polarity. The
+cluster is the nearest one with a free inverter and NAND2 whose tie net lies
+on M4 or below: ``spare_2_1``, 9.85 um from the register. The tie net is routed
+again whole, so no stub of it is left on a freed pin.
+
+Metal stage. ``flow/metal_eco.tcl`` (``make metal``) reads release 2.0's final
+DEF and SPEF and stops unless their digests are those of ``flow/base.sha256``.
+It makes the connections above, destroys the wires of the five nets, and makes
+every other net special, with its wires inside a window 12 um around the
+touched pins copied as special wires, so that the routers see them and move
+none. Global and detailed routing then run on the five nets alone, held to M2
+to M4. The held nets get their own wires back, and the stage fails if a
+touched wire leaves the window less 4 um, lies above M4, or if the router's
+check of the whole layout finds a rule violation or an open. It writes the
+database, DEF, netlist, extracted SPEF, the list of used spares and the pins
+to time, and the GDS is merged as for every layout. No cell is added, removed,
+resized or moved, fill included, and the clock tree, the scan chains and the
+spare flops are not touched. Two runs at 6 threads gave the same DEF, SPEF,
+netlist and GDS.
+
+Masks. The change may alter M1 to M4 and V1 to V3 only. V4, M5, V5, M6, V6 and
+M7 and every base layer stay release 2.0's, so its masks above M4 and below
+M1 are reused. The hand-off carries the list of GDS layers with those that
+differ (``colobus_me_masks.txt``).
+
+Timing. The old data path gains an inverter and a NAND2, and the reset branch
+is routed again, which moves its arrival at all 34 other loads. Every one of
+them is timed before and after, at SS and FF, one corner a session
+(``make metal-timing``).
+
+Targets of revision 2.1. The locked limits hold as for every release. The
+sign-off configuration reads the metal stage's layout, with
+``files.synth`` the synthesis of revision 2.1's RTL, and a ``[frozen]`` table
+whose start is release 2.0's final DEF and which keeps ports, pins, pin order,
+outline, placement, base layers, clock tree and the layers V4, M5, V5, M6, V6
+and M7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Derived from
+   * - ``hold_slack_ns``
+     - At least 0.006
+     - Revision 2.0's goal
+   * - ``power_mw``
+     - At most 113.1 mW
+     - 111.95 mW of release 2.0 plus 1%
+   * - Standard cells
+     - At most 42.05 mW
+     - Revision 2.0's goal
+   * - ``nets_rerouted``
+     - At most 12
+     - Five nets planned, with room for a second try
+   * - ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``
+     - 0
+     - A change by metal alone
+
+Release 1.2's bounds (125 mW, 45.0 mW of standard cells) and the die area stay.
+The project's own checks add: the base's digests; the GDS against release
+2.0's layer by layer, failing on any base layer or any layer above M4; the
+spare-cell check with the used spares counted apart and every other spare
+still tied and unloaded; equivalence of the metal stage's netlist with revision
+2.1's RTL, with release 2.0's netlist proved against release 2.0's RTL and
+failing against revision 2.1's (MO-3); the slack of the touched pins; and every
+check of release 2.0 that still applies.
+
 Verification plan
 -----------------
 
