@@ -53,7 +53,7 @@ ifneq ($(wildcard tools/checks.mk),)
 OWN_CHECKS += scan-shift equiv equiv-base equiv-base-negative four-state
 endif
 ifneq ($(wildcard tools/four_state.mk),)
-OWN_CHECKS += four-state-netlist four-state-netlist-negative
+OWN_CHECKS += four-state-netlist four-state-netlist-negative four-state-netlist-base-negative
 endif
 
 # a stage runs when the hash of its inputs changes (scripts/stamp.sh)
