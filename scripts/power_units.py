@@ -23,6 +23,7 @@ UNITS = [
     ("pass control and stall", [r"u_search\.u_control\.", r"u_search\.u_stall\.", r"u_search\.[^.]+$",
                                 r"u_search\.(u_record_gate|parameters\[\d+\])\."]),
     ("decision and result queue", [r"u_search\.u_decision\.", r"u_stream\.u_queue\.", r"u_res_buffer\."]),
+    ("spare cells", [r"spare_\d+_\d+_"]),
 ]
 UNIT_NAMES = [unit for unit, _ in UNITS]
 UNIT_PATTERNS = [(index, re.compile(pattern)) for index, (_, patterns) in enumerate(UNITS) for pattern in patterns]
@@ -551,7 +552,9 @@ def main():
                             for net in nets]
     # kinds of instance
     macros = {name for name, (cell, _) in instances.items() if lef[cell]["class"] == "BLOCK"}
-    physical = {name for name in instances if name not in macros and not output_nets[name]}
+    # Spare gates have unconnected outputs, so they count to their own unit and not as fill.
+    spares = {name for name in instances if re.match(r"spare_\d+_\d+_", name)}
+    physical = {name for name in instances if name not in macros and name not in spares and not output_nets[name]}
     gates = {name for name, (cell, _) in instances.items() if cell.startswith("ICG")}
     registers = {name for name, (cell, _) in instances.items() if cell in sequential_cells and name not in gates}
     for name in physical:
@@ -591,7 +594,7 @@ def main():
     # named instances take the unit of their name
     unit = {}
     for name in instances:
-        if "." in name:
+        if "." in name or name in spares:
             index = unit_of(name)
             if index is None:
                 fail(f"no unit matches {name}")
@@ -778,8 +781,11 @@ def main():
         compared.append((kind, mine, figure))
 
     # gates: registers behind each, traced through clock buffers, and the share of cycles
-    if set(gate_counts) != gates:
-        fail(f"gates simulated and in the netlist differ: {sorted(set(gate_counts) ^ gates)[:4]}")
+    # The spare clock gates have no RTL instance, so no simulation counts them. Their flops count
+    # as gated, in the spare unit.
+    design_gates = gates - spares
+    if set(gate_counts) != design_gates:
+        fail(f"gates simulated and in the netlist differ: {sorted(set(gate_counts) ^ design_gates)[:4]}")
     cycle_totals = {counts[0] for counts in gate_counts.values()}
     if len(cycle_totals) != 1:
         fail(f"gates counted different numbers of cycles: {sorted(cycle_totals)}")
@@ -787,7 +793,9 @@ def main():
     gated = set()
     gate_of = {}
     branch_cells = set()
-    for gate in sorted(gates):
+    for gate in sorted(gates & spares):
+        gated |= {load for net in output_nets[gate] for load, _ in loads[net] if load in registers}
+    for gate in sorted(design_gates):
         behind = set()
         memories = set()
         branch = [gate]
