@@ -8,12 +8,46 @@ request and refill stream) and the mode decision (result stream). The beats are
 specified in Colobus-ME interface specification, and the design and its
 derivations in Colobus-ME specification.
 
-The delivered layout is that of release 2.0, built from synthesis with spare
-cells for later metal-only changes (``build/flow/7_eco``), and ``make handoff``
+The delivered layout is that of release 2.1, release 2.0's layout with one
+change made in metal alone (``build/flow/8_metal``), and ``make handoff``
 writes its views into ``build/handoff``. Its outline, pins, M7 reserve bands
 and power grid are those of release 1.0, on which the geometry below was
 measured, and the figures that depend on placement and routing come from the
-release run of release 2.0 (run record Release 2.0).
+release run of release 2.0 (run record Release 2.0), which release 2.1 repeats
+within 0.1 ps (run record Release 2.1).
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 resets the rate weight ``lambda`` to 16 in place of 0. Blocks whose
+header is accepted before the first configuration beat after a reset are
+searched with lambda 16, so their results, and after a block whose coarse
+winner moves across the -11 quarter-pel line before a slide, the requests,
+``rf_tready`` and later cycles, can differ from release 2.0's (Colobus-ME
+interface specification, section Current-block stream). Firmware that wants a search
+by SAD alone before its first configuration beat must write lambda 0. For the
+chip top level:
+
+- The change is made in metal alone on release 2.0's layout, by two spare
+  gates of cluster ``spare_2_1`` and five nets routed again on M2 to M4. No
+  cell is added, removed, resized or moved, fill included.
+- Of the GDS layers only M1, V1, M2, V2, M3, V3 and M4 differ from release
+  2.0's. Every base layer, V0, V4, M5, V5, M6, V6, M7 and the pin and label
+  layers are release 2.0's, so those masks are reused. The list of layers,
+  with those that differ, stands beside the views as
+  ``colobus_me_masks.txt``.
+- The ports, the 415 pins and their order, the outline, the 18 M7 bands, the
+  clock tree, the scan chains and both constraint files are release 2.0's. The
+  SDC views are byte for byte those of release 2.0. The GDS, the abstract's
+  obstructions on M1 to M4, the netlist, the SPEF and the Liberty views change,
+  and the manifest gives their digests.
+- The spare list marks ``spare_2_1_inv0`` and ``spare_2_1_nand20`` as used,
+  with the nets that they now drive (``spare_2_1_eco0``, ``spare_2_1_eco1``).
+  The other 1,698 spares stay free.
+- The boundary figures of the Liberty views equal release 2.0's: the table of
+  section Boundary timing of the views, regenerated from the views of release
+  2.1, differs from release 2.0's in one rounding (the SS partner clock window
+  of ``cb_*`` ends at 328.9 ps, against 329.0 ps).
 
 Changes in release 2.0
 ----------------------

@@ -1871,7 +1871,7 @@ Revision 2.1 changes one reset value and is made on the final layout of
 release 2.0 by metal alone, so that every base layer, and every mask above the
 layers that the change needs, is release 2.0's. The rate weight ``lambda``
 comes out of reset at 16, the rate controller's starting weight, in place of 0
-(Colobus-ME interface specification, section Configuration). A configuration
+(Colobus-ME interface specification, section Current-block stream). A configuration
 beat writes ``lambda`` as before, the penalties still reset to 0 and the ranges
 to 14, 6 and 8. Only the blocks whose header is accepted before the first
 configuration beat after a reset are searched differently. Their coarse
