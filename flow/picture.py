@@ -75,6 +75,9 @@ for instance in top.each_inst():
     spare = re.match(r"(spare_\d+_\d+)_", str(instance.property("name")))
     if spare:
         spares[spare.group(1)] = spares.get(spare.group(1), db.Box()) + box
+# clusters whose spares a metal change used drive nets named after the cluster
+with open(def_file) as handle:
+    used = set(re.findall(r"^\s*- (spare_\d+_\d+)_eco\d+\b", handle.read(), re.MULTILINE))
 if len(macros) != 14:
     sys.exit(f"{def_file}: {len(macros)} SRAM macros")
 print(f"{def_file}: {cells.count()} cells, {len(macros)} macros, {reserve.count()} reserve bands, {len(spares)} spare clusters")
@@ -131,6 +134,7 @@ label_layer = layer("#ffffff", None)
 text_layer = layer("#1a1a1a", None)
 
 spare_layer = layer("#d81b60", "#1a1a1a")
+used_layer = layer("#fbc02d", "#1a1a1a")
 spare_size = um(5.0)
 label_height = um(6.0)
 legend_height = um(6.0)
@@ -146,9 +150,9 @@ floorplan.shapes(reserve_layer).insert(reserve)
 floorplan.shapes(die_layer).insert(die)
 
 # spare clusters, each a square over its cells, which are too small to see
-for box in spares.values():
+for name, box in spares.items():
     centre = box.center()
-    floorplan.shapes(spare_layer).insert(db.Box(centre.x - spare_size // 2, centre.y - spare_size // 2,
+    floorplan.shapes(used_layer if name in used else spare_layer).insert(db.Box(centre.x - spare_size // 2, centre.y - spare_size // 2,
                                                 centre.x + spare_size // 2, centre.y + spare_size // 2))
 
 # SRAM labels, upright in the tall windows
@@ -207,8 +211,10 @@ legend(floorplan, [(sram_layers["window"], "WINDOW SRAM"), (sram_layers["quarter
 legend(floorplan, [(row_layer, "ROWS"), (cell_layer, "CELLS"), (reserve_layer, "M7 RESERVE"), (pin_layers["M4"], "M4 PINS"),
                    (pin_layers["M5"], "M5 PINS")], die.left, legend_y - 2 * legend_height, legend_height)
 if spares:
-    legend(floorplan, [(spare_layer, f"SPARE CLUSTERS ({len(spares)})")], die.left, legend_y - 4 * legend_height,
-           legend_height)
+    entries = [(spare_layer, f"SPARE CLUSTERS ({len(spares)})")]
+    if used:
+        entries.append((used_layer, f"WITH USED SPARES ({len(used)})"))
+    legend(floorplan, entries, die.left, legend_y - 4 * legend_height, legend_height)
 
 # power grid: straps on M5 to M7 over the SRAM outlines, with the reserve
 for name, group, box in macros:
