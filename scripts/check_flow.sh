@@ -25,18 +25,24 @@ else
     echo "PASS routing: $violations router violations"
 fi
 
-# extracted slack of the finished layout
-for kind in max min; do
-    slack=$(grep -h "^worst slack $kind" "$flow/logs/finish.log" 2>/dev/null | tail -1 | awk '{print $4}')
+# worst slack of a kind in a stage's log
+slack_check() {
+    local label=$1 kind=$2 log=$3 slack
+    slack=$(grep -h "^worst slack $kind" "$log" 2>/dev/null | tail -1 | awk '{print $4}')
     if [ -z "$slack" ]; then
-        echo "FAIL slack $kind: no figure in $flow/logs/finish.log"
+        echo "FAIL $label $kind: no figure in $log"
         failed=1
     elif awk -v s="$slack" 'BEGIN {exit !(s < 0)}' && ! listed slack; then
-        echo "FAIL slack $kind: $slack ps"
+        echo "FAIL $label $kind: $slack ps"
         failed=1
     else
-        echo "PASS slack $kind: $slack ps"
+        echo "PASS $label $kind: $slack ps"
     fi
+}
+
+# extracted slack of the finished layout
+for kind in max min; do
+    slack_check slack $kind "$flow/logs/finish.log"
 done
 
 # the metal stage on the base
@@ -50,15 +56,6 @@ elif [ "$faults" != "metal stage: rule violations 0, wiring faults 0" ] && ! lis
 else
     echo "PASS metal stage: ${faults#metal stage: }"
 fi
-slack=$(grep -h "^worst slack max" "$flow/logs/metal_eco.log" 2>/dev/null | tail -1 | awk '{print $4}')
-if [ -z "$slack" ]; then
-    echo "FAIL metal stage slack: no figure in $flow/logs/metal_eco.log"
-    failed=1
-elif awk -v s="$slack" 'BEGIN {exit !(s < 0)}' && ! listed slack; then
-    echo "FAIL metal stage slack: $slack ps"
-    failed=1
-else
-    echo "PASS metal stage slack max: $slack ps"
-fi
+slack_check "metal stage slack" max "$flow/logs/metal_eco.log"
 
 exit $failed
