@@ -684,7 +684,7 @@ own-checks: $(OWN_CHECKS)
 
 signoff:
 	rm -rf $(SYNTH) $(FLOW) $(HANDOFF) build/signoff/$(DESIGN)
-	$(MAKE) base gds handoff spare-list picture congestion
+	$(MAKE) base gds $(DESIGN_SYNTH)/$(DESIGN).v handoff spare-list picture congestion
 	status=0; \
 	$(MAKE) -k own-checks || status=1; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \

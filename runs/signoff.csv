@@ -15,6 +15,6 @@ colobus_me,setup_slack_ns,0.01896
 colobus_me,standard_cell_power_bound_mw,41.6988
 colobus_me,standard_cell_power_mw,41.6988
 colobus_me,steady_interval_margin,-63
-colobus_me,synth_cells,96057
+colobus_me,synth_cells,96344
 colobus_me,timed_endpoints,117888
-colobus_me,wire_length_um,858478
+colobus_me,wire_length_um,858516
