@@ -683,7 +683,7 @@ signoff-early: $(FLOW)/3_place.def
 own-checks: $(OWN_CHECKS)
 
 signoff:
-	rm -rf $(SYNTH) $(FLOW) $(HANDOFF) build/signoff/$(DESIGN)
+	rm -rf $(BASE_RTL_DIR) $(SYNTH) $(DESIGN_SYNTH) $(FLOW) $(HANDOFF) build/signoff/$(DESIGN)
 	$(MAKE) base gds $(DESIGN_SYNTH)/$(DESIGN).v handoff spare-list picture congestion
 	status=0; \
 	$(MAKE) -k own-checks || status=1; \
@@ -691,7 +691,7 @@ signoff:
 	exit $$status
 
 clean:
-	rm -rf $(SYNTH) $(FLOW) $(HANDOFF) build/signoff-early
+	rm -rf $(BASE_RTL_DIR) $(SYNTH) $(DESIGN_SYNTH) $(FLOW) $(HANDOFF) build/signoff-early
 
 # No fine window read underruns right after two window reads, proved at L = 4 and 10. At L = 16,
 # outside the allowed range, the proof must fail, which shows that the property can fail.
