@@ -1997,6 +1997,24 @@ is routed again, which moves its arrival at all 34 other loads. Every one of
 them is timed before and after, at SS and FF, one corner a session
 (``make metal-timing``).
 
+Tests of revision 2.1. The config case holds blocks (8, 3) and (9, 3): block
+(8, 3) is searched with the reset value, and reference 0's coarse winner is
+(-12, -6) under lambda 0 and (0, 0) under 16, so release 2.0 fetches the
+departing column twice on the slide of block (9, 3) and revision 2.1 once. The
+reset case's block (10, 4) moves from (-32, -24) with cost 0 to (0, 0) with
+cost 18 without crossing the -11 line. ``make cases-check`` writes each
+reset-value block's coarse winners under both lambdas. Every run of the bench
+runs with release 2.0's RTL (commit 36f9246) beside the design, and every
+output port must be equal in every cycle from cycle 4, with release 2.0's
+``res_tdata`` mapped from its beat of each block searched with the reset value
+to the design's, both from the models. Release 2.0 already holds the reference
+exclusion, so no exclusion map is needed. Where such a block's coarse winner
+crosses qdx = -11 and the next block slides, the ports are compared up to and
+including that block's coarse decision, where both designs must show the
+model's offsets, and after it the bench's own checks stand (run record
+Lockstep with release 2.0). Release 2.0's RTL must fail the config and reset
+runs, and release 2.0's final netlist the config run.
+
 Targets of revision 2.1. The locked limits hold as for every release. The
 sign-off configuration reads the metal stage's layout, with
 ``files.synth`` the synthesis of revision 2.1's RTL, and a ``[frozen]`` table

@@ -483,6 +483,36 @@ whose files the run used.
      -
      - 0
      -
+   * - base of revision 2.1, release 2.0's layout rebuilt from the copy of
+       ``rtl/`` with the change taken back, ``make base check-base``
+     - 300238e
+     - finish (DEF, SPEF and GDS digests of release 2.0)
+     - +14.7
+     - 0
+     - +10.6
+     - 14
+     - 0
+     - 19,287
+   * - metal stage of revision 2.1, ``spare_2_1_inv0`` and ``nand20``,
+       five nets on M2 to M4, ``make metal``
+     - 300238e
+     - metal stage, router check 0 violations, 0 opens
+     - +14.7
+     - 0
+     - +10.6
+     -
+     - 0
+     - 19,287
+   * - sign-off of revision 2.1's layout with ``--record``
+     - 300238e
+     - sign-off (every check, SIGNOFF PASS), frozen 13 of 13, 5 nets
+       rerouted
+     - +19.0
+     - 0
+     - +10.3
+     -
+     - 0
+     - 19,287
 
 The slacks, overflow and area of the released-outline rebuild are those of
 release 1.0, since its netlist and parasitics are byte-identical to that run's.
@@ -522,3 +552,6 @@ The records below give the cause and fix behind each decision.
    spare_check
    release_2.0
    metal_checks
+   lockstep_2_1
+   metal_eco
+   release_2.1

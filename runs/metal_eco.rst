@@ -250,9 +250,25 @@ other 1,698 spares with every data input on their tie net and no load
 (``runs/metal_checks.rst``). The hand-off spare list holds 1,698 free spares and
 the two used ones with the nets that they drive.
 
+Flow report and power by unit
+-----------------------------
+
+``scripts/check_flow.sh`` now also reads the metal stage's log: its rule check
+(``rule violations 0, wiring faults 0``) and its worst setup slack. On a copy of
+the log without those lines it fails with ``no rule check`` and ``no figure``,
+and on one that reports 3 rule violations it fails on them.
+
+``make power-units`` did not run on a layout with spares before, because it
+took the spare gates, whose outputs are unconnected, for fill that draws power.
+It now counts the spare cells as a unit of their own, with the spare clock
+gates' flops as gated. On the sign-off power report of revision 2.1's layout
+(commit f489ee4) it reconciles every group with the sign-off figures to the
+microwatt and gives the spare cells 0.48 mW of the 41.70 mW (0.19 mW
+sequential, 0.28 mW clock, 4 uW leakage). ``make power-units-negative`` still
+fails on its four broken inputs.
+
 Not run
 -------
 
-``make power-units`` on this layout is listed in the release record. No deck
-check covered the new wires, as above. The change was not tried on a spare flop
-or spare clock gate.
+No deck check covered the new wires, as above. The change was not tried on a
+spare flop or spare clock gate.
