@@ -513,6 +513,17 @@ whose files the run used.
      -
      - 0
      - 19,287
+   * - release 2.1, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh
+       clone
+     - 02772a6
+     - sign-off with the release bars (SIGNOFF PASS, release true), frozen
+       13 of 13, 5 nets rerouted
+     - +19.0
+     - 0
+     - +10.3
+     -
+     - 0
+     - 19,287
 
 The slacks, overflow and area of the released-outline rebuild are those of
 release 1.0, since its netlist and parasitics are byte-identical to that run's.
