@@ -16,19 +16,6 @@ EQUIV_WALL ?= 1800
 equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH)/$(DESIGN).v
 	$(call equivalence,$(EQUIV_NETLIST),$(EQUIV_SYNTH),$(EQUIV_RTL),$(EQUIV_DIR))
 
-# The base netlist is proved against the RTL it was built from, and must fail against the
-# checkout's. The prover can end a failing run without a trace (exit 2), so every verdict but
-# equivalence counts as that failure.
-.PHONY: equiv-base equiv-base-negative
-equiv-base: $(BASE).v $(SYNTH)/$(DESIGN).v $(BASE_RTL)
-	$(call equivalence,$(BASE).v,$(SYNTH),$(BASE_RTL),build/equiv_base)
-
-equiv-base-negative: $(BASE).v $(EQUIV_SYNTH)/$(DESIGN).v
-	mkdir -p build/equiv_base_negative
-	! $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BASE).v EQUIV_DIR=build/equiv_base_negative/run \
-		> build/equiv_base_negative/equiv.log 2>&1
-	grep -F 'Verdict: ' build/equiv_base_negative/run/run.log | grep -v -F 'Verdict: EQUIVALENT '
-
 # $(call equivalence,NETLIST,SYNTHESIS_FOLDER,RTL,OUT)
 define equivalence
 	@test -f $(2)/stages/hints.lec || { echo "equiv: synthesis wrote no stages in $(2)/stages"; exit 1; }

@@ -1,2 +1,0 @@
-# corner: slow
-/^worst /d

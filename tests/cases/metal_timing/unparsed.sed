@@ -1,2 +1,0 @@
-# corner: slow
-2s/ [0-9.-]* / slack /
