@@ -1,6 +1,6 @@
 DESIGN := colobus_me
-# The layout runs at 6 threads, as release 2.0's did. The router's result depends on the count,
-# and the base must repeat release 2.0's digests.
+# The layout runs at 6 threads. The router's result depends on the count, so a layout repeats
+# only at the same count.
 override NUM_THREADS := 6
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python3
@@ -32,35 +32,26 @@ LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# Release 2.0's final layout, rebuilt from its RTL, is the base of the metal-only change, whose
-# layout sign-off and the hand-off read. The base's own netlist is synthesized from a copy of rtl/
-# with that change taken back, and the checkout's RTL is synthesized apart for equivalence.
-BASE := $(FLOW)/7_eco
-FINAL := $(FLOW)/8_metal
-BASE_RTL_DIR := build/base_rtl
-BASE_RTL := $(addprefix $(BASE_RTL_DIR)/,$(RTL))
-DESIGN_SYNTH := build/design_synth
+FINAL := $(FLOW)/7_eco
 EQUIV_NETLIST := $(FINAL).v
-EQUIV_SYNTH := $(DESIGN_SYNTH)
 SCAN_NETLIST := $(FINAL).v
 
 # the project's own checks that make signoff runs beside the sign-off command
 OWN_CHECKS := check-floorplan check-final-floorplan check-abstract check-abstract-negative check-vt stall-paths stall-paths-negative \
 	memory-clocks-negative
-OWN_CHECKS += check-spares check-spares-negative spare-list-negative compare-gds compare-gds-negative
-OWN_CHECKS += check-base check-base-negative metal-timing metal-timing-negative
+OWN_CHECKS += check-spares check-spares-negative
 ifneq ($(wildcard tools/checks.mk),)
-OWN_CHECKS += scan-shift equiv equiv-base equiv-base-negative four-state
+OWN_CHECKS += scan-shift equiv four-state
 endif
 ifneq ($(wildcard tools/four_state.mk),)
-OWN_CHECKS += four-state-netlist four-state-netlist-negative four-state-netlist-base-negative
+OWN_CHECKS += four-state-netlist four-state-netlist-negative
 endif
 
 # a stage runs when the hash of its inputs changes (scripts/stamp.sh)
 STAMP = @scripts/stamp.sh $@ $(filter-out FORCE,$^)
 layout = mkdir -p $(FLOW)/logs $(FLOW)/reports && $(LAYOUT) flow/$(1).tcl 2>&1 | tee $(FLOW)/logs/$(1).log
 
-.PHONY: all synth floorplan place cts route finish eco base metal gds picture congestion handoff \
+.PHONY: all synth floorplan place cts route hold recover finish eco gds picture congestion handoff \
 	check-floorplan check-final-floorplan check-abstract check-abstract-negative check-vt stall-paths stall-paths-negative memory-clocks-negative clock-figures own-checks signoff signoff-early released-figures clean FORCE \
 	power-units power-units-negative load-rates load-rates-negative power-plan power-plan-negative \
 	lockstep lockstep-negative power-synth power-synth-negative
@@ -72,38 +63,21 @@ floorplan: $(FLOW)/2_3_pdn.odb
 place: $(FLOW)/3_place.odb
 cts: $(FLOW)/4_cts.odb
 route: $(FLOW)/5_route.odb
-eco: $(BASE).odb
-base: $(BASE).gds
-metal finish gds: $(FINAL).gds
+hold: $(FLOW)/5_hold.odb
+recover: $(FLOW)/5_recover.odb
+eco: $(FINAL).odb
+finish gds: $(FINAL).gds
 picture: $(FLOW)/layout.png $(FLOW)/grid.png
 congestion: $(FLOW)/congestion.png
 handoff: $(HANDOFF)/MANIFEST.txt $(HANDOFF)/logs/boundary.rst
 
-# release 2.0's RTL, which keeps the paths and lines of rtl/ so that its netlist is release 2.0's
-$(BASE_RTL_DIR)/rtl.sum: FORCE $(RTL) flow/base_rtl.patch
-	$(STAMP)
-
-$(BASE_RTL) &: $(BASE_RTL_DIR)/rtl.sum
-	rm -rf $(BASE_RTL_DIR)/rtl
-	cp -r rtl $(BASE_RTL_DIR)/rtl
-	patch -s -d $(BASE_RTL_DIR) -p1 < flow/base_rtl.patch
-	test "$$(diff -r rtl $(BASE_RTL_DIR)/rtl | grep -c '^>')" = 1
-
-# synthesis of the base
-$(SYNTH)/synth.sum: FORCE $(BASE_RTL) design.json tools/synth.tcl $(SETTINGS) $(CONSTRAINTS)
+# synthesis
+$(SYNTH)/synth.sum: FORCE $(RTL) design.json tools/synth.tcl $(SETTINGS) $(CONSTRAINTS)
 	$(STAMP)
 
 $(SYNTH)/$(DESIGN).v: $(SYNTH)/synth.sum
 	mkdir -p $(SYNTH)
-	$(SYNTHESIZE) $@ $(SYNTH) $(BASE_RTL) 2>&1 | tee $(SYNTH)/synth.log
-
-# synthesis of the checkout's RTL, against which the metal stage's netlist is proved
-$(DESIGN_SYNTH)/synth.sum: FORCE $(RTL) design.json tools/synth.tcl $(SETTINGS) $(CONSTRAINTS)
-	$(STAMP)
-
-$(DESIGN_SYNTH)/$(DESIGN).v: $(DESIGN_SYNTH)/synth.sum
-	mkdir -p $(DESIGN_SYNTH)
-	$(SYNTHESIZE) $@ $(DESIGN_SYNTH) $(RTL) 2>&1 | tee $(DESIGN_SYNTH)/synth.log
+	$(SYNTHESIZE) $@ $(SYNTH) $(RTL) 2>&1 | tee $(SYNTH)/synth.log
 
 # floorplan, scan flops and power grid
 $(FLOW)/floorplan.sum: FORCE $(SYNTH)/$(DESIGN).v flow/floorplan.tcl flow/released_floorplan.tcl $(SETTINGS) $(CONSTRAINTS)
@@ -142,11 +116,25 @@ $(FLOW)/4_cts.odb: $(FLOW)/cts.sum
 $(FLOW)/route.sum: FORCE $(FLOW)/4_cts.odb flow/route.tcl $(SETTINGS) $(CONSTRAINTS)
 	$(STAMP)
 
-$(FLOW)/5_route.odb: $(FLOW)/route.sum
+$(FLOW)/5_route.odb $(FLOW)/5_route.spef &: $(FLOW)/route.sum
 	$(call layout,route)
 
+# the single hold repair on the extracted route
+$(FLOW)/hold.sum: FORCE $(FLOW)/5_route.odb $(FLOW)/5_route.spef flow/hold.tcl $(SETTINGS) $(CONSTRAINTS)
+	$(STAMP)
+
+$(FLOW)/5_hold.odb $(FLOW)/5_hold.spef &: $(FLOW)/hold.sum
+	$(call layout,hold)
+
+# hold cells that no path needs, taken back on the routed design
+$(FLOW)/recover.sum: FORCE $(FLOW)/5_hold.odb $(FLOW)/5_hold.spef flow/recover.tcl $(SETTINGS) $(CONSTRAINTS)
+	$(STAMP)
+
+$(FLOW)/5_recover.odb $(FLOW)/reports/recover.txt &: $(FLOW)/recover.sum
+	$(call layout,recover)
+
 # fill, final views and GDS
-$(FLOW)/finish.sum: FORCE $(FLOW)/5_route.odb flow/finish.tcl $(SETTINGS) $(CONSTRAINTS)
+$(FLOW)/finish.sum: FORCE $(FLOW)/5_recover.odb flow/finish.tcl $(SETTINGS) $(CONSTRAINTS)
 	$(STAMP)
 
 $(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.spef &: $(FLOW)/finish.sum
@@ -159,68 +147,9 @@ $(FLOW)/eco.sum: FORCE $(FLOW)/6_final.odb $(FLOW)/6_final.spef flow/eco.tcl flo
 # When the stage changes nothing it copies the SPEF, and the copy keeps the
 # date of the original. It is touched, or the group would stay older than its
 # stamp and every later call of make would run the stage again.
-$(BASE).odb $(BASE).def $(BASE).v $(BASE).spef &: $(FLOW)/eco.sum
+$(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef &: $(FLOW)/eco.sum
 	$(call layout,eco)
-	touch $(BASE).spef
-
-$(FLOW)/base_gds.sum: FORCE $(BASE).def flow/gds_merge.py
-	$(STAMP)
-
-$(BASE).gds: $(FLOW)/base_gds.sum
-	$(PYTHON_EXE) flow/gds_merge.py $(PLATFORM)/KLayout/asap7.lyt $(BASE).def $@ $(LEFS) $(CELL_GDS)
-
-# the base against release 2.0's final layout, digest for digest
-.PHONY: check-base check-base-negative
-check-base: $(BASE).def $(BASE).spef $(BASE).gds flow/base.sha256
-	cd $(FLOW) && sha256sum -c $(CURDIR)/flow/base.sha256
-
-# the same on a copy of the base DEF with one cell moved by a site, which must fail
-check-base-negative: $(BASE).def flow/base.sha256
-	rm -rf build/base_negative
-	mkdir -p build/base_negative
-	awk '!moved && match($$0, / PLACED \( [0-9]+ /) { x = substr($$0, RSTART + 10, RLENGTH - 11); \
-		$$0 = substr($$0, 1, RSTART + 9) (x + 54) substr($$0, RSTART + RLENGTH - 1); moved = 1 } 1' \
-		$(BASE).def > build/base_negative/7_eco.def
-	test "$$(diff $(BASE).def build/base_negative/7_eco.def | grep -c '^>')" = 1
-	grep 7_eco.def flow/base.sha256 > build/base_negative/base.sha256
-	! (cd build/base_negative && sha256sum -c base.sha256)
-
-# metal-only change of revision 2.1 on the base, which refuses any other start
-$(FLOW)/metal.sum: FORCE $(BASE).def $(BASE).spef flow/base.sha256 flow/metal_eco.tcl $(SETTINGS) $(CONSTRAINTS)
-	$(STAMP)
-
-$(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef $(FLOW)/reports/used_spares.txt $(FLOW)/reports/8_metal_pins.txt &: $(FLOW)/metal.sum
-	$(call layout,metal_eco)
-
-# slack of the change's touched pins on the base and on the metal layout, one session a layout
-# and corner
-METAL_TIMING := build/metal_timing
-
-.PHONY: metal-timing metal-timing-negative
-metal-timing: $(BASE).odb $(BASE).spef $(FINAL).odb $(FINAL).spef $(FLOW)/reports/8_metal_pins.txt flow/metal_timing.tcl \
-		scripts/metal_timing.py
-	mkdir -p $(FLOW)/logs
-	for layout in 7_eco 8_metal; do \
-		for corner in slow fast; do \
-			TIMING_LAYOUT=$$layout TIMING_CORNER=$$corner $(LAYOUT) flow/metal_timing.tcl \
-				> $(FLOW)/logs/metal_timing_$${layout}_$$corner.log 2>&1 || exit 1; \
-		done; \
-	done
-	python3 scripts/metal_timing.py $(FLOW)/reports | tee $(FLOW)/reports/metal_timing.txt
-
-# the same table on broken copies of the reports, each of which must fail
-metal-timing-negative: scripts/metal_timing.py $(wildcard tests/cases/metal_timing/*.sed)
-	@test -f $(FLOW)/reports/metal_timing_8_metal_slow.txt || { echo "metal-timing-negative: run make metal-timing first"; exit 1; }
-	for case in tests/cases/metal_timing/*.sed; do \
-		name=$$(basename $$case .sed); \
-		rm -rf $(METAL_TIMING)/$$name && mkdir -p $(METAL_TIMING)/$$name; \
-		cp $(FLOW)/reports/metal_timing_*.txt $(METAL_TIMING)/$$name/; \
-		sed -i -f $$case $(METAL_TIMING)/$$name/metal_timing_8_metal_$$(sed -n '1s/^# corner: //p' $$case).txt; \
-		if python3 scripts/metal_timing.py $(METAL_TIMING)/$$name > $(METAL_TIMING)/$$name.log 2>&1; then \
-			echo "MISS $$name passed"; exit 1; \
-		fi; \
-		echo "PASS $$name fails as it must: $$(tail -1 $(METAL_TIMING)/$$name.log)"; \
-	done
+	touch $(FINAL).spef
 
 $(FLOW)/gds.sum: FORCE $(FINAL).def flow/gds_merge.py
 	$(STAMP)
@@ -302,7 +231,6 @@ $(1)/MANIFEST.txt: $(call view_files,$(1)) $(call readback_files,$(1))
 	mv $$@.part $$@
 endef
 view_files = $(1)/$(DESIGN).gds $(1)/$(DESIGN).lef $(1)/$(DESIGN).v $(1)/$(DESIGN).spef $(1)/$(DESIGN)_spares.txt \
-	$(1)/$(DESIGN)_masks.txt \
 	$(foreach mode,$(MODES),$(1)/$(DESIGN)_$(mode).sdc) \
 	$(foreach corner,$(CORNERS),$(1)/$(DESIGN)_$(corner).lib)
 readback_files = $(1)/logs/read_lef.log $(1)/logs/read_gds.log \
@@ -349,68 +277,24 @@ check-abstract-negative: $(HANDOFF)/$(DESIGN).lef tests/cases/released_outline/m
 	grep -q '^MISS abstract: cb_tdata\[0\] at M4 0 43248 84 43272, released M4 0 43200 84 43224$$' $(HANDOFF)/logs/check_abstract_negative.log
 	grep -q '^MISS abstract: 415 pins against 415 of release 1.0 (0 missing, 0 not released, 1 moved)$$' $(HANDOFF)/logs/check_abstract_negative.log
 
-# Spare cells of the final layout against the list that the placement stage writes. The spares
-# that the metal stage used are counted apart, and every spare must stand where the base layout
-# placed it.
+# spare cells of the final layout against the list that the placement stage writes
 SPARES_LIST := $(FLOW)/reports/spares.txt
-SPARES_USED ?= $(FLOW)/reports/used_spares.txt
-SPARES_PLACES := $(FLOW)/reports/base_spares.txt
 
 .PHONY: check-spares check-spares-negative spare-list
-check-spares: $(FINAL).def $(SPARES_LIST) $(SPARES_USED) $(SPARES_PLACES) scripts/check_spares.tcl
-	CHECK_DEF=$(FINAL).def SPARES_LIST=$(SPARES_LIST) SPARES_USED=$(SPARES_USED) SPARES_PLACES=$(SPARES_PLACES) \
-		$(OPENROAD) -no_init -exit scripts/check_spares.tcl
+check-spares: $(FINAL).def $(SPARES_LIST) scripts/check_spares.tcl
+	CHECK_DEF=$(FINAL).def SPARES_LIST=$(SPARES_LIST) $(OPENROAD) -no_init -exit scripts/check_spares.tcl
 
-# The same on broken copies of the final layout and of its list of used spares, each of which
-# must fail with the lines that its case expects, while the layout itself passes.
-check-spares-negative: $(FINAL).def $(SPARES_LIST) $(SPARES_USED) $(SPARES_PLACES) scripts/check_spares.tcl scripts/check_spares_negative.sh \
+# The same on broken copies of the final layout, each of which must fail with the lines that its
+# case expects, while the layout itself passes.
+check-spares-negative: $(FINAL).def $(SPARES_LIST) scripts/check_spares.tcl scripts/check_spares_negative.sh \
 		$(wildcard tests/cases/spares/*)
-	OPENROAD=$(OPENROAD) SPARES_USED=$(SPARES_USED) SPARES_PLACES=$(SPARES_PLACES) \
-		scripts/check_spares_negative.sh $(FINAL).def $(SPARES_LIST) build/spares_negative
+	OPENROAD=$(OPENROAD) scripts/check_spares_negative.sh $(FINAL).def $(SPARES_LIST) build/spares_negative
 
-# places of the spares in the base layout
-$(SPARES_PLACES): $(BASE).def scripts/spare_list.tcl
-	SPARES_DEF=$< SPARES_USED= SPARES_OUT=$@ $(OPENROAD) -no_init -exit scripts/spare_list.tcl
-
-# spare-cell list of the hand-off, with the used spares apart
+# spare-cell list of the hand-off
 spare-list: $(HANDOFF)/$(DESIGN)_spares.txt
 
-$(HANDOFF)/$(DESIGN)_spares.txt: $(FINAL).def $(SPARES_USED) scripts/spare_list.tcl
-	SPARES_DEF=$< SPARES_USED=$(SPARES_USED) SPARES_OUT=$@ $(OPENROAD) -no_init -exit scripts/spare_list.tcl
-
-# The same with the first used spare on a net that it does not drive and a used spare that the
-# layout lacks, which must write no list.
-SPARE_LIST_NEGATIVE := build/spare_list_negative
-
-.PHONY: spare-list-negative
-spare-list-negative: $(FINAL).def $(SPARES_USED) scripts/spare_list.tcl tests/cases/spare_list/wrong_net.sed
-	test -s $(SPARES_USED)
-	rm -rf $(SPARE_LIST_NEGATIVE) && mkdir -p $(SPARE_LIST_NEGATIVE)
-	sed -f tests/cases/spare_list/wrong_net.sed $(SPARES_USED) > $(SPARE_LIST_NEGATIVE)/used_spares.txt
-	! SPARES_DEF=$< SPARES_USED=$(SPARE_LIST_NEGATIVE)/used_spares.txt SPARES_OUT=$(SPARE_LIST_NEGATIVE)/spares.txt \
-		$(OPENROAD) -no_init -exit scripts/spare_list.tcl > $(SPARE_LIST_NEGATIVE)/spare_list.log 2>&1
-	grep -E "^spare list: \S+ drives '\S+', listed as used on spare_0_0_eco0$$" $(SPARE_LIST_NEGATIVE)/spare_list.log
-	grep -E '^spare list: used spare spare_99_99_inv0 is no spare of the layout$$' $(SPARE_LIST_NEGATIVE)/spare_list.log
-	test ! -e $(SPARE_LIST_NEGATIVE)/spares.txt
-
-# GDS of the final layout against the base layout's, layer by layer
-.PHONY: compare-gds compare-gds-negative
-# the layers of the hand-off GDS that differ from the base's, beside the views
-$(HANDOFF)/$(DESIGN)_masks.txt: $(FINAL).gds $(BASE).gds scripts/compare_gds.py
-	mkdir -p $(HANDOFF)
-	$(PYTHON_EXE) scripts/compare_gds.py $(PLATFORM)/KLayout/asap7.lyt $(BASE).gds $(FINAL).gds | sed 's/, [0-9]* s$$//' > $@.part
-	mv $@.part $@
-
-compare-gds: $(FINAL).gds $(BASE).gds scripts/compare_gds.py
-	mkdir -p $(FLOW)/logs
-	$(PYTHON_EXE) scripts/compare_gds.py $(PLATFORM)/KLayout/asap7.lyt $(BASE).gds $(FINAL).gds 2>&1 | tee $(FLOW)/logs/compare_gds.log
-
-# The base against itself must pass with every layer equal, and broken copies of the final GDS
-# must fail on the layer that their case names.
-compare-gds-negative: $(FINAL).gds $(BASE).gds scripts/compare_gds.py scripts/compare_gds_negative.sh \
-		$(wildcard tests/cases/compare_gds/*)
-	PYTHON_EXE=$(PYTHON_EXE) scripts/compare_gds_negative.sh $(PLATFORM)/KLayout/asap7.lyt $(BASE).gds $(FINAL).gds \
-		build/compare_gds_negative
+$(HANDOFF)/$(DESIGN)_spares.txt: $(FINAL).def scripts/spare_list.tcl
+	SPARES_DEF=$< SPARES_OUT=$@ $(OPENROAD) -no_init -exit scripts/spare_list.tcl
 
 check-vt: $(FINAL).def
 	CHECK_DEF=$< $(OPENROAD) -no_init -exit scripts/check_vt_share.tcl
@@ -439,7 +323,7 @@ memory-clocks-negative: $(FLOW)/3_place.odb flow/memory_clocks.tcl tests/cases/m
 # macro clock arrivals and the clock network of the final layout in a build folder, which
 # may be that of a release whose macros have no gates
 CLOCK_RUN ?= build
-CLOCK_STAGE ?= 8_metal
+CLOCK_STAGE ?= 7_eco
 clock-figures:
 	CLOCK_DB=$(CLOCK_RUN)/flow/$(CLOCK_STAGE).odb CLOCK_SPEF=$(CLOCK_RUN)/flow/$(CLOCK_STAGE).spef $(LAYOUT) scripts/clock_figures.tcl
 
@@ -447,8 +331,8 @@ clock-figures:
 # POWER_RUN names the build folder whose final netlist and sign-off power report are read.
 POWER_RUN ?= build
 POWER_OUT := build/power
-# the last stage of that build: 7_eco for release 2.0 and earlier
-POWER_STAGE ?= 8_metal
+# the last stage of that build: 8_metal for release 2.1
+POWER_STAGE ?= 7_eco
 POWER_NETLIST = $(POWER_RUN)/flow/$(POWER_STAGE).v
 POWER_SIGNOFF = $(POWER_RUN)/signoff/$(DESIGN)
 POWER_LIBERTY := $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*)
@@ -683,15 +567,15 @@ signoff-early: $(FLOW)/3_place.def
 own-checks: $(OWN_CHECKS)
 
 signoff:
-	rm -rf $(BASE_RTL_DIR) $(SYNTH) $(DESIGN_SYNTH) $(FLOW) $(HANDOFF) build/signoff/$(DESIGN)
-	$(MAKE) base gds $(DESIGN_SYNTH)/$(DESIGN).v handoff spare-list picture congestion
+	rm -rf $(SYNTH) $(FLOW) $(HANDOFF) build/signoff/$(DESIGN)
+	$(MAKE) gds handoff spare-list picture congestion
 	status=0; \
 	$(MAKE) -k own-checks || status=1; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(BASE_RTL_DIR) $(SYNTH) $(DESIGN_SYNTH) $(FLOW) $(HANDOFF) build/signoff-early
+	rm -rf $(SYNTH) $(FLOW) $(HANDOFF) build/signoff-early
 
 # No fine window read underruns right after two window reads, proved at L = 4 and 10. At L = 16,
 # outside the allowed range, the proof must fail, which shows that the property can fail.
@@ -856,18 +740,6 @@ four_state_netlist = FOUR_STATE_NETLIST='$(FOUR_STATE_NETLIST)' FOUR_STATE_MODEL
 .PHONY: cases-check lockstep-negative-mark bench-negative four-state-netlist four-state-netlist-negative
 four-state-netlist: $(FINAL).v design.json scripts/four_state_netlist.sh scripts/scan_netlist.py
 	$(four_state_netlist) $< . $(NETLIST_FOUR_STATE)
-
-# Release 2.0's final netlist must fail the config run, whose block (8, 3) is searched with the
-# reset value, where the metal stage's netlist passes it.
-FOUR_STATE_BASE := build/four_state_netlist_base
-
-.PHONY: four-state-netlist-base-negative
-four-state-netlist-base-negative: $(BASE).v design.json scripts/four_state_netlist.sh scripts/scan_netlist.py
-	rm -rf $(FOUR_STATE_BASE)
-	mkdir -p $(FOUR_STATE_BASE)
-	! $(four_state_netlist) $< . $(FOUR_STATE_BASE)/runs +test=config > $(FOUR_STATE_BASE)/runs.log
-	cat $(FOUR_STATE_BASE)/runs.log
-	grep -q '^FAIL +test=config: exit [0-9]*, BENCH FAIL' $(FOUR_STATE_BASE)/runs.log
 
 # Two broken copies of the netlist must each fail test=reset_idle. In the first the result
 # buffer's valid register loads an unknown value, which leaves res_tvalid unknown after reset.

@@ -1,8 +1,6 @@
 source flow/settings.tcl
 
 load_design $flow_dir/3_place.odb func
-# the delay cells, barred among the small xp cells, are free for hold repair
-unset_dont_use $hold_cells
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 estimate_parasitics -placement
@@ -181,9 +179,10 @@ memory_gates $block
 read_constraints func
 estimate_parasitics -placement
 
+# Hold is left to the routed design, where the wires are known. A repair
+# here pads on placement estimates, and no later stage takes that back.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
-repair_design_after_hold
+repair_design
 detailed_placement
 check_placement
 
@@ -199,7 +198,6 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
 report_checks -path_delay max -fields {fanout capacitance slew} -digits 1
-report_checks -path_delay min -fields {fanout capacitance slew} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 memory_gates $block

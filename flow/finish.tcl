@@ -1,7 +1,7 @@
 source flow/settings.tcl
 
 set ::clock_tree_built 1
-load_design $flow_dir/5_route.odb func
+load_design $flow_dir/5_recover.odb func
 
 filler_placement $fill_cells
 check_placement

@@ -2,8 +2,6 @@ source flow/settings.tcl
 
 set ::clock_tree_built 1
 load_design $flow_dir/4_cts.odb func
-# the delay cells, barred among the small xp cells, are free for hold repair
-unset_dont_use $hold_cells
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 set_layer_adjustments
@@ -15,11 +13,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# repair on global routes
+# setup repair on global routes
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
-repair_design_after_hold
+repair_design
 detailed_placement
 global_route -end_incremental
 
@@ -30,9 +27,7 @@ check_antennas
 detailed_route -output_drc $flow_dir/reports/5_route_drc.rpt -or_seed $seed \
     -bottom_routing_layer $min_layer -top_routing_layer $max_layer
 
-# repair on extracted wires
-# Extraction reads some hold paths several ps worse than the estimate on
-# global routes. Those are mended here and routed again in place.
+# setup repair on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/5_route.spef
 read_parasitics $flow_dir/5_route.spef
@@ -40,15 +35,18 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $extracted_hold_margin -setup_margin $hold_setup_margin
-repair_design_after_hold
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $flow_dir/reports/5_route_drc.rpt -or_seed $seed \
     -bottom_routing_layer $min_layer -top_routing_layer $max_layer
 check_antennas
 
-estimate_parasitics -global_routing
+# the database is written before extraction, which drops the router's patches
+write_db $flow_dir/5_route.odb
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/5_route.spef
+read_parasitics $flow_dir/5_route.spef
+
 report_design_area
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
@@ -57,5 +55,3 @@ report_tns -min -digits 1
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
 report_checks -path_delay max -fields {fanout capacitance slew} -digits 1
 report_check_types -max_slew -max_capacitance -violators
-
-write_db $flow_dir/5_route.odb

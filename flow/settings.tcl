@@ -1,7 +1,7 @@
 set design colobus_me
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set flow_dir build/flow
-set final_stage 8_metal
+set final_stage 7_eco
 set handoff_dir build/handoff
 set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
 set seed 7
@@ -77,12 +77,6 @@ set clock_cluster_size 40
 set clock_memory_buffer BUFx4_ASAP7_75t_SL
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set setup_margin 0
-# The hold margins are 6 ps above those of release 1.2, which ended at +2.1 ps
-# at the fast corner, so that a chip's flat timing still finds +6 ps.
-set hold_margin 11
-# Hold repair keeps this much setup slack, or the padding on the input ports
-# that no hold miss needs takes their setup margin at the slow corner.
-set hold_setup_margin 20
 
 # routing
 set min_layer M2
@@ -93,7 +87,16 @@ set min_clock_layer M4
 # derated less than the rest. M7 carries no pins and keeps its reserve bands
 # as blockages.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.20 M5 0.25 M6 0.10 M7 0.15}
-set extracted_hold_margin 8
+
+# the single hold repair, on the extracted route
+set hold_margin 8
+# Hold repair keeps this much setup slack, the setup goal, so that no delay
+# cell takes a path's setup under it.
+set hold_setup_margin 30
+
+# recovery of hold cells that no path needs
+set recover_batches 3
+set recover_guard 1.5
 
 # repair on the routed design
 set eco_rounds 3

@@ -39,14 +39,9 @@ step lockstep make lockstep LOCKSTEP_JOBS=$lockstep_jobs
 step lockstep-negative make lockstep-negative LOCKSTEP_JOBS=$lockstep_jobs
 step lockstep-negative-mark make lockstep-negative-mark LOCKSTEP_JOBS=$lockstep_jobs
 
-# release 2.0's layout rebuilt at full size with its spare cells, and the metal-only change of
-# revision 2.1 on it
-step flow make base metal
-step base make check-base
-step base-negative make check-base-negative
+# the layout at full size, with its single hold repair and the recovery of delay cells
+step flow make eco
 step flow-report scripts/check_flow.sh
-step metal-timing make metal-timing
-step metal-timing-negative make metal-timing-negative
 step early make signoff-early
 step floorplan make check-floorplan
 step threshold make check-vt
@@ -54,14 +49,11 @@ step stall-paths make stall-paths
 step stall-paths-negative make stall-paths-negative
 step spares make check-spares
 step spares-negative make check-spares-negative
-step compare-gds make compare-gds
-step compare-gds-negative make compare-gds-negative
 
 # own simulations and the equivalence of the last netlist with the RTL
 step four-state make four-state
 step scan-shift make scan-shift
 step equivalence make equiv
-step equivalence-base-negative make equiv-base-negative
 
 echo "check: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,7 +1,7 @@
 #!/bin/bash
 # usage: scripts/check_flow.sh [FLOW_FOLDER]
-# fails on negative slack or a router violation that signoff/pending does not list, in the
-# base flow and in the metal stage
+# fails on negative slack or a router violation that signoff/pending does not list, and on more
+# delay cells than release 1.3 had
 set -u
 cd "$(dirname "$0")/.."
 flow=${1:-build/flow}
@@ -13,17 +13,30 @@ listed() {
 
 failed=0
 
-# router violations after the last detailed route
-violations=$(grep -h "Number of violations" "$flow/logs/route.log" 2>/dev/null | tail -1 | grep -oE "[0-9]+" | tail -1)
-if [ -z "$violations" ]; then
-    echo "FAIL routing: no violation count in $flow/logs/route.log"
-    failed=1
-elif [ "$violations" -ne 0 ] && ! listed routing; then
-    echo "FAIL routing: $violations router violations"
-    failed=1
-else
-    echo "PASS routing: $violations router violations"
-fi
+# router violations after the last detailed route of each routing stage
+# The recovery routes only when it takes a cell back, and the ECO only in a
+# round of repair.
+router_check() {
+    local label=$1 log=$2 optional=$3 violations
+    violations=$(grep -h "Number of violations" "$log" 2>/dev/null | tail -1 | grep -oE "[0-9]+" | tail -1)
+    if [ -z "$violations" ]; then
+        if [ "$optional" = yes ] && [ -f "$log" ] && grep -q "$4" "$log"; then
+            echo "PASS $label: not routed again ($4)"
+        else
+            echo "FAIL $label: no violation count in $log"
+            failed=1
+        fi
+    elif [ "$violations" -ne 0 ] && ! listed routing; then
+        echo "FAIL $label: $violations router violations"
+        failed=1
+    else
+        echo "PASS $label: $violations router violations"
+    fi
+}
+router_check "routing" "$flow/logs/route.log" no
+router_check "hold repair routing" "$flow/logs/hold.log" no
+router_check "recovery routing" "$flow/logs/recover.log" yes "^removed 0 hold cells, downsized 0$"
+router_check "eco routing" "$flow/logs/eco.log" yes "^eco round 0: "
 
 # worst slack of a kind in a stage's log
 slack_check() {
@@ -45,17 +58,20 @@ for kind in max min; do
     slack_check slack $kind "$flow/logs/finish.log"
 done
 
-# the metal stage on the base
-faults=$(grep -h "^metal stage: rule violations" "$flow/logs/metal_eco.log" 2>/dev/null | tail -1)
-if [ -z "$faults" ]; then
-    echo "FAIL metal stage: no rule check in $flow/logs/metal_eco.log"
-    failed=1
-elif [ "$faults" != "metal stage: rule violations 0, wiring faults 0" ] && ! listed routing; then
-    echo "FAIL ${faults#metal stage: }"
+# delay cells in the final netlist against release 1.3's count
+limit=10237
+netlist=$flow/7_eco.v
+if [ ! -f "$netlist" ]; then
+    echo "FAIL hold cells: no netlist $netlist"
     failed=1
 else
-    echo "PASS metal stage: ${faults#metal stage: }"
+    cells=$(grep -cE "^ *HB[1-4]xp67_ASAP7_75t_[A-Z]+ " "$netlist")
+    if [ "$cells" -gt "$limit" ]; then
+        echo "FAIL hold cells: $cells, more than $limit"
+        failed=1
+    else
+        echo "PASS hold cells: $cells, at most $limit"
+    fi
 fi
-slack_check "metal stage slack" max "$flow/logs/metal_eco.log"
 
 exit $failed

@@ -1,12 +1,12 @@
 include = "signoff/colobus_me.limits.toml"
 design = "design.json"
 
-# power on the workload at the slow corner: release 2.0 plus 1%, with release 2.0's bound on the
-# standard cells, within the bounds of revision 1.2
+# power on the workload at the slow corner, release 2.1's figures, within the bounds of
+# revision 1.2
 [[goal]]
 figure = "standard_cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 42.05
+max = 41.70
 
 [[goal]]
 figure = "standard_cell_power_bound_mw"
@@ -15,7 +15,7 @@ max = 45.0
 
 [[goal]]
 figure = "power_mw"
-max = 113.1
+max = 111.96
 
 [[goal]]
 figure = "power_bound_mw"
@@ -27,39 +27,26 @@ max = 125
 figure = "hold_slack_ns"
 min = 0.006
 
-# a change by metal alone, on spare cells and M1 to M4
+# setup at the slow corner, release 1.3's figure
 [[goal]]
-figure = "nets_rerouted"
-max = 12
+figure = "setup_slack_ns"
+min = 0.030
 
+# less cell area than release 2.1's 19,287 um2
 [[goal]]
-figure = "cells_added"
-max = 0
+figure = "cell_area_um2"
+max = 19287.0
 
+# port registers no further from their mean arrival than in release 2.1, since the chip's tree
+# is built to that mean
 [[goal]]
-figure = "cells_removed"
-max = 0
+figure = "port_skew_ns"
+max = 0.0283
 
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The layout is the metal stage's, on the base layout of release 2.0. The netlist for equivalence
-# is the synthesis of the checkout's RTL.
 [files]
-synth = "build/design_synth/colobus_me.v"
-def = "build/flow/8_metal.def"
-gds = "build/flow/8_metal.gds"
-
-[frozen]
-start = "build/flow/7_eco.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7"]
-reason = "revision 2.1 is made on release 2.0's layout by metal alone, so that its base layers and its masks above M4 are reused"
+synth = "build/synth/colobus_me.v"
+def = "build/flow/7_eco.def"
+gds = "build/flow/7_eco.gds"
 
 [[mode]]
 name = "func"
