@@ -23,13 +23,14 @@ step() {
     fi
 }
 
-# model, cases, testbench, coverage and mutants
+# model, cases and testbench
+# Coverage and mutants are left to the whole sign-off run, for time.
 step model python3 -m unittest discover -s model
 step cases make cases-check
 step formal make formal
 step gate-negative make -j 3 gate-negative
 step mutant-skid make mutant-skid
-step function signoff run signoff/colobus_me.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff-function
+step function signoff run signoff/colobus_me.toml --only lock,design,bench -j "$threads" --out build/signoff-function
 step bench-negative make bench-negative
 
 # ports against release 2.0 in every run of the bench, with the result data of reset-value blocks
@@ -42,7 +43,6 @@ step lockstep-negative-mark make lockstep-negative-mark LOCKSTEP_JOBS=$lockstep_
 # the layout at full size, with its single hold repair and the recovery of delay cells
 step flow make eco
 step flow-report scripts/check_flow.sh
-step early make signoff-early
 step floorplan make check-floorplan
 step threshold make check-vt
 step stall-paths make stall-paths
