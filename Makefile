@@ -764,3 +764,63 @@ four-state-netlist-negative: $(FINAL).v design.json scripts/four_state_netlist.s
 		$(NETLIST_FOUR_STATE_NEGATIVE)/cut_netlist +test=reset_idle > $(NETLIST_FOUR_STATE_NEGATIVE)/cut_netlist.log
 	cat $(NETLIST_FOUR_STATE_NEGATIVE)/cut_netlist.log
 	grep -q '^FAIL +test=reset_idle: exit [1-9][0-9]*, no verdict, ' $(NETLIST_FOUR_STATE_NEGATIVE)/cut_netlist.log
+
+# hold cells and setup slack of a final layout, taken apart
+# HOLD_SIGNOFF is a sign-off timing folder, whose endpoint slack the flow's is compared with.
+# HOLD_STAGES lists earlier stage databases in flow order, and may be empty.
+HOLD_DB ?= $(FINAL).odb
+HOLD_SPEF ?= $(FINAL).spef
+HOLD_STAGES ?= $(wildcard $(FLOW)/3_place.odb $(FLOW)/4_cts.odb $(FLOW)/5_route.odb $(FLOW)/6_final.odb $(FLOW)/7_eco.odb)
+HOLD_SIGNOFF ?= build/signoff/$(DESIGN)/timing
+HOLD_OUT ?= build/hold_breakdown
+# The sessions only read the layout, so they take fewer threads than its stages.
+HOLD_THREADS ?= 4
+hold_session = HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) HOLD_CORNER=$(1) HOLD_VIEW=$(2) \
+	HOLD_REPORT=$(HOLD_OUT)/reports/$(1)_$(2).txt $(LAYOUT) scripts/hold_breakdown.tcl \
+	> $(HOLD_OUT)/logs/$(1)_$(2).log 2>&1
+
+.PHONY: hold-breakdown hold-breakdown-sessions hold-breakdown-negative
+hold-breakdown-sessions: NUM_THREADS := $(HOLD_THREADS)
+hold-breakdown: hold-breakdown-sessions scripts/hold_breakdown.py
+	python3 scripts/hold_breakdown.py --reports $(HOLD_OUT)/reports --signoff $(HOLD_SIGNOFF) \
+		--stages $(basename $(notdir $(HOLD_STAGES))) --out $(HOLD_OUT) | tee $(HOLD_OUT)/hold_breakdown.txt
+
+hold-breakdown-sessions: $(HOLD_DB) $(HOLD_SPEF) $(HOLD_STAGES) scripts/hold_breakdown.tcl scripts/hold_stages.tcl $(SETTINGS) $(CONSTRAINTS)
+	rm -rf $(HOLD_OUT)/reports $(HOLD_OUT)/logs
+	mkdir -p $(HOLD_OUT)/reports $(HOLD_OUT)/logs
+	$(call hold_session,fast,func)
+	$(call hold_session,fast,shift)
+	$(call hold_session,fast,flow)
+	$(call hold_session,slow,func)
+	for database in $(HOLD_STAGES); do \
+		stage=$$(basename $$database .odb); \
+		HOLD_STAGE_DB=$$database HOLD_REPORT=$(HOLD_OUT)/reports/stage_$$stage.txt $(LAYOUT) scripts/hold_stages.tcl \
+			> $(HOLD_OUT)/logs/stage_$$stage.log 2>&1 || exit 1; \
+	done
+
+# the tables on broken copies of the reports and of the sign-off rows, each of which must fail
+HOLD_NEGATIVE := build/hold_breakdown_negative
+
+hold-breakdown-negative: scripts/hold_breakdown.py $(wildcard tests/cases/hold_breakdown/*.sed)
+	@test -f $(HOLD_OUT)/reports/slow_func.txt || { echo "hold-breakdown-negative: run make hold-breakdown first"; exit 1; }
+	for case in tests/cases/hold_breakdown/*.sed; do \
+		name=$$(basename $$case .sed); \
+		file=$$(sed -n '1s/^# file: //p' $$case); \
+		rm -rf $(HOLD_NEGATIVE)/$$name && mkdir -p $(HOLD_NEGATIVE)/$$name/reports; \
+		cp $(HOLD_OUT)/reports/*.txt $(HOLD_NEGATIVE)/$$name/reports/; \
+		for mode in func shift; do \
+			mkdir -p $(HOLD_NEGATIVE)/$$name/signoff/$$mode/FF; \
+			if [ "$$file" = signoff/$$mode/FF/sta.tsv ]; then \
+				cp $(HOLD_SIGNOFF)/$$mode/FF/sta.tsv $(HOLD_NEGATIVE)/$$name/signoff/$$mode/FF/; \
+			else \
+				ln -s $(abspath $(HOLD_SIGNOFF))/$$mode/FF/sta.tsv $(HOLD_NEGATIVE)/$$name/signoff/$$mode/FF/; \
+			fi; \
+		done; \
+		test -f $(HOLD_NEGATIVE)/$$name/$$file || { echo "MISS $$name: no file $$file"; exit 1; }; \
+		sed -i -f $$case $(HOLD_NEGATIVE)/$$name/$$file; \
+		if python3 scripts/hold_breakdown.py --reports $(HOLD_NEGATIVE)/$$name/reports --signoff $(HOLD_NEGATIVE)/$$name/signoff \
+				--stages $(basename $(notdir $(HOLD_STAGES))) --out $(HOLD_NEGATIVE)/$$name > $(HOLD_NEGATIVE)/$$name.log 2>&1; then \
+			echo "MISS $$name passed"; exit 1; \
+		fi; \
+		echo "PASS $$name fails as it must: $$(tail -1 $(HOLD_NEGATIVE)/$$name.log)"; \
+	done

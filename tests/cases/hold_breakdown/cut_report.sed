@@ -1,0 +1,2 @@
+# file: reports/slow_func.txt
+/^end report$/d

@@ -1,0 +1,2 @@
+# file: reports/fast_flow.txt
+/^section gates/,/^end gates/d

@@ -1,0 +1,2 @@
+# file: signoff/shift/FF/sta.tsv
+/^slack\tmin\thold\t/d

@@ -1,0 +1,3 @@
+# file: reports/fast_func.txt
+/^section endpoints/a\
+endpoint pin
