@@ -56,7 +56,7 @@ proc launch_arrival {end key} {
     if {[get_property $start is_port]} {
         set min_max [expr {[string match *min* $key] ? "min" : "max"}]
         with_output_to_variable text [list report_checks -from $start -to [$end pin] -path_delay $min_max -digits 4]
-        if {![regexp {clock network delay \((?:propagated|ideal)\)\s+([-0-9.]+)} $text -> delay]} {
+        if {![regexp {([-0-9.]+)\s+[-0-9.]+\s+clock network delay \((?:propagated|ideal)\)} $text -> delay]} {
             error "no launch clock delay for [get_full_name $start]: $text"
         }
         return [expr {$delay * 1e-12}]
