@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/memory_clocks.tcl
 
 # One database at one corner in one view a session. The views are the sign-off
 # constraints of each mode as they stand, and the flow's own session, which
@@ -146,32 +147,12 @@ foreach pin $endpoints {
 }
 puts $out "end endpoints"
 
-# registers behind each clock gate, through buffers and inverters
-proc gate_sinks {net} {
-    set sinks {}
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-            continue
-        }
-        set inst [$term getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match BUF* $master] || [string match INV* $master]} {
-            set next [[$inst findITerm Y] getNet]
-            if {$next ne "NULL"} {
-                lappend sinks {*}[gate_sinks $next]
-            }
-        } else {
-            lappend sinks [$inst getName]
-        }
-    }
-    return $sinks
-}
-
 proc term_net {inst name} {
     set net [[$inst findITerm $name] getNet]
     expr {$net eq "NULL" ? "none" : [$net getName]}
 }
 
+# registers behind each clock gate
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -181,7 +162,10 @@ foreach inst [$block getInsts] {
 puts $out "section gates [llength $gates]"
 foreach inst $gates {
     set output [[$inst findITerm GCLK] getNet]
-    set sinks [expr {$output eq "NULL" ? {} : [gate_sinks $output]}]
+    set sinks {}
+    if {$output ne "NULL"} {
+        set sinks [lmap term [clock_loads $output] { [$term getInst] getName }]
+    }
     puts $out [join [list gate [$inst getName] [[$inst getMaster] getName] [term_net $inst ENA] [term_net $inst SE] \
         [pin_slack [get_pins [$inst getName]/SE] slack_min] [llength $sinks] [join $sinks ,]] "\t"]
 }
