@@ -770,7 +770,8 @@ four-state-netlist-negative: $(FINAL).v design.json scripts/four_state_netlist.s
 # HOLD_STAGES lists earlier stage databases in flow order, and may be empty.
 HOLD_DB ?= $(FINAL).odb
 HOLD_SPEF ?= $(FINAL).spef
-HOLD_STAGES ?= $(wildcard $(FLOW)/3_place.odb $(FLOW)/4_cts.odb $(FLOW)/5_route.odb $(FLOW)/6_final.odb $(FLOW)/7_eco.odb)
+HOLD_STAGES ?= $(wildcard $(FLOW)/3_place.odb $(FLOW)/4_cts.odb $(FLOW)/5_route.odb $(FLOW)/5_hold.odb $(FLOW)/5_recover.odb \
+	$(FLOW)/6_final.odb)
 HOLD_SIGNOFF ?= build/signoff/$(DESIGN)/timing
 HOLD_OUT ?= build/hold_breakdown
 # The sessions only read the layout, so they take fewer threads than its stages.
