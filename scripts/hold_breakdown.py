@@ -31,6 +31,7 @@ KINDS = (
     "other data input",
     "output port",
 )
+NUMBER_GAP = 2
 PREFIXES = ("hold", "input", "output", "rebuffer", "load_slew")
 POWER_GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 
@@ -364,6 +365,15 @@ def main():
                  f"{sum(delay_of(name) for name in names):.0f}"])
     table(f"1. Hold cells by the mode whose path needs them (slack through the cell less its delay under +{MARGIN_PS:g} ps at FF)",
           ["mode", "cells", "flow: needed", "flow: not needed", "flow: untimed", "delay ps"], rows, out)
+    for first, second, label in (("fast_func", "fast_shift", "sessions"), ("func", "shift", "sign-off")):
+        if label == "sessions":
+            left = timed_hold_endpoints(endpoints[first])
+            right = timed_hold_endpoints(endpoints[second])
+        else:
+            left, right = signoff[first], signoff[second]
+        apart = [abs(left[pin] - right[pin]) for pin in set(left) & set(right) if abs(left[pin] - right[pin]) > 0.01]
+        out.append(f"{label}: {len(apart)} hold endpoints differ between func and shift, "
+                   f"by at most {max(apart, default=0.0):.1f} ps")
     masters = Counter(cells["fast_func"][name]["master"] for name in names)
     out.append("masters: " + ", ".join(f"{master} {count}" for master, count in sorted(masters.items())))
     out.append("names: " + ", ".join(f"{prefix} {count}" for prefix, count in
@@ -406,6 +416,18 @@ def main():
                      span])
     table("3. Hold cells by the first stage database that holds an instance of that name",
           ["stage", "cells", "a hold cell there", "not needed", "names", "hold numbers"], rows, out)
+    # a gap in the running numbers marks a repair that wrote no database of its own
+    for stage in stage_order:
+        numbered = sorted((int(name[4:]), name) for name in names
+                          if first_stage[name] == stage and name_prefix(name) == "hold")
+        for index in range(1, len(numbered)):
+            if numbered[index][0] - numbered[index - 1][0] > NUMBER_GAP:
+                below = [name for _, name in numbered[:index]]
+                above = [name for _, name in numbered[index:]]
+                out.append(f"{stage}: hold numbers jump from {numbered[index - 1][1]} to {numbered[index][1]}: "
+                           f"{len(below)} cells below ({sum(1 for name in below if classes[name] == 'both')} needed), "
+                           f"{len(above)} above ({sum(1 for name in above if classes[name] == 'both')} needed)")
+    out.append("")
 
     # capture minus launch
     skew = {}
