@@ -774,14 +774,15 @@ HOLD_STAGES ?= $(wildcard $(FLOW)/3_place.odb $(FLOW)/4_cts.odb $(FLOW)/5_route.
 	$(FLOW)/6_final.odb)
 HOLD_SIGNOFF ?= build/signoff/$(DESIGN)/timing
 HOLD_OUT ?= build/hold_breakdown
-# The sessions only read the layout, so they take fewer threads than its stages.
+# The sessions only read the layout, so they take fewer threads than its stages. The count is
+# private, so that a layout stage that make runs first keeps the count that it repeats at.
 HOLD_THREADS ?= 4
 hold_session = HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) HOLD_CORNER=$(1) HOLD_VIEW=$(2) \
 	HOLD_REPORT=$(HOLD_OUT)/reports/$(1)_$(2).txt $(LAYOUT) scripts/hold_breakdown.tcl \
 	> $(HOLD_OUT)/logs/$(1)_$(2).log 2>&1
 
 .PHONY: hold-breakdown hold-breakdown-sessions hold-breakdown-negative
-hold-breakdown-sessions: NUM_THREADS := $(HOLD_THREADS)
+hold-breakdown-sessions: private NUM_THREADS := $(HOLD_THREADS)
 hold-breakdown: hold-breakdown-sessions scripts/hold_breakdown.py
 	python3 scripts/hold_breakdown.py --reports $(HOLD_OUT)/reports --signoff $(HOLD_SIGNOFF) \
 		--stages $(basename $(notdir $(HOLD_STAGES))) --out $(HOLD_OUT) | tee $(HOLD_OUT)/hold_breakdown.txt
