@@ -801,10 +801,15 @@ hold-breakdown-sessions: $(HOLD_DB) $(HOLD_SPEF) $(HOLD_STAGES) scripts/hold_bre
 	done
 
 # the tables on broken copies of the reports and of the sign-off rows, each of which must fail
+# with the line that its case expects, after the intact copy has passed
 HOLD_NEGATIVE := build/hold_breakdown_negative
 
 hold-breakdown-negative: scripts/hold_breakdown.py $(wildcard tests/cases/hold_breakdown/*.sed)
 	@test -f $(HOLD_OUT)/reports/slow_func.txt || { echo "hold-breakdown-negative: run make hold-breakdown first"; exit 1; }
+	python3 scripts/hold_breakdown.py --reports $(HOLD_OUT)/reports --signoff $(HOLD_SIGNOFF) \
+		--stages $(basename $(notdir $(HOLD_STAGES))) --out $(HOLD_NEGATIVE)/intact > $(HOLD_NEGATIVE).log 2>&1 \
+		|| { echo "MISS the intact reports fail: $$(tail -1 $(HOLD_NEGATIVE).log)"; exit 1; }
+	@echo "PASS the intact reports pass: $$(tail -1 $(HOLD_NEGATIVE).log)"
 	for case in tests/cases/hold_breakdown/*.sed; do \
 		name=$$(basename $$case .sed); \
 		file=$$(sed -n '1s/^# file: //p' $$case); \
@@ -824,5 +829,7 @@ hold-breakdown-negative: scripts/hold_breakdown.py $(wildcard tests/cases/hold_b
 				--stages $(basename $(notdir $(HOLD_STAGES))) --out $(HOLD_NEGATIVE)/$$name > $(HOLD_NEGATIVE)/$$name.log 2>&1; then \
 			echo "MISS $$name passed"; exit 1; \
 		fi; \
+		grep -qF -- "$$(sed -n '2s/^# expect: //p' $$case)" $(HOLD_NEGATIVE)/$$name.log \
+			|| { echo "MISS $$name failed for another reason: $$(tail -1 $(HOLD_NEGATIVE)/$$name.log)"; exit 1; }; \
 		echo "PASS $$name fails as it must: $$(tail -1 $(HOLD_NEGATIVE)/$$name.log)"; \
 	done

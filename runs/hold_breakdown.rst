@@ -67,12 +67,16 @@ register clock pin that the port budgets count from.
 The Python part fails with a line that says why on a missing report, corner,
 mode or section, a report cut short, an unparsed line, a count that does not
 match its section, and a sign-off folder without its hold, output hold or sink
-rows. ``make hold-breakdown-negative`` copies the reports, breaks one file a
-case with a sed script from ``tests/cases/hold_breakdown`` and must see the
-script fail. All six cases failed as they must:
+rows. ``make hold-breakdown-negative`` first runs the script on the intact
+reports, which must pass. It then copies the reports, breaks one file a case
+with a sed script from ``tests/cases/hold_breakdown`` and must see the script
+fail with the line that the case names. The intact copy passed, and all six
+cases failed as they must (on the commit after 3b6a25b that adds the intact
+run and the expected lines):
 
 .. code-block:: text
 
+    PASS the intact reports pass: hold-breakdown: PASS 14096 hold cells of 8_metal
     PASS corrupt_cell fails as it must: hold-breakdown: FAIL .../fast_shift.txt:3: not a number: slack
     PASS cut_report fails as it must: hold-breakdown: FAIL .../slow_func.txt: report cut short (no end line)
     PASS dropped_gates fails as it must: hold-breakdown: FAIL .../fast_flow.txt: no section gates

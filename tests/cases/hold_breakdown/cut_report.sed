@@ -1,2 +1,3 @@
 # file: reports/slow_func.txt
+# expect: report cut short
 /^end report$/d
