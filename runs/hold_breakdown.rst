@@ -71,8 +71,8 @@ rows. ``make hold-breakdown-negative`` first runs the script on the intact
 reports, which must pass. It then copies the reports, breaks one file a case
 with a sed script from ``tests/cases/hold_breakdown`` and must see the script
 fail with the line that the case names. The intact copy passed, and all six
-cases failed as they must (on the commit after 3b6a25b that adds the intact
-run and the expected lines):
+cases failed as they must (on the commit that adds the intact run and the
+expected lines to the target):
 
 .. code-block:: text
 
