@@ -107,7 +107,7 @@ foreach cell $hold_cells {
     set master [get_property $cell ref_name]
     set output [get_pins -of_objects $cell -filter "direction == output"]
     set through [pin_slack $output slack_min]
-    set ends [find_timing_paths -through $output -path_delay min -group_path_count 1 -endpoint_path_count 1]
+    set ends [find_timing_paths -through $output -path_delay min -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
     if {![llength $ends] || $through eq "INF"} {
         puts $out "cell\t$name\t$master\tuntimed"
         continue
