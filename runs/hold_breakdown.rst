@@ -7,8 +7,8 @@ takes them apart by the mode and endpoint kind of the path that they pad, by
 the stage that inserted them, by the clock arrivals at the two ends of that
 path and by the hold slack that the path ends at. It also takes the 50 worst
 setup paths at SS apart, and compares the hold endpoints and slack of the
-flow's own timing session with sign-off's. The respin reads the same target on
-its own layout, so that the two layouts are compared table by table.
+flow's own timing session with sign-off's. The respin's layout is read by the
+same target, so that the two layouts are compared table by table.
 
 How the figures are made
 ------------------------
@@ -64,7 +64,7 @@ early arrival at the launch flop's clock pin for hold and the late one for
 setup. A port's launch arrival is the timer's launch clock delay to the
 register clock pin that the port budgets count from.
 
-The Python part fails with a line that says why on a missing report, corner,
+The table script fails with a line that says why on a missing report, corner,
 mode or section, a report cut short, an unparsed line, a count that does not
 match its section, and a sign-off folder without its hold, output hold or sink
 rows. ``make hold-breakdown-negative`` first runs the script on the intact
@@ -389,6 +389,12 @@ clock-to-output among them) and, for a port, the input delay with its driver.
      - 7.1 (0.16 cells)
      - 3.3
      - 552.7
+
+The table script sums the 50 paths up in one line:
+
+.. code-block:: text
+
+    summary: 50 paths, slack 14.7 to 41.4 ps, skew -35.9 to -0.5 ps (mean -13.0), 5 paths hold 8 hold cells (355.8 ps), wire 3.3 ps and logic 552.7 ps a path, 2 paths start at a port
 
 The 50 paths end at +14.7 to +41.4 ps in this session, where sign-off reads
 +18.96 ps at ``x_cross[9]``. Their skew runs from -35.9 to -0.5 ps, so the
