@@ -6,7 +6,7 @@ load_design $flow_dir/6_final.odb func
 unset_dont_use $hold_cells
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 set_layer_adjustments
-read_parasitics $flow_dir/6_final.spef
+read_extracted $flow_dir/6_final.spef
 
 set block [ord::get_db_block]
 
@@ -70,7 +70,7 @@ while {[missed $found] && $round < $eco_rounds} {
     write_verilog $flow_dir/7_eco.v
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $flow_dir/7_eco.spef
-    read_parasitics $flow_dir/7_eco.spef
+    read_extracted $flow_dir/7_eco.spef
     set found [misses]
     puts "eco round $round: $found"
 }

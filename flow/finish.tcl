@@ -13,7 +13,7 @@ write_verilog $flow_dir/6_final.v
 # extracted timing at both corners
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/6_final.spef
-read_parasitics $flow_dir/6_final.spef
+read_extracted $flow_dir/6_final.spef
 report_design_area
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

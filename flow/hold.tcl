@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 load_design $flow_dir/5_route.odb func
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 set_layer_adjustments
-read_parasitics $flow_dir/5_route.spef
+read_extracted $flow_dir/5_route.spef
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
@@ -24,7 +24,7 @@ check_antennas
 write_db $flow_dir/5_hold.odb
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/5_hold.spef
-read_parasitics $flow_dir/5_hold.spef
+read_extracted $flow_dir/5_hold.spef
 
 report_design_area
 puts "hold cells: [llength [get_cells -quiet -filter {ref_name =~ HB*} *]]"

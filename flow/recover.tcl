@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 load_design $flow_dir/5_hold.odb func
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 set_layer_adjustments
-read_parasitics $flow_dir/5_hold.spef
+read_extracted $flow_dir/5_hold.spef
 unset_dont_use $hold_cells
 
 set block [ord::get_db_block]
@@ -177,7 +177,7 @@ for {set batch 1} {$batch <= $recover_batches} {incr batch} {
     }
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $flow_dir/5_recover.spef
-    read_parasitics $flow_dir/5_recover.spef
+    read_extracted $flow_dir/5_recover.spef
     hold_figures "after batch $batch"
 }
 
@@ -185,7 +185,7 @@ check_antennas
 write_db $flow_dir/5_recover.odb
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/5_recover.spef
-read_parasitics $flow_dir/5_recover.spef
+read_extracted $flow_dir/5_recover.spef
 hold_figures "after recovery"
 note "removed $removed_total hold cells, downsized $resized_total"
 close $report

@@ -30,7 +30,7 @@ detailed_route -output_drc $flow_dir/reports/5_route_drc.rpt -or_seed $seed \
 # setup repair on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/5_route.spef
-read_parasitics $flow_dir/5_route.spef
+read_extracted $flow_dir/5_route.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
@@ -45,7 +45,7 @@ check_antennas
 write_db $flow_dir/5_route.odb
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/5_route.spef
-read_parasitics $flow_dir/5_route.spef
+read_extracted $flow_dir/5_route.spef
 
 report_design_area
 report_worst_slack -max -digits 1

@@ -76,7 +76,9 @@ set clock_max_slew 55
 set clock_cluster_size 40
 set clock_memory_buffer BUFx4_ASAP7_75t_SL
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-set setup_margin 0
+# Setup repair aims 40 ps past the clock. Aimed at 0, a layout ended at +25 ps
+# at sign-off, under the goal of +30 ps, with paths that are logic alone.
+set setup_margin 40
 
 # routing
 set min_layer M2
@@ -89,7 +91,7 @@ set min_clock_layer M4
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.20 M5 0.25 M6 0.10 M7 0.15}
 
 # the single hold repair, on the extracted route
-set hold_margin 8
+set hold_margin 12
 # Hold repair keeps this much setup slack, the setup goal, so that no delay
 # cell takes a path's setup under it.
 set hold_setup_margin 30
@@ -165,6 +167,15 @@ proc read_parasitics {spef} {
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
+}
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read. Picked before the extracted
+# wires, that register was up to 11 ps off the mean at FF, and port paths read
+# that much more hold than sign-off, so the constraints are read again.
+proc read_extracted {spef} {
+    read_parasitics $spef
+    read_constraints func
 }
 
 proc set_layer_adjustments {} {
