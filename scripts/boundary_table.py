@@ -172,21 +172,18 @@ def label(entry, ports):
     return ", ".join(f"``{name}``" for name in names)
 
 
-def main():
-    limits_path, *paths = sys.argv[1:]
-    if len(paths) != 3:
-        sys.exit("usage: boundary_table.py LIMITS SS.lib TT.lib FF.lib")
-    with open(limits_path, "rb") as file:
-        limits = tomllib.load(file)
-    libraries = [Library(path) for path in paths]
+def operating_point(limits):
     load = min(entry["load_ff"] for entry in limits["timing"]["port"] if MODE in entry.get("modes", [MODE]))
-    point = {
+    return {
         "related_pin_transition": TRANSITION,
         "constrained_pin_transition": TRANSITION,
         "input_net_transition": TRANSITION,
         "total_output_net_capacitance": load,
     }
 
+
+def boundary_rows(limits, limits_path, libraries):
+    point = operating_point(limits)
     names = sorted(libraries[0].pins)
     for library in libraries[1:]:
         if sorted(library.pins) != names:
@@ -209,7 +206,7 @@ def main():
         late = library.arcs(clock, {"max_clock_tree_path"}, {"cell_rise", "cell_fall"}, point)
         if not early or not late:
             sys.exit(f"{library.path}: no clock tree path on {clock}")
-        insertion.append(f"{min(early):.1f} to {max(late):.1f}")
+        insertion.append((min(early), max(late)))
     rows.append((f"``{clock}``", "insertion delay", "", insertion))
 
     # The window is where the partner's registers may be clocked, after the
@@ -238,25 +235,45 @@ def main():
             if inputs and not (setup and hold) or outputs and not delay:
                 sys.exit(f"{library.path}: {entry['name']} lacks timing arcs")
             if setup:
-                figures["setup"].append(f"{max(setup):.1f}")
-                figures["hold"].append(f"{max(hold):.1f}")
+                figures["setup"].append(max(setup))
+                figures["hold"].append(max(hold))
             if delay:
-                figures["clock to output"].append(f"{min(delay):.1f} to {max(delay):.1f}")
-            figures["partner clock window"].append(f"{max(earliest):.1f} to {min(latest):.1f}")
+                figures["clock to output"].append((min(delay), max(delay)))
+            figures["partner clock window"].append((max(earliest), min(latest)))
         budgets = {"setup": f"{setup_budget:g}", "hold": "0",
                    "clock to output": f"{output_budget:g}", "partner clock window": ""}
         for figure, values in figures.items():
             if values:
                 rows.append((label(entry, ports), figure, budgets[figure], values))
+    return rows
+
+
+def cell_text(value):
+    if isinstance(value, tuple):
+        return f"{value[0]:.1f} to {value[1]:.1f}"
+    return f"{value:.1f}"
+
+
+def main():
+    limits_path, *paths = sys.argv[1:]
+    if len(paths) != 3:
+        sys.exit("usage: boundary_table.py LIMITS SS.lib TT.lib FF.lib")
+    with open(limits_path, "rb") as file:
+        limits = tomllib.load(file)
+    libraries = [Library(path) for path in paths]
+    rows = boundary_rows(limits, limits_path, libraries)
 
     print(".. list-table::")
     print("   :header-rows: 1")
     print()
-    for cells in [("Ports", "Figure", "Budget (ps)", ["SS (ps)", "TT (ps)", "FF (ps)"])] + rows:
+    header = ("Ports", "Figure", "Budget (ps)", ["SS (ps)", "TT (ps)", "FF (ps)"])
+    for cells in [header] + [(ports, figure, budget, [cell_text(value) for value in values])
+                             for ports, figure, budget, values in rows]:
         ports, figure, budget, values = cells
         print(f"   * - {ports}")
         for cell in [figure, budget] + values:
             print(f"     - {cell}" if cell else "     -")
 
 
-main()
+if __name__ == "__main__":
+    main()
