@@ -833,3 +833,32 @@ hold-breakdown-negative: scripts/hold_breakdown.py $(wildcard tests/cases/hold_b
 			|| { echo "MISS $$name failed for another reason: $$(tail -1 $(HOLD_NEGATIVE)/$$name.log)"; exit 1; }; \
 		echo "PASS $$name fails as it must: $$(tail -1 $(HOLD_NEGATIVE)/$$name.log)"; \
 	done
+
+# Boundary figures of the views and the sign-off folder of this layout beside those of an earlier
+# release, for the integration notes. The earlier release's folders must be given.
+BOUNDARY_BEFORE ?=
+BOUNDARY_AFTER ?= $(HANDOFF)
+BOUNDARY_SIGNOFF_BEFORE ?=
+BOUNDARY_SIGNOFF_AFTER ?= build/signoff/$(DESIGN)
+BOUNDARY_BEFORE_NAME ?= before
+BOUNDARY_AFTER_NAME ?= after
+BOUNDARY_PARTS ?= views,clocks,port-hold
+BOUNDARY_OUT ?= build/boundary_compare
+boundary_given = test -n "$(BOUNDARY_SIGNOFF_BEFORE)" $(if $(findstring views,$(BOUNDARY_PARTS)),-a -n "$(BOUNDARY_BEFORE)") \
+	|| { echo "$@: give BOUNDARY_SIGNOFF_BEFORE and BOUNDARY_BEFORE, the earlier release's folders"; exit 1; }
+
+.PHONY: boundary-compare boundary-compare-negative
+boundary-compare: scripts/boundary_compare.py scripts/boundary_table.py signoff/$(DESIGN).limits.toml
+	@$(boundary_given)
+	rm -rf $(BOUNDARY_OUT) && mkdir -p $(BOUNDARY_OUT)
+	$(PYTHON_EXE) scripts/boundary_compare.py --limits signoff/$(DESIGN).limits.toml --design $(DESIGN) \
+		$(if $(findstring views,$(BOUNDARY_PARTS)),--views $(BOUNDARY_BEFORE) $(BOUNDARY_AFTER)) \
+		--signoff $(BOUNDARY_SIGNOFF_BEFORE) $(BOUNDARY_SIGNOFF_AFTER) \
+		--names '$(BOUNDARY_BEFORE_NAME)' '$(BOUNDARY_AFTER_NAME)' --parts $(BOUNDARY_PARTS) --out $(BOUNDARY_OUT) \
+		| tee $(BOUNDARY_OUT)/summary.txt
+
+# broken copies of the same inputs, each of which must fail with the line that its case expects
+boundary-compare-negative: scripts/boundary_compare.py scripts/boundary_compare_negative.sh $(wildcard tests/cases/boundary_compare/*.sed)
+	@$(boundary_given)
+	DESIGN=$(DESIGN) PYTHON_EXE=$(PYTHON_EXE) scripts/boundary_compare_negative.sh build/boundary_compare_negative \
+		$(BOUNDARY_BEFORE) $(BOUNDARY_AFTER) $(BOUNDARY_SIGNOFF_BEFORE) $(BOUNDARY_SIGNOFF_AFTER)

@@ -1,0 +1,4 @@
+# file: signoff/after/report.json
+# expect: cannot read the report
+# parts: clocks
+$d

@@ -1,0 +1,4 @@
+# file: signoff/before/report.json
+# expect: no report.json
+# parts: clocks
+# remove
