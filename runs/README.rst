@@ -566,3 +566,4 @@ The records below give the cause and fix behind each decision.
    lockstep_2_1
    metal_eco
    release_2.1
+   boundary_compare
