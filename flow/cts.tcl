@@ -117,6 +117,39 @@ read_constraints func
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival clk slow]
 
+# port registers' spread about their mean arrival
+# A memory gate joined high up the tree loads a net with the long wire to its
+# memory, which clocked every register below that net up to 45 ps late, port
+# registers among them. The chip's tree is built to their mean arrival, so a
+# net is taken only where the port registers stay within the limit.
+set port_registers {}
+foreach pin [concat \
+        [get_fanout -from [get_ports -filter "direction == input" {cb_* rf_* rq_* res_*}] -endpoints_only] \
+        [get_fanin -to [get_ports -filter "direction == output" {cb_* rf_* rq_* res_*}] -startpoints_only]] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [string match *DF* [get_property $cell ref_name]]} {
+        dict set port_registers [get_full_name $cell]/CLK 1
+    }
+}
+set port_registers [get_pins [dict keys $port_registers]]
+proc port_skew {} {
+    set arrivals [lmap pin $::port_registers { get_property $pin arrival_max_rise }]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    tcl::mathfunc::max {*}[lmap arrival $arrivals { expr {abs($arrival - $mean)} }]
+}
+puts [format "port registers: %d, %.1f ps from their mean at most" [llength $port_registers] [port_skew]]
+
+proc tap_on {tap net} {
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $net
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        lassign [$driver getAvgXY] found x y
+        $tap setLocation $x $y
+        $tap setPlacementStatus PLACED
+    }
+}
+
 set choices {}
 foreach {memory gate} $memories {
     set root [dict get $clock_roots [$gate getName]]
@@ -147,19 +180,32 @@ foreach {memory gate} $memories {
         -buffer_name memory_clock -net_name memory_clock \
         -location [list [expr {$pin_x / double($dbu) + $side * ($macro_halo + 1.0)}] [expr {$pin_y / double($dbu)}]]
 
+    # The gate is fed by a buffer at the driver of the net that it joins, so
+    # that the tree net sees one pin and the long wire to the memory hangs
+    # below that buffer.
+    [$gate findITerm CLK] connect $nearest
+    insert_buffer -buffer_cell $clock_tap_buffer -load_pins [get_pins [$gate getName]/CLK] \
+        -buffer_name memory_tap -net_name memory_tap
+    set tap [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+
     set level 0
     set net $nearest
     set chosen ""
     while {$net ne ""} {
-        [$gate findITerm CLK] connect $net
+        tap_on $tap $net
         estimate_parasitics -placement
         set gap [expr {[clock_arrival $memory_pin] - $register_mean}]
-        [$gate findITerm CLK] disconnect
-        puts [format "%s on %s (%d up from the leaf): %+.1f ps from the mean" [$memory getName] [$net getName] $level $gap]
-        if {$chosen eq "" || abs($gap) < abs($chosen_gap)} {
+        set skew [port_skew]
+        puts [format "%s on %s (%d up from the leaf): %+.1f ps from the mean, port registers %.1f ps" \
+            [$memory getName] [$net getName] $level $gap $skew]
+        set fits [expr {$skew <= $clock_port_skew}]
+        if {$chosen eq "" || ($fits && (!$chosen_fits || abs($gap) < abs($chosen_gap)))
+                || (!$fits && !$chosen_fits && $skew < $chosen_skew)} {
             set chosen $level
             set chosen_net $net
             set chosen_gap $gap
+            set chosen_skew $skew
+            set chosen_fits $fits
         }
         if {$gap < 0} {
             break
@@ -167,11 +213,13 @@ foreach {memory gate} $memories {
         set net [dict get $parents $net]
         incr level
     }
-    [$gate findITerm CLK] connect $chosen_net
+    tap_on $tap $chosen_net
     dict set choices [$memory getName] [list $chosen [$chosen_net getName] [expr {$best / double($dbu)}]]
 }
 detailed_placement
 memory_gates $block
+estimate_parasitics -placement
+puts [format "port registers with the memory gates joined: %.1f ps from their mean at most" [port_skew]]
 
 # timing behind the tree
 # The constraints are read again with the memories on the tree, so that the

@@ -75,6 +75,10 @@ set clock_max_slew 55
 # milliwatt apart.
 set clock_cluster_size 40
 set clock_memory_buffer BUFx4_ASAP7_75t_SL
+set clock_tap_buffer BUFx12_ASAP7_75t_SL
+# port registers' largest distance from their mean arrival as memory gates
+# join the tree, at placement estimates
+set clock_port_skew 15
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 # Setup repair aims 40 ps past the clock. Aimed at 0, a layout ended at +25 ps
 # at sign-off, under the goal of +30 ps, with paths that are logic alone.
