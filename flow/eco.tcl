@@ -22,6 +22,29 @@ proc missed {found} {
     expr {[dict get $found setup] < 0 || [dict get $found hold] < 0 || [dict get $found slew] || [dict get $found capacitance]}
 }
 
+# Hold repair pads every end well past the margin that it is given, which on
+# a layout that the hold stage has padded already added over 3,000 cells for
+# two ends that missed. The ends that miss here get one delay cell each in
+# front of their pin instead, where their setup allows it.
+proc pad_hold_misses {} {
+    set padded 0
+    foreach path [find_timing_paths -path_delay min -slack_max $::hold_goal \
+            -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+        set pin [get_property $path endpoint]
+        set name [get_full_name $pin]
+        set setup [get_property $pin slack_max]
+        if {[get_cells -quiet -of_objects $pin] eq ""
+                || ![string is double -strict $setup] || $setup < $::hold_setup_margin + $::eco_cell_delay} {
+            puts [format "eco: %s misses hold by %.1f ps and keeps %s ps of setup, left as it is" \
+                $name [expr {$::hold_goal - [get_property $path slack]}] $setup]
+            continue
+        }
+        insert_buffer -buffer_cell $::eco_hold_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold
+        incr padded
+    }
+    puts "eco: $padded delay cells in front of hold misses"
+}
+
 # rounds of repair on the routed design
 # A round runs only where the extracted timing misses, so a clean design
 # leaves this stage unchanged. The placed cells are locked. Hold counts as a
@@ -48,7 +71,7 @@ while {[missed $found] && $round < $eco_rounds} {
         repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_pin_swap
     }
     if {[dict get $found hold] < 0} {
-        repair_timing -hold -hold_margin $eco_hold_margin
+        pad_hold_misses
     }
     if {[dict get $found slew] || [dict get $found capacitance]} {
         repair_design_after_hold

@@ -105,9 +105,13 @@ set recover_batches 3
 set recover_guard 1.5
 
 # repair on the routed design
+# The flow reads hold up to 6 ps better than sign-off, so an end under the
+# hold repair's margin counts as a miss here too. Such an end gets one delay
+# cell, whose delay at SS the end's setup slack must cover beside the goal.
 set eco_rounds 3
-set hold_goal 6.5
-set eco_hold_margin 7
+set hold_goal $hold_margin
+set eco_hold_cell HB1xp67_ASAP7_75t_R
+set eco_cell_delay 25
 
 # fill
 set fill_cells {}
