@@ -53,9 +53,9 @@ slack_check() {
     fi
 }
 
-# extracted slack of the finished layout
+# extracted slack of the final layout
 for kind in max min; do
-    slack_check slack $kind "$flow/logs/finish.log"
+    slack_check slack $kind "$flow/logs/eco.log"
 done
 
 # delay cells in the final netlist against release 1.3's count
