@@ -561,6 +561,9 @@ power-synth-negative: $(POWER_SYNTH)/reports/power.txt $(POWER_SYNTH)/rtl_gates.
 signoff-early: $(FLOW)/3_place.def
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< --out build/signoff-early
 
+# own checks that read the sign-off command's reports
+AFTER_SIGNOFF := hold-breakdown hold-breakdown-negative power-units power-units-negative
+
 # the whole sign-off, from a clean build to GDS and the hand-off views
 # Every check runs even when an earlier one fails, and the target fails if
 # any did.
@@ -572,6 +575,7 @@ signoff:
 	status=0; \
 	$(MAKE) -k own-checks || status=1; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) -k $(AFTER_SIGNOFF) || status=1; \
 	exit $$status
 
 clean:
