@@ -11,6 +11,11 @@ set report $::env(HOLD_REPORT)
 set_thread_count $threads
 load_libraries $corner
 read_db $::env(HOLD_DB)
+source $platform_dir/setRC.tcl
+read_spef $::env(HOLD_SPEF)
+
+# The constraints follow the parasitics, as in sign-off, since the port budgets
+# count from the register that is nearest the mean clock arrival as they are read.
 set ::clock_tree_built 1
 switch $view {
     func - shift {
@@ -23,8 +28,6 @@ switch $view {
         error "unknown view $view"
     }
 }
-source $platform_dir/setRC.tcl
-read_spef $::env(HOLD_SPEF)
 set block [ord::get_db_block]
 
 set out [open $report w]
