@@ -71,8 +71,10 @@ rows. ``make hold-breakdown-negative`` first runs the script on the intact
 reports, which must pass. It then copies the reports, breaks one file a case
 with a sed script from ``tests/cases/hold_breakdown`` and must see the script
 fail with the line that the case names. The intact copy passed, and all six
-cases failed as they must (on the commit that adds the intact run and the
-expected lines to the target):
+cases failed as they must, on the commit that adds the intact run and the
+expected lines to the target and again on commit cc6fc65 with the reports of
+the release 2.1 run below (``HOLD_OUT=build/hold_breakdown_21``), with the
+same lines:
 
 .. code-block:: text
 
@@ -89,14 +91,29 @@ Release 2.1
 
 The build folder read is that of release 2.1's release run (``make signoff``
 in a fresh clone of commit 02772a6), named ``R`` below. The figures come from
-this command on commit 3b6a25b, with 4 threads, in 60 s for the four sessions,
+this command on commit cc6fc65, with 4 threads, in 55 s for the four sessions,
 the five stage reads and the tables:
 
 .. code-block:: text
 
     make hold-breakdown HOLD_DB=R/flow/8_metal.odb HOLD_SPEF=R/flow/8_metal.spef \
         HOLD_STAGES="R/flow/3_place.odb R/flow/4_cts.odb R/flow/5_route.odb R/flow/6_final.odb R/flow/7_eco.odb" \
-        HOLD_SIGNOFF=R/signoff/colobus_me/timing
+        HOLD_SIGNOFF=R/signoff/colobus_me/timing HOLD_OUT=build/hold_breakdown_21
+
+Since commit cc6fc65 every session reads the parasitics before the
+constraints, as sign-off does. The port budgets count from the register
+nearest the mean clock arrival, which is picked when the constraints are read,
+and read before the parasitics it was picked on wires without them. The
+earlier run on commit 3b6a25b read the port paths several picoseconds off
+sign-off. The cells needed in both modes went from 1,326 to 1,440, with the
+rise on port registers (109 to 216) and chain heads (10 to 18), and the one
+output port cell needed before is not needed now. The largest
+flow-minus-sign-off hold difference went from +8.67 to +8.32 ps and the 99th
+percentile from +4.53 to +3.54 ps. The refill ports' setup paths lost about
+6 ps, so a third one entered the 50 worst, and the setup summary went from 5
+paths with 8 hold cells (355.8 ps) and 552.7 ps of logic a path to 6 paths
+with 11 cells (492.6 ps) and 543.5 ps. The endpoint sets, the clock network
+and the arrivals taken from sign-off did not change.
 
 The cells are 12,843 HB1xp67, 1,014 HB2xp67, 234 HB3xp67 and 5 HB4xp67. By
 name, 13,543 are ``hold*``, 276 ``input*``, 213 ``rebuffer*``, 59 ``output*``
@@ -121,20 +138,20 @@ Mode
      - 0
      - 0
    * - both
-     - 1,326
-     - 1,326
-     - 32,748
+     - 1,440
+     - 1,440
+     - 34,916
    * - neither
-     - 12,760
+     - 12,646
      - 0
-     - 216,896
+     - 214,727
    * - untimed in both
      - 10
      - 0 (untimed there too)
      - 0
    * - all
      - 14,096
-     - 1,326
+     - 1,440
      - 249,644
 
 No cell is needed in one mode alone. Hold does not depend on the period, and
@@ -166,14 +183,14 @@ The kind is that of the cell's worst hold path, the worse of func and shift.
      - 195,210
    * - scan input from a port (chain head)
      - 41
-     - 10
-     - 31
+     - 18
+     - 23
      - 16
      - 927
    * - port register
      - 959
-     - 109
-     - 850
+     - 216
+     - 743
      - 487
      - 16,449
    * - SRAM pin
@@ -190,8 +207,8 @@ The kind is that of the cell's worst hold path, the worse of func and shift.
      - 12,988
    * - output port
      - 60
-     - 1
-     - 59
+     - 0
+     - 60
      - 60
      - 1,883
 
@@ -211,15 +228,15 @@ a later stage resized them to delay cells.
      - Names
    * - placement (``3_place``)
      - 436
-     - 33 (8 untimed)
+     - 94 (8 untimed)
      - ``input*`` 276, ``output*`` 59, ``rebuffer*`` 97, ``load_slew*`` 4
    * - clock tree (``4_cts``)
      - 5,460
-     - 1,195 (2 untimed)
+     - 1,246 (2 untimed)
      - ``hold10553`` to ``hold15898`` (5,343), ``rebuffer*`` 116, ``load_slew*`` 1
    * - route, repair on the global route
      - 4,778
-     - 88
+     - 90
      - ``hold16056`` to ``hold20842``
    * - route, repair on the extracted route
      - 3,422
@@ -263,29 +280,29 @@ its FF timing), for the 12,389 cells whose worst path runs from flop to flop.
      - 13
      - 228
    * - -10 to 0
-     - 166
+     - 167
      - 1
-     - 139
+     - 140
      - 3,752
    * - 0 to 10
-     - 2,089
+     - 2,102
      - 1,625
-     - 1,927
+     - 1,940
      - 6,493
    * - 10 to 20
-     - 6,810
+     - 6,792
      - 6,425
-     - 6,401
+     - 6,379
      - 1,725
    * - 20 to 30
-     - 3,485
+     - 3,264
      - 2,602
-     - 3,123
+     - 2,833
      - 191
    * - over 30
-     - 1,523
+     - 1,748
      - 1,044
-     - 1,157
+     - 1,341
      - 0
 
 End slack
@@ -305,30 +322,30 @@ End slack
      - 0
      - 0
    * - 10 to 20
-     - 41
-     - 41
-     - 0
-     - 632
+     - 94
+     - 68
+     - 3
+     - 1,619
    * - 20 to 30
-     - 6,648
-     - 5,747
-     - 5,667
-     - 111,743
+     - 6,910
+     - 5,878
+     - 5,857
+     - 115,875
    * - 30 to 50
-     - 6,881
-     - 4,485
-     - 6,580
-     - 119,289
+     - 6,569
+     - 4,326
+     - 6,276
+     - 114,213
    * - over 50
-     - 516
-     - 486
      - 513
-     - 17,979
+     - 488
+     - 510
+     - 17,938
 
 The cells pad 10,748 endpoints, every one of which ends above +6 ps, by
-277,507 ps in all (25.8 ps an endpoint). Of these endpoints, 6,768 keep +6 ps
+275,298 ps in all (25.6 ps an endpoint). Of these endpoints, 6,752 keep +6 ps
 with every hold cell of their worst path taken out, and the worst paths can
-give up 226,502 ps of the 249,644 ps of delay that the cells add.
+give up 224,078 ps of the 249,644 ps of delay that the cells add.
 
 Setup at SS
 ~~~~~~~~~~~
@@ -384,25 +401,26 @@ clock-to-output among them) and, for a port, the input delay with its driver.
      - 8.0
      - 583.7
    * - mean of the 50
-     - 33.2
-     - -13.0
-     - 7.1 (0.16 cells)
+     - 33.0
+     - -13.4
+     - 9.9 (0.22 cells)
      - 3.3
-     - 552.7
+     - 543.5
 
 The table script sums the 50 paths up in one line:
 
 .. code-block:: text
 
-    summary: 50 paths, slack 14.7 to 41.4 ps, skew -35.9 to -0.5 ps (mean -13.0), 5 paths hold 8 hold cells (355.8 ps), wire 3.3 ps and logic 552.7 ps a path, 2 paths start at a port
+    summary: 50 paths, slack 14.7 to 41.2 ps, skew -35.9 to -0.5 ps (mean -13.4), 6 paths hold 11 hold cells (492.6 ps), wire 3.3 ps and logic 543.5 ps a path, 3 paths start at a port
 
-The 50 paths end at +14.7 to +41.4 ps in this session, where sign-off reads
+The 50 paths end at +14.7 to +41.2 ps in this session, where sign-off reads
 +18.96 ps at ``x_cross[9]``. Their skew runs from -35.9 to -0.5 ps, so the
 capture flop is clocked earlier than the launch flop on every one of them.
-Hold cells sit on 5 of the paths (8 cells, 355.8 ps): the refill ports
-``rf_tdata[61]`` and ``rf_tdata[76]`` into ``u_rf_buffer.out_data``, with 2 and
-3 cells, +37.9 and +39.6 ps of setup and 311 to 312 ps of input delay with
-the driver, and three paths from
+Hold cells sit on 6 of the paths (11 cells, 492.6 ps): the refill ports
+``rf_tdata[61]``, ``rf_tdata[76]`` and ``rf_tdata[38]`` into
+``u_rf_buffer.out_data``, with 2, 3 and 3 cells, +32.0, +33.8 and +38.4 ps of
+setup, skews of -17 to -20 ps and 311 to 313 ps of input delay with the
+driver, and three paths from
 ``u_search.u_coarse.u_skid.count[0]`` into ``u_coarse.u_array.window_b``, with
 one cell each and skews near -35 ps. The worst paths are logic, about 590 ps of
 the 673 ps cycle, with a tree skew of -6 to -20 ps. Taking back hold cells does
@@ -498,41 +516,44 @@ endpoint, so a positive figure is a flow reading better than sign-off's.
      - Smallest
    * - flow's session against func
      - 58,944
-     - +0.17
-     - +2.41
-     - +4.53
-     - +8.67
-     - -26.26
+     - +0.13
+     - +2.30
+     - +3.54
+     - +8.32
+     - -23.33
    * - flow's session against shift
      - 58,944
-     - +0.17
-     - +2.41
-     - +4.53
-     - +8.67
-     - -26.26
+     - +0.13
+     - +2.30
+     - +3.54
+     - +8.32
+     - -23.33
    * - the same, sign-off under +20 ps (func)
      - 2,898
-     - +0.65
-     - +1.69
-     - +4.47
-     - +6.56
-     - -0.80
+     - +0.61
+     - +1.58
+     - +3.52
+     - +5.61
+     - -0.88
    * - the same, sign-off under +20 ps (shift)
      - 2,897
-     - +0.65
-     - +1.69
-     - +4.47
-     - +6.56
-     - -0.80
+     - +0.61
+     - +1.58
+     - +3.52
+     - +5.61
+     - -0.88
 
 The worst hold endpoint is the same in both, a scan hop into
 ``u_search.group[0].u_group.u_array.shifted_a[67]``, at +10.57 ps in the flow's
-session and +10.25 ps at sign-off. The smallest differences are on the result
-outputs (``res_tdata``), which the flow reads up to 26 ps worse. A hold repair
-on the flow's extracted wires that must leave +6 ps at sign-off therefore
-needs 6 + 4.5 = 10.5 ps in the flow to cover 99 of 100 endpoints, and 6 + 8.7
-= 14.7 ps to cover the worst one seen. Over the endpoints within 20 ps of the
-margin it needs 6 + 6.6 = 12.6 ps.
+session and +10.25 ps at sign-off. The smallest difference is at
+``u_search.group[2].u_group.u_array.shifted_a[36]``, which the flow reads at
++74.09 ps and sign-off at +97.42 ps, and the next are on the result outputs
+(``res_tdata``), which the flow reads up to 22.7 ps worse. The largest is at
+an address pin of an SRAM (``u_refill.u_window_ref2_bank2.u_macro/addr_in[6]``,
++56.76 ps against +48.44 ps). A hold repair on the flow's extracted wires that
+must leave +6 ps at sign-off therefore needs 6 + 3.5 = 9.5 ps in the flow to
+cover 99 of 100 endpoints, and 6 + 8.3 = 14.3 ps to cover the worst one seen.
+Over the endpoints within 20 ps of the margin it needs 6 + 5.6 = 11.6 ps.
 
 With ``constraints/func.sdc`` as it stands, the session reads
 ``u_search.group[1].u_group.u_select.u_magnitude.magnitude[1]`` at +6.40 ps,
@@ -548,7 +569,9 @@ What failed or was not checked
 - Whether a cell is needed is an estimate, as said above, and no cell was
   taken out to test it.
 - The sessions read the flow's own extraction of the final layout, not
-  sign-off's. Sign-off's parasitics were not read.
+  sign-off's. Sign-off's parasitics were not read. The register that the
+  sessions' port budgets count from therefore need not be sign-off's, and the
+  target does not compare the two.
 - A cell's stage rests on its name. A cell removed and another inserted under
   the same name later would count for the earlier stage, which was not
   checked. The split of the route stage rests on the number gap and the log's
