@@ -194,9 +194,9 @@ foreach {memory gate} $memories {
     while {$net ne ""} {
         tap_on $tap $net
         estimate_parasitics -placement
-        set gap [expr {[clock_arrival $memory_pin] - $register_mean}]
+        set gap [expr {[clock_arrival $memory_pin] - $register_mean - $clock_memory_offset}]
         set skew [port_skew]
-        puts [format "%s on %s (%d up from the leaf): %+.1f ps from the mean, port registers %.1f ps" \
+        puts [format "%s on %s (%d up from the leaf): %+.1f ps from the aim, port registers %.1f ps" \
             [$memory getName] [$net getName] $level $gap $skew]
         set fits [expr {$skew <= $clock_port_skew}]
         if {$chosen eq "" || ($fits && (!$chosen_fits || abs($gap) < abs($chosen_gap)))

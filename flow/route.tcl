@@ -15,7 +15,7 @@ report_worst_slack -min -digits 1
 
 # setup repair on global routes
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 repair_design
 detailed_placement
 global_route -end_incremental
@@ -34,7 +34,7 @@ read_extracted $flow_dir/5_route.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $flow_dir/reports/5_route_drc.rpt -or_seed $seed \

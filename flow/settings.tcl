@@ -76,6 +76,11 @@ set clock_max_slew 55
 set clock_cluster_size 40
 set clock_memory_buffer BUFx4_ASAP7_75t_SL
 set clock_tap_buffer BUFx12_ASAP7_75t_SL
+# A memory's clock is aimed this far after the registers' mean arrival at the
+# tree stage. On the routed layout the memories came out about 17 ps earlier
+# than aimed, and memories clocked early made setup repair resize some 12,000
+# cells on the paths into them.
+set clock_memory_offset 15
 # port registers' largest distance from their mean arrival as memory gates
 # join the tree, at placement estimates
 set clock_port_skew 15
@@ -93,6 +98,8 @@ set min_clock_layer M4
 # derated less than the rest. M7 carries no pins and keeps its reserve bands
 # as blockages.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.20 M5 0.25 M6 0.10 M7 0.15}
+# Setup repair on the routes aims less far than before the tree.
+set route_setup_margin 35
 
 # the single hold repair, on the extracted route
 set hold_margin 12
