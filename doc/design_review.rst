@@ -517,3 +517,115 @@ was fixed. The rows name the checks and runs of revision 2.1 that cover them.
        the same netlist against revision 2.1's RTL is not proved (the prover
        ends INCONCLUSIVE with exit 2 and no trace). The sign-off command's
        equiv check reads the synthesis of revision 2.1's RTL
+
+Revision 3.0
+------------
+
+The plan of the full-layer respin, which builds the base layout again and
+takes back the hold padding, was checked in the same way against release
+2.0's and 2.1's records. Five findings held and the plan was fixed. Two more
+(R3-6, R3-7) were found on the first trial layouts by the sign-off command
+and the flow's own reports, and the flow was changed for them. The rows name
+the checks and runs of revision 3.0 that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The recovery could take a delay cell from a scan hop that neither
+       mode times. With ``scan_en`` at 0 the functional constraints leave the
+       scan inputs' own paths to the cell's check alone, OpenSTA leaves the
+       registers behind clock gates whose test enable is held high untimed in
+       mode ``shift``, and the spare flops are unclocked in both, so such a
+       hop's padding would go unseen and show only at sign-off.
+     - High
+     - Repair and recovery run in the flow's session with ``scan_en`` free.
+       The recovery removes nothing whose path reaches an end that the
+       session does not time. The hold breakdown compares the session's
+       timed hold endpoints with sign-off's in each mode and names those that
+       differ.
+     - ``make hold-breakdown`` on release 2.1 and on revision 3.0: the flow's
+       session times the same 58,944 hold endpoints as sign-off in each mode
+       (58,812 register and 132 output checks; sign-off's figure of 117,888
+       counts setup and hold rows together), none differing. Sign-off's hold
+       check in both modes on the recovered layout (run record Release 3.0)
+   * - R3-2
+     - The setup goal of +30 ps could be missed. Five fresh layouts of
+       revision 2.0 ended between +2.0 and +19.0 ps, and a plan that blamed
+       hold repair alone, and barred hold cells below the goal plus a cell's
+       delay, could starve hold and still miss the goal.
+     - High
+     - The breakdown takes release 2.1's 50 worst setup paths apart before
+       any change. They are logic (544 ps of 673 ps on average), with 3 ps of
+       wire and 0.5 to 36 ps of clock skew against them (13 ps on average),
+       and 6 of them carry 11 hold cells. Setup repair now aims 40 ps past the clock at every
+       stage. Hold repair keeps the goal of 30 ps of setup on every path that
+       it pads. The goal stays at +30 ps and the record gives every layout's
+       setup.
+     - The setup table of ``make hold-breakdown`` before and after, and
+       sign-off's setup on each layout judged (run record Hold recovery)
+   * - R3-3
+     - The plan named a late launch leaf as the cause of the scan hops'
+       padding, but hold slack grows with a late launch clock and shrinks with
+       a late capture clock, and release 2.0's worst hold ends are a
+       port-to-head hop and a scan input behind fine group 0's gate.
+     - Medium
+     - The breakdown classes the padded paths by capture minus launch
+       arrival. The chains are ordered with the clock in view only where
+       that class holds the cells. Hops from a port to a chain head stay in
+       the port class.
+     - ``make hold-breakdown`` on release 2.1: by sign-off's own arrivals
+       10,245 of 12,389 padded register-to-register hops lie within 10 ps
+       either way, so the chains keep their order by location
+   * - R3-4
+     - A port register tight on both setup and hold could be sent to a clock
+       fix. The port registers' skew was 28.3 ps against 33.65 ps, one HB1
+       cell is about 16 ps at FF, and the chip's tree is built to their mean
+       arrival.
+     - Medium
+     - Port registers' clocks are not moved to fix a path, and their skew
+       stays at most 28.3 ps. A port path tight on both sides is mended by a
+       hold cell under the setup goal.
+     - The goal ``port_skew_ns`` at most 0.0283 ns in the sign-off
+       configuration, and ``make boundary-compare`` against release 2.1's
+       views and sign-off rows
+   * - R3-5
+     - The power goals failed on release 2.1 itself and contradicted each
+       other: 111.95 mW failed release 2.1's 111.955 mW, and with 70.26 mW of
+       SRAMs it bound the standard cells to 41.694 mW, under their own goal.
+     - Low
+     - Goals of 41.70 mW for the standard cells and 111.96 mW in all. The
+       clock buffer count and the tree's power go into the record of each
+       layout.
+     - Sign-off's power goals, and the clock figures in the run record Hold
+       recovery
+   * - R3-6
+     - The flow read hold at the refill and current-block ports up to 11 ps
+       better than sign-off. The port budgets count from the register nearest
+       the mean clock arrival, which the constraints pick as they are read,
+       and every stage read them before its parasitics. A trial layout
+       repaired to an 8 ps margin ended at +1.3 ps at sign-off.
+     - High
+     - Each stage that reads extracted parasitics reads the constraints
+       again after them. The largest difference between the flow and sign-off
+       at FF fell to 5.9 ps, and the hold margin of the one repair is 12 ps,
+       the kept 6 ps and that difference.
+     - The endpoint comparison of ``make hold-breakdown``, and sign-off's
+       hold on the trial and release layouts (run record Hold recovery)
+   * - R3-7
+     - Sign-off's port skew reached 39.5 ps on two trial layouts, over the
+       locked 33.65 ps. Each memory's clock gate joined a tree net high up
+       with the long wire to its memory, and the registers below that net,
+       rq and rf port registers among them, were clocked up to 45 ps late.
+     - High
+     - Each memory gate is fed from a buffer placed at the driver of the tree
+       net that it joins, and a net is taken only where the port registers
+       stay within 15 ps of their mean arrival at the tree stage.
+     - The tree stage's report of the port registers' spread, and sign-off's
+       clocks check and port-skew goal (run record Hold recovery)

@@ -1867,6 +1867,10 @@ order and 18 M7 bands as released):
 Metal-only change of the rate weight's reset value
 --------------------------------------------------
 
+The base rebuild and the metal stage of this section are those of release 2.1
+(commit 02772a6). They left the flow with revision 3.0, whose layout is built
+anew from revision 2.1's RTL.
+
 Revision 2.1 changes one reset value and is made on the final layout of
 release 2.0 by metal alone, so that every base layer, and every mask above the
 layers that the change needs, is release 2.0's. The rate weight ``lambda``
@@ -2052,6 +2056,157 @@ still tied and unloaded; equivalence of the metal stage's netlist with revision
 2.1's RTL, with release 2.0's netlist proved against release 2.0's RTL and
 failing against revision 2.1's (MO-3); the slack of the touched pins; and every
 check of release 2.0 that still applies.
+
+Full-layer respin with the hold padding taken back
+--------------------------------------------------
+
+Revision 3.0 builds the base layout again from revision 2.1's RTL, with every
+mask new. Release 2.0's flow repaired hold at the tree stage, after global
+route and on the extracted route, each on its own wire estimate and margin,
+and no stage took padding back. Release 2.1's final layout therefore carries
+14,096 delay cells (11.9% of its 118,814 placed cells) and ends at +19.0 ps of
+setup. The function, ``rtl/``, the model, the cases and the bench are
+revision 2.1's and do not change. The outline, the 415 pins and their order,
+the 18 M7 bands, the clock, the modes, both constraint files, the port
+budgets, the 16 chains, L = 4 and the spare-cell plan of revision 2.0 carry
+over. Release 2.0's base rebuild and the metal stage of revision 2.1 leave
+the flow, and release 2.1's commit still builds and signs off beside the
+locked files.
+
+Causes. ``make hold-breakdown`` takes a final layout's delay cells apart by
+the mode and kind of the path that each pads, by the stage that inserted it,
+by the clock arrivals at the two ends of that path and by the slack that the
+path ends at, and takes the 50 worst setup paths apart into skew, delay cells,
+wire and logic (run record Hold cells and setup slack of the final layout).
+On release 2.1 it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding on release 2.1
+     - Figure
+     - Consequence for revision 3.0
+   * - Stage that inserted the delay cells
+     - tree 5,460, global routes 4,778, extracted route 3,422, placement
+       and sizing 436
+     - one hold repair, on the extracted route
+   * - Cells that their path needs at FF (slack less the cell's delay under
+       +6 ps)
+     - 1,440 of 14,096, none in one mode alone
+     - a recovery step takes back what no path needs
+   * - Padded endpoints and their slack
+     - 10,748, all above +6 ps, 25.6 ps above it on average
+     - the margin is set from the flow's measured error, not stacked
+   * - Kind of the padded path
+     - scan input from the previous flop 11,697, port register 959, SRAM
+       pin 637, other 803
+     - hops are judged by their clock arrivals (R3-3)
+   * - Capture minus launch arrival of the padded register-to-register paths,
+       by sign-off's own arrivals
+     - 10,245 of 12,389 within 10 ps either way
+     - the chains keep their order by location
+   * - The 50 worst setup paths at SS
+     - logic 544 ps on average, wire 3 ps, skew 0.5 to 36 ps against them,
+       11 delay cells on 6 paths
+     - setup repair aims past the goal, and the tree is left to its own
+       balance (R3-2)
+
+Stages. The tree stage and the route stage repair setup only, with the delay
+cells barred. Setup repair aims 40 ps past the clock before the tree and 35 ps
+on the routes, because a layout aimed at 0 ended at +25.1 ps at sign-off on
+paths that are logic alone. It also
+pads the hold of paths that its own moves make too fast, which put 232
+buffers into the tree stage and 103 into the route stage (``tools/README.rst``). Hold is
+repaired once, on the extracted route (stage ``5_hold``, ``flow/hold.tcl``),
+and its delay cells may not take a path's setup slack under the goal of
+30 ps. The recovery stage (``5_recover``, ``flow/recover.tcl``) follows on the
+routed design, then fill (``6_final``) and the ECO stage (``7_eco``), which
+is the final layout.
+
+Hold margin. The margin of the one repair is the kept +6 ps plus the largest
+difference between the flow's hold at FF and sign-off's, measured endpoint by
+endpoint on the trial layouts. The flow first read the refill and
+current-block port paths up to 11.1 ps better than sign-off, because the port
+budgets count from the register nearest the mean clock arrival, which the
+constraints pick as they are read, and every stage read them before its
+parasitics (R3-6). With the constraints read again on the extracted wires the
+largest difference over the 10,443 endpoints under +20 ps fell to 5.9 ps
+(99th percentile 4.0 ps), so the margin is 12 ps. The ECO stage counts an end
+under 12 ps as a miss and puts one HB1 cell in front of its pin where the
+pin's setup slack covers the goal and 25 ps, because hold repair pads every end
+well past any margin that it is given.
+
+Recovery. On the routed design with extracted wires, in the flow's session
+with ``scan_en`` free, each delay cell is judged by the worst hold slack at FF
+through its output less its own delay at FF (the slower edge). A cell named
+by hold repair is removed where that leaves at least the margin and a 1.5 ps
+guard for the wire that replaces it, and where the driver's setup slack is at
+least the goal and the guard. Any other delay cell is swapped for the next
+smaller one (HB4 to HB3 to HB2 to HB1) where the timer's slack with the
+smaller cell keeps the margin and twice the guard. No cell is touched whose
+output reaches an end that the session does not time (R3-1), and only one
+cell a batch is changed on any end, since the slack read is that of the path
+as it stands. A batch is routed again, extracted and timed at both corners
+before the next, for three batches at most.
+
+Clock tree. The tree is built as before, with the memory gates off it. Each
+memory gate then joins the tree net that brings its memory's clock nearest
+15 ps after the registers' mean arrival, fed from a BUFx12 placed at that
+net's driver, so that the long wire to the memory hangs below that buffer.
+The memories come out about 17 ps earlier on the routed layout than at the
+tree stage, and memories clocked early tightened every path into them, so that
+setup repair on the routes resized some 12,000 cells and the standard cells
+drew 42.5 to 42.8 mW; aimed 15 ps late, that repair resized 103 cells. Joined directly
+with that wire, the gates clocked the registers below a net high up the tree
+up to 45 ps late, and sign-off's port skew reached 39.5 ps on two trial
+layouts, over the limit of 33.65 ps (R3-7). A net is also taken only where
+the port registers stay within 15 ps of their mean arrival at the tree stage.
+The port registers' clocks are not moved to fix a path (R3-4).
+
+Margins that stay. Every endpoint, ports and scan inputs among them, keeps at
+least +6 ps of hold at FF in both modes on top of the 8 ps uncertainty, for
+the chip top's flat timing. Port-register skew stays at most release 2.1's
+28.3 ps, and a port path that is tight on both sides is mended with a delay
+cell under the setup goal. The integration notes give each port group's hold
+and setup against release 2.1's.
+
+Targets of revision 3.0. The locked limits hold as for every release. The
+sign-off configuration has no ``[frozen]`` table, and its goals are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Derived from
+   * - ``hold_slack_ns``
+     - At least 0.006
+     - Revision 2.0's goal
+   * - ``setup_slack_ns``
+     - At least 0.030
+     - Release 1.3's figure (R3-2)
+   * - Standard cells (``power_mw`` less ``macro_power_mw``)
+     - At most 41.70 mW
+     - Release 2.1's figure (R3-5)
+   * - ``power_mw``
+     - At most 111.96 mW
+     - Release 2.1's figure, rounded up (R3-5)
+   * - ``cell_area_um2``
+     - At most 19,287.0 um2
+     - Under release 2.1's 19,287.02 um2
+   * - ``port_skew_ns``
+     - At most 0.0283
+     - Release 2.1's figure (R3-4)
+
+Release 1.2's bounds (125 mW, 45.0 mW of standard cells) and the die area
+stay. The project's own targets add: at most 10,237 delay cells (release
+1.3's count) with the breakdown before and after; the spare-cell check as in
+release 2.0; the stall paths with no exception; and every check of release
+2.1 that still applies to a full-layer layout (scan shift through the 16
+chains, the four-state run of the final netlist, equivalence with the RTL,
+SLVT share, the memory clocks, the floorplan and abstract against the
+released outline and pins, and the power by unit). CI keeps within its 30
+minutes with the recovery in its flow.
 
 Verification plan
 -----------------
