@@ -61,6 +61,9 @@ set spare_pitch 30.0
 set spare_band_macro fakeram_256x128
 set spare_limit 25.0
 set spare_reach 22.0
+# the plan's cluster count: where the grid, the channels and the gaps give
+# fewer on a placement, more go where a register lies furthest from one
+set spare_clusters 68
 # PLACE_SEED changes the placement seed alone, to measure the spread of placed timing
 set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : $seed}]
 

@@ -191,6 +191,34 @@ if {[llength $unreached]} {
     puts "spares: [llength $unreached] registers out of reach of a free point for a cluster"
 }
 
+# the plan's count
+# A placement that needs fewer clusters for the reach gets the rest where a
+# register lies furthest from one, so that every layout carries the same
+# spares for a metal change.
+set filled {}
+while {[llength $centres] < $spare_clusters} {
+    set worst 0
+    set worst_register {}
+    foreach register $registers {
+        set distance [distance_to_centres {*}$register]
+        if {$distance > $worst && $register ni $filled} {
+            set worst $distance
+            set worst_register $register
+        }
+    }
+    if {![llength $worst_register]} {
+        break
+    }
+    lappend filled $worst_register
+    set free [nearest_free {*}$worst_register]
+    if {[llength $free]} {
+        add_centre {*}$free count
+    }
+}
+if {[llength $centres] != $spare_clusters} {
+    puts "spares: [llength $centres] clusters, the plan has $spare_clusters"
+}
+
 # cells of a cluster
 # The spare gate's enable is tied high, so that the spare flops load their
 # tied-low data in every cycle of mode func. Behind a closed gate they would

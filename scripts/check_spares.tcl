@@ -54,6 +54,12 @@ if {![dict size $clusters] || ![dict size $listed]} {
     puts "SPARES FAIL"
     exit 1
 }
+set planned_cells 0
+foreach {kind count function} $kinds {
+    incr planned_cells $count
+}
+check {[dict size $clusters] == $spare_clusters && [dict size $listed] == $spare_clusters * $planned_cells} \
+    "spare list: [dict size $clusters] clusters and [dict size $listed] cells, the plan has $spare_clusters and [expr {$spare_clusters * $planned_cells}]"
 
 # spares that a metal change took
 # No file, or an empty one, means that none is used.

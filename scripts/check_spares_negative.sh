@@ -3,6 +3,7 @@
 # A .sed case must change exactly one line of the DEF. A .tcl case is a
 # database session that reads SOURCE_DEF and writes BROKEN_DEF. A .used case
 # is a sed script on the list of used spares (SPARES_USED), checked on the
+# intact DEF. A .list case is a sed script on the spare list, checked on the
 # intact DEF.
 set -u -o pipefail
 def=$1
@@ -21,7 +22,7 @@ miss() {
 }
 
 check() {
-    CHECK_DEF=$1 SPARES_LIST=$list SPARES_USED=${3-$used} $openroad -no_init -exit scripts/check_spares.tcl > "$2" 2>&1
+    CHECK_DEF=$1 SPARES_LIST=${4-$list} SPARES_USED=${3-$used} $openroad -no_init -exit scripts/check_spares.tcl > "$2" 2>&1
 }
 
 if check "$def" "$out/intact.log" && [ "$(tail -n 1 "$out/intact.log")" = "SPARES PASS" ]; then
@@ -31,13 +32,14 @@ else
 fi
 
 count=0
-for case_file in "$cases"/*.sed "$cases"/*.tcl "$cases"/*.used; do
+for case_file in "$cases"/*.sed "$cases"/*.tcl "$cases"/*.used "$cases"/*.list; do
     [ -e "$case_file" ] || continue
     count=$((count + 1))
     name=$(basename "$case_file")
     name=${name%.*}
     broken=$out/$name.def
     broken_used=$used
+    broken_list=$list
     case $case_file in
         *.sed)
             if ! sed -f "$case_file" "$def" > "$broken"; then
@@ -74,12 +76,25 @@ for case_file in "$cases"/*.sed "$cases"/*.tcl "$cases"/*.used; do
             fi
             echo "$name: $(grep -c . "$used") used spares listed, $(grep -c . "$broken_used") in the copy"
             ;;
+        *.list)
+            broken=$def
+            broken_list=$out/$name.txt
+            if ! sed -f "$case_file" "$list" > "$broken_list"; then
+                miss "$name: sed failed"
+                continue
+            fi
+            if cmp -s "$list" "$broken_list"; then
+                miss "$name changed nothing"
+                continue
+            fi
+            echo "$name: $(grep -c '^cluster ' "$list") clusters listed, $(grep -c '^cluster ' "$broken_list") in the copy"
+            ;;
     esac
     if [ "$broken" != "$def" ] && cmp -s "$def" "$broken"; then
         miss "$name changed nothing"
         continue
     fi
-    if check "$broken" "$out/$name.log" "$broken_used"; then
+    if check "$broken" "$out/$name.log" "$broken_used" "$broken_list"; then
         miss "$name passed the check"
         continue
     fi
