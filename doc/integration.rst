@@ -8,13 +8,671 @@ request and refill stream) and the mode decision (result stream). The beats are
 specified in Colobus-ME interface specification, and the design and its
 derivations in Colobus-ME specification.
 
-The delivered layout is that of release 2.1, release 2.0's layout with one
-change made in metal alone (``build/flow/8_metal``), and ``make handoff``
-writes its views into ``build/handoff``. Its outline, pins, M7 reserve bands
-and power grid are those of release 1.0, on which the geometry below was
-measured, and the figures that depend on placement and routing come from the
-release run of release 2.0 (run record Release 2.0), which release 2.1 repeats
-within 0.1 ps (run record Release 2.1).
+The delivered layout is that of release 3.0 (``build/flow/7_eco``), built
+anew from revision 2.1's RTL with every mask new, and ``make handoff`` writes
+its views into ``build/handoff``. Its outline, pins, M7 reserve bands and power
+grid are those of release 1.0, on which the geometry below was measured, and
+the figures that depend on placement and routing come from the release run of
+release 3.0 (run record Release 3.0) unless a section names an earlier one.
+
+Changes in release 3.0
+----------------------
+
+Release 3.0 does what release 2.1 does, with the same ports, pins and their
+order, outline, M7 bands, clock, modes and constraint files. Its layout is
+built again from synthesis with one hold repair and a recovery of the delay
+cells that no path needs (Colobus-ME specification, section Full-layer
+respin with the hold padding taken back). For the chip top level:
+
+- Every mask is new. The GDS, the abstract's obstructions, the netlist, the
+  SPEF and the Liberty views change, and the chip must take every view again.
+  The manifest gives their digests. The SDC views are written from the same
+  constraint files.
+- The spare cells follow revision 2.0's plan on the new placement: 68
+  clusters of 25 cells, 1,700 in all, every one free, with the farthest
+  register 22.61 um from a cluster. Their places and cluster names are new, so
+  the spare list replaces release 2.1's. The two spares that release 2.1's
+  change took are free again, since revision 2.1's reset value is in the RTL.
+- Hold inside the block is at least +6 ps at FF in both modes, at every end,
+  ports and scan inputs among them (+9.7 ps at the worst end, an SRAM data
+  pin, against +10.3 ps in release 2.1; +13.3 ps at the worst port,
+  ``cb_tdata[10]``, against +17.3 ps at ``rf_tdata[89]``). No port is under
+  +6 ps in either mode.
+- The clock insertion delay is 1 to 6 ps shorter, and the mean arrival at the
+  port registers is 10.3 to 11.3 ps earlier at every corner (246.6, 190.5 and
+  160.6 ps at SS, TT and FF, against 256.9, 201.4 and 171.9 ps), so the chip
+  must clock the partner registers that much earlier. No port register is more
+  than 20.8 ps from the mean (release 2.1: 28.3 ps). The mean lies inside every
+  partner clock window of its corner.
+- The SDC views are written from the same constraint files and equal release
+  2.1's line for line but for the reference register of the port budgets,
+  which the timer picks on each layout as the register nearest the mean
+  arrival: ``u_stream.u_records.block_fields[21]$_DFF_P_/CLK`` in place of
+  ``u_stream.u_queue.write_pointer[0]$_DFFE_PP_/CLK``, on 828 lines of each
+  file. The budgets are unchanged.
+
+The tables below set the boundary figures of release 3.0 beside those of
+release 2.1, from the Liberty views, the clock items and the FF hold rows of
+each release's sign-off. Release 2.1's side comes from its commit built again
+(``make gds handoff`` and ``signoff run --only slack,clocks``), whose views
+have the digests of its release run. The figures are defined in section
+Boundary timing of the views. The largest change in the views is at the
+``rf_*`` clock to output at SS, 30.0 to 44.0 ps shorter. The ``cb_*`` and
+``rf_*`` inputs need up to 41 ps less setup at SS, and the ``cb_*`` inputs
+15.7 ps more hold at SS; at FF the partner clock windows end up to 17.3 ps
+earlier (``cb_*``: 135.5 to 231.7 ps), with the mean arrival of 160.6 ps
+inside them. Ports with no hold row, ``cb_tlast``, ``rf_tlast`` and
+``scan_en``, are unread in the function or held by case analysis in both
+releases.
+
+.. The tables are printed by scripts/boundary_compare.py (make
+   boundary-compare) from the release runs of release 2.1 and release 3.0.
+
+.. list-table:: Boundary figures of the Liberty views
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - Corner
+     - Budget (ps)
+     - Release 2.1 (ps)
+     - Release 3.0 (ps)
+     - Change (ps)
+   * - ``clk``
+     - insertion delay
+     - SS
+     -
+     - 219.3 to 294.2
+     - 218.4 to 291.5
+     - -0.9 to -2.7
+   * - ``clk``
+     - insertion delay
+     - TT
+     -
+     - 172.7 to 233.5
+     - 169.9 to 228.0
+     - -2.8 to -5.5
+   * - ``clk``
+     - insertion delay
+     - FF
+     -
+     - 143.5 to 202.2
+     - 141.5 to 196.2
+     - -2.0 to -6.0
+   * - ``cb_*``
+     - setup
+     - SS
+     - 270
+     - 54.0
+     - 13.0
+     - -41.0
+   * - ``cb_*``
+     - setup
+     - TT
+     - 270
+     - 5.7
+     - -17.6
+     - -23.3
+   * - ``cb_*``
+     - setup
+     - FF
+     - 270
+     - -19.9
+     - -31.1
+     - -11.2
+   * - ``cb_*``
+     - hold
+     - SS
+     - 0
+     - 164.6
+     - 180.3
+     - +15.7
+   * - ``cb_*``
+     - hold
+     - TT
+     - 0
+     - 140.6
+     - 144.1
+     - +3.5
+   * - ``cb_*``
+     - hold
+     - FF
+     - 0
+     - 128.0
+     - 127.5
+     - -0.5
+   * - ``cb_*``
+     - clock to output
+     - SS
+     - 270
+     - 442.3 to 474.2
+     - 420.1 to 445.3
+     - -22.2 to -28.9
+   * - ``cb_*``
+     - clock to output
+     - TT
+     - 270
+     - 323.5 to 342.8
+     - 304.3 to 320.5
+     - -19.2 to -22.3
+   * - ``cb_*``
+     - clock to output
+     - FF
+     - 270
+     - 257.0 to 270.1
+     - 239.7 to 251.2
+     - -17.3 to -18.9
+   * - ``cb_*``
+     - partner clock window
+     - SS
+     -
+     - 172.6 to 328.9
+     - 188.3 to 370.0
+     - +15.7 to +41.1
+   * - ``cb_*``
+     - partner clock window
+     - TT
+     -
+     - 148.6 to 315.5
+     - 152.1 to 296.3
+     - +3.5 to -19.2
+   * - ``cb_*``
+     - partner clock window
+     - FF
+     -
+     - 136.0 to 249.0
+     - 135.5 to 231.7
+     - -0.5 to -17.3
+   * - ``rf_*``
+     - setup
+     - SS
+     - 300
+     - 40.7
+     - 11.4
+     - -29.3
+   * - ``rf_*``
+     - setup
+     - TT
+     - 300
+     - -6.7
+     - -17.4
+     - -10.7
+   * - ``rf_*``
+     - setup
+     - FF
+     - 300
+     - -26.8
+     - -23.0
+     - +3.8
+   * - ``rf_*``
+     - hold
+     - SS
+     - 0
+     - 170.2
+     - 165.7
+     - -4.5
+   * - ``rf_*``
+     - hold
+     - TT
+     - 0
+     - 140.0
+     - 138.8
+     - -1.2
+   * - ``rf_*``
+     - hold
+     - FF
+     - 0
+     - 130.0
+     - 126.2
+     - -3.8
+   * - ``rf_*``
+     - clock to output
+     - SS
+     - 300
+     - 456.8 to 475.1
+     - 412.8 to 445.1
+     - -44.0 to -30.0
+   * - ``rf_*``
+     - clock to output
+     - TT
+     - 300
+     - 340.6 to 351.8
+     - 307.4 to 325.5
+     - -33.2 to -26.3
+   * - ``rf_*``
+     - clock to output
+     - FF
+     - 300
+     - 275.0 to 282.8
+     - 247.8 to 259.7
+     - -27.2 to -23.1
+   * - ``rf_*``
+     - partner clock window
+     - SS
+     -
+     - 178.2 to 312.3
+     - 173.7 to 341.6
+     - -4.5 to +29.3
+   * - ``rf_*``
+     - partner clock window
+     - TT
+     -
+     - 148.0 to 332.6
+     - 146.8 to 299.4
+     - -1.2 to -33.2
+   * - ``rf_*``
+     - partner clock window
+     - FF
+     -
+     - 138.0 to 267.0
+     - 134.2 to 239.8
+     - -3.8 to -27.2
+   * - ``rq_*``
+     - setup
+     - SS
+     - 300
+     - 0.6
+     - 3.4
+     - +2.8
+   * - ``rq_*``
+     - setup
+     - TT
+     - 300
+     - -19.0
+     - -8.2
+     - +10.8
+   * - ``rq_*``
+     - setup
+     - FF
+     - 300
+     - -29.4
+     - -12.4
+     - +17.0
+   * - ``rq_*``
+     - hold
+     - SS
+     - 0
+     - 160.6
+     - 148.8
+     - -11.8
+   * - ``rq_*``
+     - hold
+     - TT
+     - 0
+     - 136.5
+     - 126.5
+     - -10.0
+   * - ``rq_*``
+     - hold
+     - FF
+     - 0
+     - 124.8
+     - 115.4
+     - -9.4
+   * - ``rq_*``
+     - clock to output
+     - SS
+     - 300
+     - 398.0 to 503.4
+     - 375.1 to 469.1
+     - -22.9 to -34.3
+   * - ``rq_*``
+     - clock to output
+     - TT
+     - 300
+     - 297.3 to 370.7
+     - 282.8 to 344.7
+     - -14.5 to -26.0
+   * - ``rq_*``
+     - clock to output
+     - FF
+     - 300
+     - 239.6 to 295.6
+     - 227.6 to 272.2
+     - -12.0 to -23.4
+   * - ``rq_*``
+     - partner clock window
+     - SS
+     -
+     - 168.6 to 352.4
+     - 156.8 to 349.6
+     - -11.8 to -2.8
+   * - ``rq_*``
+     - partner clock window
+     - TT
+     -
+     - 144.5 to 289.3
+     - 134.5 to 274.8
+     - -10.0 to -14.5
+   * - ``rq_*``
+     - partner clock window
+     - FF
+     -
+     - 132.8 to 231.6
+     - 123.4 to 219.6
+     - -9.4 to -12.0
+   * - ``res_*``
+     - setup
+     - SS
+     - 335
+     - -45.6
+     - -38.9
+     - +6.7
+   * - ``res_*``
+     - setup
+     - TT
+     - 335
+     - -37.4
+     - -32.7
+     - +4.7
+   * - ``res_*``
+     - setup
+     - FF
+     - 335
+     - -32.8
+     - -27.7
+     - +5.1
+   * - ``res_*``
+     - hold
+     - SS
+     - 0
+     - 170.2
+     - 175.1
+     - +4.9
+   * - ``res_*``
+     - hold
+     - TT
+     - 0
+     - 137.8
+     - 138.2
+     - +0.4
+   * - ``res_*``
+     - hold
+     - FF
+     - 0
+     - 118.8
+     - 118.4
+     - -0.4
+   * - ``res_*``
+     - clock to output
+     - SS
+     - 335
+     - 398.3 to 473.7
+     - 379.2 to 458.8
+     - -19.1 to -14.9
+   * - ``res_*``
+     - clock to output
+     - TT
+     - 335
+     - 301.9 to 356.2
+     - 288.0 to 341.5
+     - -13.9 to -14.7
+   * - ``res_*``
+     - clock to output
+     - FF
+     - 335
+     - 248.2 to 293.0
+     - 230.1 to 275.2
+     - -18.1 to -17.8
+   * - ``res_*``
+     - partner clock window
+     - SS
+     -
+     - 178.2 to 363.6
+     - 183.1 to 356.9
+     - +4.9 to -6.7
+   * - ``res_*``
+     - partner clock window
+     - TT
+     -
+     - 145.8 to 293.9
+     - 146.2 to 280.0
+     - +0.4 to -13.9
+   * - ``res_*``
+     - partner clock window
+     - FF
+     -
+     - 126.8 to 240.2
+     - 126.4 to 222.1
+     - -0.4 to -18.1
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - setup
+     - SS
+     - 300
+     - 5.6
+     - -19.4
+     - -25.0
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - setup
+     - TT
+     - 300
+     - -29.6
+     - -42.8
+     - -13.2
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - setup
+     - FF
+     - 300
+     - -47.7
+     - -56.2
+     - -8.5
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - hold
+     - SS
+     - 0
+     - 179.0
+     - 176.4
+     - -2.6
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - hold
+     - TT
+     - 0
+     - 145.7
+     - 141.1
+     - -4.6
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - hold
+     - FF
+     - 0
+     - 130.4
+     - 126.7
+     - -3.7
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - clock to output
+     - SS
+     - 300
+     - 373.1 to 479.3
+     - 361.0 to 469.4
+     - -12.1 to -9.9
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - clock to output
+     - TT
+     - 300
+     - 277.2 to 347.3
+     - 272.2 to 339.1
+     - -5.0 to -8.2
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - clock to output
+     - FF
+     - 300
+     - 223.9 to 274.1
+     - 220.1 to 267.6
+     - -3.8 to -6.5
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - partner clock window
+     - SS
+     -
+     - 187.0 to 347.4
+     - 184.4 to 353.0
+     - -2.6 to +5.6
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - partner clock window
+     - TT
+     -
+     - 153.7 to 269.2
+     - 149.1 to 264.2
+     - -4.6 to -5.0
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - partner clock window
+     - FF
+     -
+     - 138.4 to 215.9
+     - 134.7 to 212.1
+     - -3.7 to -3.8
+
+.. list-table:: Clock arrival at the port registers
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Mean arrival, Release 2.1 (ps)
+     - Mean arrival, Release 3.0 (ps)
+     - Change (ps)
+     - Port skew, Release 2.1 (ps)
+     - Port skew, Release 3.0 (ps)
+     - Change (ps)
+   * - func
+     - SS
+     - 256.9
+     - 246.6
+     - -10.3
+     - 28.3
+     - 20.8
+     - -7.5
+   * - func
+     - TT
+     - 201.4
+     - 190.5
+     - -10.9
+     - 22.6
+     - 20.2
+     - -2.4
+   * - func
+     - FF
+     - 171.9
+     - 160.6
+     - -11.3
+     - 20.2
+     - 20.4
+     - +0.2
+   * - shift
+     - SS
+     - 256.9
+     - 246.6
+     - -10.3
+     - 28.3
+     - 20.8
+     - -7.5
+   * - shift
+     - TT
+     - 201.4
+     - 190.5
+     - -10.9
+     - 22.6
+     - 20.2
+     - -2.4
+   * - shift
+     - FF
+     - 171.9
+     - 160.6
+     - -11.3
+     - 20.2
+     - 20.4
+     - +0.2
+
+.. list-table:: Least hold at the ports at FF
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Least hold, Release 2.1 (ps)
+     - Least hold, Release 3.0 (ps)
+     - Change (ps)
+   * - ``cb_*``
+     - func
+     - +19.4 (``cb_tdata[95]``)
+     - +13.3 (``cb_tdata[10]``)
+     - -6.1
+   * - ``rf_*``
+     - func
+     - +17.3 (``rf_tdata[89]``)
+     - +13.8 (``rf_tdata[43]``)
+     - -3.5
+   * - ``rq_*``
+     - func
+     - +23.5 (``rq_ready``)
+     - +29.1 (``rq_ready``)
+     - +5.6
+   * - ``res_*``
+     - func
+     - +45.5 (``res_tready``)
+     - +27.1 (``res_tready``)
+     - -18.4
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - func
+     - +20.0 (``scan_in[15]``)
+     - +14.4 (``scan_in[12]``)
+     - -5.6
+   * - ``cb_*``
+     - shift
+     - +19.4 (``cb_tdata[95]``)
+     - +13.3 (``cb_tdata[10]``)
+     - -6.1
+   * - ``rf_*``
+     - shift
+     - +17.3 (``rf_tdata[89]``)
+     - +13.8 (``rf_tdata[43]``)
+     - -3.5
+   * - ``rq_*``
+     - shift
+     - +23.5 (``rq_ready``)
+     - +29.1 (``rq_ready``)
+     - +5.6
+   * - ``res_*``
+     - shift
+     - +45.5 (``res_tready``)
+     - +27.1 (``res_tready``)
+     - -18.4
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - shift
+     - +20.0 (``scan_in[15]``)
+     - +14.4 (``scan_in[12]``)
+     - -5.6
+
+| largest change of the view figures: -44.0 to -30.0 ps (``rf_*`` clock to output at SS, 456.8 to 475.1 in Release 2.1, 412.8 to 445.1 in Release 3.0)
+| clock latency: 256.9 ps in Release 2.1, 246.6 ps in Release 3.0
+| port skew func SS, Release 2.1: 0.028311 ns (at most 0.03365), u_rq_buffer.out_data[36]$_DFFE_PP_/CLK at 0.2852, mean 0.2569; 0 of 673 port registers over
+| port skew func TT, Release 2.1: 0.022603 ns (at most 0.03365), u_rq_buffer.out_data[36]$_DFFE_PP_/CLK at 0.224, mean 0.2014; 0 of 673 port registers over
+| port skew func FF, Release 2.1: 0.020239 ns (at most 0.03365), u_refill.u_quarter_ref2.read_data[10]$_DFFE_PP_/CLK at 0.1922, mean 0.1719; 0 of 673 port registers over
+| port skew shift SS, Release 2.1: 0.028311 ns (at most 0.25), u_rq_buffer.out_data[36]$_DFFE_PP_/CLK at 0.2852, mean 0.2569; 0 of 673 port registers over
+| port skew shift TT, Release 2.1: 0.022603 ns (at most 0.25), u_rq_buffer.out_data[36]$_DFFE_PP_/CLK at 0.224, mean 0.2014; 0 of 673 port registers over
+| port skew shift FF, Release 2.1: 0.020239 ns (at most 0.25), u_refill.u_quarter_ref2.read_data[10]$_DFFE_PP_/CLK at 0.1922, mean 0.1719; 0 of 673 port registers over
+| port skew func SS, Release 3.0: 0.020784 ns (at most 0.03365), u_refill.u_quarter_ref0.read_data[2]$_DFFE_PP_/CLK at 0.2674, mean 0.2466; 0 of 673 port registers over
+| port skew func TT, Release 3.0: 0.02023 ns (at most 0.03365), u_refill.u_quarter_ref0.read_data[2]$_DFFE_PP_/CLK at 0.2108, mean 0.1905; 0 of 673 port registers over
+| port skew func FF, Release 3.0: 0.02041 ns (at most 0.03365), u_refill.u_quarter_ref0.read_data[2]$_DFFE_PP_/CLK at 0.181, mean 0.1606; 0 of 673 port registers over
+| port skew shift SS, Release 3.0: 0.020784 ns (at most 0.25), u_refill.u_quarter_ref0.read_data[2]$_DFFE_PP_/CLK at 0.2674, mean 0.2466; 0 of 673 port registers over
+| port skew shift TT, Release 3.0: 0.02023 ns (at most 0.25), u_refill.u_quarter_ref0.read_data[2]$_DFFE_PP_/CLK at 0.2108, mean 0.1905; 0 of 673 port registers over
+| port skew shift FF, Release 3.0: 0.02041 ns (at most 0.25), u_refill.u_quarter_ref0.read_data[2]$_DFFE_PP_/CLK at 0.181, mean 0.1606; 0 of 673 port registers over
+| mean arrival in Release 2.1: inside every partner clock window
+| mean arrival in Release 3.0: inside every partner clock window
+| least hold func, cb_*: +19.4 (cb_tdata[95]) in Release 2.1, +13.3 (cb_tdata[10]) in Release 3.0
+| least hold func, rf_*: +17.3 (rf_tdata[89]) in Release 2.1, +13.8 (rf_tdata[43]) in Release 3.0
+| least hold func, rq_*: +23.5 (rq_ready) in Release 2.1, +29.1 (rq_ready) in Release 3.0
+| least hold func, res_*: +45.5 (res_tready) in Release 2.1, +27.1 (res_tready) in Release 3.0
+| least hold func, rst_n, scan_en, scan_in, scan_out: +20.0 (scan_in[15]) in Release 2.1, +14.4 (scan_in[12]) in Release 3.0
+| least hold shift, cb_*: +19.4 (cb_tdata[95]) in Release 2.1, +13.3 (cb_tdata[10]) in Release 3.0
+| least hold shift, rf_*: +17.3 (rf_tdata[89]) in Release 2.1, +13.8 (rf_tdata[43]) in Release 3.0
+| least hold shift, rq_*: +23.5 (rq_ready) in Release 2.1, +29.1 (rq_ready) in Release 3.0
+| least hold shift, res_*: +45.5 (res_tready) in Release 2.1, +27.1 (res_tready) in Release 3.0
+| least hold shift, rst_n, scan_en, scan_in, scan_out: +20.0 (scan_in[15]) in Release 2.1, +14.4 (scan_in[12]) in Release 3.0
+| ports under +6.0 ps of hold at FF in func, Release 2.1 (0): none
+| ports under +6.0 ps of hold at FF in shift, Release 2.1 (0): none
+| ports under +6.0 ps of hold at FF in func, Release 3.0 (0): none
+| ports under +6.0 ps of hold at FF in shift, Release 3.0 (0): none
+| ports with no hold row in func, Release 2.1: cb_tlast, rf_tlast, scan_en
+| ports with no hold row in shift, Release 2.1: cb_tlast, rf_tlast, scan_en
+| ports with no hold row in func, Release 3.0: cb_tlast, rf_tlast, scan_en
+| ports with no hold row in shift, Release 3.0: cb_tlast, rf_tlast, scan_en
 
 Changes in release 2.1
 ----------------------
@@ -426,6 +1084,11 @@ Both block figures are worst at a clock buffer of the tree's third level
 corner, about 176 mA on each rail at 0.63 V, and 70.3 mW of it in the SRAMs.
 These figures come from the release run of release 1.3 and equal release 1.2's
 to 0.05 mW, and they are estimates because the SRAM power is (see Estimates).
+On the layout of release 3.0, sign-off's static drop from the same straps is
+1.17% on ``VDD`` (7.4 mV, at a clock buffer at x 109.0, y 139.6 um) and 1.14%
+on ``VSS`` (7.2 mV), with the block at 111.69 mW (release run of release 3.0).
+Held to that, the chip's grid may add up to 1.33% on ``VDD`` and 1.36% on
+``VSS``.
 
 Clock and timing
 ----------------
@@ -479,29 +1142,30 @@ block's insertion delay:
    * - Corner
      - Mean arrival at the port registers (ps)
    * - SS
-     - 256.9
+     - 246.6
    * - TT
-     - 201.4
+     - 190.5
    * - FF
-     - 171.9
+     - 160.6
 
 Both modes have the same figures, which come from the release run of release
-2.0 (release 1.3: 254.2, 199.5 and 170.8 ps). No port register is more than
-28.3 ps from the mean at any corner (release 1.3: 21.4 ps), against a limit of
+3.0 (release 2.1: 256.9, 201.4 and 171.9 ps). No port register is more than
+20.8 ps from the mean at any corner (release 2.1: 28.3 ps), against a limit of
 33.65 ps in functional mode, 5% of the period. In that run every port met its
-budget in both modes. At the slow corner the worst output had +74.8 ps of
-setup (``res_tdata[59]``). The worst hold at a port is +17.3 ps at the fast
-corner, from ``rf_tdata[89]`` into the refill buffer. The block's worst setup
-path, +19.0 ps at the slow corner, lies inside it, from a pair register of the coarse array into the magnitude
-of the coarse select (``x_cross[9]``). The worst hold inside, +10.3 ps at the
-fast corner, is on a scan input of fine group 0.
+budget in both modes. At the slow corner the worst output had +84.7 ps of
+setup (``res_tdata[49]``). The worst hold at a port is +13.3 ps at the fast
+corner, from ``cb_tdata[10]`` into the current-block buffer. The block's worst
+setup path, +48.6 ps at the slow corner, lies inside it, in the coarse select
+(``weight_y2[3]`` to ``rate3[15]``). The worst hold inside, +9.7 ps at the
+fast corner, is on a data input of the window SRAM
+``u_refill.u_window_ref1_bank2`` (``wd_in[108]``).
 
 Boundary timing of the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table below gives the port figures of the three Liberty views that
-``make handoff`` writes from the layout of release 2.0. They differ from
-release 1.3's by up to 69.7 ps (section Changes in release 2.0), so every view
+``make handoff`` writes from the layout of release 3.0. They differ from
+release 2.1's by up to 44.0 ps (section Changes in release 3.0), so every view
 must be read again. Each figure is the worst of its port group at
 20 ps of transition on ``clk`` and on the inputs and 5 fF of load on the
 outputs. It counts from the clock edge at the ``clk`` pin, so it includes the
@@ -511,7 +1175,7 @@ registers of the partner must be clocked for every port of the group to meet
 its budget, with 20 ps of setup and 8 ps of hold uncertainty. The budgets
 assume that these registers are clocked together with the port registers of
 the block, and the mean arrivals at the port registers in the table above
-(256.9, 201.4 and 171.9 ps) lie inside every window of their corner.
+(246.6, 190.5 and 160.6 ps) lie inside every window of their corner.
 
 .. The table is printed by scripts/boundary_table.py from the Liberty views,
    and make handoff writes it to build/handoff/logs/boundary.rst.
@@ -528,129 +1192,129 @@ the block, and the mean arrivals at the port registers in the table above
    * - ``clk``
      - insertion delay
      -
-     - 219.3 to 294.2
-     - 172.7 to 233.5
-     - 143.5 to 202.2
+     - 218.4 to 291.5
+     - 169.9 to 228.0
+     - 141.5 to 196.2
    * - ``cb_*``
      - setup
      - 270
-     - 54.0
-     - 5.7
-     - -19.9
+     - 13.0
+     - -17.6
+     - -31.1
    * - ``cb_*``
      - hold
      - 0
-     - 164.6
-     - 140.6
-     - 128.0
+     - 180.3
+     - 144.1
+     - 127.5
    * - ``cb_*``
      - clock to output
      - 270
-     - 442.3 to 474.2
-     - 323.5 to 342.8
-     - 257.0 to 270.1
+     - 420.1 to 445.3
+     - 304.3 to 320.5
+     - 239.7 to 251.2
    * - ``cb_*``
      - partner clock window
      -
-     - 172.6 to 329.0
-     - 148.6 to 315.5
-     - 136.0 to 249.0
+     - 188.3 to 370.0
+     - 152.1 to 296.3
+     - 135.5 to 231.7
    * - ``rf_*``
      - setup
      - 300
-     - 40.7
-     - -6.7
-     - -26.8
+     - 11.4
+     - -17.4
+     - -23.0
    * - ``rf_*``
      - hold
      - 0
-     - 170.2
-     - 140.0
-     - 130.0
+     - 165.7
+     - 138.8
+     - 126.2
    * - ``rf_*``
      - clock to output
      - 300
-     - 456.8 to 475.1
-     - 340.6 to 351.8
-     - 275.0 to 282.8
+     - 412.8 to 445.1
+     - 307.4 to 325.5
+     - 247.8 to 259.7
    * - ``rf_*``
      - partner clock window
      -
-     - 178.2 to 312.3
-     - 148.0 to 332.6
-     - 138.0 to 267.0
+     - 173.7 to 341.6
+     - 146.8 to 299.4
+     - 134.2 to 239.8
    * - ``rq_*``
      - setup
      - 300
-     - 0.6
-     - -19.0
-     - -29.4
+     - 3.4
+     - -8.2
+     - -12.4
    * - ``rq_*``
      - hold
      - 0
-     - 160.6
-     - 136.5
-     - 124.8
+     - 148.8
+     - 126.5
+     - 115.4
    * - ``rq_*``
      - clock to output
      - 300
-     - 398.0 to 503.4
-     - 297.3 to 370.7
-     - 239.6 to 295.6
+     - 375.1 to 469.1
+     - 282.8 to 344.7
+     - 227.6 to 272.2
    * - ``rq_*``
      - partner clock window
      -
-     - 168.6 to 352.4
-     - 144.5 to 289.3
-     - 132.8 to 231.6
+     - 156.8 to 349.6
+     - 134.5 to 274.8
+     - 123.4 to 219.6
    * - ``res_*``
      - setup
      - 335
-     - -45.6
-     - -37.4
-     - -32.8
+     - -38.9
+     - -32.7
+     - -27.7
    * - ``res_*``
      - hold
      - 0
-     - 170.2
-     - 137.8
-     - 118.8
+     - 175.1
+     - 138.2
+     - 118.4
    * - ``res_*``
      - clock to output
      - 335
-     - 398.3 to 473.7
-     - 301.9 to 356.2
-     - 248.2 to 293.0
+     - 379.2 to 458.8
+     - 288.0 to 341.5
+     - 230.1 to 275.2
    * - ``res_*``
      - partner clock window
      -
-     - 178.2 to 363.6
-     - 145.8 to 293.9
-     - 126.8 to 240.2
+     - 183.1 to 356.9
+     - 146.2 to 280.0
+     - 126.4 to 222.1
    * - ``rst_n``, ``scan_in``, ``scan_out``
      - setup
      - 300
-     - 5.6
-     - -29.6
-     - -47.7
+     - -19.4
+     - -42.8
+     - -56.2
    * - ``rst_n``, ``scan_in``, ``scan_out``
      - hold
      - 0
-     - 179.0
-     - 145.7
-     - 130.4
+     - 176.4
+     - 141.1
+     - 126.7
    * - ``rst_n``, ``scan_in``, ``scan_out``
      - clock to output
      - 300
-     - 373.1 to 479.3
-     - 277.2 to 347.3
-     - 223.9 to 274.1
+     - 361.0 to 469.4
+     - 272.2 to 339.1
+     - 220.1 to 267.6
    * - ``rst_n``, ``scan_in``, ``scan_out``
      - partner clock window
      -
-     - 187.0 to 347.4
-     - 153.7 to 269.2
-     - 138.4 to 215.9
+     - 184.4 to 353.0
+     - 149.1 to 264.2
+     - 134.7 to 212.1
 
 In a run with an ideal clock, OpenSTA takes the insertion delay of the ``clk``
 row out of these figures, as if the registers of the block were clocked at the

@@ -524,7 +524,95 @@ whose files the run used.
      -
      - 0
      - 19,287
+   * - revision 3.0 layout A, hold repaired once at 8 ps, setup aimed at 0
+     - 66585d7
+     - sign-off slack
+     - +25.1
+     - 0
+     - +5.7
+     -
+     - 0
+     - 19,132
+   * - layout B, setup aimed at 40 ps
+     - 66585d7, setup 40
+     - sign-off slack, clocks, power (port skew 39.5 ps fails)
+     - +47.8
+     - 0
+     - +1.3
+     -
+     - 0
+     - 19,087
+   * - layout C, hold margin 12.6 ps
+     - 66585d7, setup 40
+     - finish (flow figures)
+     - +42.9
+     - 0
+     - +12.5
+     -
+     - 0
+     - 19,270
+   * - layout D, constraints read again on extracted wires
+     - 4f1131b
+     - sign-off slack, clocks (port skew 39.2 ps fails)
+     - +31.6
+     - 0
+     - +9.9
+     -
+     - 0
+     - 19,249
+   * - layout E, memory gates fed from a buffer at the tree net's driver
+     - 81032ba
+     - sign-off slack, clocks, power (41.70 mW goal missed at 42.77 mW)
+     - +49.4
+     - 0
+     - +9.0
+     -
+     - 0
+     - 19,260
+   * - layout F, route stage's setup aimed at 35 ps, ECO delay cells
+     - b19cc35, route 35
+     - sign-off slack, power (42.58 mW)
+     - +46.4
+     - 0
+     - +10.4
+     -
+     - 0
+     - 19,238
+   * - layout G, route stage's setup aimed at 30 ps
+     - b19cc35, route 30
+     - sign-off slack, power (42.51 mW)
+     - +42.9
+     - 0
+     - +10.6
+     -
+     - 0
+     - 19,233
+   * - layout H, memories' clocks aimed 15 ps after the mean
+     - 48b598e
+     - sign-off slack, clocks, power, and the record's checks with ``--record`` (41.40 mW, port skew 16.6 ps)
+     - +48.2
+     - 0
+     - +7.7
+     -
+     - 0
+     - 18,958 (sign-off)
+   * - release 3.0, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh
+       clone
+     - 99e26f2
+     - the whole sign-off with the release bars: SIGNOFF PASS (H with the
+       plan's 68 spare clusters; 111.69 mW, 41.42 mW of standard cells, port
+       skew 20.8 ps, 8,375 delay cells)
+     - +48.6
+     - 0
+     - +9.7
+     - 5 edges, each with free tracks
+     - 0
+     - 18,976 (sign-off)
 
+The layouts of revision 3.0 before H give their area as the flow's design area
+less the SRAMs, 226 um2 over sign-off's figure on release 2.1's layout, and
+their slacks as sign-off's where it ran (run record Hold recovery of revision
+3.0).
 The slacks, overflow and area of the released-outline rebuild are those of
 release 1.0, since its netlist and parasitics are byte-identical to that run's.
 
@@ -566,4 +654,7 @@ The records below give the cause and fix behind each decision.
    lockstep_2_1
    metal_eco
    release_2.1
+   hold_breakdown
+   hold_recovery
    boundary_compare
+   release_3.0

@@ -579,10 +579,167 @@ What failed or was not checked
 - Sign-off's ``sink`` rows give one clock arrival a flop, and which of the
   early and late arrivals it is was not established.
 - The clock power uses the default activity, not the workload's.
-- The respin's layout was not read.
+- The respin's layout is read in section Revision 3.0 with the same limits.
 
 Revision 3.0
 ------------
 
-The same tables for the respin's final layout, with the command, commit and
-build folder that made them, go here.
+``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` in the release run of
+release 3.0 (a fresh clone of commit 99e26f2, run record Release 3.0) ran
+``make hold-breakdown`` after the sign-off command, on ``build/flow/7_eco``
+with its parasitics and the sign-off timing of the same run
+(``HOLD_SIGNOFF=build/signoff/colobus_me/timing``), and then
+``make hold-breakdown-negative``, whose six broken reports each failed with
+their line. Release 2.1's figures are those of the sections above.
+
+The final layout holds 8,375 delay cells (7,446 HB1xp67, 795 HB2xp67, 129
+HB3xp67 and 5 HB4xp67), against 14,096, with 160,533 ps of delay at FF
+against 249,644 ps. By name, 8,276 are ``hold*``, 97 ``input*``, one
+``rebuffer*`` and one the ECO's.
+
+.. list-table:: Hold cells by mode, release 2.1 and release 3.0
+   :header-rows: 1
+
+   * - Mode
+     - Release 2.1
+     - Release 3.0
+     - Release 3.0, delay (ps)
+   * - func only, shift only
+     - 0, 0
+     - 0, 0
+     - 0
+   * - both
+     - 1,440
+     - 3,313
+     - 72,581
+   * - neither
+     - 12,646
+     - 5,062
+     - 87,952
+   * - untimed in both
+     - 10
+     - 0
+     - 0
+   * - all
+     - 14,096
+     - 8,375
+     - 160,533
+
+.. list-table:: Hold cells by endpoint kind, release 2.1 and release 3.0
+   :header-rows: 1
+
+   * - Endpoint kind
+     - Release 2.1 (needed)
+     - Release 3.0 (needed)
+     - Release 3.0, endpoints
+   * - scan input from the previous flop
+     - 11,697 (1,008)
+     - 7,274 (2,458)
+     - 7,261
+   * - scan input from a port (chain head)
+     - 41 (18)
+     - 21 (21)
+     - 16
+   * - port register
+     - 959 (216)
+     - 393 (322)
+     - 347
+   * - SRAM pin
+     - 637 (182)
+     - 658 (510)
+     - 653
+   * - other data input
+     - 692 (16)
+     - 29 (2)
+     - 29
+   * - output port
+     - 60 (0)
+     - 0
+     - 0
+
+By stage, 8,246 cells are the hold stage's (``5_hold``); 98 were first seen at
+placement (97 ``input*`` port buffers and one ``rebuffer*``), 11 and 19 are
+``hold*`` buffers of the setup repairs of the tree and route stages, and one
+is the ECO's. The recovery stage inserts nothing.
+
+.. list-table:: Hold cells by the hold slack that their worst path ends at (ps), release 2.1 and release 3.0
+   :header-rows: 1
+
+   * - End slack
+     - Release 2.1
+     - Release 3.0
+     - Release 3.0, not needed
+   * - under 10
+     - 0
+     - 0
+     - 0
+   * - 10 to 20
+     - 94
+     - 1,413
+     - 6
+   * - 20 to 30
+     - 6,910
+     - 6,163
+     - 4,453
+   * - 30 to 50
+     - 6,569
+     - 686
+     - 509
+   * - over 50
+     - 513
+     - 113
+     - 94
+
+By capture minus launch arrival as the check sees it, 4,943 cells lie at 10 to
+20 ps and 1,744 at 20 to 30 ps (of them 4,469 and 1,501 scan hops), 1,153 at 0
+to 10 ps, 524 above 30 ps and 11 under 0. The cells pad 8,306 endpoints, every
+one above +6 ps, by 158,631 ps (19.1 ps an endpoint, against 25.6 ps). Of
+these, 4,960 keep +6 ps with every hold cell of their worst path taken out,
+against 6,752. The cells counted as needed in neither mode are those whose
+path keeps +6 ps, the goal, without them; the recovery keeps the flow's
+12 ps margin and so leaves most of them in place. The estimate ignores the
+wire that would replace a cell, as above, and no cell was taken out to test
+it.
+
+Setup at SS. The 50 worst endpoints in func end at +45.3 to +51.9 ps in the
+session (sign-off +48.6 ps at ``rate3[15]``), against +14.7 to +41.2 ps. Their
+skew runs from -32.5 to +0.7 ps (mean -11.0, against -13.4), none holds a hold
+cell (against 6 paths with 11 cells), none starts at a port (against 3), and
+each is logic of about 559 ps with 2.4 ps of wire:
+
+.. code-block:: text
+
+    summary: 50 paths, slack 45.3 to 51.9 ps, skew -32.5 to 0.7 ps (mean -11.0), 0 paths hold 0 hold cells (0.0 ps), wire 2.4 ps and logic 559.1 ps a path, 0 paths start at a port
+
+.. list-table:: Clock network at SS, release 2.1 and release 3.0
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Release 3.0
+   * - clock buffers
+     - 1,574
+     - 1,494
+   * - clock gates, design and spare
+     - 103 and 68
+     - 103 and 68
+   * - clock sinks
+     - 28,359
+     - 28,359
+   * - clock group power, default activity
+     - 21.68 mW
+     - 21.44 mW (8.55 internal, 12.60 switching, 0.29 leakage)
+
+Timed hold endpoints. The session and sign-off time the same 58,944 hold
+endpoints in each mode (58,812 hold rows and 132 output hold rows), in all
+four views, so ``endpoint_differences.txt`` is empty again. Sign-off's
+``timed_endpoints`` figure, 117,888, counts setup and hold rows together.
+
+Hold slack, flow against sign-off. Over the 58,944 common endpoints the
+session reads +0.19 ps better than sign-off on average, +2.39 ps at the 95th
+percentile, +3.47 ps at the 99th and +6.62 ps at most (release 2.1: +8.32 ps
+at most and +3.54 ps at the 99th percentile). Over the 6,331 endpoints under
++20 ps at sign-off the largest is +5.10 ps. The worst end reads +11.46 ps in
+the session, and the worst at sign-off, an SRAM data input, +9.67 ps, so the
+6 ps goal held with the 12 ps margin (6 ps kept and the measured
+difference).
