@@ -243,12 +243,25 @@ line for line but for the reference register of the port budgets (integration
 notes, section Changes in release 3.0). The spare list holds 1,700 spares,
 every one free.
 
+Second run on the record's commit
+---------------------------------
+
+The same command in a fresh clone of commit c209f82, which holds the record of
+this layout and the documents, with an empty build folder, ended after 42
+minutes 37 s with ``SIGNOFF PASS`` with the release bars (29 passed, the same
+five not applicable), ``record`` 21 of 21 against the new record and the goals
+11 of 11, and every own check, the hold breakdown and the power by unit
+passed. Its ``MANIFEST.txt`` equals the release run's in every digest, and
+every figure of its ``report.json`` equals the release run's but the bench's
+time (17.24 s for the twelve runs).
+
 Continuous integration
 ----------------------
 
-``.ci/run`` in a clean clone of commit a2231ac (whose files differ from
-99e26f2 only in a tool note), under ``env -i`` with an empty ``HOME``, passed
-21 of 21 steps in 610 s at 6 threads, beside the release run's sign-off step.
+``.ci/run`` in a clean clone under ``env -i`` with an empty ``HOME`` at 6
+threads passed 21 of 21 steps in 610 s on commit a2231ac (whose files differ
+from 99e26f2 only in a tool note), beside the release run's sign-off step,
+and 21 of 21 in 553 s on commit c209f82, beside the second run.
 
 Not run or open
 ---------------
