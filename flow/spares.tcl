@@ -168,17 +168,23 @@ for {set index 1} {$index < [llength $edges]} {incr index} {
 # cluster until every register is within reach. The reach is kept a few um
 # under the limit for the moves of legalization and repair. Global placement
 # can leave a register over a macro's halo, hence the free point.
-set unreached {}
-while 1 {
+# the register furthest from any cluster, leaving out those given, and its distance
+proc furthest_register {registers skipped} {
     set worst 0
     set worst_register {}
     foreach register $registers {
         set distance [distance_to_centres {*}$register]
-        if {$distance > $worst && $register ni $unreached} {
+        if {$distance > $worst && $register ni $skipped} {
             set worst $distance
             set worst_register $register
         }
     }
+    list $worst_register $worst
+}
+
+set unreached {}
+while 1 {
+    lassign [furthest_register $registers $unreached] worst_register worst
     if {$worst <= $spare_separation} {
         break
     }
@@ -197,15 +203,7 @@ if {[llength $unreached]} {
 # spares for a metal change.
 set filled {}
 while {[llength $centres] < $spare_clusters} {
-    set worst 0
-    set worst_register {}
-    foreach register $registers {
-        set distance [distance_to_centres {*}$register]
-        if {$distance > $worst && $register ni $filled} {
-            set worst $distance
-            set worst_register $register
-        }
-    }
+    set worst_register [lindex [furthest_register $registers $filled] 0]
     if {![llength $worst_register]} {
         break
     }

@@ -31,6 +31,18 @@ else
     miss "intact layout: $(tail -n 1 "$out/intact.log")"
 fi
 
+# the case's sed script on a copy of a text file, which must change it
+edited_copy() {
+    if ! sed -f "$case_file" "$1" > "$2"; then
+        miss "$name: sed failed"
+        return 1
+    fi
+    if cmp -s "$1" "$2"; then
+        miss "$name changed nothing"
+        return 1
+    fi
+}
+
 count=0
 for case_file in "$cases"/*.sed "$cases"/*.tcl "$cases"/*.used "$cases"/*.list; do
     [ -e "$case_file" ] || continue
@@ -66,27 +78,13 @@ for case_file in "$cases"/*.sed "$cases"/*.tcl "$cases"/*.used "$cases"/*.list; 
                 miss "$name: no used spares in '$used' to change"
                 continue
             fi
-            if ! sed -f "$case_file" "$used" > "$broken_used"; then
-                miss "$name: sed failed"
-                continue
-            fi
-            if cmp -s "$used" "$broken_used"; then
-                miss "$name changed nothing"
-                continue
-            fi
+            edited_copy "$used" "$broken_used" || continue
             echo "$name: $(grep -c . "$used") used spares listed, $(grep -c . "$broken_used") in the copy"
             ;;
         *.list)
             broken=$def
             broken_list=$out/$name.txt
-            if ! sed -f "$case_file" "$list" > "$broken_list"; then
-                miss "$name: sed failed"
-                continue
-            fi
-            if cmp -s "$list" "$broken_list"; then
-                miss "$name changed nothing"
-                continue
-            fi
+            edited_copy "$list" "$broken_list" || continue
             echo "$name: $(grep -c '^cluster ' "$list") clusters listed, $(grep -c '^cluster ' "$broken_list") in the copy"
             ;;
     esac
