@@ -26,6 +26,10 @@ SETTINGS := flow/settings.tcl
 HANDOFF := build/handoff
 CORNERS := SS TT FF
 MODES := func shift
+# the speed grades' configurations, and the constraints of the hand-off: each grade's
+# functional mode (func at 673 ps, func_1600 at 625 ps) and scan shift
+CONFIGS := $(DESIGN) $(DESIGN)_1600
+VIEW_MODES := func func_1600 shift
 MACROS := fakeram_256x128 fakeram7_64x256 fakeram7_128x64
 LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -39,7 +43,7 @@ SCAN_NETLIST := $(FINAL).v
 # the project's own checks that make signoff runs beside the sign-off command
 OWN_CHECKS := check-floorplan check-final-floorplan check-abstract check-abstract-negative check-vt stall-paths stall-paths-negative \
 	memory-clocks-negative
-OWN_CHECKS += check-spares check-spares-negative
+OWN_CHECKS += check-spares check-spares-negative check-grades check-grades-negative
 ifneq ($(wildcard tools/checks.mk),)
 OWN_CHECKS += scan-shift equiv four-state
 endif
@@ -212,7 +216,7 @@ $(1)/logs/read_liberty_%.log: $(1)/$(DESIGN)_%.lib $(1)/$(DESIGN).v scripts/read
 # enough to check them and saves a minute.
 $(1)/logs/read_timing_%.log: $(1)/$(DESIGN).v $(1)/$(DESIGN).spef $(1)/$(DESIGN)_%.sdc \
 		scripts/read_timing.tcl scripts/readback.tcl scripts/results.tcl $(SETTINGS)
-	READ_NETLIST=$$< READ_SPEF=$$(if $$(filter func,$$*),$(1)/$(DESIGN).spef) READ_SDC=$(1)/$(DESIGN)_$$*.sdc \
+	READ_NETLIST=$$< READ_SPEF=$$(if $$(filter func%,$$*),$(1)/$(DESIGN).spef) READ_SDC=$(1)/$(DESIGN)_$$*.sdc \
 		$(STA) -threads $(NUM_THREADS) -no_init -no_splash -exit scripts/read_timing.tcl 2>&1 | tee $$@.part
 	mv $$@.part $$@
 
@@ -231,11 +235,11 @@ $(1)/MANIFEST.txt: $(call view_files,$(1)) $(call readback_files,$(1))
 	mv $$@.part $$@
 endef
 view_files = $(1)/$(DESIGN).gds $(1)/$(DESIGN).lef $(1)/$(DESIGN).v $(1)/$(DESIGN).spef $(1)/$(DESIGN)_spares.txt \
-	$(foreach mode,$(MODES),$(1)/$(DESIGN)_$(mode).sdc) \
+	$(foreach mode,$(VIEW_MODES),$(1)/$(DESIGN)_$(mode).sdc) \
 	$(foreach corner,$(CORNERS),$(1)/$(DESIGN)_$(corner).lib)
 readback_files = $(1)/logs/read_lef.log $(1)/logs/read_gds.log \
 	$(foreach corner,$(CORNERS),$(1)/logs/read_liberty_$(corner).log) \
-	$(foreach mode,$(MODES),$(1)/logs/read_timing_$(mode).log)
+	$(foreach mode,$(VIEW_MODES),$(1)/logs/read_timing_$(mode).log)
 VIEW_SCRIPTS :=
 $(eval $(call views,$(HANDOFF),$(FINAL),view_script))
 
@@ -280,7 +284,7 @@ check-abstract-negative: $(HANDOFF)/$(DESIGN).lef tests/cases/released_outline/m
 # spare cells of the final layout against the list that the placement stage writes
 SPARES_LIST := $(FLOW)/reports/spares.txt
 
-.PHONY: check-spares check-spares-negative spare-list
+.PHONY: check-spares check-spares-negative spare-list check-grades check-grades-negative
 check-spares: $(FINAL).def $(SPARES_LIST) scripts/check_spares.tcl
 	CHECK_DEF=$(FINAL).def SPARES_LIST=$(SPARES_LIST) $(OPENROAD) -no_init -exit scripts/check_spares.tcl
 
@@ -300,7 +304,7 @@ check-vt: $(FINAL).def
 	CHECK_DEF=$< $(OPENROAD) -no_init -exit scripts/check_vt_share.tcl
 
 # stall paths at the slow corner on the final layout, with no exception
-stall-paths: $(FINAL).odb $(FINAL).spef constraints/func.sdc constraints/boundary.sdc flow/stall_paths.tcl $(SETTINGS)
+stall-paths: $(FINAL).odb $(FINAL).spef $(CONSTRAINTS) flow/stall_paths.tcl $(SETTINGS)
 	STALL_REPORT=$(FLOW)/reports/stall_paths.rpt $(LAYOUT) flow/stall_paths.tcl 2>&1 | tee $(FLOW)/logs/stall_paths.log
 
 # the same report on constraints with a false path on a stall register, which
@@ -330,17 +334,21 @@ clock-figures:
 # standard-cell power of the workload by unit and group, and the clock of every gate
 # POWER_RUN names the build folder whose final netlist and sign-off power report are read.
 POWER_RUN ?= build
-POWER_OUT := build/power
+# POWER_CONFIG names the grade's configuration, whose power report, limits and workload period
+# are read
+POWER_CONFIG ?= $(DESIGN)
+POWER_OUT = build/power/$(POWER_CONFIG)
+POWER_PERIOD = $(if $(filter %_1600,$(POWER_CONFIG)),+period_ns=0.625)
 # the last stage of that build: 8_metal for release 2.1
 POWER_STAGE ?= 7_eco
 POWER_NETLIST = $(POWER_RUN)/flow/$(POWER_STAGE).v
-POWER_SIGNOFF = $(POWER_RUN)/signoff/$(DESIGN)
+POWER_SIGNOFF = $(POWER_RUN)/signoff/$(POWER_CONFIG)
 POWER_LIBERTY := $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*)
 BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 # gate cells of the RTL; a build of release 1.1 has 49
 POWER_GATES ?= 103
 POWER_ARGS = --netlist $(POWER_NETLIST) --instances $(POWER_SIGNOFF)/power/instances.tsv \
-	--report $(POWER_SIGNOFF)/report.json --limits signoff/$(DESIGN).limits.toml --lef $(LEFS) --liberty $(POWER_LIBERTY) \
+	--report $(POWER_SIGNOFF)/report.json --limits signoff/$(POWER_CONFIG).limits.toml --lef $(LEFS) --liberty $(POWER_LIBERTY) \
 	--gate-count $(POWER_GATES)
 
 # The design's bench may not write files, so the gate counts come from a run of its own with a
@@ -348,10 +356,10 @@ POWER_ARGS = --netlist $(POWER_NETLIST) --instances $(POWER_SIGNOFF)/power/insta
 $(POWER_OUT)/gates.log: $(RTL) $(BENCH) $(wildcard tb/cells/*.sv tb/macros/*.sv) tb/gate_activity.sv
 	mkdir -p $(POWER_OUT)
 	printf '%s\n' $^ > $(POWER_OUT)/files.f
-	$(SIMULATE_BENCH) $(POWER_OUT)/files.f +test=workload > $@.part 2>&1
+	$(SIMULATE_BENCH) $(POWER_OUT)/files.f +test=workload $(POWER_PERIOD) > $@.part 2>&1
 	mv $@.part $@
 
-power-units: $(POWER_OUT)/gates.log scripts/power_units.py signoff/$(DESIGN).limits.toml
+power-units: $(POWER_OUT)/gates.log scripts/power_units.py signoff/$(POWER_CONFIG).limits.toml
 	python3 scripts/power_units.py $(POWER_ARGS) --gates $< --out $(POWER_OUT)
 
 # the same on broken inputs, each of which must fail
@@ -558,8 +566,20 @@ power-synth-negative: $(POWER_SYNTH)/reports/power.txt $(POWER_SYNTH)/rtl_gates.
 	scripts/power_synth_negative.sh $(POWER_SYNTH_NETLIST) $(POWER_SYNTH)/workload.saif $(POWER_SYNTH)/reports \
 		$(POWER_SYNTH)/rtl_gates.log $(POWER_SYNTH)/netlist_gates.log signoff/$(DESIGN).limits.toml $(POWER_SYNTH)/negative
 
-signoff-early: $(FLOW)/3_place.def
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< --out build/signoff-early
+# the early sign-off of each grade's configuration on the placed design
+.PHONY: $(addprefix signoff-early-,$(CONFIGS))
+signoff-early: $(addprefix signoff-early-,$(CONFIGS))
+$(addprefix signoff-early-,$(CONFIGS)): signoff-early-%: $(FLOW)/3_place.def
+	$(SIGNOFF) run signoff/$*.toml --early $< -j $(SIGNOFF_JOBS) --out build/signoff-early/$*
+
+# The functional constraints of the two grades differ in the period alone, each the period of
+# its locked limits; broken copies of the faster grade's must fail.
+check-grades: constraints/func.sdc constraints/func_1600.sdc scripts/check_grades.py
+	python3 scripts/check_grades.py constraints/func.sdc signoff/$(DESIGN).limits.toml \
+		constraints/func_1600.sdc signoff/$(DESIGN)_1600.limits.toml
+
+check-grades-negative: scripts/check_grades.py scripts/check_grades_negative.sh $(wildcard tests/cases/grades/*.sed)
+	scripts/check_grades_negative.sh build/grades_negative
 
 # own checks that read the sign-off command's reports
 AFTER_SIGNOFF := hold-breakdown hold-breakdown-negative power-units power-units-negative
@@ -570,12 +590,15 @@ AFTER_SIGNOFF := hold-breakdown hold-breakdown-negative power-units power-units-
 own-checks: $(OWN_CHECKS)
 
 signoff:
-	rm -rf $(SYNTH) $(FLOW) $(HANDOFF) build/signoff/$(DESIGN)
+	rm -rf $(SYNTH) $(FLOW) $(HANDOFF) $(addprefix build/signoff/,$(CONFIGS))
 	$(MAKE) gds handoff spare-list picture congestion
 	status=0; \
 	$(MAKE) -k own-checks || status=1; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
+	for config in $(CONFIGS); do \
+		$(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$config || status=1; \
+	done; \
 	$(MAKE) -k $(AFTER_SIGNOFF) || status=1; \
+	$(MAKE) -k power-units power-units-negative POWER_CONFIG=$(DESIGN)_1600 || status=1; \
 	exit $$status
 
 clean:
