@@ -55,7 +55,7 @@ endif
 STAMP = @scripts/stamp.sh $@ $(filter-out FORCE,$^)
 layout = mkdir -p $(FLOW)/logs $(FLOW)/reports && $(LAYOUT) flow/$(1).tcl 2>&1 | tee $(FLOW)/logs/$(1).log
 
-.PHONY: all synth floorplan place cts route hold recover finish eco gds picture congestion handoff \
+.PHONY: all synth floorplan place cts route power hold recover finish eco gds picture congestion handoff \
 	check-floorplan check-final-floorplan check-abstract check-abstract-negative check-vt stall-paths stall-paths-negative memory-clocks-negative clock-figures own-checks signoff signoff-early released-figures clean FORCE \
 	power-units power-units-negative load-rates load-rates-negative power-plan power-plan-negative \
 	lockstep lockstep-negative power-synth power-synth-negative
@@ -67,6 +67,7 @@ floorplan: $(FLOW)/2_3_pdn.odb
 place: $(FLOW)/3_place.odb
 cts: $(FLOW)/4_cts.odb
 route: $(FLOW)/5_route.odb
+power: $(FLOW)/5_power.odb
 hold: $(FLOW)/5_hold.odb
 recover: $(FLOW)/5_recover.odb
 eco: $(FINAL).odb
@@ -123,8 +124,15 @@ $(FLOW)/route.sum: FORCE $(FLOW)/4_cts.odb flow/route.tcl $(SETTINGS) $(CONSTRAI
 $(FLOW)/5_route.odb $(FLOW)/5_route.spef &: $(FLOW)/route.sum
 	$(call layout,route)
 
+# power recovery on the routed design, before the hold repair
+$(FLOW)/power.sum: FORCE $(FLOW)/5_route.odb $(FLOW)/5_route.spef flow/power.tcl $(SETTINGS) $(CONSTRAINTS)
+	$(STAMP)
+
+$(FLOW)/5_power.odb $(FLOW)/5_power.spef $(FLOW)/reports/power.txt &: $(FLOW)/power.sum
+	$(call layout,power)
+
 # the single hold repair on the extracted route
-$(FLOW)/hold.sum: FORCE $(FLOW)/5_route.odb $(FLOW)/5_route.spef flow/hold.tcl $(SETTINGS) $(CONSTRAINTS)
+$(FLOW)/hold.sum: FORCE $(FLOW)/5_power.odb $(FLOW)/5_power.spef flow/hold.tcl $(SETTINGS) $(CONSTRAINTS)
 	$(STAMP)
 
 $(FLOW)/5_hold.odb $(FLOW)/5_hold.spef &: $(FLOW)/hold.sum
@@ -284,7 +292,7 @@ check-abstract-negative: $(HANDOFF)/$(DESIGN).lef tests/cases/released_outline/m
 # spare cells of the final layout against the list that the placement stage writes
 SPARES_LIST := $(FLOW)/reports/spares.txt
 
-.PHONY: check-spares check-spares-negative spare-list check-grades check-grades-negative
+.PHONY: check-spares check-spares-negative spare-list check-grades check-grades-negative setup-paths
 check-spares: $(FINAL).def $(SPARES_LIST) scripts/check_spares.tcl
 	CHECK_DEF=$(FINAL).def SPARES_LIST=$(SPARES_LIST) $(OPENROAD) -no_init -exit scripts/check_spares.tcl
 
@@ -580,6 +588,30 @@ check-grades: constraints/func.sdc constraints/func_1600.sdc scripts/check_grade
 
 check-grades-negative: scripts/check_grades.py scripts/check_grades_negative.sh $(wildcard tests/cases/grades/*.sed)
 	scripts/check_grades_negative.sh build/grades_negative
+
+# the flow's own report on a stage log set whose setup lies over 0 but under the setup guard,
+# which it must fail
+.PHONY: check-flow-negative
+check-flow-negative: scripts/check_flow.sh $(wildcard tests/cases/check_flow/under_guard/logs/*)
+	mkdir -p build
+	! scripts/check_flow.sh tests/cases/check_flow/under_guard > build/check_flow_negative.log 2>&1
+	grep -q '^FAIL slack max: 3.0 ps, under ' build/check_flow_negative.log
+
+# the worst setup paths at SS of a routed layout, split into skew, hold cells, wire and logic,
+# as the flow times them (SETUP_VIEW=flow) or with a grade's sign-off constraints
+SETUP_RUN ?= build
+SETUP_STAGE ?= 7_eco
+SETUP_VIEW ?= flow
+SETUP_OUT ?= build/setup_paths
+setup-paths:
+	mkdir -p $(SETUP_OUT)
+	SETUP_DB=$(SETUP_RUN)/flow/$(SETUP_STAGE).odb SETUP_SPEF=$(SETUP_RUN)/flow/$(SETUP_STAGE).spef \
+		$(if $(filter-out flow,$(SETUP_VIEW)),SETUP_SDC=constraints/$(SETUP_VIEW).sdc) \
+		SETUP_REPORT=$(SETUP_OUT)/$(SETUP_STAGE)_$(SETUP_VIEW).txt SETUP_ENDPOINTS=$(SETUP_OUT)/$(SETUP_STAGE)_$(SETUP_VIEW).ends \
+		$(LAYOUT) scripts/setup_paths.tcl \
+		> $(SETUP_OUT)/$(SETUP_STAGE)_$(SETUP_VIEW).log 2>&1
+	head -4 $(SETUP_OUT)/$(SETUP_STAGE)_$(SETUP_VIEW).txt
+	tail -3 $(SETUP_OUT)/$(SETUP_STAGE)_$(SETUP_VIEW).txt
 
 # own checks that read the sign-off command's reports
 AFTER_SIGNOFF := hold-breakdown hold-breakdown-negative power-units power-units-negative

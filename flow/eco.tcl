@@ -1,19 +1,15 @@
 source flow/settings.tcl
 
-set ::clock_tree_built 1
-load_design $flow_dir/6_final.odb func
+load_routed 6_final
 # the delay cells, barred among the small xp cells, are free for hold repair
 unset_dont_use $hold_cells
-set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
-set_layer_adjustments
-read_extracted $flow_dir/6_final.spef
 
 set block [ord::get_db_block]
 
 # misses on the extracted wires
 proc misses {} {
     dict create \
-        setup [expr {min(0.0, [worst_slack -max])}] \
+        setup [expr {min(0.0, [worst_slack -max] - $::setup_guard)}] \
         hold [expr {min(0.0, [worst_slack -min] - $::hold_goal)}] \
         slew [sta::max_slew_violation_count] \
         capacitance [sta::max_capacitance_violation_count]
@@ -68,7 +64,7 @@ while {[missed $found] && $round < $eco_rounds} {
 
     global_route -start_incremental
     if {[dict get $found setup] < 0} {
-        repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_pin_swap
+        repair_timing -setup -setup_margin [expr {$setup_guard + 2}] -skip_buffer_removal -skip_pin_swap
     }
     if {[dict get $found hold] < 0} {
         pad_hold_misses

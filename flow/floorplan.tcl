@@ -4,7 +4,7 @@ set_thread_count $threads
 load_libraries slow
 read_verilog build/synth/$design.v
 link_design $design
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -1,16 +1,12 @@
 source flow/settings.tcl
 
-set ::clock_tree_built 1
-load_design $flow_dir/5_route.odb func
-set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
-set_layer_adjustments
-read_extracted $flow_dir/5_route.spef
+load_routed 5_power
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 # the one hold repair of the layout
 # The delay cells, barred everywhere else, are free here. No cell may take a
-# path's setup slack under the setup goal.
+# path's setup slack under the setup guard.
 unset_dont_use $hold_cells
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin

@@ -123,40 +123,61 @@ proc report_memory_clocks {memories {choices {}}} {
         [expr {[tcl::mathfunc::max {*}$gaps] - [tcl::mathfunc::min {*}$gaps]}]]
 }
 
-# buffers, gates and routed wire of the clock network below a net
-proc report_clock_network {root} {
-    set dbu [[ord::get_db_block] getDefUnits]
-    set buffers 0
-    set gates 0
-    set length 0
-    set nets 0
+# the clock network below a net: each buffer, inverter and clock gate on it as
+# {inst kind}, the nets that it spans, and the count of the other input pins
+# that it reaches, the sinks
+proc clock_network {root} {
+    set cells {}
+    set nets {}
+    set sinks 0
     set queue [list $root]
     while {[llength $queue]} {
         set queue [lassign $queue net]
-        incr nets
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            incr length [$wire getLength]
-        }
+        lappend nets $net
         foreach term [$net getITerms] {
-            set inst [$term getInst]
             if {[$term isOutputSignal]} {
                 continue
             }
-            if {[is_buffer $inst]} {
-                incr buffers
-                set next [[$inst findITerm Y] getNet]
-            } elseif {[is_clock_gate $inst] && [[$term getMTerm] getName] eq "CLK"} {
-                incr gates
-                set next [[$inst findITerm GCLK] getNet]
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                set kind buffer
+                set output Y
+            } elseif {[string match INV* $master]} {
+                set kind inverter
+                set output Y
+            } elseif {[string match ICG* $master] && [[$term getMTerm] getName] eq "CLK"} {
+                set kind gate
+                set output GCLK
             } else {
+                incr sinks
                 continue
             }
+            lappend cells [list $inst $kind]
+            set next [[$inst findITerm $output] getNet]
             if {$next ne "NULL"} {
                 lappend queue $next
             }
         }
     }
+    list $cells $nets $sinks
+}
+
+# buffers, gates and routed wire of the clock network below a net
+proc report_clock_network {root} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    lassign [clock_network $root] cells nets
+    set count [dict create buffer 0 inverter 0 gate 0]
+    foreach cell $cells {
+        dict incr count [lindex $cell 1]
+    }
+    set length 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            incr length [$wire getLength]
+        }
+    }
     puts [format "clock network of %s: %d nets, %d buffers, %d gates, %.0f um of routed wire" \
-        [$root getName] $nets $buffers $gates [expr {$length / double($dbu)}]]
+        [$root getName] [llength $nets] [dict get $count buffer] [dict get $count gate] [expr {$length / double($dbu)}]]
 }

@@ -1,18 +1,10 @@
 source flow/settings.tcl
 
-set ::clock_tree_built 1
-load_design $flow_dir/5_hold.odb func
-set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
-set_layer_adjustments
-read_extracted $flow_dir/5_hold.spef
+load_routed 5_hold
 unset_dont_use $hold_cells
 
 set block [ord::get_db_block]
-set report [open $flow_dir/reports/recover.txt w]
-proc note {text} {
-    puts $text
-    puts $::report $text
-}
+open_report $flow_dir/reports/recover.txt
 
 proc finite {slack} {
     expr {[string is double -strict $slack] && abs($slack) < 1e6}
@@ -188,7 +180,7 @@ write_spef $flow_dir/5_recover.spef
 read_extracted $flow_dir/5_recover.spef
 hold_figures "after recovery"
 note "removed $removed_total hold cells, downsized $resized_total"
-close $report
+close $::report
 
 report_design_area
 report_worst_slack -max -digits 1

@@ -88,9 +88,13 @@ set clock_memory_offset 15
 # join the tree, at placement estimates
 set clock_port_skew 15
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-# Setup repair aims 40 ps past the clock. Aimed at 0, a layout ended at +25 ps
-# at sign-off, under the goal of +30 ps, with paths that are logic alone.
-set setup_margin 40
+# The layout is closed at 625 ps, where sign-off's setup goal is 0. The flow's
+# final setup at SS differs from sign-off's on the same layout by a few ps
+# either way, so every setup aim below carries this guard above the goal: the
+# hold repair and the power recovery keep it, setup repair aims beyond it.
+set setup_guard 6
+# Setup repair before routing aims 10 ps past the guard.
+set setup_margin [expr {$setup_guard + 10}]
 
 # routing
 set min_layer M2
@@ -102,13 +106,23 @@ set min_clock_layer M4
 # as blockages.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.20 M5 0.25 M6 0.10 M7 0.15}
 # Setup repair on the routes aims less far than before the tree.
-set route_setup_margin 35
+set route_setup_margin [expr {$setup_guard + 5}]
+
+# power recovery on the routed design: the setup slack above its aim is given
+# back in threshold voltage. The aim keeps room over the guard for the hold
+# repair, whose delay cells and routes took up to 5.4 ps of setup from paths
+# that the recovery had left at the guard (layout B).
+# the threshold recovery tries only cells with this much setup slack above
+# the guard
+set power_least_slack 2.0
+set power_setup_margin [expr {$setup_guard + 8}]
 
 # the single hold repair, on the extracted route
 set hold_margin 12
-# Hold repair keeps this much setup slack, the setup goal, so that no delay
-# cell takes a path's setup under it.
-set hold_setup_margin 30
+# Hold repair keeps 4 ps over the setup guard, since the routes of its delay
+# cells take more than its estimate, so that no delay cell takes a path's
+# setup under the guard.
+set hold_setup_margin [expr {$setup_guard + 4}]
 
 # recovery of hold cells that no path needs
 set recover_batches 3
@@ -151,12 +165,20 @@ proc load_libraries {corners} {
     }
 }
 
+# The one layout serves both speed grades and is closed against the faster
+# grade's functional constraints, which differ from the base grade's in the
+# period alone. Scan shift is the same in both.
+set func_sdc constraints/func_1600.sdc
+proc mode_constraints {mode} {
+    expr {$mode eq "func" ? $::func_sdc : "constraints/$mode.sdc"}
+}
+
 # constraints as the layout steps see them
 # The scan enable is left free, so that repair also sees the shift paths
 # along the chains. It is static in each mode, so its own paths, which no mode
 # times, are left out.
 proc read_constraints {mode} {
-    read_sdc constraints/$mode.sdc
+    read_sdc [mode_constraints $mode]
     unset_case_analysis [get_ports scan_en]
     set_false_path -from [get_ports scan_en]
 }
@@ -210,4 +232,23 @@ proc load_design {odb mode} {
     read_constraints $mode
     source $platform_dir/setRC.tcl
     set_dont_use $dont_use
+}
+
+# a routed stage's database with its extracted parasitics, behind the tree
+proc load_routed {stage} {
+    global flow_dir min_layer max_layer min_clock_layer
+    set ::clock_tree_built 1
+    load_design $flow_dir/$stage.odb func
+    set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+    set_layer_adjustments
+    read_extracted $flow_dir/$stage.spef
+}
+
+# a stage's own report: note prints a line and writes it there too
+proc open_report {path} {
+    set ::report [open $path w]
+}
+proc note {text} {
+    puts $text
+    puts $::report $text
 }

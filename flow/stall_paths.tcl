@@ -24,7 +24,7 @@ foreach command $exception_commands {
 }
 
 # a test case may pass constraints of its own, to see the report fail
-set sdc [expr {[info exists ::env(STALL_SDC)] ? $::env(STALL_SDC) : "constraints/func.sdc"}]
+set sdc [expr {[info exists ::env(STALL_SDC)] ? $::env(STALL_SDC) : $func_sdc}]
 read_sdc $sdc
 source $platform_dir/setRC.tcl
 read_spef $flow_dir/$final_stage.spef

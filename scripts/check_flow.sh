@@ -1,7 +1,8 @@
 #!/bin/bash
 # usage: scripts/check_flow.sh [FLOW_FOLDER]
-# fails on negative slack or a router violation that signoff/pending does not list, and on more
-# delay cells than release 1.3 had
+# fails on hold slack under 0, on setup slack under the flow's setup guard (which covers the flow's
+# measured error against sign-off at 625 ps), on a router violation that signoff/pending does not
+# list, and on more delay cells than release 1.3 had
 set -u
 cd "$(dirname "$0")/.."
 flow=${1:-build/flow}
@@ -38,25 +39,30 @@ router_check "hold repair routing" "$flow/logs/hold.log" no
 router_check "recovery routing" "$flow/logs/recover.log" yes "^removed 0 hold cells, downsized 0$"
 router_check "eco routing" "$flow/logs/eco.log" yes "^eco round 0: "
 
-# worst slack of a kind in a stage's log
+# worst slack of a kind in a stage's log, against a floor in ps
 slack_check() {
-    local label=$1 kind=$2 log=$3 slack
+    local label=$1 kind=$2 log=$3 floor=$4 slack
     slack=$(grep -h "^worst slack $kind" "$log" 2>/dev/null | tail -1 | awk '{print $4}')
     if [ -z "$slack" ]; then
         echo "FAIL $label $kind: no figure in $log"
         failed=1
-    elif awk -v s="$slack" 'BEGIN {exit !(s < 0)}' && ! listed slack; then
-        echo "FAIL $label $kind: $slack ps"
+    elif awk -v s="$slack" -v f="$floor" 'BEGIN {exit !(s < f)}' && ! listed slack; then
+        echo "FAIL $label $kind: $slack ps, under $floor ps"
         failed=1
     else
-        echo "PASS $label $kind: $slack ps"
+        echo "PASS $label $kind: $slack ps, at least $floor ps"
     fi
 }
 
-# extracted slack of the final layout
-for kind in max min; do
-    slack_check slack $kind "$flow/logs/eco.log"
-done
+# extracted slack of the final layout: setup at least the guard, hold at least 0
+guard=$(awk '$1 == "set" && $2 == "setup_guard" {print $3}' flow/settings.tcl)
+if ! [[ "$guard" =~ ^[0-9]+([.][0-9]+)?$ ]]; then
+    echo "FAIL slack max: no setup guard in flow/settings.tcl"
+    failed=1
+else
+    slack_check slack max "$flow/logs/eco.log" "$guard"
+fi
+slack_check slack min "$flow/logs/eco.log" 0
 
 # delay cells in the final netlist against release 1.3's count
 limit=10237

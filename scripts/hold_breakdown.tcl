@@ -194,35 +194,18 @@ if {$corner eq "slow"} {
     set inverters 0
     set clock_gates 0
     set spare_gates 0
-    set sinks 0
-    set queue [list [$block findNet clk]]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} {
-                continue
-            }
-            set inst [$term getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match BUF* $master]} {
-                incr buffers
-                set next [[$inst findITerm Y] getNet]
-            } elseif {[string match INV* $master]} {
-                incr inverters
-                set next [[$inst findITerm Y] getNet]
-            } elseif {[string match ICG* $master] && [[$term getMTerm] getName] eq "CLK"} {
+    lassign [clock_network [$block findNet clk]] cells nets sinks
+    foreach cell $cells {
+        lassign $cell inst kind
+        switch $kind {
+            buffer { incr buffers }
+            inverter { incr inverters }
+            gate {
                 if {[string match spare_* [$inst getName]]} {
                     incr spare_gates
                 } else {
                     incr clock_gates
                 }
-                set next [[$inst findITerm GCLK] getNet]
-            } else {
-                incr sinks
-                continue
-            }
-            if {$next ne "NULL"} {
-                lappend queue $next
             }
         }
     }

@@ -1,0 +1,2 @@
+module colobus_me ();
+endmodule
