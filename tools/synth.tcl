@@ -25,7 +25,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top $design {*}$files
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $func_sdc
 
 # port budgets count from the registers' mean clock arrival, so the depth of the
 # tree is not charged to the port paths here
