@@ -24,14 +24,19 @@ step() {
 }
 
 # model, cases and testbench
-# Coverage and mutants are left to the whole sign-off run, for time.
+# The design, bench, coverage and mutants are the same at both speed grades and run once, under
+# the base grade's configuration; the faster grade's lock is compared on its own.
 step model python3 -m unittest discover -s model
 step cases make cases-check
 step formal make formal
 step gate-negative make -j 3 gate-negative
 step mutant-skid make mutant-skid
-step function signoff run signoff/colobus_me.toml --only lock,design,bench -j "$threads" --out build/signoff-function
+step function signoff run signoff/colobus_me.toml --only lock,design,bench,coverage,mutants -j "$threads" \
+    --out build/signoff-function
+step lock-1600 signoff run signoff/colobus_me_1600.toml --only lock --out build/signoff-lock-1600
 step bench-negative make bench-negative
+step grades make check-grades
+step grades-negative make check-grades-negative
 
 # ports against release 2.0 in every run of the bench, with the result data of reset-value blocks
 # mapped, and broken copies of the RTL and the maps that must fail (each simulation takes 4 threads)
@@ -40,9 +45,13 @@ step lockstep make lockstep LOCKSTEP_JOBS=$lockstep_jobs
 step lockstep-negative make lockstep-negative LOCKSTEP_JOBS=$lockstep_jobs
 step lockstep-negative-mark make lockstep-negative-mark LOCKSTEP_JOBS=$lockstep_jobs
 
-# the layout at full size, with its single hold repair and the recovery of delay cells
+# the layout at full size, closed at 625 ps, with its power recovery, single hold repair and the
+# recovery of delay cells; the early sign-off of each grade on its placement
 step flow make eco
+step early-1485 make signoff-early-colobus_me SIGNOFF_JOBS="$threads"
+step early-1600 make signoff-early-colobus_me_1600 SIGNOFF_JOBS="$threads"
 step flow-report scripts/check_flow.sh
+step flow-report-negative make check-flow-negative
 step floorplan make check-floorplan
 step threshold make check-vt
 step stall-paths make stall-paths
