@@ -3,8 +3,9 @@ source flow/memory_clocks.tcl
 
 # Power recovery on the routed design, before the one hold repair
 # The layout is closed at 625 ps and runs at 673 ps too on the same cells, so
-# threshold voltage and size are taken back down wherever setup at 625 ps keeps
-# the flow's setup guard. It runs before the hold repair, so that the hold
+# threshold voltage is taken back down wherever setup at 625 ps keeps the
+# stage's aim, 8 ps over the flow's setup guard (power_setup_margin). It runs
+# before the hold repair, so that the hold
 # repair, its recovery and the ECO time hold on the final cells. The clock
 # network (tree buffers and inverters, clock gates, the memory gates' taps)
 # and the spare cells are held as they stand: a faster or slower clock cell
@@ -109,11 +110,11 @@ foreach inst $held {
 }
 # Cells are taken one at a time, the most slack first, and each is kept on
 # its slower twin only if the paths through it and through the cells that
-# feed it keep the guard once timed again; the timer updates only the cone
-# that the swap touched. Up to two passes, so a cell can go two steps.
+# feed it keep the aim once timed again; the timer updates only the cone
+# that the swap touched. Two passes, so a cell can go two steps.
 set swapped_total 0
 set swapped {}
-for {set pass 1} {$pass <= 2} {incr pass} {
+for {set pass 1} {$pass <= $power_passes} {incr pass} {
     set candidates {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -146,8 +147,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     note [format "pass %d: %d cells tried, %d kept on a slower threshold, setup %.1f ps" \
         $pass $tried $kept [worst_slack -max]]
 }
-# A path that runs past a kept cell's cone can still end under the guard
-# once all are in; the kept cells on such paths are swapped back.
+# A path that runs past a kept cell's cone can still end under the aim once
+# all are in; the kept cells on such paths are swapped back.
 set back 0
 while {[worst_slack -max] < $power_setup_margin} {
     set again {}

@@ -115,6 +115,9 @@ set route_setup_margin [expr {$setup_guard + 5}]
 # the threshold recovery tries only cells with this much setup slack above
 # the guard
 set power_least_slack 2.0
+# passes over the cells; POWER_PASSES=0 leaves the recovery out, to measure
+# what it saves on the same route
+set power_passes [expr {[info exists ::env(POWER_PASSES)] ? $::env(POWER_PASSES) : 2}]
 set power_setup_margin [expr {$setup_guard + 8}]
 
 # the single hold repair, on the extracted route
