@@ -629,3 +629,102 @@ the checks and runs of revision 3.0 that cover them.
        stay within 15 ps of their mean arrival at the tree stage.
      - The tree stage's report of the port registers' spread, and sign-off's
        clocks check and port-skew goal (run record Hold recovery)
+
+Revision 4.0
+------------
+
+The plan of the 1.6 GHz speed grade, one layout closed at 625 ps and signed
+off at 673 ps and 625 ps, was checked in the same way against release 3.0's
+records: the port budgets (335, 305, 305 and 270 ps inside the block), the
+stall paths, the SRAM read, the scaled SRAM power and the power goals were
+recomputed and held. Five findings were made; four were fixed in the plan and
+one was kept in part with its reason. A sixth (R4-6) was found on the first
+trial layouts by the flow's own reports. The rows name the checks and runs of
+revision 4.0 that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - A power recovery guarded by setup alone can undo the hold margin: a
+       downsized or slower cell on a padded hold branch makes that branch
+       faster at FF, so an end left just above +6 ps by the hold recovery
+       falls under it at both grades, which share the layout. A swapped clock
+       buffer or gate moves capture clocks and the port-register skew, and a
+       swapped spare cell breaks the spare plan.
+     - Medium
+     - The power recovery (stage ``5_power``) runs on the routed design
+       before the one hold repair, so that the hold repair, its recovery and
+       the ECO time hold at FF in both modes on the final cells. It holds the
+       clock network (tree buffers, clock gates, the memory gates' taps), the
+       registers and the spare cells, and the stage fails if any of them
+       changed master or place.
+     - Sign-off's hold in both modes at both configurations, the spare-cell
+       check, the port-skew goal, and the SLVT count before and after the
+       stage in the run record Speed grade of revision 4.0
+   * - R4-2
+     - At 625 ps the setup goal is 0, so a hold cell on a path that is tight
+       on both sides can leave +0.5 ps in the flow, sign-off reads it some
+       ps worse, ``colobus_me_1600`` fails setup while ``colobus_me`` passes,
+       and CI, which judges the flow's own slack, stays green.
+     - Medium
+     - The flow's setup guard is the largest difference by which the flow
+       read an endpoint's setup at SS better than sign-off on the same layout,
+       measured endpoint by endpoint on release 3.0's layout and the trial
+       layouts (5.8 ps, scan inputs aside), rounded up to 6 ps. The setup aims
+       (16 ps before routing, 11 ps on the routes), the power recovery's aim
+       (14 ps), the hold repair's setup guard (10 ps) and the ECO's repair all
+       sit at or above it, and the flow report that CI runs fails under it.
+     - Sign-off's setup at ``colobus_me_1600`` beside the flow's figure on
+       every layout judged, and the endpoint comparison of
+       ``scripts/setup_compare.py`` (run record Speed grade of revision 4.0);
+       ``make check-flow-negative``
+   * - R4-3
+     - The plan gave +48.6 ps for release 3.0's setup and +45 to +52 ps for
+       its 50 worst paths, which cannot both be sign-off's; at 625 ps these
+       give +0.6 ps and -3.0 ps, so a first CI run at 625 ps may fail.
+     - Low
+     - Fixed in part: both figures are right but come from two timers. The
+       plan names each and gives both at 625 ps. A layout at 625 ps that
+       misses lands with its miss listed in the pending list.
+     - The first trial's setup at 625 ps from both timers, and release 3.0's
+       layout at 625 ps from both (+0.6 ps at sign-off, -2.7 ps in the flow),
+       in the run record Speed grade of revision 4.0
+   * - R4-4
+     - The lock check wants an equal copy of every locked file. A clean
+       checkout of release 3.0 lacks ``signoff/colobus_me_1600.limits.toml``,
+       so its lock check fails although nothing of release 3.0 changed.
+     - Low
+     - An earlier release is signed off after the locked files are copied
+       into its checkout, the lock's own copy step, which changes none of its
+       figures.
+     - Release 3.0's commit rebuilt to its views with their digests, and its
+       lock check after the copy, in the release record of revision 4.0
+   * - R4-5
+     - An estimate from other flows' run times put any full-size flow in CI
+       over its 30 minutes, and revision 4.0 adds the second configuration
+       and the early sign-off.
+     - Low
+     - Fixed in part: the estimate does not hold for this flow, whose CI took
+       9.2 minutes on release 3.0 with the layout at full size. CI runs the
+       bench, coverage and mutants once, the lock of both configurations, the
+       early sign-off of each, and the flow once at 625 ps, with the time of
+       each step printed.
+     - CI's time and each step's time in the release record of revision 4.0
+   * - R4-6
+     - The hold repair keeps its setup margin by its own estimate, but on
+       layouts where the power recovery had left many paths at the guard it
+       took setup from +6.0 ps to +0.6 ps (layout B): the delay cells of a
+       scan hop load the same register output as a result port's path.
+     - Medium
+     - The power recovery aims 8 ps over the guard and the hold repair keeps
+       4 ps over it; the ECO repairs setup on the routed design to 2 ps over
+       the guard wherever the flow reads an end under it.
+     - The flow's setup after each stage and sign-off's setup at 625 ps on
+       each layout (run record Speed grade of revision 4.0)

@@ -7,7 +7,8 @@ For every block it searches three reference pictures (0 short-term, 1 long-term,
 windows picks one candidate per reference, a full-pel search of +/-8 around
 each candidate refines it, and the decision returns the cheapest vector with its
 reference and cost. The engine is one flat ASAP7 hard macro with 14 SRAM macros
-and one clock, ``clk``, at 1.485 GHz (673 ps).
+and one clock, ``clk``, at 1.485 GHz (673 ps), and the same layout runs the
+chip's faster speed grade at 1.6 GHz (625 ps; section Speed grade of 1.6 GHz).
 
 The ports and their beats are fixed in the Colobus-ME interface specification,
 and the signals between the stream, refill and search units in Colobus-ME units.
@@ -2207,6 +2208,180 @@ chains, the four-state run of the final netlist, equivalence with the RTL,
 SLVT share, the memory clocks, the floorplan and abstract against the
 released outline and pins, and the power by unit). CI keeps within its 30
 minutes with the recovery in its flow.
+
+Speed grade of 1.6 GHz
+----------------------
+
+Revision 4.0 gives the chip's faster speed grade, which runs the engine at
+1.6 GHz (625 ps) and so carries 7.7% more blocks a second at the same 1,511
+cycles a block. A speed grade is the same silicon, so revision 4.0 is one
+layout, closed at 625 ps and signed off at both periods, with its power given
+at each. The function, ``rtl/``, the model, the cases and the bench, the
+outline, the 415 pins and their order, the 18 M7 bands, the modes, the 20 ps
+and 8 ps uncertainties, the port budgets in picoseconds, the 16 chains, L = 4,
+the spare-cell plan, and revision 3.0's one hold repair, recovery and hold
+margins carry over. The RTL is frozen: a change needs a report at 625 ps of a
+path that placement and sizing cannot close, and none was needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.485 GHz grade
+     - 1.6 GHz grade
+   * - Sign-off configuration
+     - ``signoff/colobus_me.toml``
+     - ``signoff/colobus_me_1600.toml``
+   * - Locked limits
+     - ``colobus_me.limits.toml``, unchanged
+     - ``colobus_me_1600.limits.toml``, new, with the SRAM power figures
+       scaled to 5.39, 3.24 and 2.16 mW
+   * - ``clk`` in mode ``func``
+     - 673 ps (``constraints/func.sdc``)
+     - 625 ps (``constraints/func_1600.sdc``)
+   * - ``clk`` in mode ``shift``
+     - 5 ns (``constraints/shift.sdc``)
+     - 5 ns, the same file
+   * - Workload for power
+     - the bench's workload run at 673 ps
+     - the same run with ``+period_ns=0.625``
+
+The level stays ``colobus_me`` with the clock ``clk``, the modes ``func`` and
+``shift`` and the port prefixes of the interface specification. Both
+configurations include ``signoff/colobus_me_common.toml``, which names the
+one netlist, DEF and GDS, the macros' models, the inserted scan ports and the
+own benches, so that one ``make signoff`` builds the layout once and runs both
+on it. The two functional constraint files differ in the clock period alone:
+``make check-grades`` fails when any other line differs or a period is not its
+locked limit, and five broken copies of the faster grade's file fail it
+(``make check-grades-negative``). Release 3.0 and earlier commits lack the new
+locked file, so an earlier release is signed off after the locked files are
+copied into its checkout, the lock's own copy step, which changes none of its
+figures (R4-4).
+
+Budget at 625 ps. The port budgets stay in picoseconds, because the chip's
+side of each port is a register and a wire whose delay does not shrink with
+the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget inside the block at 625 ps
+     - Release 3.0's layout at 625 ps
+   * - Register to register
+     - 605 ps less setup, derates and skew
+     - +0.6 ps at sign-off, -2.7 ps in the flow's session (R4-3)
+   * - ``cb_*`` input to its register
+     - 625 - 270 - 20 = 335 ps
+     - not among the 50 worst
+   * - ``rf_*`` input, ``rq_*`` output
+     - 625 - 300 - 20 = 305 ps
+     - not among the 50 worst
+   * - ``res_*`` output
+     - 625 - 335 - 20 = 270 ps
+     - not among the 50 worst
+   * - Stall register to every enable
+     - one cycle, no exception
+     - +51.4 ps at 673 ps, so about +3 ps at 625 ps
+
+Causes. ``make setup-paths`` splits the worst setup paths of a routed layout,
+one per endpoint, into skew, delay cells, wire and logic with the logic levels
+and the cell kinds, as the flow times them or with a grade's sign-off
+constraints, and lists every endpoint under 60 ps; ``scripts/setup_compare.py``
+compares those endpoints with sign-off's. On release 3.0's layout at 625 ps
+the 50 worst paths are logic alone: 559 ps of it in 14.4 levels on average,
+2.4 ps of wire, -11 ps of skew, no delay cell and no port, and their cells are
+full adders (251 of 670), inverters and majority gates, 65% of them LVT and
+29% SLVT. Release 3.0's flow run against the 625 ps constraints (the first
+trial, run record Speed grade of revision 4.0) reached +2.2 ps in the flow and
++0.0 ps at sign-off, with two new paths at the top: ``rf_tvalid`` to the
+enable of the refill buffer's output clock gate, which sits 127 ps early in
+the tree and whose enable arrives with a slow edge over a 100 um wire. Sizing
+and threshold voltage close both kinds of path, and no RTL change was made.
+
+Setup guard (R4-2). At 625 ps the setup goal is 0, so every setup aim of the
+flow carries a guard set from the measured difference between the flow's
+final slack at SS and sign-off's on the same layout, as revision 3.0 set the
+hold margin. Endpoint by endpoint, over the endpoints under 30 ps in either
+timer, the flow read setup up to 5.1 ps better than sign-off on release 3.0's
+layout (509 endpoints), 4.4 ps on the first trial (85) and 5.8 ps on layout B
+(2,153, scan inputs aside), and 2.5 ps or less at the 99th percentile; its
+median reads 3 to 5 ps worse. The guard is 6 ps. One scan input of layout B
+read 12.0 ps better in the flow, which frees ``scan_en``; sign-off read it at
++8.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup at SS at 625 ps that it aims at or keeps
+   * - Setup repair at placement and after the tree
+     - 16 ps, the guard and 10
+   * - Setup repair on the global and the extracted routes
+     - 11 ps, the guard and 5
+   * - Power recovery (``5_power``)
+     - 14 ps, the guard and 8
+   * - Hold repair (``5_hold``)
+     - 10 ps, the guard and 4 (R4-6)
+   * - ECO on the routed design (``7_eco``)
+     - repairs any end under 6 ps to 8 ps
+   * - Flow report that CI runs
+     - fails under the guard of 6 ps
+
+Power recovery (R4-1). The base grade runs on the same cells, so a power step
+takes threshold voltage back down wherever setup at 625 ps keeps its aim. It
+runs on the routed design before the one hold repair, so that the hold
+repair, the hold recovery and the ECO see the final cells and time hold at FF
+in both modes after it. It takes one cell at a time, the most slack first, to
+its next slower threshold twin (SLVT to LVT, LVT to RVT), which has the same
+footprint and pins so that the routes stand, and keeps the swap only if the
+paths through the cell and through the cells that feed it keep the aim once
+timed again. It holds the clock network (tree buffers, clock gates, the
+memory gates' taps), the registers, whose clock pins load the tree, and the
+spare cells, and the stage fails if any held cell changed. The router's own
+power recovery changed no cell of this design (``tools/README.rst``).
+
+Power at each grade. The SRAM figures of the requirements are taken at
+1.485 GHz and scale with the clock, so the faster grade's limits take 5.39,
+3.24 and 2.16 mW for the three macros (times 1.6 / 1.485, rounded up), for
+power and for the drop. The models' clock-pin energy scales by itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - 1.485 GHz
+     - 1.6 GHz
+   * - Standard cells (``power_mw`` less ``macro_power_mw``)
+     - at most 43.50 mW (release 3.0's 41.42 mW and 5%, the cost that the
+       faster grade may add to the base grade), bound 45.0 mW
+     - at most 48.5 mW (45.0 mW times 1.6 / 1.485)
+   * - ``power_mw``
+     - at most 125 mW
+     - at most 134.7 mW (125 mW times 1.6 / 1.485)
+   * - Static drop
+     - 2.5% a rail
+     - 2.5% a rail with the scaled SRAM figures
+
+Targets of revision 4.0. SIGNOFF PASS with the release bars at both
+configurations on the same layout in one ``make signoff``, each with its
+locked limits, lock and record. Goals at 625 ps: setup at least 0 (the locked
+limit), hold at least +6 ps, port skew at most 28.3 ps, the power above and
+the die area. Goals at 673 ps: setup at least +30 ps, hold at least +6 ps,
+port skew at most 28.3 ps, the power above and the die area. Release 3.0's
+cell-area goal is not carried: the faster grade may cost area. The project's
+own targets on the one layout: at most 10,237 delay cells; port-register skew
+at most 28.3 ps; SLVT share at most 32% with the count before and after the
+power recovery; the stall paths at 625 ps with no exception; the spare-cell
+check; scan shift through the 16 chains; the four-state run of the final
+netlist; equivalence with the RTL; the memory clocks; the floorplan and
+abstract against the released outline and pins; and the power by unit at
+both grades. The hand-off carries one GDS, LEF, netlist and SPEF, Liberty at
+each corner, and constraints for each grade and mode. CI stays within its 30
+minutes with the lock of both configurations, the design, bench, coverage and
+mutants once, the early sign-off of each configuration, the flow closed at
+625 ps and the equivalence of its netlist (R4-5).
 
 Verification plan
 -----------------
