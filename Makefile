@@ -45,7 +45,7 @@ OWN_CHECKS := check-floorplan check-final-floorplan check-abstract check-abstrac
 	memory-clocks-negative
 OWN_CHECKS += check-spares check-spares-negative check-grades check-grades-negative
 ifneq ($(wildcard tools/checks.mk),)
-OWN_CHECKS += scan-shift equiv four-state
+OWN_CHECKS += scan-shift equiv equiv-negative four-state
 endif
 ifneq ($(wildcard tools/four_state.mk),)
 OWN_CHECKS += four-state-netlist four-state-netlist-negative

@@ -63,6 +63,7 @@ step spares-negative make check-spares-negative
 step four-state make four-state
 step scan-shift make scan-shift
 step equivalence make equiv
+step equivalence-negative make equiv-negative
 
 echo "check: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
