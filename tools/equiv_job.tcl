@@ -1,7 +1,8 @@
 # usage: tclsh tools/equiv_job.tcl libraries
-#        tclsh tools/equiv_job.tcl job WALL_SECONDS > job.yaml
+#        tclsh tools/equiv_job.tcl job WALL_SECONDS [nohints] > job.yaml
 # Inputs lie in in/ below the folder where the check runs: the reference,
-# the netlist without scan_out, and the stages of synthesis.
+# the netlist without scan_out, and the stages of synthesis, which a proof
+# between two netlists goes without (nohints).
 
 source flow/settings.tcl
 
@@ -26,7 +27,9 @@ puts "golden_x: free"
 puts "coarse_cells: true"
 puts "clock: \['clk'\]"
 puts "constants: {scan_en: 0}"
-puts "hints: \['in/stages'\]"
+if {[lindex $argv 2] ne "nohints"} {
+    puts "hints: \['in/stages'\]"
+}
 puts "threads: 4"
 puts "budget_wall_s: $wall"
 puts "report_json: 'report.json'"
