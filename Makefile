@@ -903,14 +903,17 @@ BOUNDARY_BEFORE_NAME ?= before
 BOUNDARY_AFTER_NAME ?= after
 BOUNDARY_PARTS ?= views,clocks,port-hold
 BOUNDARY_OUT ?= build/boundary_compare
+# the grade whose period and budgets give the partner clock windows: signoff/$(DESIGN)_1600.limits.toml
+# with the faster grade's sign-off folder
+BOUNDARY_LIMITS ?= signoff/$(DESIGN).limits.toml
 boundary_given = test -n "$(BOUNDARY_SIGNOFF_BEFORE)" $(if $(findstring views,$(BOUNDARY_PARTS)),-a -n "$(BOUNDARY_BEFORE)") \
 	|| { echo "$@: give BOUNDARY_SIGNOFF_BEFORE and BOUNDARY_BEFORE, the earlier release's folders"; exit 1; }
 
 .PHONY: boundary-compare boundary-compare-negative
-boundary-compare: scripts/boundary_compare.py scripts/boundary_table.py signoff/$(DESIGN).limits.toml
+boundary-compare: scripts/boundary_compare.py scripts/boundary_table.py $(BOUNDARY_LIMITS)
 	@$(boundary_given)
 	rm -rf $(BOUNDARY_OUT) && mkdir -p $(BOUNDARY_OUT)
-	$(PYTHON_EXE) scripts/boundary_compare.py --limits signoff/$(DESIGN).limits.toml --design $(DESIGN) \
+	$(PYTHON_EXE) scripts/boundary_compare.py --limits $(BOUNDARY_LIMITS) --design $(DESIGN) \
 		$(if $(findstring views,$(BOUNDARY_PARTS)),--views $(BOUNDARY_BEFORE) $(BOUNDARY_AFTER)) \
 		--signoff $(BOUNDARY_SIGNOFF_BEFORE) $(BOUNDARY_SIGNOFF_AFTER) \
 		--names '$(BOUNDARY_BEFORE_NAME)' '$(BOUNDARY_AFTER_NAME)' --parts $(BOUNDARY_PARTS) --out $(BOUNDARY_OUT) \
