@@ -2304,12 +2304,14 @@ Setup guard (R4-2). At 625 ps the setup goal is 0, so every setup aim of the
 flow carries a guard set from the measured difference between the flow's
 final slack at SS and sign-off's on the same layout, as revision 3.0 set the
 hold margin. Endpoint by endpoint, over the endpoints under 30 ps in either
-timer, the flow read setup up to 5.1 ps better than sign-off on release 3.0's
-layout (509 endpoints), 4.4 ps on the first trial (85) and 5.8 ps on layout B
-(2,153, scan inputs aside), and 2.5 ps or less at the 99th percentile; its
+timer, the flow read setup up to 5.5 ps better than sign-off on release 3.0's
+layout (509 endpoints), 4.5 ps on the first trial (85) and 5.8 ps on layout B
+(2,153, scan inputs aside), and 1.1 to 4.5 ps at the 99th percentile; its
 median reads 3 to 5 ps worse. The guard is 6 ps. One scan input of layout B
 read 12.0 ps better in the flow, which frees ``scan_en``; sign-off read it at
-+8.1 ps.
++8.1 ps. On the release layout the largest difference, 6.8 ps, lies at an
+endpoint that sign-off reads at +24.1 ps; under 20 ps in either timer none
+exceeds 5.9 ps.
 
 .. list-table::
    :header-rows: 1

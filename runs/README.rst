@@ -608,7 +608,59 @@ whose files the run used.
      - 5 edges, each with free tracks
      - 0
      - 18,976 (sign-off)
+   * - revision 4.0 T1, release 3.0's flow against the 625 ps constraints
+     - 0a3b4dd with ``func_sdc`` of d5b50df
+     - sign-off slack and clocks at both grades (+0.0 ps at 625 ps, +48.0 ps
+       at 673 ps, port skew 17.4 ps)
+     - +2.3 (625 ps)
+     - 0
+     - +12.0
+     - 9 edges, each with free tracks
+     - 0
+     - 19,444
+   * - layout A, setup guard 5 ps, aims 15 / 10 ps, the router's power
+       recovery
+     - d5b50df with the margins of layout A (run record Speed grade)
+     - sign-off slack at 625 ps (+15.6 ps) and power at both grades (42.88
+       and 46.07 mW of standard cells)
+     - +14.0 (625 ps)
+     - 0
+     - +12.2
+     - 9 edges, each with free tracks
+     - 0
+     - 19,591
+   * - layout B, guard 6 ps, own threshold recovery to the guard
+     - d5b50df with the margins of layout B (run record Speed grade)
+     - sign-off slack at 625 ps (+4.9 ps)
+     - +5.2 (625 ps)
+     - 0
+     - +12.2
+     - 4 edges, each with free tracks
+     - 0
+     - 19,566
+   * - layout C, recovery to 14 ps, hold repair keeps 10 ps, ECO to 8 ps
+     - d5b50df
+     - sign-off slack and power at both grades, and the record's checks with
+       ``--record`` (+9.0 ps at 625 ps, 42.32 and 45.49 mW)
+     - +9.4 (625 ps)
+     - 0
+     - +12.3
+     - 4 edges, each with free tracks
+     - 0
+     - 19,567
+   * - layout C without the power recovery (``POWER_PASSES=0``)
+     - 6c4a855
+     - sign-off slack at 625 ps (+8.3 ps) and power at both grades (42.91
+       and 46.11 mW of standard cells)
+     - +15.1 (625 ps)
+     - 0
+     - +12.3
+     - 4 edges, each with free tracks
+     - 0
+     - 19,567
 
+The layouts of revision 4.0 give the flow's setup at 625 ps and their area as the
+flow's design area less the SRAMs (run record Speed grade of revision 4.0).
 The layouts of revision 3.0 before H give their area as the flow's design area
 less the SRAMs, 226 um2 over sign-off's figure on release 2.1's layout, and
 their slacks as sign-off's where it ran (run record Hold recovery of revision
@@ -658,3 +710,5 @@ The records below give the cause and fix behind each decision.
    hold_recovery
    boundary_compare
    release_3.0
+   speed_grade
+   release_4.0
