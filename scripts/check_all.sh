@@ -48,8 +48,8 @@ step lockstep-negative-mark make lockstep-negative-mark LOCKSTEP_JOBS=$lockstep_
 # the layout at full size, closed at 625 ps, with its power recovery, single hold repair and the
 # recovery of delay cells; the early sign-off of each grade on its placement
 step flow make eco
-step early-1485 make signoff-early-colobus_me SIGNOFF_JOBS="$threads"
-step early-1600 make signoff-early-colobus_me_1600 SIGNOFF_JOBS="$threads"
+# the two grades' early sign-offs side by side, each on half the threads
+step early make -j 2 signoff-early SIGNOFF_JOBS=$(( threads > 1 ? threads / 2 : 1 ))
 step flow-report scripts/check_flow.sh
 step flow-report-negative make check-flow-negative
 step floorplan make check-floorplan
