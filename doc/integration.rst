@@ -8,12 +8,734 @@ request and refill stream) and the mode decision (result stream). The beats are
 specified in Colobus-ME interface specification, and the design and its
 derivations in Colobus-ME specification.
 
-The delivered layout is that of release 3.0 (``build/flow/7_eco``), built
-anew from revision 2.1's RTL with every mask new, and ``make handoff`` writes
-its views into ``build/handoff``. Its outline, pins, M7 reserve bands and power
-grid are those of release 1.0, on which the geometry below was measured, and
-the figures that depend on placement and routing come from the release run of
-release 3.0 (run record Release 3.0) unless a section names an earlier one.
+The delivered layout is that of release 4.0 (``build/flow/7_eco``), built
+anew from revision 2.1's RTL with every mask new and closed at 625 ps, and
+``make handoff`` writes its views into ``build/handoff``. The same layout
+serves both speed grades of the chip, 1.485 GHz (673 ps) and 1.6 GHz
+(625 ps). Its outline, pins, M7 reserve bands and power grid are those of
+release 1.0, on which the geometry below was measured, and the figures that
+depend on placement and routing come from the release run of release 4.0
+(run record Release 4.0) unless a section names an earlier one.
+
+Changes in release 4.0
+----------------------
+
+Release 4.0 does what release 3.0 does, with the same ports, pins and their
+order, outline, M7 bands, modes and port budgets in picoseconds. Its layout is
+built again from synthesis, closed at 625 ps (Colobus-ME specification,
+section Speed grade of 1.6 GHz). For the chip top level:
+
+- One layout serves both speed grades: the same GDS, abstract, netlist, SPEF
+  and Liberty views. The chip runs ``clk`` at 673 ps in the 1.485 GHz grade
+  and at 625 ps in the 1.6 GHz grade. Scan shift stays at 5 ns.
+- Every mask is new, and the chip must take every view again. The manifest
+  gives their digests. The constraint views are ``colobus_me_func.sdc``
+  (673 ps), ``colobus_me_func_1600.sdc`` (625 ps) and ``colobus_me_shift.sdc``,
+  written from ``constraints/func.sdc``, ``constraints/func_1600.sdc`` and
+  ``constraints/shift.sdc``. The two functional files differ in the period
+  alone.
+- To run the 1.6 GHz grade the chip must: clock ``clk`` at 625 ps with the
+  same 20 ps setup and 8 ps hold uncertainty; meet the same port budgets in
+  picoseconds (270 ps for ``cb_*``, 300 ps for ``rf_*``, ``rq_*``,
+  ``rst_n`` and scan, 335 ps for ``res_*``), which leave the partner logic
+  outside the block the same time as at 673 ps within a shorter cycle;
+  clock the partner registers inside the partner clock windows at 625 ps
+  given below; and supply the block's 121.08 mW at SS on the workload
+  (against 112.56 mW at 673 ps), with the SRAM figures scaled to 5.39, 3.24
+  and 2.16 mW a macro.
+- The clock insertion delay is longer: the mean arrival at the port registers
+  is 273.0, 212.4 and 179.6 ps at SS, TT and FF, 19 to 26 ps later than
+  release 3.0's 246.6, 190.5 and 160.6 ps, so the chip must clock the partner
+  registers that much later. No port register is more than 25.5 ps from the
+  mean (release 3.0: 20.8 ps; the goal is 28.3 ps). The mean lies inside every
+  partner clock window of its corner at both grades.
+- Hold inside the block is at least +6 ps at FF in both modes at every end
+  (+8.4 ps at the worst end; +9.8 ps at the worst port, ``scan_in[2]``,
+  against +13.3 ps at ``cb_tdata[10]`` in release 3.0). No port is under
+  +6 ps in either mode. Hold does not depend on the grade.
+- The spare cells follow revision 2.0's plan on the new placement: 68
+  clusters of 25 cells, 1,700 in all, every one free, with the farthest
+  register 22.31 um from a cluster. The spare list replaces release 3.0's.
+
+The tables below set the boundary figures of release 4.0 beside those of
+release 3.0 at 673 ps, from the Liberty views, the clock items and the FF hold
+rows of each release's sign-off. Release 3.0's side comes from its commit
+0a3b4dd built again (``make gds handoff spare-list``), whose views have the
+digests of its release run, and from that release run's sign-off. The largest
+change in the views is at the ``rq_*`` clock to output at SS, 24.5 to 30.3 ps
+longer, with the longer insertion delay. The partner clock windows at 625 ps
+follow them.
+
+.. The tables are printed by scripts/boundary_compare.py (make
+   boundary-compare) from the release runs of release 3.0 and release 4.0.
+
+.. list-table:: Boundary figures of the Liberty views
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - Corner
+     - Budget (ps)
+     - Release 3.0 (ps)
+     - Release 4.0 (ps)
+     - Change (ps)
+   * - ``clk``
+     - insertion delay
+     - SS
+     -
+     - 218.4 to 291.5
+     - 245.0 to 308.6
+     - +26.6 to +17.1
+   * - ``clk``
+     - insertion delay
+     - TT
+     -
+     - 169.9 to 228.0
+     - 189.4 to 245.7
+     - +19.5 to +17.7
+   * - ``clk``
+     - insertion delay
+     - FF
+     -
+     - 141.5 to 196.2
+     - 157.7 to 210.6
+     - +16.2 to +14.4
+   * - ``cb_*``
+     - setup
+     - SS
+     - 270
+     - 13.0
+     - -3.7
+     - -16.7
+   * - ``cb_*``
+     - setup
+     - TT
+     - 270
+     - -17.6
+     - -30.1
+     - -12.5
+   * - ``cb_*``
+     - setup
+     - FF
+     - 270
+     - -31.1
+     - -44.3
+     - -13.2
+   * - ``cb_*``
+     - hold
+     - SS
+     - 0
+     - 180.3
+     - 199.3
+     - +19.0
+   * - ``cb_*``
+     - hold
+     - TT
+     - 0
+     - 144.1
+     - 161.2
+     - +17.1
+   * - ``cb_*``
+     - hold
+     - FF
+     - 0
+     - 127.5
+     - 142.0
+     - +14.5
+   * - ``cb_*``
+     - clock to output
+     - SS
+     - 270
+     - 420.1 to 445.3
+     - 407.0 to 437.9
+     - -13.1 to -7.4
+   * - ``cb_*``
+     - clock to output
+     - TT
+     - 270
+     - 304.3 to 320.5
+     - 298.5 to 318.0
+     - -5.8 to -2.5
+   * - ``cb_*``
+     - clock to output
+     - FF
+     - 270
+     - 239.7 to 251.2
+     - 237.5 to 250.8
+     - -2.2 to -0.4
+   * - ``cb_*``
+     - partner clock window
+     - SS
+     -
+     - 188.3 to 370.0
+     - 207.3 to 386.7
+     - +19.0 to +16.7
+   * - ``cb_*``
+     - partner clock window
+     - TT
+     -
+     - 152.1 to 296.3
+     - 169.2 to 290.5
+     - +17.1 to -5.8
+   * - ``cb_*``
+     - partner clock window
+     - FF
+     -
+     - 135.5 to 231.7
+     - 150.0 to 229.5
+     - +14.5 to -2.2
+   * - ``rf_*``
+     - setup
+     - SS
+     - 300
+     - 11.4
+     - -6.8
+     - -18.2
+   * - ``rf_*``
+     - setup
+     - TT
+     - 300
+     - -17.4
+     - -14.2
+     - +3.2
+   * - ``rf_*``
+     - setup
+     - FF
+     - 300
+     - -23.0
+     - -18.1
+     - +4.9
+   * - ``rf_*``
+     - hold
+     - SS
+     - 0
+     - 165.7
+     - 195.6
+     - +29.9
+   * - ``rf_*``
+     - hold
+     - TT
+     - 0
+     - 138.8
+     - 157.4
+     - +18.6
+   * - ``rf_*``
+     - hold
+     - FF
+     - 0
+     - 126.2
+     - 141.9
+     - +15.7
+   * - ``rf_*``
+     - clock to output
+     - SS
+     - 300
+     - 412.8 to 445.1
+     - 419.8 to 445.9
+     - +7.0 to +0.8
+   * - ``rf_*``
+     - clock to output
+     - TT
+     - 300
+     - 307.4 to 325.5
+     - 308.3 to 324.7
+     - +0.9 to -0.8
+   * - ``rf_*``
+     - clock to output
+     - FF
+     - 300
+     - 247.8 to 259.7
+     - 245.8 to 256.6
+     - -2.0 to -3.1
+   * - ``rf_*``
+     - partner clock window
+     - SS
+     -
+     - 173.7 to 341.6
+     - 203.6 to 359.8
+     - +29.9 to +18.2
+   * - ``rf_*``
+     - partner clock window
+     - TT
+     -
+     - 146.8 to 299.4
+     - 165.4 to 300.3
+     - +18.6 to +0.9
+   * - ``rf_*``
+     - partner clock window
+     - FF
+     -
+     - 134.2 to 239.8
+     - 149.9 to 237.8
+     - +15.7 to -2.0
+   * - ``rq_*``
+     - setup
+     - SS
+     - 300
+     - 3.4
+     - -6.5
+     - -9.9
+   * - ``rq_*``
+     - setup
+     - TT
+     - 300
+     - -8.2
+     - -25.2
+     - -17.0
+   * - ``rq_*``
+     - setup
+     - FF
+     - 300
+     - -12.4
+     - -35.5
+     - -23.1
+   * - ``rq_*``
+     - hold
+     - SS
+     - 0
+     - 148.8
+     - 164.3
+     - +15.5
+   * - ``rq_*``
+     - hold
+     - TT
+     - 0
+     - 126.5
+     - 134.0
+     - +7.5
+   * - ``rq_*``
+     - hold
+     - FF
+     - 0
+     - 115.4
+     - 120.9
+     - +5.5
+   * - ``rq_*``
+     - clock to output
+     - SS
+     - 300
+     - 375.1 to 469.1
+     - 399.6 to 499.4
+     - +24.5 to +30.3
+   * - ``rq_*``
+     - clock to output
+     - TT
+     - 300
+     - 282.8 to 344.7
+     - 295.2 to 363.1
+     - +12.4 to +18.4
+   * - ``rq_*``
+     - clock to output
+     - FF
+     - 300
+     - 227.6 to 272.2
+     - 236.1 to 285.8
+     - +8.5 to +13.6
+   * - ``rq_*``
+     - partner clock window
+     - SS
+     -
+     - 156.8 to 349.6
+     - 172.3 to 359.6
+     - +15.5 to +10.0
+   * - ``rq_*``
+     - partner clock window
+     - TT
+     -
+     - 134.5 to 274.8
+     - 142.0 to 287.2
+     - +7.5 to +12.4
+   * - ``rq_*``
+     - partner clock window
+     - FF
+     -
+     - 123.4 to 219.6
+     - 128.9 to 228.1
+     - +5.5 to +8.5
+   * - ``res_*``
+     - setup
+     - SS
+     - 335
+     - -38.9
+     - -48.9
+     - -10.0
+   * - ``res_*``
+     - setup
+     - TT
+     - 335
+     - -32.7
+     - -42.9
+     - -10.2
+   * - ``res_*``
+     - setup
+     - FF
+     - 335
+     - -27.7
+     - -42.4
+     - -14.7
+   * - ``res_*``
+     - hold
+     - SS
+     - 0
+     - 175.1
+     - 165.4
+     - -9.7
+   * - ``res_*``
+     - hold
+     - TT
+     - 0
+     - 138.2
+     - 132.6
+     - -5.6
+   * - ``res_*``
+     - hold
+     - FF
+     - 0
+     - 118.4
+     - 119.0
+     - +0.6
+   * - ``res_*``
+     - clock to output
+     - SS
+     - 335
+     - 379.2 to 458.8
+     - 401.4 to 487.4
+     - +22.2 to +28.6
+   * - ``res_*``
+     - clock to output
+     - TT
+     - 335
+     - 288.0 to 341.5
+     - 309.4 to 363.1
+     - +21.4 to +21.6
+   * - ``res_*``
+     - clock to output
+     - FF
+     - 335
+     - 230.1 to 275.2
+     - 258.1 to 299.2
+     - +28.0 to +24.0
+   * - ``res_*``
+     - partner clock window
+     - SS
+     -
+     - 183.1 to 356.9
+     - 173.4 to 366.9
+     - -9.7 to +10.0
+   * - ``res_*``
+     - partner clock window
+     - TT
+     -
+     - 146.2 to 280.0
+     - 140.6 to 301.4
+     - -5.6 to +21.4
+   * - ``res_*``
+     - partner clock window
+     - FF
+     -
+     - 126.4 to 222.1
+     - 127.0 to 250.1
+     - +0.6 to +28.0
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - setup
+     - SS
+     - 300
+     - -19.4
+     - -20.0
+     - -0.6
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - setup
+     - TT
+     - 300
+     - -42.8
+     - -47.0
+     - -4.2
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - setup
+     - FF
+     - 300
+     - -56.2
+     - -61.8
+     - -5.6
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - hold
+     - SS
+     - 0
+     - 176.4
+     - 192.5
+     - +16.1
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - hold
+     - TT
+     - 0
+     - 141.1
+     - 157.0
+     - +15.9
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - hold
+     - FF
+     - 0
+     - 126.7
+     - 143.6
+     - +16.9
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - clock to output
+     - SS
+     - 300
+     - 361.0 to 469.4
+     - 366.9 to 466.2
+     - +5.9 to -3.2
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - clock to output
+     - TT
+     - 300
+     - 272.2 to 339.1
+     - 275.9 to 341.6
+     - +3.7 to +2.5
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - clock to output
+     - FF
+     - 300
+     - 220.1 to 267.6
+     - 225.0 to 271.0
+     - +4.9 to +3.4
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - partner clock window
+     - SS
+     -
+     - 184.4 to 353.0
+     - 200.5 to 358.9
+     - +16.1 to +5.9
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - partner clock window
+     - TT
+     -
+     - 149.1 to 264.2
+     - 165.0 to 267.9
+     - +15.9 to +3.7
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - partner clock window
+     - FF
+     -
+     - 134.7 to 212.1
+     - 151.6 to 217.0
+     - +16.9 to +4.9
+
+.. list-table:: Clock arrival at the port registers
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Mean arrival, Release 3.0 (ps)
+     - Mean arrival, Release 4.0 (ps)
+     - Change (ps)
+     - Port skew, Release 3.0 (ps)
+     - Port skew, Release 4.0 (ps)
+     - Change (ps)
+   * - func
+     - SS
+     - 246.6
+     - 273.0
+     - +26.4
+     - 20.8
+     - 25.5
+     - +4.7
+   * - func
+     - TT
+     - 190.5
+     - 212.4
+     - +21.9
+     - 20.2
+     - 22.4
+     - +2.2
+   * - func
+     - FF
+     - 160.6
+     - 179.5
+     - +18.9
+     - 20.4
+     - 21.5
+     - +1.1
+   * - shift
+     - SS
+     - 246.6
+     - 273.0
+     - +26.4
+     - 20.8
+     - 25.5
+     - +4.7
+   * - shift
+     - TT
+     - 190.5
+     - 212.4
+     - +21.9
+     - 20.2
+     - 22.4
+     - +2.2
+   * - shift
+     - FF
+     - 160.6
+     - 179.5
+     - +18.9
+     - 20.4
+     - 21.5
+     - +1.1
+
+.. list-table:: Least hold at the ports at FF
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Least hold, Release 3.0 (ps)
+     - Least hold, Release 4.0 (ps)
+     - Change (ps)
+   * - ``cb_*``
+     - func
+     - +13.3 (``cb_tdata[10]``)
+     - +10.1 (``cb_tdata[120]``)
+     - -3.2
+   * - ``rf_*``
+     - func
+     - +13.8 (``rf_tdata[43]``)
+     - +11.2 (``rf_tdata[36]``)
+     - -2.6
+   * - ``rq_*``
+     - func
+     - +29.1 (``rq_ready``)
+     - +37.0 (``rq_ready``)
+     - +7.9
+   * - ``res_*``
+     - func
+     - +27.1 (``res_tready``)
+     - +42.8 (``res_tready``)
+     - +15.7
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - func
+     - +14.4 (``scan_in[12]``)
+     - +9.8 (``scan_in[2]``)
+     - -4.6
+   * - ``cb_*``
+     - shift
+     - +13.3 (``cb_tdata[10]``)
+     - +10.1 (``cb_tdata[120]``)
+     - -3.2
+   * - ``rf_*``
+     - shift
+     - +13.8 (``rf_tdata[43]``)
+     - +11.2 (``rf_tdata[36]``)
+     - -2.6
+   * - ``rq_*``
+     - shift
+     - +29.1 (``rq_ready``)
+     - +37.0 (``rq_ready``)
+     - +7.9
+   * - ``res_*``
+     - shift
+     - +27.1 (``res_tready``)
+     - +42.8 (``res_tready``)
+     - +15.7
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - shift
+     - +14.4 (``scan_in[12]``)
+     - +9.8 (``scan_in[2]``)
+     - -4.6
+
+| largest change of the view figures: +24.5 to +30.3 ps (``rq_*`` clock to output at SS, 375.1 to 469.1 in Release 3.0, 399.6 to 499.4 in Release 4.0)
+| clock latency: 246.6 ps in Release 3.0, 273.0 ps in Release 4.0
+| port skew func SS, Release 3.0: 0.020784 ns (at most 0.03365), u_refill.u_quarter_ref0.read_data[2]$_DFFE_PP_/CLK at 0.2674, mean 0.2466; 0 of 673 port registers over
+| port skew func TT, Release 3.0: 0.02023 ns (at most 0.03365), u_refill.u_quarter_ref0.read_data[2]$_DFFE_PP_/CLK at 0.2108, mean 0.1905; 0 of 673 port registers over
+| port skew func FF, Release 3.0: 0.02041 ns (at most 0.03365), u_refill.u_quarter_ref0.read_data[2]$_DFFE_PP_/CLK at 0.181, mean 0.1606; 0 of 673 port registers over
+| port skew shift SS, Release 3.0: 0.020784 ns (at most 0.25), u_refill.u_quarter_ref0.read_data[2]$_DFFE_PP_/CLK at 0.2674, mean 0.2466; 0 of 673 port registers over
+| port skew shift TT, Release 3.0: 0.02023 ns (at most 0.25), u_refill.u_quarter_ref0.read_data[2]$_DFFE_PP_/CLK at 0.2108, mean 0.1905; 0 of 673 port registers over
+| port skew shift FF, Release 3.0: 0.02041 ns (at most 0.25), u_refill.u_quarter_ref0.read_data[2]$_DFFE_PP_/CLK at 0.181, mean 0.1606; 0 of 673 port registers over
+| port skew func SS, Release 4.0: 0.025498 ns (at most 0.03365), u_refill.u_quarter_ref2.read_data[19]$_DFFE_PP_/CLK at 0.2985, mean 0.273; 0 of 673 port registers over
+| port skew func TT, Release 4.0: 0.022425 ns (at most 0.03365), u_refill.u_quarter_ref2.read_data[19]$_DFFE_PP_/CLK at 0.2349, mean 0.2124; 0 of 673 port registers over
+| port skew func FF, Release 4.0: 0.021464 ns (at most 0.03365), u_refill.u_quarter_ref2.read_data[19]$_DFFE_PP_/CLK at 0.201, mean 0.1795; 0 of 673 port registers over
+| port skew shift SS, Release 4.0: 0.025498 ns (at most 0.25), u_refill.u_quarter_ref2.read_data[19]$_DFFE_PP_/CLK at 0.2985, mean 0.273; 0 of 673 port registers over
+| port skew shift TT, Release 4.0: 0.022425 ns (at most 0.25), u_refill.u_quarter_ref2.read_data[19]$_DFFE_PP_/CLK at 0.2349, mean 0.2124; 0 of 673 port registers over
+| port skew shift FF, Release 4.0: 0.021464 ns (at most 0.25), u_refill.u_quarter_ref2.read_data[19]$_DFFE_PP_/CLK at 0.201, mean 0.1795; 0 of 673 port registers over
+| mean arrival in Release 3.0: inside every partner clock window
+| mean arrival in Release 4.0: inside every partner clock window
+| least hold func, cb_*: +13.3 (cb_tdata[10]) in Release 3.0, +10.1 (cb_tdata[120]) in Release 4.0
+| least hold func, rf_*: +13.8 (rf_tdata[43]) in Release 3.0, +11.2 (rf_tdata[36]) in Release 4.0
+| least hold func, rq_*: +29.1 (rq_ready) in Release 3.0, +37.0 (rq_ready) in Release 4.0
+| least hold func, res_*: +27.1 (res_tready) in Release 3.0, +42.8 (res_tready) in Release 4.0
+| least hold func, rst_n, scan_en, scan_in, scan_out: +14.4 (scan_in[12]) in Release 3.0, +9.8 (scan_in[2]) in Release 4.0
+| least hold shift, cb_*: +13.3 (cb_tdata[10]) in Release 3.0, +10.1 (cb_tdata[120]) in Release 4.0
+| least hold shift, rf_*: +13.8 (rf_tdata[43]) in Release 3.0, +11.2 (rf_tdata[36]) in Release 4.0
+| least hold shift, rq_*: +29.1 (rq_ready) in Release 3.0, +37.0 (rq_ready) in Release 4.0
+| least hold shift, res_*: +27.1 (res_tready) in Release 3.0, +42.8 (res_tready) in Release 4.0
+| least hold shift, rst_n, scan_en, scan_in, scan_out: +14.4 (scan_in[12]) in Release 3.0, +9.8 (scan_in[2]) in Release 4.0
+| ports under +6.0 ps of hold at FF in func, Release 3.0 (0): none
+| ports under +6.0 ps of hold at FF in shift, Release 3.0 (0): none
+| ports under +6.0 ps of hold at FF in func, Release 4.0 (0): none
+| ports under +6.0 ps of hold at FF in shift, Release 4.0 (0): none
+| ports with no hold row in func, Release 3.0: cb_tlast, rf_tlast, scan_en
+| ports with no hold row in shift, Release 3.0: cb_tlast, rf_tlast, scan_en
+| ports with no hold row in func, Release 4.0: cb_tlast, rf_tlast, scan_en
+| ports with no hold row in shift, Release 4.0: cb_tlast, rf_tlast, scan_en
+
+At 625 ps the views are the same, and the partner clock windows close
+earlier by the shorter period. The windows below are those of release 4.0's
+views at the faster grade's period and budgets (``make boundary-compare
+BOUNDARY_LIMITS=signoff/colobus_me_1600.limits.toml`` with the faster grade's
+sign-off); the mean arrivals at the port registers (273.0, 212.4 and 179.6 ps)
+lie inside every one.
+
+.. The table is taken from the partner clock window rows that
+   scripts/boundary_compare.py prints at 625 ps.
+
+.. list-table:: Partner clock windows of release 4.0 at 625 ps
+   :header-rows: 1
+
+   * - Ports
+     - Corner
+     - Window after the ``clk`` edge (ps)
+   * - ``cb_*``
+     - SS
+     - 207.3 to 338.7
+   * - ``cb_*``
+     - TT
+     - 169.2 to 290.5
+   * - ``cb_*``
+     - FF
+     - 150.0 to 229.5
+   * - ``rf_*``
+     - SS
+     - 203.6 to 311.8
+   * - ``rf_*``
+     - TT
+     - 165.4 to 300.3
+   * - ``rf_*``
+     - FF
+     - 149.9 to 237.8
+   * - ``rq_*``
+     - SS
+     - 194.4 to 311.6
+   * - ``rq_*``
+     - TT
+     - 142.0 to 287.2
+   * - ``rq_*``
+     - FF
+     - 128.9 to 228.1
+   * - ``res_*``
+     - SS
+     - 217.4 to 318.9
+   * - ``res_*``
+     - TT
+     - 140.6 to 301.4
+   * - ``res_*``
+     - FF
+     - 127.0 to 250.1
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - SS
+     - 200.5 to 325.0
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - TT
+     - 165.0 to 267.9
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - FF
+     - 151.6 to 217.0
 
 Changes in release 3.0
 ----------------------
@@ -1094,7 +1816,8 @@ Clock and timing
 ----------------
 
 ``clk`` enters on M4 at the west edge. It runs at 1.485 GHz (673 ps) in
-functional mode and at up to 200 MHz (5 ns) in scan shift. The block's
+functional mode in the base speed grade, at 1.6 GHz (625 ps) in the faster
+grade, and at up to 200 MHz (5 ns) in scan shift. The block's
 constraints take 20 ps of setup and 8 ps of hold uncertainty and 5% on-chip
 variation, with 10% on the SRAM macros. Each input is driven by a
 ``BUFx4_ASAP7_75t_R``, and each output carries a load of 5 fF.
@@ -1142,23 +1865,23 @@ block's insertion delay:
    * - Corner
      - Mean arrival at the port registers (ps)
    * - SS
-     - 246.6
+     - 273.0
    * - TT
-     - 190.5
+     - 212.4
    * - FF
-     - 160.6
+     - 179.6
 
-Both modes have the same figures, which come from the release run of release
-3.0 (release 2.1: 256.9, 201.4 and 171.9 ps). No port register is more than
-20.8 ps from the mean at any corner (release 2.1: 28.3 ps), against a limit of
-33.65 ps in functional mode, 5% of the period. In that run every port met its
-budget in both modes. At the slow corner the worst output had +84.7 ps of
-setup (``res_tdata[49]``). The worst hold at a port is +13.3 ps at the fast
-corner, from ``cb_tdata[10]`` into the current-block buffer. The block's worst
-setup path, +48.6 ps at the slow corner, lies inside it, in the coarse select
-(``weight_y2[3]`` to ``rate3[15]``). The worst hold inside, +9.7 ps at the
-fast corner, is on a data input of the window SRAM
-``u_refill.u_window_ref1_bank2`` (``wd_in[108]``).
+Both modes and both grades have the same figures, which come from the release
+run of release 4.0 (release 3.0: 246.6, 190.5 and 160.6 ps). No port register
+is more than 25.5 ps from the mean at any corner (release 3.0: 20.8 ps),
+against a limit of 33.65 ps in functional mode at 673 ps and 31.25 ps at
+625 ps, 5% of the period. In that run every port met its budget in both modes
+at both grades. The block's worst setup path at 625 ps, +9.0 ps at the slow
+corner, is a scan head behind ``scan_in[5]``
+(``u_search.group[1].u_group.u_select.sad3[8]``); at 673 ps the worst setup
+is +57.0 ps. The worst hold at a port is +9.8 ps at the fast corner, at
+``scan_in[2]``, and the worst hold inside +8.4 ps, on a data input of the
+window SRAM ``u_refill.u_window_ref2_bank1``.
 
 Boundary timing of the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
