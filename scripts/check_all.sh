@@ -23,6 +23,39 @@ step() {
     fi
 }
 
+# a step that runs beside the next ones; its line is printed and counted when
+# background_wait collects it
+background=()
+background_step() {
+    local name=$1
+    shift
+    (
+        local start=$SECONDS
+        if "$@" > "build/check/$name.log" 2>&1; then
+            echo "PASS $name ($((SECONDS - start)) s, beside other steps)" > "build/check/$name.result"
+        else
+            echo "FAIL $name ($((SECONDS - start)) s, beside other steps), see build/check/$name.log" > "build/check/$name.result"
+        fi
+    ) &
+    background+=("$name:$!")
+}
+background_wait() {
+    local entry name
+    for entry in "${background[@]}"; do
+        name=${entry%%:*}
+        wait "${entry##*:}"
+        if grep -q '^PASS' "build/check/$name.result" 2>/dev/null; then
+            passed=$((passed + 1))
+            cat "build/check/$name.result"
+        else
+            failed=$((failed + 1))
+            cat "build/check/$name.result" 2>/dev/null || echo "FAIL $name: no result"
+            tail -5 "build/check/$name.log" | sed 's/^/    /'
+        fi
+    done
+    background=()
+}
+
 # model, cases and testbench
 # The design, bench, coverage and mutants are the same at both speed grades and run once, under
 # the base grade's configuration; the faster grade's lock is compared on its own.
@@ -31,7 +64,8 @@ step cases make cases-check
 step formal make formal
 step gate-negative make -j 3 gate-negative
 step mutant-skid make mutant-skid
-step function signoff run signoff/colobus_me.toml --only lock,design,bench,coverage,mutants -j "$threads" \
+# The function checks run beside the next steps and the layout, on their own threads.
+background_step function signoff run signoff/colobus_me.toml --only lock,design,bench,coverage,mutants -j "$threads" \
     --out build/signoff-function
 step lock-1600 signoff run signoff/colobus_me_1600.toml --only lock --out build/signoff-lock-1600
 step bench-negative make bench-negative
@@ -48,8 +82,9 @@ step lockstep-negative-mark make lockstep-negative-mark LOCKSTEP_JOBS=$lockstep_
 # the layout at full size, closed at 625 ps, with its power recovery, single hold repair and the
 # recovery of delay cells; the early sign-off of each grade on its placement
 step flow make eco
-# the two grades' early sign-offs side by side, each on half the threads
-step early make -j 2 signoff-early SIGNOFF_JOBS=$(( threads > 1 ? threads / 2 : 1 ))
+# the two grades' early sign-offs side by side, each on half the threads, beside the checks
+# of the layout below
+background_step early make -j 2 signoff-early SIGNOFF_JOBS=$(( threads > 1 ? threads / 2 : 1 ))
 step flow-report scripts/check_flow.sh
 step flow-report-negative make check-flow-negative
 step floorplan make check-floorplan
@@ -65,5 +100,6 @@ step scan-shift make scan-shift
 step equivalence make equiv
 step equivalence-negative make equiv-negative
 
-echo "check: $passed passed, $failed failed"
+background_wait
+echo "check: $passed passed, $failed failed in $SECONDS s"
 [ "$failed" -eq 0 ]
