@@ -658,6 +658,19 @@ whose files the run used.
      - 4 edges, each with free tracks
      - 0
      - 19,567
+   * - release 4.0, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh
+       clone
+     - 129b8e7, fast-forwarded to 7bff659 before the sign-off step
+     - the whole sign-off with the release bars at both grades: SIGNOFF PASS
+       at ``colobus_me`` and ``colobus_me_1600`` (layout C; 112.56 and
+       121.08 mW, port skew 25.5 ps, 9,535 delay cells); the own equivalence
+       check ended INCONCLUSIVE and passed in two steps at e573612
+     - +9.0 (625 ps, sign-off), +57.0 (673 ps)
+     - 0
+     - +8.4
+     - 4 edges, each with free tracks
+     - 0
+     - 19,468 (sign-off)
 
 The layouts of revision 4.0 give the flow's setup at 625 ps and their area as the
 flow's design area less the SRAMs (run record Speed grade of revision 4.0).
