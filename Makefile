@@ -613,6 +613,21 @@ setup-paths:
 	head -4 $(SETUP_OUT)/$(SETUP_STAGE)_$(SETUP_VIEW).txt
 	tail -3 $(SETUP_OUT)/$(SETUP_STAGE)_$(SETUP_VIEW).txt
 
+# the endpoint comparison of the flow's setup with sign-off's on two broken endpoint lists, an
+# endpoint that sign-off does not time and a line without its tab, each of which must fail
+SETUP_SIGNOFF ?= build/signoff/$(DESIGN)_1600/timing/func/SS/sta.tsv
+.PHONY: setup-compare-negative
+setup-compare-negative: scripts/setup_compare.py $(wildcard tests/cases/setup_compare/*.ends)
+	@test -f $(SETUP_SIGNOFF) || { echo "setup-compare-negative: no sign-off rows in $(SETUP_SIGNOFF)"; exit 1; }
+	mkdir -p build/setup_compare_negative
+	! python3 scripts/setup_compare.py tests/cases/setup_compare/unknown_endpoint.ends $(SETUP_SIGNOFF) \
+		> build/setup_compare_negative/unknown_endpoint.log
+	grep -q "flow endpoints that sign-off does not time" build/setup_compare_negative/unknown_endpoint.log
+	! python3 scripts/setup_compare.py tests/cases/setup_compare/unparsed_line.ends $(SETUP_SIGNOFF) \
+		> build/setup_compare_negative/unparsed_line.log
+	grep -q "unparsed line" build/setup_compare_negative/unparsed_line.log
+	cat build/setup_compare_negative/*.log
+
 # own checks that read the sign-off command's reports
 AFTER_SIGNOFF := hold-breakdown hold-breakdown-negative power-units power-units-negative
 

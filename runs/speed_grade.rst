@@ -284,6 +284,19 @@ guard holds for every endpoint under 20 ps in either timer there. The flow
 frees ``scan_en``, and a chain head behind its scan input port read up to
 12.0 ps better than sign-off; at sign-off that end keeps +8.1 to +9.0 ps.
 
+Checks of the comparison
+------------------------
+
+``make setup-compare-negative`` runs ``scripts/setup_compare.py`` against the
+release run's sign-off rows at 625 ps on two broken endpoint lists, which must
+fail: an endpoint that sign-off does not time (``setup-compare: 1 flow
+endpoints that sign-off does not time``) and a line without its tab
+(``unparsed line``); both failed. ``scripts/drc_windows.py`` on a folder
+without window GDS files exits 1 (``no window GDS``). The power stage's check
+that no held cell changed was seen to fail once, on a first version of the
+stage that reused a variable name and so compared the held list with another
+one (``power recovery changed 3846 held cells``).
+
 What failed
 -----------
 
