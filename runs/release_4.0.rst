@@ -304,9 +304,9 @@ as the review foresaw::
     FAIL  lock         2 of 3 items passed, 0 s
             fail files: 1 of 11 locked files are missing or changed: signoff/colobus_me_1600.limits.toml
 
-After the lock's own copy step (``rsync -rl --exclude pending ../shared/lock/
-.``), which added only ``signoff/colobus_me_1600.limits.toml``, the same run
-gave ``PASS  lock  3 of 3 items passed``.
+After the lock's own copy step, which copies every locked file into the
+checkout and here added only ``signoff/colobus_me_1600.limits.toml``, the same
+run gave ``PASS  lock  3 of 3 items passed``.
 
 Rule check draws on release 3.0's layout
 ----------------------------------------
