@@ -2070,9 +2070,9 @@ reset loses the following:
 - every block in flight, whose result is never sent,
 - row beats that arrive after the reset until the next header or configuration
   beat,
-- the configuration, which returns to lambda and penalties of 0 and the full
-  ranges, so firmware must send a configuration packet after every reset and
-  before the first header,
+- the configuration, which returns to its reset values (lambda 16, penalties
+  0, the full ranges), so firmware must send a configuration packet after every
+  reset and before the first header,
 - the three reference windows, which the first block after the reset reloads
   in full (3 x 720 beats).
 
