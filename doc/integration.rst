@@ -2118,8 +2118,15 @@ The DMA channel that serves ``rq_*`` and ``rf_*`` must keep these rules
   pel inside the picture for every pel outside it. Blocks near every edge ask
   for such pels, and the engine does not know the picture size.
 - It does not time out while ``rf_tready`` is low. The engine holds a beat until
-  no search needs the word that the beat replaces. That takes up to a whole
-  fine pass (1,156 cycles), and longer while the result stream is held.
+  no search needs the word that the beat replaces. That takes up to the rest of
+  the fine pass in progress and the whole next one, and longer while the search
+  stalls or the result stream is held. The longest wait is a reload's. A reload
+  is requested when the coarse search of the block before ends, about 790
+  cycles into a fine pass of 1,157 (Colobus-ME specification, section
+  Throughput, the chain at L = 4 without its request and first beat), and its
+  words are written after the next pass ends. A first beat returned at once
+  therefore waits about 2 x 1,157 - 790 = 1,524 cycles, and one returned 50
+  cycles after the request about 1,470.
 - It is reset with the engine (see Reset).
 
 The throughput figures of the specification assume the first beat 50 cycles

@@ -389,8 +389,8 @@ theirs.
 Refill writes against a live search. The engine writes a refill word only when
 no fine search that is running or still to start needs the word it replaces. A
 beat whose word cannot be written yet is held with ``rf_tready`` low, so the DMA
-may see long waits on a slide while the engine finishes a search. Every result
-equals the model's whatever the refill timing.
+may see long waits while the engine finishes a search, the longest on a reload.
+Every result equals the model's whatever the refill timing.
 
 Stalls against reads in flight. When the result stream is held by
 ``res_tready`` and a result is due, or a search needs a refill word that has not
