@@ -459,7 +459,7 @@ was fixed. The rows name the checks and runs of revision 2.1 that cover them.
        with 24 MV bits and D + 1 at (0, 0) with 2 bits, lambda 0 picks
        (-12, -6) and lambda 16 picks (0, 0). The refill requester marks a
        coarse winner at -11 quarter pels or less, and the next slide then
-       fetches the departing column a second time, so release 2.0 fetches it
+       fetches its new column a second time, so release 2.0 fetches it
        twice and revision 2.1 once, and ``rq_valid``, ``rq_data``,
        ``rf_tready`` and every later cycle differ. The plan claimed the
        requests and cycles unchanged, and no case showed it.

@@ -241,11 +241,9 @@ differ from the result of those releases. Every other block is searched as in
 release 2.0.
 
 Lambda is also part of the coarse cost, so the coarse winner of such a block
-can move. A slide fetches the departing column a second time when the coarse
-winner of the previous block on that reference lies at qdx = -11 or less
-(section Refill request). Where the coarse winner of a block searched with the
-reset value moves across that line and the next block slides, the requests,
-``rf_tready`` and the cycle of every later beat can therefore differ from those
+can move. Where it moves across qdx = -11, the line that decides whether the
+next slide fetches its new column a second time (section Refill request), the
+requests, ``rf_tready`` and the cycle of every later beat can differ from those
 of release 2.0.
 
 Result stream
@@ -330,13 +328,14 @@ Requests come in two sizes. A window reload asks for the whole 144 x 80 window o
 one reference, and a slide asks for one new column of 16 pels. A reference
 slides when its window origin has moved by exactly (+16, 0) since the previous
 block (abandoned blocks do not count) and reloads otherwise, and always reloads
-for the first block after reset. Both are cut into
-strips of 16 rows. For one block the engine issues the strips of all three
-references interleaved, strip by strip (strip 0 of references 0, 1 and 2, then
-strip 1, and so on), and then, where a column must be fetched a second time,
-that column's five strips. The DMA may take any number of cycles to answer, and
-the engine's throughput figures assume the first beat 50 cycles after the request
-and one beat a cycle after that.
+for the first block after reset. A sliding reference whose coarse winner in the
+previous block lies at qdx = -11 or less fetches its new column a second time.
+Every fetch is cut into strips of 16 rows. For one block the engine issues the
+strips of all three references interleaved, strip by strip (strip 0 of
+references 0, 1 and 2, then strip 1, and so on), and then the five strips of
+each column fetched a second time, interleaved in the same way. The DMA may
+take any number of cycles to answer, and the engine's throughput figures assume
+the first beat 50 cycles after the request and one beat a cycle after that.
 
 Search
 ------

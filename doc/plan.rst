@@ -69,8 +69,8 @@ consecutive blocks overlap:
    references and pushes one result beat into the four-entry result queue.
 
 Where F(m - 1) still reads the column that the slide of block m replaces, the
-refill unit fetches that column a second time (D(m)), as described under Refill
-phases.
+refill unit fetches the new column a second time (D(m)), as described under
+Refill phases.
 
 Pass schedules
 --------------
@@ -1881,7 +1881,7 @@ beat writes ``lambda`` as before, the penalties still reset to 0 and the ranges
 to 14, 6 and 8. Only the blocks whose header is accepted before the first
 configuration beat after a reset are searched differently. Their coarse
 winner can move, and one at a horizontal offset of -11 quarter pels or less
-makes the next slide fetch the departing column a second time, so after such a
+makes the next slide fetch its new column a second time, so after such a
 block the requests, refill ready and cycles can differ from release 2.0's
 (MO-1).
 
@@ -2004,8 +2004,8 @@ them is timed before and after, at SS and FF, one corner a session
 
 Tests of revision 2.1. The config case holds blocks (8, 3) and (9, 3): block
 (8, 3) is searched with the reset value, and reference 0's coarse winner is
-(-12, -6) under lambda 0 and (0, 0) under 16, so release 2.0 fetches the
-departing column twice on the slide of block (9, 3) and revision 2.1 once. The
+(-12, -6) under lambda 0 and (0, 0) under 16, so release 2.0 fetches the new
+column twice on the slide of block (9, 3) and revision 2.1 once. The
 reset case's block (10, 4) moves from (-32, -24) with cost 0 to (0, 0) with
 cost 18 without crossing the -11 line. ``make cases-check`` writes each
 reset-value block's coarse winners under both lambdas. Every run of the bench
