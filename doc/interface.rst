@@ -104,9 +104,9 @@ Ports
      - 16
      - Scan chain outputs
 
-Every stream follows the AXI4-Stream rules: a beat moves in a cycle where valid
-and ready are both high, and a source holds valid and its data until the beat
-moves. The engine never waits for ``*_tvalid`` before raising ``*_tready``.
+Every stream and the request port follow the AXI4-Stream rules: a beat moves in
+a cycle where valid and ready are both high, and a source holds valid and its
+data until the beat moves. The engine never waits for ``*_tvalid`` before raising ``*_tready``.
 
 Current-block stream
 --------------------
