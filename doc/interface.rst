@@ -395,7 +395,8 @@ Stalls against reads in flight. When the result stream is held by
 ``res_tready`` and a result is due, or a search needs a refill word that has not
 arrived, the whole search pipeline stops. No data are lost or repeated, and the
 results are equal to the model's. The current-block stream, the refill stream
-and the request port keep moving during a stall, within their buffers.
+and the request port keep moving during a stall, within their buffers. How many
+blocks the engine takes while the result stream is held is not fixed.
 
 Requests against the DMA order. Each strip of a request for block n is accepted
 whole before any request whose beats depend on the search of block n. The DMA's
