@@ -416,8 +416,7 @@ revision 2.0 that cover them.
        their data inputs tied low. 68 clusters add 136 flops, eight or nine a
        chain on average, and no chain starts or ends on one.
      - ``make scan-shift`` through all 16 chains at their new lengths, with
-       the spare flops counted in them (1,771 and 1,772 flops, 136 spare, no
-       miss in the release run)
+       the 136 spare flops counted in them (no miss in the release run)
    * - SP-6
      - Spare flops behind a closed gate are neither clocked nor decided. With
        the spare gate's enable tied low, as planned, a spare flop never sees a

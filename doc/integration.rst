@@ -1451,9 +1451,9 @@ synthesis instead of as an ECO. For the chip top level:
   against +2.1 ps in release 1.3, so that the chip's flat timing, which reads
   hold inside a block a few picoseconds worse, keeps a margin (+10.3 ps
   inside, +17.3 ps at the worst port, ``rf_tdata[89]``, in the release run).
-- The spare flops are in the 16 scan chains, which grow by two flops a cluster
-  to 1,771 and 1,772 flops (28,345 in all). A pattern takes as many shift
-  cycles as the longest chain. No chain starts or ends on a spare flop.
+- The spare flops, two a cluster, are in the 16 scan chains, which grow by
+  136 flops in all (section Scan). A pattern takes as many shift cycles as
+  the longest chain. No chain starts or ends on a spare flop.
 - The spare clock gates' enables are tied high, so the spare flops load 0 in
   every cycle. OpenSTA passes no clock through a clock gate whose enable or
   test enable is held at 1, so in a chip session with these views the 136

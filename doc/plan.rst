@@ -695,9 +695,8 @@ Scan. After the floorplan every flop is replaced by its SDFH mux-scan
 equivalent, which has an inverting output. After the first global placement the
 flops are stitched by location into 16 chains of equal length (to within one
 flop), from ``scan_in[i]`` to ``scan_out[i]``. The chain length follows from the
-first scan netlist. In the delivered layout the chains hold 1,762 or 1,763
-flops each, 28,200 in all. Synthesis may use only flops that have a scan
-equivalent.
+first scan netlist, and Integration notes, section Scan, gives the chains of the
+delivered layout. Synthesis may use only flops that have a scan equivalent.
 
 Floorplan
 ---------
@@ -1644,8 +1643,8 @@ tied low, see Checks that see clock gates). ``scan_en`` drives the
 gate's ``SE`` and the flops' ``SE``, so the gate opens in shift and the spare
 flops shift in the 16 chains like any other flop (SP-5). A spare flop's output
 drives only the next scan input. The chains of release 1.3 hold 28,209 flops
-(15 of 1,763 and one of 1,764), and the 68 clusters of the layout add 136,
-which gives 28,345 flops in chains of 1,771 and 1,772. No chain starts or ends
+(15 of 1,763 and one of 1,764), and the 68 clusters of the layout add 136 to
+them (Integration notes, section Scan). No chain starts or ends
 on a spare flop. Its clock is off in mode func, so a chain end there would
 leave its scan port without arcs in the functional timing views, as the
 read-back of the views showed on a first layout. The stitcher trades such an
@@ -2686,7 +2685,7 @@ that is untimed, excepted or negative. On the delivered layout (files of commit
    * - Four-state netlist simulation
      - Passes in all three runs
    * - Scan shift simulation
-     - Passes on all 16 chains (1,762 or 1,763 flops each)
+     - Passes on all 16 chains
    * - Routed netlist against the RTL
      - Proved
    * - Floorplan check
