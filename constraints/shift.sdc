@@ -5,10 +5,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [get_clocks clk]
 }
 
-# scan shift mode, so only the chains through the flops' scan inputs are timed
-set_case_analysis 1 [get_ports scan_en]
-
 source [file join [file dirname [info script]] boundary.sdc]
 
 # every port
+# scan_en is not held here. It changes at the shift clock between shift and
+# capture, so its paths into every scan flop's SE pin and every clock gate's
+# test enable are timed against this budget, beside the chains and a capture
+# cycle at the shift period.
 set_port_budget $outside 1000 {rst_n cb_* rf_* rq_* res_* scan_*}

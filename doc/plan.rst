@@ -466,12 +466,16 @@ There is one clock domain. The modes are these:
      - Functional paths and the ports, with the budgets below
    * - shift
      - 5 ns
-     - 1
-     - Scan chains, with 1,000 ps on every port
+     - Free
+     - Scan chains, ``scan_en`` into every scan flop and gate test enable,
+       and the capture cycle, with 1,000 ps on every port
 
-The port budgets bind in both directions, ready signals included, and count from
-the mean clock arrival at the port registers. The uncertainty is 20 ps for setup
-and 8 ps for hold, and the derates are 5%, with 10% on the SRAM macros.
+``scan_en`` changes between shift and capture at the shift clock, so mode
+shift leaves it free and times both of its edges, while mode func holds it at
+0 and its functional budget binds no path. The port budgets bind in both
+directions, ready signals included, and count from the mean clock arrival at
+the port registers. The uncertainty is 20 ps for setup and 8 ps for hold, and
+the derates are 5%, with 10% on the SRAM macros.
 
 .. list-table::
    :header-rows: 1

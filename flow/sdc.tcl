@@ -18,11 +18,11 @@ set sdc $handoff_dir/${design}_$mode.sdc
 write_sdc -no_timestamp $sdc
 
 # reference register outside the clock gates
-# OpenSTA passes no clock through a gate whose test enable is held at 1, so
-# in scan shift a register behind one has no clock arrival, and port delays
-# that count from it constrain nothing. Where the budgets count from such a
-# register, the file names instead the ungated register whose arrival is
-# nearest at both corners.
+# OpenSTA passes no clock through a gate whose test enable is held at 1, so a
+# chip session that holds scan_en high in shift leaves a register behind one
+# without a clock arrival, and port delays that count from it would constrain
+# nothing. Where the budgets count from such a register, the file names
+# instead the ungated register whose arrival is nearest at both corners.
 set file [open $sdc]
 set text [read $file]
 close $file

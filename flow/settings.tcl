@@ -178,12 +178,14 @@ proc mode_constraints {mode} {
 
 # constraints as the layout steps see them
 # The scan enable is left free, so that repair also sees the shift paths
-# along the chains. It is static in each mode, so its own paths, which no mode
-# times, are left out.
+# along the chains. Its own paths are held out of setup only: it does not
+# change in functional mode, and their setup is that of the shift clock,
+# which sign-off and make scan-enable time. Their hold is repaired like any
+# other.
 proc read_constraints {mode} {
     read_sdc [mode_constraints $mode]
     unset_case_analysis [get_ports scan_en]
-    set_false_path -from [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # slew and load limits after hold repair

@@ -68,9 +68,8 @@ check {![llength $added]} "the constraints define no procedure ([lrange $added 0
 check {[llength [all_clocks]] > 0} "clocks [get_name [all_clocks]]"
 
 # OpenSTA disables the clock arc of a clock gate whose test enable or enable
-# is held at 1 (scan shift, and the spare gates, whose enable is tied high),
-# so the registers behind it have no clock in this session, although sign-off
-# times them. Their endpoints, and those that they drive, are let pass, and
+# is held at 1 (the spare gates, whose enable is tied high), so the registers
+# behind it have no clock in this session, although sign-off times them. Their endpoints, and those that they drive, are let pass, and
 # any other finding of the setup check is a miss.
 set gated {}
 set frontier {}
