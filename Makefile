@@ -43,7 +43,7 @@ SCAN_NETLIST := $(FINAL).v
 # the project's own checks that make signoff runs beside the sign-off command
 OWN_CHECKS := check-floorplan check-final-floorplan check-abstract check-abstract-negative check-vt stall-paths stall-paths-negative \
 	memory-clocks-negative
-OWN_CHECKS += check-spares check-spares-negative check-grades check-grades-negative
+OWN_CHECKS += check-spares check-spares-negative check-grades check-grades-negative scan-enable scan-enable-negative
 ifneq ($(wildcard tools/checks.mk),)
 OWN_CHECKS += scan-shift equiv equiv-negative four-state
 endif
@@ -321,6 +321,56 @@ stall-paths-negative: $(FINAL).odb $(FINAL).spef tests/cases/stall_paths/false_p
 	! STALL_SDC=tests/cases/stall_paths/false_path.sdc STALL_REPORT=$(FLOW)/reports/stall_paths_negative.rpt \
 		$(LAYOUT) flow/stall_paths.tcl > $(FLOW)/logs/stall_paths_negative.log 2>&1
 	grep -q "^EXCEPTION: u_search.u_stall.stall_pass" $(FLOW)/reports/stall_paths_negative.rpt
+
+# paths from scan_en on the final layout in mode shift, at SS and then FF, a session each: the
+# net's tree, the arrival and slew at every scan flop's and clock gate's SE pin, and setup and
+# hold there against the goals of the base grade, whose shift mode is the faster grade's too
+SCAN_ENABLE := build/scan_enable
+SCAN_ENABLE_THREADS ?= 4
+scan_enable_session = SCAN_ENABLE_DB=$(FINAL).odb SCAN_ENABLE_SPEF=$(FINAL).spef SCAN_ENABLE_SDC=$(2) \
+	SCAN_ENABLE_CORNER=$(1) SCAN_ENABLE_REPORT=$(3)/$(1).txt $(LAYOUT) scripts/scan_enable.tcl > $(3)/$(1).log 2>&1
+scan_enable_verdict = python3 scripts/scan_enable.py --config signoff/$(DESIGN).toml $(1)/slow.txt $(1)/fast.txt
+
+.PHONY: scan-enable scan-enable-negative
+scan-enable scan-enable-negative: private NUM_THREADS := $(SCAN_ENABLE_THREADS)
+scan-enable: $(FINAL).odb $(FINAL).spef constraints/shift.sdc constraints/boundary.sdc scripts/scan_enable.tcl \
+		scripts/scan_enable.py $(SETTINGS)
+	rm -rf $(SCAN_ENABLE)
+	mkdir -p $(SCAN_ENABLE)
+	$(call scan_enable_session,slow,constraints/shift.sdc,$(SCAN_ENABLE))
+	$(call scan_enable_session,fast,constraints/shift.sdc,$(SCAN_ENABLE))
+	$(call scan_enable_verdict,$(SCAN_ENABLE)) | tee $(SCAN_ENABLE)/summary.txt
+
+# The same sessions on constraints that hold scan_en high must fail on untimed pins, and the
+# verdict on broken copies of the reports must fail with the line that each case expects.
+SCAN_ENABLE_NEGATIVE := build/scan_enable_negative
+
+scan-enable-negative: $(FINAL).odb $(FINAL).spef scripts/scan_enable.tcl scripts/scan_enable.py \
+		tests/cases/scan_enable/held_high.sdc $(wildcard tests/cases/scan_enable/*.sed)
+	@test -f $(SCAN_ENABLE)/fast.txt || { echo "scan-enable-negative: run make scan-enable first"; exit 1; }
+	rm -rf $(SCAN_ENABLE_NEGATIVE)
+	mkdir -p $(SCAN_ENABLE_NEGATIVE)/held_high
+	$(call scan_enable_session,slow,tests/cases/scan_enable/held_high.sdc,$(SCAN_ENABLE_NEGATIVE)/held_high)
+	$(call scan_enable_session,fast,tests/cases/scan_enable/held_high.sdc,$(SCAN_ENABLE_NEGATIVE)/held_high)
+	! $(call scan_enable_verdict,$(SCAN_ENABLE_NEGATIVE)/held_high) > $(SCAN_ENABLE_NEGATIVE)/held_high.txt 2>&1
+	grep -q '^FAIL .*: [0-9]* scan flop SE pins untimed for hold$$' $(SCAN_ENABLE_NEGATIVE)/held_high.txt
+	@echo "PASS held_high fails as it must: $$(grep -c '^FAIL' $(SCAN_ENABLE_NEGATIVE)/held_high.txt) findings, first $$(grep -m 1 '^FAIL' $(SCAN_ENABLE_NEGATIVE)/held_high.txt)"
+	for case in tests/cases/scan_enable/*.sed; do \
+		name=$$(basename $$case .sed); \
+		report=$$(sed -n 's/^# report: //p' $$case); \
+		expected=$$(sed -n 's/^# expect: //p' $$case); \
+		mkdir -p $(SCAN_ENABLE_NEGATIVE)/$$name; \
+		cp $(SCAN_ENABLE)/slow.txt $(SCAN_ENABLE)/fast.txt $(SCAN_ENABLE_NEGATIVE)/$$name/; \
+		sed -i -f $$case $(SCAN_ENABLE_NEGATIVE)/$$name/$$report.txt; \
+		! cmp -s $(SCAN_ENABLE)/$$report.txt $(SCAN_ENABLE_NEGATIVE)/$$name/$$report.txt \
+			|| { echo "MISS $$name changed nothing in $$report.txt"; exit 1; }; \
+		if $(call scan_enable_verdict,$(SCAN_ENABLE_NEGATIVE)/$$name) > $(SCAN_ENABLE_NEGATIVE)/$$name.txt 2>&1; then \
+			echo "MISS $$name passed"; exit 1; \
+		fi; \
+		grep -qF -- "$$expected" $(SCAN_ENABLE_NEGATIVE)/$$name.txt \
+			|| { echo "MISS $$name failed for another reason: $$(tail -1 $(SCAN_ENABLE_NEGATIVE)/$$name.txt)"; exit 1; }; \
+		echo "PASS $$name fails as it must: $$(grep -m 1 -F -- "$$expected" $(SCAN_ENABLE_NEGATIVE)/$$name.txt)"; \
+	done
 
 # The clock-tree stage stops on a memory that is not clocked through a gate of
 # its own. This runs that check on the placed design with one memory moved onto

@@ -1,0 +1,3 @@
+# report: slow
+# expect: no slew line
+/^slew /d
