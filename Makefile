@@ -43,7 +43,8 @@ SCAN_NETLIST := $(FINAL).v
 # the project's own checks that make signoff runs beside the sign-off command
 OWN_CHECKS := check-floorplan check-final-floorplan check-abstract check-abstract-negative check-vt stall-paths stall-paths-negative \
 	memory-clocks-negative
-OWN_CHECKS += check-spares check-spares-negative check-grades check-grades-negative scan-enable scan-enable-negative
+OWN_CHECKS += check-spares check-spares-negative check-grades check-grades-negative scan-enable scan-enable-negative \
+	boundary-table-negative
 ifneq ($(wildcard tools/checks.mk),)
 OWN_CHECKS += scan-shift equiv equiv-negative four-state
 endif
@@ -195,15 +196,23 @@ $(1)/$(DESIGN).spef: $(2).spef
 $(1)/$(DESIGN)_%.sdc: $(2).odb $(2).spef constraints/%.sdc constraints/boundary.sdc flow/sdc.tcl $(SETTINGS) $(VIEW_SCRIPTS)
 	mkdir -p $(1)/logs && SDC_MODE=$$* $$(call $(3),sdc) 2>&1 | tee $(1)/logs/sdc_$$*.log
 
-# Each corner is written from a copy of the functional constraints without
-# the driving cell on the inputs, which the model would count into every arc.
-$(1)/liberty/func.sdc: constraints/func.sdc constraints/boundary.sdc
+# Each corner is written from a copy of the mode's constraints without the
+# driving cell on the inputs, which the model would count into every arc.
+$(1)/liberty/boundary.sdc: constraints/boundary.sdc
 	mkdir -p $$(@D)
-	cp constraints/func.sdc $$@
-	sed '/^set_driving_cell/d' constraints/boundary.sdc > $$(@D)/boundary.sdc
+	sed '/^set_driving_cell/d' $$< > $$@
+
+$(1)/liberty/func.sdc $(1)/liberty/shift.sdc: $(1)/liberty/%.sdc: constraints/%.sdc $(1)/liberty/boundary.sdc
+	cp $$< $$@
 
 $(1)/$(DESIGN)_%.lib: $(2).odb $(2).spef $(1)/liberty/func.sdc flow/liberty.tcl $(SETTINGS) $(VIEW_SCRIPTS)
-	mkdir -p $(1)/logs && LIBERTY_CORNER=$$* LIBERTY_SDC=$(1)/liberty/func.sdc $$(call $(3),liberty) 2>&1 | tee $(1)/logs/liberty_$$*.log
+	mkdir -p $(1)/logs && LIBERTY_MODE=func LIBERTY_CORNER=$$* LIBERTY_SDC=$(1)/liberty/func.sdc $$(call $(3),liberty) \
+		2>&1 | tee $(1)/logs/liberty_$$*.log
+
+# The functional views hold scan_en at 0, so only the shift views carry its arcs.
+$(1)/$(DESIGN)_shift_%.lib: $(2).odb $(2).spef $(1)/liberty/shift.sdc flow/liberty.tcl $(SETTINGS) $(VIEW_SCRIPTS)
+	mkdir -p $(1)/logs && LIBERTY_MODE=shift LIBERTY_CORNER=$$* LIBERTY_SDC=$(1)/liberty/shift.sdc $$(call $(3),liberty) \
+		2>&1 | tee $(1)/logs/liberty_shift_$$*.log
 
 # read-back of every view by the open tools that the chip reads it with
 $(1)/logs/read_lef.log: $(1)/$(DESIGN).lef $(1)/$(DESIGN).v $(2).def scripts/read_lef.tcl scripts/readback.tcl scripts/results.tcl $(SETTINGS)
@@ -216,7 +225,7 @@ $(1)/logs/read_gds.log: $(1)/$(DESIGN).gds $(1)/$(DESIGN).lef scripts/read_gds.p
 	mv $$@.part $$@
 
 $(1)/logs/read_liberty_%.log: $(1)/$(DESIGN)_%.lib $(1)/$(DESIGN).v scripts/read_liberty.tcl scripts/readback.tcl scripts/results.tcl $(SETTINGS)
-	READ_LIBERTY=$$< READ_NETLIST=$(1)/$(DESIGN).v READ_TOP=$(1)/logs/liberty_top_$$*.v \
+	READ_LIBERTY=$$< READ_MODE=$$(if $$(filter shift_%,$$*),shift,func) READ_NETLIST=$(1)/$(DESIGN).v READ_TOP=$(1)/logs/liberty_top_$$*.v \
 		$(STA) -no_init -no_splash -exit scripts/read_liberty.tcl 2>&1 | tee $$@.part
 	mv $$@.part $$@
 
@@ -228,9 +237,11 @@ $(1)/logs/read_timing_%.log: $(1)/$(DESIGN).v $(1)/$(DESIGN).spef $(1)/$(DESIGN)
 		$(STA) -threads $(NUM_THREADS) -no_init -no_splash -exit scripts/read_timing.tcl 2>&1 | tee $$@.part
 	mv $$@.part $$@
 
-# boundary timing of the Liberty views, for the integration notes
-$(1)/logs/boundary.rst: $(foreach corner,$(CORNERS),$(1)/$(DESIGN)_$(corner).lib) scripts/boundary_table.py signoff/$(DESIGN).limits.toml
-	$(PYTHON_EXE) scripts/boundary_table.py signoff/$(DESIGN).limits.toml $$(filter %.lib,$$^) > $$@.part
+# boundary timing of the Liberty views, for the integration notes, with scan_en from the shift views
+$(1)/logs/boundary.rst: $(foreach corner,$(CORNERS),$(1)/$(DESIGN)_$(corner).lib $(1)/$(DESIGN)_shift_$(corner).lib) \
+		scripts/boundary_table.py signoff/$(DESIGN).limits.toml
+	$(PYTHON_EXE) scripts/boundary_table.py signoff/$(DESIGN).limits.toml $(foreach corner,$(CORNERS),$(1)/$(DESIGN)_$(corner).lib) \
+		--shift $(foreach corner,$(CORNERS),$(1)/$(DESIGN)_shift_$(corner).lib) > $$@.part
 	mv $$@.part $$@
 
 # file, size and digest of every view, once all have been read back
@@ -244,12 +255,23 @@ $(1)/MANIFEST.txt: $(call view_files,$(1)) $(call readback_files,$(1))
 endef
 view_files = $(1)/$(DESIGN).gds $(1)/$(DESIGN).lef $(1)/$(DESIGN).v $(1)/$(DESIGN).spef $(1)/$(DESIGN)_spares.txt \
 	$(foreach mode,$(VIEW_MODES),$(1)/$(DESIGN)_$(mode).sdc) \
-	$(foreach corner,$(CORNERS),$(1)/$(DESIGN)_$(corner).lib)
+	$(foreach corner,$(CORNERS),$(1)/$(DESIGN)_$(corner).lib $(1)/$(DESIGN)_shift_$(corner).lib)
 readback_files = $(1)/logs/read_lef.log $(1)/logs/read_gds.log \
-	$(foreach corner,$(CORNERS),$(1)/logs/read_liberty_$(corner).log) \
+	$(foreach corner,$(CORNERS),$(1)/logs/read_liberty_$(corner).log $(1)/logs/read_liberty_shift_$(corner).log) \
 	$(foreach mode,$(VIEW_MODES),$(1)/logs/read_timing_$(mode).log)
 VIEW_SCRIPTS :=
 $(eval $(call views,$(HANDOFF),$(FINAL),view_script))
+
+# the boundary table with the functional views given as the shift ones, which hold scan_en and
+# must fail for want of its arcs
+FUNC_VIEWS = $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+.PHONY: boundary-table-negative
+boundary-table-negative: $(FUNC_VIEWS) scripts/boundary_table.py signoff/$(DESIGN).limits.toml
+	mkdir -p $(HANDOFF)/logs
+	! $(PYTHON_EXE) scripts/boundary_table.py signoff/$(DESIGN).limits.toml $(FUNC_VIEWS) --shift $(FUNC_VIEWS) \
+		> $(HANDOFF)/logs/boundary_negative.txt 2>&1
+	grep -q 'scan_en without timing arcs in mode shift$$' $(HANDOFF)/logs/boundary_negative.txt
+	@echo "PASS the functional views as shift views fail as they must: $$(cat $(HANDOFF)/logs/boundary_negative.txt)"
 
 # congestion picture: the design with its clock tree, routed globally by the
 # open tools with the route stage's settings

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-# usage: scripts/boundary_table.py LIMITS SS.lib TT.lib FF.lib
+# usage: scripts/boundary_table.py LIMITS SS.lib TT.lib FF.lib [--shift SS.lib TT.lib FF.lib]
 # Prints the boundary timing of the block's Liberty views as a list-table.
 
+import argparse
 import bisect
 import fnmatch
 import re
@@ -10,6 +11,8 @@ import tomllib
 
 TRANSITION = 20.0
 MODE = "func"
+# ports that only the shift views time, since the functional ones hold them constant
+SHIFT_PORTS = ("scan_en",)
 CONSTRAINTS = {"rise_constraint", "fall_constraint"}
 DELAYS = {"cell_rise", "cell_fall"}
 
@@ -154,8 +157,8 @@ class Library:
         return found
 
 
-def port_groups(limits, ports):
-    entries = [entry for entry in limits["timing"]["port"] if MODE in entry.get("modes", [MODE])]
+def port_groups(limits, ports, mode=MODE):
+    entries = [entry for entry in limits["timing"]["port"] if mode in entry.get("modes", [mode])]
     groups = {}
     for port in ports:
         for entry in entries:
@@ -165,15 +168,17 @@ def port_groups(limits, ports):
     return [(entry, groups[entry["name"]]) for entry in entries if entry["name"] in groups]
 
 
-def label(entry, ports):
+def label(entry, ports, mode=MODE):
     if entry["name"] != "*":
-        return f"``{entry['name']}``"
-    names = sorted({re.sub(r"\[\d+\]$", "", port) for port in ports})
-    return ", ".join(f"``{name}``" for name in names)
+        text = f"``{entry['name']}``"
+    else:
+        names = sorted({re.sub(r"\[\d+\]$", "", port) for port in ports})
+        text = ", ".join(f"``{name}``" for name in names)
+    return text if mode == MODE else f"{text} in {mode}"
 
 
-def operating_point(limits):
-    load = min(entry["load_ff"] for entry in limits["timing"]["port"] if MODE in entry.get("modes", [MODE]))
+def operating_point(limits, mode=MODE):
+    load = min(entry["load_ff"] for entry in limits["timing"]["port"] if mode in entry.get("modes", [mode]))
     return {
         "related_pin_transition": TRANSITION,
         "constrained_pin_transition": TRANSITION,
@@ -182,8 +187,9 @@ def operating_point(limits):
     }
 
 
-def boundary_rows(limits, limits_path, libraries):
-    point = operating_point(limits)
+# With only, the rows cover those ports alone and leave out the clock's.
+def boundary_rows(limits, limits_path, libraries, mode=MODE, only=None):
+    point = operating_point(limits, mode)
     names = sorted(libraries[0].pins)
     for library in libraries[1:]:
         if sorted(library.pins) != names:
@@ -195,7 +201,7 @@ def boundary_rows(limits, limits_path, libraries):
     clock = clocks[0]
     signals = [name for name in names if name != clock]
 
-    clock_entry = next(entry for entry in limits["timing"]["clock"] if MODE in entry.get("modes", [MODE]))
+    clock_entry = next(entry for entry in limits["timing"]["clock"] if mode in entry.get("modes", [mode]))
     period = 1000 * clock_entry["period_ns"]
     hold_uncertainty, setup_uncertainty = (1000 * value for value in clock_entry["uncertainty_ns"])
 
@@ -207,12 +213,22 @@ def boundary_rows(limits, limits_path, libraries):
         if not early or not late:
             sys.exit(f"{library.path}: no clock tree path on {clock}")
         insertion.append((min(early), max(late)))
-    rows.append((f"``{clock}``", "insertion delay", "", insertion))
+    if only is None:
+        rows.append((f"``{clock}``", "insertion delay", "", insertion))
+    else:
+        missing = [port for port in only if port not in signals]
+        if missing:
+            sys.exit(f"{libraries[0].path}: no pin {', '.join(missing)}")
+        signals = [port for port in signals if port in only]
 
     # The window is where the partner's registers may be clocked, after the
     # clock edge at the block's pin, for every port of the group to meet its
     # budget. The budgets assume the port registers' own mean arrival there.
-    for entry, ports in port_groups(limits, signals):
+    for entry, ports in port_groups(limits, signals, mode):
+        if only is not None:
+            without = [port for library in libraries for port in ports if not library.pins[port].find("timing")]
+            if without:
+                sys.exit(f"{limits_path}: {', '.join(sorted(set(without)))} without timing arcs in mode {mode}")
         ports = [port for port in ports if libraries[0].pins[port].find("timing")]
         if not ports:
             continue
@@ -244,7 +260,9 @@ def boundary_rows(limits, limits_path, libraries):
                    "clock to output": f"{output_budget:g}", "partner clock window": ""}
         for figure, values in figures.items():
             if values:
-                rows.append((label(entry, ports), figure, budgets[figure], values))
+                rows.append((label(entry, ports, mode), figure, budgets[figure], values))
+    if only is not None and not rows:
+        sys.exit(f"{limits_path}: no budget in mode {mode} for {', '.join(only)}")
     return rows
 
 
@@ -255,13 +273,16 @@ def cell_text(value):
 
 
 def main():
-    limits_path, *paths = sys.argv[1:]
-    if len(paths) != 3:
-        sys.exit("usage: boundary_table.py LIMITS SS.lib TT.lib FF.lib")
-    with open(limits_path, "rb") as file:
+    parser = argparse.ArgumentParser()
+    parser.add_argument("limits")
+    parser.add_argument("views", nargs=3, help="the functional views at SS, TT and FF")
+    parser.add_argument("--shift", nargs=3, help="the shift views at SS, TT and FF")
+    args = parser.parse_args()
+    with open(args.limits, "rb") as file:
         limits = tomllib.load(file)
-    libraries = [Library(path) for path in paths]
-    rows = boundary_rows(limits, limits_path, libraries)
+    rows = boundary_rows(limits, args.limits, [Library(path) for path in args.views])
+    if args.shift:
+        rows += boundary_rows(limits, args.limits, [Library(path) for path in args.shift], "shift", SHIFT_PORTS)
 
     print(".. list-table::")
     print("   :header-rows: 1")

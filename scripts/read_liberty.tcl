@@ -2,12 +2,13 @@ source flow/settings.tcl
 source scripts/readback.tcl
 
 set view $::env(READ_LIBERTY)
+set mode $::env(READ_MODE)
 set netlist $::env(READ_NETLIST)
 set top_file $::env(READ_TOP)
 
-# The functional model leaves three inputs without a check: the tlast inputs,
-# which the engine does not read, and scan_en, which is held low.
-set unchecked {cb_tlast rf_tlast scan_en}
+# The tlast inputs, which the engine does not read, have no check in any
+# model, and scan_en none in the functional one, which holds it low.
+set unchecked [expr {$mode eq "func" ? {cb_tlast rf_tlast scan_en} : {cb_tlast rf_tlast}}]
 
 # a top that holds only the block, with the ports of the netlist
 set declarations [netlist_ports $netlist]
@@ -79,11 +80,18 @@ dict for {name direction} $pins {
 }
 check {![llength $without]} "every pin has its arcs ([llength $without] not: [lrange $without 0 4])"
 
-# the model in a timing run of its own, at the functional clock
-package require json
-set file [open design.json]
-set period [expr {1000 * [dict get [lindex [dict get [json::json2dict [read $file]] clocks] 0] period_ns]}]
-close $file
+# the model in a timing run of its own, at the clock of its mode
+if {$mode eq "func"} {
+    package require json
+    set file [open design.json]
+    set period [expr {1000 * [dict get [lindex [dict get [json::json2dict [read $file]] clocks] 0] period_ns]}]
+    close $file
+} else {
+    set file [open constraints/$mode.sdc]
+    set found [regexp {create_clock\s[^\n]*-period\s+([0-9.]+)} [read $file] -> period]
+    close $file
+    check {$found} "a period in constraints/$mode.sdc"
+}
 read_clean "constraints on the top" {
     create_clock -name $clock -period $period [get_ports $clock]
     set_input_delay 0 -clock $clock [all_inputs -no_clocks]
