@@ -1618,6 +1618,11 @@ Views
      - ``colobus_me_SS.lib``, ``colobus_me_TT.lib``, ``colobus_me_FF.lib``
      - One timing model a corner: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
        FF (0.77 V, 0 C)
+   * - Liberty in mode shift
+     - ``colobus_me_shift_SS.lib``, ``colobus_me_shift_TT.lib``,
+       ``colobus_me_shift_FF.lib``
+     - The same corners timed with the shift constraints. Only these views
+       carry arcs of ``scan_en``
    * - Netlist
      - ``colobus_me.v``
      - The signed-off netlist, with the scan chains stitched
@@ -1822,10 +1827,10 @@ constraints take 20 ps of setup and 8 ps of hold uncertainty and 5% on-chip
 variation, with 10% on the SRAM macros. Each input is driven by a
 ``BUFx4_ASAP7_75t_R``, and each output carries a load of 5 fF.
 
-Every port is registered inside the block. A budget is the largest delay
-outside the block and binds in both directions, the ready signals too. It
-counts from the mean clock arrival at the block's port registers. The smallest
-delay outside is taken as 0 ps.
+Every port but ``scan_en`` is registered inside the block. A budget is the
+largest delay outside the block and binds in both directions, the ready
+signals too. It counts from the mean clock arrival at the block's port
+registers. The smallest delay outside is taken as 0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1850,10 +1855,19 @@ delay outside is taken as 0 ps.
      - Reset source
      - 300
      - 1,000
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``scan_en``
+     - Tester
+     - Held at 0
+     - 1,000
+   * - ``scan_in``, ``scan_out``
      - Tester
      - 300
      - 1,000
+
+Mode func holds ``scan_en`` at 0 by case analysis, so the 300 ps that the
+functional constraints give it beside the other scan ports binds no path, and
+the chip must keep it low in functional operation. Mode shift leaves it free
+and times it like every other port (see Scan).
 
 The chip's clock tree must therefore clock each partner register at the same
 time as the block's port registers, that is, later than the ``clk`` pin by the
@@ -1875,8 +1889,13 @@ Both modes and both grades have the same figures, which come from the release
 run of release 4.0 (release 3.0: 246.6, 190.5 and 160.6 ps). No port register
 is more than 25.5 ps from the mean at any corner (release 3.0: 20.8 ps),
 against a limit of 33.65 ps in functional mode at 673 ps and 31.25 ps at
-625 ps, 5% of the period. In that run every port met its budget in both modes
-at both grades. The block's worst setup path at 625 ps, +9.0 ps at the slow
+625 ps, 5% of the period. In that run every port that the constraints timed
+met its budget in both modes at both grades. Both modes of that run held
+``scan_en`` constant, so it was timed in neither. Since mode shift times it,
+every scan flop is a port register of ``scan_en`` in that mode, and on the
+layout of release 4.0 none is more than 26.0 ps from the mean (sign-off's
+timing with the shift constraints of commit 8bd7f60), against 250 ps in that
+mode. The block's worst setup path at 625 ps, +9.0 ps at the slow
 corner, is a scan head behind ``scan_in[5]``
 (``u_search.group[1].u_group.u_select.sad3[8]``); at 673 ps the worst setup
 is +57.0 ps. The worst hold at a port is +9.8 ps at the fast corner, at
@@ -2043,11 +2062,46 @@ In a run with an ideal clock, OpenSTA takes the insertion delay of the ``clk``
 row out of these figures, as if the registers of the block were clocked at the
 edge itself.
 
-With the shift constraints, OpenSTA passes no clock through a clock gate whose test
-enable is held high, so it leaves 25,607 instances behind the gates untimed in
-that mode, the 14 SRAM macros and the 136 spare flops among them. With the func constraints it leaves the
-136 spare flops untimed for the same reason, since the spare gates' enables
-are tied high.
+The functional views hold ``scan_en`` at 0 and carry no arc of it. The shift
+views carry its setup and hold, and the boundary table gives them in mode
+shift, with the 5,000 ps period and the 1,000 ps budget of that mode. From the
+shift views of the layout of release 4.0 (``make handoff`` at commit 0988ef1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - Budget (ps)
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``scan_en`` in shift
+     - setup
+     - 1000
+     - 1951.1
+     - 1271.8
+     - 897.9
+   * - ``scan_en`` in shift
+     - hold
+     - 0
+     - 211.8
+     - 166.3
+     - 144.6
+   * - ``scan_en`` in shift
+     - partner clock window
+     -
+     - 219.8 to 2028.9
+     - 174.3 to 2708.2
+     - 152.6 to 3082.1
+
+The mean arrivals at the port registers lie inside each of these windows.
+
+OpenSTA passes no clock through a clock gate whose enable is held high. The
+68 spare gates have their enables tied high, so a plain timing session of
+``colobus_me_func.sdc`` or ``colobus_me_shift.sdc`` leaves the 136 spare
+flops behind them untimed, which sign-off times. The shift constraints leave
+``scan_en`` free, so every other gate passes the clock in that mode.
 
 Reset
 -----
@@ -2104,6 +2158,58 @@ chain i taking the i-th column of flops from the west.
 
 The chains hold 28,345 flops in all, the 136 spare flops among them, and a
 pattern is shifted in 1,772 cycles, 8.9 us at 200 MHz.
+
+``scan_en`` reaches the ``SE`` pin of every scan flop and the test enable of
+every clock gate, the 14 memory gates among them, through a tree of 1,714
+buffers and inverters (775 of them inverters) in 1 to 23 levels, which the
+layout's repair builds. It is not registered. Mode shift times it at 5 ns with
+a budget of 0 to 1,000 ps after the mean clock arrival at the port registers,
+so it must change only at the shift clock. The arrivals below count from the
+edge at the ``scan_en`` pin, driven by a ``BUFx4_ASAP7_75t_R``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Arrival at SS (ps)
+     - Arrival at FF (ps)
+   * - Scan flop ``SE``
+     - 28,345
+     - 98.2 to 2,154.5
+     - 47.5 to 1,029.1
+   * - Register clock gate ``SE``
+     - 157
+     - 98.3 to 1,857.1
+     - 47.6 to 869.7
+   * - Memory clock gate ``SE``
+     - 14
+     - 570.0 to 2,053.1
+     - 281.0 to 986.2
+
+The worst slew on the tree is 214.6 ps at SS and 163.9 ps at FF, under the
+cells' limit of 320 ps. Setup on these paths is at least +1,720.8 ps at SS,
+and hold at least +14.8 ps at FF, both at scan flops, against goals of 30 ps
+and 6 ps. Sign-off reads +1,760.6 ps and +11.3 ps on the same pins. Mode shift
+as a whole holds +1,760.6 ps of setup at SS and +8.4 ps of hold at FF, the
+latter at the SRAM data input that is also the worst hold of mode func.
+
+A change of ``scan_en`` therefore takes effect at the first rising edge of
+``clk`` after the edge that launches it, at every pin. Launched at the end of
+its budget, it reaches the last pin 1,000 + 2,154.5 ps after the mean clock
+arrival at SS, 1,720.8 ps before that next edge needs it, and the launching
+edge itself still takes the old value everywhere, with at least 11.3 ps to
+spare at FF. The chip need leave no idle shift cycle around either edge of
+``scan_en``: the edge after the last shift edge may capture, and the edge
+after the capture edge may shift again. Capture at the functional clock is not
+a timed mode. A capture edge at 673 ps or 625 ps would have to follow the edge
+that lowers ``scan_en`` by at least 3,279.2 ps, the shift period less the
+setup slack.
+
+These figures come from ``make scan-enable`` and from ``signoff run --only
+timing`` with the shift constraints of commit 8bd7f60, on the layout of
+release 4.0 as ``make eco`` builds it at commit 826a147, whose parasitics
+have the digest of the release's hand-off.
 
 Refill DMA
 ----------

@@ -491,9 +491,9 @@ the derates are 5%, with 10% on the SRAM macros.
    * - ``rst_n``, ``scan_*``
      - 300
 
-Every port is registered at the boundary (see Colobus-ME units, section Port
-registers), so the path between a port and its register has the period less the
-budget.
+Every port but ``scan_en`` is registered at the boundary (see Colobus-ME
+units, section Port registers), so the path between a port and its register
+has the period less the budget.
 
 Memory clocks. Each SRAM macro is clocked through its own gate and a buffer at
 its clock pin. The clock-tree stage joins the gate to the net of the register
@@ -2698,6 +2698,12 @@ that is untimed, excepted or negative. On the delivered layout (files of commit
      - 7.9% of cells at the end (limit 32%)
    * - Stall paths at the slow corner
      - Pass, worst +71.1 ps, no exception
+
+A report of the paths from ``scan_en`` in mode shift (``make scan-enable``),
+at SS and FF in a session each, gives its buffer tree, its arrival and slew at
+every scan flop and clock gate, and their setup and hold, and fails on a slack
+under the goals, an untimed pin or an unreadable report. It is newer than the
+run above, and the integration notes give its figures.
 
 Estimates
 ---------

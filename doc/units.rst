@@ -49,7 +49,8 @@ search. No other word can be missing when F(m) starts.
 Port registers
 --------------
 
-The top level registers every port. Each input stream (``cb_*``, ``rf_*``)
+The top level registers every port but ``scan_en``, which reaches the scan
+flops and clock gates through buffers alone. Each input stream (``cb_*``, ``rf_*``)
 enters through a two-entry skid buffer whose ``tready`` is a register output,
 and each output (``rq_*``, ``res_*``) leaves from a two-entry output buffer
 whose ``valid`` and data are register outputs. The units see plain
