@@ -30,6 +30,21 @@ def texture(rng, height, width):
     return np.clip(128 + 45 * values / values.std(), 0, 255).astype(np.uint8)
 
 
+def bilinear(rng, height, width, step=8, noise=3, wrap=False):
+    # with wrap the texture repeats every width pels, so width must be a multiple of step
+    grid = rng.integers(0, 256, size=(height // step + 2, width // step + 2)).astype(np.float64)
+    if wrap:
+        grid[:, width // step:] = grid[:, :2]
+    y = np.arange(height) / step
+    x = np.arange(width) / step
+    top, left = y.astype(int), x.astype(int)
+    down = (y - top)[:, None]
+    right = (x - left)[None, :]
+    upper = grid[np.ix_(top, left)] * (1 - right) + grid[np.ix_(top, left + 1)] * right
+    lower = grid[np.ix_(top + 1, left)] * (1 - right) + grid[np.ix_(top + 1, left + 1)] * right
+    return add_noise(rng, np.rint(upper * (1 - down) + lower * down), noise)
+
+
 def add_noise(rng, pels, amplitude):
     if amplitude == 0:
         return np.asarray(pels, dtype=np.uint8)
@@ -243,7 +258,7 @@ def release_searches(beats, pictures):
     return model.run_detailed(beats, pictures, reset_lambda=model.RELEASE_2_0_RESET_LAMBDA)
 
 
-def slides(previous, block, reference):
+def window_slides(previous, block, reference):
     before = model.window_origin(previous, reference)
     return model.window_origin(block, reference) == (before[0] + 16, before[1])
 
@@ -285,7 +300,7 @@ def coarse_crossings(name, segments, pictures):
                 design_x = after.coarse[reference].x
                 if (release_x <= LEFT_EDGE) == (design_x <= LEFT_EDGE):
                     continue
-                if not slides(after.block, new[index + 1].block, reference):
+                if not window_slides(after.block, new[index + 1].block, reference):
                     continue
                 position = (after.block.block_x, after.block.block_y)
                 if positions.count(position) != 1:
@@ -314,7 +329,7 @@ def reset_value_report(case):
                 release = before.coarse[reference]
                 design = after.coarse[reference]
                 crossed = (release.x <= LEFT_EDGE) != (design.x <= LEFT_EDGE)
-                slide = following is not None and slides(block, following, reference)
+                slide = following is not None and window_slides(block, following, reference)
                 mark = " crosses -11" if crossed else ""
                 mark += ", next block slides" if crossed and slide else ""
                 parts.append(f"r{reference} ({release.x},{release.y}) -> ({design.x},{design.y}){mark}")
@@ -404,6 +419,22 @@ def coarse_at(reference, offset_x, offset_y=None):
 
 # cases
 
+# predictor errors of reference 0 by block row, and the jumps of references 1 and 2 every tenth
+# block of the workload
+WORKLOAD_ROW_ERROR = [(0, 0), (2, -1), (-1, 1), (3, 0), (0, 2)]
+WORKLOAD_JUMPS = [
+    [(1, -1), (46, 4), (-2, 1), (30, -16), (0, 0), (-40, 12)],
+    [(-2, 2), (-24, 12), (-80, 0), (1, 1), (50, -20), (0, -1)],
+]
+
+
+def workload_predictors(index, vectors):
+    block_y = index // 12
+    offsets = [WORKLOAD_ROW_ERROR[block_y]] + [jumps[index // 10] for jumps in WORKLOAD_JUMPS]
+    return tuple((vector[0] + offset[0], vector[1] + offset[1])
+                 for vector, offset in zip(vectors, offsets))
+
+
 def workload():
     case = Case("workload", 192, 80, 11)
     offsets = [(-3, -1), (14, -7), (-22, 9)]
@@ -419,19 +450,11 @@ def workload():
         case.pictures[0, y:y + 16, x:x + 16] = texture(case.rng, 16, 16)
     case.pictures[0, 58:80, 0:70] = add_noise(case.rng, case.pictures[0, 58:80, 0:70], 12)
 
-    row_error = [(0, 0), (2, -1), (-1, 1), (3, 0), (0, 2)]
-    jumps1 = [(1, -1), (46, 4), (-2, 1), (30, -16), (0, 0), (-40, 12)]
-    jumps2 = [(-2, 2), (-24, 12), (-80, 0), (1, 1), (50, -20), (0, -1)]
-
     case.configure(lambda_=40, penalty=(8, 40, 70))
     for index in range(60):
         block_y, block_x = divmod(index, 12)
         motion = moving if 4 <= block_x <= 7 and 1 <= block_y <= 3 else background
-        vectors = [scene.vector(r, background) for r in range(3)]
-        predictors = (
-            (vectors[0][0] + row_error[block_y][0], vectors[0][1] + row_error[block_y][1]),
-            (vectors[1][0] + jumps1[index // 10][0], vectors[1][1] + jumps1[index // 10][1]),
-            (vectors[2][0] + jumps2[index // 10][0], vectors[2][1] + jumps2[index // 10][1]))
+        predictors = workload_predictors(index, [scene.vector(r, background) for r in range(3)])
         case.block(block_x, block_y, predictors, scene.block(block_x, block_y, motion))
         for reference in range(3):
             vector = scene.vector(reference, motion)
@@ -504,6 +527,62 @@ def stall_reads():
     # the stall case cut to 20 blocks, for the runs that time a stall against the first two
     # reads of a pass
     return stalls("stall_reads", 17)
+
+
+def edge_corner(block_x, block_y, predictor, right, offset_y):
+    # top left corner of a block copy at coarse offset (-13, offset_y) or (13, offset_y)
+    return (16 * block_x + predictor[0] + (52 if right else -52),
+            16 * block_y + predictor[1] + 4 * offset_y)
+
+
+def slides():
+    # Blocks 1, 3, 5 and so on have their coarse winners at the left edge of every window, so the
+    # slide for the next block fetches its new column a second time. The blocks in between have
+    # theirs at the bottom right, where the fine pass reads that column from its first cycles.
+    # Every window slides after the first block, and the reset configuration holds throughout.
+    case = Case("slides", 512, 192, 19)
+    case.pictures[:] = bilinear(case.rng, case.height, case.width)
+    predictor = (int(case.rng.integers(-20, 21)), int(case.rng.integers(-8, 9)))
+    for block_x in range(1, 25):
+        right = block_x % 2 == 0
+        offset_y = 6 if right else int(case.rng.integers(-6, 7))
+        at = case.results()
+        case.block(block_x, 8, (predictor,) * 3,
+                   case.copy(0, *edge_corner(block_x, 8, predictor, right, offset_y)))
+        for reference in range(3):
+            case.expect(at, coarse_at(reference, 13 if right else -13, offset_y),
+                        f"reference {reference} coarse winner not at the {'right' if right else 'left'} edge")
+    return case
+
+
+def workload_slides(name="workload_slides", mixed=False):
+    # The workload's block rows, predictors and jumps, with every even block copied from the left
+    # edge of reference 0's windows and every odd one from the bottom right. The references are one
+    # picture that repeats every 208 pels, so that in the mixed case reference 2, shifted 104 pels
+    # to the right, holds each block at the other edge. References 1 and 2 reach the copies only
+    # while their predictors are near reference 0's.
+    case = Case(name, 464, 176, 20)
+    period = bilinear(case.rng, case.height, 208, wrap=True)
+    columns = np.arange(case.width)
+    for reference in range(3):
+        shift = 104 if mixed and reference == 2 else 0
+        case.pictures[reference] = period[:, (columns - shift) % 208]
+
+    case.configure(lambda_=40, penalty=(8, 40, 70))
+    for index in range(60):
+        block_y, block_x = divmod(index, 12)
+        predictors = workload_predictors(index, [(144, 52)] * 3)
+        right = index % 2 == 1
+        offset_y = 6 if right else int(case.rng.integers(-6, 7))
+        pels = case.copy(0, *edge_corner(block_x, block_y, predictors[0], right, offset_y))
+        case.block(block_x, block_y, predictors, pels)
+        case.expect(index, coarse_at(0, 13 if right else -13, offset_y),
+                    f"reference 0 coarse winner not at the {'right' if right else 'left'} edge")
+    return case
+
+
+def workload_slides_mixed():
+    return workload_slides("workload_slides_mixed", mixed=True)
 
 
 def edges():
@@ -928,7 +1007,8 @@ def reset():
 
 
 def main():
-    builders = [workload, steady, stalls, stall_reads, edges, ties, config, reset, backpressure]
+    builders = [workload, steady, stalls, stall_reads, edges, ties, config, reset, backpressure, slides,
+                workload_slides, workload_slides_mixed]
     arguments = sys.argv[1:]
     cases = CASES
     if arguments[:1] == ["--out"]:
