@@ -68,6 +68,7 @@ module lockstep_compare (
   int held_cycles = 0;
   int stop_cycle = -1;
   string stop_block = "";
+  string stop_point = "";
   logic [7:0] search_x = 'x;
   logic [7:0] search_y = 'x;
   logic differs;
@@ -144,6 +145,7 @@ module lockstep_compare (
       if (done[reference] === 1'b1 && search_x === word[7:0] && search_y === word[15:8]) begin
         stop_cycle = cycle;
         stop_block = $sformatf("block (%0d, %0d) reference %0d", word[7:0], word[15:8], reference);
+        stop_point = {"the coarse decision of ", stop_block};
         $display("LOCKSTEP CROSSING cycle %0d %s: coarse qdx %0d, release 2.0 %0d",
                  cycle, stop_block, $signed(colobus_me_tb.dut.u_refill.u_requester.coarse_qdx[reference]),
                  $signed(u_release.u_refill.u_requester.coarse_qdx[reference]));
@@ -180,7 +182,7 @@ module lockstep_compare (
   function automatic void summary();
     string span;
     reported = 1'b1;
-    span = stop_cycle < 0 ? "in full" : $sformatf("to cycle %0d, the coarse decision of %s", stop_cycle, stop_block);
+    span = stop_cycle < 0 ? "in full" : $sformatf("to cycle %0d, %s", stop_cycle, stop_point);
     $display("LOCKSTEP RESET VALUE %0d beats sent that the map changes, %0d cycles of changed result data, %0d of them held at the port",
              mapped_beats, mapped_cycles, held_cycles);
     if (mismatched == 0 && idle_mismatched == 0 && compared > 0 && pairs >= 0 && crossings >= 0) begin
@@ -211,6 +213,13 @@ module lockstep_compare (
     differs = 1'b0;
     idle_differs = 1'b0;
     cycle = edges + 1;
+
+    // The maps cover the first case of a run alone, and a later case measures a throughput in
+    // which the design may depart from release 2.0, so the comparison ends where that case starts.
+    if (stop_cycle < 0 && colobus_me_tb.case_switches > 0) begin
+      stop_cycle = cycle;
+      stop_point = {"the reset before case ", colobus_me_tb.case_name};
+    end
     if (cycle >= FIRST_CYCLE && stop_cycle < 0) begin
       release_result = mapped(release_res_tdata);
       if (release_result !== release_res_tdata) begin

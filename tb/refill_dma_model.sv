@@ -21,7 +21,7 @@ module refill_dma_model (
   output int           errors
 );
 
-  localparam int PICTURE_WORDS = 16384;
+  localparam int PICTURE_WORDS = 32768;
   localparam int QUEUE_DEPTH = 64;
   localparam int RECENT_DEPTH = 32;
 
