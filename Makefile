@@ -763,6 +763,33 @@ mutant-skid: $(RTL) $(BENCH) $(BENCH_MODELS) tests/cases/mutants/skid_head_bit17
 	grep -q '^BENCH FAIL$$' $(MUTANT_SKID)/mutant.log
 	grep -m 1 -A 2 '^MISMATCH' $(MUTANT_SKID)/mutant.log
 
+# The workload with every block won at the left or the right edge of reference 0's windows, and its
+# mixed case with reference 2 at the other edge, each as a run of its own outside the design's
+# twelve. A run passes within 1,528 cycles a block with every result as the model's.
+SLIDES_WORKLOAD := build/slides_workload
+SLIDES_RUNS := workload_slides workload_slides_mixed
+
+.PHONY: slides-workload
+slides-workload: $(RTL) $(BENCH) $(BENCH_MODELS) $(foreach run,$(SLIDES_RUNS),$(wildcard tests/cases/$(run)/*))
+	rm -rf $(SLIDES_WORKLOAD)
+	mkdir -p $(SLIDES_WORKLOAD)
+	printf '%s\n' $(RTL) $(BENCH) $(BENCH_MODELS) > $(SLIDES_WORKLOAD)/files.f
+	# the bench gives its verdict in its last line and not in the simulator's exit code
+	status=0; \
+	for run in $(SLIDES_RUNS); do \
+		log=$(SLIDES_WORKLOAD)/$$run.log; \
+		$(SIMULATE_BENCH) $(SLIDES_WORKLOAD)/files.f +test=$$run +period_ns=0.673 > $$log 2>&1; \
+		rate=$$(sed -n 's/^workload: \([0-9.]* cycles a block, longest interval .*\)$$/\1/p' $$log); \
+		if grep -q '^BENCH PASS$$' $$log && ! grep -q '^BENCH FAIL$$' $$log && [ -n "$$rate" ]; then \
+			echo "PASS $$run: $$rate"; \
+		else \
+			echo "FAIL $$run: $${rate:-no figure}, $$(grep -c '^MISMATCH' $$log) mismatches shown, see $$log"; \
+			grep -m 3 -E '^(ERROR|stopped:)' $$log | sed 's/^/    /'; \
+			status=1; \
+		fi; \
+	done; \
+	exit $$status
+
 -include tools/four_state.mk
 -include tools/checks.mk
 
