@@ -790,6 +790,24 @@ slides-workload: $(RTL) $(BENCH) $(BENCH_MODELS) $(foreach run,$(SLIDES_RUNS),$(
 	done; \
 	exit $$status
 
+# A fine pass that marks every read as the last of its row lets the second fetch overwrite rows
+# that the pass reads again. The slides case of the steady run must then fail on the window
+# store's overwrite assertion, and pass without the force.
+MUTANT_FREE := build/mutant_free
+
+.PHONY: mutant-free
+mutant-free: $(RTL) $(BENCH) $(BENCH_MODELS) tests/cases/mutants/fine_free_always.sv
+	rm -rf $(MUTANT_FREE)
+	mkdir -p $(MUTANT_FREE)
+	printf '%s\n' $(RTL) $(BENCH) $(BENCH_MODELS) > $(MUTANT_FREE)/intact.f
+	{ cat $(MUTANT_FREE)/intact.f; echo tests/cases/mutants/fine_free_always.sv; } > $(MUTANT_FREE)/mutant.f
+	$(SIMULATE_BENCH) $(MUTANT_FREE)/intact.f +test=steady +period_ns=0.673 > $(MUTANT_FREE)/intact.log 2>&1 || true
+	$(SIMULATE_BENCH) $(MUTANT_FREE)/mutant.f +test=steady +period_ns=0.673 > $(MUTANT_FREE)/mutant.log 2>&1 || true
+	grep -q '^BENCH PASS$$' $(MUTANT_FREE)/intact.log
+	! grep -q 'no_live_overwrite' $(MUTANT_FREE)/intact.log
+	grep -q 'no_live_overwrite' $(MUTANT_FREE)/mutant.log
+	grep -m 1 'no_live_overwrite' $(MUTANT_FREE)/mutant.log
+
 -include tools/four_state.mk
 -include tools/checks.mk
 

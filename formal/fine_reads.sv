@@ -26,6 +26,7 @@ module fine_reads #(
   logic [2:0]       fine_read;
   logic [2:0][6:0]  fine_row;
   logic [2:0][3:0]  fine_slot;
+  logic             fine_free;
   logic [2:0]       fine_next_read;
   logic [2:0][6:0]  fine_next_row;
   logic [2:0][3:0]  fine_next_slot;

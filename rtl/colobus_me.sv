@@ -104,6 +104,7 @@ module colobus_me (
   logic [2:0]          fine_read;
   logic [2:0][6:0]     fine_row;
   logic [2:0][3:0]     fine_slot;
+  logic                fine_free;
   logic [2:0][383:0]   fine_data;
   logic [2:0]          fine_valid;
   logic [2:0]          fine_next_read;
@@ -261,6 +262,7 @@ module colobus_me (
     .fine_read       (fine_read),
     .fine_row        (fine_row),
     .fine_slot       (fine_slot),
+    .fine_free       (fine_free),
     .fine_data       (fine_data),
     .fine_valid      (fine_valid),
     .fine_next_read  (fine_next_read),
@@ -314,6 +316,7 @@ module colobus_me (
     .fine_read            (fine_read),
     .fine_row             (fine_row),
     .fine_slot            (fine_slot),
+    .fine_free            (fine_free),
     .fine_data            (fine_data),
     .fine_valid           (fine_valid),
     .fine_next_read       (fine_next_read),

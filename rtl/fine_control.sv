@@ -22,6 +22,7 @@ module fine_control #(
   output logic [2:0]        fine_read,
   output logic [2:0][6:0]   fine_row,
   output logic [2:0][3:0]   fine_slot,
+  output logic              fine_free,
   output logic [2:0]        fine_next_read,
   output logic [2:0][6:0]   fine_next_row,
   output logic [2:0][3:0]   fine_next_slot,
@@ -55,6 +56,12 @@ module fine_control #(
   logic       sequence_finishing;
 
   assign sequence_load_last = (sequence_load_offset == 5'd31) & (sequence_load_row == 4'd15);
+
+  // A row is read for the last time by the first load of a step, or by any load of the last step
+  // (offset = row + 16), so no later load of the pass reads that row or a row above it.
+  logic sequence_load_free;
+
+  assign sequence_load_free = (sequence_load_row == 4'd0) | (sequence_load_offset == {1'b1, sequence_load_row});
 
   // a pass starts after the previous one has ended and its last record has left the sequencer
   assign start_taken = pass_ready & window_released & ~running & (~sequence_valid | sequence_finishing) & ~stall;
@@ -134,6 +141,7 @@ module fine_control #(
   logic [2:0]            record_advance;
   logic [4:0]            record_load;
   logic [4:0]            record_load_last;
+  logic [1:0]            record_free;
   logic [2:0]            record_parity;
   logic [3:0]            record_index;
   logic [1:0][2:0][6:0]  record_window_row;
@@ -163,6 +171,7 @@ module fine_control #(
       record_advance <= {record_advance[1:0], sequence_advance};
       record_load <= {record_load[3:0], sequence_load};
       record_load_last <= {record_load_last[3:0], sequence_load_last};
+      record_free <= {record_free[0], sequence_load_free};
       record_parity <= {record_parity[1:0], parity};
     end
   end
@@ -190,6 +199,7 @@ module fine_control #(
 
   assign fine_read = {3{record_valid[1] & record_load[1] & ~stall}};
   assign fine_row = record_window_row[1];
+  assign fine_free = record_free[1];
   assign fine_next_read = {3{stall ? (record_valid[1] & record_load[1]) : (record_valid[0] & record_load[0])}};
   assign fine_next_row = stall ? record_window_row[1] : record_window_row[0];
 

@@ -6,11 +6,15 @@ module refill_receiver (
   input  logic [2:0]           record_slide,
   input  logic [2:0]           record_second,
   input  logic [2:0][3:0]      record_base,
+  input  logic [2:0][5:0]      record_first,
   output logic                 record_space,
 
   input  logic                 refill_valid,
   output logic                 refill_ready,
   input  logic                 fine_end,
+  input  logic                 fine_read,
+  input  logic                 fine_free,
+  input  logic [2:0][6:0]      fine_row,
   input  logic [2:0]           queue_space,
 
   output logic [2:0]           word_push,
@@ -36,6 +40,7 @@ module refill_receiver (
   logic [1:0][2:0]      stored_slide;
   logic [1:0][2:0]      stored_second;
   logic [1:0][2:0][3:0] stored_slot;
+  logic [1:0][2:0][5:0] stored_first;
   logic                 block_done;
 
   function automatic logic [3:0] previous_slot(input logic [3:0] slot);
@@ -59,6 +64,7 @@ module refill_receiver (
     if (record_push) begin
       stored_slide[record_tail] <= record_slide;
       stored_second[record_tail] <= record_second;
+      stored_first[record_tail] <= record_first;
       for (int r = 0; r < 3; r++) begin
         stored_slot[record_tail][r] <= previous_slot(record_base[r]);
       end
@@ -99,29 +105,35 @@ module refill_receiver (
   logic [3:0] slot;
 
   logic       ref_slide;
-  logic       ref_second;
   logic [3:0] ref_slot;
   logic       ref_space;
+  logic       ref_pass_row;
+  logic       ref_free_row;
+  logic [2:0] pass_flags;
+  logic [2:0] free_flags;
 
   always_comb begin
     case (current_ref)
       2'd0: begin
         ref_slide = slide[0];
-        ref_second = second[0];
         ref_slot = column_slot[0];
         ref_space = queue_space[0];
+        ref_pass_row = pass_flags[0];
+        ref_free_row = free_flags[0];
       end
       2'd1: begin
         ref_slide = slide[1];
-        ref_second = second[1];
         ref_slot = column_slot[1];
         ref_space = queue_space[1];
+        ref_pass_row = pass_flags[1];
+        ref_free_row = free_flags[1];
       end
       default: begin
         ref_slide = slide[2];
-        ref_second = second[2];
         ref_slot = column_slot[2];
         ref_space = queue_space[2];
+        ref_pass_row = pass_flags[2];
+        ref_free_row = free_flags[2];
       end
     endcase
   end
@@ -132,9 +144,12 @@ module refill_receiver (
   assign window_row = {strip, row};
   assign slot = narrow ? ref_slot : word;
 
+  // A reference with a second fetch writes its first-fetch words outside the rows that the previous
+  // block's fine pass reads, and its second-fetch words inside them.
+  assign word_write = second_phase ? ref_pass_row : ~ref_pass_row;
+
   // the last first-fetch beat of each reference leaves a marker in its queue, even where it writes
   // nothing, so that a window is released only once every earlier word has been written
-  assign word_write = second_phase | ~ref_second;
   assign word_marker = ~second_phase && strip == 3'd4 && last_row && last_word;
   assign word_second = second_phase;
   assign word_parity = parity;
@@ -144,7 +159,9 @@ module refill_receiver (
   always_comb begin
     if (!word_write) begin
       rule_met = 1'b1;
-    end else if (second_phase || !ref_slide) begin
+    end else if (second_phase) begin
+      rule_met = lag[2] || lag == 3'd0 || (lag == 3'd1 && ref_free_row);
+    end else if (!ref_slide) begin
       rule_met = lag[2] || lag == 3'd0;
     end else begin
       rule_met = lag[2] || lag <= 3'd1;
@@ -228,6 +245,96 @@ module refill_receiver (
             end
           end
         end
+      end
+    end
+  end
+
+  // rows that the running fine pass will not read again
+  logic [2:0][6:0] frontier;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 3; r++) begin
+      if (reset || fine_end) begin
+        frontier[r] <= '0;
+      end else if (fine_read && fine_free) begin
+        frontier[r] <= fine_row[r] + 7'd1;
+      end
+    end
+  end
+
+  // row flags of the next cycle's beat
+  // They are registered for each reference, for the beat that follows an accepted one and for the
+  // beat that waits, so that refill_ready sees only a selection of flops. A record written in this
+  // cycle is taken from the requester directly.
+  function automatic logic pass_row(input logic [6:0] candidate_row, input logic candidate_second, input logic [5:0] first);
+    pass_row = candidate_second && candidate_row >= 7'(first) && candidate_row < 7'(first) + 7'd32;
+  endfunction
+
+  logic            block_last;
+  logic [2:0]      advance_strip;
+  logic [6:0]      advance_row;
+  logic            advance_head;
+  logic [2:0]      current_second;
+  logic [2:0][5:0] current_first;
+  logic [2:0]      advance_second;
+  logic [2:0][5:0] advance_first;
+
+  always_comb begin
+    block_last = last_word && last_row && strip == 3'd4 &&
+                 (second_phase ? !more_second : (current_ref == 2'd2 && second == 3'b000));
+    if (second_phase) begin
+      advance_strip = more_second ? strip : strip + 3'd1;
+    end else if (current_ref != 2'd2) begin
+      advance_strip = strip;
+    end else if (strip != 3'd4) begin
+      advance_strip = strip + 3'd1;
+    end else begin
+      advance_strip = 3'd0;
+    end
+    if (block_last) begin
+      advance_row = '0;
+    end else if (!last_word) begin
+      advance_row = window_row;
+    end else if (!last_row) begin
+      advance_row = window_row + 7'd1;
+    end else begin
+      advance_row = {advance_strip, 4'd0};
+    end
+    advance_head = record_head ^ block_last;
+  end
+
+  always_comb begin
+    if (record_push && record_tail == record_head) begin
+      current_second = record_second;
+      current_first = record_first;
+    end else begin
+      current_second = stored_second[record_head];
+      current_first = stored_first[record_head];
+    end
+    if (record_push && record_tail == advance_head) begin
+      advance_second = record_second;
+      advance_first = record_first;
+    end else begin
+      advance_second = stored_second[advance_head];
+      advance_first = stored_first[advance_head];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 3; r++) begin
+      if (reset) begin
+        pass_flags[r] <= 1'b0;
+      end else if (accept) begin
+        pass_flags[r] <= pass_row(advance_row, advance_second[r], advance_first[r]);
+      end else begin
+        pass_flags[r] <= pass_row(window_row, current_second[r], current_first[r]);
+      end
+      if (reset || fine_end) begin
+        free_flags[r] <= 1'b0;
+      end else if (accept) begin
+        free_flags[r] <= advance_row < frontier[r];
+      end else begin
+        free_flags[r] <= window_row < frontier[r];
       end
     end
   end

@@ -11,6 +11,7 @@ module refill_requester (
 
   input  logic [2:0]           coarse_done,
   input  logic [2:0][4:0]      coarse_qdx,
+  input  logic [2:0][3:0]      coarse_qdy,
 
   output logic                 request_valid,
   output logic [47:0]          request_data,
@@ -21,6 +22,7 @@ module refill_requester (
   output logic [2:0]           record_slide,
   output logic [2:0]           record_second,
   output logic [2:0][3:0]      record_base,
+  output logic [2:0][5:0]      record_first,
   output logic                 record_parity,
   output logic                 issue_done
 );
@@ -34,14 +36,16 @@ module refill_requester (
   state_t state;
 
   // coarse search of the last block, per reference
-  logic [2:0] coarse_pending;
-  logic [2:0] left_winner;
+  logic [2:0]      coarse_pending;
+  logic [2:0]      left_winner;
+  logic [2:0][5:0] winner_row;
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < 3; r++) begin
       if (reset) begin
         coarse_pending[r] <= 1'b0;
         left_winner[r] <= 1'b0;
+        winner_row[r] <= '0;
       end else begin
         if (header_take) begin
           coarse_pending[r] <= 1'b1;
@@ -50,6 +54,7 @@ module refill_requester (
         end
         if (coarse_done[r]) begin
           left_winner[r] <= ($signed(coarse_qdx[r]) <= -5'sd11);
+          winner_row[r] <= 6'd24 + 6'(signed'(coarse_qdy[r])) * 6'd4;
         end
       end
     end
@@ -91,6 +96,8 @@ module refill_requester (
     end
   end
 
+  // the first window row of the previous block's fine region, which the second fetch covers
+  assign record_first = winner_row;
   assign record_push = state == TAKEN;
   assign record_parity = parity;
 

@@ -29,6 +29,7 @@ module refill_unit (
   input  logic [2:0]           fine_read,
   input  logic [2:0][6:0]      fine_row,
   input  logic [2:0][3:0]      fine_slot,
+  input  logic                 fine_free,
   output logic [2:0][383:0]    fine_data,
   output logic [2:0]           fine_valid,
   input  logic [2:0]           fine_next_read,
@@ -49,6 +50,7 @@ module refill_unit (
   logic [2:0]      record_slide;
   logic [2:0]      record_second;
   logic [2:0][3:0] record_base;
+  logic [2:0][5:0] record_first;
   logic            record_parity;
   logic            receiver_space;
   logic            tracker_space;
@@ -65,6 +67,7 @@ module refill_unit (
     .header_take    (header_take),
     .coarse_done    (coarse_done),
     .coarse_qdx     (coarse_qdx),
+    .coarse_qdy     (coarse_qdy),
     .request_valid  (request_valid),
     .request_data   (request_data),
     .request_ready  (request_ready),
@@ -73,6 +76,7 @@ module refill_unit (
     .record_slide   (record_slide),
     .record_second  (record_second),
     .record_base    (record_base),
+    .record_first   (record_first),
     .record_parity  (record_parity),
     .issue_done     (issue_done)
   );
@@ -100,10 +104,14 @@ module refill_unit (
     .record_slide  (record_slide),
     .record_second (record_second),
     .record_base   (record_base),
+    .record_first  (record_first),
     .record_space  (receiver_space),
     .refill_valid  (refill_valid),
     .refill_ready  (refill_ready),
     .fine_end      (fine_end),
+    .fine_read     (fine_read[0]),
+    .fine_free     (fine_free),
+    .fine_row      (fine_row),
     .queue_space   (queue_space),
     .word_push     (word_push),
     .word_bank     (word_bank),
@@ -136,6 +144,7 @@ module refill_unit (
     .record_push     (record_push),
     .record_second   (record_second),
     .record_base     (record_base),
+    .record_first    (record_first),
     .record_parity   (record_parity),
     .record_space    (tracker_space),
     .issue_done      (issue_done),

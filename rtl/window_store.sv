@@ -256,9 +256,28 @@ module window_store #(
                  column >= (56 + 4 * qdx) / 16 && column <= (87 + 4 * qdx) / 16;
   endfunction
 
+  // reads presented by the running pass; region row k is read for the last time by read 16 k for
+  // k <= 16 and by read 240 + k above
+  logic [8:0] pass_reads;
+
+  always_ff @(posedge clk) begin
+    if (reset || fine_end) begin
+      pass_reads <= '0;
+    end else if (fine_read) begin
+      pass_reads <= pass_reads + 9'd1;
+    end
+  end
+
+  function automatic logic row_ahead(input int row, input int reads, input int qdy);
+    int k;
+    k = row - 24 - 4 * qdy;
+    row_ahead = reads <= ((k <= 16) ? 16 * k : 240 + k);
+  endfunction
+
   // a word of block n only has to keep clear of the regions of older blocks. While pass k runs,
-  // only its own second fetch may write into it, and before the waiting pass j starts, the
-  // leftover second fetch of block j - 1 carries the same pels as window j.
+  // only its own second fetch may write into it, and other words only into rows that it has read
+  // for the last time. Before the waiting pass j starts, the leftover second fetch of block j - 1
+  // carries the same pels as window j.
   logic written_parity;
   logic written_second;
 
@@ -272,7 +291,7 @@ module window_store #(
   function automatic logic live_write(input int bank, input int address, input logic running,
                                       input logic [1:0] count, input logic second, input logic parity,
                                       input logic run_parity, input logic wait_parity, input int run_base,
-                                      input int wait_base, input int qdx, input int qdy);
+                                      input int wait_base, input int qdx, input int qdy, input int reads);
     int row;
     int slot;
     row = address / 3;
@@ -280,7 +299,7 @@ module window_store #(
     live_write = 1'b0;
     if (running) begin
       if (count != 2'd0 && !(second && parity == run_parity)) begin
-        live_write = region_hit(row, slot, run_base, qdx, qdy);
+        live_write = region_hit(row, slot, run_base, qdx, qdy) && row_ahead(row, reads, qdy);
       end
     end else if (count != 2'd0 && parity != wait_parity && !second) begin
       live_write = region_hit(row, slot, wait_base, qdx, qdy);
@@ -292,7 +311,8 @@ module window_store #(
       bank_write_enable[bank] |-> !live_write(bank, int'(bank_address[bank]), fine_running, winner_count,
                                               written_second, written_parity, running_parity, waiting_parity,
                                               int'(running_base), int'(waiting_base),
-                                              int'($signed(winner_qdx[0])), int'($signed(winner_qdy[0]))));
+                                              int'($signed(winner_qdx[0])), int'($signed(winner_qdy[0])),
+                                              int'(pass_reads)));
     one_access: assert property (@(posedge clk) disable iff (reset !== 1'b0)
       !(bank_write_enable[bank] && bank_read_enable[bank]));
   end

@@ -5,6 +5,7 @@ module window_tracker (
   input  logic                 record_push,
   input  logic [2:0]           record_second,
   input  logic [2:0][3:0]      record_base,
+  input  logic [2:0][5:0]      record_first,
   input  logic                 record_parity,
   output logic                 record_space,
   input  logic                 issue_done,
@@ -35,6 +36,7 @@ module window_tracker (
   logic                 block_head;
   logic [1:0][2:0]      block_second;
   logic [1:0][2:0][3:0] block_base;
+  logic [1:0][2:0][5:0] block_first;
   logic [1:0]           block_parity;
   logic                 block_tail;
 
@@ -55,6 +57,7 @@ module window_tracker (
     if (record_push) begin
       block_second[block_tail] <= record_second;
       block_base[block_tail] <= record_base;
+      block_first[block_tail] <= record_first;
       block_parity[block_tail] <= record_parity;
     end
   end
@@ -89,7 +92,8 @@ module window_tracker (
   assign window_released = released_count != '0;
 
   // pass in progress
-  logic [2:0] running_second;
+  logic [2:0]      running_second;
+  logic [2:0][5:0] running_first;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -101,6 +105,7 @@ module window_tracker (
     end
     if (fine_start) begin
       running_second <= block_second[block_head];
+      running_first <= block_first[block_head];
       running_base <= block_base[block_head];
       running_parity <= block_parity[block_head];
     end
@@ -111,6 +116,7 @@ module window_tracker (
   // that underrun depends on the lookahead read alone
   logic            choice_valid;
   logic [2:0]      choice_second;
+  logic [2:0][5:0] choice_first;
   logic [2:0][3:0] choice_base;
   logic            choice_parity;
 
@@ -118,19 +124,23 @@ module window_tracker (
     choice_valid = 1'b1;
     if (fine_start) begin
       choice_second = block_second[block_head];
+      choice_first = block_first[block_head];
       choice_base = block_base[block_head];
       choice_parity = block_parity[block_head];
     end else if (fine_running && !fine_end) begin
       choice_second = running_second;
+      choice_first = running_first;
       choice_base = running_base;
       choice_parity = running_parity;
     end else if (block_count != '0) begin
       choice_second = block_second[block_head];
+      choice_first = block_first[block_head];
       choice_base = block_base[block_head];
       choice_parity = block_parity[block_head];
     end else begin
       choice_valid = record_push;
       choice_second = record_push ? record_second : 3'b000;
+      choice_first = record_first;
       choice_base = record_base;
       choice_parity = record_parity;
     end
@@ -143,35 +153,49 @@ module window_tracker (
     hit_mask = window[17:9] | window[8:0];
   endfunction
 
-  logic            active_valid;
-  logic            active_parity;
   logic [2:0][8:0] active_mask;
-  logic [2:0][6:0] second_rows;
+  logic [2:0][6:0] second_low;
+  logic [2:0][6:0] second_high;
   logic [2:0]      second_pending;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      active_valid <= 1'b0;
       active_mask <= '0;
     end else begin
-      active_valid <= choice_valid;
       for (int r = 0; r < 3; r++) begin
         active_mask[r] <= choice_second[r] ? hit_mask(choice_base[r]) : 9'd0;
       end
     end
-    active_parity <= choice_parity;
   end
 
-  // a write is counted in second_pending first and moves into second_rows a cycle later, so that
-  // the late write decision of the store loads a single flop; underrun adds it back
+  // Second-fetch words are written in row order from the first row of the previous block's fine
+  // region, and those of block m may be written while pass m - 1 runs, so they are counted for
+  // each block parity. A count is cleared when the pass of the other parity starts, after the
+  // last word of the block two before has been written.
+  logic [1:0][2:0][6:0] second_count;
+
+  always_ff @(posedge clk) begin
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int r = 0; r < 3; r++) begin
+        if (reset || (fine_start && choice_parity != 1'(parity))) begin
+          second_count[parity][r] <= '0;
+        end else if (second_written[r] && second_parity[r] == 1'(parity)) begin
+          second_count[parity][r] <= second_count[parity][r] + 7'd1;
+        end
+      end
+    end
+  end
+
+  // the written rows end at second_low, plus a write of the cycle before that second_pending
+  // holds, so that the late write decision of the store loads a single flop
   always_ff @(posedge clk) begin
     for (int r = 0; r < 3; r++) begin
-      if (reset || fine_end) begin
-        second_rows[r] <= '0;
+      second_low[r] <= 7'(choice_first[r]) + second_count[choice_parity][r];
+      second_high[r] <= 7'(choice_first[r]) + 7'd32;
+      if (reset) begin
         second_pending[r] <= 1'b0;
       end else begin
-        second_rows[r] <= second_rows[r] + 7'(second_pending[r]);
-        second_pending[r] <= second_written[r] && active_valid && second_parity[r] == active_parity;
+        second_pending[r] <= second_written[r] && choice_valid && second_parity[r] == choice_parity;
       end
     end
   end
@@ -181,7 +205,8 @@ module window_tracker (
     for (int r = 0; r < 3; r++) begin
       logic [15:0] mask;
       mask = 16'(active_mask[r]);
-      underrun[r] = fine_next_read[r] && mask[fine_next_slot[r]] && fine_next_row[r] >= second_rows[r] + 7'(second_pending[r]);
+      underrun[r] = fine_next_read[r] && mask[fine_next_slot[r]] && fine_next_row[r] >= second_low[r] + 7'(second_pending[r]) &&
+                    fine_next_row[r] < second_high[r];
     end
   end
 
