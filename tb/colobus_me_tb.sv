@@ -313,21 +313,23 @@ module colobus_me_tb;
       end
       "stalls": begin
         // Once the result queue has filled, the sink takes one result about every block time, so
-        // most results meet a full queue. Most second fetches come at one beat in 4 to 10 cycles,
-        // slower than a fine pass reads new rows, so the pass stalls on one row after another.
+        // most results meet a full queue. Every second fetch comes at one beat in 9 to 19 cycles,
+        // and its rows that the pass before reads are written only behind that pass, so a pass
+        // that reads its own second-fetch column from its first rows stalls on one row after
+        // another.
         case_name = "stalls";
         sink_low_percent = 30;
         trickle_start = 12000;
-        trickle_period = 1350;
+        trickle_period = 1800;
         trickle_spread = 500;
         source_gap_percent = 20;
         source_long_gap_per_mille = 3;
         refill_gap_percent = 10;
         refill_long_gap_per_mille = 1;
-        refill_column_period = 4;
-        refill_column_spread = 6;
+        refill_column_period = 9;
+        refill_column_spread = 10;
         refill_paced_column_percent = 5;
-        refill_paced_repeat_percent = 60;
+        refill_paced_repeat_percent = 100;
         request_ready_percent = 70;
         latency_spread = 150;
       end
