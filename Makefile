@@ -547,8 +547,9 @@ lockstep: $(LOCKSTEP)/release_2_0.sv $(RTL) $(BENCH) tb/lockstep.sv scripts/lock
 	SIMULATE='$(SIMULATE_BENCH)' scripts/lockstep.sh rtl $< $(LOCKSTEP)/runs $(LOCKSTEP_JOBS)
 
 # The same on a copy of the RTL whose read skid gate no longer opens on a landing read, so that
-# head and tail miss a read that lands before it is due. Only a stall makes a read land early, so
-# the runs listed in the case, those with such stalls, must each fail on a port.
+# head and tail miss a read that lands before it is due. Only a stall makes a read land early, and
+# most runs end their comparison at the first beat of a second fetch, before such a stall, so the
+# runs listed in the case must each fail on a port.
 lockstep-negative: $(LOCKSTEP)/release_2_0.sv $(RTL) $(BENCH) tb/lockstep.sv scripts/lockstep.sh \
 		tests/cases/lockstep/dropped_load.sed tests/cases/lockstep/dropped_load.runs
 	rm -rf $(LOCKSTEP)/negative
