@@ -222,18 +222,20 @@ spans window x 56 + 4 qdx to 87 + 4 qdx, so F(m - 1) reaches column 0 only for
 qdx <= -11, F(m - 2) reaches column 1 for qdx <= -7, and F(m - 3) reaches column
 2 for qdx <= -3. S(m) is requested after C(m - 1), which starts only after F(m -
 2) has started and so after F(m - 3) has ended. F(m - 2) is covered by the write
-rule (slide words wait for its end), and F(m - 1) by the second fetch, whose
-words wait for the end of F(m - 1). A reload rewrites every slot and waits for
-F(m - 1), after which no earlier pass is left.
+rule (slide words wait for its end), and F(m - 1) by the second fetch: the slide
+writes only the rows that F(m - 1) does not read, and the second fetch writes
+each of the others once F(m - 1) has read it for the last time. A reload
+rewrites every slot and waits for F(m - 1), after which no earlier pass is
+left.
 
 No beat waits for a later beat. Every write waits only for the end of F(m - 2)
-or F(m - 1). F(m - 1) needs C(m - 1), F(m - 2) and the windows of m - 1
+or for the reads of F(m - 1). F(m - 1) needs C(m - 1), F(m - 2) and the windows of m - 1
 released, which are S(m - 1) written and D(m - 1) requested, and while it runs
 it can only stall on words of D(m - 1). All of these beats were requested before
 S(m), because the request port is one queue in which D(m - 1) directly follows
 S(m - 1) and S(m) waits for C(m - 1). So the passes that the beats of S(m) and
-D(m) wait for always finish on earlier beats, and by induction every beat is
-written.
+D(m) wait for always read on and finish on earlier beats, and by induction every
+beat is written.
 
 A second fetch behind a later reload. Let block n + 1 end a block row and block
 n + 2 start the next, with n's coarse winner at qdx = -12 for one reference. F(n)
@@ -322,14 +324,26 @@ With eight words each reference's writes fall behind the strips, and the
 interval becomes about 542, which misses.
 
 Second fetch. When block m's coarse winner of one reference is at qdx <= -11,
-the 80 beats of D(m + 1) may be written only after F(m) ends, and they stand
-ahead of S(m + 2) on the stream. All 80 go into one reference's free cycles
-(about 9 in 17) through its queue, which takes about 137 cycles and leaves that
-queue full, so the slide of block m + 2 completes its quarter windows about 150
-cycles later than usual. C(m + 2) normally ends 76 cycles before F(m + 1) does,
-so F(m + 2) starts about 75 cycles late (estimate). With left-edge winners in
-all three references of one block, the delay is about 175 cycles. At L = 4 the
-chain has 321 cycles to spare and a second fetch costs nothing.
+S(m + 1) writes the 48 rows of the new column that F(m) does not read, and
+D(m + 1) brings the column again for the 32 rows of F(m)'s region. D(m + 1)
+follows the 240 beats of S(m + 1), which wait for F(m - 1) to end, so it reaches
+the head of the stream about 240 cycles into F(m). F(m) reads row k of its
+region for the last time at step k, one step every 68 cycles at L = 4, and
+rows 16 to 31 during its last step, one every 4.25 cycles, so each D(m + 1)
+word waits at the head until its row is passed and the last ones follow the
+end of F(m) by at most the 48 beats of one strip of all three references.
+F(m + 1) waits for them only when its own winner lies at the right edge
+(qdx >= 11) and its first rows are among those that F(m) read in its last
+step. In the worst case all three references need rows 16 to 31 of the region
+of F(m) at once, reference 2's strip of them comes 32 beats after reference 0's,
+and F(m + 1) stalls for about 16 cycles, after which the stream brings a row
+every cycle against one read every 4.25 cycles (estimate). S(m + 2) waits for
+the end of F(m) in any case and follows D(m + 1) by at most 100 cycles, within
+the 321 cycles that the chain has to spare at L = 4. A second fetch therefore
+adds at most that stall to the interval. In the simulator at commit f01ba5a the
+slides case of ``test=steady`` measured 1,157 cycles a block, as the ordinary
+case, and the two runs of ``make slides-workload`` 1,511.8 and 1,511.0 cycles a
+block against 1,528.
 
 Full reload. A reload of block m waits for the end of F(m - 1), and the strips of
 S(m) are interleaved, so the whole stream waits with it. When references 1 and
@@ -351,8 +365,7 @@ changes (blocks 12, 24, 36 and 48), and jumps on references 1 and 2 at blocks 10
    2,244 + 59 x 583 + 5 x 1,537 + 4 x 2,193 + 581 + 6 = 53,685 cycles,
 
 about 895 cycles a block against 1,528, where the last 6 cycles are the decision
-and the result port. A left-edge winner in reference 0 on every block raises
-this to about 915. At L = 4 the same sum is 2,440 + 59 x 1,161 + 5 x 1,797 + 4
+and the result port. At L = 4 the same sum is 2,440 + 59 x 1,161 + 5 x 1,797 + 4
 x 2,389 + 1,159 + 6 = 90,645 cycles, about 1,511 a block, which leaves only 17
 cycles a block. At L = 10 it is about 803 (estimate). The testbench measured
 908 cycles a block at L = 8 and exactly 1,511 at L = 4, so any change that adds
@@ -364,7 +377,10 @@ Stall
 One stall freezes the search unit: every pass counter, lane, accumulator and
 current-row broadcast stage and the decision pipeline. It is raised for a fine
 read of a word of D(m) that is not written yet and for a result that is due
-while the result queue is full. It is never raised for an incomplete window,
+while the result queue is full. D(m) writes only the rows of the region of
+F(m - 1), each behind the last read of that pass, so F(m) can meet such a word
+only on those rows and only at its start (section Throughput, Second fetch),
+unless the DMA is slower than the engine. It is never raised for an incomplete window,
 because the coarse array starts a reference only on a complete quarter window
 and the fine groups start only on released windows, so a refill that waits for
 a running pass can never freeze that pass. A read is not presented while the
@@ -2020,7 +2036,9 @@ exclusion, so no exclusion map is needed. Where such a block's coarse winner
 crosses qdx = -11 and the next block slides, the ports are compared up to and
 including that block's coarse decision, where both designs must show the
 model's offsets, and after it the bench's own checks stand (run record
-Lockstep with release 2.0). Release 2.0's RTL must fail the config and reset
+Lockstep with release 2.0). The design writes the words of a block with a second
+fetch earlier than release 2.0 (section Refill phases), so the comparison also
+ends at the first refill beat offered to the receiver for such a block. Release 2.0's RTL must fail the config and reset
 runs, and release 2.0's final netlist the config run.
 
 Targets of revision 2.1. The locked limits hold as for every release. The
@@ -2414,15 +2432,21 @@ block packet, which shows that no request from before the reset survives it.
        block, result port held 10% of the time
      - ``cycles_per_block``, at most 1,528, and the activity for power
    * - ``test=steady``
-     - 16 blocks along one block row with constant predictors (slides only)
-     - ``steady_interval``, at most 4624 / L + 64
+     - 16 blocks along one block row with constant predictors (slides only),
+       then after a reset the slides case: 24 blocks along one block row whose
+       blocks take turns with left-edge winners at qdx = -13 and right-edge
+       winners at (13, 6) in all three references, so that every right-edge
+       block reads the column of its own second fetch from its first rows
+     - ``steady_interval`` of each case (``steady_interval_ordinary``,
+       ``steady_interval_slides``) and the larger of them, each at most
+       4624 / L + 64
    * - ``test=stalls`` at ``seed=1`` and ``seed=2``
      - 43 blocks, 40 of them along one block row on which references 0 and 1
        take turns with left-edge and right-edge winners, so that every block
-       reads the column of its own second fetch. 60% of the second-fetch
-       strips and 5% of the other column strips come at one beat in 4 to 10
-       cycles. From cycle 12,000 the sink takes one result every 1,350 to
-       1,850 cycles and is ready in 70% of them, so most results meet a full
+       reads the column of its own second fetch. Every second-fetch strip
+       and 5% of the other column strips come at one beat in 9 to 19 cycles.
+       From cycle 12,000 the sink takes one result every 1,800 to 2,300
+       cycles and is ready in 70% of them, so most results meet a full
        queue. Stream and refill gaps, request waits and a jump of reference 2.
      - Bit-exact results, and in the gating bench at least 100 underrun, 10
        backpressure and 10 back-to-back stall episodes
@@ -2484,6 +2508,14 @@ block packet, which shows that no request from before the reset survives it.
      - Bit-exact results, and at least one stall from a full queue with two
        fine reads in flight (``two_reads_fine``) or two coarse reads in flight
        (``two_reads_coarse``)
+   * - ``test=workload_slides`` and ``test=workload_slides_mixed``
+       (``make slides-workload`` only)
+     - The workload's five block rows and jumps, with blocks that take turns
+       with left-edge and right-edge winners in reference 0's windows, and the
+       same with reference 2's picture shifted by 104 pels, so that its
+       winners alternate the other way where its predictor lies near reference
+       0's
+     - ``cycles_per_block``, at most 1,528
 
 Every reset is held for exactly the minimum of 4 cycles, the power-on reset of
 each run included, and the DMA model is reset with the engine. The DMA model has
@@ -2557,8 +2589,10 @@ fails when a run fails (its verdict, its exit status or an assertion), differs i
 any cycle or compares none. ``make lockstep-negative`` runs them on a copy of
 the RTL whose read skid gate leaves out ``in_valid``, so that a read that lands
 before it is due no longer loads head or tail. A read lands early only in a
-stall with the read in flight, so the case names the eight runs in which the
-copy differs, and each of them must fail on a transfer. Both targets are steps
+stall with the read in flight, and most runs end their comparison at the first
+beat of a second fetch, before such a stall, so the case names the one run in
+which the copy differs on a transfer before that point (``test=backpressure``),
+and it must fail there. Both targets are steps
 of the test command. The gate checks are not part of this bench, because the
 simulator does not bind them to the gate cells of the release, which lie below
 a bound instance.

@@ -24,9 +24,10 @@ For each block m:
   after reset).
 - D(m), the second fetch: the new column of each reference whose fine search
   m - 1 covers the departing column (coarse winner qdx <= -11). In that case
-  the S(m) strips of that reference only feed the quarter window, and D(m)
-  brings the same column again for the full-pel window. D(m) is requested
-  directly after S(m).
+  the full-pel words of that reference's S(m) are written only outside the
+  rows that F(m - 1) reads (window rows 24 + 4qdy to 55 + 4qdy of the winner
+  of m - 1), and D(m) brings the same column again and writes those rows.
+  D(m) is requested directly after S(m).
 - C(m), the coarse search, one reference at a time in the order in which their
   quarter windows complete. It needs the decimated current block, the complete
   quarter window, C(m - 1) finished and F(m - 1) started.
@@ -35,16 +36,24 @@ For each block m:
   released (S(m) written, D(m) requested).
 - The decision, which takes the three fine winners and writes the result.
 
-Write rule. A full-pel word of a slide S(m) is written once F(m - 2) has ended.
-A word of a reload S(m) and every word of D(m) are written once F(m - 1) has
-ended. Quarter rows of S(m) are written when they are complete. A beat is held
+Write rule. A full-pel word of a slide S(m) is written once F(m - 2) has ended,
+and a word of a reload S(m) once F(m - 1) has ended. A word of D(m) is written
+once F(m - 2) has ended and F(m - 1) has read its row for the last time (or
+has ended). A pass reads row k of its region (k = 0 to 31) for the last time
+in the first load of step k for k <= 16 and in the load of row k of step 16
+above, so the refill unit keeps for each reference the row after the last such
+load (``fine_free``) and writes a D(m) word of a smaller row. Quarter rows of
+S(m) are written when they are complete. A beat is held
 on the refill stream until all its writes are allowed and queued. Because
 S(m) is requested only after C(m - 1), every earlier refill beat can always be
 written without waiting for a later one, so the in-order DMA cannot deadlock
 the engine.
 
 Underrun. A fine read that targets a word of D(m) not yet written stalls the
-search. No other word can be missing when F(m) starts.
+search. No other word can be missing when F(m) starts. The words of D(m) are
+written in row order, and those written while F(m - 1) runs are counted for
+block m, so the window tracker keeps one count for each block parity and
+clears it when the pass of the other parity starts.
 
 Port registers
 --------------
@@ -195,6 +204,9 @@ Refill unit to search unit
      - C to R
      - Read of window row y = ``fine_row`` at physical slots s, s + 1 and
        s + 2 (mod 9). Always served, from registers
+   * - ``fine_free``
+     - C to R
+     - With ``fine_read``: the pass reads no row up to y again
    * - ``fine_data[r][383:0]``, ``fine_valid[r]``
      - R to C
      - The three words, slot s in bits ``[127:0]``, two cycles later
