@@ -93,6 +93,8 @@ step floorplan make check-floorplan
 step threshold make check-vt
 step stall-paths make stall-paths
 step stall-paths-negative make stall-paths-negative
+step scan-enable make scan-enable
+step scan-enable-negative make scan-enable-negative
 step spares make check-spares
 step spares-negative make check-spares-negative
 
