@@ -764,11 +764,13 @@ mutant-skid: $(RTL) $(BENCH) $(BENCH_MODELS) tests/cases/mutants/skid_head_bit17
 	grep -q '^BENCH FAIL$$' $(MUTANT_SKID)/mutant.log
 	grep -m 1 -A 2 '^MISMATCH' $(MUTANT_SKID)/mutant.log
 
-# The workload with every block won at the left or the right edge of reference 0's windows, and its
-# mixed case with reference 2 at the other edge, each as a run of its own outside the design's
-# twelve. A run passes within 1,528 cycles a block with every result as the model's.
+# The workload with every block won at the left or the right edge of reference 0's windows, its
+# mixed case with reference 2 at the other edge, and its crossed case, in which the second fetch of
+# one reference waits behind the pass while another reference needs its own at once, each as a run
+# of its own outside the design's twelve. A run passes within 1,528 cycles a block with every
+# result as the model's.
 SLIDES_WORKLOAD := build/slides_workload
-SLIDES_RUNS := workload_slides workload_slides_mixed
+SLIDES_RUNS := workload_slides workload_slides_mixed workload_slides_crossed
 
 .PHONY: slides-workload
 slides-workload: $(RTL) $(BENCH) $(BENCH_MODELS) $(foreach run,$(SLIDES_RUNS),$(wildcard tests/cases/$(run)/*))

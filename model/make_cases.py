@@ -585,6 +585,38 @@ def workload_slides_mixed():
     return workload_slides("workload_slides_mixed", mixed=True)
 
 
+def crossed_winners(index):
+    if index % 2 == 0:
+        return [(-12, -6), (-12, 6), (12, 6)]
+    return [(-12, -6), (12, 6), (-12, 6)]
+
+
+def workload_slides_crossed():
+    # The workload's block rows, predictors and jumps. Reference 0 wins at (-12, -6) on every block,
+    # so its second fetch holds the rows that each pass reads last, and references 1 and 2 take
+    # turns at (-12, 6) and (12, 6), so that the one at the right edge reads its own second fetch,
+    # rows that the pass before freed early, from the first rows of its pass. Each block is copied
+    # into every reference at its planned offset.
+    case = Case("workload_slides_crossed", 640, 256, 41)
+    for reference in range(3):
+        case.pictures[reference] = texture(case.rng, case.height, case.width)
+    case.configure(lambda_=40, penalty=(8, 40, 70))
+    blocks = []
+    for index in range(60):
+        block_y, block_x = divmod(index, 12)
+        predictors = workload_predictors(index, [(160, 72)] * 3)
+        pels = texture(case.rng, 16, 16)
+        for reference, (offset_x, offset_y) in enumerate(crossed_winners(index)):
+            x = 16 * block_x + predictors[reference][0] + 4 * offset_x
+            y = 16 * block_y + predictors[reference][1] + 4 * offset_y
+            case.pictures[reference, y:y + 16, x:x + 16] = add_noise(case.rng, pels, 1)
+        blocks.append((block_x, block_y, predictors, pels))
+    for index, (block_x, block_y, predictors, pels) in enumerate(blocks):
+        case.block(block_x, block_y, predictors, add_noise(case.rng, pels, 1))
+        case.expect(index, coarse_at(0, -12, -6), "reference 0 coarse winner not at (-12, -6)")
+    return case
+
+
 def edges():
     case = Case("edges", 192, 80, 14)
     for reference in range(3):
@@ -1008,7 +1040,7 @@ def reset():
 
 def main():
     builders = [workload, steady, stalls, stall_reads, edges, ties, config, reset, backpressure, slides,
-                workload_slides, workload_slides_mixed]
+                workload_slides, workload_slides_mixed, workload_slides_crossed]
     arguments = sys.argv[1:]
     cases = CASES
     if arguments[:1] == ["--out"]:

@@ -306,7 +306,7 @@ module colobus_me_tb;
         case_name = "steady";
         next_case = "slides";
       end
-      "workload_slides", "workload_slides_mixed": begin
+      "workload_slides", "workload_slides_mixed", "workload_slides_crossed": begin
         case_name = test_name;
         sink_low_percent = 10;
         block_rate = 1'b1;
