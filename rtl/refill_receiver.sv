@@ -101,12 +101,15 @@ module refill_receiver (
   logic [1:0] first_second;
   logic [1:0] next_second;
   logic       more_second;
+  logic [6:0] offset;
   logic [6:0] window_row;
+  logic       last_strip;
   logic [3:0] slot;
 
   logic       ref_slide;
   logic [3:0] ref_slot;
   logic       ref_space;
+  logic [5:0] ref_first;
   logic       ref_pass_row;
   logic       ref_free_row;
   logic [2:0] pass_flags;
@@ -118,6 +121,7 @@ module refill_receiver (
         ref_slide = slide[0];
         ref_slot = column_slot[0];
         ref_space = queue_space[0];
+        ref_first = stored_first[record_head][0];
         ref_pass_row = pass_flags[0];
         ref_free_row = free_flags[0];
       end
@@ -125,6 +129,7 @@ module refill_receiver (
         ref_slide = slide[1];
         ref_slot = column_slot[1];
         ref_space = queue_space[1];
+        ref_first = stored_first[record_head][1];
         ref_pass_row = pass_flags[1];
         ref_free_row = free_flags[1];
       end
@@ -132,6 +137,7 @@ module refill_receiver (
         ref_slide = slide[2];
         ref_slot = column_slot[2];
         ref_space = queue_space[2];
+        ref_first = stored_first[record_head][2];
         ref_pass_row = pass_flags[2];
         ref_free_row = free_flags[2];
       end
@@ -141,12 +147,16 @@ module refill_receiver (
   assign narrow = second_phase | ref_slide;
   assign last_word = narrow || word == 4'd8;
   assign last_row = row == 4'd15;
-  assign window_row = {strip, row};
+
+  // the second fetch covers the 32 rows of the previous block's fine region in two strips
+  assign offset = {strip, row};
+  assign window_row = second_phase ? 7'(ref_first) + offset : offset;
+  assign last_strip = strip == (second_phase ? 3'd1 : 3'd4);
   assign slot = narrow ? ref_slot : word;
 
   // A reference with a second fetch writes its first-fetch words outside the rows that the previous
-  // block's fine pass reads, and its second-fetch words inside them.
-  assign word_write = second_phase ? ref_pass_row : ~ref_pass_row;
+  // block's fine pass reads, and its second fetch brings those rows.
+  assign word_write = second_phase | ~ref_pass_row;
 
   // the last first-fetch beat of each reference leaves a marker in its queue, even where it writes
   // nothing, so that a window is released only once every earlier word has been written
@@ -192,7 +202,7 @@ module refill_receiver (
 
   always_comb begin
     block_done = 1'b0;
-    if (accept && last_word && last_row && strip == 3'd4) begin
+    if (accept && last_word && last_row && last_strip) begin
       if (second_phase) begin
         block_done = !more_second;
       end else begin
@@ -272,7 +282,7 @@ module refill_receiver (
 
   logic            block_last;
   logic [2:0]      advance_strip;
-  logic [6:0]      advance_row;
+  logic [6:0]      advance_offset;
   logic            advance_head;
   logic [2:0]      current_second;
   logic [2:0][5:0] current_first;
@@ -280,7 +290,7 @@ module refill_receiver (
   logic [2:0][5:0] advance_first;
 
   always_comb begin
-    block_last = last_word && last_row && strip == 3'd4 &&
+    block_last = last_word && last_row && last_strip &&
                  (second_phase ? !more_second : (current_ref == 2'd2 && second == 3'b000));
     if (second_phase) begin
       advance_strip = more_second ? strip : strip + 3'd1;
@@ -292,13 +302,13 @@ module refill_receiver (
       advance_strip = 3'd0;
     end
     if (block_last) begin
-      advance_row = '0;
+      advance_offset = '0;
     end else if (!last_word) begin
-      advance_row = window_row;
+      advance_offset = offset;
     end else if (!last_row) begin
-      advance_row = window_row + 7'd1;
+      advance_offset = offset + 7'd1;
     end else begin
-      advance_row = {advance_strip, 4'd0};
+      advance_offset = {advance_strip, 4'd0};
     end
     advance_head = record_head ^ block_last;
   end
@@ -325,16 +335,16 @@ module refill_receiver (
       if (reset) begin
         pass_flags[r] <= 1'b0;
       end else if (accept) begin
-        pass_flags[r] <= pass_row(advance_row, advance_second[r], advance_first[r]);
+        pass_flags[r] <= pass_row(advance_offset, advance_second[r], advance_first[r]);
       end else begin
-        pass_flags[r] <= pass_row(window_row, current_second[r], current_first[r]);
+        pass_flags[r] <= pass_row(offset, current_second[r], current_first[r]);
       end
       if (reset || fine_end) begin
         free_flags[r] <= 1'b0;
       end else if (accept) begin
-        free_flags[r] <= advance_row < frontier[r];
+        free_flags[r] <= 7'(advance_first[r]) + advance_offset < frontier[r];
       end else begin
-        free_flags[r] <= window_row < frontier[r];
+        free_flags[r] <= 7'(current_first[r]) + offset < frontier[r];
       end
     end
   end

@@ -70,6 +70,7 @@ module refill_requester (
   logic [2:0][15:0] new_y;
   logic [2:0]       slide;
   logic [2:0]       second;
+  logic [2:0][15:0] second_y;
   logic [2:0][3:0]  base;
   logic             parity;
 
@@ -115,10 +116,14 @@ module refill_requester (
       slide <= record_slide;
       second <= record_second;
       base <= record_base;
+      for (int r = 0; r < 3; r++) begin
+        second_y[r] <= new_y[r] + 16'(winner_row[r]);
+      end
     end
   end
 
-  // strips of the first fetch, then of the second
+  // five strips of the first fetch, then two of the second, which cover the 32 rows of the
+  // previous block's fine region
   logic       second_phase;
   logic [2:0] strip;
   logic [1:0] request_ref;
@@ -145,7 +150,7 @@ module refill_requester (
 
   always_comb begin
     if (second_phase) begin
-      last_request = strip == 3'd4 && !more_second;
+      last_request = strip == 3'd1 && !more_second;
     end else begin
       last_request = strip == 3'd4 && request_ref == 2'd2 && second == 3'b000;
     end
@@ -200,6 +205,7 @@ module refill_requester (
   logic        ref_slide;
   logic [15:0] ref_x;
   logic [15:0] ref_y;
+  logic [15:0] ref_second_y;
 
   always_comb begin
     case (request_ref)
@@ -207,23 +213,26 @@ module refill_requester (
         ref_slide = slide[0];
         ref_x = origin_x[0];
         ref_y = origin_y[0];
+        ref_second_y = second_y[0];
       end
       2'd1: begin
         ref_slide = slide[1];
         ref_x = origin_x[1];
         ref_y = origin_y[1];
+        ref_second_y = second_y[1];
       end
       default: begin
         ref_slide = slide[2];
         ref_x = origin_x[2];
         ref_y = origin_y[2];
+        ref_second_y = second_y[2];
       end
     endcase
   end
 
   assign narrow = second_phase | ref_slide;
   assign request_x = ref_x + (narrow ? 16'd128 : 16'd0);
-  assign request_y = ref_y + {9'd0, strip, 4'd0};
+  assign request_y = (second_phase ? ref_second_y : ref_y) + {9'd0, strip, 4'd0};
 
   assign request_valid = !reset && state == ISSUE;
   assign request_data = {3'd0, 7'd16, narrow ? 4'd1 : 4'd9, request_y, request_x, request_ref};

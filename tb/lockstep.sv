@@ -221,13 +221,12 @@ module lockstep_compare (
       stop_point = {"the reset before case ", colobus_me_tb.case_name};
     end
 
-    // The design writes the words of a block with a second fetch earlier than release 2.0, so
-    // the refill stream may differ from the first such beat offered to the receiver on.
-    if (stop_cycle < 0 && colobus_me_tb.dut.u_refill.u_receiver.record_valid === 1'b1 &&
-        colobus_me_tb.dut.u_refill.u_receiver.second !== 3'b000 &&
-        colobus_me_tb.dut.u_refill.u_receiver.refill_valid === 1'b1) begin
+    // The design asks for a second fetch with other rectangles than release 2.0 and writes its
+    // words earlier, so the ports may differ from the record of the first such block on.
+    if (stop_cycle < 0 && colobus_me_tb.dut.u_refill.u_requester.record_push === 1'b1 &&
+        colobus_me_tb.dut.u_refill.u_requester.record_second !== 3'b000) begin
       stop_cycle = cycle;
-      stop_point = "the first refill beat of a block with a second fetch";
+      stop_point = "the record of the first block with a second fetch";
     end
     if (cycle >= FIRST_CYCLE && stop_cycle < 0) begin
       release_result = mapped(release_res_tdata);

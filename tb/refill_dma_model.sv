@@ -140,10 +140,13 @@ module refill_dma_model (
     queue_height[slot] = height;
     queue_due[slot] = cycle + latency + (latency_spread > 0 ? draw(latency_spread + 1) : 0);
 
-    // a rectangle asked for again is a second fetch
+    // rows of a column asked for again are a second fetch
     repeated = 1'b0;
     foreach (recent[i]) begin
-      repeated |= recent[i] == request;
+      int recent_y;
+      recent_y = int'($signed(recent[i][33:18]));
+      repeated |= width == 1 && recent[i][37:34] == 4'd1 && recent[i][17:0] == request[17:0] &&
+                  recent_y > queue_y[slot] - 16 && recent_y < queue_y[slot] + 16;
     end
     recent[recent_next] = request;
     recent_next = (recent_next + 1) % RECENT_DEPTH;
