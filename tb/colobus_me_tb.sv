@@ -313,7 +313,7 @@ module colobus_me_tb;
       end
       "stalls": begin
         // Once the result queue has filled, the sink takes one result about every block time, so
-        // most results meet a full queue. Every second fetch comes at one beat in 9 to 19 cycles,
+        // most results meet a full queue. Every second fetch comes at one beat in 16 to 28 cycles,
         // and its rows that the pass before reads are written only behind that pass, so a pass
         // that reads its own second-fetch column from its first rows stalls on one row after
         // another.
@@ -326,8 +326,8 @@ module colobus_me_tb;
         source_long_gap_per_mille = 3;
         refill_gap_percent = 10;
         refill_long_gap_per_mille = 1;
-        refill_column_period = 9;
-        refill_column_spread = 10;
+        refill_column_period = 16;
+        refill_column_spread = 12;
         refill_paced_column_percent = 5;
         refill_paced_repeat_percent = 100;
         request_ready_percent = 70;
