@@ -727,3 +727,76 @@ revision 4.0 that cover them.
        the guard wherever the flow reads an end under it.
      - The flow's setup after each stage and sign-off's setup at 625 ps on
        each layout (run record Speed grade of revision 4.0)
+
+Revision 4.1
+------------
+
+Release 4.0 missed the throughput targets on content whose blocks take turns
+with left-edge and right-edge winners, and timed ``scan_en`` in no mode. The
+mend of both was reviewed in the same way as the plan, by working the refill
+order, the write rule and the underrun count through concrete cases in the
+simulator. The review found one more fault in the first mend and wrong bounds
+in its derivation. The rows name the checks of revision 4.1 that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R41-1
+     - A row of slides with the same predictor on all three references, whose
+       blocks take turns with coarse winners at qdx = -13 and at (13, 6): every
+       right-edge block fetches its new column a second time, whose words were
+       written only after the pass before ended, and its pass reads that
+       column from its first cycles, so it waits 176 cycles. The intervals
+       alternate 1,157 and 1,333 (1,245 against 1,220), and the workload with
+       the same content takes 1,564.3 cycles a block against 1,528.
+     - High
+     - The first fetch of such a reference writes the rows that the previous
+       pass does not read, and the second fetch writes each row of that pass's
+       region once the pass has read it for the last time, which the fine
+       control marks.
+     - The slides case of ``test=steady`` and ``make slides-workload``
+       (``workload_slides``, ``workload_slides_mixed``); ``make mutant-free``
+       for the window store's overwrite assertion
+   * - R41-2
+     - The functional constraints hold ``scan_en`` at 0 and the shift
+       constraints at 1, and the layout false-paths it, so no mode times it
+       into the 28,345 scan flops' and 171 clock gates' ``SE`` pins, the
+       boundary table has no hold row for it, and the chip has no figure for
+       the shift cycles around its edges.
+     - Medium
+     - Mode shift leaves it free, so sign-off times it at SS and FF against
+       its 1,000 ps budget; the layout times its hold; shift-mode Liberty
+       views carry its arcs.
+     - ``make scan-enable`` and its broken inputs, sign-off's timing in mode
+       shift, the boundary table's ``scan_en`` rows and
+       ``make boundary-table-negative``
+   * - R41-3
+     - In the first mend the second fetch still asked for all five window
+       strips of the column. Reference 0 at (-12, -6) on every block and
+       references 1 and 2 taking turns at (-12, 6) and (12, 6): reference 0's
+       strip of region rows 16 to 31, freed only in the last step of the pass,
+       stands ahead of the other reference's rows 48 to 63 on the in-order
+       stream, which were free long before and are needed at the start of the
+       next pass. Each such pass waits about 63 cycles, and the workload
+       takes 1,552.3 cycles a block.
+     - High
+     - The second fetch asks only for the 32 rows of the previous region, as
+       two strips from its first row, the first strips of every reference
+       before the second ones.
+     - ``test=workload_slides_crossed`` in ``make slides-workload`` (1,510.5
+       cycles a block, no pass waiting)
+   * - R41-4
+     - The derivation of the first mend bounded the wait by the rows of one
+       reference that the pass before reads in its last step (16 cycles) and
+       the tail of the second fetch by 48 beats; the crossed case waits 63
+       cycles, and the tail reached 111 to 175 cycles.
+     - Low
+     - The specification derives the bound again for the mended order
+       (section Throughput, Second fetch) and quotes the measured figures.
+     - The three runs of ``make slides-workload`` and the slides case

@@ -242,7 +242,7 @@ release 2.0.
 
 Lambda is also part of the coarse cost, so the coarse winner of such a block
 can move. Where it moves across qdx = -11, the line that decides whether the
-next slide fetches its new column a second time (section Refill request), the
+next slide fetches rows of its new column a second time (section Refill request), the
 requests, ``rf_tready`` and the cycle of every later beat can differ from those
 of release 2.0.
 
@@ -329,11 +329,12 @@ one reference, and a slide asks for one new column of 16 pels. A reference
 slides when its window origin has moved by exactly (+16, 0) since the previous
 block (abandoned blocks do not count) and reloads otherwise, and always reloads
 for the first block after reset. A sliding reference whose coarse winner in the
-previous block lies at qdx = -11 or less fetches its new column a second time.
-Every fetch is cut into strips of 16 rows. For one block the engine issues the
-strips of all three references interleaved, strip by strip (strip 0 of
-references 0, 1 and 2, then strip 1, and so on), and then the five strips of
-each column fetched a second time, interleaved in the same way. The DMA may
+previous block lies at (qdx, qdy) with qdx = -11 or less fetches window rows
+24 + 4qdy to 55 + 4qdy of its new column a second time. Every fetch is cut into
+strips of 16 rows. For one block the engine issues the strips of all three
+references interleaved, strip by strip (strip 0 of references 0, 1 and 2, then
+strip 1, and so on), and then the two strips of each column fetched a second
+time, interleaved in the same way. The DMA may
 take any number of cycles to answer, and the engine's throughput figures assume
 the first beat 50 cycles after the request and one beat a cycle after that.
 

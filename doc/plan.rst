@@ -69,8 +69,8 @@ consecutive blocks overlap:
    references and pushes one result beat into the four-entry result queue.
 
 Where F(m - 1) still reads the column that the slide of block m replaces, the
-refill unit fetches the new column a second time (D(m)), as described under
-Refill phases.
+refill unit fetches the rows of the new column that F(m - 1) reads a second
+time (D(m)), as described under Refill phases.
 
 Pass schedules
 --------------
@@ -325,25 +325,26 @@ interval becomes about 542, which misses.
 
 Second fetch. When block m's coarse winner of one reference is at qdx <= -11,
 S(m + 1) writes the 48 rows of the new column that F(m) does not read, and
-D(m + 1) brings the column again for the 32 rows of F(m)'s region. D(m + 1)
-follows the 240 beats of S(m + 1), which wait for F(m - 1) to end, so it reaches
-the head of the stream about 240 cycles into F(m). F(m) reads row k of its
-region for the last time at step k, one step every 68 cycles at L = 4, and
-rows 16 to 31 during its last step, one every 4.25 cycles, so each D(m + 1)
-word waits at the head until its row is passed and the last ones follow the
-end of F(m) by at most the 48 beats of one strip of all three references.
-F(m + 1) waits for them only when its own winner lies at the right edge
-(qdx >= 11) and its first rows are among those that F(m) read in its last
-step. In the worst case all three references need rows 16 to 31 of the region
-of F(m) at once, reference 2's strip of them comes 32 beats after reference 0's,
-and F(m + 1) stalls for about 16 cycles, after which the stream brings a row
-every cycle against one read every 4.25 cycles (estimate). S(m + 2) waits for
-the end of F(m) in any case and follows D(m + 1) by at most 100 cycles, within
-the 321 cycles that the chain has to spare at L = 4. A second fetch therefore
-adds at most that stall to the interval. In the simulator at commit f01ba5a the
-slides case of ``test=steady`` measured 1,157 cycles a block, as the ordinary
-case, and the two runs of ``make slides-workload`` 1,511.8 and 1,511.0 cycles a
-block against 1,528.
+D(m + 1) brings the 32 rows of F(m)'s region again, as two strips: region rows
+0 to 15 of every such reference, then rows 16 to 31. D(m + 1) follows the 240
+beats of S(m + 1), which wait for F(m - 1) to end, so it reaches the head of the
+stream about 240 cycles into F(m). F(m) reads region row k for the last time at
+step k, one step every 68 cycles at L = 4, and rows 16 to 31 during its last
+step, one every 4.25 cycles. The three references pass the same region row in
+the same cycle, so the first strips are written by the start of the last step,
+and the second strips follow the reads of that step, the last beat at most 32
+beats after F(m) ends. F(m + 1) waits for them only when its winner lies at the
+right edge (qdx >= 11) and its first rows are region rows 16 to 31 of F(m). In
+the worst case every reference needs them at once, reference 2's strip comes 32
+beats after reference 0's, and F(m + 1) stalls for about 16 cycles, after which
+the stream brings a row every cycle against one read every 4.25 cycles
+(estimate). S(m + 2) waits for the end of F(m) in any case and follows the last
+beat of D(m + 1), within the 321 cycles that the chain has to spare at L = 4. A
+second fetch therefore adds at most that stall to the interval. In the
+simulator at commit 5d6c631 the slides case of ``test=steady`` measured 1,157
+cycles a block, as the ordinary case, and the three runs of
+``make slides-workload`` 1,511.7, 1,511.0 and 1,510.5 cycles a block against
+1,528, the crossed one with no stall in any pass.
 
 Full reload. A reload of block m waits for the end of F(m - 1), and the strips of
 S(m) are interleaved, so the whole stream waits with it. When references 1 and
@@ -2508,13 +2509,16 @@ block packet, which shows that no request from before the reset survives it.
      - Bit-exact results, and at least one stall from a full queue with two
        fine reads in flight (``two_reads_fine``) or two coarse reads in flight
        (``two_reads_coarse``)
-   * - ``test=workload_slides`` and ``test=workload_slides_mixed``
-       (``make slides-workload`` only)
+   * - ``test=workload_slides``, ``test=workload_slides_mixed`` and
+       ``test=workload_slides_crossed`` (``make slides-workload`` only)
      - The workload's five block rows and jumps, with blocks that take turns
-       with left-edge and right-edge winners in reference 0's windows, and the
+       with left-edge and right-edge winners in reference 0's windows; the
        same with reference 2's picture shifted by 104 pels, so that its
        winners alternate the other way where its predictor lies near reference
-       0's
+       0's; and reference 0 at (-12, -6) on every block with references 1 and
+       2 taking turns at (-12, 6) and (12, 6), so that one reference's second
+       fetch waits for the last step of a pass while another's is needed at
+       the start of the next
      - ``cycles_per_block``, at most 1,528
 
 Every reset is held for exactly the minimum of 4 cycles, the power-on reset of

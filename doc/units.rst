@@ -26,8 +26,10 @@ For each block m:
   m - 1 covers the departing column (coarse winner qdx <= -11). In that case
   the full-pel words of that reference's S(m) are written only outside the
   rows that F(m - 1) reads (window rows 24 + 4qdy to 55 + 4qdy of the winner
-  of m - 1), and D(m) brings the same column again and writes those rows.
-  D(m) is requested directly after S(m).
+  of m - 1), and D(m) brings those 32 rows of the same column again, as two
+  strips of 16 rows from the first of them, and writes them. D(m) is
+  requested directly after S(m), the first strips of all its references
+  before the second ones.
 - C(m), the coarse search, one reference at a time in the order in which their
   quarter windows complete. It needs the decimated current block, the complete
   quarter window, C(m - 1) finished and F(m - 1) started.

@@ -725,3 +725,4 @@ The records below give the cause and fix behind each decision.
    release_3.0
    speed_grade
    release_4.0
+   second_fetch
