@@ -726,3 +726,4 @@ The records below give the cause and fix behind each decision.
    speed_grade
    release_4.0
    second_fetch
+   scan_enable
