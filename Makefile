@@ -764,30 +764,33 @@ mutant-skid: $(RTL) $(BENCH) $(BENCH_MODELS) tests/cases/mutants/skid_head_bit17
 	grep -q '^BENCH FAIL$$' $(MUTANT_SKID)/mutant.log
 	grep -m 1 -A 2 '^MISMATCH' $(MUTANT_SKID)/mutant.log
 
-# The workload with every block won at the left or the right edge of reference 0's windows, its
-# mixed case with reference 2 at the other edge, and its crossed case, in which the second fetch of
-# one reference waits behind the pass while another reference needs its own at once, each as a run
-# of its own outside the design's twelve. A run passes within 1,528 cycles a block with every
-# result as the model's.
-SLIDES_WORKLOAD := build/slides_workload
-SLIDES_RUNS := workload_slides workload_slides_mixed workload_slides_crossed
+# Cases that no run of the testbench names, each run in a folder whose tests/cases holds the case
+# under the name that the run reads: the workloads with edge winners on every block (test=workload
+# on workload_slides, workload_slides_mixed and workload_slides_crossed) and the ordinary row of
+# slides (test=steady on steady_ordinary). A workload passes within 1,528 cycles a block and the
+# row within 4624 / L + 64, each with every result as the model's.
+EXTRA_CASES := build/extra_cases
+EXTRA_RUNS := workload:workload_slides workload:workload_slides_mixed workload:workload_slides_crossed \
+	steady:steady_ordinary
 
-.PHONY: slides-workload
-slides-workload: $(RTL) $(BENCH) $(BENCH_MODELS) $(foreach run,$(SLIDES_RUNS),$(wildcard tests/cases/$(run)/*))
-	rm -rf $(SLIDES_WORKLOAD)
-	mkdir -p $(SLIDES_WORKLOAD)
-	printf '%s\n' $(RTL) $(BENCH) $(BENCH_MODELS) > $(SLIDES_WORKLOAD)/files.f
+.PHONY: extra-cases
+extra-cases: $(RTL) $(BENCH) $(BENCH_MODELS) $(foreach run,$(EXTRA_RUNS),$(wildcard tests/cases/$(lastword $(subst :, ,$(run)))/*))
+	rm -rf $(EXTRA_CASES)
+	mkdir -p $(EXTRA_CASES)
+	printf '$(CURDIR)/%s\n' $(RTL) $(BENCH) $(BENCH_MODELS) > $(EXTRA_CASES)/files.f
 	# the bench gives its verdict in its last line and not in the simulator's exit code
 	status=0; \
-	for run in $(SLIDES_RUNS); do \
-		log=$(SLIDES_WORKLOAD)/$$run.log; \
-		$(SIMULATE_BENCH) $(SLIDES_WORKLOAD)/files.f +test=$$run +period_ns=0.673 > $$log 2>&1; \
-		rate=$$(sed -n 's/^workload: \([0-9.]* cycles a block, longest interval .*\)$$/\1/p' $$log); \
-		if grep -q '^BENCH PASS$$' $$log && ! grep -q '^BENCH FAIL$$' $$log && [ -n "$$rate" ]; then \
-			echo "PASS $$run: $$rate"; \
+	for entry in $(EXTRA_RUNS); do \
+		run=$${entry%%:*}; name=$${entry##*:}; folder=$(EXTRA_CASES)/$$name; log=$$folder/run.log; \
+		mkdir -p $$folder/tests/cases; \
+		for case in tests/cases/*; do ln -s $(CURDIR)/$$case $$folder/tests/cases/; done; \
+		ln -sfn $(CURDIR)/tests/cases/$$name $$folder/tests/cases/$$run; \
+		(cd $$folder && $(SIMULATE_BENCH) $(CURDIR)/$(EXTRA_CASES)/files.f +test=$$run +period_ns=0.673) > $$log 2>&1; \
+		verdict=$$(python3 scripts/extra_case.py $$run $$log); \
+		if grep -q '^BENCH PASS$$' $$log && ! grep -q '^BENCH FAIL$$' $$log && [ "$${verdict%% *}" = PASS ]; then \
+			echo "PASS $$name as test=$$run: $${verdict#PASS }"; \
 		else \
-			echo "FAIL $$run: $${rate:-no figure}, $$(grep -c '^MISMATCH' $$log) mismatches shown, see $$log"; \
-			grep -m 3 -E '^(ERROR|stopped:)' $$log | sed 's/^/    /'; \
+			echo "FAIL $$name as test=$$run: $${verdict#* }, $$(grep -c '^MISMATCH' $$log) mismatches shown, see $$log"; \
 			status=1; \
 		fi; \
 	done; \

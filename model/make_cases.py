@@ -469,8 +469,9 @@ def workload():
     return case
 
 
-def steady():
-    case = Case("steady", 256, 80, 12)
+def steady_ordinary():
+    # slides along one block row with constant predictors and winners near (0, 0)
+    case = Case("steady_ordinary", 256, 80, 12)
     offsets = [(-2, 1), (9, -4), (-13, 6)]
     scene = Scene(case.rng, case.width, case.height, offsets, noise=[0, 0, 0])
     case.pictures = scene.pictures
@@ -488,9 +489,10 @@ def steady():
 
 
 def stalls(name="stalls", length=40):
-    # references 0 and 1 take turns with left-edge and right-edge winners along one block row,
-    # so every block after the first reads the column that its own second fetch brings
-    case = Case(name, 768, 80, 13)
+    # every reference takes turns, block by block, between left-edge and right-edge winners
+    # along one block row, so every second block reads the columns that its own second fetches
+    # bring, three of them at once
+    case = Case(name, 800, 80, 13)
     for reference in range(3):
         case.pictures[reference] = texture(case.rng, case.height, case.width)
 
@@ -501,25 +503,27 @@ def stalls(name="stalls", length=40):
         case.block(block_x, 1, ((0, 0),) * 3, case.copy(0, 16 * block_x + 2, 16 + 1, noise=2))
         case.expect(at, wins(0, (2, 1)), "reference 0 does not win at the planted vector")
 
-    # right-edge winners at the top or the bottom of the window, so that the search waits for
-    # the first row of the second fetch or for most of its column
-    lefts = [(-49, 0), (-45, 0), (-53, 1), (-57, -1)]
-    rights = [(44, -24), (48, -24), (45, 24), (52, -24), (44, 20)]
+    # Left-edge winners at qdy = 2, whose second fetch asks again for window strips 2 and 3
+    # (rows 32 to 63), and right-edge winners at the bottom of the window, whose pass reads rows
+    # 48 to 63 first, the rows that the pass before reads in its last step. The rows of that
+    # strip of references 1 and 2 stand behind reference 0's on the refill stream.
+    lefts = [(-49, 8), (-45, 8), (-53, 8), (-57, 8)]
+    rights = [(44, 24), (48, 24), (45, 24), (52, 24), (44, 20)]
     case.configure(lambda_=4, penalty=(0, 6, 12))
     for index, block_x in enumerate(range(4, 4 + length)):
-        left = lefts[index % len(lefts)]
-        right = rights[index % len(rights)]
-        near, far = (0, 1) if index % 2 == 0 else (1, 0)
-        pels = case.copy(near, 16 * block_x + left[0], 32 + left[1], noise=1)
-        x, y = 16 * block_x + right[0], 32 + right[1]
-        case.pictures[far, y:y + 16, x:x + 16] = add_noise(case.rng, pels, 1)
+        right = index % 2 == 1
+        offset = rights[index % len(rights)] if right else lefts[index % len(lefts)]
+        x, y = 16 * block_x + offset[0], 32 + offset[1]
+        pels = case.copy(0, x, y, noise=1)
         jump = (0, 0) if block_x < 24 else (24, -8)
+        case.pictures[1, y:y + 16, x:x + 16] = add_noise(case.rng, pels, 1)
+        case.pictures[2, y + jump[1]:y + jump[1] + 16, x + jump[0]:x + jump[0] + 16] = add_noise(case.rng, pels, 1)
         at = case.results()
         case.block(block_x, 2, ((0, 0), (0, 0), jump), pels)
-        case.expect(at, coarse_at(near, (left[0] + 1) // 4, (left[1] + 1) // 4),
-                    f"reference {near} coarse winner not at the left edge")
-        case.expect(at, coarse_at(far, (right[0] + 1) // 4, (right[1] + 1) // 4),
-                    f"reference {far} coarse winner not at the right edge")
+        edge = "right" if right else "left"
+        for reference in range(3):
+            case.expect(at, coarse_at(reference, (offset[0] + 1) // 4, (offset[1] + 1) // 4),
+                        f"reference {reference} coarse winner not at the {edge} edge")
     return case
 
 
@@ -535,20 +539,21 @@ def edge_corner(block_x, block_y, predictor, right, offset_y):
             16 * block_y + predictor[1] + 4 * offset_y)
 
 
-def slides():
+def steady():
     # Blocks 1, 3, 5 and so on have their coarse winners at the left edge of every window, so the
-    # slide for the next block fetches its new column a second time. The blocks in between have
-    # theirs at the bottom right, where the fine pass reads that column from its first cycles.
-    # Every window slides after the first block, and the reset configuration holds throughout.
-    case = Case("slides", 512, 192, 19)
+    # slide for the next block fetches rows of its new column a second time. The blocks in
+    # between have theirs at the bottom right, where the fine pass reads that column from its
+    # first cycles. Every window slides after the first block, and the reset configuration holds
+    # throughout. The picture holds every copy, and the DMA repeats its edges beyond.
+    case = Case("steady", 480, 128, 20)
     case.pictures[:] = bilinear(case.rng, case.height, case.width)
     predictor = (int(case.rng.integers(-20, 21)), int(case.rng.integers(-8, 9)))
     for block_x in range(1, 25):
         right = block_x % 2 == 0
         offset_y = 6 if right else int(case.rng.integers(-6, 7))
         at = case.results()
-        case.block(block_x, 8, (predictor,) * 3,
-                   case.copy(0, *edge_corner(block_x, 8, predictor, right, offset_y)))
+        case.block(block_x, 4, (predictor,) * 3,
+                   case.copy(0, *edge_corner(block_x, 4, predictor, right, offset_y)))
         for reference in range(3):
             case.expect(at, coarse_at(reference, 13 if right else -13, offset_y),
                         f"reference {reference} coarse winner not at the {'right' if right else 'left'} edge")
@@ -597,7 +602,7 @@ def workload_slides_crossed():
     # turns at (-12, 6) and (12, 6), so that the one at the right edge reads its own second fetch,
     # rows that the pass before freed early, from the first rows of its pass. Each block is copied
     # into every reference at its planned offset.
-    case = Case("workload_slides_crossed", 640, 256, 41)
+    case = Case("workload_slides_crossed", 448, 192, 41)
     for reference in range(3):
         case.pictures[reference] = texture(case.rng, case.height, case.width)
     case.configure(lambda_=40, penalty=(8, 40, 70))
@@ -1039,7 +1044,7 @@ def reset():
 
 
 def main():
-    builders = [workload, steady, stalls, stall_reads, edges, ties, config, reset, backpressure, slides,
+    builders = [workload, steady, stalls, stall_reads, edges, ties, config, reset, backpressure, steady_ordinary,
                 workload_slides, workload_slides_mixed, workload_slides_crossed]
     arguments = sys.argv[1:]
     cases = CASES

@@ -65,7 +65,7 @@ step formal make formal
 step gate-negative make -j 3 gate-negative
 step mutant-skid make mutant-skid
 step mutant-free make mutant-free
-step slides-workload make slides-workload
+step extra-cases make extra-cases
 # The function checks run beside the next steps and the layout, on their own threads.
 background_step function signoff run signoff/colobus_me.toml --only lock,design,bench,coverage,mutants -j "$threads" \
     --out build/signoff-function

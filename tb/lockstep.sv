@@ -214,13 +214,6 @@ module lockstep_compare (
     idle_differs = 1'b0;
     cycle = edges + 1;
 
-    // The maps cover the first case of a run alone, and a later case measures a throughput in
-    // which the design may depart from release 2.0, so the comparison ends where that case starts.
-    if (stop_cycle < 0 && colobus_me_tb.case_switches > 0) begin
-      stop_cycle = cycle;
-      stop_point = {"the reset before case ", colobus_me_tb.case_name};
-    end
-
     // The design asks for a second fetch with other rectangles than release 2.0 and writes its
     // words earlier, so the ports may differ from the record of the first such block on.
     if (stop_cycle < 0 && colobus_me_tb.dut.u_refill.u_requester.record_push === 1'b1 &&

@@ -21,7 +21,7 @@ module refill_dma_model (
   output int           errors
 );
 
-  localparam int PICTURE_WORDS = 32768;
+  localparam int PICTURE_WORDS = 16384;
   localparam int QUEUE_DEPTH = 64;
   localparam int RECENT_DEPTH = 32;
 
@@ -140,13 +140,10 @@ module refill_dma_model (
     queue_height[slot] = height;
     queue_due[slot] = cycle + latency + (latency_spread > 0 ? draw(latency_spread + 1) : 0);
 
-    // rows of a column asked for again are a second fetch
+    // a rectangle asked for again is a second fetch
     repeated = 1'b0;
     foreach (recent[i]) begin
-      int recent_y;
-      recent_y = int'($signed(recent[i][33:18]));
-      repeated |= width == 1 && recent[i][37:34] == 4'd1 && recent[i][17:0] == request[17:0] &&
-                  recent_y > queue_y[slot] - 16 && recent_y < queue_y[slot] + 16;
+      repeated |= recent[i] == request;
     end
     recent[recent_next] = request;
     recent_next = (recent_next + 1) % RECENT_DEPTH;
