@@ -760,9 +760,9 @@ in its derivation. The rows name the checks of revision 4.1 that cover them.
        pass does not read, and the second fetch writes each row of that pass's
        region once the pass has read it for the last time, which the fine
        control marks.
-     - The slides case of ``test=steady`` and ``make slides-workload``
-       (``workload_slides``, ``workload_slides_mixed``); ``make mutant-free``
-       for the window store's overwrite assertion
+     - ``test=steady``, whose row alternates the two winners, and
+       ``make extra-cases`` (``workload_slides``, ``workload_slides_mixed``);
+       ``make mutant-free`` for the window store's overwrite assertion
    * - R41-2
      - The functional constraints hold ``scan_en`` at 0 and the shift
        constraints at 1, and the layout false-paths it, so no mode times it
@@ -789,8 +789,8 @@ in its derivation. The rows name the checks of revision 4.1 that cover them.
      - The second fetch asks only for the 32 rows of the previous region, as
        two strips from its first row, the first strips of every reference
        before the second ones.
-     - ``test=workload_slides_crossed`` in ``make slides-workload`` (1,510.5
-       cycles a block, no pass waiting)
+     - ``workload_slides_crossed`` in ``make extra-cases`` (1,510.5 cycles a
+       block, no pass waiting)
    * - R41-4
      - The derivation of the first mend bounded the wait by the rows of one
        reference that the pass before reads in its last step (16 cycles) and
@@ -799,4 +799,4 @@ in its derivation. The rows name the checks of revision 4.1 that cover them.
      - Low
      - The specification derives the bound again for the mended order
        (section Throughput, Second fetch) and quotes the measured figures.
-     - The three runs of ``make slides-workload`` and the slides case
+     - The three workloads of ``make extra-cases`` and ``test=steady``

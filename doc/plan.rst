@@ -341,10 +341,10 @@ the stream brings a row every cycle against one read every 4.25 cycles
 (estimate). S(m + 2) waits for the end of F(m) in any case and follows the last
 beat of D(m + 1), within the 321 cycles that the chain has to spare at L = 4. A
 second fetch therefore adds at most that stall to the interval. In the
-simulator at commit 5d6c631 the slides case of ``test=steady`` measured 1,157
-cycles a block, as the ordinary case, and the three runs of
-``make slides-workload`` 1,511.7, 1,511.0 and 1,510.5 cycles a block against
-1,528, the crossed one with no stall in any pass.
+simulator at commit 2b332f3 ``test=steady``, whose row alternates left-edge and
+right-edge winners, measured 1,162 cycles a block, the ordinary row 1,157, and
+the three workloads of ``make extra-cases`` 1,511.7, 1,511.0 and 1,510.5 cycles
+a block against 1,528, the crossed one with no stall in any pass.
 
 Full reload. A reload of block m waits for the end of F(m - 1), and the strips of
 S(m) are interleaved, so the whole stream waits with it. When references 1 and
@@ -2037,9 +2037,10 @@ exclusion, so no exclusion map is needed. Where such a block's coarse winner
 crosses qdx = -11 and the next block slides, the ports are compared up to and
 including that block's coarse decision, where both designs must show the
 model's offsets, and after it the bench's own checks stand (run record
-Lockstep with release 2.0). The design writes the words of a block with a second
-fetch earlier than release 2.0 (section Refill phases), so the comparison also
-ends at the first refill beat offered to the receiver for such a block. Release 2.0's RTL must fail the config and reset
+Lockstep with release 2.0). The design asks for a second fetch with other
+rectangles than release 2.0 and writes its words earlier (section Refill
+phases), so the comparison also ends at the record of the first block with a
+second fetch. Release 2.0's RTL must fail the config and reset
 runs, and release 2.0's final netlist the config run.
 
 Targets of revision 2.1. The locked limits hold as for every release. The
@@ -2433,21 +2434,18 @@ block packet, which shows that no request from before the reset survives it.
        block, result port held 10% of the time
      - ``cycles_per_block``, at most 1,528, and the activity for power
    * - ``test=steady``
-     - 16 blocks along one block row with constant predictors (slides only),
-       then after a reset the slides case: 24 blocks along one block row whose
-       blocks take turns with left-edge winners at qdx = -13 and right-edge
+     - 24 blocks along one block row with the same predictor, slides only,
+       which take turns with left-edge winners at qdx = -13 and right-edge
        winners at (13, 6) in all three references, so that every right-edge
-       block reads the column of its own second fetch from its first rows
-     - ``steady_interval`` of each case (``steady_interval_ordinary``,
-       ``steady_interval_slides``) and the larger of them, each at most
-       4624 / L + 64
+       block reads the rows of its own second fetch from its first cycles
+     - ``steady_interval``, at most 4624 / L + 64
    * - ``test=stalls`` at ``seed=1`` and ``seed=2``
      - 43 blocks, 40 of them along one block row on which references 0 and 1
        take turns with left-edge and right-edge winners, so that every block
-       reads the column of its own second fetch. Every second-fetch strip
-       and 5% of the other column strips come at one beat in 9 to 19 cycles.
-       From cycle 12,000 the sink takes one result every 1,800 to 2,300
-       cycles and is ready in 70% of them, so most results meet a full
+       reads the column of its own second fetch. 60% of the second-fetch
+       strips and 5% of the other column strips come at one beat in 4 to 10
+       cycles. From cycle 12,000 the sink takes one result every 1,350 to
+       1,850 cycles and is ready in 70% of them, so most results meet a full
        queue. Stream and refill gaps, request waits and a jump of reference 2.
      - Bit-exact results, and in the gating bench at least 100 underrun, 10
        backpressure and 10 back-to-back stall episodes
@@ -2509,8 +2507,9 @@ block packet, which shows that no request from before the reset survives it.
      - Bit-exact results, and at least one stall from a full queue with two
        fine reads in flight (``two_reads_fine``) or two coarse reads in flight
        (``two_reads_coarse``)
-   * - ``test=workload_slides``, ``test=workload_slides_mixed`` and
-       ``test=workload_slides_crossed`` (``make slides-workload`` only)
+   * - ``test=workload`` on the cases ``workload_slides``,
+       ``workload_slides_mixed`` and ``workload_slides_crossed``
+       (``make extra-cases`` only)
      - The workload's five block rows and jumps, with blocks that take turns
        with left-edge and right-edge winners in reference 0's windows; the
        same with reference 2's picture shifted by 104 pels, so that its
@@ -2520,6 +2519,11 @@ block packet, which shows that no request from before the reset survives it.
        fetch waits for the last step of a pass while another's is needed at
        the start of the next
      - ``cycles_per_block``, at most 1,528
+   * - ``test=steady`` on the case ``steady_ordinary`` (``make extra-cases``
+       only)
+     - 16 blocks along one block row with constant predictors and winners near
+       (0, 0), slides only
+     - ``steady_interval``, at most 4624 / L + 64
 
 Every reset is held for exactly the minimum of 4 cycles, the power-on reset of
 each run included, and the DMA model is reset with the engine. The DMA model has
