@@ -154,7 +154,8 @@ $(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.spef &
 	$(call layout,finish)
 
 # scripted fixes on the routed database, the last stage of the layout
-$(FLOW)/eco.sum: FORCE $(FLOW)/6_final.odb $(FLOW)/6_final.spef flow/eco.tcl flow/memory_clocks.tcl $(SETTINGS) $(CONSTRAINTS)
+$(FLOW)/eco.sum: FORCE $(FLOW)/6_final.odb $(FLOW)/6_final.spef flow/eco.tcl flow/signoff_fixes.tcl flow/memory_clocks.tcl \
+		$(SETTINGS) $(CONSTRAINTS)
 	$(STAMP)
 
 # When the stage changes nothing it copies the SPEF, and the copy keeps the

@@ -6,6 +6,20 @@ unset_dont_use $hold_cells
 
 set block [ord::get_db_block]
 
+# sign-off's fixes, checked against this layout before anything changes
+source flow/signoff_fixes.tcl
+foreach {name from to} $signoff_fixes {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: sign-off fix $name: no such instance in this layout"
+    }
+    set master [[$inst getMaster] getName]
+    if {$master ne $from} {
+        error "eco: sign-off fix $name is a $master, not a $from"
+    }
+}
+set fixes_pending [expr {[llength $signoff_fixes] > 0}]
+
 # misses on the extracted wires
 proc misses {} {
     dict create \
@@ -49,14 +63,23 @@ proc pad_hold_misses {} {
 set round 0
 set found [misses]
 puts "eco round $round: $found"
-while {[missed $found] && $round < $eco_rounds} {
+while {([missed $found] || $fixes_pending) && $round < $eco_rounds} {
     incr round
     remove_fillers
 
-    # cells already placed stay where they are
+    # a resized cell may move to a legal site, the other placed cells stay where they are
+    set resized {}
+    if {$fixes_pending} {
+        foreach {name from to} $signoff_fixes {
+            replace_cell $name $to
+            lappend resized $name
+            puts "eco: sign-off fix $name $from -> $to"
+        }
+        set fixes_pending 0
+    }
     set fixed {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized [$inst getName]] < 0} {
             $inst setPlacementStatus LOCKED
             lappend fixed $inst
         }
