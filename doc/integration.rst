@@ -8,14 +8,721 @@ request and refill stream) and the mode decision (result stream). The beats are
 specified in Colobus-ME interface specification, and the design and its
 derivations in Colobus-ME specification.
 
-The delivered layout is that of release 4.0 (``build/flow/7_eco``), built
-anew from revision 2.1's RTL with every mask new and closed at 625 ps, and
+The delivered layout is that of release 4.1 (``build/flow/7_eco``), built
+anew from revision 4.1's RTL with every mask new and closed at 625 ps, and
 ``make handoff`` writes its views into ``build/handoff``. The same layout
 serves both speed grades of the chip, 1.485 GHz (673 ps) and 1.6 GHz
 (625 ps). Its outline, pins, M7 reserve bands and power grid are those of
 release 1.0, on which the geometry below was measured, and the figures that
-depend on placement and routing come from the release run of release 4.0
-(run record Release 4.0) unless a section names an earlier one.
+depend on placement and routing come from the release run of release 4.1
+(run record Release 4.1) unless a section names an earlier one.
+
+Changes in release 4.1
+----------------------
+
+Release 4.1 mends the second fetch, whose fine pass could wait for its own
+column, and times ``scan_en`` in mode shift. Ports, pins and their order,
+outline, M7 bands, modes, both grades and the port budgets carry over. The
+layout is built again from synthesis of revision 4.1's RTL and closed at
+625 ps, so every mask is new and the chip must take every view again. For the
+chip top level:
+
+- The requests are those of release 4.0 up to the second fetch. A sliding
+  reference whose previous coarse winner lies at qdx = -11 or less now fetches
+  only window rows 24 + 4qdy to 55 + 4qdy of its new column a second time, as
+  two strips of 16 rows from the first of them (release 4.0: the column's five
+  strips), after the first fetch and interleaved like it (Colobus-ME interface
+  specification, section Refill request). A second fetch therefore has 32 beats
+  a reference instead of 80.
+- The engine takes the beats of a block with a second fetch at other times:
+  the first fetch of such a reference writes its rows outside the previous
+  pass's region and is held like any slide, and the second fetch is written
+  behind the reads of the previous pass, so ``rf_tready`` differs from release
+  4.0 from the first such block on. The rules for the DMA are unchanged
+  (section Refill DMA).
+- The engine keeps its throughput on any content: a row of slides whose blocks
+  take turns with left-edge and right-edge winners runs at 1,162 cycles a block
+  (release 4.0: 1,237), and the workload with such winners on every block at
+  1,510.5 to 1,511.7 cycles a block (release 4.0: up to 1,585.9), against
+  1,220 and 1,528 (run record Second fetch behind the pass before).
+- Mode shift times ``scan_en``. The shift-mode Liberty views
+  ``colobus_me_shift_SS.lib``, ``colobus_me_shift_TT.lib`` and
+  ``colobus_me_shift_FF.lib`` carry its arcs, and the boundary table gives its
+  rows (section Scan). The chip need leave no idle shift cycle around its
+  edges.
+- The clock insertion delay is nearly release 4.0's: the mean arrival at the
+  port registers is 274.2, 212.0 and 178.8 ps at SS, TT and FF (release 4.0:
+  273.0, 212.4 and 179.6 ps). No port register is more than 15.9 ps from the
+  mean in either mode (release 4.0: 25.5 ps in func; the goal is 28.3 ps), and
+  in mode shift every scan flop counts as a port register of ``scan_en``. The
+  mean lies inside every partner clock window of its corner at both grades.
+- Hold inside the block is at least +6 ps at FF in both modes at every end
+  (+10.2 ps at the worst end, a data input of the window SRAM
+  ``u_refill.u_window_ref1_bank2``; +13.5 ps at the worst port,
+  ``scan_in[2]``, against +9.8 ps in release 4.0). Setup at SS is +59.9 ps at
+  673 ps and +11.9 ps at 625 ps. The standard cells draw 42.29 mW at 673 ps
+  and 45.45 mW at 625 ps on the workload at SS, 112.51 and 121.03 mW with the
+  SRAMs.
+- The scan chains hold 28,591 flops, 246 more than release 4.0's, since the
+  second fetch's bookkeeping adds registers. The tester's shift count and which
+  ``scan_out`` returns the complement change (section Scan).
+- The spare cells follow revision 2.0's plan on the new placement: 68
+  clusters of 25 cells, 1,700 in all, every one free, with the farthest
+  register 22.55 um from a cluster. The spare list replaces release 4.0's.
+
+The tables below set the boundary figures of release 4.1 beside those of
+release 4.0 at 673 ps, from the Liberty views, the clock items and the FF hold
+rows of each release's sign-off. Release 4.0's side comes from its commit
+826a147 built again (``make eco``, then ``make gds handoff``), whose parasitics
+have the digest of its release run, and from sign-off's timing check on that
+layout with the shift constraints of release 4.1. The largest change in the
+views is at the ``rf_*`` clock to output at SS, 31.3 to 43.4 ps longer. Every
+port keeps at least +13.5 ps of hold at FF in both modes. ``scan_en`` has no
+hold row in mode func, where it is held at 0.
+
+.. The tables are printed by scripts/boundary_compare.py (make
+   boundary-compare) from the layouts of release 4.0 and release 4.1.
+
+.. list-table:: Boundary figures of the Liberty views
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - Corner
+     - Budget (ps)
+     - Release 4.0 (ps)
+     - Release 4.1 (ps)
+     - Change (ps)
+   * - ``clk``
+     - insertion delay
+     - SS
+     -
+     - 245.0 to 308.6
+     - 244.2 to 304.6
+     - -0.8 to -4.0
+   * - ``clk``
+     - insertion delay
+     - TT
+     -
+     - 189.4 to 245.7
+     - 190.5 to 233.0
+     - +1.1 to -12.7
+   * - ``clk``
+     - insertion delay
+     - FF
+     -
+     - 157.7 to 210.6
+     - 158.0 to 198.9
+     - +0.3 to -11.7
+   * - ``cb_*``
+     - setup
+     - SS
+     - 270
+     - -3.7
+     - -13.7
+     - -10.0
+   * - ``cb_*``
+     - setup
+     - TT
+     - 270
+     - -30.1
+     - -36.9
+     - -6.8
+   * - ``cb_*``
+     - setup
+     - FF
+     - 270
+     - -44.3
+     - -47.8
+     - -3.5
+   * - ``cb_*``
+     - hold
+     - SS
+     - 0
+     - 199.3
+     - 198.0
+     - -1.3
+   * - ``cb_*``
+     - hold
+     - TT
+     - 0
+     - 161.2
+     - 160.3
+     - -0.9
+   * - ``cb_*``
+     - hold
+     - FF
+     - 0
+     - 142.0
+     - 139.8
+     - -2.2
+   * - ``cb_*``
+     - clock to output
+     - SS
+     - 270
+     - 407.0 to 437.9
+     - 436.7 to 459.6
+     - +29.7 to +21.7
+   * - ``cb_*``
+     - clock to output
+     - TT
+     - 270
+     - 298.5 to 318.0
+     - 318.0 to 332.6
+     - +19.5 to +14.6
+   * - ``cb_*``
+     - clock to output
+     - FF
+     - 270
+     - 237.5 to 250.8
+     - 251.7 to 261.8
+     - +14.2 to +11.0
+   * - ``cb_*``
+     - partner clock window
+     - SS
+     -
+     - 207.3 to 386.7
+     - 206.0 to 396.7
+     - -1.3 to +10.0
+   * - ``cb_*``
+     - partner clock window
+     - TT
+     -
+     - 169.2 to 290.5
+     - 168.3 to 310.0
+     - -0.9 to +19.5
+   * - ``cb_*``
+     - partner clock window
+     - FF
+     -
+     - 150.0 to 229.5
+     - 147.8 to 243.7
+     - -2.2 to +14.2
+   * - ``rf_*``
+     - setup
+     - SS
+     - 300
+     - -6.8
+     - -12.0
+     - -5.2
+   * - ``rf_*``
+     - setup
+     - TT
+     - 300
+     - -14.2
+     - -23.7
+     - -9.5
+   * - ``rf_*``
+     - setup
+     - FF
+     - 300
+     - -18.1
+     - -30.4
+     - -12.3
+   * - ``rf_*``
+     - hold
+     - SS
+     - 0
+     - 195.6
+     - 187.9
+     - -7.7
+   * - ``rf_*``
+     - hold
+     - TT
+     - 0
+     - 157.4
+     - 157.0
+     - -0.4
+   * - ``rf_*``
+     - hold
+     - FF
+     - 0
+     - 141.9
+     - 139.1
+     - -2.8
+   * - ``rf_*``
+     - clock to output
+     - SS
+     - 300
+     - 419.8 to 445.9
+     - 451.1 to 489.3
+     - +31.3 to +43.4
+   * - ``rf_*``
+     - clock to output
+     - TT
+     - 300
+     - 308.3 to 324.7
+     - 332.3 to 352.5
+     - +24.0 to +27.8
+   * - ``rf_*``
+     - clock to output
+     - FF
+     - 300
+     - 245.8 to 256.6
+     - 265.2 to 276.8
+     - +19.4 to +20.2
+   * - ``rf_*``
+     - partner clock window
+     - SS
+     -
+     - 203.6 to 359.8
+     - 195.9 to 365.0
+     - -7.7 to +5.2
+   * - ``rf_*``
+     - partner clock window
+     - TT
+     -
+     - 165.4 to 300.3
+     - 165.0 to 324.3
+     - -0.4 to +24.0
+   * - ``rf_*``
+     - partner clock window
+     - FF
+     -
+     - 149.9 to 237.8
+     - 147.1 to 257.2
+     - -2.8 to +19.4
+   * - ``rq_*``
+     - setup
+     - SS
+     - 300
+     - -6.5
+     - -11.5
+     - -5.0
+   * - ``rq_*``
+     - setup
+     - TT
+     - 300
+     - -25.2
+     - -26.5
+     - -1.3
+   * - ``rq_*``
+     - setup
+     - FF
+     - 300
+     - -35.5
+     - -33.3
+     - +2.2
+   * - ``rq_*``
+     - hold
+     - SS
+     - 0
+     - 164.3
+     - 178.5
+     - +14.2
+   * - ``rq_*``
+     - hold
+     - TT
+     - 0
+     - 134.0
+     - 143.3
+     - +9.3
+   * - ``rq_*``
+     - hold
+     - FF
+     - 0
+     - 120.9
+     - 127.4
+     - +6.5
+   * - ``rq_*``
+     - clock to output
+     - SS
+     - 300
+     - 399.6 to 499.4
+     - 388.8 to 500.3
+     - -10.8 to +0.9
+   * - ``rq_*``
+     - clock to output
+     - TT
+     - 300
+     - 295.2 to 363.1
+     - 290.2 to 362.2
+     - -5.0 to -0.9
+   * - ``rq_*``
+     - clock to output
+     - FF
+     - 300
+     - 236.1 to 285.8
+     - 233.7 to 284.9
+     - -2.4 to -0.9
+   * - ``rq_*``
+     - partner clock window
+     - SS
+     -
+     - 172.3 to 359.6
+     - 186.5 to 364.5
+     - +14.2 to +4.9
+   * - ``rq_*``
+     - partner clock window
+     - TT
+     -
+     - 142.0 to 287.2
+     - 151.3 to 282.2
+     - +9.3 to -5.0
+   * - ``rq_*``
+     - partner clock window
+     - FF
+     -
+     - 128.9 to 228.1
+     - 135.4 to 225.7
+     - +6.5 to -2.4
+   * - ``res_*``
+     - setup
+     - SS
+     - 335
+     - -48.9
+     - -43.2
+     - +5.7
+   * - ``res_*``
+     - setup
+     - TT
+     - 335
+     - -42.9
+     - -42.8
+     - +0.1
+   * - ``res_*``
+     - setup
+     - FF
+     - 335
+     - -42.4
+     - -43.5
+     - -1.1
+   * - ``res_*``
+     - hold
+     - SS
+     - 0
+     - 165.4
+     - 179.3
+     - +13.9
+   * - ``res_*``
+     - hold
+     - TT
+     - 0
+     - 132.6
+     - 141.4
+     - +8.8
+   * - ``res_*``
+     - hold
+     - FF
+     - 0
+     - 119.0
+     - 121.1
+     - +2.1
+   * - ``res_*``
+     - clock to output
+     - SS
+     - 335
+     - 401.4 to 487.4
+     - 415.7 to 479.3
+     - +14.3 to -8.1
+   * - ``res_*``
+     - clock to output
+     - TT
+     - 335
+     - 309.4 to 363.1
+     - 314.3 to 354.8
+     - +4.9 to -8.3
+   * - ``res_*``
+     - clock to output
+     - FF
+     - 335
+     - 258.1 to 299.2
+     - 255.1 to 283.6
+     - -3.0 to -15.6
+   * - ``res_*``
+     - partner clock window
+     - SS
+     -
+     - 173.4 to 366.9
+     - 187.3 to 361.2
+     - +13.9 to -5.7
+   * - ``res_*``
+     - partner clock window
+     - TT
+     -
+     - 140.6 to 301.4
+     - 149.4 to 306.3
+     - +8.8 to +4.9
+   * - ``res_*``
+     - partner clock window
+     - FF
+     -
+     - 127.0 to 250.1
+     - 129.1 to 247.1
+     - +2.1 to -3.0
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - setup
+     - SS
+     - 300
+     - -20.0
+     - -42.9
+     - -22.9
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - setup
+     - TT
+     - 300
+     - -47.0
+     - -62.0
+     - -15.0
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - setup
+     - FF
+     - 300
+     - -61.8
+     - -72.7
+     - -10.9
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - hold
+     - SS
+     - 0
+     - 192.5
+     - 194.3
+     - +1.8
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - hold
+     - TT
+     - 0
+     - 157.0
+     - 156.8
+     - -0.2
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - hold
+     - FF
+     - 0
+     - 143.6
+     - 140.0
+     - -3.6
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - clock to output
+     - SS
+     - 300
+     - 366.9 to 466.2
+     - 356.4 to 465.7
+     - -10.5 to -0.5
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - clock to output
+     - TT
+     - 300
+     - 275.9 to 341.6
+     - 268.2 to 337.6
+     - -7.7 to -4.0
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - clock to output
+     - FF
+     - 300
+     - 225.0 to 271.0
+     - 219.8 to 269.4
+     - -5.2 to -1.6
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - partner clock window
+     - SS
+     -
+     - 200.5 to 358.9
+     - 202.3 to 348.4
+     - +1.8 to -10.5
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - partner clock window
+     - TT
+     -
+     - 165.0 to 267.9
+     - 164.8 to 260.2
+     - -0.2 to -7.7
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - partner clock window
+     - FF
+     -
+     - 151.6 to 217.0
+     - 148.0 to 211.8
+     - -3.6 to -5.2
+
+.. list-table:: Clock arrival at the port registers
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Mean arrival, Release 4.0 (ps)
+     - Mean arrival, Release 4.1 (ps)
+     - Change (ps)
+     - Port skew, Release 4.0 (ps)
+     - Port skew, Release 4.1 (ps)
+     - Change (ps)
+   * - func
+     - SS
+     - 273.0
+     - 274.2
+     - +1.2
+     - 25.5
+     - 14.8
+     - -10.7
+   * - func
+     - TT
+     - 212.4
+     - 212.0
+     - -0.4
+     - 22.4
+     - 13.1
+     - -9.3
+   * - func
+     - FF
+     - 179.5
+     - 178.8
+     - -0.7
+     - 21.5
+     - 14.0
+     - -7.5
+   * - shift
+     - SS
+     - 273.0
+     - 274.2
+     - +1.2
+     - 26.0
+     - 15.9
+     - -10.1
+   * - shift
+     - TT
+     - 212.4
+     - 212.0
+     - -0.4
+     - 22.7
+     - 13.7
+     - -9.0
+   * - shift
+     - FF
+     - 179.5
+     - 178.8
+     - -0.7
+     - 21.6
+     - 14.4
+     - -7.2
+
+.. list-table:: Least hold at the ports at FF
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Least hold, Release 4.0 (ps)
+     - Least hold, Release 4.1 (ps)
+     - Change (ps)
+   * - ``cb_*``
+     - func
+     - +10.1 (``cb_tdata[120]``)
+     - +14.6 (``cb_tdata[120]``)
+     - +4.5
+   * - ``rf_*``
+     - func
+     - +11.2 (``rf_tdata[36]``)
+     - +15.5 (``rf_tdata[43]``)
+     - +4.3
+   * - ``rq_*``
+     - func
+     - +37.0 (``rq_ready``)
+     - +30.5 (``rq_ready``)
+     - -6.5
+   * - ``res_*``
+     - func
+     - +42.8 (``res_tready``)
+     - +41.9 (``res_tready``)
+     - -0.9
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - func
+     - +9.8 (``scan_in[2]``)
+     - +13.5 (``scan_in[2]``)
+     - +3.7
+   * - ``cb_*``
+     - shift
+     - +10.1 (``cb_tdata[120]``)
+     - +14.6 (``cb_tdata[120]``)
+     - +4.5
+   * - ``rf_*``
+     - shift
+     - +11.2 (``rf_tdata[36]``)
+     - +15.5 (``rf_tdata[43]``)
+     - +4.3
+   * - ``rq_*``
+     - shift
+     - +37.0 (``rq_ready``)
+     - +30.5 (``rq_ready``)
+     - -6.5
+   * - ``res_*``
+     - shift
+     - +42.8 (``res_tready``)
+     - +41.9 (``res_tready``)
+     - -0.9
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - shift
+     - +9.8 (``scan_in[2]``)
+     - +13.5 (``scan_in[2]``)
+     - +3.7
+
+| largest change of the view figures: +31.3 to +43.4 ps (``rf_*`` clock to output at SS, 419.8 to 445.9 in Release 4.0, 451.1 to 489.3 in Release 4.1)
+| clock latency: 273.0 ps in Release 4.0, 274.2 ps in Release 4.1
+| port skew func SS, Release 4.0: 0.025498 ns (at most 0.03365), u_refill.u_quarter_ref2.read_data[19]$_DFFE_PP_/CLK at 0.2985, mean 0.273; 0 of 673 port registers over
+| port skew func TT, Release 4.0: 0.022425 ns (at most 0.03365), u_refill.u_quarter_ref2.read_data[19]$_DFFE_PP_/CLK at 0.2349, mean 0.2124; 0 of 673 port registers over
+| port skew func FF, Release 4.0: 0.021464 ns (at most 0.03365), u_refill.u_quarter_ref2.read_data[19]$_DFFE_PP_/CLK at 0.201, mean 0.1795; 0 of 673 port registers over
+| port skew shift SS, Release 4.0: 0.026018 ns (at most 0.25), u_refill.u_quarter_ref2.read_data[206]$_DFFE_PP_/CLK at 0.2991, mean 0.273; 0 of 28345 port registers over
+| port skew shift TT, Release 4.0: 0.022701 ns (at most 0.25), u_refill.u_quarter_ref2.read_data[206]$_DFFE_PP_/CLK at 0.2351, mean 0.2124; 0 of 28345 port registers over
+| port skew shift FF, Release 4.0: 0.02158 ns (at most 0.25), u_refill.u_quarter_ref2.read_data[206]$_DFFE_PP_/CLK at 0.2011, mean 0.1795; 0 of 28345 port registers over
+| port skew func SS, Release 4.1: 0.014782 ns (at most 0.03365), u_refill.u_quarter_ref0.read_data[0]$_DFFE_PP_/CLK at 0.289, mean 0.2742; 0 of 673 port registers over
+| port skew func TT, Release 4.1: 0.013139 ns (at most 0.03365), u_refill.u_quarter_ref2.read_data[48]$_DFFE_PP_/CLK at 0.2252, mean 0.212; 0 of 673 port registers over
+| port skew func FF, Release 4.1: 0.013964 ns (at most 0.03365), u_refill.u_quarter_ref2.read_data[48]$_DFFE_PP_/CLK at 0.1927, mean 0.1788; 0 of 673 port registers over
+| port skew shift SS, Release 4.1: 0.015868 ns (at most 0.25), spare_10_13_flop0/CLK at 0.2901, mean 0.2742; 0 of 28591 port registers over
+| port skew shift TT, Release 4.1: 0.013686 ns (at most 0.25), u_refill.u_quarter_ref2.read_data[179]$_DFFE_PP_/CLK at 0.2257, mean 0.212; 0 of 28591 port registers over
+| port skew shift FF, Release 4.1: 0.014403 ns (at most 0.25), u_refill.u_quarter_ref2.read_data[179]$_DFFE_PP_/CLK at 0.1932, mean 0.1788; 0 of 28591 port registers over
+| mean arrival in Release 4.0: inside every partner clock window
+| mean arrival in Release 4.1: inside every partner clock window
+| least hold func, cb_*: +10.1 (cb_tdata[120]) in Release 4.0, +14.6 (cb_tdata[120]) in Release 4.1
+| least hold func, rf_*: +11.2 (rf_tdata[36]) in Release 4.0, +15.5 (rf_tdata[43]) in Release 4.1
+| least hold func, rq_*: +37.0 (rq_ready) in Release 4.0, +30.5 (rq_ready) in Release 4.1
+| least hold func, res_*: +42.8 (res_tready) in Release 4.0, +41.9 (res_tready) in Release 4.1
+| least hold func, rst_n, scan_en, scan_in, scan_out: +9.8 (scan_in[2]) in Release 4.0, +13.5 (scan_in[2]) in Release 4.1
+| least hold shift, cb_*: +10.1 (cb_tdata[120]) in Release 4.0, +14.6 (cb_tdata[120]) in Release 4.1
+| least hold shift, rf_*: +11.2 (rf_tdata[36]) in Release 4.0, +15.5 (rf_tdata[43]) in Release 4.1
+| least hold shift, rq_*: +37.0 (rq_ready) in Release 4.0, +30.5 (rq_ready) in Release 4.1
+| least hold shift, res_*: +42.8 (res_tready) in Release 4.0, +41.9 (res_tready) in Release 4.1
+| least hold shift, rst_n, scan_en, scan_in, scan_out: +9.8 (scan_in[2]) in Release 4.0, +13.5 (scan_in[2]) in Release 4.1
+| ports under +6.0 ps of hold at FF in func, Release 4.0 (0): none
+| ports under +6.0 ps of hold at FF in shift, Release 4.0 (0): none
+| ports under +6.0 ps of hold at FF in func, Release 4.1 (0): none
+| ports under +6.0 ps of hold at FF in shift, Release 4.1 (0): none
+| ports with no hold row in func, Release 4.0: cb_tlast, rf_tlast, scan_en
+| ports with no hold row in shift, Release 4.0: cb_tlast, rf_tlast
+| ports with no hold row in func, Release 4.1: cb_tlast, rf_tlast, scan_en
+| ports with no hold row in shift, Release 4.1: cb_tlast, rf_tlast
+
+At 625 ps the views are the same, and the partner clock windows close
+earlier by the shorter period. The windows below are those of release 4.1's
+views at the faster grade's period and budgets (``make boundary-compare
+BOUNDARY_LIMITS=signoff/colobus_me_1600.limits.toml`` with the faster grade's
+sign-off); the mean arrivals at the port registers (274.2, 212.0 and 178.8 ps)
+lie inside every one.
+
+.. list-table:: Partner clock windows of release 4.1 at 625 ps
+   :header-rows: 1
+
+   * - Ports
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``cb_*``
+     - 206.0 to 348.7
+     - 168.3 to 310.0
+     - 147.8 to 243.7
+   * - ``rf_*``
+     - 195.9 to 317.0
+     - 165.0 to 324.3
+     - 147.1 to 257.2
+   * - ``rq_*``
+     - 195.3 to 316.5
+     - 151.3 to 282.2
+     - 135.4 to 225.7
+   * - ``res_*``
+     - 209.3 to 313.2
+     - 149.4 to 306.3
+     - 129.1 to 247.1
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - 202.3 to 347.9
+     - 164.8 to 260.2
+     - 148.0 to 211.8
 
 Changes in release 4.0
 ----------------------
@@ -1879,45 +2586,42 @@ block's insertion delay:
    * - Corner
      - Mean arrival at the port registers (ps)
    * - SS
-     - 273.0
+     - 274.2
    * - TT
-     - 212.4
+     - 212.0
    * - FF
-     - 179.6
+     - 178.8
 
 Both modes and both grades have the same figures, which come from the release
-run of release 4.0 (release 3.0: 246.6, 190.5 and 160.6 ps). No port register
-is more than 25.5 ps from the mean at any corner (release 3.0: 20.8 ps),
-against a limit of 33.65 ps in functional mode at 673 ps and 31.25 ps at
-625 ps, 5% of the period. In that run every port that the constraints timed
-met its budget in both modes at both grades. Both modes of that run held
-``scan_en`` constant, so it was timed in neither. Since mode shift times it,
-every scan flop is a port register of ``scan_en`` in that mode, and on the
-layout of release 4.0 none is more than 26.0 ps from the mean (sign-off's
-timing with the shift constraints of commit 8bd7f60), against 250 ps in that
-mode. The block's worst setup path at 625 ps, +9.0 ps at the slow
-corner, is a scan head behind ``scan_in[5]``
-(``u_search.group[1].u_group.u_select.sad3[8]``); at 673 ps the worst setup
-is +57.0 ps. The worst hold at a port is +9.8 ps at the fast corner, at
-``scan_in[2]``, and the worst hold inside +8.4 ps, on a data input of the
-window SRAM ``u_refill.u_window_ref2_bank1``.
+run of release 4.1 (release 4.0: 273.0, 212.4 and 179.6 ps). No port register
+is more than 15.9 ps from the mean at any corner in either mode (release 4.0:
+25.5 ps in func), against a limit of 33.65 ps in functional mode at 673 ps and
+31.25 ps at 625 ps, 5% of the period, and 250 ps in mode shift, in which every
+scan flop is a port register of ``scan_en``. In that run every port met its
+budget in both modes at both grades. The block's worst setup path at 625 ps,
++11.9 ps at the slow corner, ends at ``u_search.group[1].u_group.u_select.cost5[15]``;
+at 673 ps the worst setup is +59.9 ps. The worst hold at a port is +13.5 ps at
+the fast corner, at ``scan_in[2]``, and the worst hold inside +10.2 ps, on a
+data input of the window SRAM ``u_refill.u_window_ref1_bank2``.
 
 Boundary timing of the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table below gives the port figures of the three Liberty views that
-``make handoff`` writes from the layout of release 3.0. They differ from
-release 2.1's by up to 44.0 ps (section Changes in release 3.0), so every view
-must be read again. Each figure is the worst of its port group at
-20 ps of transition on ``clk`` and on the inputs and 5 fF of load on the
-outputs. It counts from the clock edge at the ``clk`` pin, so it includes the
-clock insertion delay of the block, which the ``clk`` row gives over all its
-registers. The partner clock window is the span after that edge in which the
-registers of the partner must be clocked for every port of the group to meet
-its budget, with 20 ps of setup and 8 ps of hold uncertainty. The budgets
-assume that these registers are clocked together with the port registers of
-the block, and the mean arrivals at the port registers in the table above
-(246.6, 190.5 and 160.6 ps) lie inside every window of their corner.
+The table below gives the port figures of the three functional Liberty views
+that ``make handoff`` writes from the layout of release 4.1, and at its foot the
+rows of ``scan_en`` from the three shift views. Every view is new (section
+Changes in release 4.1), so every view must be read again. Each figure is the
+worst of its port group at 20 ps of transition on ``clk`` and on the inputs and
+5 fF of load on the outputs. It counts from the clock edge at the ``clk`` pin,
+so it includes the clock insertion delay of the block, which the ``clk`` row
+gives over all its registers. The partner clock window is the span after that
+edge in which the registers of the partner must be clocked for every port of
+the group to meet its budget, with 20 ps of setup and 8 ps of hold uncertainty.
+The ``scan_en`` rows are timed with the 5,000 ps shift period and the 1,000 ps
+budget of that mode. The budgets assume that these registers are clocked
+together with the port registers of the block, and the mean arrivals at the
+port registers in the table above (274.2, 212.0 and 178.8 ps) lie inside every window of their
+corner.
 
 .. The table is printed by scripts/boundary_table.py from the Liberty views,
    and make handoff writes it to build/handoff/logs/boundary.rst.
@@ -1934,168 +2638,154 @@ the block, and the mean arrivals at the port registers in the table above
    * - ``clk``
      - insertion delay
      -
-     - 218.4 to 291.5
-     - 169.9 to 228.0
-     - 141.5 to 196.2
+     - 244.2 to 304.6
+     - 190.5 to 233.0
+     - 158.0 to 198.9
    * - ``cb_*``
      - setup
      - 270
-     - 13.0
-     - -17.6
-     - -31.1
+     - -13.7
+     - -36.9
+     - -47.8
    * - ``cb_*``
      - hold
      - 0
-     - 180.3
-     - 144.1
-     - 127.5
+     - 198.0
+     - 160.3
+     - 139.8
    * - ``cb_*``
      - clock to output
      - 270
-     - 420.1 to 445.3
-     - 304.3 to 320.5
-     - 239.7 to 251.2
+     - 436.7 to 459.6
+     - 318.0 to 332.6
+     - 251.7 to 261.8
    * - ``cb_*``
      - partner clock window
      -
-     - 188.3 to 370.0
-     - 152.1 to 296.3
-     - 135.5 to 231.7
+     - 206.0 to 396.7
+     - 168.3 to 310.0
+     - 147.8 to 243.7
    * - ``rf_*``
      - setup
      - 300
-     - 11.4
-     - -17.4
-     - -23.0
+     - -12.0
+     - -23.7
+     - -30.4
    * - ``rf_*``
      - hold
      - 0
-     - 165.7
-     - 138.8
-     - 126.2
+     - 187.9
+     - 157.0
+     - 139.1
    * - ``rf_*``
      - clock to output
      - 300
-     - 412.8 to 445.1
-     - 307.4 to 325.5
-     - 247.8 to 259.7
+     - 451.1 to 489.3
+     - 332.3 to 352.5
+     - 265.2 to 276.8
    * - ``rf_*``
      - partner clock window
      -
-     - 173.7 to 341.6
-     - 146.8 to 299.4
-     - 134.2 to 239.8
+     - 195.9 to 365.0
+     - 165.0 to 324.3
+     - 147.1 to 257.2
    * - ``rq_*``
      - setup
      - 300
-     - 3.4
-     - -8.2
-     - -12.4
+     - -11.5
+     - -26.5
+     - -33.3
    * - ``rq_*``
      - hold
      - 0
-     - 148.8
-     - 126.5
-     - 115.4
+     - 178.5
+     - 143.3
+     - 127.4
    * - ``rq_*``
      - clock to output
      - 300
-     - 375.1 to 469.1
-     - 282.8 to 344.7
-     - 227.6 to 272.2
+     - 388.8 to 500.3
+     - 290.2 to 362.2
+     - 233.7 to 284.9
    * - ``rq_*``
      - partner clock window
      -
-     - 156.8 to 349.6
-     - 134.5 to 274.8
-     - 123.4 to 219.6
+     - 186.5 to 364.5
+     - 151.3 to 282.2
+     - 135.4 to 225.7
    * - ``res_*``
      - setup
      - 335
-     - -38.9
-     - -32.7
-     - -27.7
-   * - ``res_*``
-     - hold
-     - 0
-     - 175.1
-     - 138.2
-     - 118.4
-   * - ``res_*``
-     - clock to output
-     - 335
-     - 379.2 to 458.8
-     - 288.0 to 341.5
-     - 230.1 to 275.2
-   * - ``res_*``
-     - partner clock window
-     -
-     - 183.1 to 356.9
-     - 146.2 to 280.0
-     - 126.4 to 222.1
-   * - ``rst_n``, ``scan_in``, ``scan_out``
-     - setup
-     - 300
-     - -19.4
+     - -43.2
      - -42.8
-     - -56.2
+     - -43.5
+   * - ``res_*``
+     - hold
+     - 0
+     - 179.3
+     - 141.4
+     - 121.1
+   * - ``res_*``
+     - clock to output
+     - 335
+     - 415.7 to 479.3
+     - 314.3 to 354.8
+     - 255.1 to 283.6
+   * - ``res_*``
+     - partner clock window
+     -
+     - 187.3 to 361.2
+     - 149.4 to 306.3
+     - 129.1 to 247.1
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - setup
+     - 300
+     - -42.9
+     - -62.0
+     - -72.7
    * - ``rst_n``, ``scan_in``, ``scan_out``
      - hold
      - 0
-     - 176.4
-     - 141.1
-     - 126.7
+     - 194.3
+     - 156.8
+     - 140.0
    * - ``rst_n``, ``scan_in``, ``scan_out``
      - clock to output
      - 300
-     - 361.0 to 469.4
-     - 272.2 to 339.1
-     - 220.1 to 267.6
+     - 356.4 to 465.7
+     - 268.2 to 337.6
+     - 219.8 to 269.4
    * - ``rst_n``, ``scan_in``, ``scan_out``
      - partner clock window
      -
-     - 184.4 to 353.0
-     - 149.1 to 264.2
-     - 134.7 to 212.1
+     - 202.3 to 348.4
+     - 164.8 to 260.2
+     - 148.0 to 211.8
+   * - ``scan_en`` in shift
+     - setup
+     - 1000
+     - 1905.5
+     - 1249.4
+     - 877.3
+   * - ``scan_en`` in shift
+     - hold
+     - 0
+     - 138.8
+     - 118.2
+     - 112.6
+   * - ``scan_en`` in shift
+     - partner clock window
+     -
+     - 146.8 to 2074.4
+     - 126.2 to 2730.6
+     - 120.6 to 3102.7
 
 In a run with an ideal clock, OpenSTA takes the insertion delay of the ``clk``
 row out of these figures, as if the registers of the block were clocked at the
 edge itself.
 
 The functional views hold ``scan_en`` at 0 and carry no arc of it. The shift
-views carry its setup and hold, and the boundary table gives them in mode
-shift, with the 5,000 ps period and the 1,000 ps budget of that mode. From the
-shift views of the layout of release 4.0 (``make handoff`` at commit 0988ef1):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Figure
-     - Budget (ps)
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
-   * - ``scan_en`` in shift
-     - setup
-     - 1000
-     - 1951.1
-     - 1271.8
-     - 897.9
-   * - ``scan_en`` in shift
-     - hold
-     - 0
-     - 211.8
-     - 166.3
-     - 144.6
-   * - ``scan_en`` in shift
-     - partner clock window
-     -
-     - 219.8 to 2028.9
-     - 174.3 to 2708.2
-     - 152.6 to 3082.1
-
-The mean arrivals at the port registers lie inside each of these windows.
+views carry its setup and hold, whose rows close the table above.
 
 OpenSTA passes no clock through a clock gate whose enable is held high. The
 68 spare gates have their enables tied high, so a plain timing session of
@@ -2149,19 +2839,20 @@ chain i taking the i-th column of flops from the west.
    * - Chains
      - Flops each
      - At ``scan_out``
-   * - 0, 2, 4, 6, 9, 11, 13
-     - 1,771
-     - The complement of the data
-   * - 1, 3, 5, 7, 8, 10, 12, 14, 15
-     - 1,772
+   * - 0
+     - 1,786
      - The data as shifted in
+   * - 1 to 15
+     - 1,787
+     - The complement of the data
 
-The chains hold 28,345 flops in all, the 136 spare flops among them, and a
-pattern is shifted in 1,772 cycles, 8.9 us at 200 MHz.
+The chains hold 28,591 flops in all, the 136 spare flops among them, and a
+pattern is shifted in 1,787 cycles, 8.9 us at 200 MHz. These are the chains of
+the release run of release 4.1 (``make scan-shift``).
 
 ``scan_en`` reaches the ``SE`` pin of every scan flop and the test enable of
-every clock gate, the 14 memory gates among them, through a tree of 1,714
-buffers and inverters (775 of them inverters) in 1 to 23 levels, which the
+every clock gate, the 14 memory gates among them, through a tree of 1,747
+buffers and inverters (810 of them inverters) in 2 to 24 levels, which the
 layout's repair builds. It is not registered. Mode shift times it at 5 ns with
 a budget of 0 to 1,000 ps after the mean clock arrival at the port registers,
 so it must change only at the shift clock. The arrivals below count from the
@@ -2175,41 +2866,38 @@ edge at the ``scan_en`` pin, driven by a ``BUFx4_ASAP7_75t_R``:
      - Arrival at SS (ps)
      - Arrival at FF (ps)
    * - Scan flop ``SE``
-     - 28,345
-     - 98.2 to 2,154.5
-     - 47.5 to 1,029.1
+     - 28,591
+     - 166.8 to 2,074.5
+     - 79.7 to 977.8
    * - Register clock gate ``SE``
      - 157
-     - 98.3 to 1,857.1
-     - 47.6 to 869.7
+     - 167.3 to 1,748.8
+     - 81.4 to 809.2
    * - Memory clock gate ``SE``
      - 14
-     - 570.0 to 2,053.1
-     - 281.0 to 986.2
+     - 546.1 to 2,014.6
+     - 267.7 to 963.2
 
-The worst slew on the tree is 214.6 ps at SS and 163.9 ps at FF, under the
-cells' limit of 320 ps. Setup on these paths is at least +1,720.8 ps at SS,
-and hold at least +14.8 ps at FF, both at scan flops, against goals of 30 ps
-and 6 ps. Sign-off reads +1,760.6 ps and +11.3 ps on the same pins. Mode shift
-as a whole holds +1,760.6 ps of setup at SS and +8.4 ps of hold at FF, the
-latter at the SRAM data input that is also the worst hold of mode func.
+The worst slew on the tree is 195.2 ps at SS and 123.5 ps at FF, under the
+cells' limit of 320 ps. Setup on these paths is at least +1,768.1 ps at SS, at
+a memory gate, and hold at least +44.8 ps at FF, at a scan flop, against goals
+of 30 ps and 6 ps. Mode shift as a whole holds +1,796.8 ps of setup at SS and
++10.2 ps of hold at FF in sign-off.
 
 A change of ``scan_en`` therefore takes effect at the first rising edge of
 ``clk`` after the edge that launches it, at every pin. Launched at the end of
-its budget, it reaches the last pin 1,000 + 2,154.5 ps after the mean clock
-arrival at SS, 1,720.8 ps before that next edge needs it, and the launching
-edge itself still takes the old value everywhere, with at least 11.3 ps to
-spare at FF. The chip need leave no idle shift cycle around either edge of
-``scan_en``: the edge after the last shift edge may capture, and the edge
-after the capture edge may shift again. Capture at the functional clock is not
-a timed mode. A capture edge at 673 ps or 625 ps would have to follow the edge
-that lowers ``scan_en`` by at least 3,279.2 ps, the shift period less the
+its budget, it reaches the last pin 1,000 + 2,074.5 ps after the mean clock
+arrival at SS, 1,768.1 ps or more before that next edge needs it, and the
+launching edge itself still takes the old value everywhere, with at least
+44.8 ps to spare at FF. The chip need leave no idle shift cycle around either
+edge of ``scan_en``: the edge after the last shift edge may capture, and the
+edge after the capture edge may shift again. Capture at the functional clock is
+not a timed mode. A capture edge at 673 ps or 625 ps would have to follow the
+edge that lowers ``scan_en`` by at least 3,232 ps, the shift period less the
 setup slack.
 
-These figures come from ``make scan-enable`` and from ``signoff run --only
-timing`` with the shift constraints of commit 8bd7f60, on the layout of
-release 4.0 as ``make eco`` builds it at commit 826a147, whose parasitics
-have the digest of the release's hand-off.
+These figures come from ``make scan-enable`` in the release run of release 4.1
+and from its sign-off.
 
 Refill DMA
 ----------
