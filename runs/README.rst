@@ -671,6 +671,48 @@ whose files the run used.
      - 4 edges, each with free tracks
      - 0
      - 19,468 (sign-off)
+   * - second fetch, first step (RTL of f01ba5a, flow of 826a147)
+     - f01ba5a
+     - flow report at 625 ps
+     - +11.2 (625 ps)
+     - 0
+     - +12.1
+     -
+     - 0
+     -
+   * - revision 4.1 before the sign-off fixes
+     - 0d6c1fa
+     - the whole sign-off at both grades with ``--record``: 625 ps setup
+       -1.8 ps at sign-off on ``sad1[9]`` (flow +16.7 ps), 673 ps +46.2 ps
+     - +12.4 (625 ps)
+     - 0
+     - +12.1
+     -
+     - 0
+     - 19,236 (sign-off)
+   * - revision 4.1 with the sign-off fixes (``signoff run --record`` at
+       both grades)
+     - 2a62aec
+     - SIGNOFF PASS at both grades without the lock's bars: +59.9 and
+       +11.9 ps, hold +10.2 ps, 42.29 and 45.45 mW, 8,711 delay cells
+     - +12.4 (625 ps)
+     - 0
+     - +12.1
+     -
+     - 0
+     - 19,236 (sign-off)
+   * - release 4.1, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh
+       clone
+     - 80d66c5
+     - the whole sign-off with the release bars at both grades: SIGNOFF PASS
+       at ``colobus_me`` and ``colobus_me_1600`` (112.51 and 121.03 mW, port
+       skew 15.9 ps, 8,711 delay cells), every own check passed
+     - +11.9 (625 ps, sign-off), +59.9 (673 ps)
+     - 0
+     - +10.2
+     -
+     - 0
+     - 19,236 (sign-off)
 
 The layouts of revision 4.0 give the flow's setup at 625 ps and their area as the
 flow's design area less the SRAMs (run record Speed grade of revision 4.0).
@@ -727,3 +769,4 @@ The records below give the cause and fix behind each decision.
    release_4.0
    second_fetch
    scan_enable
+   release_4.1
