@@ -332,19 +332,28 @@ stream about 240 cycles into F(m). F(m) reads region row k for the last time at
 step k, one step every 68 cycles at L = 4, and rows 16 to 31 during its last
 step, one every 4.25 cycles. The three references pass the same region row in
 the same cycle, so the first strips are written by the start of the last step,
-and the second strips follow the reads of that step, the last beat at most 32
-beats after F(m) ends. F(m + 1) waits for them only when its winner lies at the
-right edge (qdx >= 11) and its first rows are region rows 16 to 31 of F(m). In
-the worst case every reference needs them at once, reference 2's strip comes 32
-beats after reference 0's, and F(m + 1) stalls for about 16 cycles, after which
-the stream brings a row every cycle against one read every 4.25 cycles
-(estimate). S(m + 2) waits for the end of F(m) in any case and follows the last
-beat of D(m + 1), within the 321 cycles that the chain has to spare at L = 4. A
-second fetch therefore adds at most that stall to the interval. In the
-simulator at commit 2b332f3 ``test=steady``, whose row alternates left-edge and
-right-edge winners, measured 1,162 cycles a block, the ordinary row 1,157, and
-the three workloads of ``make extra-cases`` 1,511.7, 1,511.0 and 1,510.5 cycles
-a block against 1,528, the crossed one with no stall in any pass.
+and each second strip follows the reads of that step: reference 0's ends as
+F(m) ends, reference 1's follows in 16 beats and reference 2's in 16 more, so
+reference 2's region row r (16 to 31) arrives r + 1 beats after F(m) ends and
+its last beat 32 beats after. F(m + 1) starts 2 cycles after F(m) ends and
+waits for these rows only when its winner lies at the right edge (qdx >= 11)
+with a qdy larger than F(m)'s by d = 4 to 7, so that its first row is region
+row 4d of F(m). With a smaller d it starts on rows that S(m + 1) or the first
+strips wrote and reaches region row 16 no sooner than the stream brings it;
+with a larger d it starts below F(m)'s region, on rows that S(m + 1) wrote.
+When every reference needs the rows at once, F(m + 1) stalls for 4d - 1
+cycles, after which the stream brings a row every cycle against one read every
+4.25 cycles. In the worst case every reference starts on region row 28 of F(m)
+(its qdy larger by 7), which reference 2's second strip brings 29 beats after
+F(m) ends, and F(m + 1) stalls for 27 cycles. S(m + 2) waits for the end of
+F(m) in any case and follows the last beat of D(m + 1), within the 321 cycles
+that the chain has to spare at L = 4. A second fetch therefore adds at most 27
+cycles to the interval, which is then 1,157 + 27 = 1,184 cycles at L = 4
+against 1,220. In the simulator at commit 2b332f3 ``test=steady``, whose row
+alternates left-edge and right-edge winners, measured 1,162 cycles a block, the
+ordinary row 1,157, and the three workloads of ``make extra-cases`` 1,511.7,
+1,511.0 and 1,510.5 cycles a block against 1,528, the crossed one with no stall
+in any pass.
 
 Full reload. A reload of block m waits for the end of F(m - 1), and the strips of
 S(m) are interleaved, so the whole stream waits with it. When references 1 and

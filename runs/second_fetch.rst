@@ -172,9 +172,54 @@ of setup at 625 ps in the flow's view and +12.1 ps of hold, with 8,015 delay
 cells (826a147 itself: +9.4 ps, +12.3 ps and 9,535). The release layout is that
 of the second step (run record Release 4.1).
 
-Not checked. The worst stall left, about 16 cycles when all three references
-need the rows that the pass before read in its last step, is an estimate from
-the schedule; no case sets it up exactly. The clear of the receiver's row flags
-at the end of a pass is a safeguard that no case exercises: the review removed
-it and every run still passed, because a second fetch reaches the head of the
-stream some 240 beats after the pass before it starts.
+Worst wait on the rows of the last step. The specification first bounded the
+wait of a right-edge pass on its own second fetch at about 16 cycles, for a pass
+whose first rows are region rows 16 to 31 of the pass before. That is the
+mildest case that waits at all: reference 2's region row r comes r + 1 beats
+after the pass before ends, behind the second strips of references 0 and 1, and
+a pass whose qdy is larger by d = 4 to 7 starts on region row 4d and waits
+4d - 1 cycles, 27 at d = 7 (section Throughput, Second fetch, now derives this
+bound). The testbench reports only the mean interval of a ``test=steady`` row, so the
+figures below come from runs at commit 17d0f80 (the RTL of release 4.1) with a
+monitor bound into ``colobus_me`` that counts the cycles of ``underrun`` in each
+fine pass and the interval of each result, on variants of the ``steady`` case
+generated with fixed winners: the odd blocks at (-13, a) and the even ones at
+(13, a + d) in all three references, predictor of the committed case. Neither
+the monitor nor the variants are committed; the simulator ran the locked bench
+at 4 threads, seed 1, and every run passed with all 24 results bit-exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - a, d
+     - Underrun cycles of each right-edge pass
+     - Result intervals
+   * - -1, 3
+     - 0
+     - 1,157
+   * - -1, 4
+     - 15
+     - 1,157 and 1,172
+   * - -1, 5
+     - 19
+     - 1,157 and 1,176
+   * - -1, 6
+     - 23
+     - 1,157 and 1,180
+   * - -1, 7 and -6, 7
+     - 27
+     - 1,157 and 1,184
+   * - -2, 8 and -6, 12
+     - 0
+     - 1,157
+
+The same monitor on the committed ``test=steady`` case, whose left-edge
+winners have random qdy, read 23 cycles on block 16 (d = 6) and 27 on block
+20 (d = 7), result intervals of 1,180 and 1,184 cycles, and 1,157 elsewhere;
+the bench's figure, the mean over results 12 to 23, is 1,162.
+
+Not checked. No committed check reads the wait of one pass, so the 27-cycle
+bound rests on the derivation and the runs above. The clear of the receiver's
+row flags at the end of a pass is a safeguard that no case exercises: the review
+removed it and every run still passed, because a second fetch reaches the head
+of the stream some 240 beats after the pass before it starts.
